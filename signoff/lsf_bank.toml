@@ -1,0 +1,59 @@
+# =============================================================================
+# lsf_bank.toml : sign-off configuration of the bank partition
+# =============================================================================
+
+include = "signoff/lsf_bank.limits.toml"
+design  = "designs/lsf_bank.json"
+
+[files]
+synth = "build/lsf_bank/synth.v"
+odb   = "build/lsf_bank/final.odb"
+gds   = "build/lsf_bank/final.gds"
+
+# ------------------------------------------------------------------ modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/lsf_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lsf_bank.sdc"]
+
+# ------------------------------------------------------------------ port budgets
+# Half a period on each side of every bank port, the project's own budget.
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.4715]
+output_ns = [0.0, 0.4715]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# ------------------------------------------------------------------ memories
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tests/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tests/models/fakeram7_256x32.sv"]
+
+# ------------------------------------------------------------------ scan
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in before placement and stitched after it"
+
+# ------------------------------------------------------------------ power
+[power]
+workload = "test=virus"
+corner   = "SS"
