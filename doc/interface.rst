@@ -21,8 +21,9 @@ requests on its own link, receives its responses there and receives its
 snoops on the snoop channel of the same link. The block relies on this
 attachment for the ordering rule of section 6.3.
 
-All ports are synchronous to ``clk`` except ``rst_n`` (asynchronous assertion,
-synchronized release) and the scan ports in shift mode (``scan_clk``).
+All ports are synchronous to ``clk`` except ``rst_n``, which is asynchronous
+at the pin and synchronized inside, and the scan ports in shift mode
+(``scan_clk``).
 
 2. Ports
 ========
@@ -160,8 +161,10 @@ Bits        Field         Description
 63:34       reserved, 0
 ==========  ============  ==================================================
 
-For ``CFG_DATA`` bits 63:32 carry the register value instead of the snoop
-fields.
+For ``CFG_DATA`` bits 63:32 carry the register value, and bits 31:27 are 0.
+Responses of the top registers, which include every ``ERROR`` for a reserved
+opcode or an unknown target, carry ``top`` = 1, ``bank`` = 0 and ``seq`` = 0,
+and take no part in the ordering rule of section 6.3.
 
 ======  ===============  =====================================================
 Code    Name             Meaning
@@ -188,7 +191,7 @@ Bits        Field         Description
 11:4        ``mask``      target cores of this link; bit ``i`` is core ``8L+i``
 19:12       ``tag``       reply tag: bank in 19:17, entry in 16:12
 59:20       ``addr``      line address ``a[39:0]``
-64:60       ``core``      requesting core (forwarding snoops)
+64:60       ``core``      requesting core
 72:65       ``txn``       requester's transaction identifier
 78:73       ``stamp``     responses formed before this snoop (section 6.3)
 79          reserved, 0
@@ -207,7 +210,8 @@ Code    Name               Meaning; reply to the filter
                             per target after the writeback is acknowledged
 5       ``SNP_BCAST_READ``  keep the copy; one ``FIND`` or ``MISS`` reply per
                             core
-6       ``SNP_BCAST_INV``   invalidate the copy; one ``FIND`` or ``MISS``
+6       ``SNP_BCAST_INV``   invalidate the copy, acknowledge to ``core``
+                            as for ``SNP_INV``; one ``FIND`` or ``MISS``
                             reply per core
 ======  =================  ===================================================
 
@@ -304,8 +308,10 @@ Request          Record                      New record              Snoops     
 ===============  ==========================  ======================  =========================  ============
 
 The ``snoops`` field of the response gives the number of cores that directed
-snoops were sent to (``FWD_SHARED``, ``FWD_INV``, ``INV``). It is 0 for a
-broadcast, which sets ``bcast`` instead. A directed snoop to several cores
+snoops were sent to (``FWD_SHARED``, ``FWD_INV``, ``INV``), at most 31. It is
+0 for a broadcast, which sets ``bcast`` instead. A ``GRANT_UNIQUE`` with
+``bcast`` set is followed by 31 acknowledgements to the requester, one from
+every other core. A directed snoop to several cores
 is sent once on each link that holds one of them, with those cores in its
 mask.
 
@@ -355,7 +361,7 @@ copy when the snoop arrived and ``MISS`` otherwise.
   the vector.
 - ``BCAST_INV``: the record is not changed by finds.
 - The first find from a core other than the requester decrements the region
-  counter, unless it is 63. A find from the requester itself counts as a
+  counter, unless it is 0 or 63. A find from the requester itself counts as a
   reply but never as a find.
 - The entry retires when all 32 replies have arrived and every find has been
   written to the record. Lookups to the line wait until then.
@@ -399,7 +405,8 @@ The bank registers are listed below. The counters count from reset and wrap.
 Index  Name                Access  Description
 =====  ==================  ======  ===========================================
 0      ``BANK_ID``         RO      ``0x4C534201``
-1      ``BIST_CTRL``       WO      write bit 0 = 1 to start memory BIST
+1      ``BIST_CTRL``       WO      write bit 0 = 1 to start memory BIST;
+                                   reads return 0
 2      ``BIST_STATUS``     RO      bit 0 busy, bit 1 done, bit 2 failed,
                                    bits 12:4 failing macro (ways 0 to 7,
                                    then replacement)
@@ -413,7 +420,9 @@ pipeline, queues, recall entries, held lookups and broadcast entries are
 empty, apart from the packet itself. It is then answered ``CFG_ACK``, the
 bank returns no request credit until BIST has ended, runs March C- on all
 nine macros, and writes every set to the invalid pattern. Otherwise it is
-answered ``CFG_BUSY`` and nothing starts. BIST erases the filter, so
+answered ``CFG_BUSY`` and nothing starts. Requests that reach the bank after
+an accepted start wait in its input queue until BIST and the sweep have
+ended. BIST erases the filter, so
 software runs it only before any core caches lines of this quarter.
 
 6. Link protocol
@@ -448,8 +457,9 @@ cycles. It then returns its initial ``reqL`` and ``srpL`` credits, one a
 cycle, so that no port accepts a transfer while the logic behind it is in
 reset or initializing. The block accepts ``rspL`` and ``snpL`` credits from
 the 16th cycle after ``rst_n`` rises. The mesh returns its first credit no
-earlier than that. A reset of the block alone in mid-traffic, without a reset
-of the mesh, is not supported.
+earlier than that. A reset in mid-traffic therefore resets the mesh ends of
+all four links with the block. Messages in flight on the links are lost,
+and the cores' caches must be emptied by the same reset.
 
 Only ``clk`` has reset logic. The ``scan_clk`` domain holds only the scan
 path.
@@ -469,7 +479,13 @@ sequence number of the last response that its bank had formed on that link
 before it, or 0 before the first. The mesh end keeps for each bank the
 sequence number of the last response that it delivered on the link (0 after
 reset), and delivers a snoop to its cores only once that number minus
-``stamp``, modulo 64, is below 32. A response may overtake a snoop. Cores answer a
+``stamp``, modulo 64, is below 32. A response may overtake a snoop.
+
+The window of 32 holds because fewer than 32 responses of one bank and link
+are ever formed and not yet delivered: the block holds at most 16 of them
+and the mesh end at most 15. The block also sends every snoop before the
+32nd later response of its bank on the same link, holding that response back
+if the snoop channel is stalled. Cores answer a
 snoop without waiting for their own outstanding requests.
 
 Snoops of one bank on one link leave in the order formed. Replies may

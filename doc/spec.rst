@@ -1,0 +1,745 @@
+.. ===========================================================================
+.. spec.rst : specification, floorplan and clocking of Larawago-SF
+.. ===========================================================================
+
+============================
+Larawago-SF specification
+============================
+
+1. Design
+=========
+
+Larawago-SF is the snoop filter of one address quarter of a 32-core server
+processor, and the chip carries four of them. It records which core caches
+hold each line of its quarter, answers each lookup with one response, and
+sends snoops to the cores that must give up or share a line.
+
+The record is imprecise on purpose. A clean-shared line may leave the filter
+without its sharers being told, and a saturating counter for its set and
+region then records that such copies may exist. A lookup that misses in a
+region with a non-zero counter falls back to a broadcast snoop to all 32
+cores, and each core that still holds the line is written back into the
+record. A line with a dirty owner is not dropped. It is recalled from its
+owner and held in a recall buffer until the owner's writeback is
+acknowledged.
+
+The block is a top level, ``larawago_sf``, that holds eight copies of one
+hardened bank, ``lsf_bank``. It is built in the ASAP7 kit at 1.06 GHz (period
+0.943 ns). Its messages, lookup outcomes and registers are specified in the
+Larawago-SF interface and are not repeated here.
+
+1.1 Bank
+--------
+
+Each bank tracks lines by set. Each of its 256 sets has eight ways, one in
+each way macro, and a way word holds the line's tag, its state and a 32-bit
+sharer vector. A ninth macro holds the set's replacement word, which carries
+the pseudo-LRU tree and four region counters. The bank's units are listed in
+the table below.
+
+==========================  ==================  ======================================
+Unit                        Module              Contents
+==========================  ==================  ======================================
+lookup pipeline             ``lsf_lookup``      input queue, issue arbiter (replay,
+                                                update, new lookup), set-conflict
+                                                check, eight tag compares, hit select
+victim and update path      ``lsf_update``      opcode state machine, victim choice,
+                                                counter increment and decrement,
+                                                update write queue
+recall buffer               ``lsf_recall``      recall entries with reply counts,
+                                                one-cycle line-address match,
+                                                held-lookup list
+snoop and response queues   ``lsf_queues``      response queue, snoop queue,
+                                                broadcast table with first-find flag
+memory BIST                 ``lsf_mbist``       March C- on the nine macros in
+                                                parallel
+configuration               ``lsf_bank_cfg``    bank registers
+memory wrappers             ``lsf_way_ram``,    macro and its clock gate
+                            ``lsf_repl_ram``
+==========================  ==================  ======================================
+
+A recall entry holds the number of replies that it expects, one for an owner
+and one for each sharer, and retires on the last. Its tag is therefore not
+reused while a reply is outstanding.
+
+1.2 Top
+-------
+
+The top routes lookups into the banks by address, merges their responses,
+fans broadcasts out to the four links and decodes configuration packets. Its
+units are listed in the table below.
+
+=====================================  =======================  ============================
+Unit                                   Module                   Contents
+=====================================  =======================  ============================
+link input (x4)                        ``lsf_link_in``          request input register,
+                                                                8-entry input buffer,
+                                                                request credits
+address-hash router                    ``lsf_router``           bank hash, per-bank
+                                                                arbitration of the four
+                                                                links, bank credits
+response merge                         ``lsf_rsp_merge``        per-link arbitration of the
+                                                                eight banks' responses,
+                                                                response credits
+broadcast fan-out and snoop routing    ``lsf_snoop_fanout``     completes ``a[2:0]``, splits
+                                                                a snoop by target link,
+                                                                copies a broadcast to all
+                                                                four links, snoop credits
+snoop response routing                 ``lsf_srp_route``        per-bank queues, counts each
+                                                                broadcast's replies, passes
+                                                                the bank its finds, recall
+                                                                replies and one completion
+                                                                per broadcast
+configuration decoder                  ``lsf_cfg_decoder``      top registers, forwards bank
+                                                                packets by bank number
+reset and test                         ``lsf_reset``,           reset synchronizer and
+                                       ``lsf_sync``,            distribution, scan clock
+                                       ``lsf_clock_mux``,       selection, clock gates
+                                       ``lsf_clock_gate``
+=====================================  =======================  ============================
+
+Core ``c`` is attached to link ``c / 8``. A directed snoop carries the mask of
+its link's eight cores, and a response always returns on the link that
+carried its request.
+
+2. Address mapping
+==================
+
+A line address ``a[39:0]`` is the 46-bit physical address without its six
+offset bits (64-byte lines). Its fields are listed in the table below.
+
+==========  ================================  =====================================
+Field       Bits                              Use
+==========  ================================  =====================================
+bank        ``a[2:0] ^ a[13:11] ^ a[16:14]``  one of eight banks
+set         ``a[10:3]``                       one of 256 sets
+tag         ``a[39:11]``                      29 bits, stored in the way word
+region      ``a[12:11]``                      one of the set's four counters
+==========  ================================  =====================================
+
+Sequential lines rotate over all eight banks. Bits ``a[2:0]`` are not stored,
+because the top recovers them from the bank number and the tag. The bank
+therefore has no bank-number input, and all eight copies are identical.
+
+3. Memories
+===========
+
+Every macro is placed behind a project wrapper. The macros are single-port
+without a write mask, so an update writes a full word that the pipeline
+already holds. The memories are listed in the table below.
+
+==================  ===================  =============  ========  =====  ===========================
+Wrapper             Macro                Size (um)      Per bank  Block  Word
+==================  ===================  =============  ========  =====  ===========================
+``lsf_way_ram``     ``fakeram_256x64``   16.72 x 42.0   8         64     tag 29, state 3, sharer
+                                                                         vector 32
+``lsf_repl_ram``    ``fakeram7_256x32``  8.36 x 42.0    1         8      pseudo-LRU 7, four region
+                                                                         counters of 6 bits, spare 1
+total                                                   9         72
+==================  ===================  =============  ========  =====  ===========================
+
+Each macro clock passes a separate clock gate, enabled by the access, so that
+Liberty charges clock energy per access. The contents are not reset. After
+each reset and each BIST run the bank writes the invalid pattern into all
+256 sets of all nine macros, which takes 256 cycles, before it returns its
+first credit.
+
+The macros' read data are valid 0.218 ns after the clock edge. Their Liberty
+model has a single characterization point, so the timing and power figures
+of the macros are estimates.
+
+4. Pipeline and latency
+=======================
+
+4.1 Bank pipeline
+-----------------
+
+The bank issues at most one SRAM operation a cycle. The operation is either a
+lookup, which reads all nine macros, or an update, which writes one way and
+the replacement word. The stages are listed in the table below.
+
+=====  ==============================================================================
+Stage  Work
+=====  ==============================================================================
+B1     bank input register and input queue (4 entries)
+B2     issue arbitration and set-conflict check, SRAM address, enable and write data
+       driven to the macros
+B3     SRAM read data, eight tag compares, hit way and entry selected, replacement
+       word
+B4     recall-buffer and broadcast-table match, opcode decision, victim choice,
+       counter check
+B5     response and snoop formed, update queued, recall or broadcast entry
+       allocated
+B6     bank output registers for response and snoop
+=====  ==============================================================================
+
+B3 has 943 - 218 - 28 = 697 ps for the tag compares and the hit select, less
+the setup time of its registers. B4 compares the 37-bit line address (tag and
+set) with the recall entries, the broadcast entries, the held lookups and the
+entry being allocated in B5. That is 16 + 4 + 8 + 1 = 29 comparisons at the
+planned size, and they complete in the one cycle of B4.
+
+4.2 Ordering in the bank
+------------------------
+
+The bank keeps lookups to one set or one line in order by the following
+rules.
+
+- Each operation in B2 to B5 and each entry of the update queue counts as a
+  pending write to its set. An operation to such a set waits at issue, so
+  that no operation reads a stale entry.
+- A lookup whose line matches a recall entry or a broadcast entry is parked
+  on that entry and replayed when the entry retires. This holds for broadcast
+  fallbacks and precise misses alike, since both would otherwise read the
+  record before the owner's writeback.
+- The match includes the entry being allocated by the operation one stage
+  ahead, so back-to-back lookups to one line keep their order.
+- A held lookup is matched by address like the entries and stays matched
+  until its replay has passed B4. A later lookup to the line parks behind it
+  and cannot overtake it.
+- B4 never stalls. A lookup that needs a recall or broadcast entry when none
+  is free is parked in the same way and replayed when one frees.
+- A new lookup issues only while the free held slots are at least the number
+  of operations in B2 to B4, and replays go before new lookups.
+
+An update whose entry does not change is not written. The replacement word is
+written only together with a way or when a counter changes, so a hit that
+changes nothing costs one SRAM cycle.
+
+4.3 Latency
+-----------
+
+The lookup latency is counted from the cycle in which ``reqL_valid`` carries
+the request to the cycle in which its response (``rspL_valid``) or its first
+snoop (``snpL_valid``) is valid at the port, with no contention on the way.
+The stages on that path are listed in the table below.
+
+=======  ===========  =====================  ============================================
+Cycle    Stage        Place                  Work
+=======  ===========  =====================  ============================================
+1        T1           north edge             request input register
+2        T2           router                 hash and arbitration, router output register
+3        T3           spine, bank's row      spine register
+4 to 9   B1 to B6     bank                   bank pipeline
+10       T4           spine, bank's row      spine register
+11       T5           north or east edge     response merge into the north output
+                                             register, or snoop routing into the east
+                                             output register
+=======  ===========  =====================  ============================================
+
+The design uses 11 cycles against the bound of 13. The measured maximum
+(``bench_max_lookup_latency_cycles``) is recorded in the results table of the
+README.
+
+5. Throughput
+=============
+
+5.1 SRAM-cycle bound
+--------------------
+
+Each bank has one SRAM cycle a cycle. A lookup costs one read, and one more
+cycle for its write if its entry changes. A find costs a read and a write. A
+parked lookup costs one more read when it is replayed. Let ``w`` be the share
+of lookups that write, ``p`` the replays per lookup and ``f`` the finds per
+lookup. A bank that receives ``r`` lookups a cycle then needs the following
+number of SRAM cycles a cycle::
+
+    D = r x (1 + w + p + 2f)
+
+Four lookups a cycle over eight banks is ``r = 0.5`` in each bank, and the
+bank keeps up only while ``D`` is at most 1::
+
+    0.5 x (1 + w + p + 2f) <= 1,   so   w + p + 2f <= 1
+
+Without broadcasts and replays all lookups may therefore write, at full
+SRAM occupancy. Each find per lookup takes twice its share from the writing
+lookups. For example, 2% of lookups with two finds each (``f = 0.04``) leave
+``w + p <= 0.92``. The sustained workload keeps ``D`` at or under 0.9, which
+is ``w + p + 2f <= 0.8``, and keeps broadcasts under 1% of lookups.
+
+5.2 Sustained workload
+----------------------
+
+The bound is reached only when the four links' lookups fall on four
+different banks in each cycle and each bank receives one lookup every two
+cycles. The sustained workload does this with four streams of sequential
+lines, one on each link. Stream ``k`` (0 to 3) starts at a line with
+``a[2:0] = 2k`` and a set index ``64k`` sets above stream 0's, and all four
+streams use one value of ``a[16:11]``. The hash term
+``c = a[13:11] ^ a[16:14]`` is then the same constant for all streams, and in
+cycle ``t`` stream ``k`` addresses bank ``((t + 2k) mod 8) ^ c``.
+
+- The values ``t``, ``t + 2``, ``t + 4`` and ``t + 6`` (mod 8) differ, and an
+  XOR with a common ``c`` keeps them apart, so the four links reach four
+  different banks in each cycle.
+- Bank ``j`` receives stream ``k`` when ``t = (j ^ c) - 2k`` (mod 8). These
+  four residues have the parity of ``j ^ c`` and lie two apart, so bank ``j``
+  receives one lookup every two cycles.
+- The streams differ in set index, so no lookup waits on the set-conflict
+  check. Within one stream a bank sees consecutive sets eight cycles apart.
+
+Each stream wraps ``a[10:0]`` and then steps ``a[39:17]``, rather than
+carrying into ``a[16:11]``. A carry into ``a[13:11]`` would change that
+stream's ``c`` and let it collide with another stream. The opcode mix is
+chosen so that some lookups change nothing and the demand stays inside the
+figures of section 5.1.
+
+The run prints ``FIGURE lookups_per_cycle`` over its steady window, and no
+other run prints it. The testbench also measures the rate for uniformly
+random addresses and the rate with broadcasts at the bound of section 5.3.
+The measured rates are recorded in the results table of the README.
+
+5.3 Broadcast bound
+-------------------
+
+A broadcast brings 32 replies, and the four snoop-response links carry at
+most four replies a cycle. A broadcast therefore occupies them for 32 / 4 = 8
+cycles, and the block carries at most one broadcast every eight cycles. At
+four lookups a cycle that is 1 / 32, or 3% of lookups, which is 132 million
+broadcasts a second at 4.24 billion lookups a second. Recall replies use the
+same links and lower the bound further.
+
+``lsf_srp_route`` counts each broadcast's replies in the top and passes the
+bank only its finds, its recall replies and one completion per broadcast, so
+the bank's single reply port is not the limit.
+
+6. Floorplan and area
+=====================
+
+6.1 Bank area
+-------------
+
+Utilization counts cells, taps and macros over the core area, and the bank
+is sized for 52% from its first placement. Its standard-cell area is an
+estimate from an assumed ASAP7 cell mix and will be replaced by the figure
+of the first synthesis. The mix has one cell in four a scan flop (SDFHx1,
+0.3645 um2), and the other cells are logic and buffers that average
+0.095 um2, between a NAND2xp5 (0.058 um2) and an AO22x1 (0.131 um2). That
+gives 0.25 x 0.3645 + 0.75 x 0.095 = 0.162 um2 a cell. The bank's size
+follows as shown in the table below.
+
+=====================  ===================  ================
+Quantity               Derivation           Value
+=====================  ===================  ================
+way macros             8 x 16.72 x 42.0     5,618 um2
+replacement macro      8.36 x 42.0          351 um2
+cells (estimate)       22,000 x 0.162       3,564 um2
+placed area            5,969 + 3,564        9,533 um2
+core area at 52%       9,533 / 0.52         18,333 um2
+side                   sqrt(18,333)         135 um
+=====================  ===================  ================
+
+Outside the macros the bank has 18,225 - 5,969 = 12,256 um2, of which the
+cells take about 29%.
+
+6.2 Bank floorplan
+------------------
+
+The bank is a square of about 135 um. Its ports and its clock pin are placed
+on the east edge. The way macros have their pins along one 42 um edge. Four
+ways stand in a row along the north edge and four along the south edge, each
+row as two facing pairs (``MY``, then ``R0``) around a pin channel of
+8 to 10 um. The two rows take 2 x 42 = 84 um of the height and leave a band
+of 135 - 84 = 51 um across the middle. A row is about
+4 x 16.72 + 2 x 9 = 85 um long, which leaves about 50 um at the east end.
+
+The replacement macro stands on the west edge at mid-height with its pins
+facing east. The macros alone need three macro heights and four 2 um halos,
+3 x 42 + 4 x 2 = 134 um, so the height set by the macros and the side set by
+utilization agree. The tag compares are placed in the middle band at the
+mouths of the pin channels. The recall buffer, the queues and the port
+registers fill the east end next to the ports.
+
+6.3 Top area
+------------
+
+The banks stand in two columns and four rows, with 12 um channels between
+them and along the edges. The sizes follow as shown in the table below.
+
+=====================  ===================  ================
+Quantity               Derivation           Value
+=====================  ===================  ================
+width                  2 x 135 + 3 x 12     306 um
+height                 4 x 135 + 5 x 12     600 um
+area                   306 x 600            183,600 um2
+banks                  8 x 135 x 135        145,800 um2
+channels               183,600 - 145,800    37,800 um2
+top cells (estimate)   18,000 x 0.203       3,650 um2
+=====================  ===================  ================
+
+The top is rich in registers (link buffers and spine registers), so its
+estimate takes two cells in five as scan flops, 0.4 x 0.3645 + 0.6 x 0.095 =
+0.203 um2 a cell. Its cells then fill about 10% of the channel area, and the
+channel width is set by routing rather than by cells.
+
+The north channel is the exception. The four link inputs place
+4 x 9 x 96 = 3,456 flops there (about 1,260 um2), which is 34% of its
+306 x 12 = 3,672 um2 before any logic, and the same channel carries the
+request and response wiring.
+
+6.4 Top floorplan
+-----------------
+
+The vertical channel between the columns is the spine. It touches the port
+edge of each bank, so the west banks are placed ``R0`` and the east banks
+``MY``. The rows run north from the clock entry at the southwest corner.
+Bank ``b`` stands in row ``b / 2``, counted from the south, and in the west
+column for even ``b``.
+Horizontal channels are numbered 0 to 4 from the south edge. The top's ports
+are placed as listed in the table below.
+
+================================================================  ============================================
+Ports                                                             Edge
+================================================================  ============================================
+``reqL_*``, ``rspL_*``                                            north, spread along the whole edge
+``snpL_*``, ``srpL_*``                                            east, at the end of horizontal channel ``L``
+``clk``, ``scan_clk``                                             southwest corner
+``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``  south or west
+================================================================  ============================================
+
+Each link's input register and input buffer sit under the link's pins. The
+north channel's horizontal tracks (M4 and M6, since M2 serves the cells) are
+budgeted before the pins are placed.
+
+6.5 Layers
+----------
+
+The routing layers of each level are listed in the table below.
+
+=========  ==============  ==============
+Level      Signals         Supply
+=========  ==============  ==============
+bank       M1 to M6        M1 to M6
+top        M1 to M7        M1 to M9
+=========  ==============  ==============
+
+The top's vertical M7 runs over the banks. M8 and M9 carry only supply.
+
+7. Clocks, modes and constraints
+================================
+
+7.1 Modes
+---------
+
+The block has two modes, whose names the sign-off limits use. They are
+listed in the table below.
+
+=========  ============  ======================================  =========  ==============================
+Mode       Clock         Source                                  Period     Case analysis
+=========  ============  ======================================  =========  ==============================
+``func``   ``clk``       port ``clk``                            0.943 ns   ``test_mode`` = 0,
+                                                                            ``scan_en`` = 0
+``shift``  ``scan_clk``  port ``scan_clk`` at the top, port      10.0 ns    ``test_mode`` = 1,
+                         ``clk`` in the bank                                ``scan_en`` = 1
+=========  ============  ======================================  =========  ==============================
+
+The scan clock is asynchronous to ``clk`` and reaches the flops only through
+the clock mux at the clock entry, which ``test_mode`` switches. No data pass
+between ``clk`` and ``scan_clk``, so the only asynchronous input in either
+mode is ``rst_n``.
+
+Uncertainty is 28 ps for setup and 8 ps for hold in both modes, with 5%
+on-chip variation. Both modes are closed at SS (0.63 V, 100 C) and FF
+(0.77 V, 0 C). SS is the setup corner, and hold is met at both.
+
+7.2 Port budgets
+----------------
+
+The external delays at the top's ports are listed in the table below as
+maxima, and the minima are 0. A channel's credit belongs to its prefix. The
+last column is what is left inside the block after the external delay and
+the setup uncertainty.
+
+==================================  ======  ========  =========  ==========
+Ports                               Mode    Input     Output     Inside
+==================================  ======  ========  =========  ==========
+``reqL_*``, ``rspL_*``              func    380 ps    380 ps     535 ps
+``snpL_*``                          func    470 ps    470 ps     445 ps
+``srpL_*``                          func    420 ps    420 ps     495 ps
+test and scan ports                 func    380 ps    380 ps     535 ps
+ports other than clocks and rst_n   shift   2.5 ns    2.5 ns     7.47 ns
+bank ports                          func    471.5 ps  471.5 ps   443.5 ps
+==================================  ======  ========  =========  ==========
+
+``rst_n`` is asynchronous, and only its wire to the first synchronizer stage
+is bounded, to one period. Each bank port is registered inside the bank, and
+the top registers each bank signal in the spine at the bank's row. The
+bank's budget of half a period on each side is set by the project.
+
+8. Clock tree
+=============
+
+The ``clk`` pin sits at the southwest corner, where the chip's clock spine
+arrives, with ``scan_clk`` beside it and the clock mux (``lsf_clock_mux``)
+next to both. From the mux a trunk runs along the south channel to the foot
+of the spine and up the spine to its middle, where a balanced H splits it to
+the four rows. Each tap feeds the clock pins of the two facing banks of its
+row. The top's flops are balanced to the banks' mean register arrival.
+
+The insertion delay is shared out as shown in the table below.
+
+=============================================  ========  ========  ========
+Part                                           Budget    Cap       Margin
+=============================================  ========  ========  ========
+bank tree, bank pin to registers               280 ps    350 ps    70 ps
+trunk with clock mux, top pin to bank pin      300 ps
+top pin to bank registers                      580 ps    595 ps    15 ps
+=============================================  ========  ========  ========
+
+The trunk budget rests on the shortest balanced trunk. Row 3 is the farthest
+row. Its lowest point is 12 + 3 x (135 + 12) = 453 um up the spine, whose
+centre line is 12 + 135 + 6 = 153 um east of the corner, so the trunk is at
+least 153 + 453 = 606 um, about 610 um. Double-width M7 with LVT buffers
+costs about 34 ps per 100 um at SS, which gives 207 ps, and the clock mux
+adds about 45 ps, for about 252 ps against the budget of 300 ps. A bank clock
+pin at mid-height of its edge adds 67.5 um (23 ps), which the budget still
+covers.
+
+Skew is at most 80 ps inside a bank and 100 ps across the block.
+
+9. Power and IR drop
+====================
+
+9.1 Drop limit
+--------------
+
+Static drop is linear in current, so the limit of 3% per rail at 1.25 times
+the virus power is 3 / 1.25 = 2.4% at the virus power, which is what
+sign-off measures. The drops of the two levels add, and the limit is shared
+out as shown in the table below, at the SS supply of 0.63 V.
+
+=========  ========  =============
+Level      Share     Drop
+=========  ========  =============
+bank       0.6%      3.8 mV
+top        1.8%      11.3 mV
+block      2.4%      15.1 mV
+=========  ========  =============
+
+Power and drop are taken at SS, because there the fixed SRAM power weighs
+most against the lowest supply.
+
+9.2 SRAM power
+--------------
+
+Each SRAM is counted at 3.5 mW at one access a cycle, which at 1.06 GHz is an
+energy per access of::
+
+    3.5e-3 W / 1.06e9 /s = 3.30e-12 J = 3.30 pJ
+
+Sign-off adds ``power.macro_mw`` to each macro, raising its Liberty figure to
+3.30 pJ times its access rate in the virus. With all 72 macros accessed in
+each cycle the block's SRAMs would draw 72 x 3.5 = 252 mW, which bounds
+their share. These figures rest on the abstract SRAM model and are
+estimates.
+
+The virus reads all way macros on each lookup at the bank's full SRAM rate,
+so current concentrates along the macro rows. Its standard-cell switching
+power must be at least 1.3 times that of the sustained workload.
+
+9.3 Power grid
+--------------
+
+The grid of each level is listed in the table below.
+
+=========  ==========  ==========================================================
+Level      Layers      Use
+=========  ==========  ==========================================================
+bank       M1, M2      rails along the cell rows
+bank       M5          straps, denser over the macro rows, where signals cannot
+                       use M1 to M4
+bank       M6          straps, and the bank's power pins
+top        M7          straps over the banks, tied to the banks' M6 pins
+top        M8, M9      meshes fed from bumps, one bump every 50 um on each rail,
+                       the two rails' bumps interleaved
+=========  ==========  ==========================================================
+
+The pin channels between facing macros carry no extra straps, to leave their
+tracks to the macro pins.
+
+10. Resets
+==========
+
+10.1 Reset path
+---------------
+
+``rst_n`` is the only reset, and it belongs to the ``clk`` domain. The
+``scan_clk`` domain holds only the scan path and has no reset. While
+``scan_en`` is high the flops take their scan input, so ``rst_n`` does not
+disturb shifting.
+
+``rst_n`` is asynchronous at the pin. In the top's reset unit
+(``lsf_reset``) it passes a two-stage synchronizer (``lsf_sync``) and one
+distribution register, with a copy for the top's logic and a copy placed at
+each bank row. The bank registers its reset input once more. Each flop in
+both levels has a synchronous reset or none, as the ASAP7 scan flops
+require. A flop without reset holds only data that a reset flop qualifies.
+
+10.2 Minimum length
+-------------------
+
+The path from the pin to the last flop is counted in cycles of ``clk`` in the
+table below.
+
+============================================  ======
+Step                                          Cycles
+============================================  ======
+sampling of the asynchronous edge             1
+synchronizer                                  2
+distribution register in ``lsf_reset``        1
+bank input register                           1
+synchronous reset taken at every flop         1
+total                                         6
+============================================  ======
+
+A synchronous reset clears each pipeline stage, queue, credit count and
+handshake state in the cycle in which it is taken, so 6 cycles reach and
+clear all flops. ``rst_n`` must be held low for at least 16 cycles of
+``clk``, more than twice that, for margin. The link rule of section 12 adds
+the condition on the reset of the mesh.
+
+10.3 Release
+------------
+
+The release takes the same path. It reaches the top's logic 3 or 4 cycles
+after ``rst_n`` rises and the bank's logic one cycle later. Each bank then
+runs its initialization sweep of 256 cycles, and the top returns its initial
+request and snoop-response credits, one a cycle, once all banks have finished.
+The first credit leaves about 260 cycles after ``rst_n`` rises, so no port
+accepts a transfer while the logic behind it is in reset or initializing.
+
+10.4 Reset of the clk domain alone
+----------------------------------
+
+Since the ``scan_clk`` domain has no reset, a reset of the ``clk`` domain is
+the whole reset of the block. It has the following effects.
+
+- Every flop of both levels is reset. Every lookup, snoop, reply, recall
+  entry, broadcast entry and held lookup in flight is dropped.
+- The configuration counters, the BIST status and the response sequence
+  numbers return to their reset values.
+- The macros keep their contents until the sweep overwrites them, and the
+  filter then records no line and all region counters are 0.
+- No port accepts a transfer until its credits have been returned after the
+  sweep.
+
+An empty filter is correct only while no core holds a line of this quarter,
+and the mesh's credit counts must restart with the block's. The cores'
+caches and the mesh are therefore reset with the block under the link rule
+of section 12. A reset of the block in mid-traffic without a reset of the
+mesh is not supported, and the testbench resets its mesh and core models
+with each ``rst_n`` pulse.
+
+11. Test
+========
+
+11.1 Scan
+---------
+
+Full scan uses the kit's scan flops, which the project's scripts swap in and
+stitch. Each bank has four chains and the top has four, so the top has
+8 x 4 + 4 = 36 scan inputs and 36 scan outputs. Clock gates pass the clock
+while ``scan_en`` or ``test_mode`` is high. In ``shift`` mode the clock mux
+selects ``scan_clk`` and all flops of both levels shift at 100 MHz.
+
+11.2 Memory BIST
+----------------
+
+Every macro has BIST. ``lsf_mbist`` runs March C- on all nine macros of its
+bank in parallel. It is started by a configuration write to the bank's
+``BIST_CTRL`` and read back from the bank's ``BIST_STATUS`` or from the top's
+``BIST_STATUS``, which shows all eight banks.
+
+A bank accepts the start only while its pipeline, queues, recall buffer, held
+lookups and broadcast table are empty, and answers ``CFG_BUSY`` otherwise.
+While BIST runs the bank returns no request credit. BIST ends with the
+initialization sweep and so erases the filter. Software runs it only before
+any core caches lines of this quarter. The testbench runs BIST on the final
+netlist.
+
+12. Coherence rules
+===================
+
+The rules below were settled in the second review of the design. The failing
+case behind each is listed as R13 to R18 in the Larawago-SF design review.
+They hold in addition to the ordering of section 4.2.
+
+1. **Broadcast retirement.** A broadcast entry retires only when all 32
+   replies have arrived and every recorded find has completed its SRAM
+   write. The lookups parked on it are released then.
+2. **Victims.** A line with an open broadcast entry is never chosen as a
+   victim. A bank has four broadcast entries, so at most four of a set's
+   eight ways are excluded and a victim always exists. A find therefore
+   always hits its line, and no recall entry is reserved for a broadcast.
+3. **Ownership broadcasts.** A broadcast for ``RD_UNIQUE`` invalidates. Its
+   finds do not change the record, and only the first find decrements the
+   region counter.
+4. **The requester's reply.** The requester's own reply counts towards the 32
+   but never as a find.
+5. **Snoops after responses.** Each snoop carries the stamp of the last
+   response that its bank formed on that link, and the mesh end delivers the
+   snoop only after that response. Cores answer snoops without waiting for
+   their outstanding requests. The stamp and its comparison are given in
+   the Larawago-SF interface, section 6.3.
+6. **Link reset.** Both ends of every link are reset together with
+   overlapping resets and leave reset at most 8 cycles apart. The block
+   returns its first credit only after its initialization sweep, about 260
+   cycles after ``rst_n`` rises and long after any skew.
+
+13. Protocol models
+===================
+
+Two Murphi models check the protocol at the smallest size at which requests
+collide. ``make model`` runs them outside CI with rumur. Both check
+ownership, data, order and deadlock.
+
+13.1 Message model
+------------------
+
+The message model holds the filter's record, the region counters, the recall
+and broadcast entries, the cores' caches and the messages on the links,
+without pipeline timing. A message that a state does not expect is an error.
+
+13.2 Pipeline model
+-------------------
+
+The pipeline model steps one bank cycle by cycle from issue to the update
+write. It holds all tables of the bank (recall entries, broadcast entries,
+held lookups and the update queue) and only the stalls and bypasses of
+sections 4.2 and 12.
+
+13.3 Sizes, omissions and findings
+----------------------------------
+
+The size of each model, what it leaves out, what its writer had to decide
+and the test made from each counterexample are recorded here. Neither model
+has been run yet.
+
+14. Size and parameters
+=======================
+
+The parameters that move the size are listed in the table below. Recall
+entries move it most.
+
+==================  ========  ===========  ==================================
+Parameter           Value     Accepted     Use
+==================  ========  ===========  ==================================
+``RECALL_ENTRIES``  16        12 to 24     recall entries in each bank
+``BCAST_ENTRIES``   4         4            broadcast entries in each bank
+``HELD_ENTRIES``    8         8            held lookups in each bank
+bank input queue    4         4            entries in B1
+link input buffer   8         8            entries in each ``lsf_link_in``
+region counter      6 bits    6 bits       saturates at 63
+==================  ========  ===========  ==================================
+
+The cell counts of each level are listed in the table below. The ceilings
+are twice the estimates and stand in the sign-off limits. The first-synthesis
+counts come from the run named in the results table of the README.
+
+=======================  ==========  ==========  ==================
+Level                    Estimate    Ceiling     First synthesis
+=======================  ==========  ==========  ==================
+``lsf_bank``             22,000      44,000      not yet run
+``larawago_sf`` cells    18,000      36,000      not yet run
+block as placed          194,000                 not yet run
+=======================  ==========  ==========  ==================
