@@ -189,9 +189,11 @@ Bits        Field         Description
 ==========  ============  ==================================================
 3:0         ``opcode``    snoop opcode (table below)
 11:4        ``mask``      target cores of this link; bit ``i`` is core ``8L+i``
-19:12       ``tag``       reply tag: bank in 19:17, entry in 16:12
+19:12       ``tag``       reply tag: bank in 19:17, entry in 16:12 (entry 0
+                          for directed snoops)
 59:20       ``addr``      line address ``a[39:0]``
-64:60       ``core``      requesting core
+64:60       ``core``      requesting core (for a recall, the core whose
+                          lookup evicted the line)
 72:65       ``txn``       requester's transaction identifier
 78:73       ``stamp``     responses formed before this snoop (section 6.3)
 79          reserved, 0
@@ -405,8 +407,7 @@ The bank registers are listed below. The counters count from reset and wrap.
 Index  Name                Access  Description
 =====  ==================  ======  ===========================================
 0      ``BANK_ID``         RO      ``0x4C534201``
-1      ``BIST_CTRL``       WO      write bit 0 = 1 to start memory BIST;
-                                   reads return 0
+1      ``BIST_CTRL``       WO      write bit 0 = 1 to start memory BIST
 2      ``BIST_STATUS``     RO      bit 0 busy, bit 1 done, bit 2 failed,
                                    bits 12:4 failing macro (ways 0 to 7,
                                    then replacement)
@@ -467,8 +468,9 @@ path.
 6.3 Ordering
 ------------
 
-Requests on one link are processed in order of arrival when they address
-the same bank. Requests on different links that meet on one line are
+Requests on one link to the same line are processed in order of arrival.
+A lookup that waits for a recall or broadcast entry can be overtaken by later
+lookups to other lines. Requests on different links that meet on one line are
 processed in the order in which they reach the bank. That order is free,
 and each response reports the outcome of the order taken.
 

@@ -134,6 +134,20 @@ package lsf_pkg;
   localparam logic [7:0]  BANK_REG_BROADCASTS = 8'd4;
   localparam logic [7:0]  BANK_REG_RECALLS    = 8'd5;
 
+  // ---------------------------------------------------------------- top request format
+  // Link buffers and the router carry a request with wdata folded into the
+  // unused address bits: payload {wdata, reg, target} or {4'b0, addr}.
+  localparam int SLIM_REQ_W      = 63;
+  localparam int SLIM_PAYLOAD_LO = 17;
+  localparam int SLIM_PAYLOAD_W  = 44;
+  localparam logic [3:0] DEST_TOP = 4'd8;
+
+  // ---------------------------------------------------------------- credits
+  localparam int LINK_CREDITS     = 8;
+  localparam int BANK_REQ_CREDITS = 4;
+  localparam int TOP_RSP_CREDITS  = 6;
+  localparam int TOP_SNP_CREDITS  = 2;
+
   // ---------------------------------------------------------------- bank hash
   function automatic logic [2:0] bank_of(input logic [ADDR_W-1:0] addr);
     return addr[2:0] ^ addr[13:11] ^ addr[16:14];

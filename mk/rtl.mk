@@ -1,0 +1,35 @@
+# =============================================================================
+# rtl.mk : RTL lint and bank smoke simulation
+# =============================================================================
+
+RTL_PACKAGES := rtl/lsf_pkg.sv rtl/lsf_bank_pkg.sv
+RTL_SOURCES  := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
+RTL_MODELS   := tests/models/ICGx1_ASAP7_75t_R.sv tests/models/fakeram_256x64.sv tests/models/fakeram7_256x32.sv
+RTL_BANK_OUT := $(BUILD)/rtl_bank
+
+.PHONY: lint lint-verilator lint-slang bank-smoke
+
+lint: lint-verilator lint-slang
+
+# ------------------------------------------------------------------ lint
+lint-verilator:
+	verilator --lint-only -Wall --top-module lsf_bank mk/lsf_bank.vlt $(RTL_SOURCES) $(RTL_MODELS)
+
+# The models are read as blackboxes, so only the RTL is elaborated.
+lint-slang:
+	mkdir -p $(RTL_BANK_OUT)
+	TMPDIR=/tmp yosys -q -l $(RTL_BANK_OUT)/lint_slang.log \
+	    -p "read_verilog -sv -lib $(RTL_MODELS)" \
+	    -p "read_slang --top lsf_bank $(RTL_SOURCES)" \
+	    -p "hierarchy -check -top lsf_bank"
+
+# ------------------------------------------------------------------ bank smoke bench
+bank-smoke: $(RTL_BANK_OUT)/smoke/Vlsf_bank_smoke_tb
+	$(RTL_BANK_OUT)/smoke/Vlsf_bank_smoke_tb | tee $(RTL_BANK_OUT)/smoke.log
+	grep -q "^SMOKE PASS" $(RTL_BANK_OUT)/smoke.log
+
+$(RTL_BANK_OUT)/smoke/Vlsf_bank_smoke_tb: $(RTL_SOURCES) $(RTL_MODELS) tests/unit/lsf_bank_smoke_tb.sv mk/lsf_bank.vlt
+	mkdir -p $(RTL_BANK_OUT)/smoke
+	verilator --binary --timing --timescale 1ns/1ps -j 4 --threads 1 -Wno-fatal \
+	    --top-module lsf_bank_smoke_tb --Mdir $(RTL_BANK_OUT)/smoke \
+	    mk/lsf_bank.vlt $(RTL_SOURCES) $(RTL_MODELS) tests/unit/lsf_bank_smoke_tb.sv

@@ -1,0 +1,40 @@
+// ============================================================================
+// lsf_reset.sv : reset synchronizer and registered distribution
+// ============================================================================
+
+module lsf_reset #(
+  parameter int ROWS = 4
+) (
+  input  logic            clk,
+  input  logic            rst_n_async,
+  output logic            rst_n,
+  output logic [ROWS-1:0] row_rst_n
+);
+
+  logic rst_n_sync;
+
+  lsf_sync #(
+    .WIDTH (1)
+  ) u_sync (
+    .clk (clk),
+    .d   (rst_n_async),
+    .q   (rst_n_sync)
+  );
+
+  // ---------------------------------------------------------------- distribution
+  // rst_n must be low for at least 3 cycles of clk. One edge may sample it
+  // metastable and the next two then sample it low, so the top's flops take two
+  // reset edges. The second one is needed because a bank registers its reset
+  // once more, and its output registers can still show a valid in the cycle
+  // after the top's first reset edge. Release reaches the top's logic 3 edges
+  // after rst_n rises, or 4 where the first sample is lost, and the banks one
+  // edge later.
+  //
+  // The row registers are logically identical, and synthesis merges them
+  // unless told to keep them. Each one belongs at its own bank row.
+  always_ff @(posedge clk) begin
+    rst_n     <= rst_n_sync;
+    row_rst_n <= {ROWS{rst_n_sync}};
+  end
+
+endmodule

@@ -1,0 +1,151 @@
+// ============================================================================
+// lsf_rsp_merge.sv : response queues and per-link merge
+// ============================================================================
+
+module lsf_rsp_merge
+  import lsf_pkg::*;
+(
+  input  logic                             clk,
+  input  logic                             rst_n,
+  input  logic                             ready,
+
+  input  logic [BANKS-1:0]                 bank_valid,
+  input  logic [BANKS-1:0][BANK_RSP_W-1:0] bank_data,
+  output logic [BANKS-1:0]                 bank_credit,
+
+  input  logic                             top_valid,
+  input  logic [1:0]                       top_link,
+  input  logic [RSP_W-1:0]                 top_data,
+  output logic                             top_taken,
+
+  output logic [LINKS-1:0]                 rsp_valid,
+  output logic [LINKS-1:0][RSP_W-1:0]      rsp_data,
+  input  logic [LINKS-1:0]                 rsp_credit
+);
+
+  // The queue drops the bank field and the top bit, which a bank always sends as 0.
+  localparam int ENTRY_W = BANK_RSP_W - 4;
+  localparam int SOURCES = BANKS + 1;
+
+  logic [BANKS-1:0]               head_valid;
+  logic [BANKS-1:0][1:0]          head_link;
+  logic [SOURCES-1:0][RSP_W-1:0]  head_rsp;
+  logic [BANKS-1:0]               pop;
+  logic [LINKS-1:0][SOURCES-1:0]  grant;
+
+  // ---------------------------------------------------------------- bank queues
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic [ENTRY_W-1:0] in_entry;
+    logic [ENTRY_W-1:0] head_entry;
+
+    assign in_entry = {bank_data[b][BANK_RSP_W-1:RSP_TOP_BIT+1],
+                       bank_data[b][RSP_SEQ_LO +: SEQ_W],
+                       bank_data[b][RSP_BANK_LO-1:0]};
+
+    lsf_fifo #(
+      .WIDTH  (ENTRY_W),
+      .DEPTH  (TOP_RSP_CREDITS),
+      .BYPASS (1'b1)
+    ) u_queue (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .in_valid  (bank_valid[b]),
+      .in_data   (in_entry),
+      .out_valid (head_valid[b]),
+      .out_data  (head_entry),
+      .pop       (pop[b]),
+      .full      ()
+    );
+
+    assign head_link[b] = head_entry[ENTRY_W-1 -: 2];
+    assign head_rsp[b]  = {head_entry[ENTRY_W-3:RSP_BANK_LO + SEQ_W],
+                           1'b0,
+                           head_entry[RSP_BANK_LO +: SEQ_W],
+                           3'(b),
+                           head_entry[RSP_BANK_LO-1:0]};
+
+    always_comb begin
+      pop[b] = 1'b0;
+      for (int l = 0; l < LINKS; l++) begin
+        pop[b] |= grant[l][b];
+      end
+    end
+
+    lsf_credit_return #(
+      .INITIAL (TOP_RSP_CREDITS)
+    ) u_credit (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .ready  (ready),
+      .free   (pop[b]),
+      .credit (bank_credit[b])
+    );
+  end
+
+  assign head_rsp[BANKS] = top_data;
+
+  // ---------------------------------------------------------------- link merge
+  for (genvar l = 0; l < LINKS; l++) begin : g_link
+    logic [SOURCES-1:0] request;
+    logic               available;
+    logic               send;
+    logic [RSP_W-1:0]   send_data;
+
+    for (genvar s = 0; s < BANKS; s++) begin : g_source
+      assign request[s] = head_valid[s] && (head_link[s] == 2'(l));
+    end
+    assign request[BANKS] = top_valid && (top_link == 2'(l));
+
+    lsf_credit_count #(
+      .WIDTH (4)
+    ) u_credit (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .credit    (rsp_credit[l]),
+      .take      (send),
+      .available (available)
+    );
+
+    lsf_arbiter #(
+      .N (SOURCES)
+    ) u_arbiter (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .request (request),
+      .enable  (available),
+      .grant   (grant[l])
+    );
+
+    assign send = |grant[l];
+
+    always_comb begin
+      send_data = '0;
+      for (int s = 0; s < SOURCES; s++) begin
+        send_data |= grant[l][s] ? head_rsp[s] : '0;
+      end
+    end
+
+    // ---------------------------------------------------------------- output register
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        rsp_valid[l] <= 1'b0;
+      end else begin
+        rsp_valid[l] <= send;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (send) begin
+        rsp_data[l] <= send_data;
+      end
+    end
+  end
+
+  always_comb begin
+    top_taken = 1'b0;
+    for (int l = 0; l < LINKS; l++) begin
+      top_taken |= grant[l][BANKS];
+    end
+  end
+
+endmodule
