@@ -202,8 +202,10 @@ Bits        Field         Description
 ======  =================  ===================================================
 Code    Name               Meaning; reply to the filter
 ======  =================  ===================================================
-1       ``SNP_FWD_SHARED``  owner keeps a shared copy and forwards the line
-                            to ``core``; no reply
+1       ``SNP_FWD_SHARED``  owner keeps a clean shared copy, forwards the
+                            line to ``core`` and writes it back if dirty;
+                            one ``ACK`` reply after the writeback is
+                            acknowledged
 2       ``SNP_FWD_INV``     owner invalidates and forwards the line to
                             ``core``; no reply
 3       ``SNP_INV``         sharer invalidates and acknowledges to ``core``;
@@ -220,8 +222,9 @@ Code    Name               Meaning; reply to the filter
 3.4 Snoop response (``srpL_data``, 40 bits)
 -------------------------------------------
 
-Only ``SNP_RECALL`` and the broadcasts are answered to the filter, one reply
-per target core, on the snoop response channel of the core's link.
+Only ``SNP_FWD_SHARED``, ``SNP_RECALL`` and the broadcasts are answered to
+the filter, one reply per target core, on the snoop response channel of the
+core's link.
 
 ==========  ============  ==================================================
 Bits        Field         Description
@@ -318,6 +321,12 @@ is sent once on each link that holds one of them, with those cores in its
 mask.
 
 A lookup whose record does not change writes nothing to the memories.
+
+A ``FWD_SHARED`` opens a recall entry for the line that expects one ``ACK``
+from the owner, because the record reads Shared, and so clean, before the
+owner's writeback has reached memory. Lookups to the line wait until that
+entry retires, and an ``RD_SHARED`` that needs the entry while none is free
+waits as a victim recall does. The snoop carries the entry in its tag.
 
 4.3 Victims
 -----------
@@ -492,3 +501,23 @@ snoop without waiting for their own outstanding requests.
 
 Snoops of one bank on one link leave in the order formed. Replies may
 arrive in any order.
+
+6.4 Core rules
+--------------
+
+The protocol is free of deadlock and stale copies only if the cores keep the
+rules below, which the block cannot check.
+
+- A core accepts every snoop that the mesh end delivers, and answers a snoop
+  from its current state without waiting for its own outstanding request.
+- An ``SNP_INV`` or ``SNP_BCAST_INV`` that arrives while the data of a
+  granted read is still on its way invalidates that data: the core uses it
+  once and does not keep it.
+- A dirty owner writes the line back when it forwards for ``SNP_FWD_SHARED``.
+- A forwarding snoop to a core without the line is answered to the requester
+  with no data, and the requester then reads memory.
+- The requester of a lookup waits for ``snoops`` messages from other cores,
+  or for 31 acknowledgements after a ``GRANT_UNIQUE`` with ``bcast`` set,
+  before it writes the line.
+- A core answers a broadcast of its own lookup from its current state. That
+  reply counts towards the 32 but never as a find.
