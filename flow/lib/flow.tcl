@@ -1,0 +1,144 @@
+# =============================================================================
+# flow.tcl : stage loading, saving and failure checks
+# =============================================================================
+
+proc flow_fail {message} {
+    puts "FLOW FAIL: $message"
+    error $message
+}
+
+proc flow_path {name} { return $::flow(out)/$name }
+
+# ---------------------------------------------------------------------------
+# Databases and constraints
+# ---------------------------------------------------------------------------
+
+proc flow_save {stage} {
+    set target [flow_path $stage.odb]
+    write_db $target.part
+    file rename -force $target.part $target
+    puts "saved $target"
+}
+
+# A constraint that names nothing is only a warning in OpenSTA, so the read is
+# captured and any such warning stops the stage.
+proc flow_read_sdc {} {
+    set failed [catch {tee -quiet -variable log [list read_sdc $::flow(sdc)]} message]
+    puts $log
+    if {$failed} { flow_fail "reading $::flow(sdc): $message" }
+    set misses [regexp -all -inline -line {^.*(?:not found|no valid objects|matches nothing).*$} $log]
+    if {[llength $misses]} {
+        flow_fail "constraints name missing objects:\n[join $misses \n]"
+    }
+}
+
+proc flow_layers {} {
+    global flow
+    set_routing_layers -signal $flow(min_layer)-$flow(max_layer) \
+        -clock $flow(clock_layer)-$flow(max_layer)
+    set_global_routing_layer_adjustment $flow(min_layer)-$flow(max_layer) 0.25
+}
+
+proc flow_load {stage} {
+    read_db [flow_path $stage.odb]
+    flow_read_sdc
+    flow_layers
+    kit_rc
+}
+
+# ---------------------------------------------------------------------------
+# Failure checks
+# ---------------------------------------------------------------------------
+
+proc flow_check_constraints {} {
+    tee -quiet -variable log {check_setup -verbose}
+    puts $log
+    if {[string trim $log] ne ""} {
+        flow_fail "check_setup reports unconstrained or unclocked logic"
+    }
+    puts "constraints: check_setup clean"
+}
+
+# Macros must lie inside the core, on the site and row grid, clear of each
+# other, and in an orientation that the block allows. The orientations are
+# given as pairs of an instance pattern and a list of orientations, and a
+# pattern that matches no macro is an error too.
+proc flow_check_macros {orientations} {
+    set block [ord::get_db_block]
+    set core  [$block getCoreArea]
+    set row   [lindex [$block getRows] 0]
+    set site  [$row getSite]
+    set site_width  [$site getWidth]
+    set row_height  [$site getHeight]
+    set origin_x [$core xMin]
+    set origin_y [$core yMin]
+    set errors {}
+    set boxes {}
+    set used {}
+
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set box  [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend errors "$name is not fixed"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend errors "$name lies outside the core"
+        }
+        if {([$box xMin] - $origin_x) % $site_width || ([$box yMin] - $origin_y) % $row_height} {
+            lappend errors "$name is off the placement grid"
+        }
+        set matched 0
+        foreach {pattern allowed} $orientations {
+            if {![string match $pattern $name]} continue
+            set matched 1
+            dict incr used $pattern
+            if {[$inst getOrient] ni $allowed} {
+                lappend errors "$name is [$inst getOrient], expected $allowed"
+            }
+        }
+        if {!$matched} { lappend errors "$name matches no orientation pattern" }
+        foreach {other other_box} $boxes {
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+                [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                lappend errors "$name overlaps $other"
+            }
+        }
+        lappend boxes $name $box
+    }
+    foreach {pattern allowed} $orientations {
+        if {![dict exists $used $pattern]} { lappend errors "no macro matches $pattern" }
+    }
+    if {[llength $errors]} {
+        flow_fail "illegal macro placement:\n[join $errors \n]"
+    }
+    puts "macros: [expr {[llength $boxes] / 2}] legal"
+}
+
+# Before legalization only fixed instances (macros, taps) can be held to the
+# grid, so the check then runs in floorplanning mode.
+proc flow_check_supply {{legal 1}} {
+    set block [ord::get_db_block]
+    set loose {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$net isSpecial]} {
+                lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $loose]} {
+        flow_fail "[llength $loose] supply pins unconnected, first: [lrange $loose 0 9]"
+    }
+    foreach net {VDD VSS} {
+        set mode [expr {$legal ? {} : {-floorplanning}}]
+        if {[catch {check_power_grid -net $net {*}$mode} message]} {
+            flow_fail "grid of $net: $message"
+        }
+    }
+    puts "supply: every supply pin on the grid"
+}

@@ -1,0 +1,44 @@
+# =============================================================================
+# setup.tcl : lsf_bank flow settings
+# =============================================================================
+
+set flow(design)     lsf_bank
+set flow(sdc)        constraints/lsf_bank.sdc
+set flow(period_ps)  943
+set flow(corners)    {SS}
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+set flow(rtl)        [lsort [glob rtl/*.sv]]
+set flow(macros)     {fakeram_256x64 fakeram7_256x32}
+set flow(gate_min)   8
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+set flow(utilization)  0.52
+set flow(die_margin)   1.08
+set flow(channel)      9.5
+set flow(halo)         2.0
+set flow(max_layer)    M6
+set flow(min_layer)    M2
+set flow(clock_layer)  M4
+set flow(pin_layer)    M4
+set flow(orientations) {*way_ram* {MY R0} *repl_ram* MY}
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+set flow(scan_enable)  scan_en
+set flow(test_mode)    test_mode
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+set flow(density)      0.60
+set flow(slvt_limit)   0.25
