@@ -190,7 +190,7 @@ Bits        Field         Description
 3:0         ``opcode``    snoop opcode (table below)
 11:4        ``mask``      target cores of this link; bit ``i`` is core ``8L+i``
 19:12       ``tag``       reply tag: bank in 19:17, entry in 16:12 (entry 0
-                          for directed snoops)
+                          for ``SNP_INV`` and ``SNP_FWD_INV``)
 59:20       ``addr``      line address ``a[39:0]``
 64:60       ``core``      requesting core (for a recall, the core whose
                           lookup evicted the line)

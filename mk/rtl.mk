@@ -13,7 +13,7 @@ lint: lint-verilator lint-slang
 
 # ------------------------------------------------------------------ lint
 lint-verilator:
-	verilator --lint-only -Wall --top-module lsf_bank mk/lsf_bank.vlt $(RTL_SOURCES) $(RTL_MODELS)
+	verilator --lint-only -Wall --top-module larawago_sf mk/lsf_bank.vlt mk/larawago_sf.vlt $(RTL_SOURCES) $(RTL_MODELS)
 
 # The models are read as blackboxes, so only the RTL is elaborated.
 lint-slang:

@@ -81,6 +81,7 @@ module lsf_bank
   logic                                   update_issue;
 
   logic                                   allocate_recall;
+  logic                                   allocate_forward;
   logic [LINE_W-1:0]                      allocate_line;
   logic [5:0]                             allocate_count;
   logic [ENTRY_W-1:0]                     recall_entry;
@@ -103,6 +104,10 @@ module lsf_bank
   logic [1:0][BANK_SNP_W-1:0]             snp_message;
   logic [3:0]                             rsp_queue_count;
   logic [3:0]                             snp_queue_count;
+  logic [1:0]                             b4_link;
+  logic [LINKS-1:0][SEQ_W-1:0]            link_sequence;
+  logic [LINKS-1:0][SEQ_W-1:0]            response_bound;
+  logic [LINKS-1:0]                       snoop_lag;
 
   logic [3:0]                             config_opcode;
   logic [31:0]                            config_data;
@@ -160,11 +165,15 @@ module lsf_bank
     .b4_valid        (b4_valid),
     .b4_kind         (b4_kind),
     .b4_set          (b4_set),
+    .b4_link         (b4_link),
     .b4_snoops       (b4_snoops),
     .b4_writes       (b4_writes),
     .held_free       (held_free),
     .rsp_queue_count (rsp_queue_count),
     .snp_queue_count (snp_queue_count),
+    .link_sequence   (link_sequence),
+    .response_bound  (response_bound),
+    .snoop_lag       (snoop_lag),
     .memory_address  (lookup_address),
     .way_enable      (lookup_way_enable),
     .way_write       (lookup_way_write),
@@ -206,9 +215,11 @@ module lsf_bank
     .b4_valid                      (b4_valid),
     .b4_kind                       (b4_kind),
     .b4_set                        (b4_set),
+    .b4_link                       (b4_link),
     .b4_snoops                     (b4_snoops),
     .b4_writes                     (b4_writes),
     .allocate_recall               (allocate_recall),
+    .allocate_forward              (allocate_forward),
     .allocate_line                 (allocate_line),
     .allocate_count                (allocate_count),
     .recall_entry                  (recall_entry),
@@ -220,6 +231,7 @@ module lsf_bank
     .broadcast_entry               (broadcast_entry),
     .rsp_push                      (rsp_push),
     .rsp_message                   (rsp_message),
+    .link_sequence                 (link_sequence),
     .snp_push                      (snp_push),
     .snp_message                   (snp_message),
     .update_valid                  (update_valid),
@@ -246,6 +258,7 @@ module lsf_bank
     .need_broadcast           (need_broadcast),
     .park                     (park),
     .allocate_recall          (allocate_recall),
+    .allocate_forward         (allocate_forward),
     .allocate_line            (allocate_line),
     .allocate_count           (allocate_count),
     .allocate_entry           (recall_entry),
@@ -285,6 +298,8 @@ module lsf_bank
     .snp_message         (snp_message),
     .rsp_queue_count     (rsp_queue_count),
     .snp_queue_count     (snp_queue_count),
+    .response_bound      (response_bound),
+    .snoop_lag           (snoop_lag),
     .ack_valid           (ack_valid),
     .ack_entry           (ack_entry),
     .allocate_broadcast  (allocate_broadcast),

@@ -39,12 +39,17 @@ module lsf_lookup
   input  logic                                    b4_valid,
   input  logic [1:0]                              b4_kind,
   input  logic [SET_W-1:0]                        b4_set,
+  input  logic [1:0]                              b4_link,
   input  logic [1:0]                              b4_snoops,
   input  logic                                    b4_writes,
 
   input  logic [3:0]                              held_free,
   input  logic [3:0]                              rsp_queue_count,
   input  logic [3:0]                              snp_queue_count,
+
+  input  logic [LINKS-1:0][SEQ_W-1:0]             link_sequence,
+  output logic [LINKS-1:0][SEQ_W-1:0]             response_bound,
+  input  logic [LINKS-1:0]                        snoop_lag,
 
   output logic [SET_W-1:0]                        memory_address,
   output logic [WAYS-1:0]                         way_enable,
@@ -227,6 +232,34 @@ module lsf_lookup
     end
   end
 
+  // snoop lag bound
+  // A snoop must leave the block before the 32nd later response of its bank
+  // on the same link. Issue for a link stops while a snoop for that link,
+  // not yet sent by the top, could see a response 16 or more past its stamp.
+  // The flag is formed a cycle early, so a response issued now can number up
+  // to sequence + in flight (B2 to B4, at most 3) + 2, and snoops formed
+  // meanwhile stamp at most 5 behind that. A held stamp thus trails the
+  // bound by 15 + 5 = 20 at most, inside the 6-bit wrap, and no snoop is
+  // passed by more than 15 responses of the bank, against the 31 allowed.
+  logic [LINKS-1:0] lag_stall;
+
+  for (genvar l = 0; l < LINKS; l++) begin : g_bound
+    logic [1:0] in_flight;
+
+    assign in_flight = 2'(b2_valid && (b2_op.kind != KIND_FIND) && (b2_op.request.link == 2'(l)))
+                     + 2'(b3_valid && (b3_op.kind != KIND_FIND) && (b3_op.request.link == 2'(l)))
+                     + 2'(b4_valid && (b4_kind != KIND_FIND) && (b4_link == 2'(l)));
+    assign response_bound[l] = link_sequence[l] + SEQ_W'(in_flight) + SEQ_W'(2);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lag_stall <= '0;
+    end else begin
+      lag_stall <= snoop_lag;
+    end
+  end
+
   // candidates
   logic [1:0] head_kind;
   logic       replay_ready;
@@ -240,7 +273,7 @@ module lsf_lookup
     endcase
   end
 
-  assign replay_ready = replay_valid && lookup_space
+  assign replay_ready = replay_valid && lookup_space && !lag_stall[replay_request.link]
                      && !set_conflict(replay_request.set, pending_valid, pending_set);
   assign find_ready = find_valid && read_space
                    && !set_conflict(find_set, pending_valid, pending_set);
@@ -250,9 +283,11 @@ module lsf_lookup
   always_comb begin
     if (head_kind == KIND_LOOKUP) begin
       head_ready = head_valid && lookup_space && held_space && !config_in_flight
+                && !lag_stall[head_request.request.link]
                 && !set_conflict(head_request.request.set, pending_valid, pending_set);
     end else begin
       head_ready = head_valid && pipeline_empty && (update_count == 3'd0)
+                && !lag_stall[head_request.request.link]
                 && (rsp_queue_count < 4'(RSP_QUEUE_ENTRIES));
     end
   end

@@ -26,6 +26,8 @@ module lsf_queues
   input  logic [1:0][BANK_SNP_W-1:0]              snp_message,
   output logic [3:0]                              rsp_queue_count,
   output logic [3:0]                              snp_queue_count,
+  input  logic [LINKS-1:0][SEQ_W-1:0]             response_bound,
+  output logic [LINKS-1:0]                        snoop_lag,
 
   output logic                                    ack_valid,
   output logic [ENTRY_W-1:0]                      ack_entry,
@@ -137,6 +139,95 @@ module lsf_queues
     end
     if (snp_send) begin
       snp_data <= snp_entry[snp_head];
+    end
+  end
+
+  // ---------------------------------------------------------------- snoops held by the top
+  // A sent snoop is followed until the top returns its credit, which the top
+  // does once every link copy has been taken for sending. The first credits
+  // are the initial ones of the top's fan-out queue and follow no snoop.
+  localparam int FLIGHT_ENTRIES = TOP_SNP_CREDITS;
+  localparam int FLIGHT_W       = $clog2(FLIGHT_ENTRIES + 1);
+
+  logic [FLIGHT_ENTRIES-1:0][LINKS-1:0]             flight_links;
+  logic [FLIGHT_ENTRIES-1:0][LINKS-1:0][SEQ_W-1:0]  flight_stamps;
+  logic [FLIGHT_W-1:0]                              flight_count;
+  logic [FLIGHT_W-1:0]                              initial_owed;
+  logic                                             flight_retire;
+  logic [FLIGHT_W-1:0]                              flight_slot;
+
+  function automatic logic [LINKS-1:0] snoop_links(input logic [BANK_SNP_W-1:0] snoop);
+    logic [3:0]       opcode;
+    logic [LINKS-1:0] links;
+
+    opcode = snoop[BSNP_OP_LO +: 4];
+    for (int l = 0; l < LINKS; l++) begin
+      links[l] = (opcode == SNP_BCAST_READ) || (opcode == SNP_BCAST_INV) || (|snoop[BSNP_VEC_LO + 8 * l +: 8]);
+    end
+    return links;
+  endfunction
+
+  assign flight_retire = snp_credit_in && (initial_owed == '0);
+  assign flight_slot = flight_count - FLIGHT_W'(flight_retire);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flight_count <= '0;
+      initial_owed <= FLIGHT_W'(FLIGHT_ENTRIES);
+    end else begin
+      flight_count <= flight_count + FLIGHT_W'(snp_send) - FLIGHT_W'(flight_retire);
+      if (snp_credit_in && (initial_owed != '0)) begin
+        initial_owed <= initial_owed - 1'b1;
+      end
+    end
+  end
+
+  // oldest first, in entry 0
+  always_ff @(posedge clk) begin
+    if (flight_retire) begin
+      for (int i = 0; i < FLIGHT_ENTRIES - 1; i++) begin
+        flight_links[i] <= flight_links[i + 1];
+        flight_stamps[i] <= flight_stamps[i + 1];
+      end
+    end
+    if (snp_send) begin
+      flight_links[flight_slot] <= snoop_links(snp_entry[snp_head]);
+      flight_stamps[flight_slot] <= snp_entry[snp_head][BSNP_STAMP_LO +: LINKS * SEQ_W];
+    end
+  end
+
+  // ---------------------------------------------------------------- snoop lag
+  logic [SNP_QUEUE_ENTRIES-1:0] queue_held;
+
+  for (genvar i = 0; i < SNP_QUEUE_ENTRIES; i++) begin : g_queue_held
+    assign queue_held[i] = {1'b0, 3'(i) - snp_head} < snp_queue_count;
+  end
+
+  function automatic logic [LINKS-1:0] snoop_far(input logic [LINKS-1:0]            links,
+                                                 input logic [LINKS-1:0][SEQ_W-1:0] stamps,
+                                                 input logic [LINKS-1:0][SEQ_W-1:0] bound);
+    logic [SEQ_W-1:0] distance;
+    logic [LINKS-1:0] far;
+
+    for (int l = 0; l < LINKS; l++) begin
+      distance = bound[l] - stamps[l];
+      far[l] = links[l] && (distance >= SEQ_W'(16));
+    end
+    return far;
+  endfunction
+
+  always_comb begin
+    snoop_lag = '0;
+    for (int i = 0; i < SNP_QUEUE_ENTRIES; i++) begin
+      if (queue_held[i]) begin
+        snoop_lag = snoop_lag | snoop_far(snoop_links(snp_entry[i]), snp_entry[i][BSNP_STAMP_LO +: LINKS * SEQ_W],
+                                          response_bound);
+      end
+    end
+    for (int i = 0; i < FLIGHT_ENTRIES; i++) begin
+      if (FLIGHT_W'(i) < flight_count) begin
+        snoop_lag = snoop_lag | snoop_far(flight_links[i], flight_stamps[i], response_bound);
+      end
     end
   end
 

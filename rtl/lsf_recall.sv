@@ -18,6 +18,7 @@ module lsf_recall
   output logic                                  park,
 
   input  logic                                  allocate_recall,
+  input  logic                                  allocate_forward,
   input  logic [LINE_W-1:0]                     allocate_line,
   input  logic [5:0]                            allocate_count,
   output logic [ENTRY_W-1:0]                    allocate_entry,
@@ -56,6 +57,7 @@ module lsf_recall
   logic [RECALL_ENTRIES-1:0]              recall_valid;
   logic [RECALL_ENTRIES-1:0][LINE_W-1:0]  recall_line;
   logic [RECALL_ENTRIES-1:0][5:0]         recall_count;
+  logic [RECALL_ENTRIES-1:0]              recall_forward;
 
   logic [HELD_ENTRIES-1:0]                held_busy;
   logic [HELD_ENTRIES-1:0][1:0]           held_state;
@@ -96,6 +98,7 @@ module lsf_recall
   logic                      lookup;
   logic [HELD_ENTRIES-1:0]   held_match;
   logic [RECALL_ENTRIES-1:0] recall_match;
+  logic [RECALL_ENTRIES-1:0] recall_wait;
   logic [BCAST_ENTRIES-1:0]  broadcast_match;
   logic                      new_recall_match;
   logic                      new_broadcast_match;
@@ -120,6 +123,10 @@ module lsf_recall
     assign broadcast_match[b] = broadcast_valid[b] && (broadcast_line[b] == line);
   end
 
+  // A line can hold a FWD_SHARED entry and a victim recall entry at once.
+  // The lookup waits on the victim recall first and checks again on replay.
+  assign recall_wait = (|(recall_match & ~recall_forward)) ? (recall_match & ~recall_forward) : recall_match;
+
   assign new_recall_match = allocate_recall && (allocate_line == line);
   assign new_broadcast_match = allocate_broadcast && (allocate_broadcast_line == line);
 
@@ -141,7 +148,7 @@ module lsf_recall
     end else if (|recall_match) begin
       block = BLOCK_RECALL;
       for (int e = 0; e < RECALL_ENTRIES; e++) begin
-        if (recall_match[e]) begin
+        if (recall_wait[e]) begin
           block_index = block_index | ENTRY_W'(e);
         end
       end
@@ -286,6 +293,7 @@ module lsf_recall
       if (recall_allocate[e]) begin
         recall_line[e] <= allocate_line;
         recall_count[e] <= allocate_count;
+        recall_forward[e] <= allocate_forward;
       end
     end
   end

@@ -32,10 +32,12 @@ module lsf_update
   output logic                                    b4_valid,
   output logic [1:0]                              b4_kind,
   output logic [SET_W-1:0]                        b4_set,
+  output logic [1:0]                              b4_link,
   output logic [1:0]                              b4_snoops,
   output logic                                    b4_writes,
 
   output logic                                    allocate_recall,
+  output logic                                    allocate_forward,
   output logic [LINE_W-1:0]                       allocate_line,
   output logic [5:0]                              allocate_count,
   input  logic [ENTRY_W-1:0]                      recall_entry,
@@ -48,6 +50,7 @@ module lsf_update
 
   output logic                                    rsp_push,
   output logic [BANK_RSP_W-1:0]                   rsp_message,
+  output logic [LINKS-1:0][SEQ_W-1:0]             link_sequence,
   output logic [1:0]                              snp_push,
   output logic [1:0][BANK_SNP_W-1:0]              snp_message,
 
@@ -138,15 +141,22 @@ module lsf_update
 
   // miss handling
   logic install;
+  logic victim_recall;
+  logic forward_recall;
   logic victim_drop;
   logic find_decrement;
 
   assign install = lookup && !b3_hit
                 && ((request.opcode == OP_RD_SHARED) || (request.opcode == OP_RD_UNIQUE));
   assign need_broadcast = install && (line_count != '0);
-  assign need_recall = install && b3_full && (victim_owned || (victim_count == COUNTER_MAX));
+  assign victim_recall = install && b3_full && (victim_owned || (victim_count == COUNTER_MAX));
+  assign need_recall = victim_recall || forward_recall;
   assign victim_drop = install && b3_full && !victim_owned && (victim_count != COUNTER_MAX);
   assign find_decrement = find && b3_op.first && (line_count != '0) && (line_count != COUNTER_MAX);
+
+  // A FWD_SHARED keeps the line in a recall entry until the owner's ACK,
+  // because the record turns Shared before the writeback reaches memory.
+  assign forward_recall = lookup && b3_hit && (request.opcode == OP_RD_SHARED) && owned && !present;
 
   // outcome
   logic [3:0]            response_opcode;
@@ -259,6 +269,7 @@ module lsf_update
   logic [CORES-1:0]       b4_snoop_target;
   logic                   b4_broadcast;
   logic                   b4_recall;
+  logic                   b4_forward;
   logic [CORES-1:0]       b4_recall_target;
   logic [TAG_W-1:0]       b4_recall_tag;
   logic [3:0][3:0]        b4_recall_count;
@@ -277,13 +288,15 @@ module lsf_update
       b4_snoop_valid <= 1'b0;
       b4_broadcast <= 1'b0;
       b4_recall <= 1'b0;
+      b4_forward <= 1'b0;
       b4_way_write <= 1'b0;
       b4_repl_write <= 1'b0;
     end else begin
       b4_valid <= b4_park_free;
       b4_snoop_valid <= b4_park_free && snoop_valid;
       b4_broadcast <= b4_park_free && need_broadcast;
-      b4_recall <= b4_park_free && need_recall;
+      b4_recall <= b4_park_free && victim_recall;
+      b4_forward <= b4_park_free && forward_recall;
       b4_way_write <= b4_park_free && way_change;
       b4_repl_write <= b4_park_free && (way_change || victim_drop || find_decrement);
     end
@@ -296,7 +309,7 @@ module lsf_update
       b4_snoop_opcode <= snoop_opcode;
       b4_snoop_target <= snoop_target;
       b4_recall_target <= victim_vector;
-      b4_recall_tag <= victim_tag;
+      b4_recall_tag <= forward_recall ? request.tag : victim_tag;
       b4_recall_count <= count_bytes(victim_vector);
       b4_snoop_count <= count_bytes((snoop_valid && !need_broadcast) ? snoop_target : '0);
       b4_way <= write_way;
@@ -307,13 +320,15 @@ module lsf_update
 
   assign b4_kind = b4_op.kind;
   assign b4_set = b4_op.request.set;
+  assign b4_link = b4_op.request.link;
   assign b4_snoops = 2'(b4_snoop_valid) + 2'(b4_recall);
 
   // ---------------------------------------------------------------- B5
   // allocation
-  assign allocate_recall = b4_recall;
+  assign allocate_recall = b4_recall || b4_forward;
+  assign allocate_forward = b4_forward;
   assign allocate_line = {b4_recall_tag, b4_op.request.set};
-  assign allocate_count = sum_bytes(b4_recall_count);
+  assign allocate_count = b4_forward ? 6'd1 : sum_bytes(b4_recall_count);
   assign allocate_broadcast = b4_broadcast;
   assign allocate_broadcast_line = {b4_op.request.tag, b4_op.request.set};
   assign allocate_broadcast_way = b4_way;
@@ -322,10 +337,9 @@ module lsf_update
 
   assign lookup_done = b4_valid && (b4_kind == KIND_LOOKUP);
   assign broadcast_opened = b4_broadcast;
-  assign recall_opened = b4_recall;
+  assign recall_opened = allocate_recall;
 
   // sequence numbers per link
-  logic [LINKS-1:0][SEQ_W-1:0] link_sequence;
   logic [LINKS-1:0][SEQ_W-1:0] next_sequence;
   logic [1:0]                  link;
 
@@ -374,12 +388,20 @@ module lsf_update
   // snoops
   logic [BANK_SNP_W-1:0] primary_snoop;
   logic [BANK_SNP_W-1:0] recall_snoop;
+  logic [ENTRY_W-1:0]    primary_entry;
 
   always_comb begin
+    primary_entry = '0;
+    if (b4_broadcast) begin
+      primary_entry = ENTRY_W'(BCAST_BASE + 32'(broadcast_entry));
+    end else if (b4_forward) begin
+      primary_entry = recall_entry;
+    end
+
     primary_snoop = '0;
     primary_snoop[BSNP_OP_LO +: 4] = b4_snoop_opcode;
     primary_snoop[BSNP_VEC_LO +: CORES] = b4_snoop_target;
-    primary_snoop[BSNP_ENTRY_LO +: ENTRY_W] = b4_broadcast ? ENTRY_W'(BCAST_BASE + 32'(broadcast_entry)) : '0;
+    primary_snoop[BSNP_ENTRY_LO +: ENTRY_W] = primary_entry;
     primary_snoop[BSNP_TAG_LO +: TAG_W] = b4_op.request.tag;
     primary_snoop[BSNP_SET_LO +: SET_W] = b4_op.request.set;
     primary_snoop[BSNP_CORE_LO +: 5] = b4_op.request.core;

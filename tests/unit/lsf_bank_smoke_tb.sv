@@ -55,6 +55,7 @@ module lsf_bank_smoke_tb;
 
   // ================================================================= bench state
   int cycle = 0;
+  int lag_count = 0;
   int errors = 0;
   int request_credits = 0;
   int reply_credits = 0;
@@ -63,7 +64,8 @@ module lsf_bank_smoke_tb;
   int credits_during_init = 0;
   int lookups_sent = 0;
   int broadcasts_seen = 0;
-  int recalls_seen = 0;
+  int recall_entries_seen = 0;
+  int last_sequence [LINKS];
 
   logic [BANK_RSP_W-1:0] responses [$];
   int                    response_cycles [$];
@@ -74,6 +76,7 @@ module lsf_bank_smoke_tb;
   int          ack_delay = 8;
   int          ack_spacing = 0;
   bit          hold_acks = 1'b0;
+  bit          hold_snoop_credits = 1'b0;
   int          complete_delay = 12;
   logic [31:0] find_cores = '0;
 
@@ -99,6 +102,7 @@ module lsf_bank_smoke_tb;
       reply_credits++;
     end
     if (rsp_valid) begin
+      last_sequence[rsp_data[65:64]] = int'(rsp_data[25:20]);
       responses.push_back(rsp_data);
       response_cycles.push_back(cycle);
       rsp_owed++;
@@ -119,7 +123,7 @@ module lsf_bank_smoke_tb;
       rsp_credit = 1'b1;
       rsp_owed--;
     end
-    if (rst_n && (snp_owed > 0)) begin
+    if (rst_n && (snp_owed > 0) && !hold_snoop_credits) begin
       snp_credit = 1'b1;
       snp_owed--;
     end
@@ -159,8 +163,16 @@ module lsf_bank_smoke_tb;
     opcode = snoop[BSNP_OP_LO +: 4];
     targets = snoop[BSNP_VEC_LO +: 32];
     entry = int'(snoop[BSNP_ENTRY_LO +: 5]);
+    if (opcode == SNP_FWD_SHARED) begin
+      recall_entries_seen++;
+      for (int c = 0; c < 32; c++) begin
+        if (targets[c]) begin
+          queue_reply(BSRP_ACK, c, entry, cycle + ack_delay);
+        end
+      end
+    end
     if (opcode == SNP_RECALL) begin
-      recalls_seen++;
+      recall_entries_seen++;
       due = cycle + ack_delay;
       for (int c = 0; c < 32; c++) begin
         if (targets[c]) begin
@@ -302,6 +314,35 @@ module lsf_bank_smoke_tb;
     end
   endtask
 
+  // Twenty lookups on a link whose snoop is held must stop short of a
+  // response 16 past the snoop's stamp, then finish once the top frees it.
+  task automatic lag_round(input string name, input int link, input int core, input logic [28:0] tag,
+                           input logic [7:0] set, input int stamp);
+    fork
+      for (int i = 0; i < 20; i++) begin
+        send(make_request(OP_RD_SHARED, core, 200 + i, link, tag + 29'(i), set + 8'(i)));
+      end
+    join_none
+    repeat (80) @(posedge clk);
+
+    lag_count = responses.size();
+    for (int i = 0; i < lag_count; i++) begin
+      next_response(name);
+      if (((int'(response[25:20]) - stamp + 64) % 64) > 15) begin
+        fail($sformatf("%s: response %0d formed past a held snoop of stamp %0d", name, response[25:20], stamp));
+      end
+    end
+    if ((lag_count < 12) || (lag_count >= 20)) begin
+      fail($sformatf("%s: %0d responses formed past a held snoop", name, lag_count));
+    end
+
+    snoops.delete();
+    snoop_cycles.delete();
+    hold_snoop_credits = 1'b0;
+    drain(20 - lag_count);
+    wait fork;
+  endtask
+
   task automatic drain(input int count);
     for (int i = 0; i < count; i++) begin
       next_response("drain");
@@ -326,6 +367,8 @@ module lsf_bank_smoke_tb;
   int          recall_entry;
   int          recall_cycle;
   int          latency;
+  int          lag_stamp;
+  int          release_cycle;
   logic [31:0] bist_status;
 
   initial begin
@@ -392,6 +435,10 @@ module lsf_bank_smoke_tb;
     if (snoop[BSNP_STAMP_LO +: 12] != {6'd1, 6'd4}) begin
       fail($sformatf("forward stamps %03h", snoop[BSNP_STAMP_LO +: 12]));
     end
+    if (int'(snoop[BSNP_ENTRY_LO +: 5]) >= 16) begin
+      fail($sformatf("forward entry %0d", snoop[BSNP_ENTRY_LO +: 5]));
+    end
+    wait_idle();
     $display("case unique: INV and FWD_SHARED checked");
 
     // ---------------------------------------------------------- owned victim recall
@@ -483,6 +530,114 @@ module lsf_bank_smoke_tb;
     $display("case saturated: recall entry %0d to cores 5 and 6, lookup held %0d cycles", recall_entry,
              response_cycle - recall_cycle);
 
+    // ---------------------------------------------------------- FWD_SHARED entry and its ACK
+    send(make_request(OP_RD_UNIQUE, 10, 70, 1, 29'h180, 8'h18));
+    expect_response("owner", RSP_GRANT_UNIQUE, 10, 0, 1'b0);
+    hold_acks = 1'b1;
+    send(make_request(OP_RD_SHARED, 3, 71, 0, 29'h180, 8'h18));
+    expect_response("forward reader", RSP_GRANT_SHARED, 3, 1, 1'b0);
+    expect_snoop("forward reader", SNP_FWD_SHARED, 32'h0000_0400);
+    recall_entry = int'(snoop[BSNP_ENTRY_LO +: 5]);
+    if (recall_entry >= 16) begin
+      fail($sformatf("forward entry %0d", recall_entry));
+    end
+    if (snoop[BSNP_STAMP_LO +: 6] != response[25:20]) begin
+      fail($sformatf("forward stamp %0d, response sequence %0d", snoop[BSNP_STAMP_LO +: 6], response[25:20]));
+    end
+    send(make_request(OP_RD_SHARED, 20, 72, 2, 29'h180, 8'h18));
+    send(make_request(OP_RD_SHARED, 21, 73, 2, 29'h181, 8'h19));
+    expect_response("other line", RSP_GRANT_SHARED, 21, 0, 1'b0);
+    repeat (40) @(posedge clk);
+    if (responses.size() != 0) begin
+      fail("lookup answered while its line waits for the FWD_SHARED acknowledgement");
+    end
+    hold_acks = 1'b0;
+    expect_response("behind forward", RSP_GRANT_SHARED, 20, 0, 1'b0);
+    if (response_cycle <= last_ack_cycle) begin
+      fail("lookup answered before the FWD_SHARED acknowledgement");
+    end
+    wait_idle();
+    expect_quiet("forward");
+    $display("case forward: entry %0d held the line until the owner's ACK", recall_entry);
+
+    // ---------------------------------------------------------- FWD_SHARED with no free entry
+    hold_acks = 1'b1;
+    for (int i = 0; i < 17; i++) begin
+      send(make_request(OP_RD_UNIQUE, 8 + (i % 8), 80 + i, 1, 29'h900 + 29'(i), 8'h50 + 8'(i)));
+      expect_response("full owner", RSP_GRANT_UNIQUE, 8 + (i % 8), 0, 1'b0);
+    end
+    for (int i = 0; i < 16; i++) begin
+      send(make_request(OP_RD_SHARED, i % 8, 100 + i, 0, 29'h900 + 29'(i), 8'h50 + 8'(i)));
+      expect_response("full reader", RSP_GRANT_SHARED, i % 8, 1, 1'b0);
+    end
+    send(make_request(OP_RD_SHARED, 7, 116, 0, 29'h910, 8'h60));
+    repeat (40) @(posedge clk);
+    if (responses.size() != 0) begin
+      fail("FWD_SHARED formed with every recall entry taken");
+    end
+    for (int i = 0; i < 16; i++) begin
+      next_snoop("full forwards");
+      if (snoop[BSNP_OP_LO +: 4] != SNP_FWD_SHARED) begin
+        fail("full forwards: snoop opcode");
+      end
+    end
+    hold_acks = 1'b0;
+    release_cycle = cycle;
+    expect_response("forward after a free entry", RSP_GRANT_SHARED, 7, 1, 1'b0);
+    if (response_cycle <= release_cycle) begin
+      fail("lookup answered before a recall entry was freed");
+    end
+    expect_snoop("forward after a free entry", SNP_FWD_SHARED, 32'h0000_0100);
+    wait_idle();
+    $display("case forward full: 16 entries taken, the 17th FWD_SHARED waited for an ACK");
+
+    // ---------------------------------------------------------- snoop lag bound, snoop with the top
+    send(make_request(OP_RD_SHARED, 16, 120, 2, 29'hA00, 8'hA0));
+    drain(1);
+    hold_snoop_credits = 1'b1;
+    send(make_request(OP_RD_UNIQUE, 24, 121, 3, 29'hA00, 8'hA0));
+    drain(1);
+    lag_stamp = last_sequence[2];
+    expect_snoop("lag with the top", SNP_INV, 32'h0001_0000);
+    lag_round("lag with the top", 2, 18, 29'hB00, 8'hB0, lag_stamp);
+    wait_idle();
+    $display("case lag top: %0d link 2 responses past stamp %0d while the top held the snoop", lag_count,
+             lag_stamp);
+
+    // ---------------------------------------------------------- snoop lag bound, snoop in the bank
+    // Two snoops to link 2 use up the top's credits, so the third, the only
+    // one for link 0, stays in the bank.
+    send(make_request(OP_RD_SHARED, 17, 122, 2, 29'hA01, 8'hA1));
+    send(make_request(OP_RD_SHARED, 19, 123, 2, 29'hA02, 8'hA2));
+    send(make_request(OP_RD_SHARED, 1, 124, 0, 29'hA03, 8'hA3));
+    drain(3);
+    hold_snoop_credits = 1'b1;
+    send(make_request(OP_RD_UNIQUE, 25, 125, 3, 29'hA01, 8'hA1));
+    send(make_request(OP_RD_UNIQUE, 26, 126, 3, 29'hA02, 8'hA2));
+    send(make_request(OP_RD_UNIQUE, 27, 127, 3, 29'hA03, 8'hA3));
+    drain(3);
+    lag_stamp = last_sequence[0];
+    repeat (10) @(posedge clk);
+    if (snoops.size() != 2) begin
+      fail($sformatf("%0d snoops sent with the top holding its credits", snoops.size()));
+    end
+    for (int i = 0; i < 20; i++) begin
+      send(make_request(OP_RD_SHARED, 9, 130 + i, 1, 29'hC00 + 29'(i), 8'hC8 + 8'(i)));
+    end
+    drain(20);
+    lag_round("lag in the bank", 0, 2, 29'hD00, 8'hE0, lag_stamp);
+    next_snoop("lag in the bank");
+    if ((snoop[BSNP_OP_LO +: 4] != SNP_INV) || (snoop[BSNP_VEC_LO +: 32] != 32'h0000_0002)
+        || (int'(snoop[BSNP_STAMP_LO +: 6]) != lag_stamp)) begin
+      fail("lag in the bank: the held INV to core 1");
+    end
+    if (snoop_cycle >= response_cycle) begin
+      fail("lag in the bank: held INV left after the last link 0 response");
+    end
+    wait_idle();
+    $display("case lag bank: %0d link 0 responses past stamp %0d while the bank held the snoop, link 1 free",
+             lag_count, lag_stamp);
+
     // ---------------------------------------------------------- configuration reads
     send(make_config(OP_CFG_READ, 0, BANK_REG_ID, '0));
     next_response("BANK_ID");
@@ -501,12 +656,13 @@ module lsf_bank_smoke_tb;
     end
     send(make_config(OP_CFG_READ, 0, BANK_REG_RECALLS, '0));
     next_response("RECALLS");
-    if (response[63:32] != 32'(recalls_seen)) begin
-      fail($sformatf("RECALLS %0d, seen %0d", response[63:32], recalls_seen));
+    if (response[63:32] != 32'(recall_entries_seen)) begin
+      fail($sformatf("RECALLS %0d, seen %0d", response[63:32], recall_entries_seen));
     end
     send(make_config(OP_CFG_WRITE, 0, BANK_REG_ID, 32'h1));
     expect_response("write to BANK_ID", RSP_ERROR, 0, 0, 1'b0);
-    $display("case config: %0d lookups, %0d broadcasts, %0d recalls", lookups_sent, broadcasts_seen, recalls_seen);
+    $display("case config: %0d lookups, %0d broadcasts, %0d recall entries", lookups_sent, broadcasts_seen,
+             recall_entries_seen);
 
     // ---------------------------------------------------------- BIST start
     hold_acks = 1'b1;
