@@ -70,7 +70,8 @@
       "+test=config",
       "+test=hot +seed=2",
       "+test=hot +seed=5"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "tb/lsf_ref_model.sv",

@@ -9,5 +9,7 @@ set bank [[ord::get_db_block] findInst u_bank3]
 set box  [$bank getBBox]
 set x    [$box xMin]
 set y    [$box yMin]
+$bank setPlacementStatus PLACED
 $bank setOrient R0
 $bank setLocation $x $y
+$bank setPlacementStatus FIRM

@@ -1,0 +1,60 @@
+# =============================================================================
+# bench.mk : top-level testbench build and runs
+# =============================================================================
+
+BENCH_DIR   := $(BUILD)/bench
+BENCH_BIN   := $(BENCH_DIR)/obj/Vlarawago_sf_tb
+BENCH_JOBS  ?= 4
+
+BENCH_PKGS  := rtl/lsf_pkg.sv $(filter-out rtl/lsf_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv)))
+BENCH_RTL   := $(BENCH_PKGS) $(filter-out $(BENCH_PKGS),$(sort $(wildcard rtl/*.sv)))
+BENCH_MODELS:= $(sort $(wildcard tests/models/*.sv))
+BENCH_TB    := tb/lsf_ref_model.sv tb/larawago_sf_tb.sv
+
+# One entry per run, separated by commas. +period_ns is added last.
+BENCH_RUNS  := +test=workload, \
+               +test=virus, \
+               +test=latency, \
+               +test=random +seed=1, \
+               +test=bcast, \
+               +test=directed, \
+               +test=reset +seed=3, \
+               +test=backpressure +seed=4, \
+               +test=config, \
+               +test=hot +seed=2, \
+               +test=hot +seed=5
+
+BENCH_PERIOD := +period_ns=0.943
+
+# ------------------------------------------------------------------ build
+.PHONY: bench bench-build
+
+bench-build: $(BENCH_BIN)
+
+$(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)
+	@mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal --timescale 1ns/1ps \
+	    --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	    --top-module larawago_sf_tb --Mdir $(BENCH_DIR)/obj \
+	    $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) > $(BENCH_DIR)/build.log 2>&1 \
+	    || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
+
+# ------------------------------------------------------------------ runs
+# A run passes when its last line before the simulator's closing report is
+# BENCH PASS.
+bench: $(BENCH_BIN)
+	@rm -f $(BENCH_DIR)/test-*.log; failed=0; start=$$(date +%s.%N); runs='$(BENCH_RUNS)'; \
+	IFS=','; for run in $$runs; do \
+	    run=$$(echo $$run | xargs); \
+	    name=$$(echo "$$run" | tr -d '+' | tr ' =' '_-'); \
+	    IFS=' '; $(BENCH_BIN) $$run $(BENCH_PERIOD) > $(BENCH_DIR)/$$name.log 2>&1; IFS=','; \
+	    last=$$(sed '/^- .*Verilog \$$finish\|^- S i m u l a t i o n/,$$d' $(BENCH_DIR)/$$name.log | tail -n 1); \
+	    if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(BENCH_DIR)/$$name.log; then \
+	        failed=$$((failed + 1)); \
+	        last=$$(grep -m 1 'BENCH FAIL' $(BENCH_DIR)/$$name.log || echo "$$last"); \
+	    fi; \
+	    printf '%-28s %s\n' "$$run" "$$last"; \
+	done; \
+	end=$$(date +%s.%N); \
+	awk -v s=$$start -v e=$$end -v f=$$failed 'BEGIN { printf "bench wall time %.1f s, %d runs failed\n", e - s, f }'; \
+	test $$failed -eq 0

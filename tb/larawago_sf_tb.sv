@@ -1,0 +1,2100 @@
+// ============================================================================
+// larawago_sf_tb.sv : self-checking top-level testbench of Larawago-SF
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module larawago_sf_tb;
+
+  import lsf_pkg::*;
+  import lsf_ref_model_pkg::*;
+
+  // ==========================================================================
+  // Clocks and ports
+  // ==========================================================================
+
+  real period_ns;
+  logic clk;
+  logic scan_clk;
+  logic rst_n;
+  logic test_mode;
+  logic scan_en;
+  logic [35:0] scan_in;
+  logic [35:0] scan_out;
+
+  logic        req_valid  [LINKS];
+  logic [95:0] req_data   [LINKS];
+  logic        req_credit [LINKS];
+  logic        rsp_valid  [LINKS];
+  logic [63:0] rsp_data   [LINKS];
+  logic        rsp_credit [LINKS];
+  logic        snp_valid  [LINKS];
+  logic [79:0] snp_data   [LINKS];
+  logic        snp_credit [LINKS];
+  logic        srp_valid  [LINKS];
+  logic [39:0] srp_data   [LINKS];
+  logic        srp_credit [LINKS];
+
+  initial begin
+    period_ns = 0.943;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Scan clock runs freely at 100 MHz in every run, with test_mode low.
+  initial begin
+    scan_clk = 1'b0;
+    forever #5.0 scan_clk = ~scan_clk;
+  end
+
+  larawago_sf dut (
+    .clk         (clk),
+    .scan_clk    (scan_clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out),
+    .req0_valid  (req_valid[0]),  .req0_data (req_data[0]),  .req0_credit (req_credit[0]),
+    .rsp0_valid  (rsp_valid[0]),  .rsp0_data (rsp_data[0]),  .rsp0_credit (rsp_credit[0]),
+    .snp0_valid  (snp_valid[0]),  .snp0_data (snp_data[0]),  .snp0_credit (snp_credit[0]),
+    .srp0_valid  (srp_valid[0]),  .srp0_data (srp_data[0]),  .srp0_credit (srp_credit[0]),
+    .req1_valid  (req_valid[1]),  .req1_data (req_data[1]),  .req1_credit (req_credit[1]),
+    .rsp1_valid  (rsp_valid[1]),  .rsp1_data (rsp_data[1]),  .rsp1_credit (rsp_credit[1]),
+    .snp1_valid  (snp_valid[1]),  .snp1_data (snp_data[1]),  .snp1_credit (snp_credit[1]),
+    .srp1_valid  (srp_valid[1]),  .srp1_data (srp_data[1]),  .srp1_credit (srp_credit[1]),
+    .req2_valid  (req_valid[2]),  .req2_data (req_data[2]),  .req2_credit (req_credit[2]),
+    .rsp2_valid  (rsp_valid[2]),  .rsp2_data (rsp_data[2]),  .rsp2_credit (rsp_credit[2]),
+    .snp2_valid  (snp_valid[2]),  .snp2_data (snp_data[2]),  .snp2_credit (snp_credit[2]),
+    .srp2_valid  (srp_valid[2]),  .srp2_data (srp_data[2]),  .srp2_credit (srp_credit[2]),
+    .req3_valid  (req_valid[3]),  .req3_data (req_data[3]),  .req3_credit (req_credit[3]),
+    .rsp3_valid  (rsp_valid[3]),  .rsp3_data (rsp_data[3]),  .rsp3_credit (rsp_credit[3]),
+    .snp3_valid  (snp_valid[3]),  .snp3_data (snp_data[3]),  .snp3_credit (snp_credit[3]),
+    .srp3_valid  (srp_valid[3]),  .srp3_data (srp_data[3]),  .srp3_credit (srp_credit[3])
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  typedef struct {
+    logic [3:0]  opcode;
+    int          core;
+    int          txn;
+    logic [39:0] addr;
+    int          target;
+    int          regidx;
+    logic [31:0] wdata;
+    logic [3:0]  expect_op;
+    bit          check_data;
+    logic [31:0] expect_data;
+    bit          timed;
+  } request_t;
+
+  typedef struct {
+    bit          open;
+    bit          sent;
+    logic [3:0]  opcode;
+    logic [39:0] addr;
+    int          link;
+    longint      sent_cycle;
+    bit          is_cfg;
+    logic [3:0]  expect_op;
+    bit          check_data;
+    logic [31:0] expect_data;
+    bit          timed;
+    bit          rsp_arrived;
+    bit          rsp_delivered;
+    logic [3:0]  rsp_op;
+    int          snoops;
+    bit          bcast;
+    int          seq;
+    int          snoops_arrived;
+    int          snoops_seen;
+    int          forwards_waiting;
+    int          bcast_seen;
+    bit          bcast_bound;
+    int          blocking_tag;
+    int          blocking_serial;
+    bit          first_snoop;
+  } txn_t;
+
+  typedef struct {
+    logic [1:0]  state;
+    bit          dirty;
+    bit          busy;
+    int          txn;
+    bit          pending;
+    bit          granted;
+    longint      grant_index;
+  } line_t;
+
+  typedef struct {
+    int          requester;
+    int          txn;
+    int          target;
+    logic [39:0] addr;
+    logic [3:0]  opcode;
+  } forward_t;
+
+  typedef struct {
+    logic [63:0] data;
+    longint      arrival;
+  } rsp_entry_t;
+
+  typedef struct {
+    logic [79:0] data;
+    longint      arrival;
+  } snp_entry_t;
+
+  typedef struct {
+    logic [39:0] data;
+    longint      ready;
+    logic [39:0] addr;
+  } srp_entry_t;
+
+  typedef struct {
+    logic [39:0] addr;
+    bit          bcast;
+    int          pending;
+    int          messages;
+    int          serial;
+    int          core;
+    int          txn;
+  } open_entry_t;
+
+  localparam logic [1:0] CORE_I = 2'd0;
+  localparam logic [1:0] CORE_S = 2'd1;
+  localparam logic [1:0] CORE_O = 2'd2;
+
+  lsf_ref_model model;
+
+  // test control
+  string       test_name;
+  int unsigned rng_state;
+  longint      cycle;
+  longint      cycle_limit;
+  longint      since_rise;
+  longint      last_progress;
+  int          errors;
+  bit          directed_mode;
+  bit          model_checks;
+  bit          in_reset;
+  longint      first_credit_cycle;
+  event        tick;
+
+  // mesh
+  request_t    req_queue   [LINKS][$];
+  int          req_credits [LINKS];
+  bit          req_pause   [LINKS];
+  int          srp_credits [LINKS];
+  rsp_entry_t  rsp_buffer  [LINKS][$];
+  snp_entry_t  snp_buffer  [LINKS][$];
+  srp_entry_t  srp_queue   [LINKS][$];
+  int          rsp_capacity[LINKS];
+  int          snp_capacity[LINKS];
+  int          rsp_block_credits [LINKS];
+  int          snp_block_credits [LINKS];
+  int          rsp_owed    [LINKS];
+  int          snp_owed    [LINKS];
+  bit          rsp_withhold[LINKS];
+  bit          snp_withhold[LINKS];
+  int          rsp_delay   [LINKS];
+  int          snp_delay   [LINKS];
+  int          last_seq    [LINKS][BANKS];
+  int          formed_seq  [LINKS][BANKS];
+  longint      delivered   [LINKS][BANKS];
+  int          ack_delay   [CORES];
+  int          reply_delay [CORES];
+  longint      srp_stall_cycles;
+  longint      req_stall_cycles;
+
+  // cores and transactions
+  line_t       lines       [CORES][logic [39:0]];
+  txn_t        txns        [CORES][256];
+  int          next_txn    [CORES];
+  int          open_txns;
+  forward_t    deferred[$];
+  open_entry_t opens[int];
+  int          open_count[logic [39:0]];
+  int          open_serials;
+  longint      snoop_delivered_at [CORES];
+  longint      reply_sent_at      [CORES];
+
+  // directed comparison
+  string       observed[$];
+  logic [39:0] trace_addr;
+
+  function automatic void trace(logic [39:0] addr, string msg);
+    if (addr == trace_addr) $display("trace %0d %h: %s", cycle, addr, msg);
+  endfunction
+
+  // figures
+  longint      sent_lookups;
+  longint      sent_total;
+  longint      bcast_responses;
+  longint      responses_seen;
+  int          max_latency;
+  int          min_latency;
+  int          max_snoop_latency;
+  longint      changes_sent;
+  longint      quiet_sent;
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+
+  function automatic int unsigned rnd();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 17;
+    rng_state ^= rng_state << 5;
+    return rng_state;
+  endfunction
+
+  function automatic int pick(int n);
+    return int'(rnd() % n);
+  endfunction
+
+  function automatic int link_of(int core);
+    return core / 8;
+  endfunction
+
+  function automatic void fail(string msg);
+    if (errors >= 8) return;
+    $display("BENCH FAIL cycle %0d: %s", cycle, msg);
+    errors++;
+    if (errors >= 8) begin
+      $display("BENCH FAIL: %0d errors, stopping", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic string opname(logic [3:0] opcode);
+    case (opcode)
+      OP_RD_SHARED:   return "RD_SHARED";
+      OP_RD_UNIQUE:   return "RD_UNIQUE";
+      OP_EVICT_CLEAN: return "EVICT_CLEAN";
+      OP_EVICT_DIRTY: return "EVICT_DIRTY";
+      OP_CFG_READ:    return "CFG_READ";
+      OP_CFG_WRITE:   return "CFG_WRITE";
+      default:        return $sformatf("opcode %0d", opcode);
+    endcase
+  endfunction
+
+  function automatic bit is_lookup(logic [3:0] opcode);
+    return opcode inside {OP_RD_SHARED, OP_RD_UNIQUE, OP_EVICT_CLEAN, OP_EVICT_DIRTY};
+  endfunction
+
+  function automatic line_t get_line(int core, logic [39:0] addr);
+    line_t empty;
+    if (lines[core].exists(addr)) return lines[core][addr];
+    empty = '{state: CORE_I, dirty: 0, busy: 0, txn: 0, pending: 0, granted: 0, grant_index: 0};
+    return empty;
+  endfunction
+
+  function automatic bit holds(int core, logic [39:0] addr);
+    line_t line = get_line(core, addr);
+    return line.state != CORE_I && !line.pending;
+  endfunction
+
+  function automatic bit line_free(int core, logic [39:0] addr);
+    line_t line = get_line(core, addr);
+    return !line.busy;
+  endfunction
+
+  function automatic int free_txn(int core);
+    for (int k = 0; k < 256; k++) begin
+      int t = (next_txn[core] + k) % 256;
+      if (!txns[core][t].open) begin
+        next_txn[core] = (t + 1) % 256;
+        return t;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic open_entry_t open_at(int tag);
+    open_entry_t none = '{addr: '0, bcast: 0, pending: 0, messages: 0, serial: -1, core: -1, txn: -1};
+    if (opens.exists(tag)) return opens[tag];
+    return none;
+  endfunction
+
+  function automatic bit asked(int core, logic [39:0] addr);
+    if (!model.requested.exists(addr)) return 0;
+    return model.requested[addr][core];
+  endfunction
+
+  // ==========================================================================
+  // Reset of the mesh and the cores
+  // ==========================================================================
+
+  function automatic void clear_mesh();
+    for (int l = 0; l < LINKS; l++) begin
+      req_queue[l].delete();
+      rsp_buffer[l].delete();
+      snp_buffer[l].delete();
+      srp_queue[l].delete();
+      req_credits[l]       = 0;
+      srp_credits[l]       = 0;
+      rsp_block_credits[l] = 0;
+      snp_block_credits[l] = 0;
+      rsp_owed[l]          = rsp_capacity[l];
+      snp_owed[l]          = snp_capacity[l];
+      for (int b = 0; b < BANKS; b++) begin
+        last_seq[l][b]   = 0;
+        formed_seq[l][b] = 0;
+        delivered[l][b]  = 0;
+      end
+    end
+    for (int c = 0; c < CORES; c++) begin
+      lines[c].delete();
+      for (int t = 0; t < 256; t++) txns[c][t] = '{default: 0};
+      next_txn[c] = 0;
+    end
+    open_txns = 0;
+    deferred.delete();
+    opens.delete();
+    open_count.delete();
+    observed.delete();
+    model.reset();
+    model_checks = directed_mode;
+  endfunction
+
+  function automatic void init_bench();
+    errors             = 0;
+    cycle              = 0;
+    since_rise         = 0;
+    last_progress      = 0;
+    in_reset           = 1;
+    first_credit_cycle = -1;
+    open_serials     = 0;
+    srp_stall_cycles   = 0;
+    req_stall_cycles   = 0;
+    sent_lookups       = 0;
+    sent_total         = 0;
+    bcast_responses    = 0;
+    responses_seen     = 0;
+    max_latency        = 0;
+    min_latency        = 1000;
+    max_snoop_latency  = 0;
+    changes_sent       = 0;
+    quiet_sent         = 0;
+    directed_mode      = 0;
+    for (int l = 0; l < LINKS; l++) begin
+      rsp_capacity[l] = 15;
+      snp_capacity[l] = 15;
+      rsp_withhold[l] = 0;
+      snp_withhold[l] = 0;
+      rsp_delay[l]    = 0;
+      snp_delay[l]    = 0;
+      req_pause[l]    = 0;
+      req_valid[l]    = 0;
+      req_data[l]     = '0;
+      rsp_credit[l]   = 0;
+      snp_credit[l]   = 0;
+      srp_valid[l]    = 0;
+      srp_data[l]     = '0;
+    end
+    for (int c = 0; c < CORES; c++) begin
+      ack_delay[c]          = 3;
+      reply_delay[c]        = 1;
+      snoop_delivered_at[c] = -1;
+      reply_sent_at[c]      = -1;
+    end
+    clear_mesh();
+  endfunction
+
+  // ==========================================================================
+  // Requests
+  // ==========================================================================
+
+  function automatic logic [95:0] encode(request_t r);
+    logic [95:0] d = '0;
+    d[3:0]  = r.opcode;
+    d[8:4]  = 5'(r.core);
+    d[16:9] = 8'(r.txn);
+    if (r.opcode == OP_CFG_READ || r.opcode == OP_CFG_WRITE) begin
+      d[20:17] = 4'(r.target);
+      d[28:21] = 8'(r.regidx);
+    end else begin
+      d[56:17] = r.addr;
+    end
+    d[95:64] = r.wdata;
+    return d;
+  endfunction
+
+  // Queues a lookup for its core's link. Returns 0 when the core already has
+  // a transaction open on the line or no free txn.
+  function automatic bit issue(logic [3:0] opcode, int core, logic [39:0] addr, logic [31:0] wdata = '0);
+    request_t r;
+    line_t    line;
+    int       t;
+
+    line = get_line(core, addr);
+    if (line.busy) return 0;
+    t = free_txn(core);
+    if (t < 0) return 0;
+
+    r = '{opcode: opcode, core: core, txn: t, addr: addr, target: 0, regidx: 0, wdata: wdata,
+          expect_op: 0, check_data: 0, expect_data: 0, timed: 0};
+    txns[core][t] = '{default: 0};
+    txns[core][t].open   = 1;
+    txns[core][t].opcode = opcode;
+    txns[core][t].addr   = addr;
+    txns[core][t].link   = link_of(core);
+    txns[core][t].blocking_tag = -1;
+    open_txns++;
+
+    line.busy = 1;
+    line.txn  = t;
+    if (opcode == OP_EVICT_CLEAN || opcode == OP_EVICT_DIRTY) begin
+      line.state = CORE_I;
+      line.dirty = 0;
+    end
+    lines[core][addr] = line;
+    req_queue[link_of(core)].push_back(r);
+    return 1;
+  endfunction
+
+  function automatic bit issue_timed(logic [3:0] opcode, int core, logic [39:0] addr);
+    if (!issue(opcode, core, addr)) return 0;
+    req_queue[link_of(core)][req_queue[link_of(core)].size() - 1].timed = 1;
+    txns[core][next_txn[core] == 0 ? 255 : next_txn[core] - 1].timed = 1;
+    return 1;
+  endfunction
+
+  function automatic bit issue_cfg(logic [3:0] opcode, int core, int target, int regidx,
+                                   logic [31:0] wdata, logic [3:0] expect_op,
+                                   bit check_data, logic [31:0] expect_data);
+    request_t r;
+    int       t = free_txn(core);
+    if (t < 0) return 0;
+    r = '{opcode: opcode, core: core, txn: t, addr: '0, target: target, regidx: regidx,
+          wdata: wdata, expect_op: expect_op, check_data: check_data,
+          expect_data: expect_data, timed: 0};
+    txns[core][t] = '{default: 0};
+    txns[core][t].open        = 1;
+    txns[core][t].opcode      = opcode;
+    txns[core][t].link        = link_of(core);
+    txns[core][t].is_cfg      = 1;
+    txns[core][t].expect_op   = expect_op;
+    txns[core][t].check_data  = check_data;
+    txns[core][t].expect_data = expect_data;
+    txns[core][t].blocking_tag = -1;
+    open_txns++;
+    req_queue[link_of(core)].push_back(r);
+    return 1;
+  endfunction
+
+  // ==========================================================================
+  // Scoreboard
+  // ==========================================================================
+
+  // The scoreboard checks:
+  //  - exactly one response for every request, on the request's link, with its
+  //    core and txn echoed and an opcode of the right class
+  //  - response fields: bank from the hash, sequence numbers per bank and link,
+  //    reserved bits, snoop count and broadcast flag against the snoops seen
+  //  - credits on every channel, in both directions, and none during reset or
+  //    before the initialization sweep could have ended
+  //  - snoops: fields, target cores that asked for the line since reset, and
+  //    a directed snoop or broadcast for an open transaction of the line
+  //  - no response to a lookup sent after a recall or broadcast of its line
+  //    was seen, before the last reply of that entry has left the mesh
+  //  - coherence at the cores: when a unique grant and all snoops of its
+  //    transaction have been delivered, no other core still holds the line
+  //  - at the end of a run, a RD_UNIQUE to a sample of held lines from a core
+  //    that does not hold them, which fails if the filter lost a copy
+  //  - in directed runs, every response, directed snoop, recall and broadcast
+  //    against the reference model, and register values
+  // The scoreboard does not check:
+  //  - outcomes under concurrent traffic, where the order at the bank is free
+  //    (only the coherence rules above and the order-free fields hold there)
+  //  - line data, which the messages do not carry, and so a shared grant
+  //    against an owner that a FWD_SHARED has not yet reached
+  //  - the recall entry number and broadcast entry number chosen by a bank
+  //  - the BIST fault detection, since the memory models cannot inject faults
+  //  - scan shifting, which has its own simulation
+
+  // ==========================================================================
+  // Transaction completion and coherence
+  // ==========================================================================
+
+  function automatic void apply_forward(int core, logic [39:0] addr, logic [3:0] opcode);
+    line_t line = get_line(core, addr);
+    if (opcode == SNP_FWD_SHARED) begin
+      if (line.state == CORE_O) line.state = CORE_S;
+      line.dirty = 0;
+    end else begin
+      line.state = CORE_I;
+      line.dirty = 0;
+    end
+    lines[core][addr] = line;
+  endfunction
+
+  // A shared grant is not checked against the owner. A FWD_SHARED formed
+  // before it may still be on its way to the owner, and the data path that
+  // orders the two lies outside the filter.
+  function automatic void check_coherence(int core, int t);
+    logic [39:0] addr = txns[core][t].addr;
+    if (txns[core][t].rsp_op != RSP_GRANT_UNIQUE) return;
+    for (int c = 0; c < CORES; c++)
+      if (c != core && holds(c, addr))
+        fail($sformatf("core %0d still holds %h when core %0d completes its unique grant (txn %0d)",
+                       c, addr, core, t));
+  endfunction
+
+  // A shared grant without snoops reads a line that a FWD_SHARED of another
+  // open RD_SHARED may still be taking from its owner. It completes only
+  // once no such forward is outstanding, since its data would come after it.
+  function automatic bit forward_outstanding(int core, logic [39:0] addr);
+    for (int c = 0; c < CORES; c++) begin
+      line_t line;
+      txn_t  y;
+      if (c == core || !lines[c].exists(addr)) continue;
+      line = lines[c][addr];
+      if (!line.busy) continue;
+      y = txns[c][line.txn];
+      if (!y.open || !y.sent || y.opcode != OP_RD_SHARED) continue;
+      if (!y.rsp_arrived) return 1;
+      if (y.rsp_op == RSP_GRANT_SHARED && y.snoops > 0 && (y.snoops_seen < y.snoops || y.forwards_waiting > 0))
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic void retry_line(logic [39:0] addr);
+    for (int c = 0; c < CORES; c++)
+      if (lines[c].exists(addr) && lines[c][addr].busy) try_complete(c, lines[c][addr].txn);
+  endfunction
+
+  function automatic void try_complete(int core, int t);
+    txn_t     x;
+    line_t    line;
+    forward_t still[$];
+
+    x = txns[core][t];
+    if (!x.open || !x.rsp_delivered) return;
+    if (x.snoops_seen < x.snoops || x.forwards_waiting > 0) return;
+    if (x.bcast && x.bcast_seen < CORES) return;
+    if (x.rsp_op == RSP_GRANT_SHARED && x.snoops == 0 && forward_outstanding(core, x.addr)) return;
+
+    txns[core][t].open = 0;
+    open_txns--;
+    if (x.is_cfg) return;
+
+    line = get_line(core, x.addr);
+    line.busy    = 0;
+    line.pending = 0;
+    lines[core][x.addr] = line;
+    if (x.opcode == OP_RD_SHARED || x.opcode == OP_RD_UNIQUE) check_coherence(core, t);
+
+    // deferred forwards
+    foreach (deferred[i]) begin
+      forward_t f = deferred[i];
+      if (f.target == core && f.addr == x.addr) begin
+        apply_forward(core, x.addr, f.opcode);
+        txns[f.requester][f.txn].forwards_waiting--;
+      end else begin
+        still.push_back(f);
+      end
+    end
+    if (still.size() != deferred.size()) begin
+      forward_t done[$];
+      foreach (deferred[i])
+        if (deferred[i].target == core && deferred[i].addr == x.addr) done.push_back(deferred[i]);
+      deferred = still;
+      foreach (done[i]) try_complete(done[i].requester, done[i].txn);
+    end
+    retry_line(x.addr);
+  endfunction
+
+  // ==========================================================================
+  // Responses
+  // ==========================================================================
+
+  function automatic void response_arrived(int link, logic [63:0] d);
+    logic [3:0] opcode = d[3:0];
+    int         core   = int'(d[8:4]);
+    int         t      = int'(d[16:9]);
+    int         bank   = int'(d[19:17]);
+    int         seq    = int'(d[25:20]);
+    bit         top    = d[26];
+    int         snoops = int'(d[32:27]);
+    bit         bcast  = d[33];
+    txn_t       x;
+
+    responses_seen++;
+    last_progress = cycle;
+    x = txns[core][t];
+    if (!x.open || !x.sent) begin
+      fail($sformatf("link %0d: response %h for core %0d txn %0d, which has no open request", link, d, core, t));
+      return;
+    end
+    if (x.rsp_arrived) begin
+      fail($sformatf("link %0d: second response for core %0d txn %0d", link, core, t));
+      return;
+    end
+    if (x.link != link)
+      fail($sformatf("response for core %0d txn %0d on link %0d, request went on link %0d", core, t, link, x.link));
+
+    // sequence
+    if (!top) begin
+      int want = (formed_seq[link][bank] + 1) % 64;
+      if (seq != want)
+        fail($sformatf("link %0d bank %0d: response sequence %0d, expected %0d", link, bank, seq, want));
+      formed_seq[link][bank] = seq;
+    end
+
+    // configuration
+    if (x.is_cfg) begin
+      if (opcode != x.expect_op)
+        fail($sformatf("core %0d txn %0d %s: response opcode %0d, expected %0d",
+                       core, t, opname(x.opcode), opcode, x.expect_op));
+      else if (x.check_data && d[63:32] != x.expect_data)
+        fail($sformatf("core %0d txn %0d: register value %h, expected %h", core, t, d[63:32], x.expect_data));
+      txns[core][t].rsp_arrived = 1;
+      txns[core][t].rsp_op      = opcode;
+      txns[core][t].expect_data = d[63:32];
+      return;
+    end
+
+    // lookup fields
+    if (!is_lookup(x.opcode)) begin
+      if (opcode != RSP_ERROR)
+        fail($sformatf("core %0d txn %0d: reserved opcode %0d answered with %0d", core, t, x.opcode, opcode));
+      txns[core][t].rsp_arrived = 1;
+      txns[core][t].rsp_op      = opcode;
+      return;
+    end
+    case (x.opcode)
+      OP_RD_SHARED:
+        if (!(opcode inside {RSP_GRANT_SHARED, RSP_GRANT_UNIQUE}))
+          fail($sformatf("core %0d txn %0d RD_SHARED %h answered with opcode %0d", core, t, x.addr, opcode));
+      OP_RD_UNIQUE:
+        if (opcode != RSP_GRANT_UNIQUE)
+          fail($sformatf("core %0d txn %0d RD_UNIQUE %h answered with opcode %0d", core, t, x.addr, opcode));
+      default:
+        if (opcode != RSP_ACK || snoops != 0 || bcast)
+          fail($sformatf("core %0d txn %0d %s %h answered with opcode %0d snoops %0d bcast %0d",
+                         core, t, opname(x.opcode), x.addr, opcode, snoops, bcast));
+    endcase
+    if (top || bank != int'(bank_of(x.addr)))
+      fail($sformatf("core %0d txn %0d: response from bank %0d top %0d for line %h", core, t, bank, top, x.addr));
+    if (d[63:34] != '0)
+      fail($sformatf("core %0d txn %0d: reserved response bits set: %h", core, t, d));
+    if (bcast && snoops != 0)
+      fail($sformatf("core %0d txn %0d: broadcast response with %0d directed snoops", core, t, snoops));
+    if (opcode == RSP_GRANT_SHARED && snoops > 1)
+      fail($sformatf("core %0d txn %0d: shared grant with %0d snoops", core, t, snoops));
+    if (x.snoops_arrived > snoops)
+      fail($sformatf("core %0d txn %0d: %0d directed snoops seen, response says %0d", core, t, x.snoops_arrived, snoops));
+    if (x.bcast_bound && !bcast)
+      fail($sformatf("core %0d txn %0d: broadcast seen, response says none", core, t));
+
+    // parked lookups
+    if (x.blocking_tag >= 0 && open_at(x.blocking_tag).serial == x.blocking_serial)
+      fail($sformatf("core %0d txn %0d %s %h answered while its line's %s entry (tag %h) is open",
+                     core, t, opname(x.opcode), x.addr, open_at(x.blocking_tag).bcast ? "broadcast" : "recall",
+                     x.blocking_tag));
+
+    // latency
+    if (x.timed) begin
+      int latency = int'(cycle - x.sent_cycle);
+      if (latency > max_latency) max_latency = latency;
+      if (latency < min_latency) min_latency = latency;
+    end
+
+    txns[core][t].rsp_arrived = 1;
+    txns[core][t].rsp_op      = opcode;
+    txns[core][t].snoops      = snoops;
+    txns[core][t].bcast       = bcast;
+    txns[core][t].seq         = seq;
+    if (bcast) bcast_responses++;
+    retry_line(x.addr);
+    if (directed_mode)
+      observed.push_back($sformatf("response core %0d txn %0d opcode %0d snoops %0d bcast %0d",
+                                   core, t, opcode, snoops, bcast));
+  endfunction
+
+  function automatic void response_delivered(int link, logic [63:0] d);
+    int    core  = int'(d[8:4]);
+    int    t     = int'(d[16:9]);
+    int    bank  = int'(d[19:17]);
+    bit    top   = d[26];
+    txn_t  x     = txns[core][t];
+    line_t line;
+
+    if (!top) begin
+      last_seq[link][bank] = int'(d[25:20]);
+      delivered[link][bank]++;
+    end
+    trace(x.addr, $sformatf("deliver response %h", d));
+    if (!x.open) return;
+    txns[core][t].rsp_delivered = 1;
+    if (x.is_cfg || !is_lookup(x.opcode)) begin
+      try_complete(core, t);
+      return;
+    end
+    if (x.opcode == OP_RD_SHARED || x.opcode == OP_RD_UNIQUE) begin
+      line = get_line(core, x.addr);
+      line.state     = (d[3:0] == RSP_GRANT_UNIQUE) ? CORE_O : CORE_S;
+      line.dirty     = 0;
+      line.pending   = 1;
+      line.granted   = 1;
+      line.grant_index = delivered[link][bank];
+      lines[core][x.addr] = line;
+    end
+    try_complete(core, t);
+  endfunction
+
+  // ==========================================================================
+  // Snoops
+  // ==========================================================================
+
+  function automatic int find_bcast_owner(logic [39:0] addr, int core, int t);
+    if (txns[core][t].open && txns[core][t].addr == addr && txns[core][t].sent &&
+        txns[core][t].opcode inside {OP_RD_SHARED, OP_RD_UNIQUE} && !txns[core][t].bcast_bound)
+      return core * 256 + t;
+    for (int c = 0; c < CORES; c++)
+      for (int k = 0; k < 256; k++)
+        if (txns[c][k].open && txns[c][k].sent && txns[c][k].addr == addr && !txns[c][k].bcast_bound &&
+            txns[c][k].opcode inside {OP_RD_SHARED, OP_RD_UNIQUE} &&
+            !(txns[c][k].rsp_arrived && !txns[c][k].bcast))
+          return c * 256 + k;
+    return -1;
+  endfunction
+
+  function automatic void snoop_arrived(int link, logic [79:0] d);
+    logic [3:0]  opcode = d[3:0];
+    logic [7:0]  mask   = d[11:4];
+    int          tag    = int'(d[19:12]);
+    logic [39:0] addr   = d[59:20];
+    int          core   = int'(d[64:60]);
+    int          t      = int'(d[72:65]);
+    logic [31:0] targets;
+
+    last_progress = cycle;
+    targets = 32'(mask) << (8 * link);
+    if (mask == 0 || d[79] != 0 || !(opcode inside {[SNP_FWD_SHARED:SNP_BCAST_INV]})) begin
+      fail($sformatf("link %0d: malformed snoop %h", link, d));
+      return;
+    end
+    if (int'(d[19:17]) != int'(bank_of(addr)))
+      fail($sformatf("link %0d: snoop tag bank %0d for line %h of bank %0d", link, d[19:17], addr, bank_of(addr)));
+
+    // directed snoops
+    if (opcode inside {SNP_FWD_SHARED, SNP_FWD_INV, SNP_INV}) begin
+      txn_t x = txns[core][t];
+      if (!x.open || !x.sent || x.addr != addr) begin
+        fail($sformatf("link %0d: %0d snoop for %h names core %0d txn %0d, which has no open request of the line",
+                       link, opcode, addr, core, t));
+        return;
+      end
+      if ((opcode == SNP_FWD_SHARED && x.opcode != OP_RD_SHARED) ||
+          (opcode != SNP_FWD_SHARED && x.opcode != OP_RD_UNIQUE))
+        fail($sformatf("snoop opcode %0d for core %0d txn %0d %s", opcode, core, t, opname(x.opcode)));
+      if (targets[core])
+        fail($sformatf("snoop opcode %0d for %h targets its own requester %0d", opcode, addr, core));
+      for (int c = 0; c < CORES; c++)
+        if (targets[c] && !asked(c, addr))
+          fail($sformatf("snoop opcode %0d for %h targets core %0d, which never asked for it", opcode, addr, c));
+      txns[core][t].snoops_arrived += $countones(targets);
+      if (x.rsp_arrived && txns[core][t].snoops_arrived > x.snoops)
+        fail($sformatf("core %0d txn %0d: more directed snoops than the %0d its response gave", core, t, x.snoops));
+      if (x.timed && !x.first_snoop) begin
+        int latency = int'(cycle - x.sent_cycle);
+        txns[core][t].first_snoop = 1;
+        if (latency > max_snoop_latency) max_snoop_latency = latency;
+      end
+    end
+
+    // recalls
+    else if (opcode == SNP_RECALL) begin
+      for (int c = 0; c < CORES; c++)
+        if (targets[c] && !asked(c, addr))
+          fail($sformatf("recall of %h targets core %0d, which never asked for it", addr, c));
+      if (opens.exists(tag) && (open_at(tag).bcast || open_at(tag).addr != addr)) begin
+        fail($sformatf("recall of %h reuses tag %h of open entry for %h", addr, tag, opens[tag].addr));
+      end else if (opens.exists(tag)) begin
+        opens[tag].pending += $countones(mask);
+      end else begin
+        open_serials++;
+        opens[tag] = '{addr: addr, bcast: 0, pending: $countones(mask), messages: 1,
+                       serial: open_serials, core: -1, txn: -1};
+        open_count[addr] = (open_count.exists(addr) ? open_count[addr] : 0) + 1;
+      end
+    end
+
+    // broadcasts
+    else begin
+      int owner;
+      if (mask != 8'hFF)
+        fail($sformatf("link %0d: broadcast for %h with mask %h", link, addr, mask));
+      if (open_at(tag).bcast && open_at(tag).addr == addr && open_at(tag).messages < LINKS) begin
+        opens[tag].messages++;
+      end else if (opens.exists(tag)) begin
+        fail($sformatf("broadcast of %h reuses tag %h of open entry for %h", addr, tag, opens[tag].addr));
+      end else begin
+        owner = find_bcast_owner(addr, core, t);
+        if (owner < 0) begin
+          fail($sformatf("broadcast of %h for no open request of the line", addr));
+        end else begin
+          txns[owner / 256][owner % 256].bcast_bound = 1;
+          if (txns[owner / 256][owner % 256].rsp_arrived && !txns[owner / 256][owner % 256].bcast)
+            fail($sformatf("broadcast of %h after a response without bcast", addr));
+          if ((opcode == SNP_BCAST_INV) != (txns[owner / 256][owner % 256].opcode == OP_RD_UNIQUE))
+            fail($sformatf("broadcast opcode %0d for %s of %h", opcode,
+                           opname(txns[owner / 256][owner % 256].opcode), addr));
+        end
+        open_serials++;
+        opens[tag] = '{addr: addr, bcast: 1, pending: CORES, messages: 1, serial: open_serials,
+                       core: owner < 0 ? -1 : owner / 256, txn: owner < 0 ? -1 : owner % 256};
+        open_count[addr] = (open_count.exists(addr) ? open_count[addr] : 0) + 1;
+      end
+    end
+
+    if (directed_mode) begin
+      if (opcode inside {SNP_FWD_SHARED, SNP_FWD_INV, SNP_INV}) begin
+        for (int c = 0; c < CORES; c++)
+          if (targets[c])
+            observed.push_back($sformatf("snoop opcode %0d addr %h core %0d txn %0d to %0d", opcode, addr, core, t, c));
+      end else if (opcode == SNP_RECALL) begin
+        for (int c = 0; c < CORES; c++)
+          if (targets[c]) observed.push_back($sformatf("recall addr %h to %0d", addr, c));
+      end else begin
+        observed.push_back($sformatf("broadcast opcode %0d addr %h link %0d", opcode, addr, link));
+      end
+    end
+  endfunction
+
+  function automatic void queue_reply(int core, logic [3:0] kind, int tag, logic [39:0] addr, int delay);
+    srp_entry_t e;
+    e.data        = '0;
+    e.data[3:0]   = kind;
+    e.data[8:4]   = 5'(core);
+    e.data[16:9]  = 8'(tag);
+    e.ready       = cycle + delay;
+    e.addr        = addr;
+    srp_queue[link_of(core)].push_back(e);
+  endfunction
+
+  // Delivers one snoop to one core. A directed snoop formed before the core's
+  // latest grant of the line refers to the copy that the core held before
+  // that grant and leaves the new copy alone. The stamp is unwrapped against
+  // the count of responses delivered from the bank on the link.
+  function automatic void deliver_snoop(int core, logic [79:0] d);
+    logic [3:0]  opcode = d[3:0];
+    int          tag    = int'(d[19:12]);
+    int          bank   = int'(d[19:17]);
+    logic [39:0] addr   = d[59:20];
+    int          q      = int'(d[64:60]);
+    int          t      = int'(d[72:65]);
+    int          stamp  = int'(d[78:73]);
+    int          link   = link_of(core);
+    line_t       line   = get_line(core, addr);
+    longint      formed = delivered[link][bank] - longint'((last_seq[link][bank] - stamp + 64) % 64);
+    bit          older  = line.granted && formed < line.grant_index;
+
+    snoop_delivered_at[core] = cycle;
+    trace(addr, $sformatf("deliver snoop %0d to core %0d, state %0d pending %0d older %0d", opcode, core, line.state, line.pending, older));
+    case (opcode)
+      SNP_FWD_SHARED, SNP_FWD_INV: begin
+        txns[q][t].snoops_seen++;
+        if (!older) begin
+          if (line.pending) begin
+            deferred.push_back('{requester: q, txn: t, target: core, addr: addr, opcode: opcode});
+            txns[q][t].forwards_waiting++;
+          end else begin
+            apply_forward(core, addr, opcode);
+          end
+        end
+        try_complete(q, t);
+        retry_line(addr);
+      end
+
+      SNP_INV: begin
+        txns[q][t].snoops_seen++;
+        if (!older) begin
+          line.state = CORE_I;
+          line.dirty = 0;
+          lines[core][addr] = line;
+        end
+        try_complete(q, t);
+      end
+
+      SNP_RECALL: begin
+        line.state = CORE_I;
+        line.dirty = 0;
+        lines[core][addr] = line;
+        queue_reply(core, SRP_ACK, tag, addr, ack_delay[core]);
+      end
+
+      default: begin
+        bit found = line.state != CORE_I;
+        open_entry_t entry = open_at(tag);
+        bit own   = entry.core == core && txns[core][entry.txn].open && txns[core][entry.txn].rsp_delivered;
+        if (opcode == SNP_BCAST_INV && !own) begin
+          line.state = CORE_I;
+          line.dirty = 0;
+          lines[core][addr] = line;
+        end
+        if (entry.core >= 0) begin
+          txns[entry.core][entry.txn].bcast_seen++;
+          try_complete(entry.core, entry.txn);
+        end
+        queue_reply(core, found ? SRP_FIND : SRP_MISS, tag, addr, reply_delay[core]);
+      end
+    endcase
+  endfunction
+
+  function automatic void reply_sent(srp_entry_t e);
+    int tag  = int'(e.data[16:9]);
+    int core = int'(e.data[8:4]);
+    reply_sent_at[core] = cycle;
+    if (opens.exists(tag)) begin
+      opens[tag].pending--;
+      if (opens[tag].pending <= 0) begin
+        logic [39:0] addr = opens[tag].addr;
+        opens.delete(tag);
+        open_count[addr]--;
+        if (open_count[addr] == 0) open_count.delete(addr);
+      end
+    end
+    if (model_checks && !model.reply(core, e.addr, e.data[3:0]))
+      fail($sformatf("reply %0d of core %0d for %h names no open entry of the model", e.data[3:0], core, e.addr));
+  endfunction
+
+  // ==========================================================================
+  // Mesh, one cycle
+  // ==========================================================================
+
+  // The bench works on the falling edge. It samples outputs that the rising
+  // edge has settled and drives inputs for the next rising edge, which holds
+  // for RTL and for zero-delay netlists alike.
+  task automatic mesh_cycle();
+    // sample
+    for (int l = 0; l < LINKS; l++) begin
+      if (req_credit[l]) begin
+        if (since_rise < 256)
+          fail($sformatf("link %0d: request credit %0d cycles after reset, before initialization", l, since_rise));
+        if (first_credit_cycle < 0) first_credit_cycle = since_rise;
+        req_credits[l]++;
+        if (req_credits[l] > 8) fail($sformatf("link %0d: more than 8 request credits", l));
+      end
+      if (srp_credit[l]) begin
+        if (since_rise < 256)
+          fail($sformatf("link %0d: snoop response credit %0d cycles after reset", l, since_rise));
+        srp_credits[l]++;
+        if (srp_credits[l] > 8) fail($sformatf("link %0d: more than 8 snoop response credits", l));
+      end
+      if (rsp_valid[l]) begin
+        if (rsp_block_credits[l] == 0)
+          fail($sformatf("link %0d: response without credit", l));
+        else
+          rsp_block_credits[l]--;
+        rsp_buffer[l].push_back('{data: rsp_data[l], arrival: cycle});
+        response_arrived(l, rsp_data[l]);
+        trace(txns[rsp_data[l][8:4]][rsp_data[l][16:9]].addr, $sformatf("response %h link %0d", rsp_data[l], l));
+      end
+      if (snp_valid[l]) begin
+        if (snp_block_credits[l] == 0)
+          fail($sformatf("link %0d: snoop without credit", l));
+        else
+          snp_block_credits[l]--;
+        snp_buffer[l].push_back('{data: snp_data[l], arrival: cycle});
+        snoop_arrived(l, snp_data[l]);
+        trace(snp_data[l][59:20], $sformatf("snoop %h link %0d", snp_data[l], l));
+      end
+    end
+
+    // deliver
+    for (int l = 0; l < LINKS; l++) begin
+      if (rsp_buffer[l].size() > 0 && rsp_buffer[l][0].arrival + rsp_delay[l] < cycle) begin
+        rsp_entry_t e = rsp_buffer[l].pop_front();
+        response_delivered(l, e.data);
+        rsp_owed[l]++;
+      end
+      if (snp_buffer[l].size() > 0 && snp_buffer[l][0].arrival + snp_delay[l] < cycle) begin
+        logic [79:0] d     = snp_buffer[l][0].data;
+        int          bank  = int'(d[19:17]);
+        int          stamp = int'(d[78:73]);
+        if ((last_seq[l][bank] - stamp + 64) % 64 < 32) begin
+          void'(snp_buffer[l].pop_front());
+          for (int i = 0; i < 8; i++)
+            if (d[4 + i]) deliver_snoop(8 * l + i, d);
+          snp_owed[l]++;
+        end
+      end
+    end
+
+    // credits to the block
+    for (int l = 0; l < LINKS; l++) begin
+      rsp_credit[l] = 0;
+      snp_credit[l] = 0;
+      if (since_rise >= 16 && rsp_owed[l] > 0 && !rsp_withhold[l]) begin
+        rsp_credit[l] = 1;
+        rsp_owed[l]--;
+        rsp_block_credits[l]++;
+      end
+      if (since_rise >= 16 && snp_owed[l] > 0 && !snp_withhold[l]) begin
+        snp_credit[l] = 1;
+        snp_owed[l]--;
+        snp_block_credits[l]++;
+      end
+    end
+
+    // snoop replies
+    for (int l = 0; l < LINKS; l++) begin
+      int pick_index = -1;
+      srp_valid[l] = 0;
+      foreach (srp_queue[l][i])
+        if (srp_queue[l][i].ready <= cycle) begin
+          pick_index = i;
+          break;
+        end
+      if (pick_index >= 0 && srp_credits[l] == 0) srp_stall_cycles++;
+      if (pick_index >= 0 && srp_credits[l] > 0) begin
+        srp_entry_t e = srp_queue[l][pick_index];
+        srp_queue[l].delete(pick_index);
+        srp_valid[l] = 1;
+        srp_data[l]  = e.data;
+        srp_credits[l]--;
+        reply_sent(e);
+      end
+    end
+
+    // requests
+    for (int l = 0; l < LINKS; l++) begin
+      req_valid[l] = 0;
+      if (req_queue[l].size() > 0 && !req_pause[l] && req_credits[l] == 0) req_stall_cycles++;
+      if (req_queue[l].size() > 0 && !req_pause[l] && req_credits[l] > 0) begin
+        request_t r = req_queue[l].pop_front();
+        trace(r.addr, $sformatf("request %s core %0d txn %0d", opname(r.opcode), r.core, r.txn));
+        req_valid[l] = 1;
+        req_data[l]  = encode(r);
+        req_credits[l]--;
+        sent_total++;
+        if (is_lookup(r.opcode)) sent_lookups++;
+        txns[r.core][r.txn].sent       = 1;
+        txns[r.core][r.txn].sent_cycle = cycle;
+        if (open_count.exists(r.addr) && is_lookup(r.opcode)) begin
+          foreach (opens[tag])
+            if (opens[tag].addr == r.addr) begin
+              txns[r.core][r.txn].blocking_tag      = tag;
+              txns[r.core][r.txn].blocking_serial = opens[tag].serial;
+            end
+        end
+        if (is_lookup(r.opcode)) begin
+          if (!model.requested.exists(r.addr)) model.requested[r.addr] = '0;
+          if (r.opcode inside {OP_RD_SHARED, OP_RD_UNIQUE}) model.requested[r.addr][r.core] = 1'b1;
+          if (model_checks)
+            model.lookup('{link: l, core: r.core, txn: r.txn, opcode: r.opcode, addr: r.addr});
+        end
+      end
+    end
+  endtask
+
+  always @(negedge clk) begin
+    if (rst_n === 1'b1 && !in_reset) begin
+      since_rise++;
+      mesh_cycle();
+    end else begin
+      for (int l = 0; l < LINKS; l++) begin
+        if (since_rise >= 8 && (req_credit[l] || srp_credit[l] || rsp_valid[l] || snp_valid[l]))
+          fail($sformatf("link %0d: credit or valid while rst_n is low", l));
+        req_valid[l]  = 0;
+        srp_valid[l]  = 0;
+        rsp_credit[l] = 0;
+        snp_credit[l] = 0;
+      end
+      since_rise++;
+    end
+    cycle++;
+    if (cycle > cycle_limit) begin
+      $display("BENCH FAIL cycle %0d: watchdog, run exceeded %0d cycles", cycle, cycle_limit);
+      $finish;
+    end
+    if (open_txns > 0 && !in_reset && cycle - last_progress > 3000) begin
+      $display("BENCH FAIL cycle %0d: watchdog, no response or snoop for 3000 cycles with %0d transactions open",
+               cycle, open_txns);
+      report_open();
+      $finish;
+    end
+    -> tick;
+  end
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  task automatic cycles(int n);
+    repeat (n) @(tick);
+  endtask
+
+  // Holds rst_n low for the given number of cycles. The mesh and the cores
+  // are reset with the block.
+  task automatic apply_reset(int length);
+    @(tick);
+    rst_n    = 0;
+    in_reset = 1;
+    since_rise = 0;
+    clear_mesh();
+    repeat (length) @(tick);
+    rst_n      = 1;
+    since_rise = 0;
+    in_reset   = 0;
+    last_progress = cycle;
+  endtask
+
+  task automatic wait_credits();
+    int guard = 0;
+    while ((req_credits[0] < 8 || req_credits[1] < 8 || req_credits[2] < 8 || req_credits[3] < 8) && guard < 2000) begin
+      @(tick);
+      guard++;
+    end
+    if (guard >= 2000) fail("request credits did not all return after reset");
+  endtask
+
+  function automatic bit mesh_idle();
+    if (open_txns != 0 || deferred.size() != 0) return 0;
+    for (int l = 0; l < LINKS; l++)
+      if (req_queue[l].size() || rsp_buffer[l].size() || snp_buffer[l].size() || srp_queue[l].size())
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic drain(int limit = 6000);
+    int waited = 0;
+    while (!mesh_idle() && waited < limit) begin
+      @(tick);
+      waited++;
+    end
+    if (!mesh_idle()) begin
+      fail($sformatf("traffic did not drain: %0d transactions open", open_txns));
+      report_open();
+    end
+  endtask
+
+  function automatic void report_open();
+    int     shown  = 0;
+    longint oldest = -1;
+    for (int l = 0; l < LINKS; l++)
+      $display("  link %0d: request credits %0d queued %0d, block holds %0d response and %0d snoop credits, %0d snoops waiting, %0d replies queued, %0d reply credits",
+               l, req_credits[l], req_queue[l].size(), rsp_block_credits[l], snp_block_credits[l],
+               snp_buffer[l].size(), srp_queue[l].size(), srp_credits[l]);
+    foreach (opens[tag])
+      $display("  open entry: tag %h line %h %s, %0d replies missing", tag, opens[tag].addr,
+               opens[tag].bcast ? "broadcast" : "recall", opens[tag].pending);
+    for (int c = 0; c < CORES; c++)
+      for (int t = 0; t < 256; t++)
+        if (txns[c][t].open && txns[c][t].sent && !txns[c][t].rsp_arrived &&
+            (oldest < 0 || txns[c][t].sent_cycle < oldest))
+          oldest = txns[c][t].sent_cycle;
+    if (oldest >= 0) $display("  oldest unanswered request sent in cycle %0d", oldest);
+    for (int c = 0; c < CORES; c++)
+      for (int t = 0; t < 256; t++)
+        if (txns[c][t].open && shown < 8) begin
+          $display("  open: core %0d txn %0d %s %h sent %0d rsp %0d/%0d snoops %0d/%0d fwd %0d bcast %0d/%0d",
+                   c, t, opname(txns[c][t].opcode), txns[c][t].addr, txns[c][t].sent,
+                   txns[c][t].rsp_arrived, txns[c][t].rsp_delivered, txns[c][t].snoops_seen,
+                   txns[c][t].snoops, txns[c][t].forwards_waiting, txns[c][t].bcast, txns[c][t].bcast_seen);
+          shown++;
+        end
+  endfunction
+
+  // ==========================================================================
+  // End-of-run checks
+  // ==========================================================================
+
+  // Sends RD_UNIQUE for a sample of held lines from a core that does not
+  // hold them. The completion check then fails for any copy that the filter
+  // could no longer find.
+  task automatic sweep(int count);
+    logic [39:0] held_lines[$];
+    bit          seen[logic [39:0]];
+    int          swept = 0;
+
+    for (int c = 0; c < CORES; c++)
+      foreach (lines[c][addr])
+        if (holds(c, addr) && !seen.exists(addr)) begin
+          seen[addr] = 1;
+          held_lines.push_back(addr);
+        end
+    held_lines.shuffle();
+
+    foreach (held_lines[i]) begin
+      int prober = -1;
+      if (swept >= count) break;
+      for (int k = 0; k < CORES; k++) begin
+        int c = (i * 7 + k) % CORES;
+        if (!holds(c, held_lines[i]) && line_free(c, held_lines[i])) begin
+          prober = c;
+          break;
+        end
+      end
+      if (prober < 0) continue;
+      while (req_queue[link_of(prober)].size() > 4) @(tick);
+      if (issue(OP_RD_UNIQUE, prober, held_lines[i])) swept++;
+    end
+    drain();
+    $display("sweep: %0d held lines, %0d probed with RD_UNIQUE", held_lines.size(), swept);
+  endtask
+
+  task automatic final_checks();
+    drain();
+    cycles(40);
+    for (int l = 0; l < LINKS; l++) begin
+      if (req_credits[l] != 8) fail($sformatf("link %0d: %0d request credits at rest, expected 8", l, req_credits[l]));
+      if (srp_credits[l] != 8) fail($sformatf("link %0d: %0d snoop response credits at rest", l, srp_credits[l]));
+    end
+    if (opens.size() != 0) begin
+      fail($sformatf("%0d recall or broadcast entries still open at the mesh", opens.size()));
+      foreach (opens[tag])
+        $display("  open: tag %h line %h %s, %0d replies missing", tag, opens[tag].addr,
+                 opens[tag].bcast ? "broadcast" : "recall", opens[tag].pending);
+    end
+  endtask
+
+  // ==========================================================================
+  // Traffic generators
+  // ==========================================================================
+
+  // Chooses an opcode from the core's copy and issues it. Silent drops and
+  // writes to owned lines happen here too.
+  function automatic bit random_access(int core, logic [39:0] addr);
+    line_t line = get_line(core, addr);
+    int    roll = pick(100);
+    if (line.busy) return 0;
+    case (line.state)
+      CORE_I: return issue(roll < 65 ? OP_RD_SHARED : OP_RD_UNIQUE, core, addr);
+      CORE_S: begin
+        if (roll < 20) return issue(OP_RD_SHARED, core, addr);
+        if (roll < 45) return issue(OP_RD_UNIQUE, core, addr);
+        if (roll < 70) return issue(OP_EVICT_CLEAN, core, addr);
+        line.state = CORE_I;
+        lines[core][addr] = line;
+        return 0;
+      end
+      default: begin
+        if (roll < 30 && !line.dirty) begin
+          line.dirty = 1;
+          lines[core][addr] = line;
+          return 0;
+        end
+        if (roll < 70) return issue(line.dirty ? OP_EVICT_DIRTY : OP_EVICT_CLEAN, core, addr);
+        if (roll < 85) return issue(OP_RD_SHARED, core, addr);
+        return issue(OP_RD_UNIQUE, core, addr);
+      end
+    endcase
+  endfunction
+
+  task automatic random_traffic(logic [39:0] pool[$], int length, int depth, output longint window_lookups,
+                                input int window_start, input int window_end);
+    longint start_sent = 0;
+    window_lookups = 0;
+    for (int n = 0; n < length; n++) begin
+      if (n == window_start) start_sent = sent_lookups;
+      if (n == window_end) window_lookups = sent_lookups - start_sent;
+      for (int l = 0; l < LINKS; l++)
+        for (int tries = 0; tries < 6 && req_queue[l].size() < depth; tries++)
+          void'(random_access(8 * l + pick(8), pool[pick(pool.size())]));
+      @(tick);
+    end
+  endtask
+
+  // ---------------------------------------------------------------- streams
+  // Stream k starts at a[2:0] = 2k and set 64k, all streams share a[16:11],
+  // and each wraps a[10:0] and then steps a[39:17].
+  localparam logic [5:0] STREAM_HASH = 6'b011_010;
+
+  function automatic logic [39:0] stream_line(int k, longint position);
+    longint      low  = (longint'(k) * 64 * 8 + 2 * k + position);
+    logic [22:0] high = 23'(24'h100 * (k + 1) + low / 2048);
+    return {high, STREAM_HASH, 11'(low % 2048)};
+  endfunction
+
+  longint      stream_pos [LINKS];
+  int          bcast_every;
+  int          bcast_tag_next;
+  longint      bcast_sent;
+
+  function automatic logic [39:0] bcast_line(int bank, int index);
+    logic [28:0] tag = 29'h0100_0000 + 29'(index * 4);
+    return line_addr(bank, 8'h40 + bank, tag);
+  endfunction
+
+  function automatic void stream_step(int k);
+    longint      p    = stream_pos[k];
+    int          core = 8 * k + int'(p % 8);
+    logic [39:0] addr = stream_line(k, p);
+    logic [39:0] back = stream_line(k, p - 32);
+    line_t       old  = get_line(core, back);
+    int          roll = pick(100);
+    bit          done = 0;
+
+    // broadcast slot
+    if (bcast_every > 0 && (p % bcast_every) == 0 && int'((p / bcast_every) % LINKS) == k) begin
+      int bank = int'(bank_of(addr));
+      if (issue(OP_RD_SHARED, core, bcast_line(bank, bcast_tag_next))) begin
+        bcast_tag_next++;
+        bcast_sent++;
+        changes_sent++;
+        stream_pos[k]++;
+        return;
+      end
+    end
+
+    if (p >= 32 && holds(core, back) && !old.busy) begin
+      if (roll < 35) begin
+        done = issue(OP_RD_SHARED, core, back);
+        if (done) quiet_sent++;
+      end else if (roll < 43) begin
+        done = issue(old.state == CORE_O && old.dirty ? OP_EVICT_DIRTY : OP_EVICT_CLEAN, core, back);
+        if (done) changes_sent++;
+      end
+    end
+    if (!done) begin
+      done = issue(pick(100) < 75 ? OP_RD_SHARED : OP_RD_UNIQUE, core, addr);
+      if (done) changes_sent++;
+    end
+    if (!done) fail($sformatf("stream %0d: core %0d could not issue at position %0d", k, core, p));
+    stream_pos[k]++;
+  endfunction
+
+  // ---------------------------------------------------------------- power virus
+  // Consecutive requests of a link use complementary address, core, txn and
+  // wdata patterns. Each line is taken with RD_UNIQUE and given back with
+  // EVICT_DIRTY 64 requests later, so every lookup writes its entry.
+  longint      virus_pos [LINKS];
+
+  function automatic logic [39:0] virus_line(int link, int j);
+    bit          odd  = j[0];
+    logic [7:0]  set  = (odd ? 8'hAA : 8'h55) ^ {1'b0, 2'(link), 3'(j / 8), 2'b00};
+    logic [22:0] high = odd ? 23'h2A_AAAA : 23'h55_5555;
+    logic [5:0]  hash = odd ? 6'b101010 : 6'b010101;
+    logic [2:0]  bank = 3'((j + 2 * link) % 8);
+    logic [2:0]  low  = bank ^ hash[2:0] ^ hash[5:3];
+    return {high, hash, set, low};
+  endfunction
+
+  function automatic void virus_step(int link);
+    longint      p     = virus_pos[link];
+    int          j     = int'(p % 64);
+    int          round = int'(p / 64);
+    int          core  = 8 * link + (j[0] ? 7 : 0);
+    logic [39:0] addr  = virus_line(link, j);
+    logic [31:0] wdata = j[0] ? 32'hAAAA_AAAA : 32'h5555_5555;
+    line_t       line  = get_line(core, addr);
+    bit          done;
+
+    if (round % 2 == 0) begin
+      done = issue(OP_RD_UNIQUE, core, addr, wdata);
+    end else begin
+      line.dirty = 1;
+      lines[core][addr] = line;
+      done = holds(core, addr) && issue(OP_EVICT_DIRTY, core, addr, wdata);
+    end
+    if (!done) fail($sformatf("virus: core %0d could not issue for %h at %0d", core, addr, p));
+    virus_pos[link]++;
+  endfunction
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  task automatic start_block();
+    apply_reset(20);
+    wait_credits();
+  endtask
+
+  task automatic test_workload();
+    longint start_sent;
+    longint start_cycle;
+    longint window = 1200;
+    real    rate;
+    real    demand;
+    longint window_changes;
+    longint window_quiet;
+    longint window_bcasts;
+
+    start_block();
+    bcast_every = 0;
+    for (int k = 0; k < LINKS; k++) stream_pos[k] = 0;
+
+    // warm up
+    for (int n = 0; n < 300; n++) begin
+      for (int k = 0; k < LINKS; k++) while (req_queue[k].size() < 3) stream_step(k);
+      @(tick);
+    end
+
+    // steady window
+    start_sent     = sent_lookups;
+    start_cycle    = cycle;
+    window_changes = changes_sent;
+    window_quiet   = quiet_sent;
+    window_bcasts  = bcast_responses;
+    $display("FIGURE window_start_ns %0d", longint'($realtime));
+    for (int n = 0; n < window; n++) begin
+      for (int k = 0; k < LINKS; k++) while (req_queue[k].size() < 3) stream_step(k);
+      @(tick);
+    end
+    $display("FIGURE window_end_ns %0d", longint'($realtime));
+    rate   = real'(sent_lookups - start_sent) / real'(cycle - start_cycle);
+    demand = real'(2 * (changes_sent - window_changes) + (quiet_sent - window_quiet)) /
+             real'((changes_sent - window_changes) + (quiet_sent - window_quiet)) * rate / 8.0;
+    $display("FIGURE lookups_per_cycle %0.3f", rate);
+    $display("FIGURE workload_sram_demand %0.3f", demand);
+    $display("FIGURE workload_credit_stall_cycles %0d", req_stall_cycles);
+    $display("FIGURE workload_bcast_fraction %0.4f",
+             real'(bcast_responses - window_bcasts) / real'(sent_lookups - start_sent));
+    if (rate < 4.0) $display("note: lookups_per_cycle %0.3f is under the goal of 4.0", rate);
+
+    sweep(32);
+    final_checks();
+  endtask
+
+  task automatic test_virus();
+    longint start_sent;
+    longint start_cycle;
+
+    start_block();
+    for (int l = 0; l < LINKS; l++) virus_pos[l] = 0;
+    for (int n = 0; n < 200; n++) begin
+      for (int l = 0; l < LINKS; l++) while (req_queue[l].size() < 3) virus_step(l);
+      @(tick);
+    end
+    start_sent  = sent_lookups;
+    start_cycle = cycle;
+    $display("FIGURE virus_start_ns %0d", longint'($realtime));
+    for (int n = 0; n < 1200; n++) begin
+      for (int l = 0; l < LINKS; l++) while (req_queue[l].size() < 3) virus_step(l);
+      @(tick);
+    end
+    $display("FIGURE virus_end_ns %0d", longint'($realtime));
+    $display("FIGURE virus_lookups_per_cycle %0.3f", real'(sent_lookups - start_sent) / real'(cycle - start_cycle));
+    final_checks();
+  endtask
+
+  task automatic test_latency();
+    logic [39:0] addr;
+    start_block();
+    for (int l = 0; l < LINKS; l++) begin
+      for (int b = 0; b < BANKS; b += 3) begin
+        int owner = 8 * l + 1;
+        int other = 8 * ((l + 1) % LINKS) + 2;
+        addr = line_addr(b, 16 * l + b, 29'h55 + 29'(l));
+
+        // miss, hit, forward and evict, one at a time
+        void'(issue_timed(OP_RD_UNIQUE, owner, addr));
+        drain();
+        cycles(16);
+        void'(issue_timed(OP_RD_SHARED, owner, addr));
+        drain();
+        cycles(16);
+        void'(issue_timed(OP_RD_UNIQUE, other, addr));
+        drain();
+        cycles(16);
+        void'(issue_timed(OP_EVICT_CLEAN, other, addr));
+        drain();
+        cycles(16);
+      end
+    end
+    $display("FIGURE lookup_latency_cycles %0d", max_latency);
+    $display("FIGURE lookup_latency_min_cycles %0d", min_latency);
+    $display("FIGURE snoop_latency_cycles %0d", max_snoop_latency);
+    if (max_latency > 13) fail($sformatf("lookup latency %0d cycles exceeds 13", max_latency));
+    if (max_snoop_latency > 13) fail($sformatf("snoop latency %0d cycles exceeds 13", max_snoop_latency));
+    final_checks();
+  endtask
+
+  task automatic test_random(bit hot);
+    logic [39:0] pool[$];
+    longint      window_lookups;
+
+    start_block();
+    if (hot) begin
+      // few sets, more tags than ways, every region
+      for (int b = 0; b < 2; b++)
+        for (int s = 0; s < 3; s++)
+          for (int t = 0; t < 13; t++)
+            pool.push_back(line_addr(3 * b + 1, 8 * s + 5, 29'h300 + 29'(t)));
+      for (int n = 0; n < 40; n++)
+        pool.push_back(line_addr(pick(8), pick(256), 29'(rnd())));
+    end else begin
+      for (int n = 0; n < 4096; n++)
+        pool.push_back({rnd()[22:0], 6'(rnd()), 11'(rnd())});
+    end
+    random_traffic(pool, 2600, 3, window_lookups, 300, 2300);
+    if (hot)
+      $display("FIGURE hot_lookups_per_cycle %0.3f", real'(window_lookups) / 2000.0);
+    else
+      $display("FIGURE random_lookups_per_cycle %0.3f", real'(window_lookups) / 2000.0);
+    if (hot)
+      $display("FIGURE hot_bcast_fraction %0.4f", real'(bcast_responses) / real'(sent_lookups));
+    else
+      $display("FIGURE random_bcast_fraction %0.4f", real'(bcast_responses) / real'(sent_lookups));
+    sweep(hot ? 200 : 64);
+    final_checks();
+  endtask
+
+  task automatic test_bcast();
+    longint start_sent;
+    longint start_cycle;
+    longint start_bcasts;
+    longint start_stalls;
+
+    start_block();
+
+    // Region 0 of set 0x40 + b in every bank gets one clean drop, so that a
+    // miss there broadcasts. Core 8 * (b % 4) + 7 keeps the dropped line.
+    for (int b = 0; b < BANKS; b++)
+      for (int t = 0; t < 9; t++) begin
+        void'(issue(OP_RD_SHARED, 8 * (b % 4) + 7, line_addr(b, 8'h40 + b, 29'h0200_0000 + 29'(t * 4))));
+        drain();
+      end
+
+    bcast_every    = 8;
+    bcast_tag_next = 0;
+    bcast_sent     = 0;
+    for (int k = 0; k < LINKS; k++) stream_pos[k] = 0;
+    for (int n = 0; n < 300; n++) begin
+      for (int k = 0; k < LINKS; k++) while (req_queue[k].size() < 3) stream_step(k);
+      @(tick);
+    end
+    start_sent   = sent_lookups;
+    start_cycle  = cycle;
+    start_bcasts = bcast_responses;
+    start_stalls = srp_stall_cycles;
+    for (int n = 0; n < 1200; n++) begin
+      for (int k = 0; k < LINKS; k++) while (req_queue[k].size() < 3) stream_step(k);
+      @(tick);
+    end
+    $display("FIGURE bcast_bound_lookups_per_cycle %0.3f", real'(sent_lookups - start_sent) / real'(cycle - start_cycle));
+    $display("FIGURE bcast_fraction %0.4f", real'(bcast_responses - start_bcasts) / real'(sent_lookups - start_sent));
+    $display("FIGURE bcast_srp_stall_cycles %0d", srp_stall_cycles - start_stalls);
+    bcast_every = 0;
+    sweep(48);
+    final_checks();
+  endtask
+
+  task automatic test_backpressure();
+    logic [39:0] pool[$];
+    longint      window_lookups;
+
+    for (int l = 0; l < LINKS; l++) begin
+      rsp_capacity[l] = (l == 2) ? 1 : (l == 3 ? 2 : 15);
+      snp_capacity[l] = (l == 3) ? 1 : (l == 1 ? 2 : 15);
+    end
+    start_block();
+    for (int n = 0; n < 600; n++) pool.push_back(line_addr(pick(8), pick(32), 29'h40 + 29'(pick(12))));
+
+    // long stretches without response or snoop credits, then slow replies
+    for (int phase = 0; phase < 6; phase++) begin
+      for (int l = 0; l < LINKS; l++) begin
+        rsp_withhold[l] = (phase == 1 && l < 2) || (phase == 3);
+        snp_withhold[l] = (phase == 2) || (phase == 3 && l >= 2);
+        rsp_delay[l]    = (phase == 4) ? 20 : 0;
+        snp_delay[l]    = (phase == 4) ? 5 : 0;
+      end
+      for (int c = 0; c < CORES; c++) begin
+        ack_delay[c]   = (phase == 5) ? 40 + pick(40) : 3;
+        reply_delay[c] = (phase == 5) ? 10 + pick(30) : 1;
+      end
+      random_traffic(pool, 350, 3, window_lookups, 0, 350);
+    end
+    for (int l = 0; l < LINKS; l++) begin
+      rsp_withhold[l] = 0;
+      snp_withhold[l] = 0;
+      rsp_delay[l]    = 0;
+      snp_delay[l]    = 0;
+    end
+    $display("FIGURE backpressure_srp_stall_cycles %0d", srp_stall_cycles);
+    sweep(64);
+    final_checks();
+  endtask
+
+  // ---------------------------------------------------------------- reset
+  task automatic test_reset();
+    logic [39:0] pool[$];
+    longint      window_lookups;
+
+    apply_reset(16);
+    wait_credits();
+    $display("FIGURE reset_to_credit_cycles %0d", first_credit_cycle);
+    for (int n = 0; n < 300; n++) pool.push_back(line_addr(pick(8), pick(16), 29'h80 + 29'(pick(10))));
+
+    for (int round = 0; round < 3; round++) begin
+      longint length = 150 + pick(250);
+      random_traffic(pool, int'(length), 3, window_lookups, 0, 1);
+
+      // mid-traffic reset at the minimum length, with requests waiting
+      apply_reset(16);
+      first_credit_cycle = -1;
+      for (int l = 0; l < LINKS; l++) void'(issue(OP_RD_UNIQUE, 8 * l + round, pool[pick(pool.size())]));
+      while (first_credit_cycle < 0) @(tick);
+      $display("reset %0d: first credit %0d cycles after rst_n rose", round, first_credit_cycle);
+      drain();
+    end
+
+    random_traffic(pool, 400, 3, window_lookups, 0, 1);
+    sweep(64);
+    final_checks();
+  endtask
+
+  // ---------------------------------------------------------------- configuration
+  task automatic cfg_expect(int core, logic [3:0] opcode, int target, int regidx, logic [31:0] wdata,
+                            logic [3:0] expect_op, bit check_data, logic [31:0] expect_data);
+    if (!issue_cfg(opcode, core, target, regidx, wdata, expect_op, check_data, expect_data))
+      fail("no free txn for a configuration packet");
+    drain();
+  endtask
+
+  function automatic logic [31:0] cfg_read_value(int core);
+    int t = next_txn[core] == 0 ? 255 : next_txn[core] - 1;
+    return txns[core][t].expect_data;
+  endfunction
+
+  task automatic cfg_read(int core, int target, int regidx, output logic [31:0] value);
+    cfg_expect(core, OP_CFG_READ, target, regidx, 0, RSP_CFG_DATA, 0, 0);
+    value = cfg_read_value(core);
+  endtask
+
+  task automatic send_raw(int core, logic [3:0] opcode, logic [39:0] addr);
+    request_t r;
+    int       t = free_txn(core);
+    r = '{opcode: opcode, core: core, txn: t, addr: addr, target: 0, regidx: 0, wdata: 0,
+          expect_op: RSP_ERROR, check_data: 0, expect_data: 0, timed: 0};
+    txns[core][t] = '{default: 0};
+    txns[core][t].open   = 1;
+    txns[core][t].opcode = opcode;
+    txns[core][t].addr   = addr;
+    txns[core][t].link   = link_of(core);
+    txns[core][t].blocking_tag = -1;
+    open_txns++;
+    req_queue[link_of(core)].push_back(r);
+    drain();
+  endtask
+
+  task automatic test_config();
+    logic [31:0] value;
+    logic [31:0] start_count;
+    logic [39:0] addr;
+    int          bank = 5;
+    longint      busy_seen;
+
+    start_block();
+
+    // identity and scratch
+    cfg_expect(0, OP_CFG_READ, 8, TOP_REG_ID, 0, RSP_CFG_DATA, 1, TOP_ID_VALUE);
+    cfg_expect(9, OP_CFG_WRITE, 8, TOP_REG_SCRATCH, 32'hA5C3_0F96, RSP_CFG_ACK, 0, 0);
+    cfg_expect(18, OP_CFG_READ, 8, TOP_REG_SCRATCH, 0, RSP_CFG_DATA, 1, 32'hA5C3_0F96);
+    cfg_expect(27, OP_CFG_READ, 8, TOP_REG_BIST, 0, RSP_CFG_DATA, 1, 32'h0);
+    for (int b = 0; b < BANKS; b++) begin
+      cfg_expect(8 * (b % 4), OP_CFG_READ, b, BANK_REG_ID, 0, RSP_CFG_DATA, 1, BANK_ID_VALUE);
+      cfg_expect(8 * (b % 4) + 1, OP_CFG_READ, b, BANK_REG_STATUS, 0, RSP_CFG_DATA, 1, 32'h0);
+    end
+
+    // errors
+    cfg_expect(1, OP_CFG_WRITE, 8, TOP_REG_ID, 32'h1, RSP_ERROR, 0, 0);
+    cfg_expect(2, OP_CFG_WRITE, 3, BANK_REG_ID, 32'h1, RSP_ERROR, 0, 0);
+    cfg_expect(3, OP_CFG_WRITE, 3, BANK_REG_LOOKUPS, 32'h1, RSP_ERROR, 0, 0);
+    cfg_expect(4, OP_CFG_READ, 8, 7, 0, RSP_ERROR, 0, 0);
+    cfg_expect(5, OP_CFG_READ, 2, 9, 0, RSP_ERROR, 0, 0);
+    cfg_expect(10, OP_CFG_READ, 9, 0, 0, RSP_ERROR, 0, 0);
+    cfg_expect(11, OP_CFG_WRITE, 15, 1, 32'h1, RSP_ERROR, 0, 0);
+    send_raw(12, 4'd0, line_addr(1, 3, 29'h9));
+    send_raw(13, 4'd6, line_addr(2, 3, 29'h9));
+    send_raw(20, 4'd15, line_addr(7, 3, 29'h9));
+
+    // lookup, broadcast and recall counters of one bank
+    cfg_read(0, bank, BANK_REG_LOOKUPS, start_count);
+    for (int i = 0; i < 5; i++) begin
+      void'(issue(OP_RD_SHARED, 1, line_addr(bank, 20 + i, 29'h11)));
+      drain();
+    end
+    cfg_read(0, bank, BANK_REG_LOOKUPS, value);
+    if (value - start_count != 5) fail($sformatf("bank %0d LOOKUPS rose by %0d for 5 lookups", bank, value - start_count));
+
+    // owned victim and a broadcast in set 30 of the bank
+    for (int i = 0; i < 9; i++) begin
+      void'(issue(OP_RD_UNIQUE, 17, line_addr(bank, 30, 29'h20 + 29'(4 * i))));
+      drain();
+    end
+    cfg_read(0, bank, BANK_REG_RECALLS, value);
+    if (value != 1) fail($sformatf("bank %0d RECALLS is %0d after one owned victim", bank, value));
+    for (int i = 0; i < 9; i++) begin
+      void'(issue(OP_RD_SHARED, 18, line_addr(bank, 31, 29'h20 + 29'(4 * i))));
+      drain();
+    end
+    void'(issue(OP_RD_SHARED, 19, line_addr(bank, 31, 29'h80)));
+    drain();
+    cfg_read(0, bank, BANK_REG_BROADCASTS, value);
+    if (value != 1) fail($sformatf("bank %0d BROADCASTS is %0d after one broadcast", bank, value));
+
+    // BIST start while a recall waits for its writeback
+    ack_delay[17] = 400;
+    void'(issue(OP_RD_UNIQUE, 17, line_addr(bank, 30, 29'h20 + 29'(4 * 9))));
+    cycles(60);
+    cfg_expect(9, OP_CFG_WRITE, bank, BANK_REG_BIST, 32'h1, RSP_CFG_BUSY, 0, 0);
+    cfg_read(9, bank, BANK_REG_STATUS, value);
+    if (value[0]) fail("BIST runs after CFG_BUSY");
+    drain();
+    ack_delay[17] = 3;
+
+    // BIST on the idle bank. The cores drop their lines of the bank first,
+    // since BIST erases the filter.
+    for (int c = 0; c < CORES; c++) begin
+      logic [39:0] gone[$];
+      foreach (lines[c][a])
+        if (int'(bank_of(a)) == bank) gone.push_back(a);
+      foreach (gone[i]) lines[c].delete(gone[i]);
+    end
+    cfg_expect(9, OP_CFG_WRITE, bank, BANK_REG_BIST, 32'h1, RSP_CFG_ACK, 0, 0);
+    addr = line_addr(bank, 31, 29'h20);
+    void'(issue(OP_RD_UNIQUE, 25, addr));
+    busy_seen = -1;
+    for (int poll = 0; poll < 200; poll++) begin
+      cfg_read(16, 8, TOP_REG_BIST, value);
+      if (value[bank]) busy_seen = cycle;
+      if (!value[bank]) break;
+      cycles(20);
+    end
+    if (busy_seen < 0) fail("top BIST_STATUS never showed the bank busy");
+    if (value[bank]) fail("BIST did not finish");
+    if (value[8 + bank]) fail("top BIST_STATUS shows a failure");
+    cfg_read(16, bank, BANK_REG_STATUS, value);
+    if (value[0] || !value[1] || value[2]) fail($sformatf("bank BIST_STATUS %h after BIST, expected done", value));
+    drain();
+    if (txns[25][next_txn[25] == 0 ? 255 : next_txn[25] - 1].snoops != 0 ||
+        txns[25][next_txn[25] == 0 ? 255 : next_txn[25] - 1].bcast)
+      fail("lookup after BIST found a record or a counter, the filter was not erased");
+    $display("BIST: bank %0d busy until cycle %0d", bank, busy_seen);
+
+    // a miss in the region that had a drop must not broadcast after BIST
+    void'(issue(OP_RD_SHARED, 26, line_addr(bank, 31, 29'h180)));
+    drain();
+    if (txns[26][next_txn[26] == 0 ? 255 : next_txn[26] - 1].bcast)
+      fail("region counter survived BIST");
+    sweep(32);
+    final_checks();
+  endtask
+
+  // ==========================================================================
+  // Directed cases
+  // ==========================================================================
+
+  function automatic logic [3:0] op_code(string word);
+    case (word)
+      "rd":    return OP_RD_SHARED;
+      "wr":    return OP_RD_UNIQUE;
+      "ec":    return OP_EVICT_CLEAN;
+      "ed":    return OP_EVICT_DIRTY;
+      default: return 4'd0;
+    endcase
+  endfunction
+
+  // Waits until no transaction, snoop or reply is in flight and the block has
+  // had time to write its last find, then compares the events of the step
+  // with the model.
+  task automatic quiet(string where);
+    int still = 0;
+    int waited = 0;
+    while (still < 24 && waited < 20000) begin
+      @(tick);
+      waited++;
+      still = mesh_idle() ? still + 1 : 0;
+    end
+    if (still < 24) begin
+      fail($sformatf("%s: traffic did not settle", where));
+      report_open();
+    end
+    if (model_checks) compare_model(where);
+    observed.delete();
+    model.predicted.delete();
+  endtask
+
+  function automatic void compare_model(string where);
+    int counts[string];
+    int shown = 0;
+    if (!model.exact) begin
+      fail($sformatf("%s: model lost the order: %s", where, model.lost_reason));
+      return;
+    end
+    foreach (model.predicted[i]) counts[model.predicted[i]] = (counts.exists(model.predicted[i]) ? counts[model.predicted[i]] : 0) + 1;
+    foreach (observed[i]) counts[observed[i]] = (counts.exists(observed[i]) ? counts[observed[i]] : 0) - 1;
+    foreach (counts[key])
+      if (counts[key] != 0) begin
+        if (shown == 0) fail($sformatf("%s: block and model differ", where));
+        if (shown < 12) $display("  %s: %s", counts[key] > 0 ? "expected, not seen" : "seen, not expected", key);
+        shown++;
+      end
+    if (!model.idle()) fail($sformatf("%s: model still has open entries", where));
+  endfunction
+
+  task automatic wait_for(int core, bit for_reply, longint since, string label);
+    int waited;
+    waited = 0;
+    while ((for_reply ? reply_sent_at[core] : snoop_delivered_at[core]) <= since && waited < 5000) begin
+      @(tick);
+      waited++;
+    end
+    if (waited >= 5000) fail($sformatf("timed out waiting for %s", label));
+  endtask
+
+  // Case files hold one command a line. CORE and BANK are decimal, SET and
+  // TAG hex, and a line is named by BANK SET TAG. A request command waits
+  // until the block is quiet and compares the step with the model, while
+  // send only queues the request.
+  //   reset                          reset the block, the mesh and the model
+  //   rd|wr|ec|ed CORE BANK SET TAG  RD_SHARED, RD_UNIQUE, EVICT_CLEAN, EVICT_DIRTY
+  //   send OP CORE BANK SET TAG      queue OP (rd, wr, ec, ed) without waiting
+  //   fill CORE BANK SET TAG N       N RD_SHARED of TAG, TAG+4, ... one at a time
+  //   drop|dirty CORE BANK SET TAG   silent drop of a shared copy, write of an owned one
+  //   wait N | quiet                 N cycles, or until nothing is in flight
+  //   waitsnoop|waitreply CORE       until the core's next snoop or reply
+  //   ackdelay|replydelay CORE N     cycles before the core's recall ACK or broadcast reply
+  //   snpdelay|rspdelay LINK N       cycles the mesh holds each snoop or response
+  //   loose                          stop comparing with the model until reset
+  //   expect counter BANK SET REGION N
+  //   expect record BANK SET TAG STATE VECTOR
+  //   expect victim BANK SET TAG
+  //   cfgwr CORE TARGET REG VALUE ack|busy|error
+  //   cfgrd CORE TARGET REG VALUE value|any|error
+  task automatic run_case(string path);
+    int          fd;
+    string       text;
+    string       word;
+    string       arg;
+    string       where;
+    int          line_number = 0;
+    int          n;
+    int          core;
+    int          bank;
+    int          set;
+    int          value;
+    int          extra;
+    logic [28:0] tag;
+    logic [39:0] addr;
+    logic [31:0] vector;
+
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot open case file %s", path));
+      return;
+    end
+    $display("case %s", path);
+
+    while ($fgets(text, fd)) begin
+      line_number++;
+      where = $sformatf("%s:%0d", path, line_number);
+      word = "";
+      n = $sscanf(text, "%s", word);
+      if (n < 1 || word.len() == 0 || word.substr(0, 0) == "#") continue;
+
+      case (word)
+        "reset": begin
+          for (int c = 0; c < CORES; c++) begin
+            ack_delay[c]   = 3;
+            reply_delay[c] = 1;
+          end
+          for (int l = 0; l < LINKS; l++) begin
+            rsp_delay[l] = 0;
+            snp_delay[l] = 0;
+          end
+          start_block();
+        end
+
+        "rd", "wr", "ec", "ed": begin
+          n = $sscanf(text, "%s %d %d %h %h", word, core, bank, set, tag);
+          addr = line_addr(bank, set, tag);
+          if (n != 5 || !issue(op_code(word), core, addr)) fail($sformatf("%s: cannot issue %s", where, text));
+          quiet(where);
+        end
+
+        "send": begin
+          n = $sscanf(text, "%s %s %d %d %h %h", word, arg, core, bank, set, tag);
+          addr = line_addr(bank, set, tag);
+          if (n != 6 || op_code(arg) == 0 || !issue(op_code(arg), core, addr))
+            fail($sformatf("%s: cannot issue %s", where, text));
+        end
+
+        "fill": begin
+          n = $sscanf(text, "%s %d %d %h %h %d", word, core, bank, set, tag, value);
+          if (n != 6) fail($sformatf("%s: bad fill", where));
+          for (int i = 0; i < value; i++) begin
+            addr = line_addr(bank, set, tag + 29'(4 * i));
+            if (!issue(OP_RD_SHARED, core, addr)) fail($sformatf("%s: cannot issue fill %0d", where, i));
+            quiet(where);
+          end
+        end
+
+        "drop", "dirty": begin
+          line_t line;
+          n = $sscanf(text, "%s %d %d %h %h", word, core, bank, set, tag);
+          addr = line_addr(bank, set, tag);
+          line = get_line(core, addr);
+          if (word == "drop") begin
+            if (line.state != CORE_S) fail($sformatf("%s: core %0d has no shared copy to drop", where, core));
+            line.state = CORE_I;
+          end else begin
+            if (line.state != CORE_O) fail($sformatf("%s: core %0d does not own the line", where, core));
+            line.dirty = 1;
+          end
+          lines[core][addr] = line;
+        end
+
+        "wait": begin
+          void'($sscanf(text, "%s %d", word, value));
+          cycles(value);
+        end
+
+        "quiet": quiet(where);
+
+        "loose": model_checks = 0;
+
+        "waitsnoop", "waitreply": begin
+          longint now = cycle;
+          void'($sscanf(text, "%s %d", word, core));
+          wait_for(core, word == "waitreply", now, where);
+        end
+
+        "ackdelay", "replydelay": begin
+          void'($sscanf(text, "%s %d %d", word, core, value));
+          if (word == "ackdelay") ack_delay[core] = value;
+          else                    reply_delay[core] = value;
+        end
+
+        "snpdelay", "rspdelay": begin
+          void'($sscanf(text, "%s %d %d", word, core, value));
+          if (word == "snpdelay") snp_delay[core] = value;
+          else                    rsp_delay[core] = value;
+        end
+
+        "expect": begin
+          string what;
+          int    got;
+          void'($sscanf(text, "%s %s", word, what));
+          if (!model_checks || !model.exact) begin
+            fail($sformatf("%s: expect needs an exact model", where));
+          end else if (what == "counter") begin
+            n = $sscanf(text, "%s %s %d %h %d %d", word, what, bank, set, extra, value);
+            got = int'(model.counters[bank][set][extra]);
+            if (n != 6 || got != value)
+              fail($sformatf("%s: region counter is %0d, case expects %0d", where, got, value));
+          end else if (what == "record") begin
+            logic [31:0] got_vector;
+            n = $sscanf(text, "%s %s %d %h %h %d %h", word, what, bank, set, tag, value, vector);
+            model.record_of(line_addr(bank, set, tag), got, got_vector);
+            if (n != 7 || got != value || got_vector != vector)
+              fail($sformatf("%s: record is state %0d vector %h, case expects %0d %h", where, got, got_vector,
+                             value, vector));
+          end else if (what == "victim") begin
+            n = $sscanf(text, "%s %s %d %h %h", word, what, bank, set, tag);
+            addr = model.victim_of(line_addr(bank, set, 29'h0));
+            if (n != 5 || addr != line_addr(bank, set, tag))
+              fail($sformatf("%s: next victim is %h, case expects %h", where, addr, line_addr(bank, set, tag)));
+          end else begin
+            fail($sformatf("%s: unknown expectation %s", where, what));
+          end
+        end
+
+        "cfgwr", "cfgrd": begin
+          logic [3:0] expect_op;
+          arg = "";
+          n = $sscanf(text, "%s %d %d %d %h %s", word, core, bank, extra, value, arg);
+          expect_op = arg == "busy" ? RSP_CFG_BUSY : arg == "error" ? RSP_ERROR :
+                      word == "cfgrd" ? RSP_CFG_DATA : RSP_CFG_ACK;
+          if (word == "cfgwr")
+            void'(issue_cfg(OP_CFG_WRITE, core, bank, extra, value, expect_op, 0, 0));
+          else
+            void'(issue_cfg(OP_CFG_READ, core, bank, extra, 0, expect_op, arg == "value", value));
+        end
+
+        default: fail($sformatf("%s: unknown command %s", where, word));
+      endcase
+    end
+    $fclose(fd);
+    quiet({path, ": end"});
+    model_checks = 0;
+    sweep(64);
+    model_checks = directed_mode;
+  endtask
+
+  task automatic test_directed();
+    int    fd;
+    string text;
+    string name;
+    string only;
+    int    count = 0;
+
+    // +case=FILE runs one case of the list
+    only = "";
+    void'($value$plusargs("case=%s", only));
+
+    fd = $fopen("tests/cases/directed.list", "r");
+    if (fd == 0) begin
+      fail("cannot open tests/cases/directed.list");
+      return;
+    end
+    directed_mode = 1;
+    model_checks  = 1;
+    while ($fgets(text, fd)) begin
+      name = "";
+      if ($sscanf(text, "%s", name) < 1 || name.len() == 0 || name.substr(0, 0) == "#") continue;
+      if (only.len() > 0 && only != name) continue;
+      run_case({"tests/cases/", name});
+      count++;
+    end
+    $fclose(fd);
+    if (count == 0) fail("no directed cases listed");
+    $display("directed: %0d cases", count);
+    final_checks();
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    int seed;
+
+    model = new();
+    rst_n     = 0;
+    test_mode = 0;
+    scan_en   = 0;
+    scan_in   = '0;
+    cycle_limit = 60000;
+    init_bench();
+
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    rng_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
+    if (rng_state == 0) rng_state = 1;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    trace_addr = '1;
+    void'($value$plusargs("trace=%h", trace_addr));
+    $display("run %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "workload":     test_workload();
+      "virus":        test_virus();
+      "latency":      test_latency();
+      "random":       test_random(0);
+      "hot":          test_random(1);
+      "bcast":        test_bcast();
+      "directed":     begin cycle_limit = 200000; test_directed(); end
+      "reset":        test_reset();
+      "backpressure": test_backpressure();
+      "config":       test_config();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else             $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+endmodule
