@@ -136,11 +136,14 @@ module lsf_lookup
   end
 
   // Four request credits are owed from reset and go back once the
-  // initialization sweep ends.
+  // initialization sweep ends. Later credits leave in the cycle that their
+  // entry issues, which keeps the loop through the spine registers at six
+  // cycles, so four credits carry a lookup every two cycles with two cycles
+  // of issue wait.
   logic [2:0] credit_owed;
   logic       credit_return;
 
-  assign credit_return = (credit_owed != 3'd0) && !memory_busy;
+  assign credit_return = !memory_busy && (head_issue || (credit_owed != 3'd0));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -208,14 +211,22 @@ module lsf_lookup
   // every operation that can still use them, so B4 and B5 never stall. The
   // checks are made a cycle ahead from flops, counting an issue in the
   // current cycle and no queue draining, so they err on the safe side.
-  logic read_space;
-  logic lookup_space;
-  logic held_space;
-  logic next_read_space;
-  logic next_lookup_space;
-  logic next_held_space;
+  logic       read_space;
+  logic       lookup_space;
+  logic       held_space;
+  logic       next_read_space;
+  logic       next_lookup_space;
+  logic       next_held_space;
+  logic       update_drains;
+  logic [2:0] write_claims;
 
-  assign next_read_space = (3'(update_count) + 3'(b4_writes) + 3'(pending_valid[0]) + 3'(pending_valid[1])) < 3'(UPDATE_ENTRIES - 1);
+  // An update that is certain to issue now frees its entry and blocks every
+  // other issue, so the bound rises by two. Without this the bank idles
+  // behind its own reservation when demand is near one SRAM cycle a cycle.
+  assign update_drains = update_valid && !replay_valid && !find_valid && !memory_busy;
+  assign write_claims = 3'(update_count) + 3'(b4_writes) + 3'(pending_valid[0]) + 3'(pending_valid[1]);
+  assign next_read_space = update_drains ? (write_claims <= 3'(UPDATE_ENTRIES))
+                                         : (write_claims < 3'(UPDATE_ENTRIES - 1));
   assign next_lookup_space = ((4'(rsp_queue_count) + 4'(responses)) < 4'(RSP_QUEUE_ENTRIES - 1))
                           && ((snoops + 5'd4) <= 5'(SNP_QUEUE_ENTRIES));
   assign next_held_space = held_free > (parks + 4'd1);
