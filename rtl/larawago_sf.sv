@@ -70,7 +70,9 @@ module larawago_sf
 
   // ---------------------------------------------------------------- clock and reset
   logic            core_clk;
-  logic            top_rst_n;
+  logic            north_rst_n;
+  logic            router_rst_n;
+  logic            east_rst_n;
   logic [ROWS-1:0] row_rst_n;
 
   lsf_clock_mux u_clock_mux (
@@ -84,9 +86,11 @@ module larawago_sf
     .ROWS (ROWS)
   ) u_reset (
     .clk         (core_clk),
-    .rst_n_async (rst_n),
-    .rst_n       (top_rst_n),
-    .row_rst_n   (row_rst_n)
+    .rst_n_async  (rst_n),
+    .north_rst_n  (north_rst_n),
+    .router_rst_n (router_rst_n),
+    .east_rst_n   (east_rst_n),
+    .row_rst_n    (row_rst_n)
   );
 
   // ---------------------------------------------------------------- link ports
@@ -157,8 +161,7 @@ module larawago_sf
 
   // ---------------------------------------------------------------- request links
   logic                             ready;
-  logic [LINKS-1:0]                 head_valid;
-  logic [LINKS-1:0][3:0]            head_dest;
+  logic [LINKS-1:0][BANKS:0]        head_request;
   logic [LINKS-1:0][SLIM_REQ_W-1:0] head_data;
   logic [LINKS-1:0]                 head_pop;
 
@@ -166,16 +169,15 @@ module larawago_sf
     lsf_link_in #(
       .LINK (2'(l))
     ) u_link_in (
-      .clk        (core_clk),
-      .rst_n      (top_rst_n),
-      .ready      (ready),
-      .req_valid  (req_valid[l]),
-      .req_data   (req_data[l]),
-      .req_credit (req_credit[l]),
-      .head_valid (head_valid[l]),
-      .head_dest  (head_dest[l]),
-      .head_data  (head_data[l]),
-      .head_pop   (head_pop[l])
+      .clk          (core_clk),
+      .rst_n        (north_rst_n),
+      .ready        (ready),
+      .req_valid    (req_valid[l]),
+      .req_data     (req_data[l]),
+      .req_credit   (req_credit[l]),
+      .head_request (head_request[l]),
+      .head_data    (head_data[l]),
+      .head_pop     (head_pop[l])
     );
   end
 
@@ -188,18 +190,17 @@ module larawago_sf
   logic                             config_accept;
 
   lsf_router u_router (
-    .clk         (core_clk),
-    .rst_n       (top_rst_n),
-    .link_valid  (head_valid),
-    .link_dest   (head_dest),
-    .link_data   (head_data),
-    .link_pop    (head_pop),
-    .bank_valid  (route_valid),
-    .bank_data   (route_data),
-    .bank_credit (route_credit),
-    .top_valid   (config_valid),
-    .top_data    (config_data),
-    .top_accept  (config_accept)
+    .clk          (core_clk),
+    .rst_n        (router_rst_n),
+    .link_request (head_request),
+    .link_data    (head_data),
+    .link_pop     (head_pop),
+    .bank_valid   (route_valid),
+    .bank_data    (route_data),
+    .bank_credit  (route_credit),
+    .top_valid    (config_valid),
+    .top_data     (config_data),
+    .top_accept   (config_accept)
   );
 
   // ---------------------------------------------------------------- top registers
@@ -212,7 +213,7 @@ module larawago_sf
 
   lsf_cfg_decoder u_cfg_decoder (
     .clk        (core_clk),
-    .rst_n      (top_rst_n),
+    .rst_n      (router_rst_n),
     .req_valid  (config_valid),
     .req_data   (config_data),
     .req_accept (config_accept),
@@ -232,7 +233,7 @@ module larawago_sf
 
   lsf_rsp_merge u_rsp_merge (
     .clk         (core_clk),
-    .rst_n       (top_rst_n),
+    .rst_n       (north_rst_n),
     .ready       (ready),
     .bank_valid  (merge_valid),
     .bank_data   (merge_data),
@@ -253,7 +254,7 @@ module larawago_sf
 
   lsf_snoop_fanout u_snoop_fanout (
     .clk         (core_clk),
-    .rst_n       (top_rst_n),
+    .rst_n       (east_rst_n),
     .ready       (ready),
     .bank_valid  (fanout_valid),
     .bank_data   (fanout_data),
@@ -270,7 +271,7 @@ module larawago_sf
 
   lsf_srp_route u_srp_route (
     .clk         (core_clk),
-    .rst_n       (top_rst_n),
+    .rst_n       (east_rst_n),
     .ready       (ready),
     .srp_valid   (srp_valid),
     .srp_data    (srp_data),
@@ -299,7 +300,7 @@ module larawago_sf
   for (genvar b = 0; b < BANKS; b++) begin : g_spine
     lsf_spine u_spine (
       .clk             (core_clk),
-      .rst_n           (top_rst_n),
+      .rst_n           (row_rst_n[b / 2]),
       .req_valid_in    (route_valid[b]),
       .req_data_in     (route_data[b]),
       .req_credit_out  (route_credit[b]),

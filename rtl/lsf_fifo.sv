@@ -5,7 +5,8 @@
 module lsf_fifo #(
   parameter int WIDTH  = 8,
   parameter int DEPTH  = 4,
-  parameter bit BYPASS = 1'b1
+  parameter bit BYPASS = 1'b1,
+  parameter int TAG_W  = 0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -14,7 +15,8 @@ module lsf_fifo #(
   output logic             out_valid,
   output logic [WIDTH-1:0] out_data,
   input  logic             pop,
-  output logic             full
+  output logic             full,
+  output logic [(TAG_W > 0 ? TAG_W : 1)-1:0] out_tag
 );
 
   localparam int PTR_W = (DEPTH > 1) ? $clog2(DEPTH) : 1;
@@ -74,6 +76,38 @@ module lsf_fifo #(
         count <= count - 1'b1;
       end
     end
+  end
+
+  // ---------------------------------------------------------------- head tag
+  // The low TAG_W bits of the head and the occupancy are also held in their
+  // own registers, so that an arbiter reading out_tag sees a flop and one
+  // mux, not the read mux and the wide bypass select of the storage.
+  if (TAG_W > 0) begin : g_tag
+    logic [PTR_W-1:0] next_ptr;
+    logic [TAG_W-1:0] head_tag;
+    logic             stored;
+
+    assign next_ptr = (read_ptr == PTR_W'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
+
+    always_ff @(posedge clk) begin
+      if (dequeue) begin
+        head_tag <= (count == CNT_W'(1)) ? in_data[TAG_W-1:0] : entry[next_ptr][TAG_W-1:0];
+      end else if (empty) begin
+        head_tag <= in_data[TAG_W-1:0];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        stored <= 1'b0;
+      end else if (enqueue != dequeue) begin
+        stored <= enqueue || (count != CNT_W'(1));
+      end
+    end
+
+    assign out_tag = (BYPASS && !stored) ? in_data[TAG_W-1:0] : head_tag;
+  end else begin : g_no_tag
+    assign out_tag = '0;
   end
 
 endmodule

@@ -15,8 +15,7 @@ module lsf_link_in
   input  logic [REQ_W-1:0]      req_data,
   output logic                  req_credit,
 
-  output logic                  head_valid,
-  output logic [3:0]            head_dest,
+  output logic [BANKS:0]        head_request,
   output logic [SLIM_REQ_W-1:0] head_data,
   input  logic                  head_pop
 );
@@ -52,41 +51,47 @@ module lsf_link_in
                              : {4'b0, req_data[REQ_ADDR_LO +: ADDR_W]};
 
   // ---------------------------------------------------------------- input register
+  // The destination is kept one-hot and is zero without a request, so that
+  // the router's arbiters read it straight from flops.
   logic              in_valid;
-  logic [3:0]        in_dest;
+  logic [BANKS:0]    in_request;
   logic [BODY_W-1:0] in_body;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_valid <= 1'b0;
+      in_valid   <= 1'b0;
+      in_request <= '0;
     end else begin
-      in_valid <= req_valid;
+      in_valid   <= req_valid;
+      in_request <= req_valid ? (BANKS+1)'(1) << dest : '0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (req_valid) begin
-      in_dest <= dest;
       in_body <= {payload, req_data[REQ_OP_LO +: SLIM_PAYLOAD_LO]};
     end
   end
 
   // ---------------------------------------------------------------- input buffer
   logic [BODY_W-1:0] buffer_body;
+  logic [BANKS:0]    request_unused;
 
   lsf_fifo #(
-    .WIDTH  (4 + BODY_W),
+    .WIDTH  (BODY_W + BANKS + 1),
     .DEPTH  (LINK_CREDITS),
-    .BYPASS (1'b1)
+    .BYPASS (1'b1),
+    .TAG_W  (BANKS + 1)
   ) u_buffer (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (in_valid),
-    .in_data   ({in_dest, in_body}),
-    .out_valid (head_valid),
-    .out_data  ({head_dest, buffer_body}),
+    .in_data   ({in_body, in_request}),
+    .out_valid (),
+    .out_data  ({buffer_body, request_unused}),
     .pop       (head_pop),
-    .full      ()
+    .full      (),
+    .out_tag   (head_request)
   );
 
   assign head_data = {LINK, buffer_body};

@@ -7,7 +7,9 @@ module lsf_reset #(
 ) (
   input  logic            clk,
   input  logic            rst_n_async,
-  output logic            rst_n,
+  output logic            north_rst_n,
+  output logic            router_rst_n,
+  output logic            east_rst_n,
   output logic [ROWS-1:0] row_rst_n
 );
 
@@ -30,11 +32,15 @@ module lsf_reset #(
   // after rst_n rises, or 4 where the first sample is lost, and the banks one
   // edge later.
   //
-  // The row registers are logically identical, and synthesis merges them
-  // unless told to keep them. Each one belongs at its own bank row.
+  // Each region of the die has its own register, so that no single net spans
+  // the die. Row r resets the banks and spine registers of that row. The
+  // registers are logically identical, and synthesis merges them unless told
+  // to keep them.
   always_ff @(posedge clk) begin
-    rst_n     <= rst_n_sync;
-    row_rst_n <= {ROWS{rst_n_sync}};
+    north_rst_n  <= rst_n_sync;
+    router_rst_n <= rst_n_sync;
+    east_rst_n   <= rst_n_sync;
+    row_rst_n    <= {ROWS{rst_n_sync}};
   end
 
 endmodule

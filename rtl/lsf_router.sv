@@ -8,8 +8,7 @@ module lsf_router
   input  logic                                clk,
   input  logic                                rst_n,
 
-  input  logic [LINKS-1:0]                    link_valid,
-  input  logic [LINKS-1:0][3:0]               link_dest,
+  input  logic [LINKS-1:0][BANKS:0]           link_request,
   input  logic [LINKS-1:0][SLIM_REQ_W-1:0]    link_data,
   output logic [LINKS-1:0]                    link_pop,
 
@@ -37,9 +36,9 @@ module lsf_router
     logic [SLIM_REQ_W-1:0] out_data_next;
 
     // ---------------------------------------------------------------- requests
-
+    // Each link offers its head one-hot by destination, straight from flops.
     for (genvar l = 0; l < LINKS; l++) begin : g_link
-      assign request[l] = link_valid[l] && (link_dest[l] == 4'(d));
+      assign request[l] = link_request[l][d];
     end
 
     if (d < BANKS) begin : g_bank

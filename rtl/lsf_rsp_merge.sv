@@ -23,46 +23,70 @@ module lsf_rsp_merge
   input  logic [LINKS-1:0]                 rsp_credit
 );
 
-  // The queue drops the bank field and the top bit, which a bank always sends as 0.
-  localparam int ENTRY_W = BANK_RSP_W - 4;
+  // The queue drops the bank field and the top bit, which a bank always sends
+  // as 0, and keeps the link one-hot below the response.
+  localparam int ENTRY_W = RSP_W - 4;
   localparam int SOURCES = BANKS + 1;
 
-  logic [BANKS-1:0]               head_valid;
-  logic [BANKS-1:0][1:0]          head_link;
+  logic [BANKS-1:0][LINKS-1:0]    head_request;
   logic [SOURCES-1:0][RSP_W-1:0]  head_rsp;
   logic [BANKS-1:0]               pop;
   logic [LINKS-1:0][SOURCES-1:0]  grant;
 
   // ---------------------------------------------------------------- bank queues
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    logic [ENTRY_W-1:0] in_entry;
+    logic [1:0]         link;
+    logic               arrive_valid;
+    logic [LINKS-1:0]   arrive_request;
+    logic [ENTRY_W-1:0] arrive_entry;
     logic [ENTRY_W-1:0] head_entry;
+    logic [LINKS-1:0]   head_unused;
 
-    assign in_entry = {bank_data[b][BANK_RSP_W-1:RSP_TOP_BIT+1],
-                       bank_data[b][RSP_SEQ_LO +: SEQ_W],
-                       bank_data[b][RSP_BANK_LO-1:0]};
+    // The spine register at the bank's row is too far from the link arbiters
+    // for both the wire and the queue logic in one cycle, so every response
+    // is registered again here before it is queued.
+    assign link = bank_data[b][BANK_RSP_W-1 -: 2];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        arrive_valid   <= 1'b0;
+        arrive_request <= '0;
+      end else begin
+        arrive_valid   <= bank_valid[b];
+        arrive_request <= bank_valid[b] ? LINKS'(1) << link : '0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (bank_valid[b]) begin
+        arrive_entry <= {bank_data[b][RSP_W-1:RSP_TOP_BIT+1],
+                         bank_data[b][RSP_SEQ_LO +: SEQ_W],
+                         bank_data[b][RSP_BANK_LO-1:0]};
+      end
+    end
 
     lsf_fifo #(
-      .WIDTH  (ENTRY_W),
+      .WIDTH  (ENTRY_W + LINKS),
       .DEPTH  (TOP_RSP_CREDITS),
-      .BYPASS (1'b1)
+      .BYPASS (1'b1),
+      .TAG_W  (LINKS)
     ) u_queue (
       .clk       (clk),
       .rst_n     (rst_n),
-      .in_valid  (bank_valid[b]),
-      .in_data   (in_entry),
-      .out_valid (head_valid[b]),
-      .out_data  (head_entry),
+      .in_valid  (arrive_valid),
+      .in_data   ({arrive_entry, arrive_request}),
+      .out_valid (),
+      .out_data  ({head_entry, head_unused}),
       .pop       (pop[b]),
-      .full      ()
+      .full      (),
+      .out_tag   (head_request[b])
     );
 
-    assign head_link[b] = head_entry[ENTRY_W-1 -: 2];
-    assign head_rsp[b]  = {head_entry[ENTRY_W-3:RSP_BANK_LO + SEQ_W],
-                           1'b0,
-                           head_entry[RSP_BANK_LO +: SEQ_W],
-                           3'(b),
-                           head_entry[RSP_BANK_LO-1:0]};
+    assign head_rsp[b] = {head_entry[ENTRY_W-1:RSP_BANK_LO + SEQ_W],
+                          1'b0,
+                          head_entry[RSP_BANK_LO +: SEQ_W],
+                          3'(b),
+                          head_entry[RSP_BANK_LO-1:0]};
 
     always_comb begin
       pop[b] = 1'b0;
@@ -92,7 +116,7 @@ module lsf_rsp_merge
     logic [RSP_W-1:0]   send_data;
 
     for (genvar s = 0; s < BANKS; s++) begin : g_source
-      assign request[s] = head_valid[s] && (head_link[s] == 2'(l));
+      assign request[s] = head_request[s][l];
     end
     assign request[BANKS] = top_valid && (top_link == 2'(l));
 

@@ -40,24 +40,26 @@ module lsf_spine
 );
 
   // ---------------------------------------------------------------- request unfold
+  // The request is registered slim and unfolded after the register, so that
+  // the long wire from the router ends at a flop.
+  logic [SLIM_REQ_W-1:0]     slim;
   logic [3:0]                opcode;
   logic                      is_config;
   logic [SLIM_PAYLOAD_W-1:0] payload;
-  logic [REQ_W-1:0]          request;
 
-  assign opcode    = req_data_in[REQ_OP_LO +: 4];
+  assign opcode    = slim[REQ_OP_LO +: 4];
   assign is_config = (opcode == OP_CFG_READ) || (opcode == OP_CFG_WRITE);
-  assign payload   = req_data_in[SLIM_PAYLOAD_LO +: SLIM_PAYLOAD_W];
+  assign payload   = slim[SLIM_PAYLOAD_LO +: SLIM_PAYLOAD_W];
 
   always_comb begin
-    request                      = '0;
-    request[SLIM_PAYLOAD_LO-1:0] = req_data_in[SLIM_PAYLOAD_LO-1:0];
-    request[REQ_LINK_LO +: 2]    = req_data_in[REQ_LINK_LO +: 2];
+    bank_req_data                      = '0;
+    bank_req_data[SLIM_PAYLOAD_LO-1:0] = slim[SLIM_PAYLOAD_LO-1:0];
+    bank_req_data[REQ_LINK_LO +: 2]    = slim[REQ_LINK_LO +: 2];
     if (is_config) begin
-      request[REQ_TARGET_LO +: 12] = payload[11:0];
-      request[REQ_WDATA_LO +: 32]  = payload[12 +: 32];
+      bank_req_data[REQ_TARGET_LO +: 12] = payload[11:0];
+      bank_req_data[REQ_WDATA_LO +: 32]  = payload[12 +: 32];
     end else begin
-      request[REQ_ADDR_LO +: ADDR_W] = payload[ADDR_W-1:0];
+      bank_req_data[REQ_ADDR_LO +: ADDR_W] = payload[ADDR_W-1:0];
     end
   end
 
@@ -91,7 +93,7 @@ module lsf_spine
   // ---------------------------------------------------------------- data registers
   always_ff @(posedge clk) begin
     if (req_valid_in) begin
-      bank_req_data <= request;
+      slim <= req_data_in;
     end
     if (bank_rsp_valid) begin
       rsp_data_out <= bank_rsp_data;

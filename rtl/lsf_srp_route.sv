@@ -74,7 +74,8 @@ module lsf_srp_route
       .out_valid (head_valid[l]),
       .out_data  (head),
       .pop       (pop),
-      .full      ()
+      .full      (),
+      .out_tag   ()
     );
 
     lsf_credit_return #(
@@ -226,7 +227,8 @@ module lsf_srp_route
       .out_valid (head_valid_bank),
       .out_data  (bank_data[b]),
       .pop       (bank_valid[b]),
-      .full      (full)
+      .full      (full),
+      .out_tag   ()
     );
 
     lsf_credit_count #(

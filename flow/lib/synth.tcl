@@ -27,7 +27,13 @@ foreach cell $::kit(synth_dont_use) { lappend dont_use_args -dont_use $cell }
 # Elaboration
 # ---------------------------------------------------------------------------
 
-read_slang -D SYNTHESIS --compat=vcs --ignore-assertions --top $flow(design) {*}$flow(rtl)
+# Parameter overrides are for sizing studies; a design run uses the RTL defaults.
+set parameters {}
+if {[info exists ::env(FLOW_PARAMETERS)]} {
+    foreach setting $::env(FLOW_PARAMETERS) { lappend parameters -G $setting }
+}
+
+read_slang -D SYNTHESIS --compat=vcs --ignore-assertions --top $flow(design) {*}$parameters {*}$flow(rtl)
 
 # slang keeps declaration values as init attributes, which no kit flop holds.
 setattr -unset init
