@@ -1,3 +1,6 @@
 run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit_note
 bank-01,lsf_bank,placed,0.026,0.000,-0.008,0,,3346.3,20641,first full-size placement; ideal clocks; drc not run
 bank-02,lsf_bank,placed,0.052,0.000,-0.008,0,,3380.4,20780,RTL update and channel fix; ideal clocks; drc not run
+top-00,larawago_sf,placed,-4.681,-30769.468,-0.010,,,9208.8,52274,first full-size top on placed-bank views; scan_en free in the flow SDC; check_setup stop and timing-driven placement bypassed; drc not run
+top-01,larawago_sf,placed,-1.229,-1386.819,-0.010,511453,,8930.5,51375,func-mode flow SDC and reset registers kept apart; same bypasses; overflow after 2 global-route iterations; drc not run
+top-02,larawago_sf,placed,-0.472,-562.453,-0.010,445810,,8572.1,52157,timing-driven global placement in func mode; check_setup stop bypassed; overflow after 2 global-route iterations; drc not run

@@ -1,0 +1,202 @@
+# =============================================================================
+# check.tcl : larawago_sf floorplan and scan targets on a placed database
+# =============================================================================
+
+source flow/lib/kit.tcl
+source flow/lib/flow.tcl
+source flow/lib/place.tcl
+set flow(out) $::env(FLOW_OUT)
+source flow/larawago_sf/setup.tcl
+
+kit_read $flow(macros) {SS}
+read_db $::env(CHECK_ODB)
+if {[info exists ::env(FLOW_CASE)]} {
+    puts "applying $::env(FLOW_CASE)"
+    source $::env(FLOW_CASE)
+}
+
+set block    [ord::get_db_block]
+set die      [$block getDieArea]
+set geometry [top_geometry]
+dict with geometry {}
+set failures {}
+
+proc fail {message} {
+    lappend ::failures $message
+    puts "  miss: $message"
+}
+
+# ---------------------------------------------------------------------------
+# Die and channels
+# ---------------------------------------------------------------------------
+
+puts "die and channels"
+if {[$die dx] != $die_w || [$die dy] != $die_h} {
+    fail "die [place_microns [$die dx]] x [place_microns [$die dy]] um, expected [place_microns $die_w] x [place_microns $die_h]"
+}
+foreach width [list $west $spine $east $south $middle $north] {
+    if {$width > [place_dbu $flow(channel)]} {
+        fail "channel of [place_microns $width] um is wider than $flow(channel) um"
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Banks
+# ---------------------------------------------------------------------------
+
+puts "banks"
+set banks [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $flow(bank)} continue
+    regexp {(\d+)\D*$} [$inst getName] -> index
+    dict set banks $index $inst
+}
+if {[dict size $banks] != 8} {
+    fail "[dict size $banks] banks, expected 8"
+}
+dict for {index inst} $banks {
+    set column [expr {$index % 2}]
+    set row    [expr {$index / 2}]
+    set box    [$inst getBBox]
+    set orient [lindex {R0 MY} $column]
+    if {[$inst getOrient] ne $orient} {
+        fail "[$inst getName] is [$inst getOrient], expected $orient"
+    }
+    if {[$box xMin] != [lindex $bank_x $column] || [$box yMin] != [lindex $bank_y $row]} {
+        fail "[$inst getName] at ([place_microns [$box xMin]], [place_microns [$box yMin]]), expected row $row column $column"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        fail "[$inst getName] is not fixed"
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Halos
+# ---------------------------------------------------------------------------
+
+puts "halos"
+set halo_x [place_dbu $flow(halo_x)]
+set halo_y [place_dbu $flow(halo_y)]
+set intruders 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set cell_area [expr {$cell_area + [place_microns [$master getWidth]] * [place_microns [$master getHeight]]}]
+    set box [$inst getBBox]
+    dict for {index bank} $banks {
+        set keep [$bank getBBox]
+        if {[$box xMax] > [$keep xMin] - $halo_x && [$box xMin] < [$keep xMax] + $halo_x &&
+            [$box yMax] > [$keep yMin] - $halo_y && [$box yMin] < [$keep yMax] + $halo_y} {
+            incr intruders
+            if {$intruders <= 5} { fail "[$inst getName] lies in the halo of [$bank getName]" }
+        }
+    }
+}
+if {$intruders > 5} {
+    fail "[expr {$intruders - 5}] more cells in bank halos"
+}
+
+set free [expr {[place_microns [$die dx]] * [place_microns [$die dy]] - 8 * [place_microns $bank_w] * [place_microns $bank_h]}]
+set channel_use [expr {$cell_area / $free}]
+puts [format "  channel utilization %.1f %%" [expr {100 * $channel_use}]]
+if {$channel_use > $flow(density)} {
+    fail [format "channel utilization %.1f %% over %.0f %%" [expr {100 * $channel_use}] [expr {100 * $flow(density)}]]
+}
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+
+puts "pins"
+set die_x [$die xMax]
+set die_y [$die yMax]
+set quarter [expr {$die_x / 4}]
+foreach port [$block getBTerms] {
+    if {[$port getSigType] in {POWER GROUND}} continue
+    set name [$port getName]
+    set pin [lindex [$port getBPins] 0]
+    if {$pin eq ""} {
+        fail "$name is not placed"
+        continue
+    }
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set layer [[[lindex [$pin getBoxes] 0] getTechLayer] getName]
+    if {[string index $layer 1] > [string index $flow(max_layer) 1]} {
+        fail "$name on $layer, above $flow(max_layer)"
+    }
+    if {[regexp {^(req|rsp)(\d)_} $name -> kind link]} {
+        if {[$box yMax] != $die_y || $x < $link * $quarter || $x > ($link + 1) * $quarter} {
+            fail "$name is not on the north edge in quarter $link"
+        }
+    } elseif {[regexp {^(snp|srp)(\d)_} $name -> kind link]} {
+        if {$link == 0} {
+            set low 0
+            set high $south
+        } else {
+            set low  [expr {[lindex $bank_y [expr {$link - 1}]] + $bank_h}]
+            set high [lindex $bank_y $link]
+        }
+        if {[$box xMax] != $die_x || $y < $low || $y > $high} {
+            fail "$name is not on the east edge at horizontal channel $link"
+        }
+    } elseif {$name in {clk scan_clk}} {
+        if {$x > $west || $y > $south} {
+            fail "$name is not at the southwest corner"
+        }
+    } elseif {[$box yMin] != [$die yMin] && [$box xMin] != [$die xMin]} {
+        fail "$name is neither on the south nor on the west edge"
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Scan and cells
+# ---------------------------------------------------------------------------
+
+puts "scan"
+set scan 0
+set plain 0
+set gates_open 0
+set gates 0
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master getType] ne "CORE"} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL $name]} { incr slvt }
+    if {[string match SDFH* $name]} { incr scan; continue }
+    if {[regexp {^(DFF|DHL|DLL|SDFL)} $name]} { incr plain }
+    if {[string match ICG* $name]} {
+        incr gates
+        set se [[$inst findITerm SE] getNet]
+        if {$se ne "NULL" && [$se getName] eq "scan_test_enable"} { incr gates_open }
+    }
+}
+puts "  $scan scan flops, $plain plain registers, $gates_open of $gates clock gates on the test enable"
+if {$scan == 0 || $plain > 0} {
+    fail "$plain registers without scan"
+}
+if {$gates_open != $gates} {
+    fail "[expr {$gates - $gates_open}] clock gates not opened by the test enable"
+}
+puts "  scan chains are stitched by location after placement and are not checked here"
+
+set share [expr {double($slvt) / max(1, $cells)}]
+puts [format "  SLVT share %.1f %% of %d cells" [expr {100 * $share}] $cells]
+if {$share > $flow(slvt_limit)} {
+    fail [format "SLVT share %.1f %% over %.0f %%" [expr {100 * $share}] [expr {100 * $flow(slvt_limit)}]]
+}
+
+# ---------------------------------------------------------------------------
+# Verdict
+# ---------------------------------------------------------------------------
+
+if {[llength $failures]} {
+    puts "CHECK FAIL: [llength $failures] targets missed"
+    exit 1
+}
+puts "CHECK PASS"

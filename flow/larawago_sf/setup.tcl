@@ -1,0 +1,149 @@
+# =============================================================================
+# setup.tcl : larawago_sf flow settings
+# =============================================================================
+
+set flow(design)     larawago_sf
+set flow(sdc)        constraints/larawago_sf.sdc
+set flow(period_ps)  943
+set flow(corners)    {SS FF}
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+# lsf_bank stays a black box that the bank abstract fills, so the bank
+# sources are parsed but never elaborated here.
+set flow(rtl)        [lsort [glob rtl/*.sv]]
+set flow(rtl_first)  rtl/lsf_pkg.sv
+set flow(blackboxes) {lsf_bank}
+set flow(keep)       {lsf_link_in}
+set flow(keep_registers) {lsf_reset}
+set flow(macros)     {}
+set flow(bank_macros) {fakeram_256x64 fakeram7_256x32}
+set flow(gate_min)   8
+
+# ---------------------------------------------------------------------------
+# Bank abstract
+# ---------------------------------------------------------------------------
+
+set flow(bank)       lsf_bank
+set flow(bank_views) build/larawago_sf/bank
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+set flow(channel)    12.0
+set flow(halo_x)     1.08
+set flow(halo_y)     0.54
+set flow(min_layer)  M2
+set flow(max_layer)  M7
+set flow(clock_layer) M4
+
+# Bank b stands in row b / 2, counted from the south edge, and in column
+# b % 2. The west column is R0 and the east column MY, so that both port
+# edges face the spine.
+set flow(orientations) {
+    *bank*0* R0  *bank*1* MY  *bank*2* R0  *bank*3* MY
+    *bank*4* R0  *bank*5* MY  *bank*6* R0  *bank*7* MY
+}
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+
+set flow(pin_hor)    {M4 M6}
+set flow(pin_ver)    M5
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+
+set flow(tap_distance) 25
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+set flow(scan_enable)  scan_en
+set flow(test_mode)    test_mode
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+set flow(density)      0.55
+set flow(slvt_limit)   0.25
+
+# ---------------------------------------------------------------------------
+# Geometry
+# ---------------------------------------------------------------------------
+
+# Die, channels and bank origins in DBU, from the bank abstract's real size.
+# Bank origins sit on the site grid in x and on both the row grid and the M4
+# track grid in y, so that the bank's M4 pins land on the top's tracks. Each
+# channel is the widest under the limit that keeps the next bank on the grid.
+proc top_geometry {} {
+    global flow
+    set db   [ord::get_db]
+    set bank [$db findMaster $flow(bank)]
+    set site [[$db findLib asap7sc7p5t_28_L_1x_220121a] findSite $::kit(site)]
+    if {$bank eq "NULL" || $site eq "NULL"} {
+        flow_fail "bank abstract or site missing"
+    }
+
+    set step_x [$site getWidth]
+    set row_h  [$site getHeight]
+    set step_y $row_h
+    while {$step_y % [place_dbu 0.048]} {
+        incr step_y $row_h
+    }
+
+    set bank_w [$bank getWidth]
+    set bank_h [$bank getHeight]
+    set limit  [place_dbu $flow(channel)]
+
+    set spine  [expr {$limit - ($bank_w + $limit) % $step_x}]
+    set middle [expr {$limit - ($bank_h + $limit) % $step_y}]
+    set west   [expr {$limit / $step_x * $step_x}]
+    set south  [expr {$limit / $step_y * $step_y}]
+    set north  [expr {$limit / $row_h * $row_h}]
+
+    set bank_x [list $west [expr {$west + $bank_w + $spine}]]
+    set bank_y {}
+    for {set row 0} {$row < 4} {incr row} {
+        lappend bank_y [expr {$south + $row * ($bank_h + $middle)}]
+    }
+
+    return [dict create \
+        bank_w $bank_w bank_h $bank_h bank_x $bank_x bank_y $bank_y \
+        west $west spine $spine east $west south $south middle $middle north $north \
+        die_w [expr {2 * $west + 2 * $bank_w + $spine}] \
+        die_h [expr {$south + 4 * $bank_h + 3 * $middle + $north}]]
+}
+
+# ---------------------------------------------------------------------------
+# Bank views
+# ---------------------------------------------------------------------------
+
+# The hardened bank has a LEF abstract and one Liberty view a corner, which
+# kit_read does not read, so the read is extended for this block.
+proc top_read_bank {corners} {
+    global flow
+    read_lef $flow(bank_views)/$flow(bank).lef
+    if {[llength $corners] > 1} {
+        foreach corner $corners {
+            read_liberty -corner [string tolower $corner] $flow(bank_views)/$flow(bank)_$corner.lib
+        }
+    } else {
+        read_liberty $flow(bank_views)/$flow(bank)_$corners.lib
+    }
+}
+
+if {[info commands kit_read] ne "" && [info commands kit_read_cells] eq ""} {
+    rename kit_read kit_read_cells
+    proc kit_read {macros corners} {
+        kit_read_cells $macros $corners
+        top_read_bank $corners
+    }
+}

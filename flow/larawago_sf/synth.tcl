@@ -1,0 +1,111 @@
+# =============================================================================
+# synth.tcl : Yosys synthesis of the top around black-box banks
+# =============================================================================
+
+yosys -import
+source flow/lib/kit.tcl
+source flow/larawago_sf/setup.tcl
+set out $::env(FLOW_OUT)
+file mkdir $out/reports
+
+# ---------------------------------------------------------------------------
+# Libraries
+# ---------------------------------------------------------------------------
+
+set cell_libs [kit_plain [kit_liberty SS] $out/lib]
+set flop_lib  [kit_plain [kit_liberty SS [lindex $::kit(vts) 0]] $out/lib]
+set flop_lib  [lsearch -inline $flop_lib *SEQ*]
+set bank_lib  $flow(bank_views)/lsf_bank_SS.lib
+
+foreach lib $cell_libs { read_liberty -lib $lib }
+read_liberty -lib $bank_lib
+
+# The bank's memory wrappers name the kit macros, which must be known to
+# parse them even though the bank is never elaborated.
+foreach macro $flow(bank_macros) { read_liberty -lib [kit_macro_lib $macro] }
+
+set liberty_args {}
+foreach lib $cell_libs { lappend liberty_args -liberty $lib }
+set dont_use_args {}
+foreach cell $::kit(synth_dont_use) { lappend dont_use_args -dont_use $cell }
+
+# ---------------------------------------------------------------------------
+# Elaboration
+# ---------------------------------------------------------------------------
+
+# The bank's own module is left out, so that the Liberty view read above
+# stands for it. Slang copies the module's parameters and even its genvars
+# onto a blackboxed instance, which hierarchy then refuses.
+set sources {}
+foreach file [concat $flow(rtl_first) [lsearch -all -inline -not -exact $flow(rtl) $flow(rtl_first)]] {
+    if {[file rootname [file tail $file]] ni $flow(blackboxes)} { lappend sources $file }
+}
+read_slang -D SYNTHESIS --compat=vcs --ignore-assertions --keep-hierarchy \
+    --top $flow(design) {*}$sources
+setattr -unset init
+hierarchy -check -top $flow(design)
+
+# Each link's input logic stays a module of its own, so that its cells keep
+# the link's instance name in the placed database.
+foreach module $flow(keep) {
+    setattr -mod -set keep_hierarchy 1 $module $module\$*
+}
+
+# The reset distribution registers are logically equal, and each one belongs
+# at its own bank row. They are split into single bits and kept, because
+# opt_dff narrows a kept multi-bit register to one bit.
+yosys proc
+foreach module $flow(keep_registers) {
+    simplemap $module*/t:\$dff
+    setattr -set keep 1 $module*/t:\$_DFF_*
+}
+
+# ---------------------------------------------------------------------------
+# Generic synthesis
+# ---------------------------------------------------------------------------
+
+synth -flatten -top $flow(design) -noabc \
+    -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+chformal -remove
+delete t:\$print
+yosys rename -wire
+opt -purge
+
+# ---------------------------------------------------------------------------
+# Clock gates and flops
+# ---------------------------------------------------------------------------
+
+# SE is tied low here and moved to the test enable by the scan step.
+clockgate -pos $::kit(icg) ENA:CLK:GCLK -tie_lo SE -min_net_size $flow(gate_min)
+
+dfflibmap -liberty $flop_lib {*}$dont_use_args
+opt
+setundef -zero
+
+# ---------------------------------------------------------------------------
+# Logic mapping
+# ---------------------------------------------------------------------------
+
+set constraints [open $out/abc.constr w]
+puts $constraints "set_driving_cell [lindex $::kit(buffer) 0]"
+puts $constraints "set_load 3.898"
+close $constraints
+
+abc -script $::env(FLOW_HOME)/scripts/abc_speed.script \
+    {*}$liberty_args {*}$dont_use_args \
+    -constr $out/abc.constr -D $flow(period_ps)
+
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$::kit(tie_hi) -locell {*}$::kit(tie_lo)
+insbuf -buf {*}$::kit(buffer)
+
+# ---------------------------------------------------------------------------
+# Reports and netlist
+# ---------------------------------------------------------------------------
+
+tee -o $out/reports/synth_check.txt check -mapped
+check -assert -mapped
+tee -o $out/reports/synth_stat.txt stat {*}$liberty_args -liberty $bank_lib
+write_verilog -noattr -noexpr -nohex -nodec $out/synth.v.part
+file rename -force $out/synth.v.part $out/synth.v

@@ -1,0 +1,138 @@
+# =============================================================================
+# flow_top.mk : larawago_sf synthesis, floorplan and placement
+# =============================================================================
+
+TOP_CORES  := 4
+TOP_OUT    ?= $(BUILD)/larawago_sf
+TOP_VIEWS  := $(TOP_OUT)/bank
+BANK_ODB   ?= $(BUILD)/lsf_bank/placed.odb
+TOP_ENV     = FLOW_BLOCK=larawago_sf NUM_CORES=$(TOP_CORES) TMPDIR=/tmp QT_QPA_PLATFORM=offscreen
+TOP_RUN     = $(TOP_ENV) FLOW_OUT=$(TOP_OUT)
+TOP_ROAD    = openroad -no_init -no_splash -threads $(TOP_CORES) -exit
+
+# ------------------------------------------------------------------ stage inputs
+# A stage reruns when the content of its inputs or of an earlier stage's
+# inputs changes. Each .sig file holds that hash and is rewritten only when
+# the hash differs. The bank views count as inputs of synthesis and floorplan.
+TOP_LIB := flow/lib/kit.tcl flow/lib/flow.tcl flow/lib/place.tcl flow/lib/scan.tcl \
+           flow/lib/report.tcl flow/lib/stage.tcl flow/larawago_sf/setup.tcl
+TOP_BANK_VIEWS := $(TOP_VIEWS)/lsf_bank.lef $(TOP_VIEWS)/lsf_bank_SS.lib $(TOP_VIEWS)/lsf_bank_FF.lib
+
+top_inputs_synth     := flow/larawago_sf/synth.tcl flow/lib/kit.tcl flow/larawago_sf/setup.tcl \
+                        $(sort $(wildcard rtl/*.sv)) $(TOP_VIEWS)/lsf_bank_SS.lib
+top_inputs_floorplan := $(TOP_LIB) $(TOP_BANK_VIEWS) flow/larawago_sf/floorplan.tcl constraints/larawago_sf.sdc
+top_inputs_macros    := $(TOP_LIB) flow/larawago_sf/macros.tcl
+top_inputs_pdn       := $(TOP_LIB) flow/larawago_sf/pdn.tcl
+top_inputs_scan      := $(TOP_LIB)
+top_inputs_gplace    := $(TOP_LIB) constraints/larawago_sf.sdc
+top_inputs_placed    := $(TOP_LIB)
+top_inputs_timing    := $(TOP_LIB)
+top_inputs_channels  := $(TOP_LIB) flow/larawago_sf/channels.tcl
+
+define top_signature
+$$(TOP_OUT)/$(1).sig: $(if $(2),$$(TOP_OUT)/$(2).sig) top-force | $$(TOP_BANK_VIEWS)
+	@mkdir -p $$(@D)
+	@set -o pipefail; cat $(if $(2),$$(TOP_OUT)/$(2).sig) $$(top_inputs_$(1)) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "larawago_sf $(1): inputs changed"; fi
+endef
+
+$(eval $(call top_signature,synth,))
+$(eval $(call top_signature,floorplan,synth))
+$(eval $(call top_signature,macros,floorplan))
+$(eval $(call top_signature,pdn,macros))
+$(eval $(call top_signature,scan,pdn))
+$(eval $(call top_signature,gplace,scan))
+$(eval $(call top_signature,placed,gplace))
+$(eval $(call top_signature,timing,placed))
+$(eval $(call top_signature,channels,placed))
+
+.PHONY: top-force
+top-force:
+
+$(TOP_BANK_VIEWS):
+	@echo "larawago_sf: bank views missing in $(TOP_VIEWS), run 'make top-abstract'"
+	@false
+
+# ------------------------------------------------------------------ bank abstract
+# The views are written from a copy of the placed bank, one session a corner,
+# because with several corners loaded every view gets the slow corner's
+# clock-to-output.
+.PHONY: top-abstract
+top-abstract:
+	@mkdir -p $(TOP_VIEWS) $(TOP_OUT)/logs
+	cp $(BANK_ODB) $(TOP_VIEWS)/lsf_bank_placed.odb
+	for corner in SS TT FF; do \
+	    $(TOP_RUN) BANK_ODB=$(TOP_VIEWS)/lsf_bank_placed.odb ABSTRACT_CORNER=$$corner \
+	        $(TOP_ROAD) flow/larawago_sf/abstract.tcl > $(TOP_OUT)/logs/abstract_$$corner.log 2>&1 \
+	        || { tail -20 $(TOP_OUT)/logs/abstract_$$corner.log; exit 1; }; \
+	done
+	@grep -h "^abstract:" $(TOP_OUT)/logs/abstract_*.log
+
+# ------------------------------------------------------------------ synthesis
+$(TOP_OUT)/synth.v: $(TOP_OUT)/synth.sig
+	@mkdir -p $(TOP_OUT)/logs $(TOP_OUT)/reports
+	$(TOP_RUN) yosys -c flow/larawago_sf/synth.tcl > $(TOP_OUT)/logs/synth.log 2>&1 \
+	    || { tail -20 $(TOP_OUT)/logs/synth.log; exit 1; }
+	@grep -A1 "Chip area for module '.larawago_sf'" $(TOP_OUT)/reports/synth_stat.txt | head -2
+
+# ------------------------------------------------------------------ OpenROAD stages
+# Each stage reads the database of the one before and writes its own. The
+# stage called place writes placed.odb.
+define top_stage
+$$(TOP_OUT)/$(1).odb: $$(TOP_OUT)/$(1).sig | $(2)
+	@mkdir -p $$(TOP_OUT)/logs
+	$$(TOP_RUN) FLOW_STAGE=$(3) $$(TOP_ROAD) flow/lib/stage.tcl > $$(TOP_OUT)/logs/$(1).log 2>&1 \
+	    || { grep -v STA-1212 $$(TOP_OUT)/logs/$(1).log | tail -20; exit 1; }
+	@grep -h "^floorplan:\|^macros:\|^pins:\|^scan:\|^supply:\|^constraints:\|setup_wns\|_share\|^utilization" \
+	    $$(TOP_OUT)/logs/$(1).log || true
+endef
+
+$(eval $(call top_stage,floorplan,$$(TOP_OUT)/synth.v,floorplan))
+$(eval $(call top_stage,macros,$$(TOP_OUT)/floorplan.odb,macros))
+$(eval $(call top_stage,pdn,$$(TOP_OUT)/macros.odb,pdn))
+$(eval $(call top_stage,scan,$$(TOP_OUT)/pdn.odb,scan))
+$(eval $(call top_stage,gplace,$$(TOP_OUT)/scan.odb,gplace))
+$(eval $(call top_stage,placed,$$(TOP_OUT)/gplace.odb,place))
+
+$(TOP_OUT)/reports/timing_summary.rpt: $(TOP_OUT)/timing.sig | $(TOP_OUT)/placed.odb
+	$(TOP_RUN) FLOW_STAGE=timing $(TOP_ROAD) flow/lib/stage.tcl > $(TOP_OUT)/logs/timing.log 2>&1 \
+	    || { grep -v STA-1212 $(TOP_OUT)/logs/timing.log | tail -20; exit 1; }
+	@cat $@
+
+# The north channel's track use after a global route of the placed top
+$(TOP_OUT)/reports/north_channel.rpt: $(TOP_OUT)/channels.sig | $(TOP_OUT)/placed.odb
+	$(TOP_RUN) $(TOP_ROAD) flow/larawago_sf/channels.tcl > $(TOP_OUT)/logs/channels.log 2>&1 \
+	    || { grep -v STA-1212 $(TOP_OUT)/logs/channels.log | tail -20; exit 1; }
+	@cat $@
+
+# ------------------------------------------------------------------ targets
+.PHONY: top-synth top-floorplan top-scan top-gplace top-place top-timing top-channels
+.PHONY: top-picture top-check top-check-bad
+
+top-synth:     $(TOP_OUT)/synth.v
+top-floorplan: $(TOP_OUT)/pdn.odb
+top-scan:      $(TOP_OUT)/scan.odb
+top-gplace:    $(TOP_OUT)/gplace.odb
+top-place:     $(TOP_OUT)/placed.odb
+top-timing:    $(TOP_OUT)/reports/timing_summary.rpt
+top-channels:  $(TOP_OUT)/reports/north_channel.rpt
+
+top-picture: top-timing
+	cp $(TOP_OUT)/placed.png runs/larawago_sf_placed.png
+
+top-check: top-place top-check-bad
+	$(TOP_RUN) CHECK_ODB=$(TOP_OUT)/placed.odb $(TOP_ROAD) flow/larawago_sf/check.tcl
+
+# The bad case turns one bank away from the spine after the database is read,
+# and the check must refuse it with the expected report.
+top-check-bad: top-place
+	@if $(TOP_RUN) CHECK_ODB=$(TOP_OUT)/placed.odb FLOW_CASE=tests/cases/top_rotated_bank.tcl \
+	    $(TOP_ROAD) flow/larawago_sf/check.tcl > $(TOP_OUT)/logs/check_bad.log 2>&1; then \
+	    echo "top-check-bad: the check passed a bad floorplan"; exit 1; fi
+	@expected=$$(sed -n 's/^# expect: //p' tests/cases/top_rotated_bank.tcl); \
+	test -n "$$expected" || { echo "top-check-bad: the case names no expected report"; exit 1; }; \
+	missed=0; while read -r line; do \
+	    grep -q -- "$$line" $(TOP_OUT)/logs/check_bad.log \
+	        || { echo "top-check-bad: not reported: $$line"; missed=1; }; \
+	done <<< "$$expected"; test $$missed -eq 0
+	@echo "top-check-bad: every planted fault reported"
