@@ -63,6 +63,7 @@
       "+test=directed",
       "+test=reset +seed=3",
       "+test=backpressure +seed=4",
+      "+test=backpressure +seed=11",
       "+test=config",
       "+test=hot +seed=2",
       "+test=hot +seed=5"

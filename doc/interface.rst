@@ -510,6 +510,12 @@ rules below, which the block cannot check.
 
 - A core accepts every snoop that the mesh end delivers, and answers a snoop
   from its current state without waiting for its own outstanding request.
+- The one exception is a forwarding snoop (``SNP_FWD_SHARED`` or
+  ``SNP_FWD_INV``) to a core that holds a unique grant and is still
+  collecting the acknowledgements of that grant. It is answered once those
+  acknowledgements have arrived, so that no sharer keeps a copy after the
+  line has been forwarded. This wait cannot deadlock, because acknowledgements
+  to ``SNP_INV`` and ``SNP_BCAST_INV`` never wait.
 - An ``SNP_INV`` or ``SNP_BCAST_INV`` that arrives while the data of a
   granted read is still on its way invalidates that data: the core uses it
   once and does not keep it.

@@ -11,7 +11,7 @@ BENCH_RTL   := $(BENCH_PKGS) $(filter-out $(BENCH_PKGS),$(sort $(wildcard rtl/*.
 BENCH_MODELS:= $(sort $(wildcard tests/models/*.sv))
 BENCH_TB    := tb/lsf_ref_model.sv tb/larawago_sf_tb.sv
 
-# One entry per run, separated by commas. +period_ns is added last.
+# One entry per run, separated by commas. BENCH_ARGS is added last.
 BENCH_RUNS  := +test=workload, \
                +test=virus, \
                +test=latency, \
@@ -20,34 +20,36 @@ BENCH_RUNS  := +test=workload, \
                +test=directed, \
                +test=reset +seed=3, \
                +test=backpressure +seed=4, \
+               +test=backpressure +seed=11, \
                +test=config, \
                +test=hot +seed=2, \
                +test=hot +seed=5
 
-BENCH_PERIOD := +period_ns=0.943
+BENCH_ARGS  := +period_ns=0.943 +verilator+seed+1 +verilator+quiet
 
 # ------------------------------------------------------------------ build
 .PHONY: bench bench-build
 
 bench-build: $(BENCH_BIN)
 
-$(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)
+$(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) mk/bench.mk
 	@mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal --timescale 1ns/1ps \
-	    --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal --timescale 1ns/1ps -DFUNCTIONAL \
+	    --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
 	    --top-module larawago_sf_tb --Mdir $(BENCH_DIR)/obj \
 	    $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) > $(BENCH_DIR)/build.log 2>&1 \
 	    || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
 
 # ------------------------------------------------------------------ runs
-# A run passes when its last line before the simulator's closing report is
-# BENCH PASS.
+# A run passes when no line reads BENCH FAIL and its last line before the
+# simulator's own $finish line is BENCH PASS. The closing report is turned
+# off by +verilator+quiet and stripped as well, in case it appears.
 bench: $(BENCH_BIN)
 	@rm -f $(BENCH_DIR)/test-*.log; failed=0; start=$$(date +%s.%N); runs='$(BENCH_RUNS)'; \
 	IFS=','; for run in $$runs; do \
 	    run=$$(echo $$run | xargs); \
 	    name=$$(echo "$$run" | tr -d '+' | tr ' =' '_-'); \
-	    IFS=' '; $(BENCH_BIN) $$run $(BENCH_PERIOD) > $(BENCH_DIR)/$$name.log 2>&1; IFS=','; \
+	    IFS=' '; $(BENCH_BIN) $$run $(BENCH_ARGS) > $(BENCH_DIR)/$$name.log 2>&1; IFS=','; \
 	    last=$$(sed '/^- .*Verilog \$$finish\|^- S i m u l a t i o n/,$$d' $(BENCH_DIR)/$$name.log | tail -n 1); \
 	    if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(BENCH_DIR)/$$name.log; then \
 	        failed=$$((failed + 1)); \

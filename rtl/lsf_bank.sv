@@ -6,7 +6,7 @@ module lsf_bank
   import lsf_pkg::*;
   import lsf_bank_pkg::*;
 #(
-  parameter int RECALL_ENTRIES = 16
+  parameter int RECALL_ENTRIES = 12
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

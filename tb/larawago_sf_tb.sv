@@ -112,7 +112,7 @@ module larawago_sf_tb;
     int          seq;
     int          snoops_arrived;
     int          snoops_seen;
-    int          forwards_waiting;
+    int          bcast_messages;
     int          bcast_seen;
     bit          bcast_bound;
     int          blocking_tag;
@@ -129,14 +129,6 @@ module larawago_sf_tb;
     bit          granted;
     longint      grant_index;
   } line_t;
-
-  typedef struct {
-    int          requester;
-    int          txn;
-    int          target;
-    logic [39:0] addr;
-    logic [3:0]  opcode;
-  } forward_t;
 
   typedef struct {
     logic [63:0] data;
@@ -169,6 +161,13 @@ module larawago_sf_tb;
   localparam logic [1:0] CORE_O = 2'd2;
 
   lsf_ref_model model;
+
+  // Loops of the bench run to these counts rather than to the package sizes,
+  // which the simulator would unroll into every inlined copy of a function.
+  // The main process cannot be split, and it then grows past 30 MB of C++.
+  int          core_count;
+  int          link_count;
+  int          bank_count;
 
   // test control
   string       test_name;
@@ -215,7 +214,6 @@ module larawago_sf_tb;
   txn_t        txns        [CORES][256];
   int          next_txn    [CORES];
   int          open_txns;
-  forward_t    deferred[$];
   open_entry_t opens[int];
   int          open_count[logic [39:0]];
   int          open_serials;
@@ -330,7 +328,7 @@ module larawago_sf_tb;
   // ==========================================================================
 
   function automatic void clear_mesh();
-    for (int l = 0; l < LINKS; l++) begin
+    for (int l = 0; l < link_count; l++) begin
       req_queue[l].delete();
       rsp_buffer[l].delete();
       snp_buffer[l].delete();
@@ -341,19 +339,18 @@ module larawago_sf_tb;
       snp_block_credits[l] = 0;
       rsp_owed[l]          = rsp_capacity[l];
       snp_owed[l]          = snp_capacity[l];
-      for (int b = 0; b < BANKS; b++) begin
+      for (int b = 0; b < bank_count; b++) begin
         last_seq[l][b]   = 0;
         formed_seq[l][b] = 0;
         delivered[l][b]  = 0;
       end
     end
-    for (int c = 0; c < CORES; c++) begin
+    for (int c = 0; c < core_count; c++) begin
       lines[c].delete();
       for (int t = 0; t < 256; t++) txns[c][t] = '{default: 0};
       next_txn[c] = 0;
     end
     open_txns = 0;
-    deferred.delete();
     opens.delete();
     open_count.delete();
     observed.delete();
@@ -381,7 +378,7 @@ module larawago_sf_tb;
     changes_sent       = 0;
     quiet_sent         = 0;
     directed_mode      = 0;
-    for (int l = 0; l < LINKS; l++) begin
+    for (int l = 0; l < link_count; l++) begin
       rsp_capacity[l] = 15;
       snp_capacity[l] = 15;
       rsp_withhold[l] = 0;
@@ -396,7 +393,7 @@ module larawago_sf_tb;
       srp_valid[l]    = 0;
       srp_data[l]     = '0;
     end
-    for (int c = 0; c < CORES; c++) begin
+    for (int c = 0; c < core_count; c++) begin
       ack_delay[c]          = 3;
       reply_delay[c]        = 1;
       snoop_delivered_at[c] = -1;
@@ -498,10 +495,11 @@ module larawago_sf_tb;
   //    reserved bits, snoop count and broadcast flag against the snoops seen
   //  - credits on every channel, in both directions, and none during reset or
   //    before the initialization sweep could have ended
-  //  - snoops: fields, target cores that asked for the line since reset, and
-  //    a directed snoop or broadcast for an open transaction of the line
-  //  - no response to a lookup sent after a recall or broadcast of its line
-  //    was seen, before the last reply of that entry has left the mesh
+  //  - snoops: fields, target cores that asked for the line since reset, a
+  //    directed snoop or broadcast for an open transaction of the line, and
+  //    fewer than 32 later responses of the bank on the link ahead of it
+  //  - no response to a lookup sent after a recall, FWD_SHARED or broadcast of
+  //    its line was seen, before the last reply of that entry has left the mesh
   //  - coherence at the cores: when a unique grant and all snoops of its
   //    transaction have been delivered, no other core still holds the line
   //  - at the end of a run, a RD_UNIQUE to a sample of held lines from a core
@@ -511,8 +509,7 @@ module larawago_sf_tb;
   // The scoreboard does not check:
   //  - outcomes under concurrent traffic, where the order at the bank is free
   //    (only the coherence rules above and the order-free fields hold there)
-  //  - line data, which the messages do not carry, and so a shared grant
-  //    against an owner that a FWD_SHARED has not yet reached
+  //  - line data, which the messages do not carry
   //  - the recall entry number and broadcast entry number chosen by a bank
   //  - the BIST fault detection, since the memory models cannot inject faults
   //  - scan shifting, which has its own simulation
@@ -533,81 +530,38 @@ module larawago_sf_tb;
     lines[core][addr] = line;
   endfunction
 
-  // A shared grant is not checked against the owner. A FWD_SHARED formed
-  // before it may still be on its way to the owner, and the data path that
-  // orders the two lies outside the filter.
   function automatic void check_coherence(int core, int t);
     logic [39:0] addr = txns[core][t].addr;
-    if (txns[core][t].rsp_op != RSP_GRANT_UNIQUE) return;
-    for (int c = 0; c < CORES; c++)
+    if (get_line(core, addr).state != CORE_O) return;
+    for (int c = 0; c < core_count; c++)
       if (c != core && holds(c, addr))
         fail($sformatf("core %0d still holds %h when core %0d completes its unique grant (txn %0d)",
                        c, addr, core, t));
   endfunction
 
-  // A shared grant without snoops reads a line that a FWD_SHARED of another
-  // open RD_SHARED may still be taking from its owner. It completes only
-  // once no such forward is outstanding, since its data would come after it.
-  function automatic bit forward_outstanding(int core, logic [39:0] addr);
-    for (int c = 0; c < CORES; c++) begin
-      line_t line;
-      txn_t  y;
-      if (c == core || !lines[c].exists(addr)) continue;
-      line = lines[c][addr];
-      if (!line.busy) continue;
-      y = txns[c][line.txn];
-      if (!y.open || !y.sent || y.opcode != OP_RD_SHARED) continue;
-      if (!y.rsp_arrived) return 1;
-      if (y.rsp_op == RSP_GRANT_SHARED && y.snoops > 0 && (y.snoops_seen < y.snoops || y.forwards_waiting > 0))
-        return 1;
-    end
-    return 0;
-  endfunction
-
-  function automatic void retry_line(logic [39:0] addr);
-    for (int c = 0; c < CORES; c++)
-      if (lines[c].exists(addr) && lines[c][addr].busy) try_complete(c, lines[c][addr].txn);
-  endfunction
-
+  // A transaction completes once its response and every message it waits for
+  // have been delivered. The requester of a shared grant with bcast waits for
+  // nothing, but stays open until all four broadcast snoops have reached the
+  // mesh, so that they can still be matched to it.
   function automatic void try_complete(int core, int t);
-    txn_t     x;
-    line_t    line;
-    forward_t still[$];
+    txn_t  x;
+    line_t line;
 
     x = txns[core][t];
     if (!x.open || !x.rsp_delivered) return;
-    if (x.snoops_seen < x.snoops || x.forwards_waiting > 0) return;
-    if (x.bcast && x.bcast_seen < CORES) return;
-    if (x.rsp_op == RSP_GRANT_SHARED && x.snoops == 0 && forward_outstanding(core, x.addr)) return;
+    if (x.snoops_seen < x.snoops) return;
+    if (x.bcast && x.bcast_messages < LINKS) return;
+    if (x.bcast && x.rsp_op == RSP_GRANT_UNIQUE && x.bcast_seen < CORES - 1) return;
 
     txns[core][t].open = 0;
     open_txns--;
-    if (x.is_cfg) return;
+    if (x.is_cfg || !is_lookup(x.opcode)) return;
 
     line = get_line(core, x.addr);
     line.busy    = 0;
     line.pending = 0;
     lines[core][x.addr] = line;
-    if (x.opcode == OP_RD_SHARED || x.opcode == OP_RD_UNIQUE) check_coherence(core, t);
-
-    // deferred forwards
-    foreach (deferred[i]) begin
-      forward_t f = deferred[i];
-      if (f.target == core && f.addr == x.addr) begin
-        apply_forward(core, x.addr, f.opcode);
-        txns[f.requester][f.txn].forwards_waiting--;
-      end else begin
-        still.push_back(f);
-      end
-    end
-    if (still.size() != deferred.size()) begin
-      forward_t done[$];
-      foreach (deferred[i])
-        if (deferred[i].target == core && deferred[i].addr == x.addr) done.push_back(deferred[i]);
-      deferred = still;
-      foreach (done[i]) try_complete(done[i].requester, done[i].txn);
-    end
-    retry_line(x.addr);
+    if (x.opcode inside {OP_RD_SHARED, OP_RD_UNIQUE}) check_coherence(core, t);
   endfunction
 
   // ==========================================================================
@@ -712,7 +666,6 @@ module larawago_sf_tb;
     txns[core][t].bcast       = bcast;
     txns[core][t].seq         = seq;
     if (bcast) bcast_responses++;
-    retry_line(x.addr);
     if (directed_mode)
       observed.push_back($sformatf("response core %0d txn %0d opcode %0d snoops %0d bcast %0d",
                                    core, t, opcode, snoops, bcast));
@@ -757,7 +710,7 @@ module larawago_sf_tb;
     if (txns[core][t].open && txns[core][t].addr == addr && txns[core][t].sent &&
         txns[core][t].opcode inside {OP_RD_SHARED, OP_RD_UNIQUE} && !txns[core][t].bcast_bound)
       return core * 256 + t;
-    for (int c = 0; c < CORES; c++)
+    for (int c = 0; c < core_count; c++)
       for (int k = 0; k < 256; k++)
         if (txns[c][k].open && txns[c][k].sent && txns[c][k].addr == addr && !txns[c][k].bcast_bound &&
             txns[c][k].opcode inside {OP_RD_SHARED, OP_RD_UNIQUE} &&
@@ -773,6 +726,8 @@ module larawago_sf_tb;
     logic [39:0] addr   = d[59:20];
     int          core   = int'(d[64:60]);
     int          t      = int'(d[72:65]);
+    int          bank   = int'(d[19:17]);
+    int          lag    = (formed_seq[link][bank] - int'(d[78:73]) + 64) % 64;
     logic [31:0] targets;
 
     last_progress = cycle;
@@ -781,8 +736,14 @@ module larawago_sf_tb;
       fail($sformatf("link %0d: malformed snoop %h", link, d));
       return;
     end
-    if (int'(d[19:17]) != int'(bank_of(addr)))
-      fail($sformatf("link %0d: snoop tag bank %0d for line %h of bank %0d", link, d[19:17], addr, bank_of(addr)));
+    if (bank != int'(bank_of(addr)))
+      fail($sformatf("link %0d: snoop tag bank %0d for line %h of bank %0d", link, bank, addr, bank_of(addr)));
+
+    // Stamp window. A lag of 48 to 63 is a snoop that overtook up to 16
+    // responses still held in the block, which is allowed.
+    if (lag >= 32 && lag < 48)
+      fail($sformatf("link %0d bank %0d: snoop for %h arrives %0d responses after its stamp %0d",
+                     link, bank, addr, lag, d[78:73]));
 
     // directed snoops
     if (opcode inside {SNP_FWD_SHARED, SNP_FWD_INV, SNP_INV}) begin
@@ -797,7 +758,7 @@ module larawago_sf_tb;
         fail($sformatf("snoop opcode %0d for core %0d txn %0d %s", opcode, core, t, opname(x.opcode)));
       if (targets[core])
         fail($sformatf("snoop opcode %0d for %h targets its own requester %0d", opcode, addr, core));
-      for (int c = 0; c < CORES; c++)
+      for (int c = 0; c < core_count; c++)
         if (targets[c] && !asked(c, addr))
           fail($sformatf("snoop opcode %0d for %h targets core %0d, which never asked for it", opcode, addr, c));
       txns[core][t].snoops_arrived += $countones(targets);
@@ -808,11 +769,24 @@ module larawago_sf_tb;
         txns[core][t].first_snoop = 1;
         if (latency > max_snoop_latency) max_snoop_latency = latency;
       end
+
+      // A FWD_SHARED holds a recall entry until the owner's ACK.
+      if (opcode == SNP_FWD_SHARED) begin
+        if ($countones(targets) != 1)
+          fail($sformatf("FWD_SHARED for %h targets %0d cores", addr, $countones(targets)));
+        if (opens.exists(tag)) begin
+          fail($sformatf("FWD_SHARED of %h reuses tag %h of open entry for %h", addr, tag, opens[tag].addr));
+        end else begin
+          open_serials++;
+          opens[tag] = '{addr: addr, bcast: 0, pending: 1, messages: 1, serial: open_serials, core: -1, txn: -1};
+          open_count[addr] = (open_count.exists(addr) ? open_count[addr] : 0) + 1;
+        end
+      end
     end
 
     // recalls
     else if (opcode == SNP_RECALL) begin
-      for (int c = 0; c < CORES; c++)
+      for (int c = 0; c < core_count; c++)
         if (targets[c] && !asked(c, addr))
           fail($sformatf("recall of %h targets core %0d, which never asked for it", addr, c));
       if (opens.exists(tag) && (open_at(tag).bcast || open_at(tag).addr != addr)) begin
@@ -834,6 +808,10 @@ module larawago_sf_tb;
         fail($sformatf("link %0d: broadcast for %h with mask %h", link, addr, mask));
       if (open_at(tag).bcast && open_at(tag).addr == addr && open_at(tag).messages < LINKS) begin
         opens[tag].messages++;
+        if (opens[tag].core >= 0) begin
+          txns[opens[tag].core][opens[tag].txn].bcast_messages++;
+          try_complete(opens[tag].core, opens[tag].txn);
+        end
       end else if (opens.exists(tag)) begin
         fail($sformatf("broadcast of %h reuses tag %h of open entry for %h", addr, tag, opens[tag].addr));
       end else begin
@@ -841,7 +819,8 @@ module larawago_sf_tb;
         if (owner < 0) begin
           fail($sformatf("broadcast of %h for no open request of the line", addr));
         end else begin
-          txns[owner / 256][owner % 256].bcast_bound = 1;
+          txns[owner / 256][owner % 256].bcast_bound    = 1;
+          txns[owner / 256][owner % 256].bcast_messages = 1;
           if (txns[owner / 256][owner % 256].rsp_arrived && !txns[owner / 256][owner % 256].bcast)
             fail($sformatf("broadcast of %h after a response without bcast", addr));
           if ((opcode == SNP_BCAST_INV) != (txns[owner / 256][owner % 256].opcode == OP_RD_UNIQUE))
@@ -857,11 +836,11 @@ module larawago_sf_tb;
 
     if (directed_mode) begin
       if (opcode inside {SNP_FWD_SHARED, SNP_FWD_INV, SNP_INV}) begin
-        for (int c = 0; c < CORES; c++)
+        for (int c = 0; c < core_count; c++)
           if (targets[c])
             observed.push_back($sformatf("snoop opcode %0d addr %h core %0d txn %0d to %0d", opcode, addr, core, t, c));
       end else if (opcode == SNP_RECALL) begin
-        for (int c = 0; c < CORES; c++)
+        for (int c = 0; c < core_count; c++)
           if (targets[c]) observed.push_back($sformatf("recall addr %h to %0d", addr, c));
       end else begin
         observed.push_back($sformatf("broadcast opcode %0d addr %h link %0d", opcode, addr, link));
@@ -880,10 +859,14 @@ module larawago_sf_tb;
     srp_queue[link_of(core)].push_back(e);
   endfunction
 
-  // Delivers one snoop to one core. A directed snoop formed before the core's
-  // latest grant of the line refers to the copy that the core held before
-  // that grant and leaves the new copy alone. The stamp is unwrapped against
-  // the count of responses delivered from the bank on the link.
+  // Delivers one snoop to one core, which answers at once from its current
+  // state. The state of a line is set when its grant is delivered, so a snoop
+  // that arrives while the data is still on its way acts on the data when it
+  // lands (an invalidation leaves the core without a copy, a FWD_SHARED
+  // leaves it shared). A directed snoop formed before the core's latest grant
+  // of the line refers to the copy that the core held before that grant, and
+  // the core answers it with no data. The stamp is unwrapped against the
+  // count of responses delivered from the bank on the link.
   function automatic void deliver_snoop(int core, logic [79:0] d);
     logic [3:0]  opcode = d[3:0];
     int          tag    = int'(d[19:12]);
@@ -898,30 +881,16 @@ module larawago_sf_tb;
     bit          older  = line.granted && formed < line.grant_index;
 
     snoop_delivered_at[core] = cycle;
-    trace(addr, $sformatf("deliver snoop %0d to core %0d, state %0d pending %0d older %0d", opcode, core, line.state, line.pending, older));
+    trace(addr, $sformatf("deliver snoop %0d to core %0d, state %0d pending %0d older %0d",
+                          opcode, core, line.state, line.pending, older));
     case (opcode)
-      SNP_FWD_SHARED, SNP_FWD_INV: begin
+      SNP_FWD_SHARED, SNP_FWD_INV, SNP_INV: begin
+        if (!older) apply_forward(core, addr, opcode);
         txns[q][t].snoops_seen++;
-        if (!older) begin
-          if (line.pending) begin
-            deferred.push_back('{requester: q, txn: t, target: core, addr: addr, opcode: opcode});
-            txns[q][t].forwards_waiting++;
-          end else begin
-            apply_forward(core, addr, opcode);
-          end
-        end
         try_complete(q, t);
-        retry_line(addr);
-      end
 
-      SNP_INV: begin
-        txns[q][t].snoops_seen++;
-        if (!older) begin
-          line.state = CORE_I;
-          line.dirty = 0;
-          lines[core][addr] = line;
-        end
-        try_complete(q, t);
+        // ACK after the writeback of a dirty copy
+        if (opcode == SNP_FWD_SHARED) queue_reply(core, SRP_ACK, tag, addr, ack_delay[core]);
       end
 
       SNP_RECALL: begin
@@ -931,16 +900,17 @@ module larawago_sf_tb;
         queue_reply(core, SRP_ACK, tag, addr, ack_delay[core]);
       end
 
+      // The requester's own broadcast leaves its copy alone and is not one of
+      // the 31 acknowledgements it waits for.
       default: begin
-        bit found = line.state != CORE_I;
+        bit          found = line.state != CORE_I;
         open_entry_t entry = open_at(tag);
-        bit own   = entry.core == core && txns[core][entry.txn].open && txns[core][entry.txn].rsp_delivered;
-        if (opcode == SNP_BCAST_INV && !own) begin
+        if (opcode == SNP_BCAST_INV && core != q) begin
           line.state = CORE_I;
           line.dirty = 0;
           lines[core][addr] = line;
         end
-        if (entry.core >= 0) begin
+        if (entry.core >= 0 && core != entry.core) begin
           txns[entry.core][entry.txn].bcast_seen++;
           try_complete(entry.core, entry.txn);
         end
@@ -975,7 +945,7 @@ module larawago_sf_tb;
   // for RTL and for zero-delay netlists alike.
   task automatic mesh_cycle();
     // sample
-    for (int l = 0; l < LINKS; l++) begin
+    for (int l = 0; l < link_count; l++) begin
       if (req_credit[l]) begin
         if (since_rise < 256)
           fail($sformatf("link %0d: request credit %0d cycles after reset, before initialization", l, since_rise));
@@ -1010,7 +980,7 @@ module larawago_sf_tb;
     end
 
     // deliver
-    for (int l = 0; l < LINKS; l++) begin
+    for (int l = 0; l < link_count; l++) begin
       if (rsp_buffer[l].size() > 0 && rsp_buffer[l][0].arrival + rsp_delay[l] < cycle) begin
         rsp_entry_t e = rsp_buffer[l].pop_front();
         response_delivered(l, e.data);
@@ -1030,7 +1000,7 @@ module larawago_sf_tb;
     end
 
     // credits to the block
-    for (int l = 0; l < LINKS; l++) begin
+    for (int l = 0; l < link_count; l++) begin
       rsp_credit[l] = 0;
       snp_credit[l] = 0;
       if (since_rise >= 16 && rsp_owed[l] > 0 && !rsp_withhold[l]) begin
@@ -1046,7 +1016,7 @@ module larawago_sf_tb;
     end
 
     // snoop replies
-    for (int l = 0; l < LINKS; l++) begin
+    for (int l = 0; l < link_count; l++) begin
       int pick_index = -1;
       srp_valid[l] = 0;
       foreach (srp_queue[l][i])
@@ -1066,7 +1036,7 @@ module larawago_sf_tb;
     end
 
     // requests
-    for (int l = 0; l < LINKS; l++) begin
+    for (int l = 0; l < link_count; l++) begin
       req_valid[l] = 0;
       if (req_queue[l].size() > 0 && !req_pause[l] && req_credits[l] == 0) req_stall_cycles++;
       if (req_queue[l].size() > 0 && !req_pause[l] && req_credits[l] > 0) begin
@@ -1101,7 +1071,7 @@ module larawago_sf_tb;
       since_rise++;
       mesh_cycle();
     end else begin
-      for (int l = 0; l < LINKS; l++) begin
+      for (int l = 0; l < link_count; l++) begin
         if (since_rise >= 8 && (req_credit[l] || srp_credit[l] || rsp_valid[l] || snp_valid[l]))
           fail($sformatf("link %0d: credit or valid while rst_n is low", l));
         req_valid[l]  = 0;
@@ -1158,8 +1128,8 @@ module larawago_sf_tb;
   endtask
 
   function automatic bit mesh_idle();
-    if (open_txns != 0 || deferred.size() != 0) return 0;
-    for (int l = 0; l < LINKS; l++)
+    if (open_txns != 0) return 0;
+    for (int l = 0; l < link_count; l++)
       if (req_queue[l].size() || rsp_buffer[l].size() || snp_buffer[l].size() || srp_queue[l].size())
         return 0;
     return 1;
@@ -1180,26 +1150,26 @@ module larawago_sf_tb;
   function automatic void report_open();
     int     shown  = 0;
     longint oldest = -1;
-    for (int l = 0; l < LINKS; l++)
+    for (int l = 0; l < link_count; l++)
       $display("  link %0d: request credits %0d queued %0d, block holds %0d response and %0d snoop credits, %0d snoops waiting, %0d replies queued, %0d reply credits",
                l, req_credits[l], req_queue[l].size(), rsp_block_credits[l], snp_block_credits[l],
                snp_buffer[l].size(), srp_queue[l].size(), srp_credits[l]);
     foreach (opens[tag])
       $display("  open entry: tag %h line %h %s, %0d replies missing", tag, opens[tag].addr,
                opens[tag].bcast ? "broadcast" : "recall", opens[tag].pending);
-    for (int c = 0; c < CORES; c++)
+    for (int c = 0; c < core_count; c++)
       for (int t = 0; t < 256; t++)
         if (txns[c][t].open && txns[c][t].sent && !txns[c][t].rsp_arrived &&
             (oldest < 0 || txns[c][t].sent_cycle < oldest))
           oldest = txns[c][t].sent_cycle;
     if (oldest >= 0) $display("  oldest unanswered request sent in cycle %0d", oldest);
-    for (int c = 0; c < CORES; c++)
+    for (int c = 0; c < core_count; c++)
       for (int t = 0; t < 256; t++)
         if (txns[c][t].open && shown < 8) begin
-          $display("  open: core %0d txn %0d %s %h sent %0d rsp %0d/%0d snoops %0d/%0d fwd %0d bcast %0d/%0d",
+          $display("  open: core %0d txn %0d %s %h sent %0d rsp %0d/%0d snoops %0d/%0d bcast %0d messages %0d acks %0d",
                    c, t, opname(txns[c][t].opcode), txns[c][t].addr, txns[c][t].sent,
                    txns[c][t].rsp_arrived, txns[c][t].rsp_delivered, txns[c][t].snoops_seen,
-                   txns[c][t].snoops, txns[c][t].forwards_waiting, txns[c][t].bcast, txns[c][t].bcast_seen);
+                   txns[c][t].snoops, txns[c][t].bcast, txns[c][t].bcast_messages, txns[c][t].bcast_seen);
           shown++;
         end
   endfunction
@@ -1216,7 +1186,7 @@ module larawago_sf_tb;
     bit          seen[logic [39:0]];
     int          swept = 0;
 
-    for (int c = 0; c < CORES; c++)
+    for (int c = 0; c < core_count; c++)
       foreach (lines[c][addr])
         if (holds(c, addr) && !seen.exists(addr)) begin
           seen[addr] = 1;
@@ -1227,7 +1197,7 @@ module larawago_sf_tb;
     foreach (held_lines[i]) begin
       int prober = -1;
       if (swept >= count) break;
-      for (int k = 0; k < CORES; k++) begin
+      for (int k = 0; k < core_count; k++) begin
         int c = (i * 7 + k) % CORES;
         if (!holds(c, held_lines[i]) && line_free(c, held_lines[i])) begin
           prober = c;
@@ -1245,7 +1215,7 @@ module larawago_sf_tb;
   task automatic final_checks();
     drain();
     cycles(40);
-    for (int l = 0; l < LINKS; l++) begin
+    for (int l = 0; l < link_count; l++) begin
       if (req_credits[l] != 8) fail($sformatf("link %0d: %0d request credits at rest, expected 8", l, req_credits[l]));
       if (srp_credits[l] != 8) fail($sformatf("link %0d: %0d snoop response credits at rest", l, srp_credits[l]));
     end
@@ -1297,7 +1267,7 @@ module larawago_sf_tb;
     for (int n = 0; n < length; n++) begin
       if (n == window_start) start_sent = sent_lookups;
       if (n == window_end) window_lookups = sent_lookups - start_sent;
-      for (int l = 0; l < LINKS; l++)
+      for (int l = 0; l < link_count; l++)
         for (int tries = 0; tries < 6 && req_queue[l].size() < depth; tries++)
           void'(random_access(8 * l + pick(8), pool[pick(pool.size())]));
       @(tick);
@@ -1418,16 +1388,23 @@ module larawago_sf_tb;
     longint window_changes;
     longint window_quiet;
     longint window_bcasts;
+    longint window_stalls;
 
     start_block();
     bcast_every = 0;
-    for (int k = 0; k < LINKS; k++) stream_pos[k] = 0;
+    for (int k = 0; k < link_count; k++) stream_pos[k] = 0;
 
-    // warm up
+    // Warm up with one link paused in turn. Until the streams wrap every
+    // lookup installs a line, and four links would then ask each bank for
+    // more than one memory access a cycle.
     for (int n = 0; n < 300; n++) begin
-      for (int k = 0; k < LINKS; k++) while (req_queue[k].size() < 3) stream_step(k);
+      for (int k = 0; k < link_count; k++) begin
+        req_pause[k] = (k == n % LINKS);
+        while (req_queue[k].size() < 3) stream_step(k);
+      end
       @(tick);
     end
+    for (int k = 0; k < link_count; k++) req_pause[k] = 0;
 
     // steady window
     start_sent     = sent_lookups;
@@ -1435,9 +1412,10 @@ module larawago_sf_tb;
     window_changes = changes_sent;
     window_quiet   = quiet_sent;
     window_bcasts  = bcast_responses;
+    window_stalls  = req_stall_cycles;
     $display("FIGURE window_start_ns %0d", longint'($realtime));
     for (int n = 0; n < window; n++) begin
-      for (int k = 0; k < LINKS; k++) while (req_queue[k].size() < 3) stream_step(k);
+      for (int k = 0; k < link_count; k++) while (req_queue[k].size() < 3) stream_step(k);
       @(tick);
     end
     $display("FIGURE window_end_ns %0d", longint'($realtime));
@@ -1446,7 +1424,7 @@ module larawago_sf_tb;
              real'((changes_sent - window_changes) + (quiet_sent - window_quiet)) * rate / 8.0;
     $display("FIGURE lookups_per_cycle %0.3f", rate);
     $display("FIGURE workload_sram_demand %0.3f", demand);
-    $display("FIGURE workload_credit_stall_cycles %0d", req_stall_cycles);
+    $display("FIGURE workload_credit_stall_cycles %0d", req_stall_cycles - window_stalls);
     $display("FIGURE workload_bcast_fraction %0.4f",
              real'(bcast_responses - window_bcasts) / real'(sent_lookups - start_sent));
     if (rate < 4.0) $display("note: lookups_per_cycle %0.3f is under the goal of 4.0", rate);
@@ -1460,16 +1438,16 @@ module larawago_sf_tb;
     longint start_cycle;
 
     start_block();
-    for (int l = 0; l < LINKS; l++) virus_pos[l] = 0;
+    for (int l = 0; l < link_count; l++) virus_pos[l] = 0;
     for (int n = 0; n < 200; n++) begin
-      for (int l = 0; l < LINKS; l++) while (req_queue[l].size() < 3) virus_step(l);
+      for (int l = 0; l < link_count; l++) while (req_queue[l].size() < 3) virus_step(l);
       @(tick);
     end
     start_sent  = sent_lookups;
     start_cycle = cycle;
     $display("FIGURE virus_start_ns %0d", longint'($realtime));
     for (int n = 0; n < 1200; n++) begin
-      for (int l = 0; l < LINKS; l++) while (req_queue[l].size() < 3) virus_step(l);
+      for (int l = 0; l < link_count; l++) while (req_queue[l].size() < 3) virus_step(l);
       @(tick);
     end
     $display("FIGURE virus_end_ns %0d", longint'($realtime));
@@ -1480,8 +1458,8 @@ module larawago_sf_tb;
   task automatic test_latency();
     logic [39:0] addr;
     start_block();
-    for (int l = 0; l < LINKS; l++) begin
-      for (int b = 0; b < BANKS; b += 3) begin
+    for (int l = 0; l < link_count; l++) begin
+      for (int b = 0; b < bank_count; b += 3) begin
         int owner = 8 * l + 1;
         int other = 8 * ((l + 1) % LINKS) + 2;
         addr = line_addr(b, 16 * l + b, 29'h55 + 29'(l));
@@ -1549,7 +1527,7 @@ module larawago_sf_tb;
 
     // Region 0 of set 0x40 + b in every bank gets one clean drop, so that a
     // miss there broadcasts. Core 8 * (b % 4) + 7 keeps the dropped line.
-    for (int b = 0; b < BANKS; b++)
+    for (int b = 0; b < bank_count; b++)
       for (int t = 0; t < 9; t++) begin
         void'(issue(OP_RD_SHARED, 8 * (b % 4) + 7, line_addr(b, 8'h40 + b, 29'h0200_0000 + 29'(t * 4))));
         drain();
@@ -1558,9 +1536,9 @@ module larawago_sf_tb;
     bcast_every    = 8;
     bcast_tag_next = 0;
     bcast_sent     = 0;
-    for (int k = 0; k < LINKS; k++) stream_pos[k] = 0;
+    for (int k = 0; k < link_count; k++) stream_pos[k] = 0;
     for (int n = 0; n < 300; n++) begin
-      for (int k = 0; k < LINKS; k++) while (req_queue[k].size() < 3) stream_step(k);
+      for (int k = 0; k < link_count; k++) while (req_queue[k].size() < 3) stream_step(k);
       @(tick);
     end
     start_sent   = sent_lookups;
@@ -1568,7 +1546,7 @@ module larawago_sf_tb;
     start_bcasts = bcast_responses;
     start_stalls = srp_stall_cycles;
     for (int n = 0; n < 1200; n++) begin
-      for (int k = 0; k < LINKS; k++) while (req_queue[k].size() < 3) stream_step(k);
+      for (int k = 0; k < link_count; k++) while (req_queue[k].size() < 3) stream_step(k);
       @(tick);
     end
     $display("FIGURE bcast_bound_lookups_per_cycle %0.3f", real'(sent_lookups - start_sent) / real'(cycle - start_cycle));
@@ -1583,7 +1561,7 @@ module larawago_sf_tb;
     logic [39:0] pool[$];
     longint      window_lookups;
 
-    for (int l = 0; l < LINKS; l++) begin
+    for (int l = 0; l < link_count; l++) begin
       rsp_capacity[l] = (l == 2) ? 1 : (l == 3 ? 2 : 15);
       snp_capacity[l] = (l == 3) ? 1 : (l == 1 ? 2 : 15);
     end
@@ -1592,19 +1570,19 @@ module larawago_sf_tb;
 
     // long stretches without response or snoop credits, then slow replies
     for (int phase = 0; phase < 6; phase++) begin
-      for (int l = 0; l < LINKS; l++) begin
+      for (int l = 0; l < link_count; l++) begin
         rsp_withhold[l] = (phase == 1 && l < 2) || (phase == 3);
         snp_withhold[l] = (phase == 2) || (phase == 3 && l >= 2);
         rsp_delay[l]    = (phase == 4) ? 20 : 0;
         snp_delay[l]    = (phase == 4) ? 5 : 0;
       end
-      for (int c = 0; c < CORES; c++) begin
+      for (int c = 0; c < core_count; c++) begin
         ack_delay[c]   = (phase == 5) ? 40 + pick(40) : 3;
         reply_delay[c] = (phase == 5) ? 10 + pick(30) : 1;
       end
       random_traffic(pool, 350, 3, window_lookups, 0, 350);
     end
-    for (int l = 0; l < LINKS; l++) begin
+    for (int l = 0; l < link_count; l++) begin
       rsp_withhold[l] = 0;
       snp_withhold[l] = 0;
       rsp_delay[l]    = 0;
@@ -1632,7 +1610,7 @@ module larawago_sf_tb;
       // mid-traffic reset at the minimum length, with requests waiting
       apply_reset(16);
       first_credit_cycle = -1;
-      for (int l = 0; l < LINKS; l++) void'(issue(OP_RD_UNIQUE, 8 * l + round, pool[pick(pool.size())]));
+      for (int l = 0; l < link_count; l++) void'(issue(OP_RD_UNIQUE, 8 * l + round, pool[pick(pool.size())]));
       while (first_credit_cycle < 0) @(tick);
       $display("reset %0d: first credit %0d cycles after rst_n rose", round, first_credit_cycle);
       drain();
@@ -1691,7 +1669,7 @@ module larawago_sf_tb;
     cfg_expect(9, OP_CFG_WRITE, 8, TOP_REG_SCRATCH, 32'hA5C3_0F96, RSP_CFG_ACK, 0, 0);
     cfg_expect(18, OP_CFG_READ, 8, TOP_REG_SCRATCH, 0, RSP_CFG_DATA, 1, 32'hA5C3_0F96);
     cfg_expect(27, OP_CFG_READ, 8, TOP_REG_BIST, 0, RSP_CFG_DATA, 1, 32'h0);
-    for (int b = 0; b < BANKS; b++) begin
+    for (int b = 0; b < bank_count; b++) begin
       cfg_expect(8 * (b % 4), OP_CFG_READ, b, BANK_REG_ID, 0, RSP_CFG_DATA, 1, BANK_ID_VALUE);
       cfg_expect(8 * (b % 4) + 1, OP_CFG_READ, b, BANK_REG_STATUS, 0, RSP_CFG_DATA, 1, 32'h0);
     end
@@ -1745,7 +1723,7 @@ module larawago_sf_tb;
 
     // BIST on the idle bank. The cores drop their lines of the bank first,
     // since BIST erases the filter.
-    for (int c = 0; c < CORES; c++) begin
+    for (int c = 0; c < core_count; c++) begin
       logic [39:0] gone[$];
       foreach (lines[c][a])
         if (int'(bank_of(a)) == bank) gone.push_back(a);
@@ -1895,11 +1873,11 @@ module larawago_sf_tb;
 
       case (word)
         "reset": begin
-          for (int c = 0; c < CORES; c++) begin
+          for (int c = 0; c < core_count; c++) begin
             ack_delay[c]   = 3;
             reply_delay[c] = 1;
           end
-          for (int l = 0; l < LINKS; l++) begin
+          for (int l = 0; l < link_count; l++) begin
             rsp_delay[l] = 0;
             snp_delay[l] = 0;
           end
@@ -2060,6 +2038,9 @@ module larawago_sf_tb;
   initial begin
     int seed;
 
+    core_count = CORES;
+    link_count = LINKS;
+    bank_count = BANKS;
     model = new();
     rst_n     = 0;
     test_mode = 0;

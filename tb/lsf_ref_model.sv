@@ -21,7 +21,7 @@ package lsf_ref_model_pkg;
     bit          inv;
     int          requester;
     int          replies;
-    int          acks_left;
+    logic [31:0] waiting;
     bit          found;
   } entry_t;
 
@@ -262,6 +262,7 @@ package lsf_ref_model_pkg;
           end else if (v == me) begin
             expect_response(l, RSP_GRANT_UNIQUE, 0, 0);
           end else begin
+            if (!open_recall(l.addr, v)) return 0;
             expect_directed(l, SNP_FWD_SHARED, v);
             states[b][s][w]  = ST_SHARED[1:0];
             vectors[b][s][w] = v | me;
@@ -314,6 +315,19 @@ package lsf_ref_model_pkg;
       return 1;
     endfunction
 
+    // A victim recall and a FWD_SHARED both hold a recall entry until every
+    // target has sent its ACK.
+    function bit open_recall(logic [39:0] addr, logic [31:0] targets);
+      int b = int'(bank_of(addr));
+      if (open_entries(b, 0) >= recall_limit) begin
+        lose($sformatf("bank %0d needs more than %0d recall entries", b, recall_limit));
+        return 0;
+      end
+      entries.push_back('{addr: addr, bcast: 0, inv: 0, requester: -1, replies: 0, waiting: targets, found: 0});
+      recalls[b]++;
+      return 1;
+    endfunction
+
     // ---------------------------------------------------------------- miss
     function bit install(lookup_t l, logic [1:0] state);
       int          b      = int'(bank_of(l.addr));
@@ -332,13 +346,7 @@ package lsf_ref_model_pkg;
         if (states[b][s][w] == ST_SHARED[1:0] && counters[b][s][vregion] < 63) begin
           counters[b][s][vregion]++;
         end else begin
-          if (open_entries(b, 0) >= recall_limit) begin
-            lose($sformatf("bank %0d needs more than %0d recall entries", b, recall_limit));
-            return 0;
-          end
-          entries.push_back('{addr: vaddr, bcast: 0, inv: 0, requester: -1, replies: 0,
-                              acks_left: $countones(vectors[b][s][w]), found: 0});
-          recalls[b]++;
+          if (!open_recall(vaddr, vectors[b][s][w])) return 0;
           expect_recall(vaddr, vectors[b][s][w]);
         end
       end
@@ -352,7 +360,7 @@ package lsf_ref_model_pkg;
       // broadcast
       if (bcast) begin
         entries.push_back('{addr: l.addr, bcast: 1, inv: state == ST_OWNED[1:0], requester: l.core,
-                            replies: 0, acks_left: 0, found: 0});
+                            replies: 0, waiting: '0, found: 0});
         broadcasts[b]++;
         expect_bcast(l.addr, state == ST_OWNED[1:0] ? SNP_BCAST_INV : SNP_BCAST_READ);
       end
@@ -365,19 +373,22 @@ package lsf_ref_model_pkg;
     // ============================================================================
 
     // Kind is SRP_ACK, SRP_FIND or SRP_MISS. Returns 0 for a reply that names
-    // no open entry of the line.
+    // no open entry of the line. An ACK goes to the oldest recall entry of the
+    // line that still waits for the core.
     function bit reply(int core, logic [39:0] addr, logic [3:0] kind);
-      int i = entry_index(addr);
+      int i = -1;
+      foreach (entries[k])
+        if (i < 0 && entries[k].addr == addr && entries[k].bcast == (kind != SRP_ACK) &&
+            (entries[k].bcast || entries[k].waiting[core]))
+          i = k;
       if (i < 0) return 0;
 
       if (kind == SRP_ACK) begin
-        if (entries[i].bcast) return 0;
-        entries[i].acks_left--;
-        if (entries[i].acks_left == 0) retire(i);
+        entries[i].waiting[core] = 1'b0;
+        if (entries[i].waiting == 0) retire(i);
         return 1;
       end
 
-      if (!entries[i].bcast) return 0;
       entries[i].replies++;
       if (kind == SRP_FIND && core != entries[i].requester) apply_find(i, core);
       if (entries[i].replies == CORES) retire(i);
