@@ -12,100 +12,140 @@ Larawago-SF design review
 Before design work the plan was reviewed by readers who had no part in it,
 who worked concrete cases through it and reported only the faults that they
 could show (R1 to R12), and the revised protocol was reviewed again in the
-same way (R13 to R18). Each finding and its fix are listed in the table
-below.
+same way (R13 to R18). R19 to R22 are counterexamples that the message model
+of the Larawago-SF specification, section 13, found in the protocol after
+those reviews. Each finding and its fix are listed in the table below.
 
-===  ==============================================  ========  ============================================  ==============================
+The last column names the checks that exercise each case. A model switch is
+cleared by ``make model-variants``, and the bench case files in
+``tests/cases`` run in ``+test=directed``. A named check records coverage,
+not a result, and the results of the bench runs are kept in the results
+table of the README. Checks that belong to later milestones are marked
+planned.
+
+===  ==============================================  ========  ============================================  ========================================
 ID   Failing case                                    Severity  Fix, or reason for none                       Covered by
-===  ==============================================  ========  ============================================  ==============================
-R1   A recall of a clean line with two sharers       high      Each recall entry counts the replies that it  message model, +test=directed
-     retires on the first acknowledgement. Its tag             expects and retires on the last.              with the two replies apart
-     is reused for a recall of a dirty line, and                                                             (planned)
-     the second sharer's late reply retires that
+===  ==============================================  ========  ============================================  ========================================
+R1   A recall of a clean line with two sharers       high      Each recall entry counts the replies that it  message model (FIX_RECALL_COUNT),
+     retires on the first acknowledgement. Its tag             expects and retires on the last.              +test=directed with
+     is reused for a recall of a dirty line, and                                                             directed_r1_two_sharer_recall.txt and
+     the second sharer's late reply retires that                                                             model_recall_reply_count.txt
      entry before the owner has written the line
      back.
 
-R2   A broadcast that finds no copy leaves the       high      A broadcast miss installs the requester as a  message model, +test=directed
-     requester unrecorded. A later miss on the line            precise miss does, and finds add sharers.     (planned)
+R2   A broadcast that finds no copy leaves the       high      A broadcast miss installs the requester as a  message model, +test=directed with
+     requester unrecorded. A later miss on the line            precise miss does, and finds add sharers.     directed_r2_bcast_no_find.txt
      with a zero counter sends no snoop, and the
      requester keeps a stale copy.
 
-R3   A find that writes back the set as its          high      Each find is a separate read-modify-write     pipeline model, +test=directed
-     broadcast read it loses an install and a                  through the issue arbiter, under the          (planned)
+R3   A find that writes back the set as its          high      Each find is a separate read-modify-write     pipeline model, +test=directed with
+     broadcast read it loses an install and a                  through the issue arbiter, under the          directed_r3_find_after_set_changes.txt
      counter increment made in the set in between.             set-conflict check.
 
-R4   Two lookups to one line issued in consecutive   high      Each operation in B2 to B5 and in the update  pipeline model, +test=directed
-     cycles both read the old entry, and the second            queue blocks issue to its set.                from two links (planned)
-     write erases the sharer that the first added.
+R4   Two lookups to one line issued in consecutive   high      Each operation in B2 to B5 and in the update  pipeline model (FIX_SET_CONFLICT),
+     cycles both read the old entry, and the second            queue blocks issue to its set.                +test=directed with
+     write erases the sharer that the first added.                                                           directed_r4_back_to_back.txt and
+                                                                                                             model_pipe_set_conflict.txt
 
-R5   A lookup that is in B3 when its line's recall   medium    A held lookup is matched by address until     pipeline model, +test=directed
-     entry retires passes B4 unmatched and                     its replay has passed B4.                     (planned)
-     overtakes the lookup parked on that entry.
+R5   A lookup that is in B3 when its line's recall   medium    A held lookup is matched by address until     pipeline model (FIX_HELD_MATCH),
+     entry retires passes B4 unmatched and                     its replay has passed B4.                     +test=directed with
+     overtakes the lookup parked on that entry.                                                              directed_r5_held_overtake.txt and
+                                                                                                             model_pipe_held_match.txt
 
-R6   With all recall entries waiting for             high      Snoop responses are always accepted and       pipeline model (deadlock),
-     acknowledgements, a find that needs a dirty               recorded at once, and B4 never stalls. Under  +test=directed with the recall
-     victim blocks the in-order snoop-response                 R14 a find needs no victim, which replaced    buffer full (planned)
+R6   With all recall entries waiting for             high      Snoop responses are always accepted and       pipeline model (the bank drains),
+     acknowledgements, a find that needs a dirty               recorded at once, and B4 never stalls. Under  +test=directed with
+     victim blocks the in-order snoop-response                 R14 a find needs no victim, which replaced    directed_r6_recall_full_find.txt
      port, and the acknowledgements queued behind              the recall entry reserved for each
      it never arrive.                                          broadcast.
 
-R7   With many cores on one line under recall the    high      A new lookup issues only while the free held  pipeline model (deadlock),
-     held list fills, and the next matching lookup             slots cover the operations in B2 to B4, and   +test=directed with all links
-     in B4 can neither park nor stall.                         replays go first.                             on one recalled line (planned)
+R7   With many cores on one line under recall the    high      A new lookup issues only while the free held  pipeline model (FIX_ISSUE_THROTTLE),
+     held list fills, and the next matching lookup             slots cover the operations in B2 to B4, and   +test=directed with
+     in B4 can neither park nor stall.                         replays go first.                             directed_r7_hammer_recalled_line.txt and
+                                                                                                             model_pipe_issue_throttle.txt
 
-R8   A BIST start with traffic in flight lets a      medium    BIST starts only on an empty bank, which      +test=bist with traffic in
-     find write a way during March C-, and after               then returns no request credit and otherwise  flight, and on an idle bank on
-     the sweep a core holds a dirty line that the              answers CFG_BUSY. The specification states    the final netlist (planned)
-     filter has lost.                                          that BIST erases the filter.
+R8   A BIST start with traffic in flight lets a      medium    BIST starts only on an empty bank, which      +test=config with a start while a recall
+     find write a way during March C-, and after               then returns no request credit and otherwise  waits and on an idle bank,
+     the sweep a core holds a dirty line that the              answers CFG_BUSY. The specification states    +test=directed with
+     filter has lost.                                          that BIST erases the filter.                  directed_r8_bist_busy.txt, a run on the
+                                                                                                             final netlist (planned)
 
-R9   The trunk to row 3 is at least 610 um and       high      The bank tree is budgeted at 280 ps and the   insertion-delay script on the
-     about 675 um with the bank clock pin at                   trunk at 300 ps, 580 ps against the cap of    routed bank at each corner and
-     mid-height. At about 34 ps per 100 um plus 45             595 ps.                                       on the flat top (planned)
+R9   The trunk to row 3 is at least 610 um and       high      The bank tree is budgeted at 280 ps and the   insertion-delay check on the routed bank
+     about 675 um with the bank clock pin at                   trunk at 300 ps, 580 ps against the cap of    at each corner and on the flat top
+     mid-height. At about 34 ps per 100 um plus 45             595 ps.                                       (planned)
      ps for the clock mux it takes 252 to 275 ps,
      more than the 245 ps first allotted.
 
-R10  At four lookups a cycle a bank whose lookups    medium    A lookup that changes nothing writes          +test=sustained, +test=random
-     all write is fully busy, so broadcasts and                nothing. The specification derives the        and +test=bcast (planned)
+R10  At four lookups a cycle a bank whose lookups    medium    A lookup that changes nothing writes          +test=workload, +test=virus,
+     all write is fully busy, so broadcasts and                nothing. The specification derives the        +test=random and +test=bcast
      replays push it over one SRAM cycle a cycle.              SRAM-cycle bound, and the sustained workload
      Streams that share a set index serialize on               keeps demand under 0.9 with streams that
      the set-conflict check.                                   differ in set index.
 
-R11  A broadcast returns 32 replies to one bank      medium    lsf_srp_route counts the replies and passes   +test=bcast, acceptance and
-     port at one a cycle. With many clean drops                the bank only finds, recall replies and one   reply stalls (planned)
+R11  A broadcast returns 32 replies to one bank      medium    lsf_srp_route counts the replies and passes   +test=bcast with its acceptance and
+     port at one a cycle. With many clean drops                the bank only finds, recall replies and one   reply stalls, +test=backpressure
      most misses become broadcasts, and acceptance             completion per broadcast. The specification
      falls far below four a cycle.                             states the bound of one broadcast every
                                                                eight cycles.
 
-R12  The 656 request and response pins do not fit    medium    The pins are spread along the whole north     top placement and global-route
-     the 385 pin sites of the 12 um span above the             edge with each link's logic under its pins,   congestion, track use recorded
-     spine, and spreading them puts about 328 wires            and the north channel's tracks are budgeted   in runs/ (planned)
-     across each cut of the north channel, about               before the pins are placed.
+R12  The 656 request and response pins do not fit    medium    The pins are spread along the whole north     make top-check for the pins by link and
+     the 385 pin sites of the 12 um span above the             edge with each link's logic under its pins,   edge, make top-channels for the track
+     spine, and spreading them puts about 328 wires            and the north channel's tracks are budgeted   use, recorded in
+     across each cut of the north channel, about               before the pins are placed.                   runs/larawago_sf_placement.rst
      75% of its M4 and M6 tracks.
 
-R13  A broadcast entry that retires before its       high      The entry retires only when all 32 replies    pipeline model, +test=directed
-     finds are written releases a parked write                 have arrived and every recorded find has      (planned)
-     lookup, which then misses a sharer that the               been written.
-     find was about to add.
+R13  A broadcast entry that retires before its       high      The entry retires only when all 32 replies    message and pipeline models
+     finds are written releases a parked write                 have arrived and every recorded find has      (FIX_RETIRE_AFTER_FINDS), +test=directed
+     lookup, which then misses a sharer that the               been written.                                 with directed_bcast_finds_last.txt,
+     find was about to add.                                                                                  model_bcast_retire_after_finds.txt and
+                                                                                                             model_pipe_retire_after_finds.txt
 
-R14  A line evicted while its own broadcast is open  high      A line with an open broadcast is never a      pipeline model, +test=directed
-     is reinstalled by a later find without the                victim. At most four of eight ways are        (planned)
-     sharers that it had before the eviction.                  excluded, so a victim always exists.
+R14  A line evicted while its own broadcast is open  high      A line with an open broadcast is never a      pipeline model (FIX_NO_BCAST_VICTIM),
+     is reinstalled by a later find without the                victim. At most four of eight ways are        +test=directed with
+     sharers that it had before the eviction.                  excluded, so a victim always exists.          directed_bcast_evict_pressure.txt and
+                                                                                                             model_pipe_bcast_victim.txt
 
-R15  A find after an ownership miss adds a second    high      An RD_UNIQUE broadcast invalidates. Its       message model, +test=directed
-     core to an Owned record, and a later recall of            finds do not change the record, and only the  (planned)
+R15  A find after an ownership miss adds a second    high      An RD_UNIQUE broadcast invalidates. Its       message model, +test=directed with
+     core to an Owned record, and a later recall of            finds do not change the record, and only the  directed_bcast_inv_find.txt
      the line expects one reply where two arrive.              first decrements the counter.
 
-R16  The requester's own reply to its broadcast      high      The requester's reply counts towards the 32   message model, +test=directed
-     counts as the first find and decrements the               replies but never as a find.                  (planned)
-     counter, which then no longer covers another
-     line that cores hold after a silent drop.
+R16  The requester's own reply to its broadcast      high      The requester's reply counts towards the 32   message model (FIX_OWN_FIND),
+     counts as the first find and decrements the               replies but never as a find.                  +test=directed with
+     counter, which then no longer covers another                                                            directed_requester_find.txt and
+     line that cores hold after a silent drop.                                                               model_bcast_own_find.txt
 
-R17  A recall can overtake the response that         high      Each snoop carries the stamp of the last      message model (order),
-     granted the line. The core answers the recall             response formed by its bank on the link, and  +test=directed with delayed
-     before it holds the line and then keeps a line            the mesh end delivers it only after that      responses (planned)
-     that the filter has released.                             response.
+R17  A recall can overtake the response that         high      Each snoop carries the stamp of the last      message model (FIX_SNOOP_STAMP),
+     granted the line. The core answers the recall             response formed by its bank on the link, and  +test=directed with
+     before it holds the line and then keeps a line            the mesh end delivers it only after that      directed_recall_grant_stamp.txt and
+     that the filter has released.                             response.                                     model_snoop_stamp.txt
 
-R18  Initial credits are lost or duplicated unless   high      Both ends are reset together and leave reset  +test=reset at the minimum
-     both ends of a link leave reset together.                 at most 8 cycles apart. The block returns     length and with the largest
-                                                               its first credit after its initialization     skew (planned)
+R18  Initial credits are lost or duplicated unless   high      Both ends are reset together and leave reset  +test=reset at the minimum length of 16
+     both ends of a link leave reset together.                 at most 8 cycles apart. The block returns     cycles, three times in mid-traffic. The
+                                                               its first credit after its initialization     largest release skew is not exercised.
                                                                sweep, long after any skew.
-===  ==============================================  ========  ============================================  ==============================
+
+R19  An RD_SHARED to a line with a dirty owner       high      SNP_FWD_SHARED opens a recall entry that      message model (FIX_FORWARD_ENTRY),
+     forwards the line and records it Shared at                expects the owner's ACK after its writeback,  +test=directed with
+     once. A third core's lookup then treats the               and lookups to the line park on the entry.    model_fwd_shared_entry.txt
+     line as clean and takes its data from memory
+     before the owner's writeback has reached it.
+
+R20  After an ownership broadcast the requester is   high      Every core acknowledges SNP_BCAST_INV to the  message model (FIX_BCAST_INV_ACK),
+     granted the line while other cores may not yet            requester as it does SNP_INV, and the         +test=directed with
+     have seen their SNP_BCAST_INV. The requester              requester of a GRANT_UNIQUE with bcast set    model_bcast_inv_ack.txt, which shows the
+     writes the line while another core still holds            waits for 31 acknowledgements before it       block's side
+     its old copy.                                             writes.
+
+R21  A forward for a core's write is held back       high      A core answers every snoop from its current   message model (FIX_EARLY_SNOOP),
+     while the owner evicts and reads the line                 state without waiting for its own request.    +test=directed with
+     again. The writer, still waiting for its data             The one exception, in the Larawago-SF         model_early_snoop.txt
+     from the owner, then receives the forward for             interface, section 6.4, waits only for
+     the owner's new read. If each core holds its              acknowledgements, which never wait.
+     snoop until its own request completes, neither
+     completes.
+
+R22  An SNP_INV overtakes the data of a granted      high      An SNP_INV or SNP_BCAST_INV that arrives      message model (FIX_FILL_INVALIDATE),
+     read on its way to the core. The core has                 before the data of a granted read             +test=directed with
+     nothing to invalidate yet, installs the data              invalidates that data, which the core uses    model_fill_invalidate.txt, which shows
+     when it arrives and keeps a copy that the                 once and does not keep.                       the block's side
+     record no longer names.
+===  ==============================================  ========  ============================================  ========================================

@@ -9,11 +9,14 @@ Larawago-SF integration notes
 1. Block
 ========
 
-Larawago-SF is delivered as one hardened block, ``larawago_sf``, about 306 um
-wide and 600 um tall, which holds eight copies of the bank partition
+Larawago-SF is delivered as one hardened block, ``larawago_sf``, 310.284 um
+wide and 606.960 um tall, which holds eight copies of the bank partition
 ``lsf_bank``. The chip places four copies, one for each address quarter, and
 each copy has four mesh links. The ports, messages and registers are specified
 in the Larawago-SF interface.
+
+Without contention a lookup's response, or its first snoop, leaves the block
+12 cycles after the request enters it.
 
 2. Clocks
 =========
@@ -61,6 +64,8 @@ Link       Cores             Snoop channels at the east edge
 3          24 to 31          end of horizontal channel 3
 =========  ================  ==============================
 
+The snoop pins of a link are placed on M4 and its snoop response pins on M6.
+
 A core sends its requests on its own link and receives its responses and
 snoops there. It sends its replies to recalls and broadcasts on the snoop
 response channel of the same link. The request and response channels of all
@@ -76,11 +81,26 @@ same link before the snoop. The block stamps each snoop with the sequence
 number of the last such response, and the mesh end of each link keeps, for
 each bank, the sequence number of the last response that it delivered. It
 delivers the snoop only when the comparison of the Larawago-SF interface,
-section 6.3, allows it. Responses may overtake snoops. Cores answer snoops
-without waiting for their outstanding requests, because such a request can be
-parked in the bank behind the recall that the snoop belongs to.
+section 6.3, allows it. Responses may overtake snoops.
 
-6. Credits
+6. Core rules
+=============
+
+The cores' caches must keep the core rules of the Larawago-SF interface,
+section 6.4, which the block cannot check. Without them the protocol can
+deadlock or leave stale copies. The rules cover the following behaviour.
+
+- Snoops are answered from the current state without waiting for the core's
+  own request, with the one exception that the interface gives for
+  forwarding snoops.
+- An owner acknowledges ``SNP_FWD_SHARED`` to the block after its writeback.
+- Every core acknowledges ``SNP_BCAST_INV`` to the requester, and the
+  requester waits for those acknowledgements before it writes.
+- An invalidation that overtakes the data of a granted read invalidates that
+  data.
+- A core's reply to its own broadcast is sent from its current state.
+
+7. Credits
 ==========
 
 Each channel is credit based, with one credit returned per freed buffer
@@ -89,7 +109,7 @@ buffers hold 8 entries on each link. The mesh's response and snoop buffers
 may hold 1 to 15 entries, and the mesh returns that many initial credits.
 The full rules are in the Larawago-SF interface, section 6.1.
 
-7. Configuration packets
+8. Configuration packets
 ========================
 
 Configuration packets are requests with the opcodes ``CFG_READ`` and
@@ -100,7 +120,7 @@ ordered with the lookups of the same link and bank. The ``ID`` register of
 the top reads ``0x4C534601`` and the ``BANK_ID`` register of each bank
 ``0x4C534201``.
 
-8. Memory BIST
+9. Memory BIST
 ==============
 
 Memory BIST erases the filter, so software runs it only before any core
@@ -116,22 +136,22 @@ as follows.
 While a bank runs BIST it returns no request credit, so lookups to it wait
 in the top.
 
-9. Scan
-=======
+10. Scan
+========
 
 The block has 36 scan chains. Chain ``4b + k`` is chain ``k`` of bank ``b``,
 and chains 32 to 35 belong to the top. Shifting runs on ``scan_clk`` at up
 to 100 MHz with ``test_mode`` and ``scan_en`` high, and the clock gates pass
 the clock while either is high.
 
-10. Power
+11. Power
 =========
 
 Supply enters on M9. The top's M8 and M9 meshes are fed from bumps, one
 bump every 50 um on each rail with the two rails' bumps interleaved, and the
 chip's bump map over the block must match that pitch.
 
-11. Hand-off views
+12. Hand-off views
 ==================
 
 The hand-off views are built by ``make handoff`` into ``build/handoff/``.

@@ -60,7 +60,8 @@ memory wrappers             ``lsf_way_ram``,    macro and its clock gate
 
 A recall entry holds the number of replies that it expects, one for an owner
 and one for each sharer, and retires on the last. Its tag is therefore not
-reused while a reply is outstanding.
+reused while a reply is outstanding. A ``SNP_FWD_SHARED`` also opens a recall
+entry, which expects the owner's ``ACK`` after its writeback.
 
 1.2 Top
 -------
@@ -78,11 +79,15 @@ link input (x4)                        ``lsf_link_in``          request input re
 address-hash router                    ``lsf_router``           bank hash, per-bank
                                                                 arbitration of the four
                                                                 links, bank credits
-response merge                         ``lsf_rsp_merge``        per-link arbitration of the
-                                                                eight banks' responses,
-                                                                response credits
-broadcast fan-out and snoop routing    ``lsf_snoop_fanout``     completes ``a[2:0]``, splits
-                                                                a snoop by target link,
+response merge                         ``lsf_rsp_merge``        arrival register and queue
+                                                                per bank, per-link
+                                                                arbitration of the eight
+                                                                banks' responses, response
+                                                                credits
+broadcast fan-out and snoop routing    ``lsf_snoop_fanout``     arrival register and queue
+                                                                per bank, completes
+                                                                ``a[2:0]``, splits a snoop
+                                                                by target link,
                                                                 copies a broadcast to all
                                                                 four links, snoop credits
 snoop response routing                 ``lsf_srp_route``        per-bank queues, counts each
@@ -92,8 +97,9 @@ snoop response routing                 ``lsf_srp_route``        per-bank queues,
                                                                 per broadcast
 configuration decoder                  ``lsf_cfg_decoder``      top registers, forwards bank
                                                                 packets by bank number
-reset and test                         ``lsf_reset``,           reset synchronizer and
-                                       ``lsf_sync``,            distribution, scan clock
+reset and test                         ``lsf_reset``,           reset synchronizer and one
+                                       ``lsf_sync``,            distribution register per
+                                                                region, scan clock
                                        ``lsf_clock_mux``,       selection, clock gates
                                        ``lsf_clock_gate``
 =====================================  =======================  ============================
@@ -176,8 +182,8 @@ B6     bank output registers for response and snoop
 B3 has 943 - 218 - 28 = 697 ps for the tag compares and the hit select, less
 the setup time of its registers. B4 compares the 37-bit line address (tag and
 set) with the recall entries, the broadcast entries, the held lookups and the
-entry being allocated in B5. That is 16 + 4 + 8 + 1 = 29 comparisons at the
-planned size, and they complete in the one cycle of B4.
+entry being allocated in B5. That is 12 + 4 + 8 + 1 = 25 comparisons with 12
+recall entries, and they complete in the one cycle of B4.
 
 4.2 Ordering in the bank
 ------------------------
@@ -201,6 +207,11 @@ rules.
   is free is parked in the same way and replayed when one frees.
 - A new lookup issues only while the free held slots are at least the number
   of operations in B2 to B4, and replays go before new lookups.
+- Issue for a link stops while a snoop of the bank for that link, not yet
+  sent by the top, could trail the link's response sequence by 16. No snoop
+  is then passed by more than 15 responses of its bank, which keeps the stamp
+  window of the Larawago-SF interface, section 6.3, at any mesh credit
+  behaviour.
 
 An update whose entry does not change is not written. The replacement word is
 written only together with a way or when a counter changes, so a hit that
@@ -222,14 +233,21 @@ Cycle    Stage        Place                  Work
 3        T3           spine, bank's row      spine register
 4 to 9   B1 to B6     bank                   bank pipeline
 10       T4           spine, bank's row      spine register
-11       T5           north or east edge     response merge into the north output
+11       T5           north or east end      arrival register of the response merge or
+                                             of the snoop fan-out
+12       T6           north or east edge     response merge into the north output
                                              register, or snoop routing into the east
                                              output register
 =======  ===========  =====================  ============================================
 
-The design uses 11 cycles against the bound of 13. The measured maximum
-(``bench_max_lookup_latency_cycles``) is recorded in the results table of the
-README.
+The design uses 12 cycles against the bound of 13. The spine runs the 600 um
+height of the block, and T4 sits at the bank's row. T5 registers each bank's
+response and snoop where it arrives, so that the long wire and the queue and
+arbiter logic behind it take a cycle each. The testbench run
+``+test=latency`` measured 12 cycles for the response and 12 for the first
+snoop with the bench build of commit b442166. The measured maximum
+(``bench_max_lookup_latency_cycles``) of the current build is recorded in the
+results table of the README.
 
 5. Throughput
 =============
@@ -284,10 +302,26 @@ stream's ``c`` and let it collide with another stream. The opcode mix is
 chosen so that some lookups change nothing and the demand stays inside the
 figures of section 5.1.
 
+The four request credits of each bank must also keep up. A bank returns a
+request credit in the cycle in which the lookup issues from its input queue.
+The credit loop through the spine registers then takes six cycles, and four
+credits carry one lookup every two cycles with two cycles of issue wait to
+spare.
+
 The run prints ``FIGURE lookups_per_cycle`` over its steady window, and no
-other run prints it. The testbench also measures the rate for uniformly
-random addresses and the rate with broadcasts at the bound of section 5.3.
-The measured rates are recorded in the results table of the README.
+other run prints it. The testbench also measures the virus, the rate for
+uniformly random addresses and the rate with broadcasts at the bound of
+section 5.3. The rates measured with the bench builds of commits aefb00f and
+b442166 are listed in the table below. The figures of the current build are
+recorded in the results table of the README.
+
+==================  =====================  ==========================================
+Run                 Lookups a cycle        Conditions
+==================  =====================  ==========================================
+``+test=workload``  4.000                  sustained workload, no credit stall
+``+test=virus``     4.000                  all way macros read on every lookup
+``+test=bcast``     3.996 to 3.998         3.2% of lookups broadcast
+==================  =====================  ==========================================
 
 5.3 Broadcast bound
 -------------------
@@ -310,12 +344,12 @@ the bank's single reply port is not the limit.
 -------------
 
 Utilization counts cells, taps and macros over the core area, and the bank
-is sized for 52% from its first placement. Its standard-cell area is an
-estimate from an assumed ASAP7 cell mix and will be replaced by the figure
-of the first synthesis. The mix has one cell in four a scan flop (SDFHx1,
-0.3645 um2), and the other cells are logic and buffers that average
-0.095 um2, between a NAND2xp5 (0.058 um2) and an AO22x1 (0.131 um2). That
-gives 0.25 x 0.3645 + 0.75 x 0.095 = 0.162 um2 a cell. The bank's size
+is sized for 52% from its first placement. Its standard-cell area was
+estimated before synthesis from an assumed ASAP7 cell mix. The mix has one
+cell in four a scan flop (SDFHx1, 0.3645 um2), and the other cells are logic
+and buffers that average 0.095 um2, between a NAND2xp5 (0.058 um2) and an
+AO22x1 (0.131 um2). That gives 0.25 x 0.3645 + 0.75 x 0.095 = 0.162 um2 a
+cell. The bank's size
 follows as shown in the table below.
 
 =====================  ===================  ================
@@ -332,6 +366,11 @@ side                   sqrt(18,333)         135 um
 Outside the macros the bank has 18,225 - 5,969 = 12,256 um2, of which the
 cells take about 29%.
 
+The first placed bank has 3,053 um2 of cells, less than the estimate. At 52%
+it would need a side of only 131.7 um, so the macro stack of section 6.2 sets
+the size. The core is 135.0 um square and the die 137.16 um, as recorded in
+``runs/lsf_bank_placement.rst``.
+
 6.2 Bank floorplan
 ------------------
 
@@ -346,9 +385,10 @@ of 135 - 84 = 51 um across the middle. A row is about
 The replacement macro stands on the west edge at mid-height with its pins
 facing east. The macros alone need three macro heights and four 2 um halos,
 3 x 42 + 4 x 2 = 134 um, so the height set by the macros and the side set by
-utilization agree. The tag compares are placed in the middle band at the
-mouths of the pin channels. The recall buffer, the queues and the port
-registers fill the east end next to the ports.
+utilization agree. One more micron for the cell rows beside the replacement
+macro gives the placed core of 135.0 um. The tag compares are placed in the
+middle band at the mouths of the pin channels. The recall buffer, the queues
+and the port registers fill the east end next to the ports.
 
 6.3 Top area
 ------------
@@ -370,12 +410,35 @@ top cells (estimate)   18,000 x 0.203       3,650 um2
 The top is rich in registers (link buffers and spine registers), so its
 estimate takes two cells in five as scan flops, 0.4 x 0.3645 + 0.6 x 0.095 =
 0.203 um2 a cell. Its cells then fill about 10% of the channel area, and the
-channel width is set by routing rather than by cells.
+channel width is set by routing rather than by cells. The top synthesizes to
+far more cells than estimated (section 14). In run top-02, placed before the
+arrival registers of section 4.3 were added, its cells covered 8,572 um2, or
+23.7% of the channel area.
 
 The north channel is the exception. The four link inputs place
 4 x 9 x 96 = 3,456 flops there (about 1,260 um2), which is 34% of its
 306 x 12 = 3,672 um2 before any logic, and the same channel carries the
 request and response wiring.
+
+The placed die follows from the bank's real side of 137.16 um. Bank origins
+sit on the site grid in x and on the 2.16 um row and M4 track grid in y, so
+that every bank's M4 pins land on the top's tracks. Each channel is then the
+widest that stays under 12 um. The placed sizes are listed in the table
+below and recorded in ``runs/larawago_sf_placement.rst``.
+
+========================  =============================================  ============
+Quantity                  Derivation                                     Value
+========================  =============================================  ============
+west, spine, east         222 sites                                      11.988 um
+south channel             5 x 2.16                                       10.800 um
+between rows              69 x 2.16 - 137.16                             11.880 um
+north channel             44 cell rows                                   11.880 um
+die width                 2 x 137.16 + 3 x 11.988                        310.284 um
+die height                4 x 137.16 + 10.80 + 3 x 11.88 + 11.88         606.960 um
+die area                  310.284 x 606.960                              188,330 um2
+banks                     8 x 137.16 x 137.16                            150,503 um2
+channels                  188,330 - 150,503                              37,827 um2
+========================  =============================================  ============
 
 6.4 Top floorplan
 -----------------
@@ -384,9 +447,8 @@ The vertical channel between the columns is the spine. It touches the port
 edge of each bank, so the west banks are placed ``R0`` and the east banks
 ``MY``. The rows run north from the clock entry at the southwest corner.
 Bank ``b`` stands in row ``b / 2``, counted from the south, and in the west
-column for even ``b``.
-Horizontal channels are numbered 0 to 4 from the south edge. The top's ports
-are placed as listed in the table below.
+column for even ``b``. Horizontal channels are numbered 0 to 4 from the south
+edge. The top's ports are placed as listed in the table below.
 
 ================================================================  ============================================
 Ports                                                             Edge
@@ -399,7 +461,9 @@ Ports                                                             Edge
 
 Each link's input register and input buffer sit under the link's pins. The
 north channel's horizontal tracks (M4 and M6, since M2 serves the cells) are
-budgeted before the pins are placed.
+budgeted before the pins are placed. The placed channel has 247 M4 and 185 M6
+tracks across each cut, and the busiest cut of run top-02 used 46% of them.
+Snoops leave the east edge on M4 and snoop responses enter on M6.
 
 6.5 Layers
 ----------
@@ -487,13 +551,13 @@ top pin to bank registers                      580 ps    595 ps    15 ps
 =============================================  ========  ========  ========
 
 The trunk budget rests on the shortest balanced trunk. Row 3 is the farthest
-row. Its lowest point is 12 + 3 x (135 + 12) = 453 um up the spine, whose
-centre line is 12 + 135 + 6 = 153 um east of the corner, so the trunk is at
-least 153 + 453 = 606 um, about 610 um. Double-width M7 with LVT buffers
-costs about 34 ps per 100 um at SS, which gives 207 ps, and the clock mux
-adds about 45 ps, for about 252 ps against the budget of 300 ps. A bank clock
-pin at mid-height of its edge adds 67.5 um (23 ps), which the budget still
-covers.
+row. On the placed die of section 6.3 its lowest point is
+10.80 + 3 x 149.04 = 458 um up the spine, whose centre line is
+11.988 + 137.16 + 6.0 = 155 um east of the corner, so the trunk is at least
+155 + 458 = 613 um. Double-width M7 with LVT buffers costs about 34 ps per
+100 um at SS, which gives 208 ps, and the clock mux adds about 45 ps, for
+about 253 ps against the budget of 300 ps. A bank clock pin at mid-height of
+its edge adds 68.6 um (23 ps), which the budget still covers.
 
 Skew is at most 80 ps inside a bank and 100 ps across the block.
 
@@ -570,8 +634,10 @@ disturb shifting.
 
 ``rst_n`` is asynchronous at the pin. In the top's reset unit
 (``lsf_reset``) it passes a two-stage synchronizer (``lsf_sync``) and one
-distribution register, with a copy for the top's logic and a copy placed at
-each bank row. The bank registers its reset input once more. Each flop in
+distribution register. That register has a copy for each region of the die
+(the north edge, the router, the east edge and each bank row), so that no
+reset net spans the die, and synthesis keeps the copies apart. The bank
+registers its reset input once more. Each flop in
 both levels has a synchronous reset or none, as the ASAP7 scan flops
 require. A flop without reset holds only data that a reset flop qualifies.
 
@@ -654,15 +720,19 @@ A bank accepts the start only while its pipeline, queues, recall buffer, held
 lookups and broadcast table are empty, and answers ``CFG_BUSY`` otherwise.
 While BIST runs the bank returns no request credit. BIST ends with the
 initialization sweep and so erases the filter. Software runs it only before
-any core caches lines of this quarter. The testbench runs BIST on the final
-netlist.
+any core caches lines of this quarter. The testbench starts BIST in
+``+test=config``, once while a recall waits and once on an idle bank. A run on
+the final netlist is planned.
 
 12. Coherence rules
 ===================
 
-The rules below were settled in the second review of the design. The failing
-case behind each is listed as R13 to R18 in the Larawago-SF design review.
-They hold in addition to the ordering of section 4.2.
+Rules 1 to 6 were settled in the second review of the design, and rules 7
+to 10 were found with the message model of section 13. The failing case
+behind each is listed as R13 to R22 in the Larawago-SF design review. The
+rules hold in addition to the ordering of section 4.2. Rules 7 to 10 bind
+the cores as well, and the cores' part is stated in the Larawago-SF
+interface, section 6.4.
 
 1. **Broadcast retirement.** A broadcast entry retires only when all 32
    replies have arrived and every recorded find has completed its SRAM
@@ -678,42 +748,122 @@ They hold in addition to the ordering of section 4.2.
    but never as a find.
 5. **Snoops after responses.** Each snoop carries the stamp of the last
    response that its bank formed on that link, and the mesh end delivers the
-   snoop only after that response. Cores answer snoops without waiting for
-   their outstanding requests. The stamp and its comparison are given in
+   snoop only after that response. The stamp and its comparison are given in
    the Larawago-SF interface, section 6.3.
 6. **Link reset.** Both ends of every link are reset together with
    overlapping resets and leave reset at most 8 cycles apart. The block
    returns its first credit only after its initialization sweep, about 260
    cycles after ``rst_n`` rises and long after any skew.
+7. **Forwards to a dirty owner.** A ``SNP_FWD_SHARED`` opens a recall entry
+   that expects one ``ACK`` from the owner, sent once its writeback is
+   acknowledged. The record reads Shared, and so clean, before memory holds
+   the line, and lookups to the line park on the entry until then.
+8. **Acknowledgements of ownership broadcasts.** Every core that answers a
+   ``SNP_BCAST_INV`` also acknowledges to the requester. The requester of a
+   ``GRANT_UNIQUE`` with ``bcast`` set waits for 31 acknowledgements before
+   it writes the line.
+9. **Snoops answered at once.** A core answers a snoop from its current
+   state without waiting for its own outstanding request, because that
+   request can be parked in the bank behind the entry that the snoop belongs
+   to. The one exception, a forwarding snoop to a core that still collects
+   the acknowledgements of its unique grant, is given in the interface.
+10. **Invalidated fills.** A ``SNP_INV`` or ``SNP_BCAST_INV`` that overtakes
+    the data of a granted read invalidates that data. The core uses the data
+    once and does not keep it.
 
 13. Protocol models
 ===================
 
+13.1 Models
+-----------
+
 Two Murphi models check the protocol at the smallest size at which requests
-collide. ``make model`` runs them outside CI with rumur. Both check
-ownership, data, order and deadlock.
+collide. ``make model`` runs them with rumur outside CI, and a model passes
+only on the verifier's own pass line. Both pass with every rule of the
+design in place. Their sizes are listed in the table below.
 
-13.1 Message model
-------------------
+================  ======================================================  ===========  ===========
+Model             Size                                                    States       Run time
+================  ======================================================  ===========  ===========
+``lsf_messages``  3 cores, 2 lines in one set, 1 way, 1 recall entry,     7.2 million  about 2 min
+                  1 broadcast entry, region counter saturating at 2
+``lsf_pipeline``  1 set, 2 ways, 3 lines, 2 recall entries, 1 broadcast   195,000      about 5 s
+                  entry, 2 held lookups, input and update queues of 2
+================  ======================================================  ===========  ===========
 
-The message model holds the filter's record, the region counters, the recall
-and broadcast entries, the cores' caches and the messages on the links,
-without pipeline timing. A message that a state does not expect is an error.
-
-13.2 Pipeline model
--------------------
+The message model holds the filter's record, the region counter, the recall
+and broadcast entries, the cores' caches and data and the messages on the
+links, without pipeline timing. A message that a state does not expect is an
+error. It checks that a line has a single owner, that every copy holds the
+last written value, that clean copies match memory, and that every holder is
+named by the record or covered by the region counter, an open broadcast or a
+snoop on its way.
 
 The pipeline model steps one bank cycle by cycle from issue to the update
-write. It holds all tables of the bank (recall entries, broadcast entries,
-held lookups and the update queue) and only the stalls and bypasses of
-sections 4.2 and 12.
+write. It holds the ways' lines, the recall and broadcast entries, the held
+lookups, the finds and the update queue, with only the stalls and bypasses
+of sections 4.2 and 12. The outcome of each lookup (no change, a record
+write or victim recall, a broadcast) is chosen freely, so every mix of
+outcomes is covered without record contents. It checks that no operation
+reads a stale set, that lookups to one line are decided in order, that the
+held list never overflows and that every find hits its line, and it states
+as a liveness property that the bank drains.
 
-13.3 Sizes, omissions and findings
-----------------------------------
+13.2 Omissions
+--------------
 
-The size of each model, what it leaves out, what its writer had to decide
-and the test made from each counterexample are recorded here. Neither model
-has been run yet.
+The models leave out the cases below, which rest on the testbench.
+
+- Only 2 of the 3 cores may have a request outstanding at a time.
+- Cores never drop a clean copy silently. Untracked copies come only from
+  shared victims that the filter drops.
+- A core stores at most once for each unique grant.
+- Liveness in the message model rests on the deadlock check of rumur, so a
+  cycle in which a request is never served is not found.
+- A lookup is one atomic step in the message model, and the bank forms its
+  messages only when every link has room for them.
+- Each core has a link of its own. Sequence numbers do not wrap, and credits
+  are not modelled beyond a limit of 4 messages on each link.
+- Configuration packets and BIST are not modelled.
+- The pipeline model holds no record contents and forms no responses.
+
+13.3 Findings
+-------------
+
+Thirteen rules of the design have a switch (``FIX_*``) in a model, which is
+set to 1. ``make model-variants`` clears each switch in turn, and each of the
+13 variants gives a counterexample. Each counterexample is kept as a bench case
+in ``tests/cases``, run by ``+test=directed``. The switches are listed in the
+table below with the property that fails.
+
+==========================  ============  =================================================  ======  =====================================
+Switch                      Model         Failure without the rule                           Review  Bench case
+==========================  ============  =================================================  ======  =====================================
+``FIX_RECALL_COUNT``        messages      recall reply names no open entry                   R1      ``model_recall_reply_count.txt``
+``FIX_RETIRE_AFTER_FINDS``  messages      single owner                                       R13     ``model_bcast_retire_after_finds.txt``
+``FIX_OWN_FIND``            messages      every holder is tracked                            R16     ``model_bcast_own_find.txt``
+``FIX_SNOOP_STAMP``         messages      every holder is tracked                            R17     ``model_snoop_stamp.txt``
+``FIX_FORWARD_ENTRY``       messages      single owner                                       R19     ``model_fwd_shared_entry.txt``
+``FIX_BCAST_INV_ACK``       messages      single owner                                       R20     ``model_bcast_inv_ack.txt``
+``FIX_EARLY_SNOOP``         messages      deadlock                                           R21     ``model_early_snoop.txt``
+``FIX_FILL_INVALIDATE``     messages      every holder is tracked                            R22     ``model_fill_invalidate.txt``
+``FIX_SET_CONFLICT``        pipeline      stale read of the set                              R4      ``model_pipe_set_conflict.txt``
+``FIX_HELD_MATCH``          pipeline      lookups to one line decided out of order           R5      ``model_pipe_held_match.txt``
+``FIX_ISSUE_THROTTLE``      pipeline      held list overflow                                 R7      ``model_pipe_issue_throttle.txt``
+``FIX_RETIRE_AFTER_FINDS``  pipeline      lookup reads a line whose finds are not written    R13     ``model_pipe_retire_after_finds.txt``
+``FIX_NO_BCAST_VICTIM``     pipeline      find misses its line                               R14     ``model_pipe_bcast_victim.txt``
+==========================  ============  =================================================  ======  =====================================
+
+The message model found rules 7 to 10 of section 12. Rules 8 to 10 concern
+traffic between cores, which the block does not see, so their bench cases
+show only the block's side and rely on the testbench's cores to keep the
+rules.
+
+The pipeline model also has ``FIX_AHEAD_MATCH``, the match against the entry
+allocated one stage ahead (section 4.2). Clearing it gives no
+counterexample, because the set-conflict check already holds a second lookup
+to the set at issue until the first has been written. The design keeps the
+match, and the switch is not among the variants.
 
 14. Size and parameters
 =======================
@@ -724,7 +874,7 @@ entries move it most.
 ==================  ========  ===========  ==================================
 Parameter           Value     Accepted     Use
 ==================  ========  ===========  ==================================
-``RECALL_ENTRIES``  16        12 to 24     recall entries in each bank
+``RECALL_ENTRIES``  12        12 to 24     recall entries in each bank
 ``BCAST_ENTRIES``   4         4            broadcast entries in each bank
 ``HELD_ENTRIES``    8         8            held lookups in each bank
 bank input queue    4         4            entries in B1
@@ -732,14 +882,38 @@ link input buffer   8         8            entries in each ``lsf_link_in``
 region counter      6 bits    6 bits       saturates at 63
 ==================  ========  ===========  ==================================
 
-The cell counts of each level are listed in the table below. The ceilings
-are twice the estimates and stand in the sign-off limits. The first-synthesis
-counts come from the run named in the results table of the README.
+The recall buffer was sized by placing the bank with each value of
+``RECALL_ENTRIES``. Each run took the RTL of commit aefb00f with the
+parameter overridden in the synthesis script of the flow library, and the
+bank flow through detailed placement on 4 threads. The results are listed
+in the table below. Twelve entries come nearest the bank estimate of 22,000
+cells.
 
-=======================  ==========  ==========  ==================
-Level                    Estimate    Ceiling     First synthesis
-=======================  ==========  ==========  ==================
-``lsf_bank``             22,000      44,000      not yet run
-``larawago_sf`` cells    18,000      36,000      not yet run
-block as placed          194,000                 not yet run
-=======================  ==========  ==========  ==================
+==================  ============  ============
+``RECALL_ENTRIES``  Placed cells  Setup WNS
+==================  ============  ============
+12                  21,799        +0.041 ns
+16                  22,530        +0.046 ns
+20                  22,572        +0.033 ns
+24                  23,696        +0.002 ns
+==================  ============  ============
+
+The cell counts of each level are listed in the table below. The ceilings
+are twice the estimates and stand in the sign-off limits.
+
+=======================  ==========  ==========  ==========================================
+Level                    Estimate    Ceiling     Measured
+=======================  ==========  ==========  ==========================================
+``lsf_bank``             22,000      44,000      21,799 placed, 12 recall entries
+``larawago_sf`` cells    18,000      36,000      49,222 synthesized (44,501 before the
+                                                 restructure of commit b442166)
+block as placed          194,000                 not yet placed with the current RTL
+=======================  ==========  ==========  ==========================================
+
+The top is far above its estimate and above its ceiling, by 13,222 cells.
+The estimate did not allow for the registers that the top needs. It holds
+about 12,500 flops in the link buffers, the spine registers, the response
+and snoop queues of each bank and the arrival registers. The kit's flops
+have inverted outputs, so synthesis adds an inverter for each flop as well.
+The count is that of the full function, and nothing was cut to bring it
+down.
