@@ -512,10 +512,13 @@ rules below, which the block cannot check.
   from its current state without waiting for its own outstanding request.
 - The one exception is a forwarding snoop (``SNP_FWD_SHARED`` or
   ``SNP_FWD_INV``) to a core that holds a unique grant and is still
-  collecting the acknowledgements of that grant. It is answered once those
-  acknowledgements have arrived, so that no sharer keeps a copy after the
-  line has been forwarded. This wait cannot deadlock, because acknowledgements
-  to ``SNP_INV`` and ``SNP_BCAST_INV`` never wait.
+  collecting the messages of that grant (the ``snoops`` messages, including
+  data forwarded by a previous owner, or the 31 broadcast
+  acknowledgements). It is answered once they have arrived, so that no
+  sharer keeps a copy after the line has been forwarded. A forward whose
+  stamp is older than that grant is still answered at once, with no data.
+  The wait cannot deadlock, because acknowledgements to ``SNP_INV`` and
+  ``SNP_BCAST_INV`` never wait.
 - An ``SNP_INV`` or ``SNP_BCAST_INV`` that arrives while the data of a
   granted read is still on its way invalidates that data: the core uses it
   once and does not keep it.

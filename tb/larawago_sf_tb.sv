@@ -147,6 +147,11 @@ module larawago_sf_tb;
   } srp_entry_t;
 
   typedef struct {
+    int          core;
+    logic [79:0] data;
+  } forward_t;
+
+  typedef struct {
     logic [39:0] addr;
     bit          bcast;
     int          pending;
@@ -219,6 +224,8 @@ module larawago_sf_tb;
   int          open_serials;
   longint      snoop_delivered_at [CORES];
   longint      reply_sent_at      [CORES];
+  forward_t    held_forwards[$];
+  forward_t    released_forwards[$];
 
   // directed comparison
   string       observed[$];
@@ -351,6 +358,8 @@ module larawago_sf_tb;
       next_txn[c] = 0;
     end
     open_txns = 0;
+    held_forwards.delete();
+    released_forwards.delete();
     opens.delete();
     open_count.delete();
     observed.delete();
@@ -495,9 +504,10 @@ module larawago_sf_tb;
   //    reserved bits, snoop count and broadcast flag against the snoops seen
   //  - credits on every channel, in both directions, and none during reset or
   //    before the initialization sweep could have ended
-  //  - snoops: fields, target cores that asked for the line since reset, a
-  //    directed snoop or broadcast for an open transaction of the line, and
-  //    fewer than 32 later responses of the bank on the link ahead of it
+  //  - snoops: fields, the entry range of the tag, target cores that asked
+  //    for the line since reset, a directed snoop or broadcast for an open
+  //    transaction of the line, and fewer than 32 later responses of the bank
+  //    on the link ahead of it
   //  - no response to a lookup sent after a recall, FWD_SHARED or broadcast of
   //    its line was seen, before the last reply of that entry has left the mesh
   //  - coherence at the cores: when a unique grant and all snoops of its
@@ -510,7 +520,7 @@ module larawago_sf_tb;
   //  - outcomes under concurrent traffic, where the order at the bank is free
   //    (only the coherence rules above and the order-free fields hold there)
   //  - line data, which the messages do not carry
-  //  - the recall entry number and broadcast entry number chosen by a bank
+  //  - which recall or broadcast entry a bank chooses within its range
   //  - the BIST fault detection, since the memory models cannot inject faults
   //  - scan shifting, which has its own simulation
 
@@ -561,7 +571,32 @@ module larawago_sf_tb;
     line.busy    = 0;
     line.pending = 0;
     lines[core][x.addr] = line;
-    if (x.opcode inside {OP_RD_SHARED, OP_RD_UNIQUE}) check_coherence(core, t);
+    if (x.opcode inside {OP_RD_SHARED, OP_RD_UNIQUE}) begin
+      check_coherence(core, t);
+      release_forwards(core, x.addr);
+    end
+  endfunction
+
+  // A core that holds a unique grant and still waits for the messages of
+  // that grant keeps back any forward of the line that was formed after the
+  // grant. They are answered by answer_released in the mesh loop, in the
+  // cycle that the last message arrives, so that a chain of completions runs
+  // as a loop rather than by recursion.
+  function automatic bit collecting(int core, logic [39:0] addr);
+    line_t line = get_line(core, addr);
+    txn_t  x    = txns[core][line.txn];
+    return line.busy && x.open && x.addr == addr && x.rsp_delivered && x.rsp_op == RSP_GRANT_UNIQUE;
+  endfunction
+
+  function automatic void release_forwards(int core, logic [39:0] addr);
+    forward_t kept[$];
+    foreach (held_forwards[i]) begin
+      if (held_forwards[i].core == core && held_forwards[i].data[59:20] == addr)
+        released_forwards.push_back(held_forwards[i]);
+      else
+        kept.push_back(held_forwards[i]);
+    end
+    held_forwards = kept;
   endfunction
 
   // ==========================================================================
@@ -727,6 +762,7 @@ module larawago_sf_tb;
     int          core   = int'(d[64:60]);
     int          t      = int'(d[72:65]);
     int          bank   = int'(d[19:17]);
+    int          entry  = int'(d[16:12]);
     int          lag    = (formed_seq[link][bank] - int'(d[78:73]) + 64) % 64;
     logic [31:0] targets;
 
@@ -738,6 +774,10 @@ module larawago_sf_tb;
     end
     if (bank != int'(bank_of(addr)))
       fail($sformatf("link %0d: snoop tag bank %0d for line %h of bank %0d", link, bank, addr, bank_of(addr)));
+    if ((opcode inside {SNP_FWD_INV, SNP_INV} && entry != 0) ||
+        (opcode inside {SNP_FWD_SHARED, SNP_RECALL} && entry >= RECALL_ENTRIES) ||
+        (opcode inside {SNP_BCAST_READ, SNP_BCAST_INV} && entry < BCAST_BASE))
+      fail($sformatf("link %0d: snoop opcode %0d for %h names entry %0d", link, opcode, addr, entry));
 
     // Stamp window. A lag of 48 to 63 is a snoop that overtook up to 16
     // responses still held in the block, which is allowed.
@@ -859,21 +899,46 @@ module larawago_sf_tb;
     srp_queue[link_of(core)].push_back(e);
   endfunction
 
+  // The target of a directed snoop acts on its copy and answers the
+  // requester, and after a FWD_SHARED sends its ACK once the writeback of a
+  // dirty copy is acknowledged.
+  function automatic void answer_directed(int core, logic [79:0] d, bit older);
+    logic [3:0]  opcode = d[3:0];
+    logic [39:0] addr   = d[59:20];
+    int          q      = int'(d[64:60]);
+    int          t      = int'(d[72:65]);
+
+    if (!older) apply_forward(core, addr, opcode);
+    txns[q][t].snoops_seen++;
+    try_complete(q, t);
+    if (opcode == SNP_FWD_SHARED) queue_reply(core, SRP_ACK, int'(d[19:12]), addr, ack_delay[core]);
+  endfunction
+
+  function automatic void answer_released();
+    while (released_forwards.size() > 0) begin
+      forward_t f = released_forwards.pop_front();
+      trace(f.data[59:20], $sformatf("core %0d answers held forward %0d", f.core, f.data[3:0]));
+      answer_directed(f.core, f.data, 0);
+    end
+  endfunction
+
   // Delivers one snoop to one core, which answers at once from its current
-  // state. The state of a line is set when its grant is delivered, so a snoop
-  // that arrives while the data is still on its way acts on the data when it
-  // lands (an invalidation leaves the core without a copy, a FWD_SHARED
-  // leaves it shared). A directed snoop formed before the core's latest grant
-  // of the line refers to the copy that the core held before that grant, and
-  // the core answers it with no data. The stamp is unwrapped against the
-  // count of responses delivered from the bank on the link.
+  // state unless it holds back a forward as above. The state of a line is
+  // set when its grant is delivered, so a snoop that arrives while the data
+  // is still on its way acts on the data when it lands (an invalidation
+  // leaves the core without a copy, a FWD_SHARED leaves it shared). A
+  // directed snoop formed before the core's latest grant of the line refers
+  // to the copy that the core held before that grant, and the core answers
+  // it at once with no data. Holding such a forward back could deadlock,
+  // because its requester may be the core that the grant waits for. The
+  // stamp is unwrapped against the count of responses delivered from the
+  // bank on the link.
   function automatic void deliver_snoop(int core, logic [79:0] d);
     logic [3:0]  opcode = d[3:0];
     int          tag    = int'(d[19:12]);
     int          bank   = int'(d[19:17]);
     logic [39:0] addr   = d[59:20];
     int          q      = int'(d[64:60]);
-    int          t      = int'(d[72:65]);
     int          stamp  = int'(d[78:73]);
     int          link   = link_of(core);
     line_t       line   = get_line(core, addr);
@@ -885,12 +950,10 @@ module larawago_sf_tb;
                           opcode, core, line.state, line.pending, older));
     case (opcode)
       SNP_FWD_SHARED, SNP_FWD_INV, SNP_INV: begin
-        if (!older) apply_forward(core, addr, opcode);
-        txns[q][t].snoops_seen++;
-        try_complete(q, t);
-
-        // ACK after the writeback of a dirty copy
-        if (opcode == SNP_FWD_SHARED) queue_reply(core, SRP_ACK, tag, addr, ack_delay[core]);
+        if (opcode != SNP_INV && !older && collecting(core, addr))
+          held_forwards.push_back('{core: core, data: d});
+        else
+          answer_directed(core, d, older);
       end
 
       SNP_RECALL: begin
@@ -998,6 +1061,7 @@ module larawago_sf_tb;
         end
       end
     end
+    answer_released();
 
     // credits to the block
     for (int l = 0; l < link_count; l++) begin

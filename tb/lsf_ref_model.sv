@@ -6,6 +6,8 @@ package lsf_ref_model_pkg;
 
   import lsf_pkg::*;
 
+  localparam int RECALL_ENTRIES = 12;
+
   // ---------------------------------------------------------------- types
   typedef struct {
     int          link;
@@ -63,9 +65,6 @@ package lsf_ref_model_pkg;
     int          broadcasts [BANKS];
     int          recalls    [BANKS];
 
-    // The exact recall capacity of the design lies between 12 and 24, so the
-    // model stops predicting once a bank would need more than 12 entries.
-    int          recall_limit;
     bit          exact;
     string       lost_reason;
 
@@ -96,7 +95,6 @@ package lsf_ref_model_pkg;
       held.delete();
       predicted.delete();
       requested.delete();
-      recall_limit = 12;
       exact        = 1;
       lost_reason  = "";
     endfunction
@@ -316,11 +314,13 @@ package lsf_ref_model_pkg;
     endfunction
 
     // A victim recall and a FWD_SHARED both hold a recall entry until every
-    // target has sent its ACK.
+    // target has sent its ACK. A lookup that finds every entry of its bank
+    // open waits, and the bank then chooses when it is retried against later
+    // lookups, so the model stops predicting there.
     function bit open_recall(logic [39:0] addr, logic [31:0] targets);
       int b = int'(bank_of(addr));
-      if (open_entries(b, 0) >= recall_limit) begin
-        lose($sformatf("bank %0d needs more than %0d recall entries", b, recall_limit));
+      if (open_entries(b, 0) >= RECALL_ENTRIES) begin
+        lose($sformatf("bank %0d needs more than %0d recall entries", b, RECALL_ENTRIES));
         return 0;
       end
       entries.push_back('{addr: addr, bcast: 0, inv: 0, requester: -1, replies: 0, waiting: targets, found: 0});
