@@ -4,3 +4,7 @@ bank-02,lsf_bank,placed,0.052,0.000,-0.008,0,,3380.4,20780,RTL update and channe
 top-00,larawago_sf,placed,-4.681,-30769.468,-0.010,,,9208.8,52274,first full-size top on placed-bank views; scan_en free in the flow SDC; check_setup stop and timing-driven placement bypassed; drc not run
 top-01,larawago_sf,placed,-1.229,-1386.819,-0.010,511453,,8930.5,51375,func-mode flow SDC and reset registers kept apart; same bypasses; overflow after 2 global-route iterations; drc not run
 top-02,larawago_sf,placed,-0.472,-562.453,-0.010,445810,,8572.1,52157,timing-driven global placement in func mode; check_setup stop bypassed; overflow after 2 global-route iterations; drc not run
+size-12,lsf_bank,placed,0.041,0.000,-0.008,,,3476.1,21799,sizing study RECALL_ENTRIES=12 at aefb00f; chosen
+size-16,lsf_bank,placed,0.046,0.000,-0.008,,,3574.8,22530,sizing study RECALL_ENTRIES=16 at aefb00f
+size-20,lsf_bank,placed,0.033,0.000,-0.008,,,3654.1,22572,sizing study RECALL_ENTRIES=20 at aefb00f
+size-24,lsf_bank,placed,0.002,0.000,-0.008,,,3844.1,23696,sizing study RECALL_ENTRIES=24 at aefb00f
