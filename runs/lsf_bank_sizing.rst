@@ -23,7 +23,7 @@ The placed figures are listed below. Cell counts leave out the 2,825 taps.
 ==============  ============  ==============  ==========
 Recall entries  Placed cells  Cell area um2   Setup WNS
 ==============  ============  ==============  ==========
-12              21,799        3,476.1           +0.041 ns
+12              21,799        3,476.1         +0.041 ns
 16              22,530        3,574.8         +0.046 ns
 20              22,572        3,654.1         +0.033 ns
 24              23,696        3,844.1         +0.002 ns
