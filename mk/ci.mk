@@ -23,7 +23,7 @@ ci:
 ci-function:
 	signoff run signoff/larawago_sf.toml --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_function -j $(THREADS)
 
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 # ------------------------------------------------------------------ bank flow
 ci-bank-place: bank-ci
@@ -32,7 +32,11 @@ ci-bank-early: bank-ci
 	signoff run signoff/lsf_bank.toml --early $(BUILD)/lsf_bank/ci/placed.odb --out $(BUILD)/signoff/ci_bank_early -j $(THREADS)
 
 # ------------------------------------------------------------------ top
-ci-top-early: top-synth
+# The bank views come from the bank that CI placed, so the top reads the
+# same RTL at both levels.
+ci-top-early: bank-ci
+	$(MAKE) --no-print-directory top-abstract BANK_ODB=$(BUILD)/lsf_bank/ci/placed.odb
+	$(MAKE) --no-print-directory top-synth
 	signoff run signoff/larawago_sf.toml --early $(BUILD)/larawago_sf/synth.v --out $(BUILD)/signoff/ci_top_early -j $(THREADS)
 
 # ------------------------------------------------------------------ floorplan targets

@@ -11,3 +11,7 @@ lint_off -rule PINCONNECTEMPTY -file "*/lsf_link_in.sv"
 lint_off -rule PINCONNECTEMPTY -file "*/lsf_rsp_merge.sv"
 lint_off -rule PINCONNECTEMPTY -file "*/lsf_snoop_fanout.sv"
 lint_off -rule PINCONNECTEMPTY -file "*/lsf_srp_route.sv"
+
+// opcode bit 3 of bank responses and snoops is constant and not registered
+lint_off -rule UNUSEDSIGNAL -file "*/lsf_spine.sv" -match "*'bank_rsp_data'*"
+lint_off -rule UNUSEDSIGNAL -file "*/lsf_spine.sv" -match "*'bank_snp_data'*"

@@ -95,11 +95,13 @@ module lsf_spine
     if (req_valid_in) begin
       slim <= req_data_in;
     end
+    // Opcode bit 3 is 0 in every response and snoop code, and the bank drives
+    // it constant, so it is not registered and has no timing arc to meet.
     if (bank_rsp_valid) begin
-      rsp_data_out <= bank_rsp_data;
+      rsp_data_out <= {bank_rsp_data[BANK_RSP_W-1:4], 1'b0, bank_rsp_data[2:0]};
     end
     if (bank_snp_valid) begin
-      snp_data_out <= bank_snp_data;
+      snp_data_out <= {bank_snp_data[BANK_SNP_W-1:4], 1'b0, bank_snp_data[2:0]};
     end
     if (srp_valid_in) begin
       bank_srp_data <= srp_data_in;

@@ -23,9 +23,9 @@ sdc  = ["constraints/larawago_sf.sdc"]
 # ------------------------------------------------------------------ hardened bank
 [[macro]]
 name = "lsf_bank"
-lef  = "build/lsf_bank/views/lsf_bank.lef"
+lef  = "build/larawago_sf/bank/lsf_bank.lef"
 gds  = "build/lsf_bank/final.gds"
-lib  = { slow = "build/lsf_bank/views/lsf_bank_SS.lib", typical = "build/lsf_bank/views/lsf_bank_TT.lib", fast = "build/lsf_bank/views/lsf_bank_FF.lib" }
+lib  = { slow = "build/larawago_sf/bank/lsf_bank_SS.lib", typical = "build/larawago_sf/bank/lsf_bank_TT.lib", fast = "build/larawago_sf/bank/lsf_bank_FF.lib" }
 
 [[macro]]
 name  = "fakeram_256x64"
