@@ -35,12 +35,27 @@ module larawago_sf_tb;
   logic [39:0] srp_data   [LINKS];
   logic        srp_credit [LINKS];
 
+  // In the scan phase the block runs on scan_clk alone. Its clk pin is held
+  // low, and the bench clock follows scan_clk so that the mesh keeps working
+  // on the falling edges.
+  logic core_clk;
+  bit   scan_phase;
+
   initial begin
     period_ns = 0.943;
     void'($value$plusargs("period_ns=%f", period_ns));
     clk = 1'b0;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      if (scan_phase) begin
+        @(scan_clk);
+        clk = scan_clk;
+      end else begin
+        #(period_ns / 2.0) clk = ~clk;
+      end
+    end
   end
+
+  assign core_clk = scan_phase ? 1'b0 : clk;
 
   // Scan clock runs freely at 100 MHz in every run, with test_mode low.
   initial begin
@@ -49,7 +64,7 @@ module larawago_sf_tb;
   end
 
   larawago_sf dut (
-    .clk         (clk),
+    .clk         (core_clk),
     .scan_clk    (scan_clk),
     .rst_n       (rst_n),
     .test_mode   (test_mode),
@@ -516,6 +531,8 @@ module larawago_sf_tb;
   //    that does not hold them, which fails if the filter lost a copy
   //  - in directed runs, every response, directed snoop, recall and broadcast
   //    against the reference model, and register values
+  //  - with test_mode high, that the block outputs hold across the falling
+  //    edge of scan_clk
   // The scoreboard does not check:
   //  - outcomes under concurrent traffic, where the order at the bank is free
   //    (only the coherence rules above and the order-free fields hold there)
@@ -1543,12 +1560,59 @@ module larawago_sf_tb;
         cycles(16);
       end
     end
+    scan_clock_phase();
     $display("FIGURE lookup_latency_cycles %0d", max_latency);
     $display("FIGURE lookup_latency_min_cycles %0d", min_latency);
     $display("FIGURE snoop_latency_cycles %0d", max_snoop_latency);
     if (max_latency > 13) fail($sformatf("lookup latency %0d cycles exceeds 13", max_latency));
     if (max_snoop_latency > 13) fail($sformatf("snoop latency %0d cycles exceeds 13", max_snoop_latency));
     final_checks();
+  endtask
+
+  // Registered outputs must hold across the falling edge of scan_clk in
+  // test mode. A change there means the block took the wrong edge.
+  always @(posedge scan_clk) begin
+    if (scan_phase && test_mode) begin
+      logic [3:0] before_valid;
+      logic [3:0] after_valid;
+      logic [3:0] before_credit;
+      logic [3:0] after_credit;
+      #4.0;
+      for (int l = 0; l < LINKS; l++) begin
+        before_valid[l]  = rsp_valid[l] | snp_valid[l];
+        before_credit[l] = req_credit[l] | srp_credit[l];
+      end
+      #2.0;
+      for (int l = 0; l < LINKS; l++) begin
+        after_valid[l]  = rsp_valid[l] | snp_valid[l];
+        after_credit[l] = req_credit[l] | srp_credit[l];
+      end
+      if (before_valid != after_valid || before_credit != after_credit)
+        fail("test mode: block outputs changed on the falling edge of scan_clk");
+    end
+  end
+
+  // Lookups on all links with test_mode high and scan_en low, clocked by
+  // scan_clk while clk is stopped.
+  task automatic scan_clock_phase();
+    longint start_responses;
+
+    drain();
+    while (scan_clk) @(tick);
+    test_mode  = 1;
+    scan_phase = 1;
+    start_responses = responses_seen;
+    for (int l = 0; l < link_count; l++)
+      for (int b = 0; b < bank_count; b += 2) begin
+        void'(issue(OP_RD_UNIQUE, 8 * l + 5, line_addr(b + l % 2, 8'h77, 29'h900 + 29'(l))));
+        void'(issue(OP_RD_SHARED, 8 * l + 6, line_addr(b + l % 2, 8'h77, 29'h900 + 29'(l))));
+      end
+    drain(400);
+    if (responses_seen - start_responses != 32)
+      fail($sformatf("test mode: %0d responses to 32 lookups", responses_seen - start_responses));
+    test_mode  = 0;
+    scan_phase = 0;
+    cycles(4);
   endtask
 
   task automatic test_random(bit hot);
@@ -1671,14 +1735,33 @@ module larawago_sf_tb;
       longint length = 150 + pick(250);
       random_traffic(pool, int'(length), 3, window_lookups, 0, 1);
 
+      // Top register reads just ahead of the reset, so that some of their
+      // responses are still inside the block when rst_n falls. None may
+      // appear after reset.
+      for (int l = 0; l < link_count; l++)
+        for (int i = 0; i < 8; i++)
+          void'(issue_cfg(OP_CFG_READ, 8 * l + i, 8, TOP_REG_ID, 0, RSP_CFG_DATA, 1, TOP_ID_VALUE));
+      cycles(3 + 2 * round);
+
       // mid-traffic reset at the minimum length, with requests waiting
       apply_reset(16);
       first_credit_cycle = -1;
+      void'(issue_cfg(OP_CFG_READ, 8 + round, 8, TOP_REG_ID, 0, RSP_CFG_DATA, 1, TOP_ID_VALUE));
       for (int l = 0; l < link_count; l++) void'(issue(OP_RD_UNIQUE, 8 * l + round, pool[pick(pool.size())]));
       while (first_credit_cycle < 0) @(tick);
       $display("reset %0d: first credit %0d cycles after rst_n rose", round, first_credit_cycle);
       drain();
     end
+
+    // Reset while top register reads back up behind withheld response
+    // credits on link 0, so that the decoder holds a response as rst_n falls.
+    rsp_withhold[0] = 1;
+    for (int i = 0; i < 48; i++)
+      void'(issue_cfg(OP_CFG_READ, i % 8, 8, TOP_REG_ID, 0, RSP_CFG_DATA, 1, TOP_ID_VALUE));
+    cycles(80);
+    apply_reset(16);
+    rsp_withhold[0] = 0;
+    wait_credits();
 
     random_traffic(pool, 400, 3, window_lookups, 0, 1);
     sweep(64);
@@ -1719,12 +1802,88 @@ module larawago_sf_tb;
     drain();
   endtask
 
+  // BIST is started on all eight banks at once, on an empty filter. Each
+  // bank must show busy in the top BIST_STATUS, then done in its own.
+  task automatic bist_all_banks();
+    logic [31:0] value;
+    logic [7:0]  busy_seen = '0;
+    int          polls = 0;
+
+    for (int b = 0; b < bank_count; b++)
+      void'(issue_cfg(OP_CFG_WRITE, 8 * (b % 4) + 2 + b / 4, b, BANK_REG_BIST, 32'h1, RSP_CFG_ACK, 0, 0));
+    drain();
+    do begin
+      cfg_read(16, 8, TOP_REG_BIST, value);
+      busy_seen |= value[7:0];
+      if (value[15:8] != 0) fail($sformatf("top BIST_STATUS %h shows a failure", value));
+      polls++;
+      if (value[7:0] != 0) cycles(40);
+    end while (value[7:0] != 0 && polls < 200);
+    if (value[7:0] != 0) fail($sformatf("BIST did not finish on every bank, top BIST_STATUS %h", value));
+    if (busy_seen != 8'hFF) fail($sformatf("top BIST_STATUS showed busy only for banks %b", busy_seen));
+    for (int b = 0; b < bank_count; b++)
+      cfg_expect(8 * ((b + 1) % 4) + 3, OP_CFG_READ, b, BANK_REG_STATUS, 0, RSP_CFG_DATA, 1, 32'h2);
+    cfg_expect(24, OP_CFG_READ, 8, TOP_REG_BIST, 0, RSP_CFG_DATA, 1, 32'h0);
+    $display("BIST: all banks done after %0d polls", polls);
+  endtask
+
+  // Every bank gets 320 reads of 16 lines, which carry its LOOKUPS counter
+  // past bit 7, then one owned victim and one broadcast. The counters must
+  // rise by exactly that much.
+  task automatic count_all_banks();
+    logic [31:0] lookups_before [BANKS];
+    logic [31:0] bcasts_before  [BANKS];
+    logic [31:0] recalls_before [BANKS];
+    logic [31:0] value;
+    int          readers[4] = '{2, 10, 18, 26};
+
+    for (int b = 0; b < bank_count; b++) begin
+      cfg_read(8 * (b % 4), b, BANK_REG_LOOKUPS, lookups_before[b]);
+      cfg_read(8 * (b % 4), b, BANK_REG_BROADCASTS, bcasts_before[b]);
+      cfg_read(8 * (b % 4), b, BANK_REG_RECALLS, recalls_before[b]);
+    end
+
+    // repeated reads
+    for (int round = 0; round < 5; round++)
+      for (int j = 0; j < 16; j++)
+        for (int b = 0; b < bank_count; b++)
+          foreach (readers[k]) begin
+            while (req_queue[k].size() > 6 || !issue(OP_RD_SHARED, readers[k], line_addr(b, 8'hC0 + j, 29'h40)))
+              @(tick);
+          end
+
+    // one owned victim and one broadcast per bank
+    for (int b = 0; b < bank_count; b++) begin
+      for (int i = 0; i < 9; i++)
+        while (req_queue[0].size() > 6 || !issue(OP_RD_UNIQUE, 3, line_addr(b, 8'hE0, 29'h100 + 29'(4 * i))))
+          @(tick);
+      for (int i = 0; i < 10; i++)
+        while (req_queue[1].size() > 6 || !issue(OP_RD_SHARED, 12, line_addr(b, 8'hE8, 29'h100 + 29'(4 * i))))
+          @(tick);
+    end
+    drain();
+
+    for (int b = 0; b < bank_count; b++) begin
+      cfg_read(8 * (b % 4), b, BANK_REG_LOOKUPS, value);
+      if (value - lookups_before[b] != 339)
+        fail($sformatf("bank %0d LOOKUPS went from %0d to %0d, expected 339 more", b, lookups_before[b], value));
+      cfg_read(8 * (b % 4), b, BANK_REG_BROADCASTS, value);
+      if (value - bcasts_before[b] != 1)
+        fail($sformatf("bank %0d BROADCASTS went from %0d to %0d, expected 1 more", b, bcasts_before[b], value));
+      cfg_read(8 * (b % 4), b, BANK_REG_RECALLS, value);
+      if (value - recalls_before[b] != 1)
+        fail($sformatf("bank %0d RECALLS went from %0d to %0d, expected 1 more", b, recalls_before[b], value));
+    end
+  endtask
+
   task automatic test_config();
     logic [31:0] value;
     logic [31:0] start_count;
     logic [39:0] addr;
     int          bank = 5;
     longint      busy_seen;
+    logic [31:0] recalls_before;
+    logic [31:0] bcasts_before;
 
     start_block();
 
@@ -1737,6 +1896,9 @@ module larawago_sf_tb;
       cfg_expect(8 * (b % 4), OP_CFG_READ, b, BANK_REG_ID, 0, RSP_CFG_DATA, 1, BANK_ID_VALUE);
       cfg_expect(8 * (b % 4) + 1, OP_CFG_READ, b, BANK_REG_STATUS, 0, RSP_CFG_DATA, 1, 32'h0);
     end
+
+    bist_all_banks();
+    count_all_banks();
 
     // errors
     cfg_expect(1, OP_CFG_WRITE, 8, TOP_REG_ID, 32'h1, RSP_ERROR, 0, 0);
@@ -1760,12 +1922,15 @@ module larawago_sf_tb;
     if (value - start_count != 5) fail($sformatf("bank %0d LOOKUPS rose by %0d for 5 lookups", bank, value - start_count));
 
     // owned victim and a broadcast in set 30 of the bank
+    cfg_read(0, bank, BANK_REG_RECALLS, recalls_before);
+    cfg_read(0, bank, BANK_REG_BROADCASTS, bcasts_before);
     for (int i = 0; i < 9; i++) begin
       void'(issue(OP_RD_UNIQUE, 17, line_addr(bank, 30, 29'h20 + 29'(4 * i))));
       drain();
     end
     cfg_read(0, bank, BANK_REG_RECALLS, value);
-    if (value != 1) fail($sformatf("bank %0d RECALLS is %0d after one owned victim", bank, value));
+    if (value != recalls_before + 1)
+      fail($sformatf("bank %0d RECALLS went from %0d to %0d after one owned victim", bank, recalls_before, value));
     for (int i = 0; i < 9; i++) begin
       void'(issue(OP_RD_SHARED, 18, line_addr(bank, 31, 29'h20 + 29'(4 * i))));
       drain();
@@ -1773,7 +1938,8 @@ module larawago_sf_tb;
     void'(issue(OP_RD_SHARED, 19, line_addr(bank, 31, 29'h80)));
     drain();
     cfg_read(0, bank, BANK_REG_BROADCASTS, value);
-    if (value != 1) fail($sformatf("bank %0d BROADCASTS is %0d after one broadcast", bank, value));
+    if (value != bcasts_before + 1)
+      fail($sformatf("bank %0d BROADCASTS went from %0d to %0d after one broadcast", bank, bcasts_before, value));
 
     // BIST start while a recall waits for its writeback
     ack_delay[17] = 400;
@@ -1893,6 +2059,8 @@ module larawago_sf_tb;
   //   rd|wr|ec|ed CORE BANK SET TAG  RD_SHARED, RD_UNIQUE, EVICT_CLEAN, EVICT_DIRTY
   //   send OP CORE BANK SET TAG      queue OP (rd, wr, ec, ed) without waiting
   //   fill CORE BANK SET TAG N       N RD_SHARED of TAG, TAG+4, ... one at a time
+  //   stream OP CORE BANK SET TAG N  queue N of OP to TAG, TAG+4, ... without waiting
+  //   share BANK SET TAG FIRST LAST  queue RD_SHARED of the line from cores FIRST to LAST
   //   drop|dirty CORE BANK SET TAG   silent drop of a shared copy, write of an owned one
   //   wait N | quiet                 N cycles, or until nothing is in flight
   //   waitsnoop|waitreply CORE       until the core's next snoop or reply
@@ -1970,6 +2138,22 @@ module larawago_sf_tb;
             if (!issue(OP_RD_SHARED, core, addr)) fail($sformatf("%s: cannot issue fill %0d", where, i));
             quiet(where);
           end
+        end
+
+        "stream": begin
+          n = $sscanf(text, "%s %s %d %d %h %h %d", word, arg, core, bank, set, tag, value);
+          if (n != 7 || op_code(arg) == 0) fail($sformatf("%s: bad stream", where));
+          for (int i = 0; i < value; i++)
+            if (!issue(op_code(arg), core, line_addr(bank, set, tag + 29'(4 * i))))
+              fail($sformatf("%s: cannot issue stream %0d", where, i));
+        end
+
+        "share": begin
+          n = $sscanf(text, "%s %d %h %h %d %d", word, bank, set, tag, core, extra);
+          if (n != 6) fail($sformatf("%s: bad share", where));
+          for (int c = core; c <= extra; c++)
+            if (!issue(OP_RD_SHARED, c, line_addr(bank, set, tag)))
+              fail($sformatf("%s: core %0d cannot share", where, c));
         end
 
         "drop", "dirty": begin
