@@ -178,3 +178,157 @@ distribute the top reset by region.
 - ``runs/larawago_sf_placed.png`` was written by OpenROAD ``save_image`` at
   0.27 um a pixel from the placed database of top-02 and scaled to half by
   ImageMagick.
+
+7. Restructured RTL (top-03)
+============================
+
+7.1 Flow
+--------
+
+Run top-03 places the RTL that registers each bank's response and snoop
+again at the north and east ends, with bank views written from a new
+placement of the bank (+0.046 ns at SS). That bank still had the recall
+buffer of the earlier size (5,031 flops, against 4,851 with the 12-entry
+buffer), whose ports are the same. It is the first run of the
+committed flow through placement, with ``make top-place`` on 6 threads and
+no copy of the stage runner. The flow changed as follows:
+
+- ``check_setup`` accepts the 32 bank ``scan_out`` ports, which are listed
+  by name with their reason in the block settings. Any other unconstrained
+  endpoint, and any listed name that is not reported, stops the stage. The
+  spine registers of opcode bit 3 are gone from the RTL.
+- The link inputs, router, response merge, snoop fan-out and snoop response
+  routing are mapped as modules of their own and flattened after mapping,
+  so their cells keep the unit's name (``u_rsp_merge.``, for example). The
+  flattening also removes the spine registers of the response bank field
+  and top bit, which no unit reads.
+- ``scan_en`` and the test enable are rebuilt after the scan swap as trees
+  of BUFx4 with at most 24 loads a net (624 and 10 buffers).
+- Global placement is timing-driven, without routability mode.
+- ``repair_design`` and ``repair_timing`` run after global placement,
+  before detailed placement.
+
+7.2 Results
+-----------
+
+The placed figures of top-03 are compared below with top-02, which placed
+the earlier RTL with timing-driven global placement and no timing repair.
+A wirelength-only placement of the restructured RTL had given -1.158 ns.
+
+==================  ===========  ===========
+Figure              top-02       top-03
+==================  ===========  ===========
+Setup WNS (ns)      -0.472       -0.194
+Setup TNS (ns)      -562.453     -26.075
+Hold WNS (ns)       -0.010       -0.010
+Placed cells        52,157       56,775
+Scan flops          12,525       14,315
+Clock gates         218          238
+Cell area (um2)     8572.1       9246.2
+Channel use         23.7%        25.5%
+SLVT share          10.8%        14.1%
+Route overflow      445,810      474,062
+==================  ===========  ===========
+
+Global placement ended at -0.330 ns, and ``repair_timing`` started from
+-0.313 ns with 1,133 violating endpoints:
+
+.. code-block:: text
+
+      Iter   | Removed | Resized | Inserted | Cloned |  Pin  |   Area   |    WNS   |   StTNS    |   EnTNS    |  Viol
+             | Buffers |  Gates  | Buffers  |  Gates | Swaps |          |          |            |            | Endpts
+          0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -312.900 |   -65892.9 |   -83746.3 |   1133
+       1800* |      17 |     176 |       19 |      0 |     8 |    +0.0% | -246.472 |   -61390.3 |   -55760.0 |   1133
+       final |      17 |    1038 |       19 |      0 |    10 |    +0.0% | -190.458 |   -58153.4 |   -19115.6 |    710
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+
+Detailed placement then lost 4 ps. An earlier pass of the same flow, on the
+netlist that still held the spine registers of opcode bit 3, ended at
+-0.142 ns, so placements of this netlist scatter by about 50 ps.
+
+7.3 Worst paths
+---------------
+
+The worst paths of top-03 are listed below, one line per endpoint register
+(the SI pin of the same register is left out).
+Logic counts the cells after the launching register other than buffers and
+inverters, and wire is the sum of the Manhattan distances between each
+driver and its load along the path.
+
+==========================================================  ==============================================  ========  =====  =======  =========
+Startpoint (at x, y um)                                     Endpoint (at x, y um)                           Slack ns  Logic  Buffers  Wire um
+==========================================================  ==============================================  ========  =====  =======  =========
+``u_rsp_merge.g_bank[1].u_queue.g_tag.stored`` (152, 180)   ``g_bank[0].u_queue.count[0]`` (124, 149)       -0.194    10     12       1034.4
+``u_rsp_merge.g_bank[1].u_queue.g_tag.stored`` (152, 180)   ``g_bank[0].u_queue.write_ptr[1]`` (122, 8)     -0.150    10     12       897.2
+``u_rsp_merge.g_bank[1].u_queue.g_tag.stored`` (152, 180)   ``g_bank[0].u_queue.read_ptr[1]`` (114, 7)      -0.125    8      13       890.6
+``u_snoop_fanout.g_bank[7].done[3]`` (172, 155)             ``u_snoop_fanout.snp_data[303]`` (299, 301)     -0.101    8      8        643.7
+``snp3_credit`` port (310, 447)                             ``g_link[3].u_credit.count[3]`` (169, 149)      -0.100    5      5        460.1
+==========================================================  ==============================================  ========  =====  =======  =========
+
+The first three are one loop of the response merge. The head flags of one
+bank's queue feed the four link arbiters, whose grants pop every queue and
+update its count and pointers in the same cycle. The placer left the queues
+near their banks (bank 0's at y 7 to 149 um) and the output registers at
+the north edge (y 547 to 606 um), so the loop runs up the die and back in
+one cycle. The snoop fan-out has the same shape between a bank queue's
+served flags and a link's output register at the east edge, and the credit
+of snoop link 3 enters at y 447 um but is counted at y 149 um. Either the
+units are held at their edges by placement, or the RTL registers the grant
+before the pop (or the credit before the count), which takes the wire out
+of these loops. The target of -0.047 ns is not met by placement alone.
+
+7.4 Placement regions
+---------------------
+
+Two trials held the north units (link inputs, response merge, router and
+the spine registers of the top two rows) and the east units (snoop fan-out
+and snoop response routing) in odb regions, by name prefix. Neither could
+be kept:
+
+- With timing-driven repair inside global placement, the buffers that it
+  inserts join no region (+40% area in the top-level region), and the
+  placer diverged with ``GPL-0305`` (invalid step length).
+- With ``-keep_resize_below_overflow 0`` the placer converged, but it
+  spread the region cells over the banks that the region's bounding box
+  encloses (the response queues at x 117 to 175 um, y 318 to 488 um). After
+  ``repair_design`` the worst slack was -1.224 ns at ``rsp2_data[13]``, and
+  the run was stopped.
+
+The north units also do not fit beside the north edge. After the scan swap
+they take 5,950 um2, while the north channel holds about 1,900 um2 at the
+placement density of 0.55, so a region must reach down the spine and the
+side channels by two bank rows. Fences made of single rectangles clear of
+the banks, or guides for the link registers alone, are the next step.
+
+7.5 Failed or not checked
+-------------------------
+
+The global route of top-03 (two rip-up iterations, as before) still
+overflows mostly on M3 in the vertical channels, although ``scan_en`` is
+now buffered:
+
+.. code-block:: text
+
+   M2    1059329   323830   30.57%    5 /  2 / 27983
+   M3    1340211   914264   68.22%    1 / 13 / 399262
+   M4    1088550   257280   23.64%    6 /  1 / 5721
+   M5    1002249   283785   28.31%    0 /  7 / 35031
+   Total 5900009  1981011   33.58%   17 / 28 / 474062
+
+- Setup misses the target by 0.147 ns, and 710 endpoints still failed at
+  the end of ``repair_timing``.
+- The placement regions of section 7.4 are not in the committed flow.
+- ``make top-check`` passed on the placed database (channel use 25.5%, all
+  238 clock gates on the test enable), and its bad case was refused with
+  every planted fault reported.
+- The early sign-off run on the synthesized netlist passed lock, sdc,
+  constrained and exceptions.
+- The bank views were not rewritten from the bank with the 12-entry recall
+  buffer, so the top was not placed against it. That bank passes
+  ``make bank-timing`` and ``make bank-check`` with the changed stage
+  scripts, at +0.041 ns.
+- Hold repair, clock tree, routing and DRC were not run. The scan chains
+  are not stitched.
+- ``runs/larawago_sf_placed.png`` was written by ``save_image`` at 0.27 um
+  a pixel and scaled to half by ImageMagick, because cells vanish at the
+  0.56 um a pixel of the flow's own picture.

@@ -8,3 +8,4 @@ size-12,lsf_bank,placed,0.041,0.000,-0.008,,,3476.1,21799,sizing study RECALL_EN
 size-16,lsf_bank,placed,0.046,0.000,-0.008,,,3574.8,22530,sizing study RECALL_ENTRIES=16 at aefb00f
 size-20,lsf_bank,placed,0.033,0.000,-0.008,,,3654.1,22572,sizing study RECALL_ENTRIES=20 at aefb00f
 size-24,lsf_bank,placed,0.002,0.000,-0.008,,,3844.1,23696,sizing study RECALL_ENTRIES=24 at aefb00f
+top-03,larawago_sf,placed,-0.194,-26.075,-0.010,474062,,9246.2,56775,restructured RTL b442166 and spine fix; committed flow with timing-driven global placement and repair_timing; no placement regions; overflow after 2 global-route iterations; drc not run

@@ -21,6 +21,16 @@ set geometry [top_geometry]
 dict with geometry {}
 set failures {}
 
+# The buffer of the test enable tree that drives a net, or NULL
+proc scan_tree_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} { return $inst }
+    }
+    return NULL
+}
+
 proc fail {message} {
     lappend ::failures $message
     puts "  miss: $message"
@@ -173,6 +183,11 @@ foreach inst [$block getInsts] {
     if {[string match ICG* $name]} {
         incr gates
         set se [[$inst findITerm SE] getNet]
+        while {$se ne "NULL" && [$se getName] ne "scan_test_enable"} {
+            set driver [scan_tree_driver $se]
+            if {$driver eq "NULL"} break
+            set se [[$driver findITerm A] getNet]
+        }
         if {$se ne "NULL" && [$se getName] eq "scan_test_enable"} { incr gates_open }
     }
 }

@@ -16,11 +16,23 @@ set flow(corners)    {SS FF}
 set flow(rtl)        [lsort [glob rtl/*.sv]]
 set flow(rtl_first)  rtl/lsf_pkg.sv
 set flow(blackboxes) {lsf_bank}
-set flow(keep)       {lsf_link_in}
+set flow(keep)       {lsf_link_in lsf_router lsf_rsp_merge lsf_snoop_fanout lsf_srp_route}
 set flow(keep_registers) {lsf_reset}
 set flow(macros)     {}
 set flow(bank_macros) {fakeram_256x64 fakeram7_256x32}
 set flow(gate_min)   8
+
+# ---------------------------------------------------------------------------
+# Accepted unconstrained endpoints
+# ---------------------------------------------------------------------------
+
+# The bank ties its scan_out pins low until the chains are stitched, so its
+# views give them no arc and the top's scan_out ports that they drive have
+# no timed path.
+set flow(unconstrained) {}
+for {set chain 0} {$chain < 32} {incr chain} {
+    dict set flow(unconstrained) "scan_out\[$chain\]" "bank scan_out tied low before stitching"
+}
 
 # ---------------------------------------------------------------------------
 # Bank abstract
@@ -68,12 +80,22 @@ set flow(tap_distance) 25
 set flow(scan_enable)  scan_en
 set flow(test_mode)    test_mode
 
+# scan_en and the test enable are rebuilt as buffer trees after the swap,
+# so that nets of 12,500 and 218 loads do not pull the placement together.
+set flow(scan_tree)    {BUFx4_ASAP7_75t_L 24}
+
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
 
 set flow(density)      0.55
 set flow(slvt_limit)   0.25
+
+# In routability mode the placer of the top spent most of its run inflating
+# cells, with 78% of its tiles over capacity throughout. The top therefore
+# places for timing and wirelength only.
+set flow(routability)  0
+set flow(repair_tns)   100
 
 # ---------------------------------------------------------------------------
 # Geometry

@@ -45,8 +45,9 @@ read_slang -D SYNTHESIS --compat=vcs --ignore-assertions --keep-hierarchy \
 setattr -unset init
 hierarchy -check -top $flow(design)
 
-# Each link's input logic stays a module of its own, so that its cells keep
-# the link's instance name in the placed database.
+# The link inputs, the router and the north and east units are mapped as
+# modules of their own, so that their cells carry the unit's instance name
+# into the placed database.
 foreach module $flow(keep) {
     setattr -mod -set keep_hierarchy 1 $module $module\$*
 }
@@ -94,6 +95,13 @@ close $constraints
 abc -script $::env(FLOW_HOME)/scripts/abc_speed.script \
     {*}$liberty_args {*}$dont_use_args \
     -constr $out/abc.constr -D $flow(period_ps)
+
+# The units are flattened only now, once their cells have public names, so
+# that the spine registers of bits that a unit never reads lose their load
+# and go.
+yosys rename -enumerate A:keep_hierarchy
+setattr -mod -unset keep_hierarchy A:keep_hierarchy
+flatten
 
 splitnets
 opt_clean -purge

@@ -50,13 +50,54 @@ proc flow_load {stage} {
 # Failure checks
 # ---------------------------------------------------------------------------
 
+# A block may list unconstrained endpoints that it accepts, as a dict of a
+# port or register instance name and the reason. The list must match exactly:
+# an entry that no endpoint matches fails the stage as well.
 proc flow_check_constraints {} {
     tee -quiet -variable log {check_setup -verbose}
     puts $log
-    if {[string trim $log] ne ""} {
-        flow_fail "check_setup reports unconstrained or unclocked logic"
+    set allowed [expr {[info exists ::flow(unconstrained)] ? $::flow(unconstrained) : {}}]
+    set used {}
+    set other {}
+    set section ""
+    foreach line [split $log \n] {
+        if {[string trim $line] eq ""} continue
+        if {![string match "  *" $line]} {
+            set section $line
+            if {![string match "Warning: There * unconstrained endpoint*" $line]} {
+                lappend other $line
+            }
+            continue
+        }
+        if {![string match "*unconstrained endpoint*" $section]} {
+            lappend other $line
+            continue
+        }
+        set endpoint [string trim $line]
+        set owner [regsub {/[^/]+$} $endpoint {}]
+        if {[dict exists $allowed $endpoint]} {
+            dict set used $endpoint 1
+        } elseif {$owner ne $endpoint && [dict exists $allowed $owner]} {
+            dict set used $owner 1
+        } else {
+            lappend other $endpoint
+        }
     }
-    puts "constraints: check_setup clean"
+    set unused {}
+    foreach name [dict keys $allowed] {
+        if {![dict exists $used $name]} { lappend unused $name }
+    }
+    if {[llength $other]} {
+        flow_fail "check_setup reports unconstrained or unclocked logic:\n[join [lrange $other 0 19] \n]"
+    }
+    if {[llength $unused]} {
+        flow_fail "[llength $unused] accepted endpoints not reported, first: [lrange $unused 0 9]"
+    }
+    if {[dict size $used]} {
+        puts "constraints: check_setup clean but for [dict size $used] accepted endpoints"
+    } else {
+        puts "constraints: check_setup clean"
+    }
 }
 
 # Macros must lie inside the core, on the site and row grid, clear of each

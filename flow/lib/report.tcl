@@ -71,7 +71,8 @@ proc flow_report_paths {file count} {
 # A global route on the placed cells gives the congestion estimate.
 proc flow_report_congestion {file} {
     tee -quiet -variable log \
-        [list global_route -allow_congestion -verbose -congestion_report_file $file.markers]
+        [list global_route -allow_congestion -congestion_iterations 2 -verbose \
+            -congestion_report_file $file.markers]
     set out [open $file w]
     puts $out $log
     close $out

@@ -129,3 +129,47 @@ proc scan_check {} {
     puts "scan: $scan scan flops, no plain registers"
     return $scan
 }
+
+# Rebuilds a constant control net as a tree of buffers, at most fanout loads
+# on each net. Loads are grouped in name order, so that registers of one unit
+# share a leaf buffer before placement has given them a location. Case
+# analysis holds the net constant in func, so repair never buffers it.
+proc scan_buffer_tree {net_name cell fanout} {
+    set db    [ord::get_db]
+    set block [ord::get_db_block]
+    set net   [$block findNet $net_name]
+    if {$net eq "NULL"} { flow_fail "no net $net_name" }
+    set master [$db findMaster $cell]
+    if {$master eq "NULL"} { flow_fail "no buffer cell $cell" }
+
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $iterm]
+        }
+    }
+    set loads [lmap load [lsort -dictionary -index 0 $loads] {lindex $load 1}]
+    set total [llength $loads]
+
+    set level 0
+    set buffers 0
+    while {[llength $loads] > $fanout} {
+        incr level
+        set inputs {}
+        for {set first 0} {$first < [llength $loads]} {incr first $fanout} {
+            set name ${net_name}_${level}_[expr {$first / $fanout}]
+            set branch [odb::dbNet_create $block $name]
+            set buffer [odb::dbInst_create $block $master ${name}_buffer]
+            foreach iterm [lrange $loads $first [expr {$first + $fanout - 1}]] {
+                $iterm disconnect
+                $iterm connect $branch
+            }
+            [$buffer findITerm Y] connect $branch
+            [$buffer findITerm A] connect $net
+            lappend inputs [$buffer findITerm A]
+            incr buffers
+        }
+        set loads $inputs
+    }
+    puts "scan: $net_name drives $total loads through $buffers buffers in $level levels"
+}

@@ -55,6 +55,12 @@ proc stage_scan {} {
     flow_load pdn
     scan_swap $flow(scan_enable)
     scan_gate_enable $flow(test_mode) $flow(scan_enable) $::kit(or2)
+    if {[info exists flow(scan_tree)]} {
+        lassign $flow(scan_tree) cell fanout
+        foreach net [list [[scan_port_net $flow(scan_enable)] getName] scan_test_enable] {
+            scan_buffer_tree $net $cell $fanout
+        }
+    }
     global_connect
     scan_check
     flow_save scan
@@ -68,7 +74,9 @@ proc stage_gplace {} {
     global flow
     flow_load scan
     kit_dont_use
-    global_placement -density $flow(density) -timing_driven -routability_driven \
+    set options {}
+    if {$flow(routability)} { lappend options -routability_driven }
+    global_placement -density $flow(density) -timing_driven {*}$options \
         -pad_left 1 -pad_right 1
     global_connect
     estimate_parasitics -placement
@@ -92,6 +100,8 @@ proc stage_place {} {
     foreach tie [list $::kit(tie_lo) $::kit(tie_hi)] {
         repair_tie_fanout -separation 5 [lindex $tie 0]/[lindex $tie 1]
     }
+    estimate_parasitics -placement
+    repair_timing -setup -repair_tns $flow(repair_tns)
     detailed_placement
     optimize_mirroring
     check_placement -verbose

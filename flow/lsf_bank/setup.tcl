@@ -41,4 +41,6 @@ set flow(test_mode)    test_mode
 # ---------------------------------------------------------------------------
 
 set flow(density)      0.60
+set flow(routability)  1
+set flow(repair_tns)   100
 set flow(slvt_limit)   0.25
