@@ -18,7 +18,7 @@ TOP_LIB := flow/lib/kit.tcl flow/lib/flow.tcl flow/lib/place.tcl flow/lib/scan.t
            flow/lib/report.tcl flow/lib/stage.tcl flow/larawago_sf/setup.tcl
 TOP_BANK_VIEWS := $(TOP_VIEWS)/lsf_bank.lef $(TOP_VIEWS)/lsf_bank_SS.lib $(TOP_VIEWS)/lsf_bank_FF.lib
 
-top_inputs_synth     := flow/larawago_sf/synth.tcl flow/lib/kit.tcl flow/larawago_sf/setup.tcl \
+top_inputs_synth     := flow/larawago_sf/synth.tcl flow/lib/map.tcl flow/lib/kit.tcl flow/larawago_sf/setup.tcl \
                         $(sort $(wildcard rtl/*.sv)) $(TOP_VIEWS)/lsf_bank_SS.lib
 top_inputs_floorplan := $(TOP_LIB) $(TOP_BANK_VIEWS) flow/larawago_sf/floorplan.tcl constraints/larawago_sf.sdc
 top_inputs_macros    := $(TOP_LIB) flow/larawago_sf/macros.tcl

@@ -4,6 +4,7 @@
 
 yosys -import
 source flow/lib/kit.tcl
+source flow/lib/map.tcl
 source flow/larawago_sf/setup.tcl
 set out $::env(FLOW_OUT)
 file mkdir $out/reports
@@ -62,39 +63,10 @@ foreach module $flow(keep_registers) {
 }
 
 # ---------------------------------------------------------------------------
-# Generic synthesis
+# Generic synthesis and mapping
 # ---------------------------------------------------------------------------
 
-synth -flatten -top $flow(design) -noabc \
-    -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-chformal -remove
-delete t:\$print
-yosys rename -wire
-opt -purge
-
-# ---------------------------------------------------------------------------
-# Clock gates and flops
-# ---------------------------------------------------------------------------
-
-# SE is tied low here and moved to the test enable by the scan step.
-clockgate -pos $::kit(icg) ENA:CLK:GCLK -tie_lo SE -min_net_size $flow(gate_min)
-
-dfflibmap -liberty $flop_lib {*}$dont_use_args
-opt
-setundef -zero
-
-# ---------------------------------------------------------------------------
-# Logic mapping
-# ---------------------------------------------------------------------------
-
-set constraints [open $out/abc.constr w]
-puts $constraints "set_driving_cell [lindex $::kit(buffer) 0]"
-puts $constraints "set_load 3.898"
-close $constraints
-
-abc -script $::env(FLOW_HOME)/scripts/abc_speed.script \
-    {*}$liberty_args {*}$dont_use_args \
-    -constr $out/abc.constr -D $flow(period_ps)
+map_to_cells $out $flop_lib $liberty_args $dont_use_args
 
 # The units are flattened only now, once their cells have public names, so
 # that the spine registers of bits that a unit never reads lose their load

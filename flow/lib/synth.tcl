@@ -4,6 +4,7 @@
 
 yosys -import
 source flow/lib/kit.tcl
+source flow/lib/map.tcl
 source flow/$::env(FLOW_BLOCK)/setup.tcl
 set out $::env(FLOW_OUT)
 
@@ -40,41 +41,10 @@ setattr -unset init
 hierarchy -check -top $flow(design)
 
 # ---------------------------------------------------------------------------
-# Generic synthesis
+# Generic synthesis and mapping
 # ---------------------------------------------------------------------------
 
-# No adder map, so ABC sees the Kogge-Stone carry logic instead of FAx1 chains.
-synth -flatten -top $flow(design) -noabc \
-    -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-chformal -remove
-delete t:\$print
-yosys rename -wire
-opt -purge
-
-# ---------------------------------------------------------------------------
-# Clock gates and flops
-# ---------------------------------------------------------------------------
-
-# The gate's SE pin is tied low here and moved to the test enable by the scan
-# step, so that gated registers shift in test.
-clockgate -pos $::kit(icg) ENA:CLK:GCLK -tie_lo SE -min_net_size $flow(gate_min)
-
-dfflibmap -liberty $flop_lib {*}$dont_use_args
-opt
-setundef -zero
-
-# ---------------------------------------------------------------------------
-# Logic mapping
-# ---------------------------------------------------------------------------
-
-set constraints [open $out/abc.constr w]
-puts $constraints "set_driving_cell [lindex $::kit(buffer) 0]"
-puts $constraints "set_load 3.898"
-close $constraints
-
-abc -script $::env(FLOW_HOME)/scripts/abc_speed.script \
-    {*}$liberty_args {*}$dont_use_args \
-    -constr $out/abc.constr -D $flow(period_ps)
+map_to_cells $out $flop_lib $liberty_args $dont_use_args
 
 splitnets
 opt_clean -purge
