@@ -9,3 +9,4 @@ size-16,lsf_bank,placed,0.046,0.000,-0.008,,,3574.8,22530,sizing study RECALL_EN
 size-20,lsf_bank,placed,0.033,0.000,-0.008,,,3654.1,22572,sizing study RECALL_ENTRIES=20 at aefb00f
 size-24,lsf_bank,placed,0.002,0.000,-0.008,,,3844.1,23696,sizing study RECALL_ENTRIES=24 at aefb00f
 top-03,larawago_sf,placed,-0.194,-26.075,-0.010,474062,,9246.2,56775,restructured RTL b442166 and spine fix; committed flow with timing-driven global placement and repair_timing; no placement regions; overflow after 2 global-route iterations; drc not run
+bank-03,lsf_bank,placed,0.041,0.000,-0.008,0,,3476.1,21799,12 recall entries at 026516f; timing-driven placement and repair_timing in the flow; ideal clocks; drc not run

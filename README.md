@@ -31,11 +31,11 @@ sign-off run have not been run yet.
 | Lookups per cycle, random addresses | stated | 2.523 | bench `+test=random +seed=1` |
 | Bench runs passing | all | 12 of 12 (`signoff --only bench`: 16 of 16 items) | sign-off bench check at 59f1bb9 |
 | Bank placed cells | about 22,000 | 21,799 (12 recall entries) | runs/lsf_bank_sizing.rst, size-12 |
-| Bank placed setup WNS | at least -0.047 ns | +0.041 ns | size-12 |
+| Bank placed setup WNS | at least -0.047 ns | +0.041 ns, no global-route overflow | runs.csv bank-03 at 026516f |
 | Bank utilization | 52% | 52.3% placed, 135.0 um square core | `make bank-check` at 5cceaa5 |
 | Top cells | estimate 18,000, ceiling 36,000 | 49,222 synthesized, 56,775 placed (over) | b442166, top-03 |
 | Top placed setup WNS | at least -0.047 ns | -0.194 ns, TNS -26.1 ns (not met) | runs/larawago_sf_placement.rst, top-03 at 026516f |
-| SLVT share | at most 25% | bank 8.2%, top 14.1% | size-12, top-03 |
+| SLVT share | at most 25% | bank 8.2%, top 14.1% | bank-03, top-03 |
 | Top channels | at most 12 um | 11.988 um and 11.88 um | runs/larawago_sf_placement.rst |
 | Insertion, skew, IR drop, virus ratio | specification | not yet measured | next milestone |
 
