@@ -1,5 +1,5 @@
 # =============================================================================
-# checks.mk : reset X-propagation and virus power ratio checks
+# checks.mk : the project's own simulation and physical checks
 # =============================================================================
 
 CHECK_DIR          := $(BUILD)/checks
@@ -7,8 +7,12 @@ CHECK_PYTHON       ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),$(PYTHON))
 CHECK_ROAD         := openroad -no_init -no_splash -threads 2 -exit
 CHECK_KIT_VERILOG  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHECK_RAM_MODELS   ?= tests/models/fakeram_256x64.sv tests/models/fakeram7_256x32.sv
+CHECK_STA          := sta -no_init -no_splash -threads 2 -exit
+CHECK_TCLSH        := tclsh
 
 .PHONY: check-reset-x check-reset-x-bad check-virus-ratio check-virus-ratio-bad
+.PHONY: check-flat-timing check-flat-timing-bad check-clock-figures check-clock-figures-bad
+.PHONY: check-ir-scaled check-ir-scaled-bad check-force
 
 # ------------------------------------------------------------------ cell models
 # Four-state kit models for Icarus, and the same with two-state flops and
@@ -131,6 +135,7 @@ $(VIRUS_DIR)/lsf_bank.v: $(VIRUS_DIR)/lsf_bank.odb flow/check/write_netlist.tcl
 
 # ------------------------------------------------------------------ simulation
 $(VIRUS_BIN): $(VIRUS_DIR)/lsf_bank.v $(VIRUS_BENCH) $(CHECK_RAM_MODELS) $(CHECK_DIR)/cells_two_state/stamp mk/checks.mk
+	$(shell mkdir -p $(VIRUS_DIR))
 	$(file >$(VIRUS_DIR)/power_top.sv,$(VIRUS_TOP))
 	$(file >$(VIRUS_DIR)/power.vlt,$(VIRUS_TRACE))
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL \
@@ -183,3 +188,277 @@ check-virus-ratio-bad: $(VIRUS_DIR)/workload.vcd $(VIRUS_DIR)/virus.vcd $(VIRUS_
 	        || { echo "check-virus-ratio-bad: not reported: $$line"; missed=1; }; \
 	done <<< "$$expected"; test $$missed -eq 0
 	@echo "check-virus-ratio-bad: the equal workloads were refused"
+
+# =============================================================================
+# Inputs of the physical checks
+# =============================================================================
+
+# Each input is copied when it differs, so that a flow run that rewrites it
+# meanwhile cannot mix two versions, and so that sessions rerun only on a
+# change. None is a prerequisite, because that would let make start the flow
+# that writes it. $(1) is the source, $(2) the copy and $(3) the message when
+# the source is missing.
+check_copy = test -f $(1) || { echo "$(3)"; exit 1; }; \
+             mkdir -p $(dir $(2)); cmp -s $(1) $(2) || cp $(1) $(2)
+
+# Netlists lose the fillers and taps, which have no signal pins and no
+# timing but would make up nine in ten instances of the flat design.
+check_netlist = test -f $(1) || { echo "$(3)"; exit 1; }; \
+                mkdir -p $(dir $(2)); sed -E '/^ +\S+ +\S+ +\(\);$$/d' $(1) > $(2).part; \
+                if cmp -s $(2).part $(2); then rm $(2).part; else mv $(2).part $(2); fi
+
+check-force:
+
+# The kit's clock gates carry a when condition on their clock arcs, which
+# OpenSTA evaluates against case analysis. With SE held at 1 in shift mode it
+# then passes no edge, and every gated register would go untimed, so the
+# sequential libraries are read from copies without it.
+CHECK_LIBERTY := $(CHECK_DIR)/liberty
+
+$(CHECK_LIBERTY)/stamp:
+	@mkdir -p $(@D)
+	@for lib in $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_*_nldm_*.lib*; do \
+	    test $$(zcat -f $$lib | grep -c 'when : "(ENA) + (!ENA \* SE)";') -gt 0 \
+	        || { echo "check: $$lib has no clock gate condition to remove"; exit 1; }; \
+	    zcat -f $$lib | sed '/when : "(ENA) + (!ENA \* SE)";/d' > $(@D)/$$(basename $$lib .gz); \
+	done
+	touch $@
+
+CHECK_BANK_NETLIST ?= $(BUILD)/lsf_bank/final.v
+CHECK_BANK_SPEF    ?= $(BUILD)/lsf_bank/final.spef
+CHECK_BANK_ODB     ?= $(BUILD)/lsf_bank/final.odb
+CHECK_TOP_NETLIST  ?= $(BUILD)/larawago_sf/final.v
+CHECK_TOP_SPEF     ?= $(BUILD)/larawago_sf/final.spef
+CHECK_TOP_ODB      ?= $(BUILD)/larawago_sf/final.odb
+CHECK_INPUTS       := $(CHECK_DIR)/inputs
+
+$(CHECK_INPUTS)/lsf_bank.v: check-force
+	@$(call check_netlist,$(CHECK_BANK_NETLIST),$@,check: $(CHECK_BANK_NETLIST) is missing and 'make bank-final' writes it)
+
+$(CHECK_INPUTS)/larawago_sf.v: check-force
+	@$(call check_netlist,$(CHECK_TOP_NETLIST),$@,check: $(CHECK_TOP_NETLIST) is missing and 'make top-final' writes it)
+
+$(CHECK_INPUTS)/lsf_bank.spef: check-force
+	@$(call check_copy,$(CHECK_BANK_SPEF),$@,check: $(CHECK_BANK_SPEF) is missing and 'make bank-final' writes it)
+
+$(CHECK_INPUTS)/larawago_sf.spef: check-force
+	@$(call check_copy,$(CHECK_TOP_SPEF),$@,check: $(CHECK_TOP_SPEF) is missing and 'make top-final' writes it)
+
+$(CHECK_INPUTS)/lsf_bank.odb: check-force
+	@$(call check_copy,$(CHECK_BANK_ODB),$@,check: $(CHECK_BANK_ODB) is missing and 'make bank-final' writes it)
+
+$(CHECK_INPUTS)/larawago_sf.odb: check-force
+	@$(call check_copy,$(CHECK_TOP_ODB),$@,check: $(CHECK_TOP_ODB) is missing and 'make top-final' writes it)
+
+# ------------------------------------------------------------------ sessions
+# One corner and mode a session, as sign-off times them: $(1) the design,
+# $(2) the mode, $(3) the corner, $(4) its netlists, $(5) its SPEF, $(6) the
+# block instances with their SPEFs, $(7) the SDC and $(8) the log, which is
+# kept only once the session has finished.
+timing_session = CHECK_TOP=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_NETLISTS="$(4)" CHECK_SPEF=$(5) \
+                     CHECK_BLOCK_SPEFS="$(6)" CHECK_SDC=$(7) CHECK_LIBERTY=$(CHECK_LIBERTY) TMPDIR=/tmp \
+                     $(CHECK_STA) flow/check/timing_session.tcl > $(8).part 2>&1 \
+                 && grep -qx "session: end" $(8).part && mv $(8).part $(8) \
+                 || { grep -v "^Warning 1212" $(8).part | tail -20; echo "check: $(1) $(2) $(3) did not finish, see $(8).part"; exit 1; }
+
+SESSION_TOOLS := $(CHECK_LIBERTY)/stamp flow/check/timing_session.tcl flow/lib/kit.tcl
+
+# =============================================================================
+# Flat timing
+# =============================================================================
+
+# The top's netlist and SPEF with the bank's netlist in every copy, each copy
+# with the bank's SPEF. Only the top's constraints apply.
+FLAT_DIR      := $(CHECK_DIR)/flat
+FLAT_BANKS    := u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_bank5 u_bank6 u_bank7
+FLAT_NETLISTS := $(CHECK_INPUTS)/larawago_sf.v $(CHECK_INPUTS)/lsf_bank.v
+FLAT_SPEFS    := $(foreach bank,$(FLAT_BANKS),$(bank) $(CHECK_INPUTS)/lsf_bank.spef)
+FLAT_FILES    := $(words top $(FLAT_BANKS))
+FLAT_INPUTS   := $(FLAT_NETLISTS) $(CHECK_INPUTS)/larawago_sf.spef $(CHECK_INPUTS)/lsf_bank.spef \
+                 $(SESSION_TOOLS) constraints/larawago_sf.sdc
+FLAT_LOGS     := $(FLAT_DIR)/func_SS.log $(FLAT_DIR)/func_FF.log $(FLAT_DIR)/shift_SS.log $(FLAT_DIR)/shift_FF.log
+FLAT_CASE     := tests/cases/check_flat_timing_bad.txt
+FLAT_REPORT   := $(CHECK_TCLSH) flow/check/flat_report.tcl
+
+define flat_rule
+$$(FLAT_DIR)/$(1)_$(2).log: $$(FLAT_INPUTS)
+	@mkdir -p $$(@D)
+	@$$(call timing_session,larawago_sf,$(1),$(2),$$(FLAT_NETLISTS),$$(CHECK_INPUTS)/larawago_sf.spef,$$(FLAT_SPEFS),constraints/larawago_sf.sdc,$$@)
+endef
+$(foreach mode,func shift,$(foreach corner,SS TT FF,$(eval $(call flat_rule,$(mode),$(corner)))))
+
+check-flat-timing: check-flat-timing-bad $(FLAT_LOGS) flow/check/flat_report.tcl flow/check/figures.tcl
+	@$(FLAT_REPORT) $(FLAT_DIR)/report.txt $(FLAT_FILES) $(FLAT_LOGS)
+
+# The bad case scales the capacitance of one net in the SPEF of one bank
+# copy, and the check must report the setup miss that follows.
+check-flat-timing-bad: $(FLAT_INPUTS) $(FLAT_CASE) flow/check/scale_spef_net.py flow/check/flat_report.tcl
+	@mkdir -p $(FLAT_DIR)/bad
+	@read -r instance pin copy factor < <(grep -v '^#' $(FLAT_CASE) | grep .); \
+	test -n "$$factor" || { echo "check-flat-timing-bad: the case names no net"; exit 1; }; \
+	$(CHECK_PYTHON) flow/check/scale_spef_net.py $(CHECK_INPUTS)/lsf_bank.spef $(FLAT_DIR)/bad/lsf_bank.spef \
+	    "$$instance" $$pin $$factor || exit 1; \
+	spefs=$$(for bank in $(FLAT_BANKS); do \
+	    if [ $$bank = $$copy ]; then echo $$bank $(FLAT_DIR)/bad/lsf_bank.spef; else echo $$bank $(CHECK_INPUTS)/lsf_bank.spef; fi; \
+	done); \
+	$(call timing_session,larawago_sf,func,SS,$(FLAT_NETLISTS),$(CHECK_INPUTS)/larawago_sf.spef,$$spefs,constraints/larawago_sf.sdc,$(FLAT_DIR)/bad/func_SS.log)
+	@if $(FLAT_REPORT) $(FLAT_DIR)/bad/report.txt $(FLAT_FILES) $(FLAT_DIR)/bad/func_SS.log > $(FLAT_DIR)/bad/judge.log; then \
+	    echo "check-flat-timing-bad: the check passed a bank copy with a scaled net"; exit 1; fi
+	@expected=$$(sed -n 's/^# expect: //p' $(FLAT_CASE)); \
+	test -n "$$expected" || { echo "check-flat-timing-bad: the case names no expected report"; exit 1; }; \
+	missed=0; while read -r line; do \
+	    grep -q -- "$$line" $(FLAT_DIR)/bad/judge.log \
+	        || { echo "check-flat-timing-bad: not reported: $$line"; missed=1; }; \
+	done <<< "$$expected"; test $$missed -eq 0
+	@grep "FLAT-TIMING FAIL" $(FLAT_DIR)/bad/judge.log | sed 's/^/check-flat-timing-bad: /'
+	@echo "check-flat-timing-bad: the scaled net was found"
+
+# =============================================================================
+# Clock, utilization, channel and Vt figures
+# =============================================================================
+
+# The bank is timed alone from its clk pin with its own constraints, and the
+# block flat from the top's clk pin, both in func at SS, TT and FF.
+CLOCK_DIR       := $(CHECK_DIR)/clock
+CLOCK_BANK      := $(CHECK_INPUTS)/lsf_bank.v $(CHECK_INPUTS)/lsf_bank.spef $(SESSION_TOOLS) constraints/lsf_bank.sdc
+CLOCK_CASE      := tests/cases/check_clock_figures_bad.txt
+CLOCK_PLAN_CASE := tests/cases/check_clock_figures_bad.tcl
+CLOCK_REPORT    := $(CHECK_TCLSH) flow/check/clock_report.tcl
+CLOCK_LOGS      := $(foreach corner,SS TT FF,bank_$(corner) $(CLOCK_DIR)/bank_$(corner).log) \
+                   $(foreach corner,SS TT FF,flat_$(corner) $(FLAT_DIR)/func_$(corner).log) \
+                   bank_floorplan $(CLOCK_DIR)/lsf_bank_floorplan.log \
+                   top_floorplan $(CLOCK_DIR)/larawago_sf_floorplan.log
+CLOCK_BAD_LOGS  := bank_SS $(CLOCK_DIR)/bad/bank_SS.log \
+                   $(foreach corner,TT FF,bank_$(corner) $(CLOCK_DIR)/bank_$(corner).log) \
+                   $(foreach corner,SS TT FF,flat_$(corner) $(FLAT_DIR)/func_$(corner).log) \
+                   bank_floorplan $(CLOCK_DIR)/bad/lsf_bank_floorplan.log \
+                   top_floorplan $(CLOCK_DIR)/bad/larawago_sf_floorplan.log
+
+define clock_rule
+$$(CLOCK_DIR)/bank_$(1).log: $$(CLOCK_BANK)
+	@mkdir -p $$(@D)
+	@$$(call timing_session,lsf_bank,func,$(1),$$(CHECK_INPUTS)/lsf_bank.v,$$(CHECK_INPUTS)/lsf_bank.spef,,constraints/lsf_bank.sdc,$$@)
+endef
+$(foreach corner,SS TT FF,$(eval $(call clock_rule,$(corner))))
+
+# Runs the floorplan figures on database $(1), with case $(2), into log $(3)
+floorplan_figures = CHECK_ODB=$(1) CHECK_CASE=$(2) TMPDIR=/tmp $(CHECK_ROAD) flow/check/floorplan_figures.tcl > $(3).part 2>&1 \
+                    && grep -qx "floorplan: end" $(3).part && mv $(3).part $(3) \
+                    || { tail -20 $(3).part; echo "check: floorplan figures of $(1) did not finish"; exit 1; }
+
+$(CLOCK_DIR)/%_floorplan.log: $(CHECK_INPUTS)/%.odb flow/check/floorplan_figures.tcl
+	@mkdir -p $(@D)
+	@$(call floorplan_figures,$<,,$@)
+
+check-clock-figures: check-clock-figures-bad $(filter %.log,$(CLOCK_LOGS)) flow/check/clock_report.tcl flow/check/figures.tcl
+	@$(CLOCK_REPORT) $(CLOCK_DIR)/report.txt $(CLOCK_LOGS)
+
+# The bad case scales the capacitance of one gated clock net in the bank's
+# SPEF, and plants an SLVT swap in the bank and a moved bank at the top. The
+# report is made with these logs in place of the good ones, and must name
+# each planted fault.
+check-clock-figures-bad: $(filter %.log,$(CLOCK_LOGS)) $(CLOCK_CASE) $(CLOCK_PLAN_CASE) flow/check/scale_spef_net.py \
+                         flow/check/clock_report.tcl
+	@mkdir -p $(CLOCK_DIR)/bad
+	@read -r instance pin factor < <(grep -v '^#' $(CLOCK_CASE) | grep .); \
+	test -n "$$factor" || { echo "check-clock-figures-bad: the case names no net"; exit 1; }; \
+	$(CHECK_PYTHON) flow/check/scale_spef_net.py $(CHECK_INPUTS)/lsf_bank.spef $(CLOCK_DIR)/bad/lsf_bank.spef \
+	    "$$instance" $$pin $$factor || exit 1
+	@$(call timing_session,lsf_bank,func,SS,$(CHECK_INPUTS)/lsf_bank.v,$(CLOCK_DIR)/bad/lsf_bank.spef,,constraints/lsf_bank.sdc,$(CLOCK_DIR)/bad/bank_SS.log)
+	@$(call floorplan_figures,$(CHECK_INPUTS)/lsf_bank.odb,$(CLOCK_PLAN_CASE),$(CLOCK_DIR)/bad/lsf_bank_floorplan.log)
+	@$(call floorplan_figures,$(CHECK_INPUTS)/larawago_sf.odb,$(CLOCK_PLAN_CASE),$(CLOCK_DIR)/bad/larawago_sf_floorplan.log)
+	@if $(CLOCK_REPORT) $(CLOCK_DIR)/bad/report.txt $(CLOCK_BAD_LOGS) > $(CLOCK_DIR)/bad/judge.log; then \
+	    echo "check-clock-figures-bad: the check passed the planted faults"; exit 1; fi
+	@expected=$$(sed -n 's/^# expect: //p' $(CLOCK_CASE) $(CLOCK_PLAN_CASE)); \
+	test -n "$$expected" || { echo "check-clock-figures-bad: the cases name no expected report"; exit 1; }; \
+	missed=0; while read -r line; do \
+	    grep -q -- "$$line" $(CLOCK_DIR)/bad/judge.log \
+	        || { echo "check-clock-figures-bad: not reported: $$line"; missed=1; }; \
+	done <<< "$$expected"; test $$missed -eq 0
+	@grep "CLOCK-FIGURES FAIL" $(CLOCK_DIR)/bad/judge.log | sed 's/^/check-clock-figures-bad: /'
+	@echo "check-clock-figures-bad: every planted fault reported"
+
+# =============================================================================
+# IR drop at 1.25 times the virus power
+# =============================================================================
+
+# Each level's drop is solved on its final database with the power of its
+# own sign-off run, the bank fed at its M6 pins and the top at its bumps.
+# The limit of 3% per rail is split as 0.75% in the bank and 2.25% at the
+# top, the shares of 0.6% and 1.8% at the virus power scaled by 1.25.
+IR_DIR       := $(CHECK_DIR)/ir
+IR_RUNS      := $(BUILD)/signoff
+IR_CASE      := tests/cases/check_ir_scaled_bad.tcl
+IR_LEVELS    := lsf_bank larawago_sf
+
+IR_LEVEL_lsf_bank    := bank
+IR_LEVEL_larawago_sf := top
+IR_LIMIT_lsf_bank    := 0.75
+IR_LIMIT_larawago_sf := 2.25
+
+$(IR_DIR)/%/instances.tsv: check-force
+	@$(call check_copy,$(IR_RUNS)/$*/power/instances.tsv,$@,check-ir-scaled: $(IR_RUNS)/$*/power/instances.tsv is missing and 'signoff run signoff/$*.toml --out $(IR_RUNS)/$*' writes it)
+
+$(IR_DIR)/%/report.json: check-force
+	@$(call check_copy,$(IR_RUNS)/$*/report.json,$@,check-ir-scaled: $(IR_RUNS)/$*/report.json is missing and 'signoff run signoff/$*.toml --out $(IR_RUNS)/$*' writes it)
+
+# Solves level $(1) with case $(2) into log $(3). At the top, each bank copy
+# counts with the bank run's own power, as in sign-off.
+ir_scaled = CHECK_LEVEL=$(IR_LEVEL_$(1)) CHECK_LIMIT_PCT=$(IR_LIMIT_$(1)) CHECK_ODB=$(CHECK_INPUTS)/$(1).odb \
+            CHECK_POWER=$(IR_DIR)/$(1)/instances.tsv CHECK_RUN=$(IR_DIR)/$(1)/report.json CHECK_CONFIG=signoff/$(1).toml \
+            $(if $(filter larawago_sf,$(1)),CHECK_BLOCKS="lsf_bank $(IR_DIR)/lsf_bank/report.json") \
+            CHECK_CASE=$(2) CHECK_OUT=$(dir $(3)) TMPDIR=/tmp $(CHECK_ROAD) flow/check/ir_scaled.tcl > $(3) 2>&1
+
+IR_INPUTS := $(foreach level,$(IR_LEVELS),$(CHECK_INPUTS)/$(level).odb $(IR_DIR)/$(level)/instances.tsv \
+                 $(IR_DIR)/$(level)/report.json signoff/$(level).toml) flow/check/ir_scaled.tcl
+
+# Every level is solved, even after a failure, and the report holds both.
+check-ir-scaled: check-ir-scaled-bad $(IR_INPUTS)
+	@failed=0; \
+	$(foreach level,$(IR_LEVELS),$(call ir_scaled,$(level),,$(IR_DIR)/$(level)/ir.log) || failed=1; \
+	    grep -q "^IR-SCALED \(PASS\|FAIL\)" $(IR_DIR)/$(level)/ir.log \
+	        || { grep -v STA-1212 $(IR_DIR)/$(level)/ir.log | tail -10; echo "IR-SCALED FAIL $(level): no result"; failed=1; }; ) \
+	grep -h "^ir-scaled: \(virus\|.* fed at\|.* worst drop\)\|^IR-SCALED" $(foreach level,$(IR_LEVELS),$(IR_DIR)/$(level)/ir.log) \
+	    | tee $(IR_DIR)/report.txt; \
+	test $$failed -eq 0
+
+# The bad case feeds the bank's VSS from one pin shape, and the check must
+# report the bank's VSS drop over its share.
+check-ir-scaled-bad: $(CHECK_INPUTS)/lsf_bank.odb $(IR_DIR)/lsf_bank/instances.tsv $(IR_DIR)/lsf_bank/report.json \
+                     signoff/lsf_bank.toml flow/check/ir_scaled.tcl $(IR_CASE)
+	@mkdir -p $(IR_DIR)/bad
+	@if $(call ir_scaled,lsf_bank,$(IR_CASE),$(IR_DIR)/bad/ir.log); then \
+	    echo "check-ir-scaled-bad: the check passed a bank fed from one VSS pin shape"; exit 1; fi
+	@expected=$$(sed -n 's/^# expect: //p' $(IR_CASE)); \
+	test -n "$$expected" || { echo "check-ir-scaled-bad: the case names no expected report"; exit 1; }; \
+	missed=0; while read -r line; do \
+	    grep -q -- "$$line" $(IR_DIR)/bad/ir.log \
+	        || { echo "check-ir-scaled-bad: not reported: $$line"; missed=1; }; \
+	done <<< "$$expected"; test $$missed -eq 0
+	@grep "^IR-SCALED FAIL" $(IR_DIR)/bad/ir.log | sed 's/^/check-ir-scaled-bad: /'
+	@echo "check-ir-scaled-bad: the missing VSS pins were found"
+
+# =============================================================================
+# Sign-off of every level
+# =============================================================================
+
+# Builds the bank and then the top to GDS, runs sign-off on both levels and
+# then the project's own checks. Every step runs even after a failure, and
+# the target fails at the end with the list of failed steps. A level passes
+# sign-off only with the verdict SIGNOFF PASS, so OPEN counts as a failure.
+# Under make -n the recursive steps print their own commands.
+SIGNOFF_DIR    := $(CHECK_DIR)/signoff
+SIGNOFF_BUILD  := bank-gds bank-views top-views top-final top-gds
+SIGNOFF_LEVELS := lsf_bank larawago_sf
+SIGNOFF_CHECKS := check-reset-x check-virus-ratio bank-scan-sim check-flat-timing check-clock-figures check-ir-scaled
+
+.PHONY: signoff
+signoff:
+	@mkdir -p $(SIGNOFF_DIR); rm -f $(SIGNOFF_DIR)/failed
+	mkdir -p $(SIGNOFF_DIR); $(foreach step,$(SIGNOFF_BUILD),$(MAKE) --no-print-directory $(step) || echo $(step) >> $(SIGNOFF_DIR)/failed; )
+	$(foreach level,$(SIGNOFF_LEVELS),signoff run signoff/$(level).toml --out $(BUILD)/signoff/$(level) -j $(NUM_CORES) \
+	    > $(SIGNOFF_DIR)/$(level).log 2>&1; tail -1 $(SIGNOFF_DIR)/$(level).log; \
+	    grep -q "^SIGNOFF PASS" $(SIGNOFF_DIR)/$(level).log || echo "signoff $(level)" >> $(SIGNOFF_DIR)/failed; )
+	mkdir -p $(SIGNOFF_DIR); $(foreach step,$(SIGNOFF_CHECKS),$(MAKE) --no-print-directory $(step) || echo $(step) >> $(SIGNOFF_DIR)/failed; )
+	@if [ -s $(SIGNOFF_DIR)/failed ]; then echo "signoff: failed steps"; sed 's/^/  /' $(SIGNOFF_DIR)/failed; exit 1; fi
+	@echo "signoff: every level built and signed off, and every check passed"
