@@ -121,6 +121,27 @@ $(eval $(call top_stage,groute,$$(TOP_OUT)/clock.odb,groute))
 $(eval $(call top_stage,routed,$$(TOP_OUT)/groute.odb,route))
 $(eval $(call top_stage,final,$$(TOP_OUT)/routed.odb,final))
 
+# ------------------------------------------------------------------ GDS
+# The bank's own GDS gives the eight bank cells their layout. The kit has
+# no SRAM layout, so the SRAMs stay black boxes at both levels.
+TOP_KIT  := $(FLOW_HOME)/platforms/asap7
+TOP_LEFS := $(TOP_KIT)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,L R SL,$(TOP_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(TOP_VIEWS)/lsf_bank.lef
+TOP_GDS  := $(foreach vt,L R SL,$(TOP_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(BUILD)/lsf_bank/final.gds
+
+$(TOP_OUT)/final.def: $(TOP_OUT)/final.odb
+
+$(TOP_OUT)/final.gds: $(TOP_OUT)/final.def $(BUILD)/lsf_bank/final.gds flow/lib/stream.py
+	$(if $(PYTHON_EXE),$(PYTHON_EXE),python3) flow/lib/stream.py --tech $(TOP_KIT)/KLayout/asap7.lyt \
+	    --def $< --top larawago_sf --lef $(TOP_LEFS) --gds $(TOP_GDS) --allow-empty 'fakeram.*' \
+	    --out $@.part > $(TOP_OUT)/logs/gds.log 2>&1 || { tail -20 $(TOP_OUT)/logs/gds.log; exit 1; }
+	@grep "^stream:" $(TOP_OUT)/logs/gds.log
+	mv $@.part $@
+
+.PHONY: top-gds
+top-gds: $(TOP_OUT)/final.gds
+
 $(TOP_OUT)/reports/timing_summary.rpt: $(TOP_OUT)/timing.sig | $(TOP_OUT)/placed.odb
 	$(TOP_RUN) FLOW_STAGE=timing $(TOP_ROAD) flow/lib/stage.tcl > $(TOP_OUT)/logs/timing.log 2>&1 \
 	    || { grep -v STA-1212 $(TOP_OUT)/logs/timing.log | tail -20; exit 1; }

@@ -21,3 +21,6 @@ bank-06,lsf_bank,signoff,0.021,0.000,-0.001,0,153,3739.6,24382,signoff FAIL; 109
 top-06,larawago_sf,placed,-0.131,-9.324,-0.010,58744,,,50559,placement density 0.35 on ad1d7c8; overflow after 2 global-route iterations with M8 at zero capacity; not kept
 top-07,larawago_sf,gplace,-0.238,,,,,,,spine held to 35% density by a partial blockage; detailed placement failed with DPL-0036; not kept
 top-08,larawago_sf,clock,-0.224,,,,,,49668,routed bank views at 655db67; stitched WNS; stock tree before repair: insertion 508 to 798 ps and skew 290 ps at SS
+top-08,larawago_sf,placed,,,,152418,,,48568,global route of the top-08 placement with 8 threads and 2 rip-up iterations; congestion by gcell in larawago_sf_congestion.rst
+top-09,larawago_sf,gplace,-0.253,-233.199,,,,,49567,spine fences for the spine registers; detailed placement failed (DPL-0036) on 1124 cells; WNS before legalization; not kept
+top-10,larawago_sf,clock,,,,,,,,planned trunk and a tree of the top's registers on the top-08 stitched database; insertion 381 to 1457 ps and skew 1076 ps at SS before repair; repair not run

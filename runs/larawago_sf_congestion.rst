@@ -1,0 +1,138 @@
+.. ===========================================================================
+.. larawago_sf_congestion.rst : top spine congestion and first trunk
+.. ===========================================================================
+
+=====================================
+larawago_sf spine congestion and trunk
+=====================================
+
+1. Runs
+=======
+
+Three runs on the top are recorded here. All used the bank views of the
+routed bank of run bank-06 and 4 OpenROAD threads, except the global routes
+of section 2, which used 8.
+
+=======  ============================================  ===========================
+Run      Work                                          Database
+=======  ============================================  ===========================
+top-08   global route of the placed top, 2 rip-up      placed top of commit 655db67
+         iterations, congestion report per gcell
+top-09   spine fences for the spine registers,         from the scan stage of the
+         global and detailed placement                 same commit, flow changed
+top-10   planned trunk and a tree for the top's own    stitched top of run top-08
+         registers, balanced to the banks
+=======  ============================================  ===========================
+
+2. Where the route overflows
+============================
+
+The global route of the placed top of run top-08 overflows by 152,418 after
+two rip-up iterations.
+
+.. code-block:: text
+
+   Layer    Resource   Demand   Usage    Max H / Max V / Total Overflow
+   M2       1050638    219922   20.93%   4 / 1 / 6792
+   M3       1317543    444106   33.71%   1 / 9 / 27446
+   M4       1071820    194479   18.14%   5 / 1 / 6411
+   M5        985229    232713   23.62%   1 / 5 / 26494
+   M6        730126    147953   20.26%   6 / 1 / 48405
+   M7       1793564    556108   31.01%   1 / 6 / 36870
+   Total    6948920   1795281   25.84%   18 / 23 / 152418
+
+The gcell report puts nearly all of it in the spine and over the banks
+within 30 um of the spine. Half of the overflow lies on horizontal edges
+over a bank, where no layer has capacity, and most of the rest on M7 beside
+the spine. The nets that leave the spine to use M7 over the banks have no
+horizontal layer to reach it outside the channels.
+
+The nets that cross the middle of each bank row were counted from the pin
+positions. A net whose pins all lie within 15 um of the spine can only
+cross in the spine, whose three vertical layers give about 577 tracks after
+the 0.25 adjustment, before the cells' own pin access.
+
+=====================  ======  ======  ======  ======
+Row middle (y, um)     80      228     377     526
+=====================  ======  ======  ======  ======
+Nets crossing          723     1,229   1,149   821
+Of them in the spine   427     540     638     353
+=====================  ======  ======  ======  ======
+
+At row 2, 498 of the 638 spine nets are driven by buffers that repair put on
+the long request and response nets (median span 111 um). The top holds
+5,780 such buffers, and 2,428 of them stand in the spine beside the bank
+rows, which hold 3,833 to 4,107 cells each (38% to 41% of their area). The
+response and snoop queues of each bank fill the rest. A global route with
+40 rip-up iterations ran single-threaded at 30 s to several minutes an
+iteration and was stopped after 15, without an overflow figure.
+
+3. Spine fences (top-09)
+========================
+
+Each spine segment beside a bank row was made an exclusive fence holding
+only the spine registers of its two banks (520 cells and 189.5 um2 a row,
+11.5% of the segment), so that queues and repair buffers would move into
+the channels and each long net would run from channel to channel over the
+banks. The run failed in detailed placement.
+
+.. code-block:: text
+
+   [INFO DPL-0034] Detailed placement failed on the following 1124 instances:
+   [ERROR DPL-0036] Detailed placement failed.
+
+Global placement places a fence's group inside it, but it does not keep
+other cells out: 4,732 cells of other modules stayed inside the fences, and
+the detailed placer's search window (500 sites, 100 rows) cannot reach the
+channels from the middle of a 137 um fence. Moving the repair cells to the
+fence edges first left 769 failures. A window of 89 um did not finish in 20
+minutes and was stopped. Timing before legalization was also much worse
+than without fences, with the worst path inside the request link's own pop
+logic.
+
+.. code-block:: text
+
+   tns max -233199.28
+   wns max -252.98          (top-05 after placement: -38 ps)
+
+The fences were taken out of the flow again. The next attempt places the
+other cells with the fence areas as hard placement blockages, which global
+placement does respect, and then places the spine registers alone inside
+them.
+
+4. Planned trunk (top-10)
+=========================
+
+The clock stage now builds the trunk of the plan from the leaves back to the
+clock mux: row taps beside the two facing bank clock pins, a balanced H from
+the spine's middle (each tap one bank pitch and a half-row from it), the run
+up the spine and along the south channel, with BUFx16f buffers about 75 um
+apart. The top's own registers hang on one tree that CTS builds from the
+spine's middle, and delay buffers then balance the top's mean register
+arrival to the banks' (the arrival at a bank pin plus the bank's own
+185 ps). Before repair the run gave:
+
+.. code-block:: text
+
+   clock: core_clk drives 8 bank clock pins and 1794 top sinks
+   clock: mean register arrival at SS, top 904.0 ps, banks 717.9 ps
+   clock: mean register arrival at SS, top 893.5 ps, banks 892.4 ps
+   clock: clk at SS, insertion 381.0 to 1457.0 ps, skew 1076.0 ps
+
+Three faults show in the paths. The clock mux is mapped to an AO21x1,
+which drives the first 75 um of trunk with 235 ps of slew and 107 ps of
+delay. Each trunk stage costs 40 to 60 ps, so a bank pin is reached at
+about 533 ps, against 300 ps planned for the trunk. The tree of the top's
+own registers is built as chains of up to 13 buffers with fanouts of 26 to
+85, many of them added by the clock-net repair, and reaches the north-east
+links about 1,000 ps after its root. The stock tree of run top-08 gave 508 to
+798 ps and 290 ps of skew, so neither meets the 595 ps cap. The next run
+sizes the mux as a clock cell, uses 150 um trunk steps on the upper layers,
+and builds the top's registers as one tree per region from the nearest tap.
+
+5. Not run
+==========
+
+No top run reached global routing after placement this time, so no
+overflow figure exists for the fenced or trunk databases. Timing repair
+after the trunk was not run to its end.
