@@ -192,6 +192,7 @@ module larawago_sf_tb;
   // test control
   string       test_name;
   int unsigned rng_state;
+  int unsigned idle_state;
   longint      cycle;
   longint      cycle_limit;
   longint      since_rise;
@@ -200,6 +201,7 @@ module larawago_sf_tb;
   bit          directed_mode;
   bit          model_checks;
   bit          in_reset;
+  bit          detached;
   int          mesh_lag;
   longint      first_credit_cycle;
   event        tick;
@@ -276,6 +278,15 @@ module larawago_sf_tb;
     rng_state ^= rng_state >> 17;
     rng_state ^= rng_state << 5;
     return rng_state;
+  endfunction
+
+  // Junk for idle channels comes from its own generator, so that it moves
+  // neither the traffic nor the simulator's own random state.
+  function automatic int unsigned idle_word();
+    idle_state ^= idle_state << 13;
+    idle_state ^= idle_state >> 17;
+    idle_state ^= idle_state << 5;
+    return idle_state;
   endfunction
 
   function automatic int pick(int n);
@@ -395,6 +406,7 @@ module larawago_sf_tb;
     since_rise         = 0;
     last_progress      = 0;
     in_reset           = 1;
+    detached           = 0;
     mesh_lag           = 0;
     first_credit_cycle = -1;
     open_serials     = 0;
@@ -541,13 +553,15 @@ module larawago_sf_tb;
   //    against the reference model, and register values
   //  - in directed steps marked inorder, the order of the snoops of each bank
   //    on each link against the model
+  //  - in directed steps marked answered, that every request of a core is
+  //    answered within the given number of cycles
   //  - BIST status of every bank against the memory faults that the memory
   //    models inject from the file named by +sram_faults
   //  - after a reset with top register accesses or snoop responses in
   //    flight, no late response, the register reset values, and outcomes of
   //    an empty filter
-  //  - with test_mode high, that the block outputs hold across the falling
-  //    edge of scan_clk
+  //  - in shift mode, that the block outputs hold across the falling edge of
+  //    scan_clk, and that lookups are answered after the reset that follows
   // The scoreboard does not check:
   //  - outcomes under concurrent traffic, where the order at the bank is free
   //    (only the coherence rules above and the order-free fields hold there)
@@ -1127,12 +1141,16 @@ module larawago_sf_tb;
         srp_data[l]  = e.data;
         srp_credits[l]--;
         reply_sent(e);
+      end else begin
+        srp_data[l] = {8'(idle_word()), idle_word()};
       end
     end
 
-    // requests
+    // Requests. An idle channel carries junk data, which the block must
+    // ignore while valid is low.
     for (int l = 0; l < link_count; l++) begin
       req_valid[l] = 0;
+      req_data[l]  = {idle_word(), idle_word(), idle_word()};
       if (req_queue[l].size() > 0 && !req_pause[l] && req_credits[l] == 0) req_stall_cycles++;
       if (req_queue[l].size() > 0 && !req_pause[l] && req_credits[l] > 0) begin
         request_t r = req_queue[l].pop_front();
@@ -1168,7 +1186,7 @@ module larawago_sf_tb;
       mesh_cycle();
     end else begin
       for (int l = 0; l < link_count; l++) begin
-        if (since_rise >= 8 && (req_credit[l] || srp_credit[l] || rsp_valid[l] || snp_valid[l]))
+        if (!detached && since_rise >= 8 && (req_credit[l] || srp_credit[l] || rsp_valid[l] || snp_valid[l]))
           fail($sformatf("link %0d: credit or valid while rst_n is low", l));
         req_valid[l]  = 0;
         srp_valid[l]  = 0;
@@ -1639,15 +1657,33 @@ module larawago_sf_tb;
     end
   end
 
-  // Lookups on all links with test_mode high and scan_en low, clocked by
-  // scan_clk while clk is stopped.
+  // Shift mode on scan_clk while clk is stopped, then a reset and a lookup
+  // on every link. The mesh is detached while the chains shift, since the
+  // outputs of a scanned netlist then carry chain data. No lookups are sent
+  // with test_mode high and scan_en low: the clock gates then pass every
+  // edge, so the block keeps no functional state in that mode.
   task automatic scan_clock_phase();
     longint start_responses;
 
     drain();
     while (scan_clk) @(tick);
+    in_reset   = 1;
+    detached   = 1;
     test_mode  = 1;
+    scan_en    = 1;
     scan_phase = 1;
+    for (int n = 0; n < 64; n++) begin
+      scan_in = {4'(rnd()), rnd()};
+      @(tick);
+    end
+    scan_en    = 0;
+    test_mode  = 0;
+    scan_phase = 0;
+    scan_in    = '0;
+    apply_reset(20);
+    detached   = 0;
+    wait_credits();
+
     start_responses = responses_seen;
     for (int l = 0; l < link_count; l++)
       for (int b = 0; b < bank_count; b += 2) begin
@@ -1656,10 +1692,7 @@ module larawago_sf_tb;
       end
     drain(400);
     if (responses_seen - start_responses != 32)
-      fail($sformatf("test mode: %0d responses to 32 lookups", responses_seen - start_responses));
-    test_mode  = 0;
-    scan_phase = 0;
-    cycles(4);
+      fail($sformatf("after shift mode: %0d responses to 32 lookups", responses_seen - start_responses));
   endtask
 
   task automatic test_random(bit hot);
@@ -1960,19 +1993,21 @@ module larawago_sf_tb;
   endtask
 
   // The memory models read the same fault file (+sram_faults=FILE in
-  // tests/cases). Each PATH names one macro of one bank (u_bank4.g_way3. or
-  // u_bank4.repl_ram.), and BIST of that bank must report it.
+  // tests/cases). Each line names one macro of one bank (4 way3, or 0 repl),
+  // and BIST of that bank must report it. The models place themselves by
+  // bank and way and fail the run where they cannot, so a fault named here
+  // is never silently left out of a netlist.
   function automatic void load_faults();
     string file;
     string text;
-    string path;
+    string first;
+    string macro;
     int    fd;
     int    word;
     int    bit_index;
     int    level;
     int    bank;
     int    way;
-    int    fields;
 
     faulty_banks = '0;
     for (int b = 0; b < bank_count; b++) faulty_macros[b] = '0;
@@ -1983,15 +2018,17 @@ module larawago_sf_tb;
       return;
     end
     while ($fgets(text, fd)) begin
-      path = "";
-      if ($sscanf(text, "%s", path) < 1 || path.len() == 0 || path.substr(0, 0) == "#") continue;
-      bank   = -1;
-      fields = $sscanf(text, "%s %h %d %d", path, word, bit_index, level);
-      if (fields == 4) fields = $sscanf(path, "u_bank%d.g_way%d.", bank, way);
-      if (fields == 2 && bank >= 0 && bank < BANKS && way >= 0 && way < WAYS)
+      first = "";
+      if ($sscanf(text, "%s", first) < 1 || first.len() == 0 || first.substr(0, 0) == "#") continue;
+      way = -1;
+      if ($sscanf(text, "%d %s %h %d %d", bank, macro, word, bit_index, level) != 5)
+        bank = -1;
+      else if (macro == "repl")
+        way = WAYS;
+      else if (macro.len() == 4 && macro.substr(0, 2) == "way" && macro[3] >= "0" && macro[3] <= "7")
+        way = int'(macro[3] - "0");
+      if (bank >= 0 && bank < BANKS && way >= 0)
         faulty_macros[bank][way] = 1'b1;
-      else if (fields >= 1 && bank >= 0 && bank < BANKS && path == $sformatf("u_bank%0d.repl_ram.", bank))
-        faulty_macros[bank][WAYS] = 1'b1;
       else
         fail($sformatf("%s: %s names no macro of a bank", file, text));
     end
@@ -2318,6 +2355,12 @@ module larawago_sf_tb;
         end
   endfunction
 
+  function automatic bit unanswered(int core);
+    for (int t = 0; t < 256; t++)
+      if (txns[core][t].open && !txns[core][t].rsp_arrived) return 1;
+    return 0;
+  endfunction
+
   task automatic wait_for(int core, bit for_reply, longint since, string label);
     int waited;
     waited = 0;
@@ -2341,6 +2384,7 @@ module larawago_sf_tb;
   //   drop|dirty CORE BANK SET TAG   silent drop of a shared copy, write of an owned one
   //   wait N | quiet                 N cycles, or until nothing is in flight
   //   waitsnoop|waitreply CORE       until the core's next snoop or reply
+  //   answered CORE N                every request of the core answered within N cycles
   //   ackdelay|replydelay CORE N     cycles before the core's recall ACK or broadcast reply
   //   snpdelay|rspdelay LINK N       cycles the mesh holds each snoop or response
   //   snphold LINK 1|0               hold back or return the mesh's snoop credits on LINK
@@ -2458,6 +2502,18 @@ module larawago_sf_tb;
 
         "quiet": quiet(where);
 
+        "answered": begin
+          int waited = 0;
+          n = $sscanf(text, "%s %d %d", word, core, value);
+          if (n != 3) fail($sformatf("%s: bad answered", where));
+          while (unanswered(core) && waited < value) begin
+            @(tick);
+            waited++;
+          end
+          if (unanswered(core))
+            fail($sformatf("%s: core %0d still waits for a response after %0d cycles", where, core, value));
+        end
+
         "loose": model_checks = 0;
 
         "inorder": snoop_order = 1;
@@ -2533,8 +2589,12 @@ module larawago_sf_tb;
     end
     $fclose(fd);
     quiet({path, ": end"});
+
+    // A recall of a victim of the sweep can leave the block after the
+    // sweep has drained, so the model waits for the block to settle again.
     model_checks = 0;
     sweep(64);
+    quiet({path, ": sweep"});
     model_checks = directed_mode;
   endtask
 
@@ -2591,6 +2651,8 @@ module larawago_sf_tb;
     void'($value$plusargs("seed=%d", seed));
     rng_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101);
     if (rng_state == 0) rng_state = 1;
+    idle_state = rng_state ^ 32'h5A5A_A5A5;
+    if (idle_state == 0) idle_state = 1;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     trace_addr = '1;
     void'($value$plusargs("trace=%h", trace_addr));

@@ -5,11 +5,14 @@
 // A write overwrites the word and leaves the read data unknown. The read data
 // holds while ce_in is low, so the design may use it only after a read.
 //
-// With +sram_faults=FILE, each line PATH ADDRESS BIT VALUE of
-// tests/cases/FILE makes bit BIT of word ADDRESS (hex) read as VALUE in each
-// instance whose path holds PATH. The path is compared with brackets,
-// backslashes and spaces removed (u_bank4.g_way3.), so that RTL and netlist
-// names match alike.
+// With +sram_faults=FILE, each line BANK MACRO ADDRESS BIT VALUE of
+// tests/cases/FILE makes bit BIT of word ADDRESS (hex) read as VALUE in the
+// named macro (way0 to way7, or repl) of bank BANK. The model finds its own
+// bank and way in its instance name, as the number after u_bank and the
+// number after way. Synthesis and layout rename the levels between them
+// (g_way[3] becomes u_g_way[3] or a flat escaped name), so no fixed path is
+// compared. A model that cannot place itself fails the run, because a fault
+// meant for it would otherwise be lost.
 module fakeram_256x64 (
   output logic [63:0] rd_out,
   input  logic [7:0]  addr_in,
@@ -21,6 +24,28 @@ module fakeram_256x64 (
 
   logic [63:0] storage [256];
 
+  // -------------------------------------------------------------- placement
+  // Value of the decimal digits that follow the last KEY in TEXT, where one
+  // bracket or underscore may stand between them, or -1.
+  function automatic int number_after(string text, string key);
+    int found;
+    int start;
+    int value;
+    found = -1;
+    for (int i = 0; i + key.len() <= text.len(); i++)
+      if (text.substr(i, i + key.len() - 1) == key) begin
+        start = i + key.len();
+        if (start < text.len() && (text[start] == "[" || text[start] == "_")) start++;
+        if (start < text.len() && text[start] >= "0" && text[start] <= "9") begin
+          value = 0;
+          for (int j = start; j < text.len() && text[j] >= "0" && text[j] <= "9"; j++)
+            value = 10 * value + int'(text[j]) - int'("0");
+          found = value;
+        end
+      end
+    return found;
+  endfunction
+
   // -------------------------------------------------------------- fault
   logic        fault_on;
   logic [7:0]  fault_address;
@@ -28,10 +53,14 @@ module fakeram_256x64 (
   logic [63:0] fault_value;
   string       fault_file;
   string       fault_line;
-  string       fault_path;
-  string       instance_path;
+  string       fault_first;
+  string       fault_macro;
   string       instance_name;
+  string       own_macro;
+  int          own_bank;
+  int          own_way;
   int          fault_fd;
+  int          fault_bank;
   int          fault_word;
   int          fault_bit;
   int          fault_level;
@@ -43,32 +72,35 @@ module fakeram_256x64 (
     fault_value   = '0;
 
     instance_name = $sformatf("%m");
-    instance_path = "";
-    for (int i = 0; i < instance_name.len(); i++)
-      if (instance_name[i] != "[" && instance_name[i] != "]" &&
-          instance_name[i] != "\\" && instance_name[i] != " ")
-        instance_path = $sformatf("%s%c", instance_path, instance_name[i]);
+    own_bank      = number_after(instance_name, "u_bank");
+    own_way       = number_after(instance_name, "way");
+    own_macro     = $sformatf("way%0d", own_way);
 
     if ($value$plusargs("sram_faults=%s", fault_file)) begin
+      if (own_bank < 0 || own_way < 0 || own_way > 7)
+        $display("BENCH FAIL: SRAM model %s: no bank and way in its name, memory faults cannot be placed",
+                 instance_name);
       fault_fd = $fopen({"tests/cases/", fault_file}, "r");
       if (fault_fd == 0) $display("BENCH FAIL: cannot open tests/cases/%s", fault_file);
-      while (fault_fd != 0 && $fgets(fault_line, fault_fd)) begin
-        if ($sscanf(fault_line, "%s", fault_path) != 1) continue;
-        if (fault_path.substr(0, 0) == "#") continue;
-        if ($sscanf(fault_line, "%s %h %d %d", fault_path, fault_word, fault_bit, fault_level) != 4) begin
+      while (fault_fd != 0 && $fgets(fault_line, fault_fd) != 0) begin
+        if ($sscanf(fault_line, "%s", fault_first) != 1) continue;
+        if (fault_first.substr(0, 0) == "#") continue;
+        if ($sscanf(fault_line, "%d %s %h %d %d", fault_bank, fault_macro, fault_word, fault_bit,
+                    fault_level) != 5) begin
           $display("BENCH FAIL: unreadable line in tests/cases/%s: %s", fault_file, fault_line);
           continue;
         end
-        for (int i = 0; i + fault_path.len() <= instance_path.len(); i++)
-          if (instance_path.substr(i, i + fault_path.len() - 1) == fault_path) begin
-            fault_on      = 1'b1;
-            fault_address = 8'(fault_word);
-            fault_mask    = 64'd1 << fault_bit;
-            fault_value   = fault_level != 0 ? fault_mask : '0;
-            $display("sram fault: %s word %h bit %0d reads %0d", instance_name, fault_address, fault_bit,
-                     fault_level != 0);
-            break;
-          end
+        if (fault_bank != own_bank || fault_macro != own_macro) continue;
+        if (fault_on || fault_word < 0 || fault_word > 255 || fault_bit < 0 || fault_bit > 63) begin
+          $display("BENCH FAIL: SRAM model %s cannot take the fault %s", instance_name, fault_line);
+          continue;
+        end
+        fault_on      = 1'b1;
+        fault_address = 8'(fault_word);
+        fault_mask    = 64'd1 << fault_bit;
+        fault_value   = fault_level != 0 ? fault_mask : '0;
+        $display("sram fault: bank %0d %s (%s) word %h bit %0d reads %0d", own_bank, own_macro,
+                 instance_name, fault_address, fault_bit, fault_level != 0);
       end
       if (fault_fd != 0) $fclose(fault_fd);
     end
