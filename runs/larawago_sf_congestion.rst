@@ -2,14 +2,14 @@
 .. larawago_sf_congestion.rst : top spine congestion and first trunk
 .. ===========================================================================
 
-=====================================
+======================================
 larawago_sf spine congestion and trunk
-=====================================
+======================================
 
 1. Runs
 =======
 
-Three runs on the top are recorded here. All used the bank views of the
+Four runs on the top are recorded here. All used the bank views of the
 routed bank of run bank-06 and 4 OpenROAD threads, except the global routes
 of section 2, which used 8.
 
@@ -22,6 +22,7 @@ top-09   spine fences for the spine registers,         from the scan stage of th
          global and detailed placement                 same commit, flow changed
 top-10   planned trunk and a tree for the top's own    stitched top of run top-08
          registers, balanced to the banks
+top-11   fences with the rest placed around them       from the scan stage of top-09
 =======  ============================================  ===========================
 
 2. Where the route overflows
@@ -95,10 +96,28 @@ logic.
    tns max -233199.28
    wns max -252.98          (top-05 after placement: -38 ps)
 
-The fences were taken out of the flow again. The next attempt places the
-other cells with the fence areas as hard placement blockages, which global
-placement does respect, and then places the spine registers alone inside
-them.
+Run top-11 therefore placed every cell with the fence areas as hard
+placement blockages, then removed them, made the fences, and moved each
+spine register into its fence beside the bank pin that it meets. Global
+placement then kept every other cell out of the spine (setup -0.375 ns
+after the move, against -0.521 ns in top-09). Repair again put buffers on
+the long nets' straight lines through the fences, and 403 of them were moved
+to the nearer fence edge before detailed placement, which still failed.
+
+.. code-block:: text
+
+   place: 403 cells moved out of exclusive fences
+   [INFO DPL-0034] Detailed placement failed on the following 938 instances:
+   [ERROR DPL-0036] Detailed placement failed.
+
+Of the 938 cells, 423 were wire-length buffers and 225 other repair
+buffers, which crowd the channel mouths beside the spine. Repair reached
+-183.8 ps before legalization. Both fence scripts were taken out of the
+flow again, which is back to the placement of run top-08. The next step is
+to keep the long nets' repair buffers out of the spine by placing them in
+the channels at the rows' edges as the nets are buffered, rather than
+legalizing them afterwards, and to route the long nets over the banks from
+channel to channel.
 
 4. Planned trunk (top-10)
 =========================
@@ -134,5 +153,7 @@ and builds the top's registers as one tree per region from the nearest tap.
 ==========
 
 No top run reached global routing after placement this time, so no
-overflow figure exists for the fenced or trunk databases. Timing repair
+overflow figure exists for the fenced or trunk databases. Runs top-09 and
+top-11 ran the flow's stage script by hand on the scan database, with the
+fence scripts that were then taken out of the flow. Timing repair
 after the trunk was not run to its end.

@@ -24,3 +24,4 @@ top-08,larawago_sf,clock,-0.224,,,,,,49668,routed bank views at 655db67; stitche
 top-08,larawago_sf,placed,,,,152418,,,48568,global route of the top-08 placement with 8 threads and 2 rip-up iterations; congestion by gcell in larawago_sf_congestion.rst
 top-09,larawago_sf,gplace,-0.253,-233.199,,,,,49567,spine fences for the spine registers; detailed placement failed (DPL-0036) on 1124 cells; WNS before legalization; not kept
 top-10,larawago_sf,clock,,,,,,,,planned trunk and a tree of the top's registers on the top-08 stitched database; insertion 381 to 1457 ps and skew 1076 ps at SS before repair; repair not run
+top-11,larawago_sf,gplace,-0.184,-56.474,,,,,,fences with every other cell placed around them first; detailed placement failed (DPL-0036) on 938 cells mostly repair buffers; WNS before legalization; not kept
