@@ -169,3 +169,104 @@ top-check-bad: top-place
 	        || { echo "top-check-bad: not reported: $$line"; missed=1; }; \
 	done <<< "$$expected"; test $$missed -eq 0
 	@echo "top-check-bad: every planted fault reported"
+
+# ------------------------------------------------------------------ scan shift
+# The shift runs on copies of the top and bank netlists and their chain
+# reports. They are copied when they differ and are no prerequisites, so
+# that make never starts a flow from here. Fill, tap and decap instances
+# have no pins and are left out of the netlist copies.
+TOP_SCAN             := $(TOP_OUT)/scan
+TOP_SCAN_NETLIST     ?= $(TOP_OUT)/final.v
+TOP_SCAN_CHAINS      ?= $(TOP_OUT)/reports/final_chains.rpt
+TOP_SCAN_BANK        ?= $(BANK_OUT)/final.v
+TOP_SCAN_BANK_CHAINS ?= $(BANK_OUT)/reports/final_chains.rpt
+TOP_SCAN_FILL        := /^ *\(FILLER\|TAPCELL\|DECAP\)[A-Za-z0-9_]* [^ ]* ();$$/d
+
+top_scan_copy = test -f $(1) || { echo "top-scan-sim: $(1) is missing"; exit 1; }; \
+                mkdir -p $(@D); \
+                sed '$(TOP_SCAN_FILL)' $(1) > $@.new || exit 1; \
+                if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "top-scan-sim: copied $(1)"; fi
+
+$(TOP_SCAN)/larawago_sf.v: top-scan-force
+	@$(call top_scan_copy,$(TOP_SCAN_NETLIST))
+
+$(TOP_SCAN)/lsf_bank.v: top-scan-force
+	@$(call top_scan_copy,$(TOP_SCAN_BANK))
+
+$(TOP_SCAN)/larawago_sf_chains.rpt: top-scan-force
+	@$(call top_scan_copy,$(TOP_SCAN_CHAINS))
+
+$(TOP_SCAN)/lsf_bank_chains.rpt: top-scan-force
+	@$(call top_scan_copy,$(TOP_SCAN_BANK_CHAINS))
+
+.PHONY: top-scan-force
+top-scan-force:
+
+# Chain n of a report becomes port bit first + 4 * copy + n. The bank's
+# chains are the same in all eight copies, and the top's own start at bit 32.
+# Each report must list chains 0 to 3 in order.
+TOP_SCAN_AWK := /^chain [0-9]+ length [0-9]+ inverting [01]$$/ { \
+                    if ($$2 != count) { print FILENAME ": chain " $$2 " out of order" > "/dev/stderr"; exit 1 } \
+                    for (copy = 0; copy < copies; copy++) { \
+                        bit = first + 4 * copy + $$2; \
+                        printf "+length%d=%d +inverting%d=%d\n", bit, $$4, bit, $$6 \
+                    } \
+                    count++ \
+                } \
+                END { if (count != 4) { print FILENAME ": " count " chains, not 4" > "/dev/stderr"; exit 1 } }
+
+$(TOP_SCAN)/chains.args: $(TOP_SCAN)/lsf_bank_chains.rpt $(TOP_SCAN)/larawago_sf_chains.rpt
+	@awk -v copies=8 -v first=0 '$(TOP_SCAN_AWK)' $(TOP_SCAN)/lsf_bank_chains.rpt > $@.part
+	@awk -v copies=1 -v first=32 '$(TOP_SCAN_AWK)' $(TOP_SCAN)/larawago_sf_chains.rpt >> $@.part
+	mv $@.part $@
+
+# Verilator takes the two-state cell models, because one shift of the whole
+# block with the four-state models took 45 minutes in Icarus.
+TOP_SCAN_JOBS   := 2
+TOP_SCAN_CELLS  := $(CHECK_DIR)/cells_two_state
+TOP_SCAN_BENCH  := tests/scan/larawago_sf_shift_tb.sv tests/models/fakeram_256x64.sv \
+                   tests/models/fakeram7_256x32.sv
+TOP_SCAN_INPUTS := $(TOP_SCAN)/lsf_bank.v $(TOP_SCAN)/chains.args $(TOP_SCAN_CELLS)/stamp $(TOP_SCAN_BENCH)
+
+# Builds the bench on top netlist $(1) in folder $(2)
+top_scan_build = mkdir -p $(2); \
+                 verilator --binary --timing --timescale 1ns/1ps --threads 1 \
+                     --build-jobs $(TOP_SCAN_JOBS) --verilate-jobs $(TOP_SCAN_JOBS) \
+                     -Wno-fatal -Wno-lint -Wno-style --top-module larawago_sf_shift_tb --Mdir $(2)/obj \
+                     $(TOP_SCAN_BENCH) $(TOP_SCAN_CELLS)/*.v $(TOP_SCAN)/lsf_bank.v $(1) \
+                     > $(2)/build.log 2>&1 \
+                 || { tail -20 $(2)/build.log; exit 1; }
+
+# Shifts the bench of folder $(1) into log $(2), which must say SCAN PASS
+top_scan_shift = $(1)/obj/Vlarawago_sf_shift_tb $$(cat $(TOP_SCAN)/chains.args) > $(2) 2>&1; \
+                 grep "mismatch after\|^SCAN" $(2); \
+                 grep -qx "SCAN PASS" $(2) && ! grep -q "SCAN FAIL" $(2)
+
+$(TOP_SCAN)/shift.log: $(TOP_SCAN)/larawago_sf.v $(TOP_SCAN_INPUTS)
+	@$(call top_scan_build,$(TOP_SCAN)/larawago_sf.v,$(TOP_SCAN)/pass)
+	@$(call top_scan_shift,$(TOP_SCAN)/pass,$@.part)
+	mv $@.part $@
+
+# The bad case cuts one link of a top chain in a copy of the netlist, and
+# the shift must fail on that chain alone.
+TOP_SCAN_CASE   := tests/cases/larawago_sf_scan_broken_link.py
+TOP_SCAN_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),$(PYTHON))
+
+.PHONY: top-scan-sim top-scan-sim-bad
+
+top-scan-sim: $(TOP_SCAN)/shift.log
+
+top-scan-sim-bad: $(TOP_SCAN)/larawago_sf.v $(TOP_SCAN)/larawago_sf_chains.rpt $(TOP_SCAN_INPUTS) $(TOP_SCAN_CASE)
+	@mkdir -p $(TOP_SCAN)/broken
+	$(TOP_SCAN_PYTHON) $(TOP_SCAN_CASE) $(TOP_SCAN)/larawago_sf.v $(TOP_SCAN)/larawago_sf_chains.rpt \
+	    $(TOP_SCAN)/broken/larawago_sf.v
+	@$(call top_scan_build,$(TOP_SCAN)/broken/larawago_sf.v,$(TOP_SCAN)/broken)
+	@if $(call top_scan_shift,$(TOP_SCAN)/broken,$(TOP_SCAN)/broken/shift.log); then \
+	    echo "top-scan-sim-bad: the shift passed a broken chain"; exit 1; fi
+	@expected=$$(sed -n 's/^# expect: //p' $(TOP_SCAN_CASE)); \
+	test -n "$$expected" || { echo "top-scan-sim-bad: the case names no expected report"; exit 1; }; \
+	while read -r line; do \
+	    grep -q -- "$$line" $(TOP_SCAN)/broken/shift.log \
+	        || { echo "top-scan-sim-bad: not reported: $$line"; exit 1; }; \
+	done <<< "$$expected"
+	@echo "top-scan-sim-bad: the broken link was found"
