@@ -450,7 +450,8 @@ check-ir-scaled-bad: $(CHECK_INPUTS)/lsf_bank.odb $(IR_DIR)/lsf_bank/instances.t
 SIGNOFF_DIR    := $(CHECK_DIR)/signoff
 SIGNOFF_BUILD  := bank-gds bank-views top-views top-final top-gds
 SIGNOFF_LEVELS := lsf_bank larawago_sf
-SIGNOFF_CHECKS := check-reset-x check-virus-ratio bank-scan-sim check-flat-timing check-clock-figures check-ir-scaled
+SIGNOFF_CHECKS := check-reset-x check-virus-ratio bank-scan-sim bank-scan-sim-bad top-scan-sim top-scan-sim-bad \
+                  check-flat-timing check-clock-figures check-ir-scaled
 
 .PHONY: signoff
 signoff:
