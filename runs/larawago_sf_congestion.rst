@@ -9,7 +9,7 @@ larawago_sf spine congestion and trunk
 1. Runs
 =======
 
-Four runs on the top are recorded here. All used the bank views of the
+Five runs on the top are recorded here. All used the bank views of the
 routed bank of run bank-06 and 4 OpenROAD threads, except the global routes
 of section 2, which used 8.
 
@@ -23,6 +23,8 @@ top-09   spine fences for the spine registers,         from the scan stage of th
 top-10   planned trunk and a tree for the top's own    stitched top of run top-08
          registers, balanced to the banks
 top-11   fences with the rest placed around them       from the scan stage of top-09
+top-12   trunk with a stronger mux, 149 um steps and   stitched top of run top-08
+         a tree root that CTS accepts
 =======  ============================================  ===========================
 
 2. Where the route overflows
@@ -145,9 +147,39 @@ about 533 ps, against 300 ps planned for the trunk. The tree of the top's
 own registers is built as chains of up to 13 buffers with fanouts of 26 to
 85, many of them added by the clock-net repair, and reaches the north-east
 links about 1,000 ps after its root. The stock tree of run top-08 gave 508 to
-798 ps and 290 ps of skew, so neither meets the 595 ps cap. The next run
-sizes the mux as a clock cell, uses 150 um trunk steps on the upper layers,
-and builds the top's registers as one tree per region from the nearest tap.
+798 ps and 290 ps of skew, so neither meets the 595 ps cap. Timing repair
+on this tree stopped after 12,847 hold buffers.
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 12847 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+The tree of the top's registers had not been built at all. CTS skips a net
+that one of its own buffers drives, and the root was a BUFx16f from its
+buffer list:
+
+.. code-block:: text
+
+   [WARNING CTS-0105] Net "top_clock17103" already has clock buffer clk_top_root17104. Skipping...
+
+Run top-12 took the root from outside the list (BUFx24), drove the trunk
+from a two-fold SLVT mux, and set the spine's buffers one bank pitch apart.
+The mux now takes 50 ps, but each 149 um step costs 89 to 99 ps with the
+platform's M5 wire estimate, so the bank pins are reached at 565 ps (SS,
+late) and the banks' mean register arrival is 750 ps.
+
+.. code-block:: text
+
+   ARR _5355_ 50.0   clk_spine0 149.4   clk_spine1 242.3   clk_middle 331.5
+   ARR clk_h_low 509.7   clk_tap0 561.8   u_bank0/clk 565.0
+   clock: clk at SS, insertion 586.6 to 941.3 ps, skew 354.8 ps
+
+The plan's trunk figure of 34 ps per 100 um assumes double-width M7, which
+has about a third of M5's resistance. The next run routes the trunk on M7
+under a double-width rule and estimates it so, and gives the top's
+registers one tree per row from the nearest tap instead of one from the
+spine's middle.
 
 5. Not run
 ==========

@@ -23,5 +23,6 @@ top-07,larawago_sf,gplace,-0.238,,,,,,,spine held to 35% density by a partial bl
 top-08,larawago_sf,clock,-0.224,,,,,,49668,routed bank views at 655db67; stitched WNS; stock tree before repair: insertion 508 to 798 ps and skew 290 ps at SS
 top-08,larawago_sf,placed,,,,152418,,,48568,global route of the top-08 placement with 8 threads and 2 rip-up iterations; congestion by gcell in larawago_sf_congestion.rst
 top-09,larawago_sf,gplace,-0.253,-233.199,,,,,49567,spine fences for the spine registers; detailed placement failed (DPL-0036) on 1124 cells; WNS before legalization; not kept
-top-10,larawago_sf,clock,,,,,,,,planned trunk and a tree of the top's registers on the top-08 stitched database; insertion 381 to 1457 ps and skew 1076 ps at SS before repair; repair not run
+top-10,larawago_sf,clock,,,,,,,,planned trunk on the top-08 stitched database with no tree under the top root (CTS-0105); insertion 381 to 1457 ps and skew 1076 ps at SS before repair; hold repair stopped at 12847 buffers (RSZ-0060)
 top-11,larawago_sf,gplace,-0.184,-56.474,,,,,,fences with every other cell placed around them first; detailed placement failed (DPL-0036) on 938 cells mostly repair buffers; WNS before legalization; not kept
+top-12,larawago_sf,clock,,,,,,,,trunk with AO21x2 SLVT mux and 149 um steps and a BUFx24 root for the top's tree; bank pins at 565 ps; insertion 586.6 to 941.3 ps and skew 354.8 ps at SS before repair; repair not run

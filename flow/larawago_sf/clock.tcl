@@ -23,9 +23,9 @@ global_connect
 # ---------------------------------------------------------------------------
 
 # The trunk is built from the leaves back to the clock mux, each buffer taking
-# its loads off the clock net. Buffers stand about 75 um apart, which at SS
-# costs about as much as 150 um steps of a larger buffer and keeps the slew
-# low.
+# its loads off the clock net. Buffers stand one bank pitch (149 um) apart
+# on the spine, since at 75 um each stage cost 40 to 60 ps at SS, mostly the
+# buffer's own delay (run top-10).
 set ::trunk(cell) BUFx16f_ASAP7_75t_SL
 set core_clk   [$block findNet core_clk]
 if {$core_clk eq "NULL"} { flow_fail "net core_clk not found" }
@@ -68,7 +68,9 @@ foreach iterm [$core_clk getITerms] {
 }
 if {[llength $bank_pins] != 8} { flow_fail "core_clk reaches [llength $bank_pins] bank clock pins, not 8" }
 puts "clock: core_clk drives [llength $bank_pins] bank clock pins and [llength $top_sinks] top sinks"
-insert_buffer -buffer_cell $::trunk(cell) -net core_clk -load_pins $top_sinks \
+# The root of that tree is a cell outside the tree's buffer list, because
+# CTS skips a net that one of its own buffers drives (CTS-0105).
+insert_buffer -buffer_cell BUFx24_ASAP7_75t_SL -net core_clk -load_pins $top_sinks \
     -location [list $spine_x $middle_y] -buffer_name clk_top_root -net_name top_clock
 set top_root [trunk_driver [lindex $top_sinks 0]]
 set top_net  [[[$block findInst $top_root] findITerm Y] getNet]
@@ -84,22 +86,22 @@ for {set row 0} {$row < 4} {incr row} {
 # and 3 from channel 3, each half one bank pitch from the middle.
 set low  [trunk_buffer clk_h_low  $spine_x [lindex $channel_y 0] [lrange $taps 0 1]]
 set high [trunk_buffer clk_h_high $spine_x [lindex $channel_y 2] [lrange $taps 2 3]]
-set low  [trunk_buffer clk_h_low_feed  $spine_x [lindex $row_y 1] [list $low]]
-set high [trunk_buffer clk_h_high_feed $spine_x [lindex $row_y 2] [list $high]]
 set load [trunk_buffer clk_middle $spine_x $middle_y [list $low $high $top_root/A]]
 
-# Up the spine from the south channel, then west along it to the mux
-foreach {name x y} [list \
-    clk_spine3 $spine_x [lindex $row_y 1] \
-    clk_spine2 $spine_x [lindex $channel_y 0] \
-    clk_spine1 $spine_x [lindex $row_y 0] \
-    clk_spine0 $spine_x $south_y \
-    clk_south1 [expr {$spine_x / 2}] $south_y] {
-    set load [trunk_buffer $name $x $y [list $load]]
+# Up the spine from the south channel, which runs west to the mux
+foreach {name y} [list clk_spine1 [lindex $channel_y 0] clk_spine0 $south_y] {
+    set load [trunk_buffer $name $spine_x $y [list $load]]
 }
 
-# The mux stands at the clock pins.
+# The mux stands at the clock pins. Synthesis maps it to a small AND-OR
+# cell, which gave 235 ps of slew on the trunk (run top-10), so it takes
+# the two-fold drive in SLVT.
 set mux [[$core_clk getFirstOutput] getInst]
+set strong [regsub {x[0-9p]+_ASAP7_75t_[A-Z]+$} [[$mux getMaster] getName] x2_ASAP7_75t_SL]
+set master [[ord::get_db] findMaster $strong]
+if {$master eq "NULL"} { flow_fail "no cell $strong for the clock mux" }
+$mux swapMaster $master
+puts "clock: mux [$mux getName] is $strong"
 set pin [lindex [[$block findBTerm clk] getBPins] 0]
 $mux setLocation [[$pin getBBox] xMin] [place_dbu $south_y]
 $mux setPlacementStatus PLACED
