@@ -161,4 +161,17 @@ R24  With M7 as its highest layer the global router  high      The global router
      blocks M7 over every bank, whose abstract                 which frees M7 over the banks, and detailed   (overflow 508,767 to 147,842 after two
      obstructs M1 to M6. No top signal can then                routing is held to M2 to M7. The spine's      iterations); the remaining overflow is
      cross a bank, and the spine overflows.                    density is still open.                        open
+
+R25  The spine beside a bank row holds the bank's    high      Open. Spine fences for the spine registers    runs top-08, top-09 and top-11
+     queues and the repair buffers of every long               failed detailed placement twice, because      (runs/larawago_sf_congestion.rst);
+     request and response net, about 640 nets                  repair puts the long nets' buffers on their   the top's global route still
+     crossing the middle of row 2 that only the                straight lines through the spine. The long    overflows
+     spine can carry, against about 577 tracks.                nets must be buffered in the channels and
+     The global route overflows by 152,418.                    routed over the banks on M7.
+
+R26  The trunk figure of 34 ps per 100 um holds      medium    Open. The trunk must be routed on M7 under a  runs top-10 and top-12; the top's
+     only on double-width M7. With the platform's              double-width rule and estimated so, and the   insertion cap is not met
+     M5 estimate a 149 um step costs about 90 ps,              top's registers need one tree per row
+     the bank pins are reached at 565 ps, and the              rather than one from the spine's middle.
+     block's insertion reaches 941 ps against 595.
 ===  ==============================================  ========  ============================================  ========================================
