@@ -9,7 +9,7 @@ larawago_sf spine congestion and trunk
 1. Runs
 =======
 
-Five runs on the top are recorded here. All used the bank views of the
+Six runs on the top are recorded here. All used the bank views of the
 routed bank of run bank-06 and 4 OpenROAD threads, except the global routes
 of section 2, which used 8.
 
@@ -25,6 +25,7 @@ top-10   planned trunk and a tree for the top's own    stitched top of run top-0
 top-11   fences with the rest placed around them       from the scan stage of top-09
 top-12   trunk with a stronger mux, 149 um steps and   stitched top of run top-08
          a tree root that CTS accepts
+top-13   placement with the wire estimate on M7        from the scan stage of top-09
 =======  ============================================  ===========================
 
 2. Where the route overflows
@@ -70,8 +71,8 @@ response and snoop queues of each bank fill the rest. A global route with
 40 rip-up iterations ran single-threaded at 30 s to several minutes an
 iteration and was stopped after 15, without an overflow figure.
 
-3. Spine fences (top-09)
-========================
+3. Spine fences and wire estimate (top-09, top-11, top-13)
+==========================================================
 
 Each spine segment beside a bank row was made an exclusive fence holding
 only the spine registers of its two banks (520 cells and 189.5 um2 a row,
@@ -120,6 +121,29 @@ to keep the long nets' repair buffers out of the spine by placing them in
 the channels at the rows' edges as the nets are buffered, rather than
 legalizing them afterwards, and to route the long nets over the banks from
 channel to channel.
+
+Run top-13 went back to the placement of run top-08 and changed only the
+wire estimate. The top's long nets run on M7 over the banks and on M4 and
+M6 in the channels, while the platform's average signal wire has about 2.6
+times M7's resistance. With the estimate on M7, repair buffered one net
+instead of 502, and placement met timing more closely with fewer cells.
+
+==========================  ===========  ===========
+Figure                      top-08       top-13
+==========================  ===========  ===========
+Setup WNS after placement   -0.038 ns*   -0.014 ns
+Setup TNS                   -0.295 ns*   -0.114 ns
+Placed cells                48,568*      46,045
+Cell area (um2)             7,947.4*     7,641.7
+SLVT share                  13.1%*       13.8%
+Cells in the spine, row 2   4,107        3,804
+Overflow, 2 iterations      152,418      132,445
+==========================  ===========  ===========
+
+The figures marked * are those of run top-05, whose flow top-08 repeated.
+The overflow fell by 13% only. The spine beside the rows still holds 3,621
+to 3,804 cells a row, most of them the banks' response and snoop queues, so
+the queues, not the buffers, fill its tracks. The M7 estimate is kept.
 
 4. Planned trunk (top-10)
 =========================

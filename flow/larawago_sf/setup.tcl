@@ -97,6 +97,12 @@ set flow(slvt_limit)   0.25
 set flow(routability)  0
 set flow(repair_tns)   100
 
+# The top's long nets run on M7 over the banks and on M4 and M6 in the
+# channels. With the platform's average signal wire (32 ohm/um) repair put
+# 5,780 buffers on them, 2,428 of them in the spine beside the rows, where
+# their short nets filled the tracks (run top-08). Estimates use M7.
+set flow(signal_rc_layer) M7
+
 # ---------------------------------------------------------------------------
 # Clock tree, repair and routing
 # ---------------------------------------------------------------------------

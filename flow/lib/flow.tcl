@@ -50,6 +50,9 @@ proc flow_load {stage} {
     flow_read_sdc
     flow_layers
     kit_rc
+    if {[info exists ::flow(signal_rc_layer)]} {
+        set_wire_rc -signal -layer $::flow(signal_rc_layer)
+    }
 }
 
 # ---------------------------------------------------------------------------
