@@ -9,7 +9,7 @@ larawago_sf spine congestion and trunk
 1. Runs
 =======
 
-Six runs on the top are recorded here. All used the bank views of the
+Seven runs on the top are recorded here. All used the bank views of the
 routed bank of run bank-06 and 4 OpenROAD threads, except the global routes
 of section 2, which used 8.
 
@@ -26,6 +26,7 @@ top-11   fences with the rest placed around them       from the scan stage of to
 top-12   trunk with a stronger mux, 149 um steps and   stitched top of run top-08
          a tree root that CTS accepts
 top-13   placement with the wire estimate on M7        from the scan stage of top-09
+top-14   fences of top-11 with the M7 estimate         from the scan stage of top-09
 =======  ============================================  ===========================
 
 2. Where the route overflows
@@ -71,8 +72,8 @@ response and snoop queues of each bank fill the rest. A global route with
 40 rip-up iterations ran single-threaded at 30 s to several minutes an
 iteration and was stopped after 15, without an overflow figure.
 
-3. Spine fences and wire estimate (top-09, top-11, top-13)
-==========================================================
+3. Spine fences and wire estimate (top-09, top-11, top-13, top-14)
+==================================================================
 
 Each spine segment beside a bank row was made an exclusive fence holding
 only the spine registers of its two banks (520 cells and 189.5 um2 a row,
@@ -144,6 +145,23 @@ The figures marked * are those of run top-05, whose flow top-08 repeated.
 The overflow fell by 13% only. The spine beside the rows still holds 3,621
 to 3,804 cells a row, most of them the banks' response and snoop queues, so
 the queues, not the buffers, fill its tracks. The M7 estimate is kept.
+
+Run top-14 joined the two: the fences of top-11 with the M7 estimate. Global
+placement gave -0.055 ns once the spine registers stood at their bank pins
+(top-11: -0.375 ns), and repair reached -9.4 ps before legalization with 223
+buffers. Detailed placement still failed, first on 506 cells (304 had been
+moved out of the fences) and then, with a 60 um window, on 107, mostly
+repair buffers and request-link cells.
+
+.. code-block:: text
+
+   place: 304 cells moved out of exclusive fences
+   [INFO DPL-0034] Detailed placement failed on the following 506 instances:
+   place: detailed placement failed in the default window, again with 60 um
+   [INFO DPL-0034] Detailed placement failed on the following 107 instances:
+
+Where the 107 stand was not read before the session ended. The fence
+scripts are kept out of the flow until detailed placement passes.
 
 4. Planned trunk (top-10)
 =========================

@@ -27,3 +27,4 @@ top-10,larawago_sf,clock,,,,,,,,planned trunk on the top-08 stitched database wi
 top-11,larawago_sf,gplace,-0.184,-56.474,,,,,,fences with every other cell placed around them first; detailed placement failed (DPL-0036) on 938 cells mostly repair buffers; WNS before legalization; not kept
 top-12,larawago_sf,clock,,,,,,,,trunk with AO21x2 SLVT mux and 149 um steps and a BUFx24 root for the top's tree; bank pins at 565 ps; insertion 586.6 to 941.3 ps and skew 354.8 ps at SS before repair; repair not run
 top-13,larawago_sf,placed,-0.014,-0.114,-0.009,132445,,7641.7,46045,signal wire estimate on M7 (one net buffered by repair instead of 502); overflow after 2 global-route iterations; stages run by hand from the scan database; drc not run
+top-14,larawago_sf,gplace,-0.009,-54.920,,,,,,fences of top-11 with the M7 wire estimate; gplace -0.055 ns; WNS before legalization; detailed placement failed on 506 then 107 cells with a 60 um window; not kept
