@@ -13,83 +13,85 @@ replacement macro (72 macros). It is built in the ASAP7 kit for 1.06 GHz
 
 The design has completed its first milestone: the full-size RTL, bench and
 protocol models, and both levels placed within the timing target. It is not
-signed off. In the second milestone the bank has been taken through scan,
-clock tree, routing, GDS, views and a first full `signoff run`, which fails
-(109 nets open at the SRAM pins among other items). The top has not been
-routed, because its global route still overflows.
+signed off. In the second milestone the bank has been routed without a
+router marker and taken through GDS, views and a full `signoff run`, whose
+only open items are the slew at 66 gate inputs and the record row (run
+bank-07). The top has not been routed, because its global route still
+overflows in the spine, and its planned clock trunk does not yet meet the
+insertion cap. The RTL is not frozen, since the top's routing and its cell
+ceiling may still call for RTL changes.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, at the commit given
-there. Bench figures are from the sign-off bench check at commit 81132f8.
-Placement figures are at SS with ideal clocks, scan flops, clock gates,
-5% OCV and 28 ps of setup uncertainty. Bank routing and sign-off figures
-are from the extracted layout of run bank-06. The top has not been routed.
+Figures come from the runs named in the last column. Bench, mutation and
+coverage figures are from the bank's sign-off run bank-07, on the RTL of
+commit daa3040. Placement figures are at SS with ideal clocks, scan flops,
+clock gates, 5% OCV and 28 ps of setup uncertainty. Bank routing and
+sign-off figures are from the extracted layout of run bank-07. The top has
+not been routed.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained lookups per cycle | at least 4.0 | 4.000 | bench `+test=workload` |
+| Sustained lookups per cycle | at least 4.0 | 4.000 | bench `+test=workload`, bank-07 sign-off |
 | Lookup latency, uncontended | at most 13 cycles | 12 | bench `+test=latency` |
 | Lookups per cycle at the broadcast bound | stated | 3.996 (3.2% broadcasts) | bench `+test=bcast` |
 | Lookups per cycle, random addresses | stated | 2.523 | bench `+test=random +seed=1` |
-| Bench runs passing | all | 12 of 12 (`signoff --only bench`: 16 of 16 items) | sign-off bench check at 81132f8 |
-| Mutants caught | 85% of all, 70% in control | 27 of 30 (90%), 17 of 20 (85%) | sign-off mutation check at 81132f8 |
-| Bank placed cells | about 22,000 | 21,799 (12 recall entries) | runs/lsf_bank_sizing.rst, size-12 |
-| Bank placed setup WNS | at least -0.047 ns | +0.041 ns, no global-route overflow | runs.csv bank-03 at 026516f |
-| Bank utilization | 52% | 52.3% placed, 135.0 um square core | `make bank-check` at 5cceaa5 |
-| Top cells | estimate 18,000, ceiling 36,000 | 44,291 synthesized, 48,568 placed (over) | runs.csv top-05 at c55b631 |
-| Top placed setup WNS | at least -0.047 ns | -0.038 ns, TNS -0.3 ns | runs/larawago_sf_placement.rst, top-05 at c55b631 |
-| SLVT share | at most 25% | bank 8.2%, top 13.1% | bank-03, top-05 |
-| Top channels | at most 12 um | 11.988 um and 11.88 um | runs/larawago_sf_placement.rst |
-| Virus switching power | at least 1.3 times the workload's | 2.444 (2.1126 against 0.8645 mW, u_bank0 at SS) | `make check-virus-ratio`, placed bank at 6d74558 |
-| Control outputs after reset | never unknown | known on all 400 cycles at both levels | `make check-reset-x` on the synthesized netlists at e7be086 |
-| Coverage | 90% of lines and branches | 99.5% and 99.1% | sign-off coverage check at ad1d7c8 |
-| Bank clock tree at SS | insertion at most 350 ps (budget 280), skew 80 ps | 151 to 221 ps, skew 69.5 ps (sign-off: mean 185 ps, skew 42 ps) | runs/lsf_bank_route.rst, bank-06 |
-| Bank routed timing | setup and hold met | setup +21 ps at SS, hold -0.8 ps at FF (one endpoint) | bank-06 sign-off run, flow of 748bf79 (routing and later stages run by hand) |
-| Bank IR drop at virus power | 0.6% (bank share) | VDD 0.35% (2.22 mV), VSS 0.41% (2.6 mV) | bank-06 sign-off run |
-| Bank sign-off | SIGNOFF PASS | FAIL: routing opens, LVS, parasitics, SE slew, hold, gatesim, structure, mutants, record | bank-06 |
-| Top global route | no overflow | 147,842 after two iterations (not met) | runs/larawago_sf_placement.rst, top-05 |
-| Top clock tree at SS | 595 ps from the top pin, skew 100 ps | 508 to 798 ps, skew 290 ps before repair (not met) | runs/larawago_sf_placement.rst, top-08 at 655db67 |
-| Top IR drop, sign-off | specification | not yet measured | second milestone |
+| Mutants caught, bank draw | 85% of all, 70% in control | 27 of 30 (90%), 17 of 20 (85%) | bank-07 sign-off |
+| Coverage | 90% of lines and branches | 99.2% and 98.7% | bank-07 sign-off |
+| Bank die and core | square, 52% utilization | 137.16 um square, core 135.0 um, 54.9% | bank-07 sign-off |
+| Bank cells | about 22,000 | 22,379 synthesized, 20,667 logic cells placed | bank-07 sign-off |
+| Bank routed setup, func | met | SS +0.4 ps, TT +152 ps, FF +212 ps | bank-07 sign-off |
+| Bank routed setup, shift | met | SS +4.578 ns, TT +4.692 ns, FF +4.752 ns | bank-07 sign-off |
+| Bank routed hold, func and shift | met | SS +36.0 ps, TT +23.7 ps, FF +13.6 ps | bank-07 sign-off |
+| Bank clock tree | insertion at most 350 ps, skew 80 ps | mean arrival 185 ps at SS, 140 ps TT, 116 ps FF; skew 44 ps; slew 58.7 ps | bank-07 sign-off |
+| Bank IR drop at virus power | 0.6% (bank share) | 0.33% (2.07 mV) | bank-07 sign-off |
+| Bank power at SS, virus | stated | 26.6 mW, of which 19.2 mW SRAMs | bank-07 sign-off |
+| Bank routing and DRC | clean | 0 router markers, 0 DRC violations | bank-07 sign-off |
+| Bank sign-off | SIGNOFF PASS | open: slew at 66 gate inputs of the tag compare (0.388 ns against 0.32 ns at SS), record row | bank-07 |
+| Top cells | estimate 18,000, ceiling 36,000 | 44,291 synthesized, 46,045 placed (over) | runs.csv top-13 |
+| Top placed setup WNS | at least -0.047 ns | -0.014 ns, TNS -0.114 ns | runs/larawago_sf_congestion.rst, top-13 |
+| SLVT share | at most 25% | bank 8.9%, top 13.8% | bank-06, top-13 |
+| Top channels | at most 12 um | 11.988 um and 11.88 um | `make check-clock-figures` on the stitched top |
+| Top global route | no overflow | 132,445 after two iterations (not met) | runs/larawago_sf_congestion.rst, top-13 |
+| Top clock tree at SS | 595 ps from the top pin, skew 100 ps | 586.6 to 941.3 ps, skew 354.8 ps before repair (not met) | runs/larawago_sf_congestion.rst, top-12 |
+| Top IR drop at 1.25 times virus power | 2.25% (top share) | VDD 3.02%, VSS 3.86% on the placed grid with the banks alone (estimate, not met) | `make check-ir-scaled` machinery on the placed top |
+| Virus switching power | at least 1.3 times the workload's | 2.444 | `make check-virus-ratio`, placed bank at 6d74558 |
+| Control outputs after reset | never unknown | known on all 400 cycles at both levels | `make check-reset-x` at e7be086 |
+| Scan shift, whole block | every chain flushes | 36 of 36 chains on the stitched top with the routed bank; top final netlist not yet run | `make top-scan-sim` with development netlists |
 
 ## What is closed and what is open
 
 Closed:
 - the specification, interface and review table (doc/)
 - two Murphi models that pass with every fix and fail without each one
-- the complete RTL of both levels, lint clean (not yet frozen)
-- the self-checking bench, all 12 runs passing under the sign-off bench check
-- the mutation check (27 of 30, 17 of 20) and the coverage check (99.5% of
-  lines, 99.1% of branches), both in CI
-- both levels placed at full size within the timing target (bank +41 ps,
-  top -38 ps against -47 ps)
-- the bank's scan chains with their shift simulation, clock tree, global and
-  detailed routing, GDS and views, and a first full sign-off run
-- the four-state reset check, the virus-ratio check (2.444) and the bank's
-  scan shift simulation, each failing its bad case
+- the complete RTL of both levels, lint clean
+- the self-checking bench, with SRAM faults injected by each model's own
+  bank and way, so that they reach netlists too
+- the bank: scan chains and their shift simulation, clock tree, routing
+  with no router marker (the SRAM LEFs are run-time copies whose M1 to M4
+  obstructions stand back from the pin edge), GDS, views and a full
+  sign-off run in which everything but the items below passes, including
+  gate-level simulation, LVS, mutants and coverage
+- the project's own checks, each failing its bad case: reset X
+  propagation, the virus ratio, the scan shift of the bank and of the whole
+  block, flat timing, the clock and floorplan figures, the IR report at 1.25
+  times the virus power, and `make signoff`, which rebuilds and checks every
+  level
 - CI: the function checks with mutants and coverage, the bank flow through
   placement, the early sign-off check of both levels and the floorplan
   target check
 
 Open, each listed in `signoff/pending` with its figure:
-- the bank's sign-off misses: 109 nets open at the way pins (with their LVS
-  and parasitics items), clock-gate SE slew, one hold endpoint at -0.8 ps,
-  two netlist simulations, structure entries, the bank's own mutant draw and
-  the record row
-- the top's global-route overflow, and so its routing, GDS, power, IR drop
-  and full sign-off run; its second-pass stages (top chains, clock tree) are
-  scripted but not yet run through
-- the top's cell count, far above its estimate of 18,000 (44,291 synthesized)
-- six surviving mutants, one of which (a snoop queue read as empty) survives
-  a test that a hand-made copy of it fails
-- victim orders that the reference model cannot predict, the unbounded wait
-  of a lookup parked for a broadcast entry, and the acceptance of snoop-heavy
-  traffic
-- own checks not yet written: flat timing of both levels, the IR report at
-  1.25 times the virus power, the clock and floorplan figures script of the
-  routed levels, and `make signoff`
-- the global router's block of the highest layer over a macro, worked round
-  in the flow (runs/larawago_sf_placement.rst, section 9)
+- the bank's slew at 66 gate inputs and its record row
+- the top's global-route overflow in the spine (review R25), and so its
+  routing, GDS, power, IR drop, flat timing and full sign-off run
+- the top's clock trunk, which misses the insertion cap (review R26)
+- the top's grid, whose estimated drop is over its share
+- the top's cell count, far above its estimate of 18,000
+- mutant survivors, the victim orders that the reference model cannot
+  predict, the unbounded wait of a parked lookup, snoop-heavy acceptance,
+  and the moment at which a BIST start is judged
+- RTL freeze, which waits for the top's routing
 
 ## Tools
 
@@ -129,5 +131,8 @@ mutation check at 27 of 30 and coverage at 99.5% of lines.
 Main targets: `make lint`, `make bench`, `make model`, `make bank-timing`,
 `make bank-check`, `make bank-final`, `make bank-gds`, `make bank-views`,
 `make bank-scan-sim`, `make bank-signoff`, `make check-reset-x`,
-`make check-virus-ratio`, `make top-synth`, `make top-place`, `make top-check`,
-`make ci`.
+`make check-virus-ratio`, `make check-flat-timing`, `make check-clock-figures`,
+`make check-ir-scaled`, `make top-synth`, `make top-place`, `make top-check`,
+`make top-final`, `make top-gds`, `make top-scan-sim`, `make signoff`,
+`make ci`. `make signoff` has not yet been run through, since the top does
+not route.
