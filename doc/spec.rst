@@ -390,8 +390,10 @@ the size. The core is 135.0 um square and the die 137.16 um, as recorded in
 The bank is a square of about 135 um. Its ports and its clock pin are placed
 on the east edge. The way macros have their pins along one 42 um edge. Four
 ways stand in a row along the north edge and four along the south edge, each
-row as two facing pairs (``MY``, then ``R0``) around a pin channel of
-8 to 10 um. The two rows take 2 x 42 = 84 um of the height and leave a band
+row as two facing pairs (``R180``, then ``MX``) around a pin channel of
+8 to 10 um. Both orientations are mirrored in y, because the core edges sit
+24 nm off the M4 track grid and only then does every way pin fall on an M4
+track (run bank-07). The two rows take 2 x 42 = 84 um of the height and leave a band
 of 135 - 84 = 51 um across the middle. A row is about
 4 x 16.72 + 2 x 9 = 85 um long, which leaves about 50 um at the east end.
 

@@ -15,12 +15,13 @@ BANK_OPENROAD  = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 # inputs changes. Each .sig file holds that hash and is rewritten only when
 # the hash differs, so dates alone never restart a stage.
 BANK_LIB := flow/lib/kit.tcl flow/lib/flow.tcl flow/lib/place.tcl flow/lib/scan.tcl \
-            flow/lib/clock.tcl flow/lib/report.tcl flow/lib/stage.tcl flow/lsf_bank/setup.tcl
+            flow/lib/clock.tcl flow/lib/report.tcl flow/lib/stage.tcl flow/lsf_bank/setup.tcl \
+            flow/lsf_bank/macro_lef.tcl
 
 BANK_RTL := $(shell sed -n '0,/"files"/d; /\]/q; s/.*"\(rtl\/[^"]*\)".*/\1/p' designs/lsf_bank.json)
 
 bank_inputs_synth     := flow/lib/synth.tcl flow/lib/map.tcl flow/lib/kit.tcl flow/lsf_bank/setup.tcl \
-                         $(BANK_RTL)
+                         flow/lsf_bank/macro_lef.tcl $(BANK_RTL)
 bank_inputs_floorplan := $(BANK_LIB) flow/lsf_bank/floorplan.tcl
 bank_inputs_macros    := $(BANK_LIB) flow/lsf_bank/macros.tcl
 bank_inputs_pdn       := $(BANK_LIB) flow/lsf_bank/pdn.tcl
@@ -73,7 +74,7 @@ $$(BANK_OUT)/$(1).odb: $$(BANK_OUT)/$(1).sig | $(2)
 	@mkdir -p $$(BANK_OUT)/logs
 	$$(BANK_RUN) FLOW_STAGE=$(3) $$(BANK_OPENROAD) flow/lib/stage.tcl > $$(BANK_OUT)/logs/$(1).log 2>&1 \
 	    || { grep -v STA-1212 $$(BANK_OUT)/logs/$(1).log | tail -20; exit 1; }
-	@grep -h "^floorplan:\|^macros:\|^scan:\|^supply:\|^constraints:\|^clock:\|^groute:\|^markers:" \
+	@grep -h "^floorplan:\|^macros:\|^scan:\|^supply:\|^constraints:\|^clock:\|^groute:\|^markers:\|^hold:" \
 	    $$(BANK_OUT)/logs/$(1).log || true
 	@grep -h "_wns\|_tns\|_share\|^utilization\|^cells " $$(BANK_OUT)/reports/$(1)_summary.rpt 2>/dev/null || true
 endef
@@ -92,6 +93,13 @@ $(eval $(call bank_stage,final,$$(BANK_OUT)/routed.odb,final))
 
 $(BANK_OUT)/final.def $(BANK_OUT)/final.v $(BANK_OUT)/final.png: $(BANK_OUT)/final.odb
 	@test -f $@ || { echo "$@ was not written with final.odb"; exit 1; }
+
+# Each OpenROAD session writes the macro LEF copies (flow/lsf_bank/macro_lef.tcl)
+# before it reads them.
+BANK_MACRO_LEFS := $(BANK_OUT)/lef/fakeram_256x64.lef $(BANK_OUT)/lef/fakeram7_256x32.lef
+
+$(BANK_MACRO_LEFS): $(BANK_OUT)/floorplan.odb
+	@test -f $@ || { echo "$@ was not written by the floorplan stage"; exit 1; }
 
 $(BANK_OUT)/reports/timing_summary.rpt: $(BANK_OUT)/timing.sig | $(BANK_OUT)/placed.odb
 	$(BANK_RUN) FLOW_STAGE=timing $(BANK_OPENROAD) flow/lib/stage.tcl > $(BANK_OUT)/logs/timing.log 2>&1 \
@@ -150,11 +158,11 @@ BANK_KIT    := $(FLOW_HOME)/platforms/asap7
 BANK_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 BANK_LEFS   := $(BANK_KIT)/lef/asap7_tech_1x_201209.lef \
                $(foreach vt,L R SL,$(BANK_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-               $(BANK_KIT)/lef/fakeram_256x64.lef $(BANK_KIT)/lef/fakeram7_256x32.lef
+               $(BANK_MACRO_LEFS)
 BANK_GDS    := $(foreach vt,L R SL,$(BANK_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # The kit has no layout of its fakeram macros, so they stay empty black boxes.
-$(BANK_OUT)/final.gds: $(BANK_OUT)/final.def flow/lib/stream.py
+$(BANK_OUT)/final.gds: $(BANK_OUT)/final.def flow/lib/stream.py $(BANK_MACRO_LEFS)
 	$(BANK_PYTHON) flow/lib/stream.py --tech $(BANK_KIT)/KLayout/asap7.lyt --def $< --top lsf_bank \
 	    --lef $(BANK_LEFS) --gds $(BANK_GDS) --allow-empty 'fakeram.*' --out $@.part \
 	    > $(BANK_OUT)/logs/gds.log 2>&1 || { tail -20 $(BANK_OUT)/logs/gds.log; exit 1; }

@@ -215,3 +215,210 @@ The following is open after run bank-06.
   no longer holds for views of the stitched bank.
 - The constant outputs and unread inputs of ``structure`` are the RTL's and
   need an ``[[allow]]`` entry each, with its reason, or an RTL change.
+
+7. Runs bank-07 and bank-08
+===========================
+
+Run bank-07 took the bank from synthesis to sign-off under make, with the
+changes of sections 7.1 to 7.4, on 6 threads and with the detailed router at
+the flow's own setting of 64 passes. Its sign-off failed on the slew of one
+functional net (section 7.5). Run bank-08 added a fanout limit at the clock
+stage and ran again from the clock stage to sign-off. Synthesis, placement
+and stitching are the same in both runs. Three earlier starts of bank-07
+stopped: at the clock stage with a hold margin of 25 ps (section 7.3), at the
+route stage on DRT-0509 (section 7.1), and in the second router pass, where
+a signal from outside the flow ended the router.
+
+7.1 Way pins
+------------
+
+The router of run bank-06 reported every way pin as off its grid:
+
+.. code-block:: text
+
+   [WARNING DRT-0418] Term g_way\[0\].way_ram.memory/rd_out[0] has no pins on routing grid
+
+The way pins lie at 0.048 um plus multiples of 0.288 um from the macro's
+lower edge, and the M4 tracks at 0.012 um plus multiples of 0.048 um. Both
+way rows stand on a core edge (y = 1.08 and 93.96 um) that is 24 nm off that
+grid, so in MY and R0 every pin centre fell midway between two M4 tracks.
+A pin could then be reached only by a via from the M3 track over it, whose
+M4 enclosure (0.040 um long) overhangs the 0.024 um pin into the macro's
+obstruction and towards its supply stripes. The markers of run bank-06 lay
+there.
+
+The ways are now mirrored in y, R180 on the west side of a channel and MX on
+the east side, so that their pins sit on M4 tracks while the pin edges still
+face the channels and the ways stay on the core edges. ``macros.tcl`` fails
+if any way pin is off an M4 track. The flow also writes copies of the two
+fakeram LEFs into ``build/lsf_bank/lef`` (``flow/lsf_bank/macro_lef.tcl``),
+in which the M1 to M3 obstructions start 0.048 um in from the pin edge,
+where the macro's own M4 supply shapes begin, and the M4 obstruction starts
+0.096 um in, the pin depth and M4's 0.072 um spacing to wide metal. The
+technology LEF sets ``USEMINSPACING OBS OFF``, so an obstruction counts at
+its drawn width. The copies are read by every OpenROAD session of the bank,
+by the GDS stream and by sign-off (``lef`` under ``[[macro]]``). The pin
+channels stay at 9.2 um, and no placement blockage was added, because the
+router converged. ``check.tcl`` expects R180, MX, R180, MX in each row.
+
+This OpenROAD refuses the ``-bottom_routing_layer`` and
+``-top_routing_layer`` options of ``detailed_route`` (DRT-0509), so the route
+stage now sets its layers with ``set_routing_layers`` (M2 to M6 for the
+bank). The detailed router gave no DRT-0418 warning, and its markers by pass
+are listed below.
+
+.. code-block:: text
+
+   bank-06   7594 1426 853 197 157 132 131 122 173 109 97 ...  (stopped)
+   bank-07   6953  761 518   2   0                               22.3 min
+   bank-08   6938  834 462  11   0                               about 20 min
+
+7.2 Scan and test enables
+-------------------------
+
+The test enable tree was built by name before placement for the 58 register
+gates, and ``clock_split_gates`` then gave each copy the SE net of its gate,
+so one leaf buffer drove up to 115 pins spread over the bank. At the clock
+stage the enable trees are now built again by place (``scan_place_tree``):
+the loads are grouped by location as the clock gates are split, each group
+gets a BUFx4 at its centre, and the levels repeat up to one buffer. The test
+enable has 239 loads through 35 buffers (8 loads a buffer), the scan enable
+4,853 loads through 213 buffers (24 a buffer), and the SE net of the nine
+SRAM gates, which the RTL drives from one OR gate, 9 loads through 3
+buffers. That OR gate had driven the nine gates alone, at up to 384 ps of SE
+slew in a check of the clock stage. The same check on the rebuilt trees
+found no pin over the limit at SS, and sign-off of both runs found no SE pin
+over it at any corner.
+
+7.3 Hold margin
+---------------
+
+Hold at FF fell by 9 ps from global route to the extracted database in run
+bank-06. Repair at the clock and global-route stages now aims at 18 ps, and
+the final stage fails if hold with extracted parasitics is under 6 ps at SS
+or FF (``flow(hold_final)``). A margin of 25 ps stopped the clock stage:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 5095 endpoints with hold violations.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+With 18 ps the clock stage inserted 4,687 hold buffers (bank-08 4,691) and
+global route 105 more. The clock stage of run bank-06 had inserted 1,673. The final
+stage read the SPEF once for both corners, which on the bank-06 database
+gave -2.7 ps of hold at FF where sign-off gave -0.8 ps. It now reads it once
+for each corner, which gave -0.78 ps on the same database.
+
+7.4 Structure
+-------------
+
+The six constant outputs and eight unread inputs are listed under
+``[[allow]]`` in ``signoff/lsf_bank.toml``, each with its reason from the
+interface. The constant outputs are bit 3 of the response and snoop
+opcodes, the bank field of the response (bits 19:17) and its ``top`` bit
+(26). The unread inputs are address bits ``a[2:0]`` (request bits 19:17),
+which follow from the bank number and the tag, and the reserved request
+bits 63 and 60:57. One constant output is ``snp_data[3]``, not a response
+bit.
+
+7.5 Fanout
+----------
+
+Sign-off of run bank-07 failed ``electrical`` on 66 pins, all B pins of AND
+gates on the way read data that share one select net of 129 loads, driven
+by a BUFx10 that placement repair had added:
+
+.. code-block:: text
+
+   fail slew/func/SS: 66 pins over; worst _31594_/B 0.3875 ns (at most 0.32)
+
+The placement estimate gave 131 ps on that pin, and the extracted database
+388 ps. For run bank-08 the bank's clock script sets a fanout limit of 32
+for the repair that follows the tree (124 nets were split). The limit is the
+flow's own and is not in the SDC.
+
+7.6 Results
+-----------
+
+The figures of the final databases are listed in the table below, with
+sign-off's own timing (setup at SS, hold at FF, extracted parasitics) and
+cells and cell area without fill.
+
+==========================  =========  =========  =========
+Figure                      bank-06    bank-07    bank-08
+==========================  =========  =========  =========
+Setup WNS SS (ns)           +0.021     +0.0004    -0.007
+Hold WNS FF (ns)            -0.001     +0.014     +0.013
+Hold WNS SS (ns)            +0.017     +0.036     +0.037
+Open nets                   109        0          0
+Router markers (sign-off)   153        0          0
+Pins over the slew limit    232        66         34
+Insertion SS (ps)           151 - 221  147 - 218  146 - 222
+Skew SS, flow (ps)          69.5       70.7       75.2
+Skew, sign-off (ps)         42         44         49
+Clock pin slew TT (ps)      50         58.7       56.2
+Static drop                 0.41%      0.33%      0.33%
+Cells                       24,382     27,367     27,559
+Cell area (um2)             3739.6     3960.9     3976.1
+==========================  =========  =========  =========
+
+The flow's final stage gave setup -7 ps (TNS -29 ps) at SS and hold 13.3 ps
+at FF for run bank-08, against +0.4 ps and 13.6 ps for run bank-07. The
+worst setup paths of bank-08 run from the way read data into
+``update.b3_victim_word``. The shift through the final netlist passed on all
+four chains in both runs, and the broken-link case failed on chain 1 alone
+(113 of 257 bits), as ``make bank-scan-sim-bad`` requires.
+
+7.7 Sign-off
+------------
+
+``signoff run signoff/lsf_bank.toml`` ended in ``SIGNOFF FAIL`` for both
+runs. Routing, LVS, parasitics, structure, gate simulation and mutants pass
+every item and fail only because their rows in ``signoff/pending`` are no
+longer needed. The checks that still fail are listed in the table below.
+
+================  ==============================================================
+Check             Figure
+================  ==============================================================
+slack             bank-08: setup at SS -6.95 ps in func, 10 of 10,584 endpoints,
+                  -28.6 ps in all (way 1 ``rd_out[30]`` to
+                  ``update.b3_victim_word[5]``). Bank-07 met setup by 0.4 ps.
+electrical        bank-07: 66 pins over 0.32 ns at SS, worst 0.3875 ns, on the
+                  select net of 129 loads. Bank-08: 34 pins at SS alone, worst
+                  0.3352 ns (``_27509_/B1``), on nets of 32 loads that the
+                  fanout repair gave to BUFx2 buffers.
+record            no row for lsf_bank in ``runs/signoff.csv``
+================  ==============================================================
+
+DRC gives no marker, and grid, macros, clocks, sdc, constrained, exceptions,
+equiv, rtl, crossings, placement, corners, design, bench, coverage, power
+and ir pass in both runs. In run bank-08 hold is 13.3 ps at FF and 36.5 ps
+at SS, the mutants caught 27 of 30 (90%) and 17 of 20 control mutants
+(85%), the virus draws 26.7 mW at SS, and the static drop is 2.07 mV
+(0.33%).
+
+7.8 Failed or not checked
+-------------------------
+
+The following is open after run bank-08.
+
+- Setup at SS misses by 7 ps in run bank-08, on the paths from the way read
+  data into ``update.b3_victim_word`` that the fanout buffers lengthened.
+  Run bank-07, without the fanout limit, met setup by 0.4 ps and missed
+  the slew limit instead. Neither run passes both.
+- The fanout repair puts BUFx2 buffers on nets of 32 loads, which exceed the
+  slew limit once extracted. A lower limit, or a slew margin for a repair
+  at global route, has not been tried.
+- ``make bank-check`` was not run. Its bad case
+  (``tests/cases/lsf_bank_targets_bad.tcl``) plants its orientation fault on
+  an MY way, and the ways are now R180 and MX, so ``bank-check-bad`` will
+  fail until the case turns an R180 way to MX.
+- The hold margin of 18 ps costs about 3,000 more hold buffers than the
+  10 ps of run bank-06 (cell area +6%). Hold at FF is 13.3 ps, so a smaller
+  margin may serve, which has not been tried.
+- Skew at SS in the flow's measure rose from 69.5 ps to 75.2 ps, and
+  sign-off's skew from 42 to 49 ps. Clock-pin slew at TT is 56.2 ps
+  against the limit of 60 ps.
+- The scripts in ``flow/check`` still read the kit's fakeram LEFs.
+- The kit has no layout of its fakeram macros, so the GDS holds them as
+  empty black boxes, and the three SPEF views are equal.

@@ -21,3 +21,11 @@ bank-06,lsf_bank,signoff,0.021,0.000,-0.001,0,153,3739.6,24382,signoff FAIL; 109
 top-06,larawago_sf,placed,-0.131,-9.324,-0.010,58744,,,50559,placement density 0.35 on ad1d7c8; overflow after 2 global-route iterations with M8 at zero capacity; not kept
 top-07,larawago_sf,gplace,-0.238,,,,,,,spine held to 35% density by a partial blockage; detailed placement failed with DPL-0036; not kept
 top-08,larawago_sf,clock,-0.224,,,,,,49668,routed bank views at 655db67; stitched WNS; stock tree before repair: insertion 508 to 798 ps and skew 290 ps at SS
+bank-07,lsf_bank,groute,-0.006,-0.009,0.015,0,,3960.9,27367,ways mirrored in y onto M4 tracks; fakeram LEF copies with obstructions set back; enable trees rebuilt by place; hold margin 18 ps; hold at FF
+bank-07,lsf_bank,routed,,,,0,0,3960.9,27367,detailed route clean at the flow's 64-pass setting; markers by pass 6953 761 518 2 0
+bank-07,lsf_bank,final,0.000,0.000,0.014,0,0,3960.9,27367,fill and extraction with SPEF read per corner; SS setup +0.4 ps and FF hold in the flow
+bank-07,lsf_bank,signoff,0.000,0.000,0.014,0,0,3960.9,27367,signoff FAIL; electrical 66 pins over 0.32 ns on one 129-load net; routing lvs parasitics structure gatesim mutants pass; IR 0.33%
+bank-08,lsf_bank,groute,-0.002,-0.005,0.015,0,,3976.1,27559,bank-07 with a fanout limit of 32 for repair at the clock stage; hold at FF
+bank-08,lsf_bank,routed,,,,0,0,3976.1,27559,detailed route clean; markers by pass 6938 834 462 11 0
+bank-08,lsf_bank,final,-0.007,-0.029,0.013,0,0,3976.1,27559,fill and extraction with SPEF read per corner; SS setup and FF hold in the flow
+bank-08,lsf_bank,signoff,-0.007,-0.029,0.013,0,0,3976.1,27559,signoff FAIL; setup -6.95 ps at SS on 10 endpoints; electrical 34 pins over 0.32 ns at SS; IR 0.33%

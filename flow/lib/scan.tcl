@@ -174,6 +174,90 @@ proc scan_buffer_tree {net_name cell fanout} {
     puts "scan: $net_name drives $total loads through $buffers buffers in $level levels"
 }
 
+# SE nets of the clock gates that the RTL wires itself, each driven by a gate
+# of the RTL's own (scan_gate_enable keeps them).
+proc scan_own_gate_enables {} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm SE] getNet]
+        set driver [scan_driver $net]
+        if {$driver eq "NULL" || [string match scan_test_enable* [$driver getName]]} continue
+        dict set nets [$net getName] 1
+    }
+    return [dict keys $nets]
+}
+
+# Builds the tree of scan_buffer_tree again by place, once its loads have
+# their final number and locations (clock gates after clock_split_gates). The
+# old buffers go, the loads are grouped as clock_bisect groups clock sinks,
+# each group gets a buffer at its centre, and the levels repeat until a
+# single buffer drives them all. Detailed placement must follow.
+proc scan_place_tree {net_name cell fanout} {
+    set db    [ord::get_db]
+    set block [ord::get_db_block]
+    set root  [$block findNet $net_name]
+    if {$root eq "NULL"} { flow_fail "no net $net_name" }
+    set master [$db findMaster $cell]
+    if {$master eq "NULL"} { flow_fail "no buffer cell $cell" }
+
+    # Loads under the old tree
+    set loads {}
+    set old {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match "${net_name}_*_buffer" [$inst getName]]} {
+                lappend old $inst
+                lappend queue [[$inst findITerm Y] getNet]
+            } else {
+                set box [$inst getBBox]
+                lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+                                    [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+            }
+        }
+    }
+    foreach load $loads { [lindex $load 2] disconnect }
+    foreach inst $old {
+        set net [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+
+    # New levels, leaves first
+    set total [llength $loads]
+    set items $loads
+    set level 0
+    set buffers 0
+    while {$level == 0 || [llength $items] > 1} {
+        incr level
+        set inputs {}
+        set index 0
+        foreach group [clock_bisect $items $fanout] {
+            set xs [lmap item $group { lindex $item 0 }]
+            set ys [lmap item $group { lindex $item 1 }]
+            set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+            set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+            set name ${net_name}_place_${level}_$index
+            set branch [odb::dbNet_create $block $name]
+            set buffer [odb::dbInst_create $block $master ${name}_buffer]
+            foreach item $group { [lindex $item 2] connect $branch }
+            [$buffer findITerm Y] connect $branch
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            lappend inputs [list $x $y [$buffer findITerm A]]
+            incr index
+            incr buffers
+        }
+        set items $inputs
+    }
+    [lindex $items 0 2] connect $root
+    puts "scan: $net_name rebuilt by place, $total loads through $buffers buffers in $level levels"
+}
+
 # ---------------------------------------------------------------------------
 # Chains
 # ---------------------------------------------------------------------------

@@ -232,8 +232,12 @@ proc stage_route {} {
     set ::clock_tree_built 1
     flow_load groute
     set markers [flow_path reports/route_markers.rpt]
-    detailed_route -bottom_routing_layer $flow(min_layer) -top_routing_layer $flow(max_layer) \
-        -droute_end_iter $flow(route_iterations) -output_drc $markers -verbose 1
+
+    # This OpenROAD takes the router's layers from set_routing_layers alone
+    # (DRT-0509), so the global router's zero-capacity layer is dropped here.
+    set_routing_layers -signal $flow(min_layer)-$flow(max_layer) \
+        -clock $flow(clock_layer)-$flow(max_layer)
+    detailed_route -droute_end_iter $flow(route_iterations) -output_drc $markers -verbose 1
     flow_report_markers $markers
     flow_save routed
 }
@@ -260,12 +264,35 @@ proc stage_final {} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file [kit_rcx_rules]
     write_spef [flow_path final.spef]
-    read_spef [flow_path final.spef]
+
+    # One read for all corners left FF hold a few ps away from sign-off's, so
+    # each loaded corner reads the file for itself.
+    if {[llength $flow(loaded_corners)] > 1} {
+        foreach corner $flow(loaded_corners) {
+            read_spef -corner [string tolower $corner] [flow_path final.spef]
+        }
+    } else {
+        read_spef [flow_path final.spef]
+    }
     clock_report clk $flow(loaded_corners) [flow_path reports/final_clock.rpt]
     flow_report_summary final
     flow_report_corners final $flow(loaded_corners)
     flow_report_paths [flow_path reports/final_paths.rpt] 20
     flow_report_picture [flow_path final.png]
+
+    # Hold kept for flat timing
+    if {[info exists flow(hold_final)]} {
+        set short {}
+        foreach corner $flow(loaded_corners) {
+            set scene [sta::find_scene [string tolower $corner]]
+            set slack [expr {[sta::worst_slack_scene $scene min] * 1e12}]
+            puts [format "hold: %s worst %.1f ps, at least %s ps" $corner $slack $flow(hold_final)]
+            if {$slack < $flow(hold_final)} { lappend short $corner }
+        }
+        if {[llength $short]} {
+            flow_fail "hold under $flow(hold_final) ps at [join $short {, }] after extraction"
+        }
+    }
 }
 
 # ---------------------------------------------------------------------------

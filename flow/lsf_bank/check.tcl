@@ -60,8 +60,9 @@ target macro_count [expr {[llength $ways] == 8 && [llength $repl] == 1}] \
     "[llength $ways] way macros, [llength $repl] replacement macro"
 
 # Ways stand flush with the north or south core edge. Read from the west,
-# each row is MY, R0, MY, R0: an MY way has its pins on its east edge and an
-# R0 way on its west edge, so each pair faces across a channel of 8 to 10 um.
+# each row is R180, MX, R180, MX: an R180 way has its pins on its east edge
+# and an MX way on its west edge, so each pair faces across a channel of 8 to
+# 10 um. Both are mirrored in y, which puts the way pins on M4 tracks.
 set orient_errors {}
 set channel_errors {}
 set row_height [place_dbu 0.27]
@@ -75,9 +76,9 @@ foreach way $ways {
 }
 dict for {y row} $rows {
     set row [lmap entry [lsort -integer -index 0 $row] { lindex $entry 1 }]
-    foreach way $row expected {MY R0 MY R0} {
+    foreach way $row expected {R180 MX R180 MX} {
         if {$way eq "" || [$way getOrient] ne $expected} {
-            lappend orient_errors "row at [place_microns $y] um is not MY R0 MY R0"
+            lappend orient_errors "row at [place_microns $y] um is not R180 MX R180 MX"
             break
         }
     }

@@ -12,6 +12,21 @@
 # at the depth of a leaf buffer. The SRAM gates drive a 25 fF clock pin and
 # are sized up, since ICGx1 gave 290 ps of slew there.
 clock_split_gates 20 ICGx5_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL
+
+# ---------------------------------------------------------------------------
+# Scan and test enables
+# ---------------------------------------------------------------------------
+
+# The enable trees were built by name before placement, so a leaf of the test
+# enable now reaches the copies of its gates all over the bank (SE slew
+# 0.6 ns at SS), and some scan enable leaves span the bank too. Both are built
+# again by place, and the SRAM gates, whose SE the RTL drives from one OR
+# gate, get a tree of their own.
+foreach net [scan_own_gate_enables] {
+    scan_place_tree $net BUFx4_ASAP7_75t_L 8
+}
+scan_place_tree scan_test_enable BUFx4_ASAP7_75t_L 8
+scan_place_tree [[scan_port_net $flow(scan_enable)] getName] BUFx4_ASAP7_75t_L 24
 detailed_placement
 global_connect
 
@@ -35,3 +50,12 @@ flow_read_sdc
 repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Fanout
+# ---------------------------------------------------------------------------
+
+# Sign-off measured 0.39 ns of slew on a way select net of 129 loads, which
+# the placement estimate put at 0.13 ns, so the repair that follows holds
+# every net to 32 loads. The limit is the flow's own and not in the SDC.
+set_max_fanout 32 [current_design]

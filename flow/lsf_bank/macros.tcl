@@ -30,8 +30,13 @@ set channel    $flow(channel)
 # ---------------------------------------------------------------------------
 
 # Ways 0 to 3 along the north edge and 4 to 7 along the south edge. Each row
-# holds two pairs, MY then R0, whose pin edges face across a pin channel.
+# holds two pairs, R180 then MX, whose pin edges face across a pin channel.
 # The pairs stand back to back so that no short row is left between them.
+#
+# The ways are mirrored in y (R180 and MX, not MY and R0) to put their pins
+# on M4 tracks. Pins lie at 0.048 um plus multiples of 0.288 um in the macro,
+# and the core edges are 24 nm off the M4 track grid, so unmirrored pins fall
+# exactly between two tracks and the router had no on-grid access to them.
 set pair_width [expr {2 * $way_width + $channel}]
 set row_y [list [expr {$north - $way_height}] $south]
 set channels {}
@@ -41,7 +46,7 @@ foreach way $ways index {0 1 2 3 4 5 6 7} {
     set side [expr {$index % 2}]
     set x [expr {$west + $pair * $pair_width + $side * ($way_width + $channel)}]
     set y [lindex $row_y $row]
-    place_macro_on_grid $way $x $y [expr {$side ? "R0" : "MY"}]
+    place_macro_on_grid $way $x $y [expr {$side ? "MX" : "R180"}]
     if {$side == 0} {
         lappend channels [expr {$x + $way_width}] [expr {$x + $way_width + $channel}] $row
     }
@@ -54,7 +59,7 @@ foreach way $ways index {0 1 2 3 4 5 6 7} {
 # its pins lie so. The channel stays within 8 to 10 um.
 set site [place_dbu [place_microns [[[lindex [$block getRows] 0] getSite] getWidth]]]
 foreach way $ways {
-    set step [expr {[$way getOrient] eq "R0" ? -$site : $site}]
+    set step [expr {[$way getOrient] eq "MX" ? -$site : $site}]
     set pins [llength [lsearch -all -inline -not -regexp \
         [lmap iterm [$way getITerms] { [$iterm getMTerm] getSigType }] {POWER|GROUND}]]
     for {set moves 0} {$moves < 8} {incr moves} {
@@ -68,6 +73,24 @@ foreach way $ways {
     if {$moves == 8} { flow_fail "no site within 8 puts the pins of [$way getName] on M3 tracks alone" }
     if {$moves} { puts "macros: [$way getName] moved $moves sites to put its pins on M3 tracks alone" }
 }
+
+# Way pins on M4 tracks
+set on_track {}
+foreach y [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY] { dict set on_track $y 1 }
+set off_track {}
+foreach way $ways {
+    foreach iterm [$way getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set box [$iterm getBBox]
+        if {![dict exists $on_track [expr {([$box yMin] + [$box yMax]) / 2}]]} {
+            lappend off_track "[$way getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+if {[llength $off_track]} {
+    flow_fail "[llength $off_track] way pins off the M4 tracks, first: [lrange $off_track 0 4]"
+}
+puts "macros: every way pin on an M4 track"
 
 # ---------------------------------------------------------------------------
 # Replacement macro

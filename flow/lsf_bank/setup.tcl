@@ -19,6 +19,7 @@ set flow(rtl) [regexp -all -inline {rtl/[A-Za-z0-9_]+\.sv} $design_files]
 close $design_json
 set flow(macros)     {fakeram_256x64 fakeram7_256x32}
 set flow(gate_min)   8
+source flow/lsf_bank/macro_lef.tcl
 
 # ---------------------------------------------------------------------------
 # Floorplan
@@ -32,7 +33,7 @@ set flow(max_layer)    M6
 set flow(min_layer)    M2
 set flow(clock_layer)  M4
 set flow(pin_layer)    M4
-set flow(orientations) {*way_ram* {MY R0} *repl_ram* MY}
+set flow(orientations) {*way_ram* {R180 MX} *repl_ram* MY}
 
 # ---------------------------------------------------------------------------
 # Scan
@@ -63,8 +64,13 @@ set flow(slvt_limit)   0.25
 # ---------------------------------------------------------------------------
 
 # From the clock tree on, every stage repairs and reports at both corners.
+# Hold inside the bank reads 4 to 6 ps worse in the top's flat timing, and
+# at FF it fell by 9 ps from global route to extraction, so repair aims at
+# 18 ps and the final stage must keep 6 ps at each corner. A margin of 25 ps
+# asked for over 5,000 hold buffers, past the resizer's limit.
 set flow(clock_corners) {SS FF}
-set flow(hold_margin)   10
+set flow(hold_margin)   18
+set flow(hold_final)    6
 set flow(setup_margin)  5
 
 # ---------------------------------------------------------------------------

@@ -8,9 +8,9 @@ set block [ord::get_db_block]
 # Way macro turned so that its pins face away from the channel
 # expect: FAIL macro_orientation
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeram_256x64" && [$inst getOrient] eq "MY"} {
+    if {[[$inst getMaster] getName] eq "fakeram_256x64" && [$inst getOrient] eq "R180"} {
         set box [$inst getBBox]
-        place_macro_on_grid $inst [place_microns [$box xMin]] [place_microns [$box yMin]] R0
+        place_macro_on_grid $inst [place_microns [$box xMin]] [place_microns [$box yMin]] MX
         break
     }
 }
