@@ -28,3 +28,11 @@ top-11,larawago_sf,gplace,-0.184,-56.474,,,,,,fences with every other cell place
 top-12,larawago_sf,clock,,,,,,,,trunk with AO21x2 SLVT mux and 149 um steps and a BUFx24 root for the top's tree; bank pins at 565 ps; insertion 586.6 to 941.3 ps and skew 354.8 ps at SS before repair; repair not run
 top-13,larawago_sf,placed,-0.014,-0.114,-0.009,132445,,7641.7,46045,signal wire estimate on M7 (one net buffered by repair instead of 502); overflow after 2 global-route iterations; stages run by hand from the scan database; drc not run
 top-14,larawago_sf,gplace,-0.009,-54.920,,,,,,fences of top-11 with the M7 wire estimate; gplace -0.055 ns; WNS before legalization; detailed placement failed on 506 then 107 cells with a 60 um window; not kept
+bank-07,lsf_bank,groute,-0.006,-0.009,0.015,0,,3960.9,27367,ways mirrored in y onto M4 tracks; fakeram LEF copies with obstructions set back; enable trees rebuilt by place; hold margin 18 ps; hold at FF
+bank-07,lsf_bank,routed,,,,0,0,3960.9,27367,detailed route clean at the flow's 64-pass setting; markers by pass 6953 761 518 2 0
+bank-07,lsf_bank,final,0.000,0.000,0.014,0,0,3960.9,27367,fill and extraction with SPEF read per corner; SS setup +0.4 ps and FF hold in the flow
+bank-07,lsf_bank,signoff,0.000,0.000,0.014,0,0,3960.9,27367,signoff FAIL; electrical 66 pins over 0.32 ns on one 129-load net; routing lvs parasitics structure gatesim mutants pass; IR 0.33%
+bank-08,lsf_bank,groute,-0.002,-0.005,0.015,0,,3976.1,27559,bank-07 with a fanout limit of 32 for repair at the clock stage; hold at FF
+bank-08,lsf_bank,routed,,,,0,0,3976.1,27559,detailed route clean; markers by pass 6938 834 462 11 0
+bank-08,lsf_bank,final,-0.007,-0.029,0.013,0,0,3976.1,27559,fill and extraction with SPEF read per corner; SS setup and FF hold in the flow
+bank-08,lsf_bank,signoff,-0.007,-0.029,0.013,0,0,3976.1,27559,signoff FAIL; setup -6.95 ps at SS on 10 endpoints; electrical 34 pins over 0.32 ns at SS; IR 0.33%
