@@ -15,8 +15,10 @@ The design has completed its first milestone: the full-size RTL, bench and
 protocol models, and both levels placed within the timing target. It is not
 signed off. In the second milestone the bank has been routed without a
 router marker and taken through GDS, views and a full `signoff run`, whose
-only open items are the slew at 66 gate inputs and the record row (run
-bank-07). The top has not been routed, because its global route still
+open items are setup at SS (-6.95 ps on 10 endpoints), the slew at 34 gate
+inputs and the record row (run bank-08, the committed flow; run bank-07,
+without the fanout limit, met setup by 0.4 ps but left 66 pins over the
+slew limit). The top has not been routed, because its global route still
 overflows in the spine, and its planned clock trunk does not yet meet the
 insertion cap. The RTL is not frozen, since the top's routing and its cell
 ceiling may still call for RTL changes.
@@ -25,9 +27,10 @@ ceiling may still call for RTL changes.
 
 Figures come from the runs named in the last column. Bench, mutation and
 coverage figures are from the bank's sign-off run bank-07, on the RTL of
-commit daa3040. Placement figures are at SS with ideal clocks, scan flops,
+commit daa3040. Run bank-08 ran the bank flow of commit 9e3c533, and
+bank-07 the same flow without the fanout limit of its clock stage. Placement figures are at SS with ideal clocks, scan flops,
 clock gates, 5% OCV and 28 ps of setup uncertainty. Bank routing and
-sign-off figures are from the extracted layout of run bank-07. The top has
+sign-off figures are from the extracted layout of the run named. The top has
 not been routed.
 
 | Target | Limit | Measured | Run |
@@ -39,15 +42,15 @@ not been routed.
 | Mutants caught, bank draw | 85% of all, 70% in control | 27 of 30 (90%), 17 of 20 (85%) | bank-07 sign-off |
 | Coverage | 90% of lines and branches | 99.2% and 98.7% | bank-07 sign-off |
 | Bank die and core | square, 52% utilization | 137.16 um square, core 135.0 um, 54.9% | bank-07 sign-off |
-| Bank cells | about 22,000 | 22,379 synthesized, 20,667 logic cells placed | bank-07 sign-off |
-| Bank routed setup, func | met | SS +0.4 ps, TT +152 ps, FF +212 ps | bank-07 sign-off |
-| Bank routed setup, shift | met | SS +4.578 ns, TT +4.692 ns, FF +4.752 ns | bank-07 sign-off |
-| Bank routed hold, func and shift | met | SS +36.0 ps, TT +23.7 ps, FF +13.6 ps | bank-07 sign-off |
-| Bank clock tree | insertion at most 350 ps, skew 80 ps | mean arrival 185 ps at SS, 140 ps TT, 116 ps FF; skew 44 ps; slew 58.7 ps | bank-07 sign-off |
-| Bank IR drop at virus power | 0.6% (bank share) | 0.33% (2.07 mV) | bank-07 sign-off |
-| Bank power at SS, virus | stated | 26.6 mW, of which 19.2 mW SRAMs | bank-07 sign-off |
-| Bank routing and DRC | clean | 0 router markers, 0 DRC violations | bank-07 sign-off |
-| Bank sign-off | SIGNOFF PASS | open: slew at 66 gate inputs of the tag compare (0.388 ns against 0.32 ns at SS), record row | bank-07 |
+| Bank cells | about 22,000 | 22,379 synthesized, 20,667 logic cells placed (27,559 with taps, fill and buffers) | bank-07, bank-08 sign-off |
+| Bank routed setup, func | met | SS -6.95 ps (10 endpoints), TT +145 ps, FF +200 ps; bank-07: SS +0.4 ps | bank-08 sign-off |
+| Bank routed setup, shift | met | SS +4.56 ns | bank-08 sign-off |
+| Bank routed hold, func and shift | met | SS +36.5 ps, TT +23.3 ps, FF +13.3 ps | bank-08 sign-off |
+| Bank clock tree | insertion at most 350 ps, skew 80 ps | 146 to 222 ps at SS in the flow; sign-off skew 49 ps, clock-pin slew 56.2 ps at TT | bank-08 |
+| Bank IR drop at virus power | 0.6% (bank share) | 0.33% (2.07 mV) | bank-08 sign-off |
+| Bank power at SS, virus | stated | 26.7 mW | bank-08 sign-off |
+| Bank routing and DRC | clean | 0 router markers, 0 DRC violations, LVS clean | bank-08 sign-off |
+| Bank sign-off | SIGNOFF PASS | FAIL: setup -6.95 ps at SS, slew up to 0.335 ns on 34 pins (0.32 ns), record row | bank-08 |
 | Top cells | estimate 18,000, ceiling 36,000 | 44,291 synthesized, 46,045 placed (over) | runs.csv top-13 |
 | Top placed setup WNS | at least -0.047 ns | -0.014 ns, TNS -0.114 ns | runs/larawago_sf_congestion.rst, top-13 |
 | SLVT share | at most 25% | bank 8.9%, top 13.8% | bank-06, top-13 |
@@ -82,7 +85,7 @@ Closed:
   target check
 
 Open, each listed in `signoff/pending` with its figure:
-- the bank's slew at 66 gate inputs and its record row
+- the bank's setup at SS, its slew at 34 gate inputs and its record row
 - the top's global-route overflow in the spine (review R25), and so its
   routing, GDS, power, IR drop, flat timing and full sign-off run
 - the top's clock trunk, which misses the insertion cap (review R26)
