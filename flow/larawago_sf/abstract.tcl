@@ -4,12 +4,15 @@
 
 source flow/lib/kit.tcl
 source flow/lib/flow.tcl
+
+# The bank's setup writes its SRAM LEF copies under flow(out).
+set out       $::env(FLOW_OUT)/bank
+set flow(out) $out
+file mkdir $out
 source flow/lsf_bank/setup.tcl
 
 set corner   $::env(ABSTRACT_CORNER)
 set bank_odb $::env(BANK_ODB)
-set out      $::env(FLOW_OUT)/bank
-file mkdir $out
 
 set_thread_count $::env(NUM_CORES)
 kit_read $flow(macros) $corner
