@@ -175,7 +175,7 @@ R26  The trunk figure of 34 ps per 100 um holds      medium    Open. The trunk m
      the bank pins are reached at 565 ps, and the              rather than one from the spine's middle.
      block's insertion reaches 941 ps against 595.
 
-R27  The bank's core edges sit 24 nm off the M4     high      The ways are mirrored in y (R180 then MX),    runs bank-04 to bank-07 (109 open nets
+R27  The bank's core edges sit 24 nm off the M4      high      The ways are mirrored in y (R180 then MX),    runs bank-04 to bank-07 (109 open nets
      track grid, so with MY and R0 every way pin               still facing their channels, and the flow     in bank-06, 0 router markers in
      falls between two M4 tracks. The router can               reads copies of the SRAM LEFs whose M1 to     bank-07), macros.tcl fails on any way
      only drop a via on each pin, whose pad                    M4 obstructions stand back from the pin       pin off an M4 track
