@@ -116,7 +116,7 @@ on the placed bank and on the synthesized top, and the floorplan and scan
 target check with its bad case. It ends with a line `N passed, N failed`.
 `.ci/run` installs what it uses and calls it. From a clean clone at commit
 8340980 it passed all five steps in about 16 minutes on 8 threads, with the
-top's mutation check at 27 of 30 and 17 of 20. Later commits change only
+top's mutation check at 26 of 30 and 17 of 20. Later commits change only
 documents.
 
 ## Layout
