@@ -39,24 +39,24 @@ not been routed.
 | Lookup latency, uncontended | at most 13 cycles | 12 | bench `+test=latency` |
 | Lookups per cycle at the broadcast bound | stated | 3.996 (3.2% broadcasts) | bench `+test=bcast` |
 | Lookups per cycle, random addresses | stated | 2.523 | bench `+test=random +seed=1` |
-| Mutants caught, bank draw | 85% of all, 70% in control | 27 of 30 (90%), 17 of 20 (85%) | bank-07 sign-off |
+| Mutants caught | 85% of all, 70% in control | bank draw 27 of 30 (90%), 17 of 20 (85%); top draw 26 of 30 (86.7%), 17 of 20 (85%) | bank-07 sign-off; CI at 8340980 |
 | Coverage | 90% of lines and branches | 99.2% and 98.7% | bank-07 sign-off |
 | Bank die and core | square, 52% utilization | 137.16 um square, core 135.0 um, 54.9% | bank-07 sign-off |
 | Bank cells | about 22,000 | 22,379 synthesized, 20,667 logic cells placed (27,559 with taps, fill and buffers) | bank-07, bank-08 sign-off |
-| Bank routed setup, func | met | SS -6.95 ps (10 endpoints), TT +145 ps, FF +200 ps; bank-07: SS +0.4 ps | bank-08 sign-off |
-| Bank routed setup, shift | met | SS +4.56 ns | bank-08 sign-off |
-| Bank routed hold, func and shift | met | SS +36.5 ps, TT +23.3 ps, FF +13.3 ps | bank-08 sign-off |
+| Bank routed setup, func | met | SS -6.95 ps (10 endpoints), TT +145 ps, FF +200 ps; bank-07: SS +0.4 ps | bank-08 sign-off, flow of 9e3c533 |
+| Bank routed setup, shift | met | SS +4.56 ns | bank-08 sign-off, flow of 9e3c533 |
+| Bank routed hold, func and shift | met | SS +36.5 ps, TT +23.3 ps, FF +13.3 ps | bank-08 sign-off, flow of 9e3c533 |
 | Bank clock tree | insertion at most 350 ps, skew 80 ps | 146 to 222 ps at SS in the flow; sign-off skew 49 ps, clock-pin slew 56.2 ps at TT | bank-08 |
-| Bank IR drop at virus power | 0.6% (bank share) | 0.33% (2.07 mV) | bank-08 sign-off |
-| Bank power at SS, virus | stated | 26.7 mW | bank-08 sign-off |
-| Bank routing and DRC | clean | 0 router markers, 0 DRC violations, LVS clean | bank-08 sign-off |
+| Bank IR drop at virus power | 0.6% (bank share) | 0.33% (2.07 mV) | bank-08 sign-off, flow of 9e3c533 |
+| Bank power at SS, virus | stated | 26.7 mW | bank-08 sign-off, flow of 9e3c533 |
+| Bank routing and DRC | clean | 0 router markers, 0 DRC violations, LVS clean | bank-08 sign-off, flow of 9e3c533 |
 | Bank sign-off | SIGNOFF PASS | FAIL: setup -6.95 ps at SS, slew up to 0.335 ns on 34 pins (0.32 ns), record row | bank-08 |
-| Top cells | estimate 18,000, ceiling 36,000 | 44,291 synthesized, 46,045 placed (over) | runs.csv top-13 |
-| Top placed setup WNS | at least -0.047 ns | -0.014 ns, TNS -0.114 ns | runs/larawago_sf_congestion.rst, top-13 |
+| Top cells | estimate 18,000, ceiling 36,000 | 44,291 synthesized, 46,045 placed (over) | runs.csv top-13 (flow of 315f30a) |
+| Top placed setup WNS | at least -0.047 ns | -0.014 ns, TNS -0.114 ns | runs/larawago_sf_congestion.rst, top-13 (flow of 315f30a, stages run by hand) |
 | SLVT share | at most 25% | bank 8.9%, top 13.8% | bank-06, top-13 |
 | Top channels | at most 12 um | 11.988 um and 11.88 um | `make check-clock-figures` on the stitched top |
-| Top global route | no overflow | 132,445 after two iterations (not met) | runs/larawago_sf_congestion.rst, top-13 |
-| Top clock tree at SS | 595 ps from the top pin, skew 100 ps | 586.6 to 941.3 ps, skew 354.8 ps before repair (not met) | runs/larawago_sf_congestion.rst, top-12 |
+| Top global route | no overflow | 132,445 after two iterations (not met) | runs/larawago_sf_congestion.rst, top-13 (flow of 315f30a) |
+| Top clock tree at SS | 595 ps from the top pin, skew 100 ps | 586.6 to 941.3 ps, skew 354.8 ps before repair (not met) | runs/larawago_sf_congestion.rst, top-12 (flow of 317dad1, on the top-08 database) |
 | Top IR drop at 1.25 times virus power | 2.25% (top share) | VDD 3.02%, VSS 3.86% on the placed grid with the banks alone (estimate, not met) | `make check-ir-scaled` machinery on the placed top |
 | Virus switching power | at least 1.3 times the workload's | 2.444 | `make check-virus-ratio`, placed bank at 6d74558 |
 | Control outputs after reset | never unknown | known on all 400 cycles at both levels | `make check-reset-x` at e7be086 |
@@ -91,7 +91,7 @@ Open, each listed in `signoff/pending` with its figure:
 - the top's clock trunk, which misses the insertion cap (review R26)
 - the top's grid, whose estimated drop is over its share
 - the top's cell count, far above its estimate of 18,000
-- mutant survivors, the victim orders that the reference model cannot
+- mutant survivors (seven in the top's draw, among them the inverted scan clock, which no RTL test sees), the victim orders that the reference model cannot
   predict, the unbounded wait of a parked lookup, snoop-heavy acceptance,
   and the moment at which a BIST start is judged
 - RTL freeze, which waits for the top's routing
