@@ -14,8 +14,8 @@ who worked concrete cases through it and reported only the faults that they
 could show (R1 to R12), and the revised protocol was reviewed again in the
 same way (R13 to R18). R19 to R22 are counterexamples that the message model
 of the Larawago-SF specification, section 13, found in the protocol after
-those reviews. R23 and R24 were found later by the top's placement and
-routing runs, and changed its units and flow. Each finding and its fix are
+those reviews. R23 to R27 were found later by the placement and routing
+runs, and changed the units and the flow. Each finding and its fix are
 listed in the table below.
 
 The last column names the checks that exercise each case. A model switch is
@@ -159,17 +159,19 @@ R23  A response or snoop queue placed near its       high      Each queue keeps 
 
 R24  With M7 as its highest layer the global router  high      The global router sees M8 at zero capacity,   one-net test over a bank, run top-05
      blocks M7 over every bank, whose abstract                 which frees M7 over the banks, and detailed   (overflow 508,767 to 147,842 after two
-     obstructs M1 to M6. No top signal can then                routing is held to M2 to M7. The spine's      iterations); the remaining overflow is
-     cross a bank, and the spine overflows.                    density is still open.                        open
+     obstructs M1 to M6. No top signal can then                routing is held to M2 to M7. The bank's       iterations); run top-21 (52,352 with M6
+     cross a bank, and the spine overflows.                    signals now stay on M5 and its abstract       obstructed, 873 with M6 open, same
+                                                               leaves M6 open but for the supply straps, so  placement); bank-10 routes with signals
+                                                               the top also crosses the banks on M6.         on M2 to M5
 
-R25  The spine beside a bank row holds the bank's    high      Partly fixed. The spine registers are placed  runs top-08 to top-17
-     queues and the repair buffers of every long               at their bank pins and fixed, and the spine   (runs/larawago_sf_congestion.rst); the
-     request and response net, about 640 nets                  is blocked during global placement, which     top's global route still overflows
-     crossing the middle of row 2 that only the                cut the overflow to 48,055 (run top-15).
-     spine can carry, against about 577 tracks. The            Open: the rest lies over the banks beside
-     global route overflows by 152,418.                        the die's edge columns, and blocking those
-                                                               stopped global placement from converging
-                                                               (top-17).
+R25  The spine beside a bank row holds the bank's    high      The spine registers are placed at their bank  runs top-08 to top-21
+     queues and the repair buffers of every long               pins and fixed, and the spine is blocked      (runs/larawago_sf_congestion.rst)
+     request and response net, about 640 nets                  during global placement (48,055, run
+     crossing the middle of row 2 that only the                top-15). The cells that the placer then put
+     spine can carry, against about 577 tracks. The            in the die's edge channels reached the spine
+     global route overflows by 152,418.                        only across a bank, so the banks now reach
+                                                               the west and east die edges, and the rest
+                                                               fell to 873 with the open M6 of R24.
 
 R26  The trunk figure of 34 ps per 100 um holds      medium    Partly fixed. With the spine clear the trunk  runs top-10, top-12 and top-15; the
      only on double-width M7. With the platform's              reaches the bank pins at 332 to 344 ps, and   top's skew and insertion limits are not

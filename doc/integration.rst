@@ -9,7 +9,7 @@ Larawago-SF integration notes
 1. Block
 ========
 
-Larawago-SF is delivered as one hardened block, ``larawago_sf``, 310.284 um
+Larawago-SF is delivered as one hardened block, ``larawago_sf``, 286.308 um
 wide and 606.960 um tall, which holds eight copies of the bank partition
 ``lsf_bank``. The chip places four copies, one for each address quarter, and
 each copy has four mesh links. The ports, messages and registers are specified

@@ -417,7 +417,8 @@ and the port registers fill the east end next to the ports.
 ------------
 
 The banks stand in two columns and four rows, with 12 um channels between
-them and along the edges. The sizes follow as shown in the table below.
+them. The plan's first sizes, in the table below, also had a 12 um channel
+along the west and east edges.
 
 =====================  ===================  ================
 Quantity               Derivation           Value
@@ -446,21 +447,23 @@ request and response wiring.
 The placed die follows from the bank's real side of 137.16 um. Bank origins
 sit on the site grid in x and on the 2.16 um row and M4 track grid in y, so
 that every bank's M4 pins land on the top's tracks. Each channel is then the
-widest that stays under 12 um. The placed sizes are listed in the table
-below and recorded in ``runs/larawago_sf_placement.rst``.
+widest that stays under 12 um. The banks reach the west and east die edges,
+because the placer put cells in the edge channels whose nets reached the
+spine only across a bank (runs top-15 to top-19). The placed sizes are
+listed in the table below and recorded in ``runs/larawago_sf_placement.rst``.
 
 ========================  =============================================  ============
 Quantity                  Derivation                                     Value
 ========================  =============================================  ============
-west, spine, east         222 sites                                      11.988 um
+spine                     222 sites                                      11.988 um
 south channel             5 x 2.16                                       10.800 um
 between rows              69 x 2.16 - 137.16                             11.880 um
 north channel             44 cell rows                                   11.880 um
-die width                 2 x 137.16 + 3 x 11.988                        310.284 um
+die width                 2 x 137.16 + 11.988                            286.308 um
 die height                4 x 137.16 + 10.80 + 3 x 11.88 + 11.88         606.960 um
-die area                  310.284 x 606.960                              188,330 um2
+die area                  286.308 x 606.960                              173,778 um2
 banks                     8 x 137.16 x 137.16                            150,503 um2
-channels                  188,330 - 150,503                              37,827 um2
+channels                  173,778 - 150,503                              23,275 um2
 ========================  =============================================  ============
 
 6.4 Top floorplan
@@ -496,11 +499,17 @@ The routing layers of each level are listed in the table below.
 =========  ==============  ==============
 Level      Signals         Supply
 =========  ==============  ==============
-bank       M1 to M6        M1 to M6
+bank       M1 to M5        M1 to M6
 top        M1 to M7        M1 to M9
 =========  ==============  ==============
 
-The top's vertical M7 runs over the banks. M8 and M9 carry only supply.
+The bank's M6 holds only its supply straps, which are its supply pins, and
+its abstract obstructs M1 to M5. The top therefore crosses a bank on M6 and
+M7 between the straps, and M8 and M9 carry only supply. With M6 obstructed
+over the banks, every top signal that left the spine had to turn in a
+channel, and the top's global route overflowed by 52,352 on the placement
+of run top-21. The same placement with M6 open overflowed by 873. The bank's
+own signals used 3.2% of its M6 in run bank-09.
 
 7. Clocks, modes and constraints
 ================================

@@ -43,6 +43,6 @@ write_timing_model -library_name $flow(design)_$corner -cell_name $flow(design) 
 puts "abstract: $out/$flow(design)_$corner.lib"
 
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $out/$flow(design).lef
+    flow_write_abstract $out/$flow(design).lef
     puts "abstract: $out/$flow(design).lef"
 }

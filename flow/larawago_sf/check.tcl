@@ -153,7 +153,7 @@ foreach port [$block getBTerms] {
             fail "$name is not on the east edge at horizontal channel $link"
         }
     } elseif {$name in {clk scan_clk}} {
-        if {$x > $west || $y > $south} {
+        if {$x > [place_dbu $flow(channel)] || $y > $south} {
             fail "$name is not at the southwest corner"
         }
     } elseif {[$box yMin] != [$die yMin] && [$box xMin] != [$die xMin]} {

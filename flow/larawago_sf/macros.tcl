@@ -101,8 +101,8 @@ for {set link 0} {$link < 4} {incr link} {
 }
 
 # The clocks enter at the southwest corner, with reset and test controls
-# beside them in the west channel. Scan ports spread along the south edge.
-set west_x  [place_microns $west]
+# beside them. Scan ports spread along the rest of the south edge.
+set west_x  $flow(channel)
 set control [list clk scan_clk rst_n test_mode scan_en]
 place_edge_pins $control south $flow(pin_ver) 1.0 [expr {$west_x - 1.0}]
 

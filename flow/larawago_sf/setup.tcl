@@ -150,7 +150,10 @@ proc top_geometry {} {
 
     set spine  [expr {$limit - ($bank_w + $limit) % $step_x}]
     set middle [expr {$limit - ($bank_h + $limit) % $step_y}]
-    set west   [expr {$limit / $step_x * $step_x}]
+    # The banks reach the west and east die edges. Cells that the placer put
+    # in columns beside the banks reached the spine only across a bank, where
+    # no horizontal layer is free (runs top-15 to top-19).
+    set west   0
     set south  [expr {$limit / $step_y * $step_y}]
     set north  [expr {$limit / $row_h * $row_h}]
 

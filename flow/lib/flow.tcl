@@ -192,3 +192,46 @@ proc flow_check_supply {{legal 1}} {
     }
     puts "supply: every supply pin on the grid"
 }
+
+# ---------------------------------------------------------------------------
+# Abstract
+# ---------------------------------------------------------------------------
+
+# Every occupied layer is obstructed over the whole block, except the layers
+# in flow(abstract_open). Those hold only the block's supply straps, which the
+# abstract gives as pins, so a parent level can route across the block there.
+proc flow_write_abstract {file} {
+    global flow
+    write_abstract_lef -bloat_occupied_layers $file
+    if {![info exists flow(abstract_open)]} return
+
+    set in [open $file]
+    set lines [split [read $in] \n]
+    close $in
+
+    set kept {}
+    set dropped 0
+    set section ""
+    set skip 0
+    foreach line $lines {
+        set word [lindex [string trim $line] 0]
+        if {$word eq "OBS"} {
+            set section obs
+        } elseif {$section eq "obs" && $word eq "END"} {
+            set section ""
+            set skip 0
+        } elseif {$section eq "obs" && $word eq "LAYER"} {
+            set skip [expr {[lindex [string trim $line] 1] in $flow(abstract_open)}]
+        }
+        if {$skip} {
+            if {$word eq "RECT"} { incr dropped }
+            continue
+        }
+        lappend kept $line
+    }
+
+    set out [open $file w]
+    puts -nonewline $out [join $kept \n]
+    close $out
+    puts "abstract: $dropped obstructions on $flow(abstract_open) left out of $file"
+}

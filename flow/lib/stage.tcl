@@ -105,7 +105,13 @@ proc stage_place {} {
     }
     estimate_parasitics -placement
     repair_timing -setup -repair_tns $flow(repair_tns)
-    detailed_placement
+
+    # Global placement can leave a few cells in the middle of a macro, further
+    # from a free row than the detailed placer's default window.
+    if {[catch {detailed_placement} message]} {
+        puts "place: $message, again with a 70 um window"
+        detailed_placement -max_displacement 70
+    }
     optimize_mirroring
     check_placement -verbose
     global_connect

@@ -51,6 +51,6 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $views/${d
 puts "views: $views/${design}_$corner.lib"
 
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $views/$design.lef
+    flow_write_abstract $views/$design.lef
     puts "views: $views/$design.lef"
 }

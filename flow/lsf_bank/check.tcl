@@ -195,11 +195,11 @@ target slvt_share [expr {$share <= $flow(slvt_limit)}] \
 # Routing layers
 # ---------------------------------------------------------------------------
 
-# The bank routes M1 to M6 and gives its supply pins on M6.
+# The bank routes its signals to M5 at most and gives its supply pins on M6.
 set tech [ord::get_db_tech]
 set top_level [[$tech findLayer M6] getRoutingLevel]
 set high {}
-if {$flow(max_layer) ne "M6"} { lappend high "flow routes to $flow(max_layer)" }
+if {$flow(max_layer) ni {M5 M6}} { lappend high "flow routes to $flow(max_layer)" }
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {

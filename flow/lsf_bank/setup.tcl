@@ -29,7 +29,12 @@ set flow(utilization)  0.52
 set flow(die_margin)   1.08
 set flow(channel)      9.5
 set flow(halo)         2.0
-set flow(max_layer)    M6
+# Signals stay on M5 and below. M6 carries only the supply straps, which are
+# the bank's supply pins, so the top can route across the bank on M6 and M7.
+# With M6 obstructed the top's global route overflowed by 52,352 over the
+# banks, and with M6 open by 873 (run top-21).
+set flow(max_layer)    M5
+set flow(abstract_open) M6
 set flow(min_layer)    M2
 set flow(clock_layer)  M4
 set flow(pin_layer)    M4
