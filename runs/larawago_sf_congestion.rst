@@ -9,7 +9,8 @@ larawago_sf spine congestion and trunk
 1. Runs
 =======
 
-Seven runs on the top are recorded here. All used the bank views of the
+Seven runs on the top are recorded in this table, and later runs in the
+sections that follow. All used the bank views of the
 routed bank of run bank-06 and 4 OpenROAD threads, except the global routes
 of section 2, which used 8.
 
@@ -407,7 +408,59 @@ the rest near the east edge (snoop-response router and snoop fan-out),
 about 150 um from their row's root. The cells in those columns are the
 same that load the global route over the banks (section 6).
 
-8. Failed or not checked
+8. Open M6 over the banks (top-21, top-22)
+==========================================
+
+The congestion report of run top-19 showed that the horizontal overflow over
+the banks came from two-pin nets that crossed a bank in a straight line, from
+a repair buffer in an edge channel to a spine register at the same height.
+Run top-21 therefore removed the west and east edge channels, so that the
+banks reach the die edges (die 286.308 x 606.960 um), and placed the top
+from the floorplan with the bank-09 views. Global placement at density 0.55
+diverged near overflow 0.14 and went back to its snapshot at 0.199, and at
+0.65 it failed outright. With 0.55 the detailed placer left one cell in the
+middle of a bank, outside its default window, and a retry with a 70 um window
+placed it.
+
+.. code-block:: text
+
+   [WARNING GPL-0998] Divergence detected, reverting to snapshot with min hpwl.
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation (density 0.65)
+   place: DPL-0036, again with a 70 um window
+
+The global route still overflowed by 52,352, now on nets that run from a
+channel to the spine beside a row. The router could reach M7 over a bank from
+a channel, but the only horizontal layer near a spine register was the spine
+itself, because the bank abstract obstructs M1 to M6 over the whole bank.
+The bank uses M6 for its supply straps and for 3.2% of its signal wiring
+(run bank-09). A copy of the abstract without the M6 obstruction, read into
+a fresh database with the same placement, gave:
+
+.. code-block:: text
+
+   Layer    Resource   Demand   Usage    Max H / Max V / Total Overflow
+   M6       1813350    178268    9.83%   3 / 0 / 205
+   M7       2852563    750054   26.29%   0 / 2 / 93
+   Total    7420097   1871449   25.22%   8 / 14 / 873
+
+Three earlier probes that deleted the obstruction in a loaded database had
+no effect, because ``dbBox_destroy`` leaves a master's obstruction in place.
+The bank now routes its signals on M2 to M5, its abstract leaves M6 open but
+for the supply straps (``flow(abstract_open)``), and bank-10 was routed so.
+Run top-22 is ``make top-place`` at commit 8285b7f with the bank-10 views.
+
+==============================  ===========  ===========  ===========
+Figure                          top-19       top-21       top-22
+==============================  ===========  ===========  ===========
+Die width                       310.284 um   286.308 um   286.308 um
+Bank abstract, M6               obstructed   obstructed   open
+Placed cells                    43,021       43,694       43,698
+Setup WNS after placement       -0.021 ns    +0.004 ns    +0.007 ns
+Overflow, 2 iterations          48,466       52,352       768
+M6 usage                        19.7%        36.1%        11.4%
+==============================  ===========  ===========  ===========
+
+9. Failed or not checked
 ========================
 
 - ``runs/larawago_sf_placed.png`` is the placed database of run top-15,

@@ -509,3 +509,67 @@ Mutants                  27/30, 17/20      90%, 85% control
   with a larger miss, and hold after the swap was read only by the final
   stage's check (SS 36.6 ps, FF 10.8 ps).
 - ``make bank-check`` was not run (section 7.8).
+
+9. Run bank-10
+==============
+
+Run bank-10 keeps the bank's signals off M6, so that the top can route across
+the banks on M6 (larawago_sf congestion record, section 8). The stitched
+database of bank-08 went through the clock tree, global and detailed routing,
+fill, the final stage, GDS, the views, the scan shift and sign-off by hand,
+on 8 threads for OpenROAD, with the flow of the commit that holds this record.
+
+9.1 Signals on M2 to M5
+-----------------------
+
+``flow(max_layer)`` is M5 for the bank, and ``flow(abstract_open)`` drops
+the abstract's M6 obstruction, which leaves the supply straps as the only M6
+shapes, given as the VDD and VSS pins. In bank-09 the bank's own signals used
+3.2% of M6. The global route had no overflow without it, and detailed
+routing ended with no marker in 15 minutes. The first pass, with the clock
+tree of bank-09, failed sign-off on clock slew at TT:
+
+.. code-block:: text
+
+   fail slew/func/TT: 63.128 ps (at most 60), queues.snp_entry[4][20]$_DFFE_PP_/CLK; 4 of 4851 pins over
+
+The four pins hang on one gate copy, and the clock nets had lost M6. Gate
+copies spanned up to 65 um (half perimeter), and ``clock_split_gates`` now
+keeps each copy within 30 um, as the top does within 40 um. The clock stage
+and everything after it were run again.
+
+9.2 Sign-off
+------------
+
+``signoff run signoff/lsf_bank.toml --record`` gave SIGNOFF PASS and wrote
+the bank's row of ``runs/signoff.csv``. The figures below are from that run.
+
+=======================  ================  ================
+Figure                   bank-09           bank-10
+=======================  ================  ================
+Setup, func, SS          +23.9 ps          +18.0 ps
+Setup, func, TT / FF     +164.2 / +223.9   +156.2 / +218.6
+                         ps                ps
+Setup, shift, SS         +4.58 ns          +4.57 ns
+Hold, SS / TT / FF       +37.7 / +22.8 /   +34.4 / +20.3 /
+                         +10.8 ps          +11.0 ps
+Clock-pin slew (TT)      56.3 ps           50.5 ps
+Mean register arrival    186.7 ps (SS)     183.0 ps (SS)
+Clock skew (sign-off)    47.0 ps           41.3 ps
+Placed cells             27,391            27,490
+Utilization              55.0%             55.2%
+Wire on M5 / M6          not read / used   12,366 um / 0 um
+Static IR drop           2.01 mV (0.32%)   2.19 mV (0.35%)
+Power at SS              26.7 mW           27.1 mW
+=======================  ================  ================
+
+9.3 Failed or not checked
+-------------------------
+
+- The run was made by hand from the stitched database of bank-08, as bank-09
+  was. ``make`` sees new stage inputs and rebuilds the bank from synthesis,
+  which has not been run with this flow.
+- The final stage's threshold ECO made no swap, since setup was above its
+  5 ps margin.
+- The top's clock stage still takes the bank's mean register arrival as
+  185 ps, against the 183.0 ps measured here.

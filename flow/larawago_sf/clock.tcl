@@ -60,17 +60,18 @@ proc trunk_driver {pin} {
     return [[[$net getFirstOutput] getInst] getName]
 }
 
-# The top's registers and gates form one group for each bank row, by
-# height, and one for the north channel, where the links sit. Each group gets
-# a tree of its own from a root beside its trunk tap, so that no register is
-# clocked from the far end of the die (run top-12: 941 ps from one root).
-# Roots at the centres of each row's west and east halves spread the
-# arrivals further (475 to 800 ps against 419 to 748 ps, run top-15).
-set north_base [expr {[lindex $bank_y 3] + $bank_h}]
-set north_y    [place_microns [expr {$north_base + $north / 2}]]
+# The top's registers and gates form one group for each half of a
+# horizontal channel and one for the spine beside each bank row. A tree over
+# a whole row (286 by 150 um) spread its registers over 172 ps at SS, its
+# far corners in the channels being the latest (run top-21), while a channel
+# half is 143 by 12 um. Each group's root stands at the centre of its sinks.
+set spine_x0 [expr {[lindex $bank_x 0] + $bank_w}]
+set spine_x1 [lindex $bank_x 1]
 set bank_pins {}
 set group_sinks [dict create]
 set group_registers [dict create]
+set group_x [dict create]
+set group_y [dict create]
 foreach iterm [$core_clk getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
@@ -80,15 +81,34 @@ foreach iterm [$core_clk getITerms] {
         continue
     }
     set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set group north
+
+    set channel 4
+    set beside ""
     for {set row 0} {$row < 4} {incr row} {
-        if {$y < [lindex $bank_y $row] + $bank_h + ($row < 3 ? $middle / 2 : 0)} {
-            set group row$row
+        set base [lindex $bank_y $row]
+        if {$y < $base} {
+            set channel $row
+            break
+        }
+        if {$y < $base + $bank_h} {
+            set beside $row
             break
         }
     }
+    if {$beside ne ""} {
+        set group spine$beside
+        if {$x < $spine_x0 || $x > $spine_x1} {
+            set channel [expr {$y < [lindex $bank_y $beside] + $bank_h / 2 ? $beside : $beside + 1}]
+            set group channel${channel}_[expr {$x < $spine_x0 ? "west" : "east"}]
+        }
+    } else {
+        set group channel${channel}_[expr {2 * $x < $die_w ? "west" : "east"}]
+    }
     dict lappend group_sinks $group $name
+    dict lappend group_x $group $x
+    dict lappend group_y $group $y
 
     # Registers behind a gate count for the group's mean arrival.
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -108,32 +128,45 @@ puts "clock: core_clk drives [llength $bank_pins] bank clock pins"
 set group_roots [dict create]
 set group_nets {}
 dict for {group sinks} $group_sinks {
-    set y [expr {$group eq "north" ? $north_y : [lindex $row_y [string index $group end]]}]
+    set xs [dict get $group_x $group]
+    set ys [dict get $group_y $group]
+    set x [expr {([tcl::mathop::+ {*}$xs] / [llength $xs]) / 1000.0}]
+    set y [expr {([tcl::mathop::+ {*}$ys] / [llength $ys]) / 1000.0}]
     insert_buffer -buffer_cell BUFx24_ASAP7_75t_SL -net core_clk -load_pins $sinks \
-        -location [list $spine_x $y] -buffer_name clk_${group}_root -net_name clk_${group}
+        -location [list $x $y] -buffer_name clk_${group}_root -net_name clk_${group}
     set root [trunk_driver [lindex $sinks 0]]
     dict set group_roots $group $root
     lappend group_nets [[[[$block findInst $root] findITerm Y] getNet] getName]
-    puts "clock: group $group has [llength $sinks] sinks and [llength [dict get $group_registers $group]] registers under $root"
+    puts [format "clock: group %s has %d sinks and %d registers under %s at (%.1f, %.1f)" \
+        $group [llength $sinks] [llength [dict get $group_registers $group]] $root $x $y]
 }
 
-# Row taps beside the two facing bank clock pins, each with its row's root
+# The roots of channels 0 and 1 and of the spine beside rows 0 and 1 hang on
+# the lower half of the H, those of channels 3 and 4 and of rows 2 and 3 on
+# the upper half, and channel 2 on the H's middle. They stand one buffer
+# earlier than the bank pins, and the delay loop below makes up any early
+# group.
+proc group_roots_of {roots names} {
+    set pins {}
+    foreach name $names {
+        if {[dict exists $roots $name]} { lappend pins [dict get $roots $name]/A }
+    }
+    return $pins
+}
+
 set taps {}
 for {set row 0} {$row < 4} {incr row} {
     set pins [list u_bank[expr {2 * $row}]/clk u_bank[expr {2 * $row + 1}]/clk]
-    if {[dict exists $group_roots row$row]} { lappend pins [dict get $group_roots row$row]/A }
     lappend taps [trunk_buffer clk_tap$row $spine_x [lindex $row_y $row] $pins]
 }
-if {[dict exists $group_roots north]} {
-    lappend taps [trunk_buffer clk_tap_north $spine_x $north_y [list [dict get $group_roots north]/A]]
-}
 
-# Balanced H from the spine's middle: rows 0 and 1 from channel 1, rows 2
-# and 3 and the north channel from channel 3, each half one bank pitch from
-# the middle.
-set low  [trunk_buffer clk_h_low  $spine_x [lindex $channel_y 0] [lrange $taps 0 1]]
-set high [trunk_buffer clk_h_high $spine_x [lindex $channel_y 2] [lrange $taps 2 end]]
-set load [trunk_buffer clk_middle $spine_x $middle_y [list $low $high]]
+# Balanced H from the spine's middle, each half one bank pitch from it
+set low  [trunk_buffer clk_h_low  $spine_x [lindex $channel_y 0] [concat [lrange $taps 0 1] \
+    [group_roots_of $group_roots {channel0_west channel0_east channel1_west channel1_east spine0 spine1}]]]
+set high [trunk_buffer clk_h_high $spine_x [lindex $channel_y 2] [concat [lrange $taps 2 3] \
+    [group_roots_of $group_roots {channel3_west channel3_east channel4_west channel4_east spine2 spine3}]]]
+set load [trunk_buffer clk_middle $spine_x $middle_y [concat [list $low $high] \
+    [group_roots_of $group_roots {channel2_west channel2_east}]]]
 
 # Up the spine from the south channel, which runs west to the mux
 foreach {name y} [list clk_spine1 [lindex $channel_y 0] clk_spine0 $south_y] {
@@ -160,13 +193,18 @@ global_connect
 # ---------------------------------------------------------------------------
 
 # Only the group nets are built, so the trunk is not buffered again and no
-# buffer is put behind a gate. M5 has about 19 ohm/um against the 51 ohm/um
+# buffer is put behind a gate. The tree builder treats the gates' clock pins
+# as macro pins, which it clusters four at a time over up to 274 um by
+# default, and their arrivals then spread over 470 to 710 ps at SS (run
+# top-21). Clusters of eight gates within 40 um gave 463 to 659 ps at the
+# registers. M5 has about 19 ohm/um against the 51 ohm/um
 # that the platform assumes.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -clk_nets $group_nets -root_buf BUFx16f_ASAP7_75t_SL \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
     -sink_clustering_enable -sink_clustering_size 24 \
-    -sink_clustering_max_diameter 60
+    -sink_clustering_max_diameter 60 \
+    -macro_clustering_size 8 -macro_clustering_max_diameter 40
 
 # Port budgets count from the mean register arrival, so the constraints are
 # read again once the tree exists.

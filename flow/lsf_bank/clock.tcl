@@ -10,8 +10,10 @@
 # builder balances gates on a tree apart from the registers, 60 to 150 ps
 # early. Split into copies of at most 20 registers, each gate ends its branch
 # at the depth of a leaf buffer. The SRAM gates drive a 25 fF clock pin and
-# are sized up, since ICGx1 gave 290 ps of slew there.
-clock_split_gates 20 ICGx5_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL
+# are sized up, since ICGx1 gave 290 ps of slew there. With the clock nets
+# held to M5, a copy whose registers spanned 40 to 65 um gave 63 ps of
+# clock slew at TT against 60 (run bank-10), so the copies span 30 um at most.
+clock_split_gates 20 ICGx5_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL 30
 
 # ---------------------------------------------------------------------------
 # Scan and test enables
@@ -36,7 +38,7 @@ global_connect
 
 # Bank tree budget: 280 ps insertion and 80 ps skew at SS. The same tree in
 # LVT reached 275 ps, and in SLVT 237 ps. Only the clock net itself is built,
-# so that no buffer is put behind a gate. The tree is routed on M4 to M6, and
+# so that no buffer is put behind a gate. The tree is routed on M4 and M5, and
 # M5 has about 19 ohm/um against the 51 ohm/um that the platform assumes.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -clk_nets clk -root_buf BUFx12_ASAP7_75t_SL \
