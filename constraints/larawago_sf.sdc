@@ -113,7 +113,9 @@ if {$mode eq "shift"} {
 
 # rst_n is asynchronous at the pin and is released through the two-flop
 # synchronizer, so its path to the first stage is bounded by one period of
-# the mode's clock instead of being timed against an edge.
-set_max_delay -ignore_clock_latency [expr {$mode eq "shift" ? $scan_period : $clk_period}] -from $reset_port
+# the mode's clock. Its budget counts from the mean register arrival like any
+# port's, so the bound keeps the first stage's clock latency. Without it the
+# bound left 21 ps from the pin to the flop once the tree stood (run top-23).
+set_max_delay [expr {$mode eq "shift" ? $scan_period : $clk_period}] -from $reset_port
 # The synchronizer takes any arrival of rst_n, so the pin has no hold check.
 set_false_path -hold -from $reset_port

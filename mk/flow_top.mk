@@ -2,7 +2,7 @@
 # flow_top.mk : larawago_sf synthesis, floorplan and placement
 # =============================================================================
 
-TOP_CORES  := 4
+TOP_CORES  := 8
 TOP_OUT    ?= $(BUILD)/larawago_sf
 TOP_VIEWS  := $(TOP_OUT)/bank
 BANK_ODB   ?= $(BUILD)/lsf_bank/placed.odb

@@ -47,3 +47,6 @@ top-15,larawago_sf,clock,-0.153,-38.460,-0.143,,,9582.6,68338,one tree per bank 
 top-18,larawago_sf,placed,-0.000,-0.000,-0.010,56659,,7651.2,46390,top-15 with placement density 0.70; timing met at placement but more overflow; the east edge column beside row 1 still holds 3864 cells; not kept
 top-19,larawago_sf,placed,-0.021,-0.057,-0.008,48466,,7095.9,43021,make top-place at 7c83c54 with the bank-09 views; four response credits a bank; overflow after 2 iterations unchanged; east column beside row 1 holds 4170 cells
 top-20,larawago_sf,placed,-0.012,-0.031,,52378,,7063.7,42806,probe: bank abstract copy with its signal pins gathered near its two east corners; make top-place at 003696c in a scratch checkout; overflow did not fall; not kept
+top-21,larawago_sf,placed,0.004,0.000,-0.004,52352,,,43694,banks at the die's west and east edges (die 286.308 um wide); bank-09 views; GRT probe with M6 open over the banks on the same placement gave 873; by hand at 7dddf04 plus the floorplan change
+bank-10,lsf_bank,signed off,0.018,0.000,0.011,0,0,4000.2,27490,signals on M2 to M5 and M6 open in the abstract; gate copies within 30 um; by hand from the stitched database of bank-08 at 5df57ea; SIGNOFF PASS recorded
+top-22,larawago_sf,placed,0.007,0.000,,768,,,43698,make top-place at 8285b7f with the first bank-10 views (M6 open); overflow after 2 iterations
