@@ -173,12 +173,17 @@ R25  The spine beside a bank row holds the bank's    high      The spine registe
                                                                the west and east die edges, and the rest
                                                                fell to 873 with the open M6 of R24.
 
-R26  The trunk figure of 34 ps per 100 um holds      medium    Partly fixed. With the spine clear the trunk  runs top-10, top-12 and top-15; the
-     only on double-width M7. With the platform's              reaches the bank pins at 332 to 344 ps, and   top's skew and insertion limits are not
-     M5 estimate a 149 um step costs about 90 ps,              the top's registers have one tree per row.    met
-     the bank pins are reached at 565 ps, and the              Open: the registers spread over 419 to 748
-     block's insertion reaches 941 ps against 595.             ps, and the trunk is not yet routed on M7
-                                                               under a double-width rule.
+R26  The trunk figure of 34 ps per 100 um holds      medium    Partly fixed. With the spine clear the trunk  runs top-10, top-12, top-15, top-21 and
+     only on double-width M7. With the platform's              reaches the bank pins at about 340 ps. The    top-24
+     M5 estimate a 149 um step costs about 90 ps,              top's registers have one tree per channel
+     the bank pins are reached at 565 ps, and the              half and per spine segment, each rooted at
+     block's insertion reaches 941 ps against 595.             the centre of its sinks on the H level, and
+                                                               the gates are clustered within 40 um:
+                                                               insertion 447.5 to 584.1 ps at SS after
+                                                               repair (run top-24). Open: the trunk is not
+                                                               routed on M7 under a double-width rule, and
+                                                               the block's skew is not yet measured on a
+                                                               routed top.
 
 R27  The bank's core edges sit 24 nm off the M4      high      The ways are mirrored in y (R180 then MX),    runs bank-04 to bank-07 (109 open nets
      track grid, so with MY and R0 every way pin               still facing their channels, and the flow     in bank-06, 0 router markers in

@@ -572,6 +572,14 @@ of the spine and up the spine to its middle, where a balanced H splits it to
 the four rows. Each tap feeds the clock pins of the two facing banks of its
 row. The top's flops are balanced to the banks' mean register arrival.
 
+The top's own registers and clock gates form one tree for each half of a
+horizontal channel and one for the spine beside each bank row, fourteen in
+all. Each tree's root stands at the centre of its sinks and hangs on the H
+level, one buffer ahead of the bank pins, and delay buffers at the roots of
+early trees bring each tree's mean register arrival to within 12 ps of the
+banks'. The tree builder clusters the clock gates eight at a time within
+40 um.
+
 The insertion delay is shared out as shown in the table below.
 
 =============================================  ========  ========  ========
@@ -585,10 +593,10 @@ top pin to bank registers                      580 ps    595 ps    15 ps
 The trunk budget rests on the shortest balanced trunk. Row 3 is the farthest
 row. On the placed die of section 6.3 its lowest point is
 10.80 + 3 x 149.04 = 458 um up the spine, whose centre line is
-11.988 + 137.16 + 6.0 = 155 um east of the corner, so the trunk is at least
-155 + 458 = 613 um. Double-width M7 with LVT buffers costs about 34 ps per
-100 um at SS, which gives 208 ps, and the clock mux adds about 45 ps, for
-about 253 ps against the budget of 300 ps. A bank clock pin at mid-height of
+137.16 + 6.0 = 143 um east of the corner, so the trunk is at least
+143 + 458 = 601 um. Double-width M7 with LVT buffers costs about 34 ps per
+100 um at SS, which gives 204 ps, and the clock mux adds about 45 ps, for
+about 249 ps against the budget of 300 ps. A bank clock pin at mid-height of
 its edge adds 68.6 um (23 ps), which the budget still covers.
 
 Skew is at most 80 ps inside a bank and 100 ps across the block.

@@ -460,8 +460,70 @@ Overflow, 2 iterations          48,466       52,352       768
 M6 usage                        19.7%        36.1%        11.4%
 ==============================  ===========  ===========  ===========
 
-9. Failed or not checked
-========================
+Run top-24 is ``make top-route`` at commit 0654a26, the flow of top-22 with
+the clock trees of section 9 and the reset bound of the constraints mended.
+Its global route stage, after the clock tree and hold repair (50,149
+cells), reached zero overflow after 19 rip-up iterations in 24 minutes.
+
+.. code-block:: text
+
+   Layer    Resource   Demand   Usage    Max H / Max V / Total Overflow
+   M2        636862    291093   45.71%   0 / 0 / 0
+   M3        826979    362160   43.79%   0 / 0 / 0
+   M4        669122    304332   45.48%   0 / 0 / 0
+   M5        616972    178520   28.93%   0 / 0 / 0
+   M6       1562522    195448   12.51%   0 / 0 / 0
+   M7       2852563    837182   29.35%   0 / 0 / 0
+   Total    7165020   2168735   30.27%   0 / 0 / 0
+   groute: overflow 0
+
+9. Clock trees of the top (top-21 to top-24)
+============================================
+
+The clock script was run alone (no repair) on the stitched database of run
+top-21 with the bank-10 views, and the arrival at every register clock pin
+was read at SS with the M5 estimate. With one tree per bank row, as in
+top-15, the registers spread over 406 to 750 ps. Of the spread, the clock
+gates' own stage took 19 to 42 ps, and their clock pins arrived at 470 to
+710 ps. The tree builder had taken the gates' clock pins for macro pins and
+clustered them four at a time over up to 274 um:
+
+.. code-block:: text
+
+   [INFO CTS-0011]  Clock net "clk_row012558" for macros has 182 sinks.
+   [INFO CTS-0029]  Macro  sinks will be clustered in groups of up to 4 and with maximum cluster diameter of 274.3 um.
+
+Each step below kept the one before. Option ``-balance_levels`` and the
+builder's automatic clustering gave no gain and were not kept.
+
+=====================================================  ==================  ================
+Tree of the top's registers                            Arrival at SS       Latest group
+=====================================================  ==================  ================
+one tree per bank row (top-15 flow)                    406 to 750 ps       row 1, 577.8 ps
+gate pins clustered eight within 40 um                 463 to 659 ps       row 1, 549.6 ps
+row roots on the H level, one buffer earlier           461 to 632 ps       row 1, 524.4 ps
+one tree per channel half and per spine segment        509 to 587 ps       all within 12 ps
+=====================================================  ==================  ================
+
+The banks' mean register arrival was 543.5 ps in the last case (the bank
+pins later by the added load on the H level), and no register of the top
+arrived after 595 ps. In run top-24 the clock stage reported, over register
+and bank clock pins after repair:
+
+.. code-block:: text
+
+   clock: clk at SS, insertion 447.5 to 584.1 ps, skew 136.6 ps
+   clock: clk at FF, insertion 301.8 to 407.1 ps, skew 105.3 ps
+   [INFO RSZ-0032] Inserted 4071 hold buffers.
+
+Setup after the clock stage was +2 ps and hold +8 ps (FF). The clock stage
+of the first run with these trees (top-23) left one setup path at -161 ps,
+from ``rst_n`` to the reset synchronizer's first stage: the bound on that
+path ignored the first stage's clock latency while the port budget counted
+from the mean register arrival. The constraints now keep the latency.
+
+10. Failed or not checked
+=========================
 
 - ``runs/larawago_sf_placed.png`` is the placed database of run top-15,
   written by ``save_image`` at 0.27 um a pixel and scaled to half with
