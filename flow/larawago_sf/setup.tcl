@@ -98,11 +98,13 @@ set flow(slvt_limit)   0.25
 set flow(routability)  0
 set flow(repair_tns)   100
 
-# The top's long nets run on M7 over the banks and on M4 and M6 in the
-# channels. With the platform's average signal wire (32 ohm/um) repair put
-# 5,780 buffers on them, 2,428 of them in the spine beside the rows, where
-# their short nets filled the tracks (run top-08). Estimates use M7.
-set flow(signal_rc_layer) M7
+# The top's long nets run mostly on M7 over the banks and on M2 to M6 near
+# their ends. With the platform's average signal wire (32 ohm/um) repair put
+# 5,780 buffers on them, 2,428 in the spine (run top-08), and with M7 alone
+# (12.5 ohm/um) the global route's parasitics gave -984 ps (run top-24).
+# The global route of top-22 put 55% of the length of nets over 150 um on
+# M7 and the rest on M2 to M6, about 19 ohm/um in all, so estimates use M5.
+set flow(signal_rc_layer) M5
 
 # ---------------------------------------------------------------------------
 # Clock tree, repair and routing
