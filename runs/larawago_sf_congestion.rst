@@ -477,6 +477,25 @@ cells), reached zero overflow after 19 rip-up iterations in 24 minutes.
    Total    7165020   2168735   30.27%   0 / 0 / 0
    groute: overflow 0
 
+The stage's timing repair on the global route's parasitics then started
+from -984 ps at SS with 3,478 failing endpoints, against -10 ps with the M7
+estimate after the clock stage, and the incremental global route that
+follows each repair move failed:
+
+.. code-block:: text
+
+   0* |  0 |  0 |  0 |  0 |  0 | +0.0% | -984.111 | -441357.2 | -714427.4 | 3478 | u_router.out_data\[175\]$_DFFE_PP_/D
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (121, 633) usage=65535 limit=3900
+
+In the route guides of top-22, the nets longer than 150 um ran 55% of their
+length on M7, 11% on M6 and 33% on M2 to M5, about 19 ohm/um weighted by the
+platform's layer figures, against 12.5 ohm/um for M7. On the top-24 clock
+database the M5 estimate gives -176 ps (TNS -16.0 ns) where M7 gives
+-9.6 ps, on long nets of the link inputs along the north channel. The top's
+estimate is now M5, so that repair at placement buffers these nets before
+the global route. Run top-25 (``make top-groute`` after that change) had
+not finished when this record was written.
+
 9. Clock trees of the top (top-21 to top-24)
 ============================================
 

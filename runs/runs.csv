@@ -50,3 +50,5 @@ top-20,larawago_sf,placed,-0.012,-0.031,,52378,,7063.7,42806,probe: bank abstrac
 top-21,larawago_sf,placed,0.004,0.000,-0.004,52352,,,43694,banks at the die's west and east edges (die 286.308 um wide); bank-09 views; GRT probe with M6 open over the banks on the same placement gave 873; by hand at 7dddf04 plus the floorplan change
 bank-10,lsf_bank,signed off,0.018,0.000,0.011,0,0,4000.2,27490,signals on M2 to M5 and M6 open in the abstract; gate copies within 30 um; by hand from the stitched database of bank-08 at 5df57ea; SIGNOFF PASS recorded
 top-22,larawago_sf,placed,0.007,0.000,,768,,,43698,make top-place at 8285b7f with the first bank-10 views (M6 open); overflow after 2 iterations
+top-23,larawago_sf,clock,-0.161,-0.493,0.008,,,7922.9,50146,clock trees per channel half on the top-22 placement (bank-10 views); the only failing path was rst_n to the reset synchronizer (constraint fault); groute started by hand and stopped for top-24
+top-24,larawago_sf,groute,-0.984,-441.357,,0,,,50149,make top-route at 0654a26; clock stage setup +0.002 ns hold +0.008 ns; global route 0 overflow after 19 iterations; GRT parasitics -984 ps (M7 estimate at placement); repair stopped on GRT-0228 in the incremental route
