@@ -544,19 +544,19 @@ from the mean register arrival. The constraints now keep the latency.
 10. Failed or not checked
 =========================
 
-- ``runs/larawago_sf_placed.png`` is the placed database of run top-15,
+- ``runs/larawago_sf_placed.png`` is the clock-stage database of run top-24,
   written by ``save_image`` at 0.27 um a pixel and scaled to half with
   ImageMagick. The flow's own picture of the top, at 0.56 um a pixel, shows
   the banks but no standard cells. ``runs/lsf_bank_routed.png`` is the final
-  picture of run bank-09.
-
-- No top global route is free of overflow, so no top detailed route, GDS
-  or sign-off run exists.
-- The top's registers arrive 50 to 100 ps after the banks' registers on
-  average and spread over about 330 ps at SS. The next step feeds the row
-  roots from the H level of the trunk and builds shallower row trees.
-- The bank views used by runs top-15 to top-17 are those of run bank-06.
-  The views of run bank-09 have been written. Their pins are the same, but
-  the obstructions' extents and the timing differ, and they were not yet
-  used at the top.
-
+  picture of run bank-10.
+- Runs top-21 and top-23 and the clock comparisons of section 9 ran stage
+  scripts by hand. Runs top-22 and top-24 ran under ``make``.
+- No top detailed route, GDS or sign-off run exists. The timing on the
+  global route's parasitics was not repaired (top-24), and the rerun with
+  the M5 estimate (top-25) was still running when this record was written.
+- Global placement on the smaller free area of the 286 um die diverged at
+  density 0.65 and went back to a snapshot at 0.55 (section 8). It was not
+  looked into further.
+- The flat block skew and insertion of the routed top (``make
+  check-clock-figures``) and the top's IR drop on the new die have not been
+  measured.
