@@ -493,8 +493,22 @@ platform's layer figures, against 12.5 ohm/um for M7. On the top-24 clock
 database the M5 estimate gives -176 ps (TNS -16.0 ns) where M7 gives
 -9.6 ps, on long nets of the link inputs along the north channel. The top's
 estimate is now M5, so that repair at placement buffers these nets before
-the global route. Run top-25 (``make top-groute`` after that change) had
-not finished when this record was written.
+the global route. Run top-25 is ``make top-groute`` at commit 2949b71 with
+that change. Placement ended at -0.062 ns with 44,864 cells (top-22: +0.007
+ns, 43,698), and the clock stage was worse than in top-24:
+
+.. code-block:: text
+
+   clock: step 0, group channel0_east mean arrival 617.1 ps, banks 626.5 ps
+   clock: clk at SS, insertion 384.9 to 669.1 ps, skew 284.3 ps
+   setup SS -0.136 ns (TNS -7.78 ns), hold FF -0.043 ns, 53,659 cells
+
+The banks' mean register arrival rose from 543.5 to 626.5 ps, so the trunk
+reached the bank pins about 80 ps later than in top-24. A reading of the two
+clock databases with placement parasitics put the taps of rows 0 and 3 18 ps
+after those of rows 1 and 2 in top-25 only, but did not reproduce the
+stage's own figures, and the cause was not found. The global route of
+top-25 was still running when this record was written.
 
 9. Clock trees of the top (top-21 to top-24)
 ============================================

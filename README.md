@@ -24,8 +24,11 @@ registers arrived within 509 to 587 ps at SS (clock script alone on the
 top-21 placement). On the global route's parasitics
 its timing was far from met (-984 ps), because placement had estimated the
 long nets on M7 alone, and the stage's repair stopped on an error of the
-incremental global route. The estimate is now M5 and the rerun was not
-finished when these figures were taken. The RTL is not frozen.
+incremental global route. The estimate is now M5. In that rerun (top-25)
+placement ended at -62 ps and the trunk reached the bank pins about 80 ps
+later than before, for register arrivals up to 669 ps, over the 595 ps cap;
+its global route had not finished when these figures were taken. The RTL is
+not frozen.
 
 ## Targets and results
 
@@ -95,6 +98,8 @@ Open, each listed in `signoff/pending` with its figure:
 - the top's timing on routed parasitics: placement now estimates on M5, and
   the rerun through the global route (top-25) had not finished; then its
   detailed route, GDS, power, IR drop, flat timing and full sign-off run
+- the top's trunk delay in top-25 (bank pins about 80 ps later than in
+  top-24, cause not found)
 - the top's clock: its own registers now arrive within the insertion cap,
   but the flat block skew is not yet measured and the trunk is not routed
   under a double-width rule (review R26)
