@@ -210,12 +210,7 @@ clock_tree_synthesis -clk_nets $group_nets -root_buf BUFx16f_ASAP7_75t_SL \
 # read again once the tree exists.
 set ::clock_tree_built 1
 flow_read_sdc
-
-# The H level's nets reach the bank taps and the channel roots over up to
-# 270 um and are driven for it. The default limit follows the signal
-# estimate, and with M5 (199 um) repair put a buffer on both halves of the
-# H, so the bank pins came about 80 ps later (run top-25).
-repair_clock_nets -max_wire_length 300
+repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
 
