@@ -504,11 +504,22 @@ ns, 43,698), and the clock stage was worse than in top-24:
    setup SS -0.136 ns (TNS -7.78 ns), hold FF -0.043 ns, 53,659 cells
 
 The banks' mean register arrival rose from 543.5 to 626.5 ps, so the trunk
-reached the bank pins about 80 ps later than in top-24. A reading of the two
-clock databases with placement parasitics put the taps of rows 0 and 3 18 ps
-after those of rows 1 and 2 in top-25 only, but did not reproduce the
-stage's own figures, and the cause was not found. The global route of
-top-25 was still running when this record was written.
+reached the bank pins about 80 ps later than in top-24. The clock-net repair
+after the tree takes its wire length limit from the signal estimate, and
+with M5 it buffered two nets that it had left alone with M7:
+
+.. code-block:: text
+
+   top-24:  [INFO RSZ-0058] Using max wire length 270um.
+   top-25:  [INFO RSZ-0058] Using max wire length 199um.
+            [INFO RSZ-0047] Found 2 long wires.
+            [INFO RSZ-0048] Inserted 2 buffers in 2 nets.
+
+Run top-26 repeated the clock stage with the repair limited to wires over
+300 um. No wire was buffered, and the banks' mean register arrival was still
+635.8 ps, so those two buffers were not the cause. The limit was taken out
+again, and the cause of the later trunk was not found. Run top-25 was
+stopped during its global route.
 
 9. Clock trees of the top (top-21 to top-24)
 ============================================
@@ -567,7 +578,8 @@ from the mean register arrival. The constraints now keep the latency.
   scripts by hand. Runs top-22 and top-24 ran under ``make``.
 - No top detailed route, GDS or sign-off run exists. The timing on the
   global route's parasitics was not repaired (top-24), and the rerun with
-  the M5 estimate (top-25) was still running when this record was written.
+  the M5 estimate (top-26) was still in its global route when this record
+  was written. Its clock stage has the late trunk of top-25.
 - Global placement on the smaller free area of the 286 um die diverged at
   density 0.65 and went back to a snapshot at 0.55 (section 8). It was not
   looked into further.
