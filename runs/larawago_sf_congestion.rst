@@ -517,9 +517,23 @@ with M5 it buffered two nets that it had left alone with M7:
 
 Run top-26 repeated the clock stage with the repair limited to wires over
 300 um. No wire was buffered, and the banks' mean register arrival was still
-635.8 ps, so those two buffers were not the cause. The limit was taken out
-again, and the cause of the later trunk was not found. Run top-25 was
-stopped during its global route.
+635.8 ps, so those two buffers were not the cause, and the limit was taken
+out again. The clock databases of top-24 and top-26 were then read the same
+way, with the M5 signal estimate and the M5 clock estimate of the clock
+script. The trunk's arrivals were the same in both, within 1 ps:
+
+.. code-block:: text
+
+   top-24:  _5355_ 68.8  clk_spine0 145.5  clk_spine1 214.9  clk_middle 296.3  clk_h_low 384.5  clk_tap0 478.6  u_bank0/clk 481.6
+   top-26:  _5355_ 68.9  clk_spine0 145.9  clk_spine1 214.8  clk_middle 296.6  clk_h_low 386.3  clk_tap0 479.2  u_bank0/clk 482.2
+
+In the clock stage of top-24 the bank pin had been at about 383 ps, with the
+M7 signal estimate. The trunk's nets are therefore estimated with the signal
+wire, not with the clock wire that the script sets, and the later trunk of
+top-25 and top-26 is the M5 estimate and not a change in the tree. The
+trunk's real delay depends on the layers that it is routed on, and review
+R26 still asks for it on double-width M7. Run top-25 was stopped during its
+global route.
 
 9. Clock trees of the top (top-21 to top-24)
 ============================================

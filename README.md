@@ -25,9 +25,10 @@ top-21 placement). On the global route's parasitics
 its timing was far from met (-984 ps), because placement had estimated the
 long nets on M7 alone, and the stage's repair stopped on an error of the
 incremental global route. The estimate is now M5. In that rerun (top-25)
-placement ended at -62 ps and the trunk reached the bank pins about 80 ps
-later than before, for register arrivals up to 669 ps, over the 595 ps cap;
-its global route had not finished when these figures were taken. The RTL is
+placement ended at -62 ps, and the trunk, whose nets are estimated with the
+signal wire, reached the bank pins about 100 ps later than before, for
+register arrivals up to 669 ps, over the 595 ps cap; its global route had
+not finished when these figures were taken. The RTL is
 not frozen.
 
 ## Targets and results
@@ -98,8 +99,9 @@ Open, each listed in `signoff/pending` with its figure:
 - the top's timing on routed parasitics: placement now estimates on M5, and
   the rerun through the global route (top-25) had not finished; then its
   detailed route, GDS, power, IR drop, flat timing and full sign-off run
-- the top's trunk delay in top-25 (bank pins about 80 ps later than in
-  top-24, cause not found)
+- the top's trunk: its nets are estimated with the signal wire, so with the
+  M5 estimate the bank pins come about 100 ps later than with M7 and the
+  registers reach 680 ps; the trunk is not yet routed on double-width M7
 - the top's clock: its own registers now arrive within the insertion cap,
   but the flat block skew is not yet measured and the trunk is not routed
   under a double-width rule (review R26)
