@@ -591,9 +591,10 @@ from the mean register arrival. The constraints now keep the latency.
 - Runs top-21 and top-23 and the clock comparisons of section 9 ran stage
   scripts by hand. Runs top-22 and top-24 ran under ``make``.
 - No top detailed route, GDS or sign-off run exists. The timing on the
-  global route's parasitics was not repaired (top-24), and the rerun with
-  the M5 estimate (top-26) was still in its global route when this record
-  was written. Its clock stage has the late trunk of top-25.
+  global route's parasitics was not repaired (top-24). The rerun with the M5
+  estimate (top-26, 53,505 cells after the clock stage) was stopped after
+  100 minutes in its global route without a result, against zero overflow
+  in 24 minutes for top-24. Its clock stage has the late trunk of top-25.
 - Global placement on the smaller free area of the 286 um die diverged at
   density 0.65 and went back to a snapshot at 0.55 (section 8). It was not
   looked into further.
