@@ -1,0 +1,84 @@
+.. ===========================================================================
+.. known_limits.rst : known gaps of verification and size
+.. ===========================================================================
+
+==============================
+Larawago-SF known limits
+==============================
+
+The items below fail no check of the sign-off command or of the project's
+own scripts, but each is a known gap in the design's size or in what the
+bench shows. Misses of a check are listed in ``signoff/pending`` instead.
+
+1. Size
+=======
+
+The top synthesizes to 40,567 cells with four response credits a bank,
+against the plan's ceiling of 36,000 (twice its estimate of 18,000). It held
+43,698 cells placed in run top-22, and 50,149 after the clock tree and hold
+repair of run top-24, which added 4,071 hold buffers. The link buffers, the
+spine registers, the queues and their head registers make up most of it.
+Sign-off's own size bar, 1.5 times the locked figure, is met.
+
+2. Bench and reference model
+============================
+
+2.1 Victim order
+----------------
+
+The reference model applies a lookup when it leaves its link. Where the bank
+may reorder the lookups of one set, the model cannot predict the pseudo-LRU
+victim. This happens for a lookup parked for a broadcast entry, for misses
+to one set from several links in one cycle, and for a replay after a recall
+while the bank lags. The model stops on the first case and misses the other
+two, and the bench cases avoid all three.
+
+2.2 Progress of a parked lookup
+-------------------------------
+
+A lookup parked for a broadcast entry can be overtaken for as long as later
+broadcast misses to its bank keep taking the freed entries. A probe saw
+about 60 cycles of wait. The Larawago-SF interface, section 6.3, allows it,
+and no bound on the wait is stated or tested.
+
+2.3 Snoop-heavy traffic
+-----------------------
+
+Traffic in which every lookup sends a snoop held a probe of the bench to
+about 2.3 lookups a cycle, with the banks, not the links, as the limit. The
+specification states no acceptance for such traffic, and the cause was not
+found. The virus snoops on every second lookup and accepts 3.983 lookups a
+cycle.
+
+2.4 Moment of a BIST start
+--------------------------
+
+The Larawago-SF interface, section 5.3, accepts a BIST start only while the
+bank is empty apart from the packet, but does not say at which point of the
+packet's passage that is judged. The case ``directed_bist_behind_lookup``
+expects ``CFG_ACK`` for a start right behind lookups on the same link, which
+is what the RTL answers, and rests on that reading.
+
+3. Surviving mutants
+====================
+
+The top's mutant draw at commit 8340980 passes both bars (26 of 30, and 17
+of 20 in control logic), but seven mutants survive. They are listed in the
+table below.
+
+=======  ===================================  ===================================================
+Mutant   Change                               Why it survives
+=======  ===================================  ===================================================
+6        reset of the snoop-reply events      probes found no legal traffic that changes an output
+25       ``scan_clk`` inverted in the mux     the RTL has no stitched chain, so no RTL output
+                                              depends on the scan clock's edge; only the netlist
+                                              shift simulations see it, and the bench's test-mode
+                                              phase sends no lookups with ``test_mode`` high
+27       broadcast entry 3 of bank 2          probes found no legal traffic that changes an output
+30       a pending-set bit of bank 5          probes found no legal traffic that changes an output
+93, 110  counter top-byte bits                need 2^24 lookups in one bank
+96       bank 3's snoop queue read as empty   survives although a hand-made copy of it fails six
+                                              of the twelve runs
+=======  ===================================  ===================================================
+
+No better RTL test has been written for any of them.

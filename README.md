@@ -27,8 +27,8 @@ long nets on M7 alone, and the stage's repair stopped on an error of the
 incremental global route. The estimate is now M5. In that rerun (top-25)
 placement ended at -62 ps, and the trunk, whose nets are estimated with the
 signal wire, reached the bank pins about 100 ps later than before, for
-register arrivals up to 669 ps, over the 595 ps cap; its global route had
-not finished when these figures were taken. The RTL is
+register arrivals up to 669 ps, over the 595 ps cap. The global route of
+the next run (top-26) was stopped after 100 minutes without a result. The RTL is
 not frozen.
 
 ## Targets and results
@@ -61,14 +61,14 @@ of the run named. The top has not been routed.
 | Bank power at SS, virus | stated | 27.1 mW | bank-10 sign-off |
 | Bank routing and DRC | clean | 0 router markers, 0 DRC violations, LVS clean, no signal on M6 | bank-10 sign-off |
 | Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, recorded in runs/signoff.csv | bank-10 |
-| Top cells | plan: estimate 18,000, ceiling 36,000; sign-off: 1.5 times 36,000 synthesized | 40,567 synthesized, 43,698 placed, 50,149 after clock and hold repair (over the plan's ceiling) | top-22, top-24 |
-| Top die | about 306 x 600 um, 12 um channels | 286.308 x 606.960 um, spine 11.988 um, channels 10.80 and 11.88 um | top-22 onwards (banks at the west and east die edges) |
+| Top cells | plan: estimate 18,000, ceiling 36,000; sign-off: 1.5 times 36,000 synthesized | 40,567 synthesized, 43,698 placed, 50,149 after clock and hold repair (over the plan's ceiling) | top-22 (`make top-place` at 8285b7f), top-24 (`make top-route` at 0654a26) |
+| Top die | about 306 x 600 um, 12 um channels | 286.308 x 606.960 um, spine 11.988 um, channels 10.80 and 11.88 um | top-22 onwards (banks at the west and east die edges, floorplan of 8285b7f) |
 | Top placed setup WNS | at least -0.047 ns | +0.007 ns with the M7 estimate (top-22) | `make top-place` at 8285b7f |
-| SLVT share | at most 25% | bank 5.8%, top 14.5% | bank-10 final, top-24 clock stage |
-| Top global route | no overflow | 0 after 19 rip-up iterations (top-24); 768 after two (top-22) | runs/larawago_sf_congestion.rst |
-| Top timing after global route | met | -984 ps at SS on the global route's parasitics; repair stopped on GRT-0228 (not met) | top-24 |
-| Top clock tree at SS | 595 ps from the top pin, skew 100 ps | insertion 447.5 to 584.1 ps over register and bank pins, spread 136.6 ps, after repair; flat block skew not yet measured | top-24 clock stage |
-| Top IR drop at 1.25 times virus power | 2.25% (top share) | VDD 3.02%, VSS 3.86% on an earlier 310 um placed grid with the banks alone (estimate, not met) | `make check-ir-scaled` machinery on the placed top |
+| SLVT share | at most 25% | bank 5.8%, top 14.5% | bank-10 final (flow of 5df57ea), top-24 clock stage (`make top-route` at 0654a26) |
+| Top global route | no overflow | 0 after 19 rip-up iterations (top-24); 768 after two (top-22) | top-24 (`make top-route` at 0654a26), top-22 (`make top-place` at 8285b7f); runs/larawago_sf_congestion.rst |
+| Top timing after global route | met | -984 ps at SS on the global route's parasitics; repair stopped on GRT-0228 (not met) | top-24 (`make top-route` at 0654a26) |
+| Top clock tree at SS | 595 ps from the top pin, skew 100 ps | insertion 447.5 to 584.1 ps over register and bank pins, spread 136.6 ps, after repair; flat block skew not yet measured | top-24 clock stage (`make top-route` at 0654a26) |
+| Top IR drop at 1.25 times virus power | 2.25% (top share) | VDD 3.02%, VSS 3.86% on an earlier 310 um placed grid with the banks alone (estimate, not met) | `make check-ir-scaled` machinery on the placed top, recorded at 53efda5 |
 | Virus switching power | at least 1.3 times the workload's | 2.444 | `make check-virus-ratio`, placed bank at 6d74558 |
 | Control outputs after reset | never unknown | known on all 400 cycles at both levels | `make check-reset-x` at e7be086 |
 | Scan shift, whole block | every chain flushes | bank final netlist 4 of 4 chains (bank-10); top final netlist not yet run | `make bank-scan-sim`; `make top-scan-sim` with development netlists |
@@ -95,24 +95,26 @@ Closed:
   placement, the early sign-off check of both levels and the floorplan
   target check
 
-Open, each listed in `signoff/pending` with its figure:
-- the top's timing on routed parasitics: placement now estimates on M5, and
-  the rerun through the global route (top-25) had not finished; then its
+Open misses, each listed in `signoff/pending` with its figure:
+- the top's timing on routed parasitics: with the M7 estimate the global
+  route gave -984 ps (top-24); with the M5 estimate the global route of
+  top-26 was stopped after 100 minutes without a result; then the top's
   detailed route, GDS, power, IR drop, flat timing and full sign-off run
-- the top's trunk: its nets are estimated with the signal wire, so with the
-  M5 estimate the bank pins come about 100 ps later than with M7 and the
-  registers reach 680 ps; the trunk is not yet routed on double-width M7
-- the top's clock: its own registers now arrive within the insertion cap,
-  but the flat block skew is not yet measured and the trunk is not routed
-  under a double-width rule (review R26)
+- the top's clock: with the M7 estimate the clock stage stayed within the
+  595 ps cap (top-24), but the trunk's nets are estimated with the signal
+  wire, so with M5 the bank pins come about 100 ps later and registers
+  reach 680 ps; the trunk is not yet routed on double-width M7 (review R26),
+  and the flat block skew is not measured
 - the top's grid, whose estimated drop was over its share on an earlier die
-- the top's cell count, above the plan's ceiling of 36,000 (sign-off's own
-  size bar of 1.5 times that figure is met)
-- mutant survivors (seven in the top's draw, among them the inverted scan
-  clock, which no RTL test sees), the victim orders that the reference model
-  cannot predict, the unbounded wait of a parked lookup, snoop-heavy
-  acceptance, and the moment at which a BIST start is judged
-- RTL freeze, which waits for the top's routing
+- the project's flat timing, flat clock figures and top IR report, which
+  need the top's final database
+
+Known limits that fail no check, in `doc/known_limits.rst`: the top's cell
+count above the plan's ceiling of 36,000 (sign-off's own size bar of 1.5
+times that figure is met), seven surviving mutants in the top's draw, the
+victim orders that the reference model cannot predict, the unbounded wait
+of a parked lookup, snoop-heavy acceptance, and the moment at which a BIST
+start is judged. RTL freeze waits for the top's routing.
 
 ## Tools
 
@@ -147,7 +149,7 @@ documents.
 | `constraints/` | SDC of both levels, func and shift modes |
 | `flow/` | Tcl flow library and the per-level setup, floorplan, power grid and clock files |
 | `signoff/` | locked limits, sign-off configurations, pending list |
-| `doc/` | specification, interface, review table, integration notes |
+| `doc/` | specification, interface, review table, integration notes, known limits |
 | `runs/` | runs table, run records and layout pictures |
 
 Main targets: `make lint`, `make bench`, `make model`, `make bank-timing`,
