@@ -34,6 +34,7 @@ bank_inputs_clock     := $(BANK_LIB) flow/lsf_bank/clock.tcl
 bank_inputs_groute    := $(BANK_LIB)
 bank_inputs_routed    := $(BANK_LIB)
 bank_inputs_filled    := $(BANK_LIB)
+bank_inputs_eco       := $(BANK_LIB)
 bank_inputs_final     := $(BANK_LIB)
 
 define bank_signature
@@ -56,7 +57,8 @@ $(eval $(call bank_signature,clock,stitched))
 $(eval $(call bank_signature,groute,clock))
 $(eval $(call bank_signature,routed,groute))
 $(eval $(call bank_signature,filled,routed))
-$(eval $(call bank_signature,final,filled))
+$(eval $(call bank_signature,eco,filled))
+$(eval $(call bank_signature,final,eco))
 
 .PHONY: bank-force
 bank-force:
@@ -92,7 +94,8 @@ $(eval $(call bank_stage,clock,$$(BANK_OUT)/stitched.odb,clock))
 $(eval $(call bank_stage,groute,$$(BANK_OUT)/clock.odb,groute))
 $(eval $(call bank_stage,routed,$$(BANK_OUT)/groute.odb,route))
 $(eval $(call bank_stage,filled,$$(BANK_OUT)/routed.odb,filled))
-$(eval $(call bank_stage,final,$$(BANK_OUT)/filled.odb,final))
+$(eval $(call bank_stage,eco,$$(BANK_OUT)/filled.odb,eco))
+$(eval $(call bank_stage,final,$$(BANK_OUT)/eco.odb,final))
 
 $(BANK_OUT)/final.def $(BANK_OUT)/final.v $(BANK_OUT)/final.png: $(BANK_OUT)/final.odb
 	@test -f $@ || { echo "$@ was not written with final.odb"; exit 1; }

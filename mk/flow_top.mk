@@ -33,6 +33,7 @@ top_inputs_clock     := $(TOP_LIB) flow/larawago_sf/clock.tcl
 top_inputs_groute    := $(TOP_LIB)
 top_inputs_routed    := $(TOP_LIB)
 top_inputs_filled    := $(TOP_LIB)
+top_inputs_eco       := $(TOP_LIB)
 top_inputs_final     := $(TOP_LIB)
 
 define top_signature
@@ -56,7 +57,8 @@ $(eval $(call top_signature,clock,stitched))
 $(eval $(call top_signature,groute,clock))
 $(eval $(call top_signature,routed,groute))
 $(eval $(call top_signature,filled,routed))
-$(eval $(call top_signature,final,filled))
+$(eval $(call top_signature,eco,filled))
+$(eval $(call top_signature,final,eco))
 
 .PHONY: top-force
 top-force:
@@ -122,7 +124,8 @@ $(eval $(call top_stage,clock,$$(TOP_OUT)/stitched.odb,clock))
 $(eval $(call top_stage,groute,$$(TOP_OUT)/clock.odb,groute))
 $(eval $(call top_stage,routed,$$(TOP_OUT)/groute.odb,route))
 $(eval $(call top_stage,filled,$$(TOP_OUT)/routed.odb,filled))
-$(eval $(call top_stage,final,$$(TOP_OUT)/filled.odb,final))
+$(eval $(call top_stage,eco,$$(TOP_OUT)/filled.odb,eco))
+$(eval $(call top_stage,final,$$(TOP_OUT)/eco.odb,final))
 
 # ------------------------------------------------------------------ GDS
 # The bank's own GDS gives the eight bank cells their layout. The kit has

@@ -117,6 +117,12 @@ set flow(hold_margin)      10
 set flow(setup_margin)     5
 set flow(route_iterations) 64
 
+# Hold at the global route ended 1 ps short at FF (run top-28). Hold under
+# 5 ps after extraction is repaired on the routed layout, and paths under
+# 5 ps of setup get faster threshold flavors in place.
+set flow(eco_hold_margin)  5
+set flow(eco_setup_margin) 5
+
 # The global router of this OpenROAD blocks its highest layer over a macro
 # whose obstruction reaches the layer below, so with M7 as the highest layer
 # no signal could cross a bank. A one-net test over one bank showed it, and

@@ -295,6 +295,141 @@ proc stage_filled {} {
 }
 
 # ---------------------------------------------------------------------------
+# Hold repair on the extracted layout
+# ---------------------------------------------------------------------------
+
+# One read for all corners left FF hold a few ps away from sign-off's, so
+# each loaded corner reads the file for itself.
+proc eco_read_spef {file} {
+    global flow
+    if {[llength $flow(loaded_corners)] > 1} {
+        foreach corner $flow(loaded_corners) {
+            read_spef -corner [string tolower $corner] $file
+        }
+    } else {
+        read_spef $file
+    }
+}
+
+proc eco_worst_hold {} {
+    set worst 1.0
+    foreach corner $::flow(loaded_corners) {
+        set slack [sta::worst_slack_scene [sta::find_scene [string tolower $corner]] min]
+        set worst [expr {min($worst, $slack)}]
+    }
+    return [expr {$worst * 1e12}]
+}
+
+# Signal nets and their pins, so that the nets that the repair changed can be
+# found afterwards
+proc eco_net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        set names {}
+        foreach iterm [$net getITerms] {
+            lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+proc eco_masters {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+proc stage_eco {} {
+    global flow
+    set ::clock_tree_built 1
+    flow_load filled
+    kit_dont_use
+    eco_read_spef [flow_path filled.spef]
+    flow_report_corners eco_extracted $flow(loaded_corners)
+
+    set worst [eco_worst_hold]
+    puts [format "eco: worst hold %.1f ps, repair below %s ps" $worst $flow(eco_hold_margin)]
+    if {$worst >= $flow(eco_hold_margin)} {
+        flow_save eco
+        file copy -force [flow_path filled.spef] [flow_path eco.spef]
+        return
+    }
+
+    set block [ord::get_db_block]
+    set nets_before    [eco_net_pins]
+    set masters_before [eco_masters]
+    remove_fillers
+    global_route -start_incremental {*}[groute_options]
+    repair_timing -hold -hold_margin $flow(eco_hold_margin)
+
+    # Only new and resized cells may move in legalization.
+    set masters_after [eco_masters]
+    set changed {}
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters_before $name]
+                || [dict get $masters_before $name] ne [dict get $masters_after $name]} {
+            lappend changed $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    # Nets whose pins changed, and every net of a changed cell, lose their
+    # detailed wires and are routed again.
+    set nets_after [eco_net_pins]
+    set touched [dict create]
+    dict for {name pins} $nets_after {
+        if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+            dict set touched $name 1
+        }
+    }
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                dict set touched [$net getName] 1
+            }
+        }
+    }
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: [llength $changed] new or resized cells, [dict size $touched] nets routed again"
+    global_route -end_incremental {*}[groute_options] \
+        -congestion_report_file [flow_path reports/eco_congestion.rpt]
+
+    set markers [flow_path reports/eco_markers.rpt]
+    set_routing_layers -signal $flow(min_layer)-$flow(max_layer) \
+        -clock $flow(clock_layer)-$flow(max_layer)
+    detailed_route -droute_end_iter $flow(route_iterations) -output_drc $markers -verbose 1
+    flow_report_markers $markers
+
+    filler_placement $::kit(fill)
+    global_connect
+    check_placement -verbose
+    flow_check_supply
+    flow_save eco
+
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file [kit_rcx_rules]
+    write_spef [flow_path eco.spef]
+}
+
+# ---------------------------------------------------------------------------
 # Threshold-voltage ECO and final views
 # ---------------------------------------------------------------------------
 
@@ -347,17 +482,8 @@ proc eco_vt_swap {margin_ps} {
 proc stage_final {} {
     global flow
     set ::clock_tree_built 1
-    flow_load filled
-
-    # One read for all corners left FF hold a few ps away from sign-off's, so
-    # each loaded corner reads the file for itself.
-    if {[llength $flow(loaded_corners)] > 1} {
-        foreach corner $flow(loaded_corners) {
-            read_spef -corner [string tolower $corner] [flow_path filled.spef]
-        }
-    } else {
-        read_spef [flow_path filled.spef]
-    }
+    flow_load eco
+    eco_read_spef [flow_path eco.spef]
     if {[info exists flow(eco_setup_margin)]} {
         eco_vt_swap $flow(eco_setup_margin)
     }
@@ -365,7 +491,7 @@ proc stage_final {} {
     scan_trace $flow(scan_chains) $flow(scan_in) $flow(scan_out) [flow_path reports/final_chains.rpt]
     write_def [flow_path final.def]
     write_verilog [flow_path final.v]
-    file copy -force [flow_path filled.spef] [flow_path final.spef]
+    file copy -force [flow_path eco.spef] [flow_path final.spef]
     flow_save final
 
     clock_report clk $flow(loaded_corners) [flow_path reports/final_clock.rpt]
@@ -400,7 +526,7 @@ source flow/$flow(block)/setup.tcl
 
 # From the clock tree on, a block may load more corners than it placed with.
 set flow(loaded_corners) $flow(corners)
-if {$flow(stage) in {clock groute route filled final} && [info exists flow(clock_corners)]} {
+if {$flow(stage) in {clock groute route filled eco final} && [info exists flow(clock_corners)]} {
     set flow(loaded_corners) $flow(clock_corners)
 }
 

@@ -89,6 +89,10 @@ set flow(slew_margin)   20
 # 5 ps.
 set flow(eco_setup_margin) 5
 
+# Hold under the final stage's 6 ps after extraction is repaired on the
+# routed layout, with buffers that are routed in place.
+set flow(eco_hold_margin) 8
+
 # ---------------------------------------------------------------------------
 # Routing and fill
 # ---------------------------------------------------------------------------
