@@ -573,3 +573,75 @@ Power at SS              26.7 mW           27.1 mW
   5 ps margin.
 - The top's clock stage still takes the bank's mean register arrival as
   185 ps, against the 183.0 ps measured here.
+
+10. Run bank-11
+===============
+
+Bank-11 is the first bank built by ``make`` alone, from synthesis, at
+ce1b5b4 (``make bank-gds bank-views NUM_CORES=4`` into a build folder of its
+own). Every stage ran in one call of 45 minutes, and detailed routing ended
+clean in seven passes (6,858, 1,014, 609, 19, 2, 2 and 0 markers). The final
+stage swapped 9 cells one threshold flavor faster. ``signoff run
+signoff/lsf_bank.toml`` on a checkout at c937b03 whose build folder held
+bank-11 gave SIGNOFF PASS. That run was not recorded in ``runs/signoff.csv``,
+because the top of this session (run top-28) still uses the bank-10 views and
+layout.
+
+The table below compares the two sign-off runs.
+
+=======================  ================  ================
+Figure                   bank-10           bank-11
+=======================  ================  ================
+Setup, func, SS          +18.0 ps          +21.4 ps
+Setup, func, TT / FF     +156.2 / +218.6   +182.4 / +219.3
+                         ps                ps
+Setup, shift, SS         +4.57 ns          +4.60 ns
+Hold, SS / TT / FF       +34.4 / +20.3 /   +32.5 / +23.5 /
+                         +11.0 ps          +12.4 ps
+Mean register arrival    183.0 ps (SS)     185.6 ps (SS)
+Clock skew (sign-off)    41.3 ps           50.3 ps
+Placed cells             27,490            27,555
+Utilization              55.2%             55.3%
+Static IR drop           2.19 mV (0.35%)   3.23 mV (0.51%)
+Power at SS              27.1 mW           27.3 mW
+Mutants killed           not read          90% (control 85%)
+=======================  ================  ================
+
+10.1 Hold repair on the extracted layout
+----------------------------------------
+
+The flow gained a stage ``eco`` between fill and final. It reads the filled
+database with its extraction at each corner and, where hold is under the
+block's margin (8 ps in the bank), inserts hold buffers with every other cell
+locked, strips the wires of the nets whose pins changed, routes them again,
+and fills and extracts anew. With the bank's FF hold at 12.4 ps the stage
+changes nothing. It was tried on a copy of bank-11 with the margin raised to
+14 ps.
+
+================================  ==============  ==============
+Figure                            Before          After
+================================  ==============  ==============
+Hold, FF (flow, extracted)        +12.4 ps        +14.3 ps
+Hold buffers                      none            5
+Nets routed again                 none            10
+Router markers                    0               0 (3 passes)
+Stage time (4 threads)            none            about 20 min
+================================  ==============  ==============
+
+The same trial at 20 ps inserted 672 buffers, and the incremental global
+route stopped with overflow (GRT-0116), so the stage fails rather than route
+on a crowded guide. Detailed routing reran its passes over the whole bank
+(about 6 minutes a pass at 12 GB), so an ECO costs about as much as the first
+route's later passes.
+
+10.2 Failed or not checked
+--------------------------
+
+- Bank-11 was built before the eco stage existed. The next ``make`` runs eco
+  and final on it again, which should change nothing at an FF hold of
+  12.4 ps, but that has not been run.
+- The static IR drop rose from 0.35% to 0.51% of the supply, still under the
+  bank's share of 0.6%. The cause was not looked into.
+- The sign-off skew rose from 41.3 to 50.3 ps (limit 80 ps). The flow's own
+  clock report of bank-11 read 78.9 ps at SS over its own set of clock pins.
+  The two measures have not been reconciled.

@@ -52,9 +52,10 @@ bank-10,lsf_bank,signed off,0.018,0.000,0.011,0,0,4000.2,27490,signals on M2 to 
 top-22,larawago_sf,placed,0.007,0.000,,768,,,43698,make top-place at 8285b7f with the first bank-10 views (M6 open); overflow after 2 iterations
 top-23,larawago_sf,clock,-0.161,-0.493,0.008,,,7922.9,50146,clock trees per channel half on the top-22 placement (bank-10 views); the only failing path was rst_n to the reset synchronizer (constraint fault); groute started by hand and stopped for top-24
 top-24,larawago_sf,groute,-0.984,-441.357,,0,,,50149,make top-route at 0654a26; clock stage setup +0.002 ns hold +0.008 ns; global route 0 overflow after 19 iterations; GRT parasitics -984 ps (M7 estimate at placement); repair stopped on GRT-0228 in the incremental route
-top-25,larawago_sf,clock,-0.136,-7.781,-0.043,,,,53659,make top-groute at 2949b71 with the M5 estimate; placed -0.062 ns with 44864 cells; clock stage insertion 384.9 to 669.1 ps at SS (banks' mean 626.5 ps against 543.5 in top-24, two H nets buffered by the clock-net repair); stopped during its global route
+top-25,larawago_sf,clock,-0.136,-7.781,-0.043,,,,53659,make top-groute at 2949b71 with the M5 estimate; placed -0.062 ns with 44864 cells; clock stage insertion 384.9 to 669.1 ps at SS (banks' mean 626.5 ps against 543.5 in top-24; two H nets buffered by the clock-net repair); stopped during its global route
 top-26,larawago_sf,clock,-0.120,-11.359,-0.049,,,,53505,make top-groute at 367cd23: top-25 with the clock-net repair limited to 300 um; no wire buffered; insertion 391.9 to 680.0 ps at SS and banks' mean arrival 635.8 ps (limit reverted in 96bcd4a); global route stopped after 100 minutes without a result (top-24: zero overflow in 24 minutes)
 top-27,larawago_sf,groute,-0.534,-111.363,-0.072,0,,8150.3,51470,by hand from the top-24 clock database (flow of fc68c8b); resistance-aware global route 0 overflow in 35 min and -54 ps; repair to -21 ps setup and +10 ps hold; the incremental routes after legalization ran without the option and left -534 ps (stage fixed); route stage stopped
 top-27b,larawago_sf,groute,-0.016,-0.283,0.007,0,,8150.3,51470,by hand: the repaired database of top-27 routed globally afresh with -resistance_aware (84 min with other runs beside it); clock insertion 348.4 to 622.7 ps at SS; detailed route started
 top-28,larawago_sf,groute,-0.017,-0.098,-0.001,0,,,51448,by hand: the mended global route stage of 925a3aa on the top-24 clock database; zero overflow in 37 min; repair to -18.6 ps then -17 ps after legalization; 216 hold buffers; clock insertion 360.0 to 641.0 ps at SS
-top-27b,larawago_sf,route (stopped),,,,0,4900,,51470,by hand: detailed route of the top-27b global route; 26281 router markers after iteration 0 and 4900 after iteration 1 (29 min each at 8 threads); stopped at the session end in iteration 2, no routed database saved
+top-27b,larawago_sf,route (stopped),,,,0,4900,,51470,by hand: detailed route of the top-27b global route; 26281 router markers after iteration 0 and 4900 after iteration 1 (29 min each at 8 threads); stopped at the session end in iteration 2; no routed database saved
+bank-11,lsf_bank,signoff,0.021,0.000,0.012,0,0,4019.6,27555,make bank-gds bank-views at ce1b5b4 from synthesis at NUM_CORES=4 in 45 min; SIGNOFF PASS not recorded (the top still uses bank-10); IR 0.51%; sign-off skew 50.3 ps
