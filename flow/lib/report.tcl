@@ -2,14 +2,15 @@
 # report.tcl : stage summaries, paths, congestion and pictures
 # =============================================================================
 
-# Standard cells by kind and Vt, macros apart
+# Standard cells by kind and Vt, with macros, taps and fill apart
 proc flow_cell_counts {} {
-    set counts [dict create cells 0 macros 0 taps 0 flops 0 gates 0 L 0 R 0 SL 0 area 0.0]
+    set counts [dict create cells 0 macros 0 taps 0 fill 0 flops 0 gates 0 L 0 R 0 SL 0 area 0.0]
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
         set name [$master getName]
         if {[$master isBlock]} { dict incr counts macros; continue }
         if {[$master getType] eq "CORE_WELLTAP"} { dict incr counts taps; continue }
+        if {[$master getType] eq "CORE_SPACER"} { dict incr counts fill; continue }
         if {![string match CORE* [$master getType]]} continue
         dict incr counts cells
         dict set counts area [expr {[dict get $counts area] + \
@@ -29,6 +30,7 @@ proc flow_utilization {} {
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {![$master isBlock] && ![string match CORE* [$master getType]]} continue
+        if {[$master getType] eq "CORE_SPACER"} continue
         set used [expr {$used + [place_microns [$master getWidth]] * [place_microns [$master getHeight]]}]
     }
     return [list $core_area $used [expr {$used / $core_area}]]
@@ -45,7 +47,7 @@ proc flow_report_summary {stage} {
     lappend lines [format "%-22s %.2f x %.2f um" core [place_microns [$core dx]] [place_microns [$core dy]]]
     lappend lines [format "%-22s %.1f %%" utilization [expr {100 * $utilization}]]
     lappend lines [format "%-22s %.1f um2" cell_area [dict get $counts area]]
-    foreach key {cells flops gates taps macros} {
+    foreach key {cells flops gates taps fill macros} {
         lappend lines [format "%-22s %d" $key [dict get $counts $key]]
     }
     set cells [expr {max(1, [dict get $counts cells])}]
