@@ -8,7 +8,11 @@ proc map_to_cells {out flop_lib liberty_args dont_use_args} {
     global flow
 
     # No adder map, so ABC sees the Kogge-Stone carry logic instead of FAx1 chains.
-    synth -flatten -top $flow(design) -noabc \
+    # Read-address registers stay out of the inferred memories' read ports.
+    # Merged into them, they came back from memory mapping as unnamed copies,
+    # 56 at the top, and sign-off's register match against the RTL then
+    # failed on every register that they feed (run top-28).
+    synth -flatten -top $flow(design) -noabc -nordff \
         -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
     chformal -remove
     delete t:\$print
