@@ -18,6 +18,13 @@ dict with geometry {}
 # gates whose registers spanned up to 280 um gave 190 ps of clock slew, so
 # the copies also span at most 40 um.
 clock_split_gates 20 ICGx5_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL 40
+
+# The enable trees were built by name before placement, so after the split a
+# leaf of the test enable reached gate copies across the die, and sign-off
+# read up to 8.3 ns of slew at their SE pins (run top-28). Both trees are
+# built again by place, as in the bank.
+scan_place_tree scan_test_enable BUFx4_ASAP7_75t_L 8
+scan_place_tree [[scan_port_net $flow(scan_enable)] getName] BUFx4_ASAP7_75t_L 24
 detailed_placement
 global_connect
 
