@@ -140,7 +140,7 @@ $(TOP_OUT)/final.def: $(TOP_OUT)/final.odb
 
 $(TOP_OUT)/final.gds: $(TOP_OUT)/final.def $(BUILD)/lsf_bank/final.gds flow/lib/stream.py
 	$(if $(PYTHON_EXE),$(PYTHON_EXE),python3) flow/lib/stream.py --tech $(TOP_KIT)/KLayout/asap7.lyt \
-	    --def $< --top larawago_sf --lef $(TOP_LEFS) --gds $(TOP_GDS) --allow-empty 'fakeram.*' \
+	    --def $< --top larawago_sf --lef $(TOP_LEFS) --gds $(TOP_GDS) --allow-empty 'fakeram.*' --blocks lsf_bank \
 	    --out $@.part > $(TOP_OUT)/logs/gds.log 2>&1 || { tail -20 $(TOP_OUT)/logs/gds.log; exit 1; }
 	@grep "^stream:" $(TOP_OUT)/logs/gds.log
 	mv $@.part $@

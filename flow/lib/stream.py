@@ -15,6 +15,7 @@ parser.add_argument("--top", required=True)
 parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first")
 parser.add_argument("--gds", nargs="+", required=True)
 parser.add_argument("--allow-empty", default="", help="cells that may stay without layout")
+parser.add_argument("--blocks", nargs="*", default=[], help="hardened blocks placed in the DEF")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -47,6 +48,50 @@ for cell in layout.each_cell():
 
 for gds in args.gds:
     layout.read(gds)
+
+# ---------------------------------------------------------------------------
+# Hardened blocks
+# ---------------------------------------------------------------------------
+
+# The DEF reader leaves a flipped block at the DEF point itself, so the east
+# banks (FN) of the top were drawn over the west banks. Each block instance is
+# placed again so that its oriented outline starts at the DEF point.
+ORIENTATIONS = {"N": db.DTrans.R0, "S": db.DTrans.R180, "W": db.DTrans.R90, "E": db.DTrans.R270,
+                "FN": db.DTrans.M90, "FS": db.DTrans.M0, "FW": db.DTrans.M45, "FE": db.DTrans.M135}
+
+if args.blocks:
+    units = None
+    placements = {}
+    component = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")
+    with open(args.def_file) as text:
+        for line in text:
+            if units is None and line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            match = component.match(line)
+            if match and match.group(2) in args.blocks:
+                name, master, x, y, orientation = match.groups()
+                placements[name.replace("\\", "")] = (master, float(x) / units, float(y) / units, orientation)
+
+    placed = 0
+    for instance in top.each_inst():
+        if instance.cell.name not in args.blocks:
+            continue
+        match = None
+        corners = [instance.dcplx_trans.disp, instance.dbbox().p1]
+        for master, x, y, orientation in placements.values():
+            if master == instance.cell.name and any(abs(point.x - x) < 1e-3 and abs(point.y - y) < 1e-3
+                                                    for point in corners):
+                match = (x, y, orientation)
+        if match is None:
+            sys.exit(f"stream: block instance of {instance.cell.name} at {instance.dcplx_trans.disp} not in the DEF")
+        x, y, orientation = match
+        rotation = db.DTrans(ORIENTATIONS[orientation], 0, 0)
+        outline = rotation * instance.cell.dbbox()
+        instance.dcplx_trans = db.DCplxTrans(db.DTrans(ORIENTATIONS[orientation], x - outline.left, y - outline.bottom))
+        placed += 1
+    if placed != len(placements):
+        sys.exit(f"stream: {placed} block instances placed, the DEF has {len(placements)}")
+    print(f"stream: {placed} block instances placed from the DEF")
 
 merged = db.Layout()
 merged.dbu = layout.dbu
