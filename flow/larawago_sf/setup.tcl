@@ -26,8 +26,10 @@ set flow(gate_min)   8
 # Bank abstract
 # ---------------------------------------------------------------------------
 
+# The views sit in the run's own folder, so that a second build folder
+# carries its own bank.
 set flow(bank)       lsf_bank
-set flow(bank_views) build/larawago_sf/bank
+set flow(bank_views) [expr {[info exists ::env(FLOW_OUT)] ? "$::env(FLOW_OUT)/bank" : "build/larawago_sf/bank"}]
 
 # ---------------------------------------------------------------------------
 # Floorplan
@@ -107,6 +109,22 @@ set flow(repair_tns)   100
 # global route had not reached zero overflow after 40 iterations.
 set flow(signal_rc_layer) M7
 set flow(groute_options)  {-resistance_aware}
+
+# Wire resistance (kohm/um) and capacitance (fF/um) of M4 to M7 as the
+# extraction of the routed top read them (run top-28), as medians over nets
+# that run at least 50 um and mostly on one layer. The kit's figures come
+# from small blocks. On the top, extraction read up to 1.47 times the kit's
+# resistance and 1.33 times its capacitance (M6), since the long link nets
+# run in dense bundles. With the kit's figures the global route of top-28
+# read -17 ps at SS and its extraction -204 ps. With these capacitances
+# alone, the same global route reads -74 ps and a TNS of -17.5 ns, against
+# -22.6 ns extracted.
+set flow(layer_rc) {
+    M4  0.0248  0.199
+    M5  0.0223  0.193
+    M6  0.0175  0.235
+    M7  0.0146  0.180
+}
 
 # ---------------------------------------------------------------------------
 # Clock tree, repair and routing
@@ -195,6 +213,16 @@ proc top_read_bank {corners} {
         }
     } else {
         read_liberty $flow(bank_views)/$flow(bank)_$corners.lib
+    }
+}
+
+if {[info commands kit_rc] ne "" && [info commands kit_rc_stock] eq ""} {
+    rename kit_rc kit_rc_stock
+    proc kit_rc {} {
+        kit_rc_stock
+        foreach {layer resistance capacitance} $::flow(layer_rc) {
+            set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+        }
     }
 }
 
