@@ -645,3 +645,29 @@ route's later passes.
 - The sign-off skew rose from 41.3 to 50.3 ps (limit 80 ps). The flow's own
   clock report of bank-11 read 78.9 ps at SS over its own set of clock pins.
   The two measures have not been reconciled.
+
+11. Run bank-12
+===============
+
+Bank-12 is the bank built by ``make bank-gds bank-views NUM_CORES=4`` at
+0c4f68d, with read-address registers kept out of the inferred memories'
+read ports (``synth -nordff``), the eco stage and fill counted apart. It
+has 22,059 synthesized cells and 4,846 registers (bank-11: 22,379 and
+4,851). Detailed routing ended clean in five passes (7,290, 985, 515, 1 and
+0 markers). The eco stage found FF hold at 11.7 ps and changed nothing, and
+the final stage swapped 25 cells on 13 endpoints under 5 ps. ``signoff run
+signoff/lsf_bank.toml`` on a checkout at 2c46c9b gave SIGNOFF FAIL on one
+check, electrical.
+
+.. code-block:: text
+
+   fail slew/func/SS: 7 pins over; worst _31610_/A2 0.3226 ns (at most 0.32)
+   fail slew/func/FF: 40 pins over; worst _31610_/A2 0.3648 ns (at most 0.32)
+
+Every other check passed: setup SS +14.3 ps, TT +160.5 ps, FF +220.5 ps,
+shift SS +4.58 ns, hold SS +33.8, TT +20.3, FF +11.7 ps, mean arrival
+185.3 ps at SS, skew 42.4 ps, IR drop 0.39% (2.46 mV), 27.2 mW, 27,219
+placed cells at 55.1%, no DRC marker. The slew misses are a few picoseconds
+over the limit at SS and 45 ps at FF. The net behind ``_31610_/A2`` was not
+looked into, and neither was why the FF slew is the larger. Bank-10 stays
+the signed-off bank, and its views are the ones the top used.

@@ -59,3 +59,9 @@ top-27b,larawago_sf,groute,-0.016,-0.283,0.007,0,,8150.3,51470,by hand: the repa
 top-28,larawago_sf,groute,-0.017,-0.098,-0.001,0,,,51448,by hand: the mended global route stage of 925a3aa on the top-24 clock database; zero overflow in 37 min; repair to -18.6 ps then -17 ps after legalization; 216 hold buffers; clock insertion 360.0 to 641.0 ps at SS
 top-27b,larawago_sf,route (stopped),,,,0,4900,,51470,by hand: detailed route of the top-27b global route; 26281 router markers after iteration 0 and 4900 after iteration 1 (29 min each at 8 threads); stopped at the session end in iteration 2; no routed database saved
 bank-11,lsf_bank,signoff,0.021,0.000,0.012,0,0,4019.6,27555,make bank-gds bank-views at ce1b5b4 from synthesis at NUM_CORES=4 in 45 min; SIGNOFF PASS not recorded (the top still uses bank-10); IR 0.51%; sign-off skew 50.3 ps
+top-28,larawago_sf,routed,,,,0,0,,51448,by hand from the top-28 global route (flow of c937b03); detailed route 85 min at 8 threads in 44 passes; 24863 markers after the first pass
+top-28,larawago_sf,filled,-0.204,-22.622,-0.027,0,0,,51448,fill and extraction; extracted setup 187 ps worse than the global route's estimate (long M6 and M7 nets up to 1.8 times the kit's capacitance)
+top-28,larawago_sf,eco (failed),,,,,,,51777,329 hold buffers to +5 ps; detailed route of the ECO stopped in its third pass with DRT-1231; nothing saved
+top-28,larawago_sf,final,-0.096,-1.597,-0.027,0,0,8147.2,51448,final on the filled database; 1164 threshold swaps; GDS; the first GDS drew the east banks over the west ones (stream fixed in 9c19225)
+top-28,larawago_sf,signoff,-0.096,-1.534,-0.027,0,45963,8147.2,51448,SIGNOFF FAIL recorded: rtl; ir (VDD 3.90% VSS 4.55%); drc (V6 grid vias); slack; clocks (port skew 77.8 ps); electrical (SE slew); LVS clean with the fixed GDS
+bank-12,lsf_bank,signoff,0.014,0.000,0.012,0,0,,27219,make bank-gds bank-views at 0c4f68d (synth -nordff); SIGNOFF FAIL on electrical only (7 pins at SS up to 0.3226 ns against 0.32; 40 at FF); not recorded

@@ -9,38 +9,38 @@ bank, `lsf_bank`, each with eight 256x64 way macros and one 256x32
 replacement macro (72 macros). It is built in the ASAP7 kit for 1.06 GHz
 (0.943 ns).
 
-![larawago_sf placed](runs/larawago_sf_placed.png) ![lsf_bank routed](runs/lsf_bank_routed.png)
+![larawago_sf routed](runs/larawago_sf_routed.png) ![lsf_bank routed](runs/lsf_bank_routed.png)
 
 The design has completed its first milestone: the full-size RTL, bench and
 protocol models, and both levels placed within the timing target. In the
-second milestone the bank has been routed, taken through GDS and views, and
-signed off: `signoff run signoff/lsf_bank.toml` gives SIGNOFF PASS (run
-bank-10, flow of commit 5df57ea). The bank's signals now stay on M2 to M5,
-so that the top can cross the banks on M6 and M7. The block as a whole is not
-signed off, and the top is not yet detail-routed. Its global route reaches
-zero overflow (runs top-24 and top-27), since the banks stand at the die's
-west and east edges and M6 is open over them. The router had first put the
-trunk and long link nets on thin layers, for -984 ps on its parasitics
-(top-24). Routed with resistance weighting, the same database gave -54 ps,
-and the stage's repair reached -21 ps with hold met (top-27) before an
-incremental route without the weighting undid it. The mended stage (top-28)
-ends at -17 ps setup and -1 ps hold, and top-27's repaired database routed
-afresh (top-27b) at -16 ps and +7 ps. Its detailed route fell from 26,281
-router markers to 4,900 in two iterations and was stopped at the end of the
-session.
-The RTL is frozen (see below).
+second milestone both levels have been routed and streamed to GDS, and
+`signoff` has run in full on each. The bank is signed off:
+`signoff run signoff/lsf_bank.toml` gives SIGNOFF PASS on run bank-10 (flow
+of 5df57ea) and on bank-11, the first bank built by `make` alone (flow of
+ce1b5b4). The block is not signed off. The top (run top-28) was
+detail-routed without a router marker, filled, extracted and streamed, and
+its recorded sign-off run gives SIGNOFF FAIL on rtl, ir, drc, slack, clocks
+and electrical. Its extraction read long M6 and M7 nets at up to 1.8 times
+the kit's estimate, so setup fell from -17 ps at global route to -204 ps
+and a threshold ECO brought it back to -96 ps. The flow now carries changes
+aimed at three of the six misses, none yet through a top run: the layer RC
+from this extraction (slack), the enable trees built again after the gate
+split (electrical) and read-address registers kept out of memory ports
+(rtl). The GDS stream, which had drawn the flipped banks over their
+neighbours, is fixed, and LVS passes. The RTL is frozen (see below).
 
 ## Targets and results
 
 Figures come from the runs named in the last column. Bench, mutation and
-coverage figures are from the bank's sign-off run bank-10, on the RTL of
-commit 2e5af51 (unchanged since), which has four response credits a bank at
-the top. Run bank-10 ran the bank flow of commit 5df57ea by hand from the
-stitched database of run bank-08, so `make` will build the bank again from
-synthesis, which has not been run with this flow. Placement figures are at SS
-with ideal clocks, scan flops, clock gates, 5% OCV and 28 ps of setup
-uncertainty. Bank routing and sign-off figures are from the extracted layout
-of the run named. The top has not been routed.
+coverage figures are from the sign-off runs, on the RTL of commit 2e5af51
+(unchanged since). Run bank-10 ran the bank flow of commit 5df57ea by hand
+from the stitched database of run bank-08. Runs bank-11 and bank-12 are
+`make` builds from synthesis. Top run top-28 took the global route of its
+flow by hand through detailed routing, fill, extraction, the final stage
+and GDS, on a clock database that `make top-route` built at 0654a26 with the
+bank-10 views. Placement figures are at SS with ideal clocks, scan flops,
+clock gates, 5% OCV and 28 ps of setup uncertainty. Routing and sign-off
+figures are from the extracted layout of the run named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -59,18 +59,25 @@ of the run named. The top has not been routed.
 | Bank IR drop at virus power | 0.6% (bank share) | 0.35% (2.19 mV) | bank-10 sign-off |
 | Bank power at SS, virus | stated | 27.1 mW | bank-10 sign-off |
 | Bank routing and DRC | clean | 0 router markers, 0 DRC violations, LVS clean, no signal on M6 | bank-10 sign-off |
-| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, recorded in runs/signoff.csv | bank-10 |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, recorded in runs/signoff.csv (bank-10); SIGNOFF PASS on bank-11, built by `make`; bank-12 (`make` with the current synthesis) fails electrical on 7 pins at SS, up to 0.3226 ns against 0.32 | bank-10, bank-11 (ce1b5b4), bank-12 (0c4f68d) |
 | Top cells | plan: estimate 18,000, ceiling 36,000; sign-off: 1.5 times 36,000 synthesized | 40,567 synthesized, 43,698 placed, 50,149 after clock and hold repair (over the plan's ceiling) | top-22 (`make top-place` at 8285b7f), top-24 (`make top-route` at 0654a26) |
 | Top die | about 306 x 600 um, 12 um channels | 286.308 x 606.960 um, spine 11.988 um, channels 10.80 and 11.88 um | top-22 onwards (banks at the west and east die edges, floorplan of 8285b7f) |
 | Top placed setup WNS | at least -0.047 ns | +0.007 ns with the M7 estimate (top-22) | `make top-place` at 8285b7f |
-| SLVT share | at most 25% | bank 5.8%, top 14.5% | bank-10 final (flow of 5df57ea), top-24 clock stage (`make top-route` at 0654a26) |
+| SLVT share | at most 25% | bank 8.4%, top 15.7%, block 9.8% | `make check-clock-figures` on top-28 with bank-10 |
 | Top global route | no overflow | 0 after 19 rip-up iterations with resistance weighting (35 min) | top-27 (by hand from the top-24 clock database, flow of fc68c8b); runs/larawago_sf_congestion.rst |
-| Top timing after global route | met | on the global route's parasitics at SS: -984 ps stock (top-24), -54 ps with resistance weighting; after repair -17 ps setup (TNS -0.098 ns) and -1 ps hold at FF (top-28), -16 ps and +7 ps (top-27b); nearly met | top-24; top-27, top-27b and top-28 by hand on top-24's clock database (flow of 925a3aa for top-28) |
-| Top clock tree at SS | 595 ps from the top pin, skew 100 ps | on the global route's parasitics after repair: 360.0 to 641.0 ps over register and bank pins (top-28), 348.4 to 622.7 ps (top-27b), over the cap; clock stage 447.5 to 584.1 ps (top-24, placement estimate); flat block skew not yet measured | top-24, top-27b, top-28 |
-| Top IR drop at 1.25 times virus power | 2.25% (top share) | VDD 3.02%, VSS 3.86% on an earlier 310 um placed grid with the banks alone (estimate, not met) | `make check-ir-scaled` machinery on the placed top, recorded at 53efda5 |
+| Top timing after global route | met | on the global route's parasitics at SS: -984 ps stock (top-24), -54 ps with resistance weighting; after repair -17 ps setup (TNS -0.098 ns) and -1 ps hold at FF (top-28) | top-24; top-27 and top-28 by hand on top-24's clock database (flow of 925a3aa for top-28) |
+| Top routed setup, func | met | SS -95.5 ps on 66 endpoints (TNS -1.53 ns), TT +9.7 ps, FF +50.4 ps; extraction before the threshold ECO -204 ps | top-28 sign-off (recorded) |
+| Top routed setup, shift | met | SS +6.85 ns | top-28 sign-off |
+| Top routed hold | met | SS -4.5 ps, TT -16.4 ps, FF -26.9 ps on 129 endpoints (the eco stage's reroute stopped with DRT-1231) | top-28 sign-off |
+| Top routing, DRC and LVS | clean | 0 router markers; LVS clean; 45,963 V6.S.1-2-3 markers in the grid's M6 to M7 vias (354 of 1,769 windows drawn) | top-28 sign-off |
+| Flat timing, whole block | met | func SS -215.1 ps at a scan input inside bank 5; func FF hold -26.9 ps; shift FF hold -28.6 ps | top-28 with bank-10, `make check-flat-timing` |
+| Block power at SS, virus | stated | 241.6 mW, of which 216.9 mW the SRAMs | top-28 sign-off |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: rtl, ir, drc, slack, clocks, electrical; 23 checks passed; recorded in runs/signoff.csv | top-28 |
+| Top clock tree | 595 ps from the top pin, skew 100 ps | flat, extracted: top registers up to 713.5 ps at SS, banks' registers 632 to 695 ps; block skew 143.9 ps SS, 139.1 TT, 136.6 FF (not met); sign-off port skew 77.8 ps against 47.15 | top-28, `make check-clock-figures` and sign-off |
+| Top IR drop at 1.25 times virus power | 2.25% (top share) | VDD 3.75%, VSS 2.76% (not met); sign-off at virus power VDD 3.90%, VSS 4.55% against 1.8% | top-28, `make check-ir-scaled` and sign-off |
 | Virus switching power | at least 1.3 times the workload's | 2.444 | `make check-virus-ratio`, placed bank at 6d74558 |
 | Control outputs after reset | never unknown | known on all 400 cycles at both levels | `make check-reset-x` at e7be086 |
-| Scan shift, whole block | every chain flushes | bank final netlist 4 of 4 chains (bank-10); top final netlist not yet run | `make bank-scan-sim`; `make top-scan-sim` with development netlists |
+| Scan shift, whole block | every chain flushes | 4 of 4 bank chains (bank-10), and every chain of the block on the top-28 final netlist with bank-10 | `make bank-scan-sim`; `make top-scan-sim` on top-28 |
 
 ## RTL freeze
 
@@ -87,14 +94,15 @@ or failing test that calls for it in its commit message.
 Closed:
 - the specification, interface and review table (doc/)
 - two Murphi models that pass with every fix and fail without each one
-- the complete RTL of both levels, lint clean
+- the complete RTL of both levels, lint clean, frozen
 - the self-checking bench, with SRAM faults injected by each model's own
   bank and way, so that they reach netlists too
 - the bank: scan chains and their shift simulation, clock tree, routing on
   M2 to M5 with no router marker, GDS, views with M6 open to the top, and
-  SIGNOFF PASS (run bank-10)
-- the top's floorplan and global route: banks at the die edges, spine
-  registers at their bank pins, and zero overflow (review R24 and R25)
+  SIGNOFF PASS (runs bank-10 and bank-11)
+- the top's floorplan, global route with zero overflow, detailed route with
+  no router marker, fill, extraction, GDS and LVS (run top-28), and the scan
+  shift of the whole block on its final netlist
 - the project's own checks, each failing its bad case: reset X
   propagation, the virus ratio, the scan shift of the bank and of the whole
   block, flat timing, the clock and floorplan figures, the IR report at 1.25
@@ -105,24 +113,27 @@ Closed:
   target check
 
 Open misses, each listed in `signoff/pending` with its figure:
-- the top's detailed route, GDS, power, IR drop, flat timing and full
-  sign-off run: the global route of top-27b and top-28 ends 16 to 17 ps
-  short of setup, and the detailed route of top-27b was stopped after two
-  iterations at 4,900 router markers
-- the top's clock: on the global route's parasitics the top's registers
-  reach 623 to 641 ps at SS, over the 595 ps cap; the flat block skew of a
-  routed top has not been measured, and the trunk has no double-width rule
-  (review R26)
-- the top's grid, whose estimated drop was over its share on an earlier die
-- the project's flat timing, flat clock figures and top IR report, which
-  need the top's final database
+- the top's sign-off (run top-28): setup -95.5 ps and hold -26.9 ps at FF,
+  port skew 77.8 ps, SE slew up to 8.27 ns, static drop VDD 3.90% and VSS
+  4.55% against 1.8%, V6 spacing in the grid's vias, and 1,408 registers
+  not matched to the RTL
+- the block's clock: top registers up to 713.5 ps from the top pin at SS
+  (cap 595 ps) and a block skew of 137 to 144 ps (limit 100 ps); the trunk
+  has no double-width rule (review R26)
+- flat timing of the whole block and the top's IR report at 1.25 times the
+  virus power
+- the bank built by the current flow (bank-12) misses the slew limit at 7
+  pins; bank-10, built by the earlier flow, is the signed-off bank
+- the eco stage's reroute on the top stopped with DRT-1231
+- `make signoff` has not been run through: every top stage after global
+  routing ran by hand
 
 Known limits that fail no check, in `doc/known_limits.rst`: the top's cell
 count above the plan's ceiling of 36,000 (sign-off's own size bar of 1.5
 times that figure is met), seven surviving mutants in the top's draw, the
 victim orders that the reference model cannot predict, the unbounded wait
 of a parked lookup, snoop-heavy acceptance, and the moment at which a BIST
-start is judged. RTL freeze waits for the top's routing.
+start is judged.
 
 ## Tools
 
@@ -166,5 +177,5 @@ Main targets: `make lint`, `make bench`, `make model`, `make bank-timing`,
 `make check-virus-ratio`, `make check-flat-timing`, `make check-clock-figures`,
 `make check-ir-scaled`, `make top-synth`, `make top-place`, `make top-check`,
 `make top-final`, `make top-gds`, `make top-scan-sim`, `make signoff`,
-`make ci`. `make signoff` has not yet been run through, since the top is
-not routed.
+`make ci`. `make signoff` has not yet been run through, since the top's
+stages after global routing have only run by hand.
