@@ -248,8 +248,11 @@ been through a top run to the end.
 Run t29 started ``make top-groute`` with the calibrated RC and the bank-11
 views in a build folder of its own. It placed at -40 ps (top-22: +7 ps with
 the kit's figures) and ended its clock stage at -67 ps with insertion 375.1
-to 659.2 ps at SS. Its global route was still in its rip-up iterations at
-the end of the session (section 8).
+to 659.2 ps at SS and 51,628 cells. Its global route had not reached zero
+overflow after 47 of its 50 rip-up iterations in 2 hours 35 minutes, the
+later iterations taking over 15 minutes each, and it was stopped (top-24:
+zero overflow after 19 iterations in 24 minutes). The router did not print
+the overflow of each iteration, so how far it was from zero is not known.
 
 8. Failed or not checked
 ========================
@@ -273,5 +276,6 @@ the end of the session (section 8).
   ``make`` with the synthesis fix (bank-12) fails sign-off on slew, so the
   next top run has no signed-off bank built by the current flow yet
   (runs/lsf_bank_route.rst, section 11).
-- Run t29's global route had not reached zero overflow after 44 of its 50
-  rip-up iterations when this record was written.
+- Run t29's global route was stopped without a result (section 7). Whether
+  the calibrated RC, the bank-11 views or the new placement caused the
+  slow convergence has not been found.
