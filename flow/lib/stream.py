@@ -55,9 +55,10 @@ for gds in args.gds:
 
 # The DEF reader leaves a flipped block at the DEF point itself, so the east
 # banks (FN) of the top were drawn over the west banks. Each block instance is
-# placed again so that its oriented outline starts at the DEF point.
-ORIENTATIONS = {"N": db.DTrans.R0, "S": db.DTrans.R180, "W": db.DTrans.R90, "E": db.DTrans.R270,
-                "FN": db.DTrans.M90, "FS": db.DTrans.M0, "FW": db.DTrans.M45, "FE": db.DTrans.M135}
+# placed again so that its oriented outline starts at the DEF point. Only the
+# orientations that a row of blocks can take are known here, and any other
+# stops the stream.
+ORIENTATIONS = {"N": db.DTrans.R0, "S": db.DTrans.R180, "FN": db.DTrans.M90, "FS": db.DTrans.M0}
 
 if args.blocks:
     units = None
@@ -85,6 +86,8 @@ if args.blocks:
         if match is None:
             sys.exit(f"stream: block instance of {instance.cell.name} at {instance.dcplx_trans.disp} not in the DEF")
         x, y, orientation = match
+        if orientation not in ORIENTATIONS:
+            sys.exit(f"stream: block {instance.cell.name} at {x} {y} has orientation {orientation}")
         rotation = db.DTrans(ORIENTATIONS[orientation], 0, 0)
         outline = rotation * instance.cell.dbbox()
         instance.dcplx_trans = db.DCplxTrans(db.DTrans(ORIENTATIONS[orientation], x - outline.left, y - outline.bottom))
