@@ -111,14 +111,16 @@ set flow(signal_rc_layer) M7
 set flow(groute_options)  {-resistance_aware}
 
 # Wire resistance (kohm/um) and capacitance (fF/um) of M4 to M7 as the
-# extraction of the routed top read them (run top-28), as medians over nets
-# that run at least 50 um and mostly on one layer. The kit's figures come
-# from small blocks. On the top, extraction read up to 1.47 times the kit's
-# resistance and 1.33 times its capacitance (M6), since the long link nets
-# run in dense bundles. With the kit's figures the global route of top-28
-# read -17 ps at SS and its extraction -204 ps. With these capacitances
-# alone, the same global route reads -74 ps and a TNS of -17.5 ns, against
-# -22.6 ns extracted.
+# extraction of the routed top read them (run top-28). Resistance and the
+# M6 and M7 capacitance are medians over nets that run at least 50 um and
+# mostly on one layer, and the M4 and M5 capacitance a least-squares fit over
+# all nets of that length. The kit's figures come from small blocks. On the
+# top, extraction read up to 1.47 times the kit's resistance and 1.33 times
+# its capacitance (M6), since the long link nets run in dense bundles. With
+# the kit's figures the global route of top-28 read -17 ps at SS and its
+# extraction -204 ps. With these figures the same global route reads
+# -216 ps (TNS -39.2 ns) and FF hold -27.6 ps, against -22.6 ns and
+# -26.9 ps extracted.
 set flow(layer_rc) {
     M4  0.0248  0.199
     M5  0.0223  0.193
