@@ -37,8 +37,9 @@ coverage figures are from the sign-off runs, on the RTL of commit 2e5af51
 from the stitched database of run bank-08. Runs bank-11 and bank-12 are
 `make` builds from synthesis. Top run top-28 took the global route of its
 flow by hand through detailed routing, fill, extraction, the final stage
-and GDS, on a clock database that `make top-route` built at 0654a26 with the
-bank-10 views. Placement figures are at SS with ideal clocks, scan flops,
+and GDS (stage commands of c937b03, GDS streamed again at 9c19225), on a
+clock database that `make top-route` built at 0654a26 with the bank-10
+views. Its recorded sign-off ran with the configuration of 2c46c9b. Placement figures are at SS with ideal clocks, scan flops,
 clock gates, 5% OCV and 28 ps of setup uncertainty. Routing and sign-off
 figures are from the extracted layout of the run named.
 
@@ -60,11 +61,11 @@ figures are from the extracted layout of the run named.
 | Bank power at SS, virus | stated | 27.1 mW | bank-10 sign-off |
 | Bank routing and DRC | clean | 0 router markers, 0 DRC violations, LVS clean, no signal on M6 | bank-10 sign-off |
 | Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, recorded in runs/signoff.csv (bank-10); SIGNOFF PASS on bank-11, built by `make`; bank-12 (`make` with the current synthesis) fails electrical on 7 pins at SS, up to 0.3226 ns against 0.32 | bank-10, bank-11 (ce1b5b4), bank-12 (0c4f68d) |
-| Top cells | plan: estimate 18,000, ceiling 36,000; sign-off: 1.5 times 36,000 synthesized | 40,567 synthesized, 43,698 placed, 50,149 after clock and hold repair (over the plan's ceiling) | top-22 (`make top-place` at 8285b7f), top-24 (`make top-route` at 0654a26) |
+| Top cells | plan: estimate 18,000, ceiling 36,000; sign-off: 1.5 times 36,000 synthesized | 40,567 synthesized, 43,698 placed, 50,149 after clock and hold repair, 51,448 routed (over the plan's ceiling); block 271,368 with eight banks | top-22 (`make top-place` at 8285b7f), top-24 (`make top-route` at 0654a26), top-28 sign-off and `make check-clock-figures` |
 | Top die | about 306 x 600 um, 12 um channels | 286.308 x 606.960 um, spine 11.988 um, channels 10.80 and 11.88 um | top-22 onwards (banks at the west and east die edges, floorplan of 8285b7f) |
 | Top placed setup WNS | at least -0.047 ns | +0.007 ns with the M7 estimate (top-22) | `make top-place` at 8285b7f |
 | SLVT share | at most 25% | bank 8.4%, top 15.7%, block 9.8% | `make check-clock-figures` on top-28 with bank-10 |
-| Top global route | no overflow | 0 after 19 rip-up iterations with resistance weighting (35 min) | top-27 (by hand from the top-24 clock database, flow of fc68c8b); runs/larawago_sf_congestion.rst |
+| Top global route | no overflow | 0 after 19 rip-up iterations with resistance weighting (35 min, top-27) and in 37 min (top-28); with the calibrated layer RC (t29) not reached after 47 of 50 iterations, stopped | top-27 and top-28 by hand from the top-24 clock database (flow of fc68c8b and 925a3aa); t29 `make top-groute` at d88bca5 |
 | Top timing after global route | met | on the global route's parasitics at SS: -984 ps stock (top-24), -54 ps with resistance weighting; after repair -17 ps setup (TNS -0.098 ns) and -1 ps hold at FF (top-28) | top-24; top-27 and top-28 by hand on top-24's clock database (flow of 925a3aa for top-28) |
 | Top routed setup, func | met | SS -95.5 ps on 66 endpoints (TNS -1.53 ns), TT +9.7 ps, FF +50.4 ps; extraction before the threshold ECO -204 ps | top-28 sign-off (recorded) |
 | Top routed setup, shift | met | SS +6.85 ns | top-28 sign-off |
