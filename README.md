@@ -155,10 +155,9 @@ the bank flow through placement with its failure checks, `signoff run --early`
 on the placed bank and on the synthesized top, and the floorplan and scan
 target check with its bad case. It ends with a line `N passed, N failed`.
 `.ci/run` installs what it uses and calls it. From a clean clone at commit
-77548c9 it passed all five steps in 14 minutes on 8 threads, with the top's
-mutation check at 26 of 30 and 17 of 20. Later commits change only
-documents, run records and the picture script `flow/lib/gds_picture.py`,
-which CI does not use.
+133dabc it passed all five steps in 14 minutes on 8 threads, with the top's
+mutation check at 26 of 30 and 17 of 20. Later commits change only the
+README.
 
 ## Layout
 
