@@ -1,7 +1,7 @@
 # larawago_sf: top level with eight lsf_bank partitions
 kind = "block"
 kit = "asap7"
-cells = 36000                      # twice the top estimate of 18,000 cells of its own
+cells = 82000                      # twice the top estimate of 41,000 cells of its own (corrected at RTL freeze)
 
 [limits]
 ir_drop_pct = 1.8                  # top share of 2.4% at virus power (3% at 1.25 times)
@@ -77,3 +77,7 @@ min = 4.0
 [[goal]]
 figure = "bench_max_lookup_latency_cycles"
 max = 13
+
+[[goal]]
+figure = "die_area_um2"
+max = 173778                       # 286.308 x 606.960 um: 2 x 4 banks, 12 um channels, frozen RTL

@@ -21,3 +21,13 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 10.0                   # 100 MHz scan shift
 uncertainty_ns = [0.008, 0.028]
+
+[[goal]]
+figure = "die_area_um2"
+max = 18813                        # 137.16 um square: core 135.0 um at 52% utilization, frozen RTL
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 0.999                        # square partition
+max = 1.001
