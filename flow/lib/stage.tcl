@@ -218,6 +218,7 @@ proc stage_groute {} {
     puts "groute: overflow 0"
     estimate_parasitics -global_routing
     flow_report_corners groute_routed $flow(loaded_corners)
+    if {[info exists flow(groute_script)]} { source $flow(groute_script) }
 
     # The resizer reroutes the nets that it changes. Only the legalization
     # runs between the incremental route's marks, since repair inside them
@@ -343,6 +344,30 @@ proc eco_masters {} {
     return $masters
 }
 
+proc eco_slew_misses {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+# Nets of every instance within the given distance of a pin, whose wires are
+# taken up so that the router may route that pin afresh
+proc eco_nets_near {pin distance} {
+    set block [ord::get_db_block]
+    set inst  [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} { return {} }
+    set box [$inst getBBox]
+    set nets {}
+    foreach other [$block getInsts] {
+        set near [$other getBBox]
+        if {[$near xMax] < [$box xMin] - $distance || [$near xMin] > [$box xMax] + $distance
+                || [$near yMax] < [$box yMin] - $distance || [$near yMin] > [$box yMax] + $distance} continue
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { lappend nets $net }
+        }
+    }
+    return [lsort -unique $nets]
+}
+
 proc stage_eco {} {
     global flow
     set ::clock_tree_built 1
@@ -352,8 +377,10 @@ proc stage_eco {} {
     flow_report_corners eco_extracted $flow(loaded_corners)
 
     set worst [eco_worst_hold]
+    set slews [eco_slew_misses]
     puts [format "eco: worst hold %.1f ps, repair below %s ps" $worst $flow(eco_hold_margin)]
-    if {$worst >= $flow(eco_hold_margin)} {
+    puts "eco: $slews slew and capacitance misses"
+    if {$worst >= $flow(eco_hold_margin) && !$slews} {
         flow_save eco
         file copy -force [flow_path filled.spef] [flow_path eco.spef]
         return
@@ -364,9 +391,21 @@ proc stage_eco {} {
     set masters_before [eco_masters]
     remove_fillers
     global_route -start_incremental {*}[groute_options]
-    repair_timing -hold -hold_margin $flow(eco_hold_margin)
 
-    # Only new and resized cells may move in legalization.
+    # The global route's estimate put a way select net of 98 loads at a slew
+    # under the limit that extraction read over it (run bank-12), so slew is
+    # repaired again on the extracted parasitics of the unchanged nets.
+    if {$slews} {
+        repair_design -slew_margin $flow(eco_slew_margin) -cap_margin $flow(eco_slew_margin)
+        puts "eco: [eco_slew_misses] slew and capacitance misses after repair"
+    }
+    if {$worst < $flow(eco_hold_margin)} {
+        repair_timing -hold -hold_margin $flow(eco_hold_margin)
+    }
+
+    # Only new and resized cells may move in legalization. They keep one
+    # site free on each side, since a hold buffer that abutted a scan flop
+    # left its SI pin without an access point (DRT-1231, run top-28).
     set masters_after [eco_masters]
     set changed {}
     set locked {}
@@ -379,6 +418,9 @@ proc stage_eco {} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
+    }
+    foreach inst $changed {
+        dpl::set_padding_inst $inst 1 1
     }
     detailed_placement
     foreach inst $locked {
@@ -412,10 +454,26 @@ proc stage_eco {} {
     global_route -end_incremental {*}[groute_options] \
         -congestion_report_file [flow_path reports/eco_congestion.rpt]
 
+    # A pin that the router finds without an access point stops it
+    # (DRT-1231). The wires of every net within 2 um of that pin are taken up
+    # and the route is run again, up to three times.
     set markers [flow_path reports/eco_markers.rpt]
     set_routing_layers -signal $flow(min_layer)-$flow(max_layer) \
         -clock $flow(clock_layer)-$flow(max_layer)
-    detailed_route -droute_end_iter $flow(route_iterations) -output_drc $markers -verbose 1
+    for {set attempt 1} {1} {incr attempt} {
+        set route [list detailed_route -droute_end_iter $flow(route_iterations) -output_drc $markers -verbose 1]
+        set failed [catch {tee -variable log $route} message]
+        if {!$failed} break
+        if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $log -> pin]} {
+            flow_fail "eco route: $message"
+        }
+        set pin [string map {\\ {}} $pin]
+        set nets [eco_nets_near $pin [place_dbu 2.0]]
+        foreach net $nets {
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        puts "eco: route attempt $attempt stopped at $pin, [llength $nets] nets near it routed again"
+    }
     flow_report_markers $markers
 
     filler_placement $::kit(fill)

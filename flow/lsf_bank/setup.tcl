@@ -81,8 +81,13 @@ set flow(setup_margin)  10
 # The placement estimate put a way select net of 129 loads at 0.13 ns of
 # slew, and sign-off measured 0.39 ns after routing (run bank-07). A fanout
 # limit of 32 cured most of it but cost 7 ps of setup (bank-08), so slew is
-# repaired again on the global route's parasitics, 20% under the limit.
-set flow(slew_margin)   20
+# repaired again on the global route's parasitics. At 20% under the limit,
+# the way select of 98 loads behind place1731 still read 0.3226 ns at SS and
+# 0.3648 ns at FF after extraction (run bank-12), 26% over its global route
+# estimate, so the margin is 35%, and the eco stage repairs what extraction
+# still finds over the limit.
+set flow(slew_margin)     35
+set flow(eco_slew_margin) 10
 
 # Run bank-09 ended 1.4 ps short of setup at SS after extraction, so the
 # final stage swaps the threshold flavor of the cells on every path under
