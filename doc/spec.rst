@@ -569,16 +569,52 @@ The ``clk`` pin sits at the southwest corner, where the chip's clock spine
 arrives, with ``scan_clk`` beside it and the clock mux (``lsf_clock_mux``)
 next to both. From the mux a trunk runs along the south channel to the foot
 of the spine and up the spine to its middle, where a balanced H splits it to
-the four rows. Each tap feeds the clock pins of the two facing banks of its
-row. The top's flops are balanced to the banks' mean register arrival.
+the four rows. At each row the H arm ends in two buffers side by side. The
+tap drives the clock pins of the row's two banks and nothing else, and the
+group buffer drives the roots of the top's register groups nearest the row.
 
 The top's own registers and clock gates form one tree for each half of a
 horizontal channel and one for the spine beside each bank row, fourteen in
-all. Each tree's root stands at the centre of its sinks and hangs on the H
-level, one buffer ahead of the bank pins, and delay buffers at the roots of
-early trees bring each tree's mean register arrival to within 12 ps of the
-banks'. The tree builder clusters the clock gates eight at a time within
-40 um.
+all. Each tree's root stands at the centre of its sinks. The group buffer of
+row r drives the spine tree of row r and the two halves of the channel below
+the row, and that of row 3 also the two halves of the north channel. Delay
+buffers at the roots of early trees bring each tree's mean register arrival
+to within 12 ps of the banks' mean register arrival. The clock stage
+balances on the placement estimate, and the global route stage balances
+again on its own parasitics, where a late tree also loses delay buffers. The
+tree builder clusters the clock gates eight at a time within 40 um.
+
+The trunk's nets, from the mux to the taps, are routed under the
+non-default rule ``clk_trunk`` on M6 and M7. M6 and M7 take only the widths
+of their width tables (0.032, 0.16, 0.288, 0.416 and 0.544 um), so the rule
+uses 0.16 um, the first width above the minimum, with 0.064 um spacing. The
+group buffers' nets keep the default rule, so that the estimates before
+extraction treat the banks and the groups alike up to the taps. The stage
+length and buffer follow from the table below, at SS. The wire figures are
+the routed top's default-width figures (run top-28) scaled by width for
+resistance, with an assumed 0.25 fF/um for the wider wire. The buffer
+figures are the Liberty tables of ``BUFx16f_ASAP7_75t_SL``.
+
+===========================================  ===================  ==========
+Quantity                                     Derivation           Value
+===========================================  ===================  ==========
+M7 resistance, 0.16 um                       14.6 x 0.032 / 0.16  2.9 ohm/um
+M7 capacitance, 0.16 um (assumed)                                 0.25 fF/um
+stage length, one bank pitch                                      149 um
+wire resistance and capacitance              149 um               435 ohm, 37 fF
+load of two buffer inputs                    2 x 2.34 fF          4.7 fF
+buffer delay at 42 fF and 20 ps input slew   Liberty, SS          31 ps
+wire delay                                   0.5 x 435 x 37       10 ps
+                                             + 435 x 4.7
+stage delay                                                       41 ps
+same stage at the default width (top-28)     measured             60 to 69 ps
+===========================================  ===================  ==========
+
+The trunk from the mux to a tap has five such stages, so the bank pins are
+reached at about 57 + 13 + 5 x 41 = 275 ps at SS, where 57 ps is the clock
+pin to the mux output and 13 ps the south channel's longer first wire.
+Run top-28 reached them at 439 to 501 ps on the default width, with the
+group roots hung on the H buffers.
 
 The insertion delay is shared out as shown in the table below.
 
@@ -594,10 +630,10 @@ The trunk budget rests on the shortest balanced trunk. Row 3 is the farthest
 row. On the placed die of section 6.3 its lowest point is
 10.80 + 3 x 149.04 = 458 um up the spine, whose centre line is
 137.16 + 6.0 = 143 um east of the corner, so the trunk is at least
-143 + 458 = 601 um. Double-width M7 with LVT buffers costs about 34 ps per
-100 um at SS, which gives 204 ps, and the clock mux adds about 45 ps, for
-about 249 ps against the budget of 300 ps. A bank clock pin at mid-height of
-its edge adds 68.6 um (23 ps), which the budget still covers.
+143 + 458 = 601 um. The balanced H makes every path from the mux to a tap
+143 + 3 x 149 + 75 = 665 um long. The bank's own tree measured 183 ps mean
+insertion at SS (run bank-10), so the bank registers are reached at about
+275 + 183 = 458 ps.
 
 Skew is at most 80 ps inside a bank and 100 ps across the block.
 

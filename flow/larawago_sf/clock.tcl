@@ -148,11 +148,12 @@ dict for {group sinks} $group_sinks {
         $group [llength $sinks] [llength [dict get $group_registers $group]] $root $x $y]
 }
 
-# The roots of channels 0 and 1 and of the spine beside rows 0 and 1 hang on
-# the lower half of the H, those of channels 3 and 4 and of rows 2 and 3 on
-# the upper half, and channel 2 on the H's middle. They stand one buffer
-# earlier than the bank pins, and the delay loop below makes up any early
-# group.
+# Each tap drives the two bank pins of its row and nothing else. A group
+# buffer stands beside it on the same H arm and drives the roots of the
+# groups nearest the row: its spine group and the channel below it, and for
+# row 3 the north channel too. In run top-28 the H buffers also drove the
+# group roots across the channels, and those arms took 53 to 69 ps of wire
+# with 190 to 225 ps of slew at SS, against 29 ps on an arm without them.
 proc group_roots_of {roots names} {
     set pins {}
     foreach name $names {
@@ -161,19 +162,22 @@ proc group_roots_of {roots names} {
     return $pins
 }
 
-set taps {}
+set taps [dict create]
 for {set row 0} {$row < 4} {incr row} {
+    set groups [list spine$row channel${row}_west channel${row}_east]
+    if {$row == 3} { lappend groups channel4_west channel4_east }
+    set pins [group_roots_of $group_roots $groups]
+    if {[llength $pins]} {
+        dict lappend taps [expr {$row / 2}] [trunk_buffer clk_groups$row $spine_x [lindex $row_y $row] $pins]
+    }
     set pins [list u_bank[expr {2 * $row}]/clk u_bank[expr {2 * $row + 1}]/clk]
-    lappend taps [trunk_buffer clk_tap$row $spine_x [lindex $row_y $row] $pins]
+    dict lappend taps [expr {$row / 2}] [trunk_buffer clk_tap$row $spine_x [lindex $row_y $row] $pins]
 }
 
 # Balanced H from the spine's middle, each half one bank pitch from it
-set low  [trunk_buffer clk_h_low  $spine_x [lindex $channel_y 0] [concat [lrange $taps 0 1] \
-    [group_roots_of $group_roots {channel0_west channel0_east channel1_west channel1_east spine0 spine1}]]]
-set high [trunk_buffer clk_h_high $spine_x [lindex $channel_y 2] [concat [lrange $taps 2 3] \
-    [group_roots_of $group_roots {channel3_west channel3_east channel4_west channel4_east spine2 spine3}]]]
-set load [trunk_buffer clk_middle $spine_x $middle_y [concat [list $low $high] \
-    [group_roots_of $group_roots {channel2_west channel2_east}]]]
+set low  [trunk_buffer clk_h_low  $spine_x [lindex $channel_y 0] [dict get $taps 0]]
+set high [trunk_buffer clk_h_high $spine_x [lindex $channel_y 2] [dict get $taps 1]]
+set load [trunk_buffer clk_middle $spine_x $middle_y [list $low $high]]
 
 # Up the spine from the south channel, which runs west to the mux
 foreach {name y} [list clk_spine1 [lindex $channel_y 0] clk_spine0 $south_y] {
@@ -194,6 +198,28 @@ $mux setLocation [[$pin getBBox] xMin] [place_dbu $south_y]
 $mux setPlacementStatus PLACED
 detailed_placement
 global_connect
+
+# ---------------------------------------------------------------------------
+# Trunk wires
+# ---------------------------------------------------------------------------
+
+# The trunk's nets are routed wide and spaced. M6 and M7 take only widths
+# from their width tables, and 0.16 um is the first above the minimum, for a
+# fifth of the resistance a micron. The router weighs resistance by the
+# rule's width, so these nets keep to M6 and M7. The estimates before
+# extraction take the default width, which the banks and the groups share up
+# to the taps. The group buffers' nets keep the default rule, so that their
+# estimates stay comparable with the banks' when the groups are balanced.
+create_ndr -name clk_trunk -width {M6 0.16 M7 0.16} -spacing {M6 0.064 M7 0.064}
+set trunk_nets [list core_clk]
+foreach inst [$block getInsts] {
+    if {![regexp {^clk_(spine|middle|h_low|h_high|tap)[0-9]*$} [$inst getName]]} continue
+    lappend trunk_nets [[[$inst findITerm Y] getNet] getName]
+}
+foreach name $trunk_nets {
+    assign_ndr -ndr clk_trunk -net $name
+}
+puts "clock: [llength $trunk_nets] trunk nets under the rule clk_trunk"
 
 # ---------------------------------------------------------------------------
 # Tree of the top's own registers
@@ -225,58 +251,8 @@ estimate_parasitics -placement
 # Balance to the banks
 # ---------------------------------------------------------------------------
 
-# The top's registers are balanced to the banks' mean register arrival at
-# SS, which is the arrival at a bank clock pin plus the bank's own mean
-# insertion (185 ps at SS, as sign-off measured the routed bank of run
-# bank-06). Every cell and net has the same 5% derate, so the midpoint of
-# early and late arrival at a pin is its late arrival over 1.05.
-set ::trunk(bank_insertion_ps) 185.0
-
-proc bank_register_arrival {} {
-    set total 0.0
-    foreach row {0 1 2 3 4 5 6 7} {
-        set pin [get_pins u_bank$row/clk]
-        set total [expr {$total + [get_property $pin arrival_max_rise] / 1.05}]
-    }
-    return [expr {$total / 8 + $::trunk(bank_insertion_ps)}]
-}
-
-# Each group whose mean register arrival is early is delayed at its root
-# until it is within 12 ps of the banks' mean. A late group is reported.
-proc group_arrival {sinks} {
-    set total 0.0
-    set count 0
-    foreach sink $sinks {
-        set pin [get_pins $sink]
-        set arrival [get_property $pin arrival_max_rise]
-        if {$arrival eq "" || $arrival eq "INF"} continue
-        set total [expr {$total + $arrival / 1.05}]
-        incr count
-    }
-    return [expr {$count ? $total / $count : 0.0}]
-}
-
-set delay_cell BUFx4_ASAP7_75t_SL
-set pending [dict keys $group_roots]
-for {set step 0} {$step < 24 && [llength $pending]} {incr step} {
-    set bank [bank_register_arrival]
-    set next {}
-    foreach group $pending {
-        set top [group_arrival [dict get $group_registers $group]]
-        puts [format "clock: step %d, group %s mean arrival %.1f ps, banks %.1f ps" $step $group $top $bank]
-        if {$top > $bank - 12.0} continue
-        set root [$block findInst [dict get $group_roots $group]]
-        set net  [[[$root findITerm A] getNet] getName]
-        set box  [$root getBBox]
-        insert_buffer -buffer_cell $delay_cell -net $net -load_pins [list [$root getName]/A] \
-            -location [list [place_microns [$box xMin]] [place_microns [$box yMin]]] \
-            -buffer_name clk_${group}_delay$step -net_name clk_${group}_delay${step}_out
-        lappend next $group
-    }
-    set pending $next
-    if {[llength $pending]} {
-        detailed_placement
-        estimate_parasitics -placement
-    }
-}
+# The groups are balanced here on the placement estimate, and again by the
+# global route stage on its own parasitics.
+source flow/larawago_sf/balance.tcl
+set pending [balance_groups $group_roots $group_registers 24 {estimate_parasitics -placement}]
 if {[llength $pending]} { flow_fail "groups $pending not balanced to the banks in 24 steps" }

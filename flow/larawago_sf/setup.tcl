@@ -133,6 +133,7 @@ set flow(layer_rc) {
 # ---------------------------------------------------------------------------
 
 set flow(clock_corners)    {SS FF}
+set flow(groute_script)    flow/larawago_sf/groute.tcl
 set flow(hold_margin)      10
 set flow(setup_margin)     5
 set flow(route_iterations) 64
@@ -142,6 +143,7 @@ set flow(route_iterations) 64
 # 5 ps of setup get faster threshold flavors in place.
 set flow(eco_hold_margin)  5
 set flow(eco_setup_margin) 5
+set flow(eco_slew_margin)  10
 
 # The global router of this OpenROAD blocks its highest layer over a macro
 # whose obstruction reaches the layer below, so with M7 as the highest layer
@@ -215,6 +217,26 @@ proc top_read_bank {corners} {
         }
     } else {
         read_liberty $flow(bank_views)/$flow(bank)_$corners.lib
+    }
+}
+
+# Every overflow left after 12 rip-up iterations of run t29's global route
+# (107 edges) lay within 20 um of the spine, most of them over the banks'
+# pin edges, where the top's nets reach the bank pins on M4 to M6 between
+# the banks' obstructions. The router keeps a quarter of each layer in
+# reserve elsewhere, and a tenth in this band.
+if {[info commands flow_layers] ne "" && [info commands flow_layers_common] eq ""} {
+    rename flow_layers flow_layers_common
+    proc flow_layers {} {
+        flow_layers_common
+        set geometry [top_geometry]
+        set margin [place_dbu 8.0]
+        set x0 [expr {[lindex [dict get $geometry bank_x] 0] + [dict get $geometry bank_w] - $margin}]
+        set x1 [expr {[lindex [dict get $geometry bank_x] 1] + $margin}]
+        set region [lmap value [list $x0 0 $x1 [dict get $geometry die_h]] { place_microns $value }]
+        foreach layer {M2 M3 M4 M5 M6 M7} {
+            set_global_routing_region_adjustment $region -layer $layer -adjustment 0.10
+        }
     }
 }
 

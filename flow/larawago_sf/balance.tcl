@@ -1,0 +1,111 @@
+# =============================================================================
+# balance.tcl : top register groups balanced to the banks
+# =============================================================================
+
+# The top's registers are balanced to the banks' mean register arrival at
+# SS, which is the arrival at a bank clock pin plus the bank's own mean
+# insertion (185 ps at SS, as sign-off measured the routed bank of run
+# bank-06). Every cell and net has the same 5% derate, so the midpoint of
+# early and late arrival at a pin is its late arrival over 1.05.
+set ::trunk(bank_insertion_ps) 185.0
+set ::trunk(delay_cell)        BUFx4_ASAP7_75t_SL
+set ::trunk(window_ps)         12.0
+
+proc bank_register_arrival {} {
+    set total 0.0
+    foreach row {0 1 2 3 4 5 6 7} {
+        set pin [get_pins u_bank$row/clk]
+        set total [expr {$total + [get_property $pin arrival_max_rise] / 1.05}]
+    }
+    return [expr {$total / 8 + $::trunk(bank_insertion_ps)}]
+}
+
+proc group_arrival {sinks} {
+    set total 0.0
+    set count 0
+    foreach sink $sinks {
+        set pin [get_pins $sink]
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival eq "INF"} continue
+        set total [expr {$total + $arrival / 1.05}]
+        incr count
+    }
+    return [expr {$count ? $total / $count : 0.0}]
+}
+
+# Register clock pins below a tree's root, through buffers and gates
+proc group_sinks {root} {
+    set sinks {}
+    set nets [list [[$root findITerm Y] getNet]]
+    while {[llength $nets]} {
+        set net  [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[string match ICG* $master]} {
+                lappend nets [[$inst findITerm GCLK] getNet]
+            } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
+            }
+        }
+    }
+    return $sinks
+}
+
+# Each group whose mean register arrival is early gets a delay buffer at its
+# root, and a late group loses its last one, until every group is within the
+# window of the banks' mean. A group that turns from late to early or back
+# is left, since one buffer then spans the window. Arrivals come from the
+# parasitics that the refresh script estimates.
+proc balance_groups {roots registers steps refresh} {
+    set block [ord::get_db_block]
+    set pending [dict keys $roots]
+    set moves [dict create]
+    for {set step 0} {$step < $steps && [llength $pending]} {incr step} {
+        set bank [bank_register_arrival]
+        set next {}
+        foreach group $pending {
+            set top [group_arrival [dict get $registers $group]]
+            puts [format "clock: step %d, group %s mean arrival %.1f ps, banks %.1f ps" $step $group $top $bank]
+            set root [$block findInst [dict get $roots $group]]
+            set driver [[[$root findITerm A] getNet] getFirstOutput]
+            set move [expr {$top > $bank + $::trunk(window_ps) ? "late" : ($top < $bank - $::trunk(window_ps) ? "early" : "")}]
+            if {$move ne "" && [dict exists $moves $group] && [dict get $moves $group] ne $move} {
+                puts "clock: group $group stays $move by less than one delay buffer"
+                continue
+            }
+            dict set moves $group $move
+            if {$move eq "late"} {
+                set delay [$driver getInst]
+                if {![string match clk_${group}_delay* [$delay getName]]} {
+                    puts "clock: group $group is late and has no delay buffer left"
+                    continue
+                }
+                set input [[$delay findITerm A] getNet]
+                set output [[$delay findITerm Y] getNet]
+                [$root findITerm A] disconnect
+                [$root findITerm A] connect $input
+                odb::dbInst_destroy $delay
+                odb::dbNet_destroy $output
+                lappend next $group
+            } elseif {$move eq "early"} {
+                set net [[[$root findITerm A] getNet] getName]
+                set box [$root getBBox]
+                insert_buffer -buffer_cell $::trunk(delay_cell) -net $net -load_pins [list [$root getName]/A] \
+                    -location [list [place_microns [$box xMin]] [place_microns [$box yMin]]] \
+                    -buffer_name clk_${group}_delay -net_name clk_${group}_delay_out
+                lappend next $group
+            }
+        }
+        set pending $next
+        if {[llength $pending]} {
+            detailed_placement
+            eval $refresh
+        }
+    }
+    return $pending
+}
