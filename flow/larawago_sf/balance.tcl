@@ -4,12 +4,12 @@
 
 # The top's registers are balanced to the banks' mean register arrival at
 # SS, which is the arrival at a bank clock pin plus the bank's own mean
-# insertion (185 ps at SS, as sign-off measured the routed bank of run
-# bank-06). Every cell and net has the same 5% derate, so the midpoint of
+# insertion (183 ps at SS, as sign-off measured the routed bank of run
+# bank-10). Every cell and net has the same 5% derate, so the midpoint of
 # early and late arrival at a pin is its late arrival over 1.05.
-set ::trunk(bank_insertion_ps) 185.0
+set ::trunk(bank_insertion_ps) 183.0
 set ::trunk(delay_cell)        BUFx4_ASAP7_75t_SL
-set ::trunk(window_ps)         12.0
+set ::trunk(window_ps)         16.0
 
 proc bank_register_arrival {} {
     set total 0.0
@@ -58,13 +58,16 @@ proc group_sinks {root} {
 
 # Each group whose mean register arrival is early gets a delay buffer at its
 # root, and a late group loses its last one, until every group is within the
-# window of the banks' mean. A group that turns from late to early or back
-# is left, since one buffer then spans the window. Arrivals come from the
-# parasitics that the refresh script estimates.
+# window of the banks' mean. One delay buffer into a group root takes 27 to
+# 31 ps at SS, so the window is 16 ps on each side. A group that turns from
+# late to early or back is left, and a late group without a delay buffer
+# cannot be helped here. Both are returned with the groups still pending,
+# and arrivals come from the parasitics that the refresh script estimates.
 proc balance_groups {roots registers steps refresh} {
     set block [ord::get_db_block]
     set pending [dict keys $roots]
     set moves [dict create]
+    set left {}
     for {set step 0} {$step < $steps && [llength $pending]} {incr step} {
         set bank [bank_register_arrival]
         set next {}
@@ -76,6 +79,7 @@ proc balance_groups {roots registers steps refresh} {
             set move [expr {$top > $bank + $::trunk(window_ps) ? "late" : ($top < $bank - $::trunk(window_ps) ? "early" : "")}]
             if {$move ne "" && [dict exists $moves $group] && [dict get $moves $group] ne $move} {
                 puts "clock: group $group stays $move by less than one delay buffer"
+                lappend left $group
                 continue
             }
             dict set moves $group $move
@@ -83,6 +87,7 @@ proc balance_groups {roots registers steps refresh} {
                 set delay [$driver getInst]
                 if {![string match clk_${group}_delay* [$delay getName]]} {
                     puts "clock: group $group is late and has no delay buffer left"
+                    lappend left $group
                     continue
                 }
                 set input [[$delay findITerm A] getNet]
@@ -107,5 +112,5 @@ proc balance_groups {roots registers steps refresh} {
             eval $refresh
         }
     }
-    return $pending
+    return [concat $pending $left]
 }

@@ -184,6 +184,13 @@ foreach {name y} [list clk_spine1 [lindex $channel_y 0] clk_spine0 $south_y] {
     set load [trunk_buffer $name $spine_x $y [list $load]]
 }
 
+# The mux would drive the south channel's 143 um of wire itself, about
+# 38 fF, which takes its strongest cell 103 ps and 196 ps of slew at SS. A
+# buffer beside it takes that load.
+set pin [lindex [[$block findBTerm clk] getBPins] 0]
+set entry_x [expr {[place_microns [[$pin getBBox] xMin]] + 2.0}]
+set load [trunk_buffer clk_entry $entry_x $south_y [list $load]]
+
 # The mux stands at the clock pins. Synthesis maps it to a small AND-OR
 # cell, which gave 235 ps of slew on the trunk (run top-10), so it takes
 # the two-fold drive in SLVT.
@@ -193,7 +200,6 @@ set master [[ord::get_db] findMaster $strong]
 if {$master eq "NULL"} { flow_fail "no cell $strong for the clock mux" }
 $mux swapMaster $master
 puts "clock: mux [$mux getName] is $strong"
-set pin [lindex [[$block findBTerm clk] getBPins] 0]
 $mux setLocation [[$pin getBBox] xMin] [place_dbu $south_y]
 $mux setPlacementStatus PLACED
 detailed_placement
@@ -205,15 +211,17 @@ global_connect
 
 # The trunk's nets are routed wide and spaced. M6 and M7 take only widths
 # from their width tables, and 0.16 um is the first above the minimum, for a
-# fifth of the resistance a micron. The router weighs resistance by the
-# rule's width, so these nets keep to M6 and M7. The estimates before
-# extraction take the default width, which the banks and the groups share up
-# to the taps. The group buffers' nets keep the default rule, so that their
-# estimates stay comparable with the banks' when the groups are balanced.
-create_ndr -name clk_trunk -width {M6 0.16 M7 0.16} -spacing {M6 0.064 M7 0.064}
+# fifth of the resistance a micron. The deck wants 0.072 um beside a wire
+# that wide, and 0.096 um keeps the neighbours on their tracks. The router
+# weighs resistance by the rule's width, so these nets keep to M6 and M7.
+# The estimates before extraction take the default width, which the banks
+# and the groups share up to the taps. The group buffers' nets keep the
+# default rule, so that their estimates stay comparable with the banks' when
+# the groups are balanced.
+create_ndr -name clk_trunk -width {M6 0.16 M7 0.16} -spacing {M6 0.096 M7 0.096}
 set trunk_nets [list core_clk]
 foreach inst [$block getInsts] {
-    if {![regexp {^clk_(spine|middle|h_low|h_high|tap)[0-9]*$} [$inst getName]]} continue
+    if {![regexp {^clk_(entry|spine|middle|h_low|h_high|tap)[0-9]*$} [$inst getName]]} continue
     lappend trunk_nets [[[$inst findITerm Y] getNet] getName]
 }
 foreach name $trunk_nets {
@@ -230,8 +238,8 @@ puts "clock: [llength $trunk_nets] trunk nets under the rule clk_trunk"
 # as macro pins, which it clusters four at a time over up to 274 um by
 # default, and their arrivals then spread over 470 to 710 ps at SS (run
 # top-21). Clusters of eight gates within 40 um gave 463 to 659 ps at the
-# registers. M5 has about 19 ohm/um against the 51 ohm/um
-# that the platform assumes.
+# registers. M5 has about 22 ohm/um (the block's layer figures) against the
+# 51 ohm/um that the platform assumes.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -clk_nets $group_nets -root_buf BUFx16f_ASAP7_75t_SL \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
@@ -255,4 +263,4 @@ estimate_parasitics -placement
 # global route stage on its own parasitics.
 source flow/larawago_sf/balance.tcl
 set pending [balance_groups $group_roots $group_registers 24 {estimate_parasitics -placement}]
-if {[llength $pending]} { flow_fail "groups $pending not balanced to the banks in 24 steps" }
+if {[llength $pending]} { flow_fail "groups $pending not within the window of the banks" }

@@ -211,11 +211,18 @@ proc stage_groute {} {
     kit_dont_use
 
     # Without -allow_congestion the router stops with an error on overflow.
-    if {[catch {global_route -congestion_iterations 50 -verbose {*}[groute_options] \
-            -congestion_report_file [flow_path reports/groute_congestion.rpt]} message]} {
+    # Under congestion the router drops a net's non-default rule and starts
+    # its iterations again (GRT-0273), and the detailed router then has to
+    # fit the wide wire in guides of one track, so such nets are listed.
+    set route [list global_route -congestion_iterations 50 -verbose {*}[groute_options] \
+        -congestion_report_file [flow_path reports/groute_congestion.rpt]]
+    if {[catch {tee -variable log $route} message]} {
         flow_fail "global route: $message"
     }
     puts "groute: overflow 0"
+    set dropped [regexp -all -inline -line {GRT-0273\].*net: (\S+)} $log]
+    puts "groute: [expr {[llength $dropped] / 2}] nets lost their non-default rule"
+    foreach {line net} $dropped { puts "groute: rule dropped on $net" }
     estimate_parasitics -global_routing
     flow_report_corners groute_routed $flow(loaded_corners)
     if {[info exists flow(groute_script)]} { source $flow(groute_script) }
