@@ -15,7 +15,9 @@ could show (R1 to R12), and the revised protocol was reviewed again in the
 same way (R13 to R18). R19 to R22 are counterexamples that the message model
 of the Larawago-SF specification, section 13, found in the protocol after
 those reviews. R23 to R27 were found later by the placement and routing
-runs, and changed the units and the flow. Each finding and its fix are
+runs, and changed the units and the flow. R28 to R32 come from a review of
+the top's reworked clock trunk against the requirements, before its first
+run. Each finding and its fix are
 listed in the table below.
 
 The last column names the checks that exercise each case. A model switch is
@@ -190,4 +192,29 @@ R27  The bank's core edges sit 24 nm off the M4      high      The ways are mirr
      falls between two M4 tracks. The router can               reads copies of the SRAM LEFs whose M1 to     bank-07), macros.tcl fails on any way
      only drop a via on each pin, whose pad                    M4 obstructions stand back from the pin       pin off an M4 track
      overhangs it, and 109 nets stayed open.                   edge.
+R28  The clock mux drives the south channel's        high      A buffer beside the mux drives the wire;      run t30 (clock stage, trunk stage
+     143 um of wide wire, about 38 fF, itself:                 the specification's trunk table gives each    delays), extracted arrival at the bank
+     103 ps and 196 ps of slew at SS, so the bank              stage's load and slew, 299 ps to the bank     pins (planned)
+     pins come at about 360 ps against the 300 ps              pins
+     budget, and 622 ps at the registers if the
+     wide wire has 0.35 fF/um
+
+R29  A group that comes out late, or that turns      medium    Late and turning groups are returned and      clock stage log of run t30
+     between late and early, is skipped, and the               fail the clock stage; one delay buffer
+     clock stage passes; one BUFx4 delay step                  spans 27 to 31 ps, so the window is 16 ps
+     (27 to 31 ps) is wider than the 24 ps window              on each side
+
+R30  Groups balanced at SS drift late at FF by       medium    None yet. Cell delays at FF are about 0.58    FF arrivals per group in the clock
+     0.42 of their arm's wire delay (22 to 29 ps               of SS while wire delay is the same, so        figures of the next routed top
+     on a channel arm), which adds to FF hold and              arms kept short and under the wide rule       (planned)
+     to port skew at FF                                        would help; the arms keep the default rule
+                                                               so that the estimates stay comparable
+
+R31  Under congestion the global router drops a      medium    The global route stage lists every net        groute log of run t30
+     net's wide rule (GRT-0273) and restarts its               whose rule was dropped
+     iterations; the detailed router must then fit
+     a 0.16 um wire into one track's guide
+
+R32  The rule's 0.064 um spacing is under the        low       Spacing 0.096 um                              router markers of the next routed top
+     deck's 0.072 um beside a 0.16 um wire                                                                   (planned)
 ===  ==============================================  ========  ============================================  ========================================

@@ -584,37 +584,42 @@ balances on the placement estimate, and the global route stage balances
 again on its own parasitics, where a late tree also loses delay buffers. The
 tree builder clusters the clock gates eight at a time within 40 um.
 
-The trunk's nets, from the mux to the taps, are routed under the
-non-default rule ``clk_trunk`` on M6 and M7. M6 and M7 take only the widths
-of their width tables (0.032, 0.16, 0.288, 0.416 and 0.544 um), so the rule
-uses 0.16 um, the first width above the minimum, with 0.064 um spacing. The
-group buffers' nets keep the default rule, so that the estimates before
-extraction treat the banks and the groups alike up to the taps. The stage
-length and buffer follow from the table below, at SS. The wire figures are
-the routed top's default-width figures (run top-28) scaled by width for
-resistance, with an assumed 0.25 fF/um for the wider wire. The buffer
-figures are the Liberty tables of ``BUFx16f_ASAP7_75t_SL``.
+A buffer beside the mux takes the south channel's wire, since the mux cell
+would take about 103 ps and 196 ps of slew driving it at SS. The trunk's
+nets, from that buffer to the taps, are routed under the non-default rule
+``clk_trunk`` on M6 and M7. M6 and M7 take only the widths of their width
+tables (0.032, 0.16, 0.288, 0.416 and 0.544 um), so the rule uses 0.16 um,
+the first width above the minimum. The deck wants 0.072 um of spacing beside
+a wire that wide, and the rule keeps 0.096 um, so that neighbours stay on
+their tracks. The group buffers' nets keep the default rule, so that the
+estimates before extraction treat the banks and the groups alike up to the
+taps.
 
-===========================================  ===================  ==========
-Quantity                                     Derivation           Value
-===========================================  ===================  ==========
-M7 resistance, 0.16 um                       14.6 x 0.032 / 0.16  2.9 ohm/um
-M7 capacitance, 0.16 um (assumed)                                 0.25 fF/um
-stage length, one bank pitch                                      149 um
-wire resistance and capacitance              149 um               435 ohm, 37 fF
-load of two buffer inputs                    2 x 2.34 fF          4.7 fF
-buffer delay at 42 fF and 20 ps input slew   Liberty, SS          31 ps
-wire delay                                   0.5 x 435 x 37       10 ps
-                                             + 435 x 4.7
-stage delay                                                       41 ps
-same stage at the default width (top-28)     measured             60 to 69 ps
-===========================================  ===================  ==========
+The trunk's stage delays at SS are estimated in the table below. Wire
+resistance is the routed top's default-width figure (run top-28) scaled by
+width, 2.9 ohm/um on M7 and 3.5 ohm/um on M6, and the wider wire's
+capacitance is assumed at 0.25 fF/um. Cell delays are read from the Liberty
+tables of ``BUFx16f_ASAP7_75t_SL`` and of the mux cell at each stage's load
+and input slew, and wire delay is the Elmore delay. Each stage spans one bank
+pitch (149 um), the middle drives two such branches, and an H buffer drives
+the tap and the group buffer of two rows 75 um away.
 
-The trunk from the mux to a tap has five such stages, so the bank pins are
-reached at about 57 + 13 + 5 x 41 = 275 ps at SS, where 57 ps is the clock
-pin to the mux output and 13 ps the south channel's longer first wire.
-Run top-28 reached them at 439 to 501 ps on the default width, with the
-group roots hung on the H buffers.
+=================================  ========  ==========  ==========  ========
+Stage                              Load      Cell        Wire        Sum
+=================================  ========  ==========  ==========  ========
+clock pin and mux                  5 fF      35 ps                   35 ps
+entry buffer, south channel        38 fF     31 ps       10 ps       41 ps
+``clk_spine0``                     40 fF     37 ps       9 ps        46 ps
+``clk_spine1``                     40 fF     37 ps       9 ps        46 ps
+``clk_middle``                     79 fF     46 ps       9 ps        55 ps
+``clk_h_low``, ``clk_h_high``      47 fF     43 ps       3 ps        46 ps
+tap to the bank pins               18 fF     30 ps                   30 ps
+top pin to bank pin                                                  299 ps
+=================================  ========  ==========  ==========  ========
+
+Run top-28 reached the bank pins at 439 to 501 ps with default-width wires,
+no entry buffer, and the group roots on the H buffers. Its arms to the taps
+took 29 to 69 ps of wire alone.
 
 The insertion delay is shared out as shown in the table below.
 
@@ -633,7 +638,8 @@ row. On the placed die of section 6.3 its lowest point is
 143 + 458 = 601 um. The balanced H makes every path from the mux to a tap
 143 + 3 x 149 + 75 = 665 um long. The bank's own tree measured 183 ps mean
 insertion at SS (run bank-10), so the bank registers are reached at about
-275 + 183 = 458 ps.
+299 + 183 = 482 ps. At 0.35 fF/um for the wide wire each stage grows by about
+8 ps and the trunk by about 50 ps, which the cap still covers.
 
 Skew is at most 80 ps inside a bank and 100 ps across the block.
 
