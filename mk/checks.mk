@@ -383,18 +383,21 @@ check-clock-figures-bad: $(filter %.log,$(CLOCK_LOGS)) $(CLOCK_CASE) $(CLOCK_PLA
 # =============================================================================
 
 # Each level's drop is solved on its final database with the power of its
-# own sign-off run, the bank fed at its M6 pins and the top at its bumps.
-# The limit of 3% per rail is split as 0.75% in the bank and 2.25% at the
-# top, the shares of 0.6% and 1.8% at the virus power scaled by 1.25.
+# own sign-off run and the kit's resistances, the bank fed at its M6 pins
+# and the top at the bumps of larawago_sf.bumps.toml. The limit of 3% per
+# rail is split as 0.75% in the bank and 2.25% at the top, the shares of
+# 0.6% and 1.8% at the virus power scaled by 1.25.
 IR_DIR       := $(CHECK_DIR)/ir
 IR_RUNS      := $(BUILD)/signoff
 IR_CASE      := tests/cases/check_ir_scaled_bad.tcl
+IR_KIT_RC    := $(FLOW_HOME)/platforms/asap7/setRC.tcl
 IR_LEVELS    := lsf_bank larawago_sf
 
 IR_LEVEL_lsf_bank    := bank
 IR_LEVEL_larawago_sf := top
 IR_LIMIT_lsf_bank    := 0.75
 IR_LIMIT_larawago_sf := 2.25
+IR_FILES_larawago_sf := signoff/larawago_sf.bumps.toml
 
 $(IR_DIR)/%/instances.tsv: check-force
 	@$(call check_copy,$(IR_RUNS)/$*/power/instances.tsv,$@,check-ir-scaled: $(IR_RUNS)/$*/power/instances.tsv is missing and 'signoff run signoff/$*.toml --out $(IR_RUNS)/$*' writes it)
@@ -406,11 +409,13 @@ $(IR_DIR)/%/report.json: check-force
 # counts with the bank run's own power, as in sign-off.
 ir_scaled = CHECK_LEVEL=$(IR_LEVEL_$(1)) CHECK_LIMIT_PCT=$(IR_LIMIT_$(1)) CHECK_ODB=$(CHECK_INPUTS)/$(1).odb \
             CHECK_POWER=$(IR_DIR)/$(1)/instances.tsv CHECK_RUN=$(IR_DIR)/$(1)/report.json CHECK_CONFIG=signoff/$(1).toml \
+            CHECK_KIT_RC=$(IR_KIT_RC) \
             $(if $(filter larawago_sf,$(1)),CHECK_BLOCKS="lsf_bank $(IR_DIR)/lsf_bank/report.json") \
             CHECK_CASE=$(2) CHECK_OUT=$(dir $(3)) TMPDIR=/tmp $(CHECK_ROAD) flow/check/ir_scaled.tcl > $(3) 2>&1
 
 IR_INPUTS := $(foreach level,$(IR_LEVELS),$(CHECK_INPUTS)/$(level).odb $(IR_DIR)/$(level)/instances.tsv \
-                 $(IR_DIR)/$(level)/report.json signoff/$(level).toml) flow/check/ir_scaled.tcl
+                 $(IR_DIR)/$(level)/report.json signoff/$(level).toml $(IR_FILES_$(level))) \
+             $(IR_KIT_RC) flow/check/ir_scaled.tcl
 
 # Every level is solved, even after a failure, and the report holds both.
 check-ir-scaled: check-ir-scaled-bad $(IR_INPUTS)
@@ -425,7 +430,7 @@ check-ir-scaled: check-ir-scaled-bad $(IR_INPUTS)
 # The bad case feeds the bank's VSS from one pin shape, and the check must
 # report the bank's VSS drop over its share.
 check-ir-scaled-bad: $(CHECK_INPUTS)/lsf_bank.odb $(IR_DIR)/lsf_bank/instances.tsv $(IR_DIR)/lsf_bank/report.json \
-                     signoff/lsf_bank.toml flow/check/ir_scaled.tcl $(IR_CASE)
+                     signoff/lsf_bank.toml $(IR_KIT_RC) flow/check/ir_scaled.tcl $(IR_CASE)
 	@mkdir -p $(IR_DIR)/bad
 	@if $(call ir_scaled,lsf_bank,$(IR_CASE),$(IR_DIR)/bad/ir.log); then \
 	    echo "check-ir-scaled-bad: the check passed a bank fed from one VSS pin shape"; exit 1; fi

@@ -6,16 +6,77 @@ set level      $::env(CHECK_LEVEL)
 set scale      1.25
 set supply     0.63
 set limit_pct  $::env(CHECK_LIMIT_PCT)
-set bump_pitch 50.0
 
 proc fail {message} {
     puts "IR-SCALED FAIL $::level: $message"
     exit 1
 }
 
-foreach name {CHECK_ODB CHECK_POWER CHECK_RUN CHECK_CONFIG} {
+foreach name {CHECK_ODB CHECK_POWER CHECK_RUN CHECK_CONFIG CHECK_KIT_RC} {
+    if {![info exists ::env($name)]} { fail "$name is not set" }
     if {![file exists $::env($name)]} { fail "$::env($name) is missing" }
 }
+
+# ---------------------------------------------------------------------------
+# Configuration
+# ---------------------------------------------------------------------------
+
+# [power] lines of the configuration and its includes
+proc power_lines {path} {
+    if {![file exists $path]} { fail "$path is missing" }
+    set in [open $path]
+    set text [read $in]
+    close $in
+    set table ""
+    set lines {}
+    set includes {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s*\[+\s*([\w.]+)\s*\]+\s*(#.*)?$} $line -> table]} continue
+        if {$table eq "" && [regexp {^\s*include\s*=\s*\[(.*)\]\s*$} $line -> names]} {
+            set includes [regexp -all -inline {[^\s",]+} $names]
+        }
+        if {$table eq "power"} { lappend lines [list $path [regsub {\s*#.*$} $line ""]] }
+    }
+    foreach name $includes { lappend lines {*}[power_lines $name] }
+    return $lines
+}
+
+# Feed points are kept per rail as layer, x and y in um. An array of them
+# may span several lines, and every line must hold only whole points.
+set number {[0-9.eE+-]+}
+set point  "\\\[\\s*\"(\\w+)\"\\s*,\\s*($number)\\s*,\\s*($number)\\s*\\\]"
+set adders {}
+set feeds  [dict create]
+set rail   ""
+foreach entry [power_lines $::env(CHECK_CONFIG)] {
+    lassign $entry path line
+    if {$rail eq "" && [regexp {^\s*sources\.(\w+)\s*=\s*(.*)$} $line -> rail line]} {
+        set depth 0
+        dict set feeds $rail {}
+    }
+    if {$rail ne ""} {
+        foreach {match layer x y} [regexp -all -inline $point $line] { dict lappend feeds $rail [list $layer $x $y] }
+        set rest [regsub -all $point $line ""]
+        if {![regexp {^[\s\[\],]*$} $rest]} { fail "unparsed line in $path: $line" }
+        incr depth [expr {[regexp -all {\[} $rest] - [regexp -all {\]} $rest]}]
+        if {$depth <= 0} { set rail "" }
+        continue
+    }
+    if {[regexp {^\s*macro_mw\s*=\s*\{([^\}]*)\}} $line -> table]} {
+        foreach item [split $table ,] {
+            if {![regexp "^\\s*(\\w+)\\s*=\\s*($number)\\s*$" $item -> master milliwatts]} {
+                fail "unparsed macro_mw entry in $path: $item"
+            }
+            lappend adders $master $milliwatts
+        }
+    } elseif {[regexp {^\s*macro_mw\.} $line]} {
+        if {![regexp "^\\s*macro_mw\\.(\\w+)\\s*=\\s*($number)\\s*$" $line -> master milliwatts]} {
+            fail "unparsed line in $path: $line"
+        }
+        lappend adders $master $milliwatts
+    }
+}
+if {$rail ne ""} { fail "sources.$rail is not closed in $::env(CHECK_CONFIG) or its includes" }
 
 # ---------------------------------------------------------------------------
 # Virus power of each instance
@@ -44,20 +105,9 @@ while {[gets $in line] >= 0} {
 close $in
 set liberty_mw [expr {1e3 * [tcl::mathop::+ {*}[dict values $watts]]}]
 
-set in [open $::env(CHECK_CONFIG)]
-set config [read $in]
-close $in
-set adders {}
-if {[regexp -line {^\s*macro_mw\s*=\s*\{([^\}]*)\}} $config -> table]} {
-    foreach entry [split $table ,] {
-        if {![regexp {^\s*(\w+)\s*=\s*([0-9.eE+-]+)\s*$} $entry -> master milliwatts]} {
-            fail "unparsed macro_mw entry in $::env(CHECK_CONFIG): $entry"
-        }
-        lappend adders $master $milliwatts
-    }
-}
 if {[info exists ::env(CHECK_BLOCKS)]} {
     foreach {master report} $::env(CHECK_BLOCKS) {
+        if {![file exists $report]} { fail "$report is missing" }
         set in [open $report]
         set text [read $in]
         close $in
@@ -95,14 +145,54 @@ set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set units [$block getDbUnitsPerMicron]
 
-# Ohms a square and a cut. M1 to M7 are the kit's wire resistance per um
-# times the layer's width, and M8 and M9, for which the kit gives none, take
-# M7's value, as sign-off does.
-set ohms {
-    M1 1.268  M2 0.832  M3 0.654  M4 0.487  M5 0.463  M6 0.380  M7 0.401  M8 0.401  M9 0.401
-    V1 17.2   V2 17.2   V3 17.2   V4 11.8   V5 11.8   V6 8.2    V7 8.2    V8 6.3
+# ---------------------------------------------------------------------------
+# Resistances
+# ---------------------------------------------------------------------------
+
+# Resistances come from the kit's set_layer_rc table (setRC.tcl of the ASAP7
+# platform), in kilohms per um of wire and per cut, and replace whatever the
+# database holds. A wire's ohms a square are its kit value times the layer's
+# LEF width. The kit stops at M7 and V8, so M8 and up keep M7's ohms a square
+# and V9 takes V8's, the same values that sign-off uses.
+set kit [dict create]
+set in [open $::env(CHECK_KIT_RC)]
+while {[gets $in line] >= 0} {
+    if {![regexp {^\s*set_layer_rc\s} $line]} continue
+    if {![regexp "^\\s*set_layer_rc\\s+-(?:layer|via)\\s+(\\w+)\\s+-resistance\\s+($number)(?:\\s+-capacitance\\s+$number)?\\s*$" \
+            $line -> layer kilohms]} {
+        fail "unparsed line in $::env(CHECK_KIT_RC): $line"
+    }
+    dict set kit $layer $kilohms
 }
-dict for {layer value} $ohms { [$tech findLayer $layer] setResistance $value }
+close $in
+if {![dict size $kit]} { fail "no set_layer_rc in $::env(CHECK_KIT_RC)" }
+
+set wire_ohms ""
+set cut_ohms  ""
+set table     {}
+foreach layer [$tech getLayers] {
+    set name [$layer getName]
+    set type [$layer getType]
+    if {$type eq "ROUTING" && [dict exists $kit $name]} {
+        set wire_ohms [expr {1e3 * [dict get $kit $name] * [$layer getWidth] / double($units)}]
+    } elseif {$type eq "CUT" && [dict exists $kit $name]} {
+        set cut_ohms [expr {1e3 * [dict get $kit $name]}]
+    }
+    if {$type eq "ROUTING" && $wire_ohms ne ""} {
+        set value $wire_ohms
+    } elseif {$type eq "CUT" && $cut_ohms ne ""} {
+        set value $cut_ohms
+    } else {
+        continue
+    }
+    $layer setResistance $value
+    lappend table [format "%s %.3f" $name $value]
+}
+puts "ir-scaled: ohms [join $table {, }]"
+
+# ---------------------------------------------------------------------------
+# Power of each instance
+# ---------------------------------------------------------------------------
 
 set applied 0.0
 set missing 0
@@ -128,51 +218,33 @@ puts [format "ir-scaled: %.3f mW applied, %.2f times the virus power" [expr {1e3
 # ---------------------------------------------------------------------------
 
 # The solver feeds a net over its pins. Every pin shape becomes a plain wire,
-# and one new pin holds the sources: the pin shapes on the highest layer for
-# a partition, and the bumps for the top.
-proc strap_boxes {net layer} {
+# and one new pin holds the sources. A rail with power.sources is fed at
+# those points, and any other over its pin shapes on their highest layer.
+
+# A feed point is a square as wide as the strap of the net under it, centred
+# on the point, as in sign-off.
+proc point_source {net layer x y} {
+    set x [expr {round($x * $::units)}]
+    set y [expr {round($y * $::units)}]
     set boxes {}
     foreach wire [$net getSWires] {
-        foreach box [$wire getWires] {
-            if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
-                lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
+        foreach box [$wire getWires] { if {![$box isVia]} { lappend boxes $box } }
     }
-    return $boxes
-}
-
-# Bumps stand every bump_pitch along each M9 strap of the rail, at the same
-# offset along the strap as the strap has across, so the two rails'
-# bumps interleave. The solver has nodes only where vias join the strap and
-# drops a source that covers none, so each bump's square is stretched along
-# the strap to the nearest M8 strap of its rail.
-proc bump_sources {net} {
-    set pitch [expr {round($::bump_pitch * $::units)}]
-    set below [strap_boxes $net M8]
-    set sources {}
-    foreach strap [strap_boxes $net M9] {
-        lassign $strap x0 y0 x1 y1
-        set width  [expr {$x1 - $x0}]
-        set centre [expr {($x0 + $x1) / 2}]
-        set offset [expr {$centre % $pitch}]
-        for {set y [expr {$y0 + ($offset - $y0) % $pitch}]} {$y <= $y1} {incr y $pitch} {
-            set low  [expr {max($y0, $y - $width / 2)}]
-            set high [expr {min($y1, $y + $width / 2)}]
-            set nearest {}
-            foreach cross $below {
-                lassign $cross cx0 cy0 cx1 cy1
-                if {$cx1 < $x0 || $cx0 > $x1} continue
-                set distance [expr {$cy0 > $y ? $cy0 - $y : ($cy1 < $y ? $y - $cy1 : 0)}]
-                if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $cy0 $cy1] }
-            }
-            if {$nearest eq ""} continue
-            set low  [expr {min($low, [lindex $nearest 1])}]
-            set high [expr {max($high, [lindex $nearest 2])}]
-            lappend sources [list M9 $x0 $low $x1 $high]
-        }
+    foreach port [$net getBTerms] {
+        foreach pin [$port getBPins] { lappend boxes {*}[$pin getBoxes] }
     }
-    return $sources
+    set width 0
+    foreach box $boxes {
+        if {[[$box getTechLayer] getName] ne $layer} continue
+        if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+        set width [expr {max($width, min([$box xMax] - [$box xMin], [$box yMax] - [$box yMin]))}]
+    }
+    if {!$width} {
+        fail [format "feed point %s %.3f %.3f of %s is on no %s wire of the net" \
+            $layer [expr {double($x) / $::units}] [expr {double($y) / $::units}] [$net getName] $layer]
+    }
+    set half [expr {$width / 2}]
+    return [list $layer [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $width - $half}] [expr {$y + $width - $half}]]
 }
 
 proc pin_sources {net} {
@@ -218,13 +290,19 @@ foreach net [$block getNets] {
     if {[$net getSigType] eq "GROUND"} { set_pdnsim_net_voltage -net [$net getName] -voltage 0 }
 }
 
+# A top rail without power.sources fails, because a top fed over its whole
+# M9 pins would read far too low a drop.
 set failures {}
 foreach rail {VDD VSS} {
     set net [$block findNet $rail]
     if {$net eq "NULL"} { fail "no net $rail" }
-    if {$level eq "top"} {
-        set sources [bump_sources $net]
-        set words "[llength $sources] bumps on M9 every $bump_pitch um"
+    if {[dict exists $feeds $rail]} {
+        set sources [lmap point [dict get $feeds $rail] { point_source $net {*}$point }]
+        lassign [lindex $sources 0] layer x0 y0 x1
+        set words [format "%d points of power.sources on %s, %.2f um square" \
+            [llength $sources] $layer [expr {double($x1 - $x0) / $units}]]
+    } elseif {$level eq "top"} {
+        fail "$rail has no power.sources in $::env(CHECK_CONFIG) or its includes"
     } else {
         set sources [pin_sources $net]
         set words "[llength $sources] pin shapes on [lindex $sources 0 0]"
