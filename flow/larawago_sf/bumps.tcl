@@ -2,11 +2,13 @@
 # bumps.tcl : supply bump points of the top for sign-off
 # =============================================================================
 
-# Each rail has a bump every 50 um along each of its M9 straps, at the same
-# offset along the strap as the strap has across, so that the two rails'
-# bumps interleave. Sign-off takes each bump as a feed point at the strap's
-# centre line.
+# Each rail has a bump every 50 um on the M9 strap under its bump column
+# (10.9 um in every 50 um for VSS and 35.9 um for VDD, as pdn.tcl lays
+# them), at the same offset along the strap as the strap has across, so that
+# the two rails' bumps interleave. Sign-off takes each bump as a feed point
+# at the strap's centre line.
 set pitch_um 50.0
+set columns  {VSS 10.9 VDD 35.9}
 set odb  $::env(BUMPS_ODB)
 set file $::env(BUMPS_OUT)
 
@@ -15,13 +17,14 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set pitch [expr {round($pitch_um * $units)}]
 
-proc rail_bumps {net pitch units} {
+proc rail_bumps {net pitch units column} {
     set points {}
     foreach wire [$net getSWires] {
         foreach box [$wire getWires] {
             if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
             set x [expr {([$box xMin] + [$box xMax]) / 2}]
             set offset [expr {$x % $pitch}]
+            if {abs($offset - round($column * $units)) > $units / 100} continue
             set y0 [$box yMin]
             for {set y [expr {$y0 + ($offset - $y0) % $pitch}]} {$y <= [$box yMax]} {incr y $pitch} {
                 lappend points [list $x $y]
@@ -45,7 +48,7 @@ puts $out "\[power\]"
 foreach name {VDD VSS} {
     set net [$block findNet $name]
     if {$net eq "NULL"} { error "no net $name" }
-    set points [rail_bumps $net $pitch $units]
+    set points [rail_bumps $net $pitch $units [dict get $columns $name]]
     if {![llength $points]} { error "$name has no M9 strap" }
     puts "bumps: $name [llength $points] points"
     puts $out "sources.$name = \["

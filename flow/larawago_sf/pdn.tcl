@@ -11,22 +11,31 @@ set_voltage_domain -power VDD -ground VSS
 # Channel rails and straps
 # ---------------------------------------------------------------------------
 
-# M7 runs over the banks and the vertical channels alike, at an even VDD and
-# VSS spacing. M8 and M9 form the mesh under the bumps, and M9 carries the
-# supply pins. The M9 straps are centred at 10.9 um (VSS) and 35.9 um (VDD)
-# in every 50 um, under each rail's bump columns, which are 50 um apart and
-# interleaved.
+# M7 straps come in VSS and VDD pairs every 12.429 um, a twelfth of the
+# 149.148 um between the bank columns, so that one pair stands on each
+# bank's centre line and one in the middle of the spine. Sign-off draws a
+# bank's current from the middle of each of its M6 supply straps.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.45
-add_pdn_stripe -grid core -layer M9 -width 3.2 -spacing 21.8 -pitch 50.0 -offset 10.9
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
-add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.072 -pitch 12.429 -offset 6.255
 
-# Default V8 arrays break the deck's cut spacing, hence the wider pitch.
+# M8 and M9 carry nothing but power. The deck allows straps of at most 2 um
+# there and wants 1 um between long straps, so both layers alternate VDD and
+# VSS straps of 2 um. On M9 the pitch is 50 / 7 um, which puts a VSS strap
+# under every VSS bump column (10.9 um in every 50 um) and a VDD strap under
+# every VDD column (35.9 um).
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.04 -pitch 6.08 -offset 1.52
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.5714 -pitch 7.1428 -offset 3.7571
+
+# Default V6 arrays in the M2 to M7 stacks stand 34 nm apart where the deck
+# wants 45, and default V8 arrays break its cut spacing too. Where a 0.288 um
+# M7 strap meets 0.288 um of M6, pdngen would take the kit's V6 bar cuts, so
+# they are barred to keep the square cuts that the bank pins already pass
+# with.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078 -dont_use_vias {M7_M6widePWR1p152.*}
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ---------------------------------------------------------------------------
@@ -34,8 +43,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ---------------------------------------------------------------------------
 
 # The banks' supply pins are their M6 straps, which the M7 straps cross.
-# Default V6 arrays stand 34 nm apart where the deck wants 45.
 define_pdn_grid -name banks -macro -cells $flow(bank) -grid_over_boundary -halo {0 0 0 0}
-add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078 -dont_use_vias {M7_M6widePWR1p152.*}
 
 pdngen

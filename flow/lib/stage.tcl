@@ -410,9 +410,7 @@ proc stage_eco {} {
         repair_timing -hold -hold_margin $flow(eco_hold_margin)
     }
 
-    # Only new and resized cells may move in legalization. They keep one
-    # site free on each side, since a hold buffer that abutted a scan flop
-    # left its SI pin without an access point (DRT-1231, run top-28).
+    # Only new and resized cells may move in legalization.
     set masters_after [eco_masters]
     set changed {}
     set locked {}
@@ -425,9 +423,6 @@ proc stage_eco {} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
-    }
-    foreach inst $changed {
-        dpl::set_padding_inst $inst 1 1
     }
     detailed_placement
     foreach inst $locked {
@@ -462,8 +457,10 @@ proc stage_eco {} {
         -congestion_report_file [flow_path reports/eco_congestion.rpt]
 
     # A pin that the router finds without an access point stops it
-    # (DRT-1231). The wires of every net within 2 um of that pin are taken up
-    # and the route is run again, up to three times.
+    # (DRT-1231). In run top-28 that was the SI pin of a link buffer flop
+    # whose own net was not touched, and the same repair placed no new cell
+    # within 2 um of it. The wires of every net within 2 um of the pin are
+    # taken up and the route is run again, up to three times.
     set markers [flow_path reports/eco_markers.rpt]
     set_routing_layers -signal $flow(min_layer)-$flow(max_layer) \
         -clock $flow(clock_layer)-$flow(max_layer)
