@@ -59,18 +59,34 @@ proc group_sinks {root} {
 # Each group whose mean register arrival is early gets a delay buffer at its
 # root, and a late group loses its last one, until every group is within the
 # window of the banks' mean. One delay buffer into a group root takes 27 to
-# 31 ps at SS, so the window is 16 ps on each side. A group that turns from
-# late to early or back is left, and a late group without a delay buffer
-# cannot be helped here. Both are returned with the groups still pending,
-# and arrivals come from the parasitics that the refresh script estimates.
+# 31 ps at SS, so the window is 16 ps on each side. Where a late group has
+# no delay buffer left, every tap gets one in front instead, which delays
+# the banks, and all groups are judged again (at most twice). A group that
+# turns from late to early or back is left and returned with the groups
+# still pending. Arrivals come from the parasitics that the refresh script
+# estimates.
+proc delay_banks {} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {![regexp {^clk_tap[0-3][0-9]*$} [$inst getName]]} continue
+        set net [[[$inst findITerm A] getNet] getName]
+        set box [$inst getBBox]
+        insert_buffer -buffer_cell $::trunk(delay_cell) -net $net -load_pins [list [$inst getName]/A] \
+            -location [list [place_microns [$box xMin]] [place_microns [$box yMin]]] \
+            -buffer_name clk_bank_delay -net_name clk_bank_delay_out
+    }
+}
+
 proc balance_groups {roots registers steps refresh} {
     set block [ord::get_db_block]
     set pending [dict keys $roots]
     set moves [dict create]
     set left {}
+    set bank_delays 0
     for {set step 0} {$step < $steps && [llength $pending]} {incr step} {
         set bank [bank_register_arrival]
         set next {}
+        set bare {}
         foreach group $pending {
             set top [group_arrival [dict get $registers $group]]
             puts [format "clock: step %d, group %s mean arrival %.1f ps, banks %.1f ps" $step $group $top $bank]
@@ -87,7 +103,7 @@ proc balance_groups {roots registers steps refresh} {
                 set delay [$driver getInst]
                 if {![string match clk_${group}_delay* [$delay getName]]} {
                     puts "clock: group $group is late and has no delay buffer left"
-                    lappend left $group
+                    lappend bare $group
                     continue
                 }
                 set input [[$delay findITerm A] getNet]
@@ -107,6 +123,16 @@ proc balance_groups {roots registers steps refresh} {
             }
         }
         set pending $next
+        if {[llength $bare] && $bank_delays < 2} {
+            puts "clock: banks delayed by one buffer for the late groups $bare"
+            delay_banks
+            incr bank_delays
+            set pending [dict keys $roots]
+            set moves [dict create]
+            set left {}
+        } else {
+            set left [concat $left $bare]
+        }
         if {[llength $pending]} {
             detailed_placement
             eval $refresh

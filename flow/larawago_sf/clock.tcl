@@ -150,8 +150,9 @@ dict for {group sinks} $group_sinks {
 
 # Each tap drives the two bank pins of its row and nothing else. A group
 # buffer stands beside it on the same H arm and drives the roots of the
-# groups nearest the row: its spine group and the channel below it, and for
-# row 3 the north channel too. In run top-28 the H buffers also drove the
+# groups nearest the row: its spine group and the channel below it. Row 3
+# has a second group buffer for the north channel, since one buffer for all
+# five roots left channels 3 and 4 late by 19 to 27 ps (run t30). In run top-28 the H buffers also drove the
 # group roots across the channels, and those arms took 53 to 69 ps of wire
 # with 190 to 225 ps of slew at SS, against 29 ps on an arm without them.
 proc group_roots_of {roots names} {
@@ -164,11 +165,13 @@ proc group_roots_of {roots names} {
 
 set taps [dict create]
 for {set row 0} {$row < 4} {incr row} {
-    set groups [list spine$row channel${row}_west channel${row}_east]
-    if {$row == 3} { lappend groups channel4_west channel4_east }
-    set pins [group_roots_of $group_roots $groups]
-    if {[llength $pins]} {
-        dict lappend taps [expr {$row / 2}] [trunk_buffer clk_groups$row $spine_x [lindex $row_y $row] $pins]
+    set feeds [list [list spine$row channel${row}_west channel${row}_east]]
+    if {$row == 3} { lappend feeds {channel4_west channel4_east} }
+    foreach groups $feeds {
+        set pins [group_roots_of $group_roots $groups]
+        if {[llength $pins]} {
+            dict lappend taps [expr {$row / 2}] [trunk_buffer clk_groups$row $spine_x [lindex $row_y $row] $pins]
+        }
     }
     set pins [list u_bank[expr {2 * $row}]/clk u_bank[expr {2 * $row + 1}]/clk]
     dict lappend taps [expr {$row / 2}] [trunk_buffer clk_tap$row $spine_x [lindex $row_y $row] $pins]
