@@ -19,6 +19,10 @@ BENCH_RUNS  := +test=workload, \
                +test=bcast, \
                +test=directed, \
                +test=reset +seed=3, \
+               +test=reset_min +seed=1, \
+               +test=reset_min +seed=6, \
+               +test=reset_skew +seed=2, \
+               +test=reset_skew +seed=7, \
                +test=backpressure +seed=4, \
                +test=backpressure +seed=11, \
                +test=config +sram_faults=bist_faults.txt, \

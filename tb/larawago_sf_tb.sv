@@ -202,9 +202,25 @@ module larawago_sf_tb;
   bit          model_checks;
   bit          in_reset;
   bit          detached;
-  int          mesh_lag;
   longint      first_credit_cycle;
   event        tick;
+
+  // reset monitor
+  bit          rst_high;
+  bit          mesh_live;
+  bit          skew_open;
+  longint      rst_fell_at;
+  longint      rst_rose_at;
+  longint      mesh_entered_at;
+  longint      mesh_left_at;
+  int          shortest_reset;
+  int          block_first_skew;
+  int          mesh_first_skew;
+  longint      req_credit_at  [LINKS][$];
+  longint      srp_credit_at  [LINKS][$];
+  longint      first_request_at [LINKS];
+  longint      first_rsp_credit [LINKS];
+  longint      first_snp_credit [LINKS];
 
   // mesh
   request_t    req_queue   [LINKS][$];
@@ -378,6 +394,11 @@ module larawago_sf_tb;
       snp_block_credits[l] = 0;
       rsp_owed[l]          = rsp_capacity[l];
       snp_owed[l]          = snp_capacity[l];
+      req_credit_at[l].delete();
+      srp_credit_at[l].delete();
+      first_request_at[l]  = -1;
+      first_rsp_credit[l]  = -1;
+      first_snp_credit[l]  = -1;
       for (int b = 0; b < bank_count; b++) begin
         last_seq[l][b]   = 0;
         formed_seq[l][b] = 0;
@@ -407,8 +428,17 @@ module larawago_sf_tb;
     last_progress      = 0;
     in_reset           = 1;
     detached           = 0;
-    mesh_lag           = 0;
     first_credit_cycle = -1;
+    rst_high           = 0;
+    mesh_live          = 0;
+    skew_open          = 1;
+    rst_fell_at        = 0;
+    rst_rose_at        = 0;
+    mesh_entered_at    = 0;
+    mesh_left_at       = 0;
+    shortest_reset     = 0;
+    block_first_skew   = 0;
+    mesh_first_skew    = 0;
     open_serials     = 0;
     srp_stall_cycles   = 0;
     req_stall_cycles   = 0;
@@ -562,6 +592,14 @@ module larawago_sf_tb;
   //    an empty filter
   //  - in shift mode, that the block outputs hold across the falling edge of
   //    scan_clk, and that lookups are answered after the reset that follows
+  //  - every rst_n pulse lasts at least 16 cycles, the reset of the mesh end
+  //    overlaps it, and the two ends leave reset within 8 cycles of each other
+  //  - no credit or valid from the block from 8 cycles after rst_n falls
+  //    until both ends have left reset
+  //  - in the reset corner runs, 8 initial request and snoop response credits
+  //    on every link, one a cycle and within 300 cycles of rst_n rising, the
+  //    first request of each link in its first credit cycle, and the mesh's
+  //    first response and snoop credits in the 16th cycle
   // The scoreboard does not check:
   //  - outcomes under concurrent traffic, where the order at the bank is free
   //    (only the coherence rules above and the order-free fields hold there)
@@ -1054,16 +1092,20 @@ module larawago_sf_tb;
   task automatic mesh_cycle();
     // sample
     for (int l = 0; l < link_count; l++) begin
+      if (rst_n !== 1'b1 && since_rise >= 8 && (req_credit[l] || srp_credit[l] || rsp_valid[l] || snp_valid[l]))
+        fail($sformatf("link %0d: credit or valid while rst_n is low, with the mesh end out of reset", l));
       if (req_credit[l]) begin
         if (since_rise < 256 && rst_n === 1'b1)
           fail($sformatf("link %0d: request credit %0d cycles after reset, before initialization", l, since_rise));
         if (first_credit_cycle < 0) first_credit_cycle = since_rise;
+        if (req_credit_at[l].size() < 8) req_credit_at[l].push_back(cycle);
         req_credits[l]++;
         if (req_credits[l] > 8) fail($sformatf("link %0d: more than 8 request credits", l));
       end
       if (srp_credit[l]) begin
         if (since_rise < 256 && rst_n === 1'b1)
           fail($sformatf("link %0d: snoop response credit %0d cycles after reset", l, since_rise));
+        if (srp_credit_at[l].size() < 8) srp_credit_at[l].push_back(cycle);
         srp_credits[l]++;
         if (srp_credits[l] > 8) fail($sformatf("link %0d: more than 8 snoop response credits", l));
       end
@@ -1112,13 +1154,15 @@ module larawago_sf_tb;
     for (int l = 0; l < link_count; l++) begin
       rsp_credit[l] = 0;
       snp_credit[l] = 0;
-      if (since_rise >= 16 && rsp_owed[l] > 0 && !rsp_withhold[l]) begin
+      if (rst_n === 1'b1 && since_rise >= 16 && rsp_owed[l] > 0 && !rsp_withhold[l]) begin
         rsp_credit[l] = 1;
+        if (first_rsp_credit[l] < 0) first_rsp_credit[l] = since_rise;
         rsp_owed[l]--;
         rsp_block_credits[l]++;
       end
-      if (since_rise >= 16 && snp_owed[l] > 0 && !snp_withhold[l]) begin
+      if (rst_n === 1'b1 && since_rise >= 16 && snp_owed[l] > 0 && !snp_withhold[l]) begin
         snp_credit[l] = 1;
+        if (first_snp_credit[l] < 0) first_snp_credit[l] = since_rise;
         snp_owed[l]--;
         snp_block_credits[l]++;
       end
@@ -1158,6 +1202,7 @@ module larawago_sf_tb;
         req_valid[l] = 1;
         req_data[l]  = encode(r);
         req_credits[l]--;
+        if (first_request_at[l] < 0) first_request_at[l] = cycle;
         sent_total++;
         if (is_lookup(r.opcode)) sent_lookups++;
         txns[r.core][r.txn].sent       = 1;
@@ -1179,15 +1224,62 @@ module larawago_sf_tb;
     end
   endtask
 
+  // Edges of rst_n and of the mesh's reset, as the block and the mesh see
+  // them. Each rst_n pulse must last the minimum length, the two resets must
+  // overlap, and the later release must follow the earlier within 8 cycles.
+  function automatic void watch_resets();
+    if (rst_n !== 1'b1 && rst_high) begin
+      rst_high    = 0;
+      rst_fell_at = cycle;
+      skew_open   = 1;
+    end
+    if (rst_n === 1'b1 && !rst_high) begin
+      int width = int'(cycle - rst_fell_at);
+      rst_high    = 1;
+      rst_rose_at = cycle;
+      if (width < 16) fail($sformatf("rst_n held low for %0d cycles, minimum 16", width));
+      if (shortest_reset == 0 || width < shortest_reset) shortest_reset = width;
+    end
+    if (in_reset && mesh_live) begin
+      mesh_live       = 0;
+      mesh_entered_at = cycle;
+      skew_open       = 1;
+    end
+    if (!in_reset && !mesh_live) begin
+      mesh_live    = 1;
+      mesh_left_at = cycle;
+    end
+
+    if (skew_open && rst_high && mesh_live) begin
+      int skew = int'(mesh_left_at - rst_rose_at);
+      skew_open = 0;
+      if (skew > 8)
+        fail($sformatf("mesh end left reset %0d cycles after rst_n rose, limit 8", skew));
+      if (skew < -8)
+        fail($sformatf("mesh end left reset %0d cycles before rst_n rose, limit 8", -skew));
+      if (!(mesh_entered_at < rst_rose_at && rst_fell_at < mesh_left_at))
+        fail("reset of the mesh end does not overlap rst_n");
+      if (skew > block_first_skew) block_first_skew = skew;
+      if (-skew > mesh_first_skew) mesh_first_skew = -skew;
+    end
+  endfunction
+
+  // While the mesh end is in reset it drives nothing and takes nothing, so
+  // a credit or valid of the block there is lost. The block must be silent
+  // from 8 cycles after rst_n falls until the mesh end has left reset too.
   always @(negedge clk) begin
-    if ((rst_n === 1'b1 || mesh_lag > 0) && !in_reset) begin
-      if (rst_n !== 1'b1) mesh_lag--;
+    watch_resets();
+    if (!in_reset) begin
       since_rise++;
       mesh_cycle();
     end else begin
       for (int l = 0; l < link_count; l++) begin
-        if (!detached && since_rise >= 8 && (req_credit[l] || srp_credit[l] || rsp_valid[l] || snp_valid[l]))
-          fail($sformatf("link %0d: credit or valid while rst_n is low", l));
+        if (!detached && (req_credit[l] || srp_credit[l] || rsp_valid[l] || snp_valid[l])) begin
+          if (rst_n !== 1'b1 && since_rise >= 8)
+            fail($sformatf("link %0d: credit or valid while rst_n is low", l));
+          if (rst_n === 1'b1 && rst_rose_at > mesh_entered_at)
+            fail($sformatf("link %0d: credit or valid after rst_n rose, with the mesh end still in reset", l));
+        end
         req_valid[l]  = 0;
         srp_valid[l]  = 0;
         rsp_credit[l] = 0;
@@ -1218,22 +1310,40 @@ module larawago_sf_tb;
     repeat (n) @(tick);
   endtask
 
-  // Holds rst_n low for the given number of cycles. The mesh and the cores
-  // are reset with the block, or LAG cycles after rst_n falls, and send
-  // and receive as usual until then.
-  task automatic apply_reset(int length, int lag = 0);
+  // Holds rst_n low for LENGTH cycles. The mesh and the cores enter reset
+  // ENTRY cycles after rst_n falls and leave it EXIT cycles after rst_n
+  // rises, where a negative count puts the mesh first. Outside its own
+  // reset the mesh sends and receives as usual.
+  task automatic link_reset(int length, int entry = 0, int exit = 0);
+    int first = entry < 0 ? entry : 0;
+    int last  = exit > 0 ? length + exit : length;
+
     @(tick);
-    rst_n    = 0;
-    since_rise = 0;
-    mesh_lag = lag;
-    repeat (lag) @(tick);
-    in_reset = 1;
-    clear_mesh();
-    repeat (length - lag) @(tick);
-    rst_n      = 1;
-    since_rise = 0;
-    in_reset   = 0;
-    last_progress = cycle;
+    for (int t = first; t <= last; t++) begin
+      if (t == 0) begin
+        rst_n      = 0;
+        since_rise = 0;
+      end
+      if (t == entry) begin
+        in_reset = 1;
+        clear_mesh();
+      end
+      if (t == length) begin
+        rst_n      = 1;
+        since_rise = 0;
+      end
+      if (t == length + exit) begin
+        in_reset      = 0;
+        last_progress = cycle;
+      end
+      if (t < last) @(tick);
+    end
+  endtask
+
+  // The mesh and the cores are reset with the block, or LAG cycles after
+  // rst_n falls, and send and receive as usual until then.
+  task automatic apply_reset(int length, int lag = 0);
+    link_reset(length, lag, 0);
   endtask
 
   task automatic wait_credits();
@@ -1958,6 +2068,210 @@ module larawago_sf_tb;
     check_rest_credits();
   endtask
 
+  // ---------------------------------------------------------------- reset corners
+  // The first 8 credit pulses of each channel after a reset must be the
+  // initial credits, returned one a cycle once the sweep has ended, and the
+  // first queued request of each link must leave in its first credit cycle.
+  // The mesh end returns its first response and snoop credits in the 16th
+  // cycle after rst_n rises, the first that the block takes, whichever end
+  // left reset first.
+  task automatic check_initial_credits(string where);
+    while (since_rise < 300 && !in_reset) @(tick);
+    for (int l = 0; l < link_count; l++) begin
+      if (first_rsp_credit[l] != 16 || first_snp_credit[l] != 16)
+        fail($sformatf("%s: link %0d: mesh returned its first response and snoop credits %0d and %0d cycles after rst_n rose, expected 16",
+                       where, l, first_rsp_credit[l], first_snp_credit[l]));
+      if (req_credit_at[l].size() != 8 || srp_credit_at[l].size() != 8) begin
+        fail($sformatf("%s: link %0d: %0d request and %0d snoop response credits within 300 cycles of reset, expected 8 each",
+                       where, l, req_credit_at[l].size(), srp_credit_at[l].size()));
+        continue;
+      end
+      if (req_credit_at[l][7] - req_credit_at[l][0] != 7 || srp_credit_at[l][7] - srp_credit_at[l][0] != 7)
+        fail($sformatf("%s: link %0d: initial credits spread over %0d request and %0d snoop response cycles, expected 8",
+                       where, l, req_credit_at[l][7] - req_credit_at[l][0] + 1,
+                       srp_credit_at[l][7] - srp_credit_at[l][0] + 1));
+      if (req_credit_at[l][7] - rst_rose_at > 300 || srp_credit_at[l][7] - rst_rose_at > 300)
+        fail($sformatf("%s: link %0d: last initial credit more than 300 cycles after rst_n rose", where, l));
+      if (first_request_at[l] != req_credit_at[l][0])
+        fail($sformatf("%s: link %0d: first request left in cycle %0d, first credit came in cycle %0d",
+                       where, l, first_request_at[l], req_credit_at[l][0]));
+    end
+  endtask
+
+  // Runs after each reset from the release of the mesh end. Every link
+  // queues its first requests at once, so that the first leaves with the
+  // first credit. Link 3 reads SCRATCH, which the reset must have cleared.
+  // Each bank gets a RD_UNIQUE for a line that another core owned before
+  // the reset, and a RD_SHARED for a line of the random pool, so that a
+  // record left over would show as a snoop. The lookups then walk all eight
+  // banks through shares, an invalidation, a forward and an eviction, one
+  // lookup per line in each step, and the model compares every outcome
+  // against an empty filter.
+  task automatic reset_followup(string where, int round);
+    logic [39:0] line [BANKS];
+
+    // first accesses
+    for (int l = 0; l < link_count; l++) begin
+      int core = 8 * l + 1 + round % 7;
+      if (l == 3) void'(issue_cfg(OP_CFG_READ, 24, 8, TOP_REG_SCRATCH, 0, RSP_CFG_DATA, 1, 32'h0));
+      void'(issue(OP_RD_UNIQUE, core, line_addr(2 * l, 8'h50 + 2 * l, 29'h0600_0000)));
+      void'(issue(OP_RD_UNIQUE, core, line_addr(2 * l + 1, 8'h51 + 2 * l, 29'h0600_0000)));
+      void'(issue(OP_RD_SHARED, core, line_addr(2 * l + pick(2), pick(16), 29'h80 + 29'(pick(10)))));
+    end
+    quiet({where, ", first accesses"});
+    check_initial_credits(where);
+
+    // one lookup per line and step
+    for (int b = 0; b < bank_count; b++) line[b] = line_addr(b, 8'h60 + b, 29'h0700_0000);
+    for (int step = 0; step < 5; step++) begin
+      for (int b = 0; b < bank_count; b++) begin
+        int link = b % LINKS;
+        case (step)
+          0: void'(issue(OP_RD_SHARED,   8 * link + 3, line[b]));
+          1: void'(issue(OP_RD_SHARED,   8 * ((link + 1) % LINKS) + 4, line[b]));
+          2: void'(issue(OP_RD_UNIQUE,   8 * ((link + 2) % LINKS) + 5, line[b]));
+          3: void'(issue(OP_RD_SHARED,   8 * link + 3, line[b]));
+          4: void'(issue(OP_EVICT_CLEAN, 8 * link + 3, line[b]));
+        endcase
+      end
+      quiet($sformatf("%s, step %0d", where, step));
+    end
+    check_rest_credits();
+    directed_mode = 0;
+    model_checks  = 0;
+  endtask
+
+  // Brings the block into an arbitrary state with random traffic on the
+  // pool, leaves it in flight or drains it, and resets from there.
+  task automatic reset_from_traffic(logic [39:0] pool[$], bit busy, int round, int length,
+                                    int entry, int exit);
+    longint unused;
+    cfg_expect(8 * (round % LINKS), OP_CFG_WRITE, 8, TOP_REG_SCRATCH, 32'hC0DE_0000 + 32'(round), RSP_CFG_ACK, 0, 0);
+    random_traffic(pool, 150 + pick(300), 3, unused, 0, 1);
+    if (!busy) drain();
+    directed_mode = 1;
+    link_reset(length, entry, exit);
+  endtask
+
+  // rst_n at its minimum of 16 cycles, from idle and from traffic, against
+  // each placement of the mesh end's reset, once more during the
+  // initialization sweep, and in each cycle of a burst of lookups through
+  // the block. Link 2 has one response credit and link 3 one snoop credit,
+  // which the mesh returns in the first cycle that the block takes them, so
+  // that a lost credit stops the link.
+  task automatic test_reset_min();
+    logic [39:0] pool[$];
+    longint      unused;
+    string       shapes [6] = '{"together", "mesh inside", "mesh around", "mesh early", "mesh late",
+                                "in initialization"};
+    string       state  [2] = '{"idle", "in traffic"};
+
+    rsp_capacity[2] = 1;
+    snp_capacity[3] = 1;
+    link_reset(16);
+    wait_credits();
+    for (int n = 0; n < 300; n++) pool.push_back(line_addr(pick(8), pick(16), 29'h80 + 29'(pick(10))));
+
+    for (int round = 0; round < 24; round++) begin
+      int    shape = round % 6;
+      bit    busy  = (round / 6) % 2 == 1;
+      int    entry = 0;
+      int    exit  = 0;
+      string where;
+
+      case (shape)
+        1: begin
+          entry = 1 + pick(6);
+          exit  = -(1 + pick(8));
+        end
+        2: begin
+          entry = -(1 + pick(8));
+          exit  = 1 + pick(8);
+        end
+        3: begin
+          entry = -(1 + pick(8));
+          exit  = -(1 + pick(8));
+        end
+        4: begin
+          entry = 1 + pick(8);
+          exit  = 1 + pick(8);
+        end
+        default: ;
+      endcase
+      where = $sformatf("reset %0d, %s, %s, mesh %0d and %0d cycles", round, state[busy],
+                        shapes[shape], entry, exit);
+      $display("%s", where);
+
+      reset_from_traffic(pool, busy, round, 16, entry, exit);
+      if (shape == 5) begin
+        cycles(20 + pick(230));
+        link_reset(16);
+      end
+      reset_followup(where, round);
+    end
+
+    // rst_n falling in each cycle of a burst of lookups through the block
+    for (int offset = 0; offset < 24; offset++) begin
+      string where = $sformatf("reset %0d cycles after a burst of lookups", offset);
+      $display("%s", where);
+      random_traffic(pool, 100, 3, unused, 0, 1);
+      drain();
+      for (int l = 0; l < link_count; l++)
+        for (int tries = 0; tries < 12 && req_queue[l].size() < 3; tries++)
+          void'(random_access(8 * l + pick(8), pool[pick(pool.size())]));
+      cycles(offset);
+      directed_mode = 1;
+      link_reset(16);
+      reset_followup(where, 24 + offset);
+    end
+
+    $display("FIGURE reset_min_shortest_cycles %0d", shortest_reset);
+    if (shortest_reset != 16) fail($sformatf("shortest reset was %0d cycles, the case needs 16", shortest_reset));
+    random_traffic(pool, 400, 3, unused, 0, 1);
+    sweep(64);
+    final_checks();
+  endtask
+
+  // The mesh end leaves reset at every skew from 8 cycles before rst_n rises
+  // to 8 cycles after, and then at random skews in that range. Its reset
+  // starts up to 8 cycles either side of rst_n falling, so that a late mesh
+  // still sends into the block in reset, and rst_n is mostly at its minimum.
+  task automatic test_reset_skew();
+    logic [39:0] pool[$];
+    longint      unused;
+    string       state [2] = '{"idle", "in traffic"};
+
+    rsp_capacity[2] = 1;
+    snp_capacity[3] = 1;
+    link_reset(16);
+    wait_credits();
+    for (int n = 0; n < 300; n++) pool.push_back(line_addr(pick(8), pick(16), 29'h80 + 29'(pick(10))));
+
+    for (int round = 0; round < 34; round++) begin
+      int    length = round % 3 == 2 ? 16 + pick(9) : 16;
+      int    exit   = round < 17 ? round - 8 : pick(17) - 8;
+      int    entry  = pick(17) - 8;
+      bit    busy   = round % 4 != 3;
+      string where;
+
+      if (entry > length + exit - 2) entry = length + exit - 2;
+      where = $sformatf("reset %0d, %s, rst_n %0d cycles, mesh entry %0d, release %0d", round,
+                        state[busy], length, entry, exit);
+      $display("%s", where);
+      reset_from_traffic(pool, busy, round, length, entry, exit);
+      reset_followup(where, round);
+    end
+
+    $display("FIGURE reset_skew_block_first_cycles %0d", block_first_skew);
+    $display("FIGURE reset_skew_mesh_first_cycles %0d", mesh_first_skew);
+    if (block_first_skew != 8 || mesh_first_skew != 8)
+      fail($sformatf("largest skews reached were %0d and %0d cycles, the case needs 8 each way",
+                     block_first_skew, mesh_first_skew));
+    random_traffic(pool, 400, 3, unused, 0, 1);
+    sweep(64);
+    final_checks();
+  endtask
+
   // ---------------------------------------------------------------- configuration
   task automatic cfg_expect(int core, logic [3:0] opcode, int target, int regidx, logic [31:0] wdata,
                             logic [3:0] expect_op, bit check_data, logic [31:0] expect_data);
@@ -2667,6 +2981,8 @@ module larawago_sf_tb;
       "bcast":        test_bcast();
       "directed":     begin cycle_limit = 200000; test_directed(); end
       "reset":        test_reset();
+      "reset_min":    begin cycle_limit = 120000; test_reset_min(); end
+      "reset_skew":   begin cycle_limit = 120000; test_reset_skew(); end
       "backpressure": test_backpressure();
       "config":       test_config();
       default:        fail($sformatf("unknown test %s", test_name));
