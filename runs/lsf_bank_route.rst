@@ -671,3 +671,62 @@ placed cells at 55.1%, no DRC marker. The slew misses are a few picoseconds
 over the limit at SS and 45 ps at FF. The net behind ``_31610_/A2`` was not
 looked into, and neither was why the FF slew is the larger. Bank-10 stays
 the signed-off bank, and its views are the ones the top used.
+
+12. Run bank-13
+===============
+
+Bank-13 is the bank built by ``make bank-gds bank-views NUM_CORES=4`` from
+synthesis (flow of 61e172c for every bank stage, the eco stage's comment
+of ddb4480 aside). It fixes the slew misses of bank-12 at their cause.
+
+12.1 Cause
+----------
+
+The pin ``_31610_/A2`` of bank-12 sits on ``net1731``, a way select driven
+by one ``BUFx24_ASAP7_75t_L`` (``place1731``) into 98 ``AO211x2`` inputs.
+The loads lie within 6 by 20 um, but on the global route's estimate the
+net held 20 fF of wire and 75 to 84 fF of pins, and its slew stayed under
+the repair's target of 20% below the limit. Extraction read 26% more at
+SS, 0.3226 ns against 0.32. The repair on the global route's parasitics
+therefore kept too little margin for this kind of net.
+
+12.2 Fix
+--------
+
+The bank's slew margin at global route is now 35%, and the eco stage also
+counts slew and capacitance misses on the extracted parasitics and repairs
+them with ``repair_design`` before any hold repair. Tried on bank-12's
+filled layout, the eco stage read the 40 misses, resized one cell, rerouted
+two nets with no router marker, and left no miss. In bank-13 the global
+route's repair found 54 slew misses, resized 13 cells and inserted 98
+buffers in 45 nets, and the eco stage then found none and changed nothing.
+
+12.3 Result
+-----------
+
+``signoff run signoff/lsf_bank.toml`` on bank-13 passed every substantive
+check. It failed only on the pending row of the slew miss, which no longer
+failed and has been removed, and on the die aspect figure, which was not
+yet recorded. The figures are listed in the table below.
+
+=======================  ================  ================
+Figure                   bank-12           bank-13
+=======================  ================  ================
+slew misses, SS / FF     7 / 40            0 / 0
+setup, SS                +14.3 ps          +12.3 ps
+hold, FF                 +11.7 ps          +10.8 ps
+placed cells             27,219            27,266
+SLVT share               8.4%              8.4%
+power                    27.2 mW           27.15 mW
+=======================  ================  ================
+
+The flow's own clock report read 151.4 to 223.2 ps of insertion and 71.8 ps
+of skew at SS. Bank-13's views feed run t32 of the top.
+
+12.4 Failed or not checked
+--------------------------
+
+- The sign-off DRC ran on 40 of the die's 196 windows, as every bank run
+  so far.
+- Hold inside the bank is 10.8 ps at FF, so a flat read at the top has
+  about 5 ps left of the 4 to 6 ps that it lost in earlier runs.
