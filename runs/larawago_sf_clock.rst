@@ -1,0 +1,92 @@
+.. ===========================================================================
+.. larawago_sf_clock.rst : top clock trunk and register groups
+.. ===========================================================================
+
+===============================================
+Larawago-SF top clock trunk and register groups
+===============================================
+
+1. Starting point
+=================
+
+In the recorded sign-off of run top-28 the bank registers came 632 to
+695 ps after the top pin at SS and the top's own registers up to 713.5 ps,
+against the cap of 595 ps. The block's skew was 137 to 144 ps against
+100 ps, and port skew 77.8 ps against sign-off's bar of 47.15 ps. The
+trunk's pin arrivals at SS on top-28's extracted layout are listed in the
+table below (one corner loaded).
+
+==================================  ==========  ========  ==============
+Pin                                 Arrival     Slew      Wire before it
+==================================  ==========  ========  ==============
+clock mux output                    57.2 ps     125 ps
+``clk_spine0`` input                84.3 ps     145 ps    27 ps
+``clk_spine1`` input                151.8 ps    104 ps    33 ps
+``clk_middle`` input                235.2 ps    162 ps    53 ps
+``clk_h_low`` input                 340.4 ps    189 ps    60 ps
+``clk_h_high`` input                324.6 ps    151 ps    44 ps
+``clk_tap0`` input                  457.4 ps    225 ps    69 ps
+``clk_tap1`` input                  416.8 ps    123 ps    29 ps
+``clk_tap2`` input                  400.0 ps    122 ps    29 ps
+``clk_tap3`` input                  432.8 ps    205 ps    62 ps
+bank clock pins                     439-501 ps  30-35 ps  3 ps
+==================================  ==========  ========  ==============
+
+The trunk ran on default-width wire, and the H buffers drove the register
+groups' roots across the channels as well as the taps. The arms that
+carried group roots took 53 to 69 ps of wire delay with up to 225 ps of
+slew, against 29 ps on an arm without them. The row nearest the clock
+entry came latest (501 ps at the pins), because its arm carried the
+south channel's groups. The worst setup path of top-28 ran between two
+registers of one snoop response buffer in the groups of channel 1 east and
+channel 2 east, whose clocks came 106 ps apart after extraction though the
+clock stage had balanced both within 12 ps of the banks on the placement
+estimate.
+
+2. Changes
+==========
+
+The changes are listed in the table below. The specification's clock
+section gives the trunk's stage delays at SS, 299 ps from the top pin to
+the bank pins with the wide rule.
+
+=====================================  ====================================================
+Change                                 Reason
+=====================================  ====================================================
+taps drive only the bank pins          the group roots slowed the H arms and unbalanced them
+group buffers beside the taps          the groups branch where the banks do, so estimates
+                                       before extraction treat both alike
+second group buffer in row 3           one buffer for five roots left channels 3 and 4 late
+                                       by 19 to 27 ps (run t30)
+entry buffer beside the mux            the mux would drive 143 um of wide wire itself
+trunk rule ``clk_trunk``, 0.16 um      a fifth of the default width's resistance a micron
+on M6 and M7, 0.096 um spacing
+balance window 16 ps, late groups      one delay buffer spans 27 to 31 ps; a late group had
+fail or delay the banks                no remedy and passed unnoticed
+groups balanced again on the global    placement estimates left two groups 106 ps apart
+route's parasitics                     after extraction (top-28)
+global route lists nets whose rule     the router drops a wide rule under congestion and
+it dropped                             the detailed router then meets a narrow guide
+=====================================  ====================================================
+
+A review of the reworked trunk against the requirements, before its first
+run, found the missing entry buffer, the unbalanced late groups, the FF
+drift of channel groups, the dropped rules and the spacing; they are R28 to
+R32 of the design review.
+
+3. Runs
+=======
+
+Each run was made by ``make top-groute`` in its own folder. The clock
+stage's figures on the placement estimate (M5 wire for every clock net, so
+the trunk reads slower than it will route) are listed in the table below.
+
+=====  ===========  =================  ===================  ======================
+Run    Bank views   Banks' mean        Groups               Top registers at SS
+                    register arrival                        (flow's report)
+=====  ===========  =================  ===================  ======================
+t30    bank-10      525.2 ps           3 late by 19-27 ps,  stopped
+                                       stage failed
+t31    bank-10      526.1 ps           all within 16 ps     429.7 to 579.8 ps
+t32    bank-13      526.1 ps           all within 16 ps     429.8 to 575.6 ps
+=====  ===========  =================  ===================  ======================
