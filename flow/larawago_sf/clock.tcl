@@ -209,30 +209,6 @@ detailed_placement
 global_connect
 
 # ---------------------------------------------------------------------------
-# Trunk wires
-# ---------------------------------------------------------------------------
-
-# The trunk's nets are routed wide and spaced. M6 and M7 take only widths
-# from their width tables, and 0.16 um is the first above the minimum, for a
-# fifth of the resistance a micron. The deck wants 0.072 um beside a wire
-# that wide, and 0.096 um keeps the neighbours on their tracks. The router
-# weighs resistance by the rule's width, so these nets keep to M6 and M7.
-# The estimates before extraction take the default width, which the banks
-# and the groups share up to the taps. The group buffers' nets keep the
-# default rule, so that their estimates stay comparable with the banks' when
-# the groups are balanced.
-create_ndr -name clk_trunk -width {M6 0.16 M7 0.16} -spacing {M6 0.096 M7 0.096}
-set trunk_nets [list core_clk]
-foreach inst [$block getInsts] {
-    if {![regexp {^clk_(entry|spine|middle|h_low|h_high|tap)[0-9]*$} [$inst getName]]} continue
-    lappend trunk_nets [[[$inst findITerm Y] getNet] getName]
-}
-foreach name $trunk_nets {
-    assign_ndr -ndr clk_trunk -net $name
-}
-puts "clock: [llength $trunk_nets] trunk nets under the rule clk_trunk"
-
-# ---------------------------------------------------------------------------
 # Tree of the top's own registers
 # ---------------------------------------------------------------------------
 
@@ -242,9 +218,11 @@ puts "clock: [llength $trunk_nets] trunk nets under the rule clk_trunk"
 # default, and their arrivals then spread over 470 to 710 ps at SS (run
 # top-21). Clusters of eight gates within 40 um gave 463 to 659 ps at the
 # registers. M5 has about 22 ohm/um (the block's layer figures) against the
-# 51 ohm/um that the platform assumes.
+# 51 ohm/um that the platform assumes. The trees get no wider rule, since
+# the global router drops such a rule under congestion and then starts its
+# rip-up iterations again (GRT-0273, probes on runs t29 and t31).
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -clk_nets $group_nets -root_buf BUFx16f_ASAP7_75t_SL \
+clock_tree_synthesis -clk_nets $group_nets -root_buf BUFx16f_ASAP7_75t_SL -apply_ndr none \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
     -sink_clustering_enable -sink_clustering_size 24 \
     -sink_clustering_max_diameter 60 \

@@ -134,6 +134,7 @@ set flow(layer_rc) {
 
 set flow(clock_corners)    {SS FF}
 set flow(groute_script)    flow/larawago_sf/groute.tcl
+set flow(route_script)     flow/larawago_sf/route.tcl
 set flow(hold_margin)      10
 set flow(setup_margin)     5
 set flow(route_iterations) 64

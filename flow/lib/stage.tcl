@@ -275,6 +275,7 @@ proc stage_route {} {
     # (DRT-0509), so the global router's zero-capacity layer is dropped here.
     set_routing_layers -signal $flow(min_layer)-$flow(max_layer) \
         -clock $flow(clock_layer)-$flow(max_layer)
+    if {[info exists flow(route_script)]} { source $flow(route_script) }
     detailed_route -droute_end_iter $flow(route_iterations) -output_drc $markers -verbose 1
     flow_report_markers $markers
     flow_save routed
