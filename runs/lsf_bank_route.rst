@@ -704,10 +704,12 @@ buffers in 45 nets, and the eco stage then found none and changed nothing.
 12.3 Result
 -----------
 
-``signoff run signoff/lsf_bank.toml`` on bank-13 passed every substantive
-check. It failed only on the pending row of the slew miss, which no longer
-failed and has been removed, and on the die aspect figure, which was not
-yet recorded. The figures are listed in the table below.
+``signoff run signoff/lsf_bank.toml`` on bank-13 first failed only on the
+pending row of the slew miss, which no longer failed and was removed, and
+on the die aspect figure, which was not yet recorded. Run again with
+``--record`` on a checkout at ddb4480, with the reset cases of the bench,
+it gave SIGNOFF PASS (27 passed), and its figures are in
+``runs/signoff.csv``. The figures are listed in the table below.
 
 =======================  ================  ================
 Figure                   bank-12           bank-13

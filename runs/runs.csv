@@ -66,5 +66,5 @@ top-28,larawago_sf,final,-0.096,-1.597,-0.027,0,0,8147.2,51448,final on the fill
 top-28,larawago_sf,signoff,-0.096,-1.534,-0.027,0,45963,8147.2,51448,SIGNOFF FAIL recorded: rtl; ir (VDD 3.90% VSS 4.55%); drc (V6 grid vias); slack; clocks (port skew 77.8 ps); electrical (SE slew); LVS clean with the fixed GDS
 bank-12,lsf_bank,signoff,0.014,0.000,0.012,0,0,,27219,make bank-gds bank-views at 0c4f68d (synth -nordff); SIGNOFF FAIL on electrical only (7 pins at SS up to 0.3226 ns against 0.32; 40 at FF); not recorded
 t29,larawago_sf,groute (stopped),,,,,,,51628,make top-groute at d88bca5 with the layer RC from top-28 and the bank-11 views; placed -0.040 ns; clock stage -0.067 ns and insertion 375.1 to 659.2 ps at SS; global route stopped after 47 of 50 rip-up iterations in 155 min without zero overflow
-bank-13,lsf_bank,signoff,0.012,0.000,0.011,0,0,3998.6,27266,make bank-gds bank-views at 61e172c (slew margin 35% and eco slew repair); every check passed but the stale pending row and the unrecorded die aspect; eco changed nothing
+bank-13,lsf_bank,signoff,0.012,0.000,0.011,0,0,3998.6,27266,make bank-gds bank-views at 61e172c (slew margin 35% and eco slew repair); SIGNOFF PASS recorded at ddb4480 (27 passed); eco changed nothing
 t30,larawago_sf,clock (stopped),,,,,,,,make top-groute at 2c89cd8 with bank-10 views; clock stage left channels 3 and 4 late by 19 to 27 ps behind one group buffer for five roots; stopped

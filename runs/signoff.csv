@@ -56,15 +56,16 @@ lsf_bank,bench_window_start_ns,557
 lsf_bank,bench_workload_bcast_fraction,0
 lsf_bank,bench_workload_credit_stall_cycles,0
 lsf_bank,bench_workload_sram_demand,0.874
-lsf_bank,cell_area_um2,4000.2
+lsf_bank,cell_area_um2,3998.59
 lsf_bank,core_area_um2,18225
 lsf_bank,die_area_um2,18812.9
+lsf_bank,die_aspect,1
 lsf_bank,excepted_endpoints,0
 lsf_bank,exceptions,4
-lsf_bank,hold_slack_ns,0.010988
+lsf_bank,hold_slack_ns,0.010795
 lsf_bank,period_ns,0.943
-lsf_bank,power_mw,27.1122
-lsf_bank,setup_slack_ns,0.017994
-lsf_bank,synth_cells,22379
-lsf_bank,timed_endpoints,21730
-lsf_bank,wire_length_um,200529
+lsf_bank,power_mw,27.1503
+lsf_bank,setup_slack_ns,0.012296
+lsf_bank,synth_cells,22059
+lsf_bank,timed_endpoints,21670
+lsf_bank,wire_length_um,199539
