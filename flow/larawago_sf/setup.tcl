@@ -134,6 +134,18 @@ set flow(layer_rc) {
 
 set flow(clock_corners)    {SS FF}
 set flow(groute_script)    flow/larawago_sf/groute.tcl
+
+# After 12 rip-up iterations on t29's clock database, 108 edges overflowed
+# by one, all within 20 um of the spine, 16 of them at zero capacity in the
+# bank pin strips, where a pin's global cell lies in the bank's obstruction.
+# Later iterations took 1 to 5 minutes each, and runs t29, t31 and t32 had
+# not converged after 47, 18 and 20 of them. The router therefore stops
+# after 25, and up to 200 overflowing edges are left to the detailed
+# router, which must end with no marker. Every later call of the router
+# then accepts overflow as well.
+set flow(groute_iterations) 25
+set flow(groute_overflow)   200
+lappend flow(groute_options) -allow_congestion
 set flow(route_script)     flow/larawago_sf/route.tcl
 set flow(hold_margin)      10
 set flow(setup_margin)     5

@@ -214,12 +214,25 @@ proc stage_groute {} {
     # Under congestion the router drops a net's non-default rule and starts
     # its iterations again (GRT-0273), and the detailed router then has to
     # fit the wide wire in guides of one track, so such nets are listed.
-    set route [list global_route -congestion_iterations 50 -verbose {*}[groute_options] \
+    # A block may accept a few overflowing edges after a set number of
+    # iterations (see its setup for why), and the detailed router must then
+    # clear them.
+    set iterations [expr {[info exists flow(groute_iterations)] ? $flow(groute_iterations) : 50}]
+    set accepted   [expr {[info exists flow(groute_overflow)] ? $flow(groute_overflow) : 0}]
+    set route [list global_route -congestion_iterations $iterations -verbose {*}[groute_options] \
         -congestion_report_file [flow_path reports/groute_congestion.rpt]]
+    if {$accepted > 0 && "-allow_congestion" ni $route} { lappend route -allow_congestion }
     if {[catch {tee -variable log $route} message]} {
         flow_fail "global route: $message"
     }
-    puts "groute: overflow 0"
+    set overflow 0
+    if {[regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log -> total]} {
+        set overflow $total
+    } elseif {$accepted > 0} {
+        flow_fail "global route: no overflow total in the router's report"
+    }
+    if {$overflow > $accepted} { flow_fail "global route: overflow $overflow over the $accepted accepted" }
+    puts "groute: overflow $overflow (at most $accepted accepted)"
     set dropped [regexp -all -inline -line {GRT-0273\].*net: (\S+)} $log]
     puts "groute: [expr {[llength $dropped] / 2}] nets lost their non-default rule"
     foreach {line net} $dropped { puts "groute: rule dropped on $net" }
