@@ -138,11 +138,13 @@ set flow(groute_script)    flow/larawago_sf/groute.tcl
 # After 12 rip-up iterations on t29's clock database, 108 edges overflowed
 # by one, all within 20 um of the spine, 16 of them at zero capacity in the
 # bank pin strips, where a pin's global cell lies in the bank's obstruction.
-# Later iterations took 1 to 5 minutes each, and runs t29, t31 and t32 had
-# not converged after 47, 18 and 20 of them. The router therefore stops
-# after 25, and up to 200 overflowing edges are left to the detailed
-# router, which must end with no marker. Every later call of the router
-# then accepts overflow as well.
+# Later iterations took 1 to 5 minutes each, and run t29 had not converged
+# after 47 of them. The router therefore stops after 25, and up to 200
+# overflowing edges are left to the detailed router, which must end with no
+# marker. Every later call of the router then accepts overflow as well. A
+# region adjustment of a tenth in that band (runs t31 to t34) underflowed
+# the capacity of the zero-capacity edges (GRT-0113) and gave M2 to M6 a
+# hundred times their resources, so it was taken out.
 set flow(groute_iterations) 25
 set flow(groute_overflow)   200
 lappend flow(groute_options) -allow_congestion
@@ -230,26 +232,6 @@ proc top_read_bank {corners} {
         }
     } else {
         read_liberty $flow(bank_views)/$flow(bank)_$corners.lib
-    }
-}
-
-# Every overflow left after 12 rip-up iterations of run t29's global route
-# (107 edges) lay within 20 um of the spine, most of them over the banks'
-# pin edges, where the top's nets reach the bank pins on M4 to M6 between
-# the banks' obstructions. The router keeps a quarter of each layer in
-# reserve elsewhere, and a tenth in this band.
-if {[info commands flow_layers] ne "" && [info commands flow_layers_common] eq ""} {
-    rename flow_layers flow_layers_common
-    proc flow_layers {} {
-        flow_layers_common
-        set geometry [top_geometry]
-        set margin [place_dbu 8.0]
-        set x0 [expr {[lindex [dict get $geometry bank_x] 0] + [dict get $geometry bank_w] - $margin}]
-        set x1 [expr {[lindex [dict get $geometry bank_x] 1] + $margin}]
-        set region [lmap value [list $x0 0 $x1 [dict get $geometry die_h]] { place_microns $value }]
-        foreach layer {M2 M3 M4 M5 M6 M7} {
-            set_global_routing_region_adjustment $region -layer $layer -adjustment 0.10
-        }
     }
 }
 
