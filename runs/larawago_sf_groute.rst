@@ -1,0 +1,74 @@
+.. ===========================================================================
+.. larawago_sf_groute.rst : top global route convergence, runs t29 to t35
+.. ===========================================================================
+
+========================================
+Larawago-SF top global route, t29 to t35
+========================================
+
+1. Run t29
+==========
+
+Run t29 (``make top-groute`` at d88bca5, calibrated layer RC, bank-11
+views) had not reached zero overflow after 47 of its 50 rip-up iterations
+in 155 minutes, where top-28 needed 19 in 37 minutes. The router prints no
+overflow between iterations, so two probes routed t29's clock database
+again for 12 iterations each, one with the kit's layer RC and one with the
+calibrated figures. Both ran at the same pace, since the router's
+resistance weighting reads the technology's resistance, not the layer RC
+of the estimates. After 12 iterations 108 edges overflowed by one, as the
+router's own table shows::
+
+    M3   0 /  1 / 27     M5   0 /  1 / 11     M6   2 /  0 / 51
+    M4   1 /  0 /  2     M7   0 /  1 / 17     Total  3 / 3 / 108
+
+Every one of them lay within 20 um of the spine, 87 over the banks' pin
+edges (capacity 3 or 26 to 27, one over) and 16 at zero capacity in the
+pin strips, where a pin's global cell lies in the bank's obstruction. The
+probe with the kit's RC also showed the router dropping a clock net's
+wider rule after 11 of 12 iterations and starting its iterations again::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clk_spine116527
+
+A probe on run t31's clock database did the same after 7 of 8 iterations,
+for the trunk's ``clk_middle`` net and then for a group tree's root net.
+With 50 iterations this restart would come after 49, once for each net
+under a wider rule.
+
+2. Changes and the runs that followed
+=====================================
+
+The trunk's wide rule is now assigned just before detailed routing, and the
+group trees get no wider rule (``-apply_ndr none``), so the global router
+sees no rule that it could drop. A region adjustment of a tenth was also
+tried in the band of the spine (runs t31 to t34). It was wrong: on the
+zero-capacity edges of the pin strips it underflowed the capacity, and the
+router then counted a hundred times the resources on M2 to M6::
+
+    [WARNING GRT-0113] Underflow in reduce: cap, reducedCap: 0, 65523
+    M2   Horizontal   869982   125599059   -14336.97%
+
+Runs t31 to t33 crawled through their iterations at up to 5 minutes each
+and were stopped. Run t34, which stopped after 25 iterations, ended with
+5,669 overflowing edges and failed the stage. The region adjustment was
+taken out, and the router now stops after 25 iterations and leaves up to
+200 overflowing edges to the detailed router, which must end with no
+marker. The runs are listed in the table below.
+
+=====  =================================  ===============================================
+Run    Set-up                             Global route
+=====  =================================  ===============================================
+t29    d88bca5, bank-11 views              47 of 50 iterations in 155 min, stopped
+t31    ac54f04, bank-10 views, region      18 iterations in 33 min, stopped
+       adjustment, trunk rule in routing
+t32    88f8a03, bank-13 views, as t31      20 iterations in 54 min, stopped
+t33    2e0f406, bank-13 views, region      31 iterations in 75 min, stopped
+       adjustment, no rule in routing
+t34    9694c0f on t33's clock database,    25 iterations, 5,669 overflowing edges, failed
+       25 iterations, 200 accepted
+t35    7e66426 on t33's clock database,    see section 3
+       no region adjustment
+=====  =================================  ===============================================
+
+3. Run t35
+==========

@@ -11,23 +11,22 @@ replacement macro (72 macros). It is built in the ASAP7 kit for 1.06 GHz
 
 ![larawago_sf routed](runs/larawago_sf_routed.png) ![lsf_bank routed](runs/lsf_bank_routed.png)
 
-The design has completed its first milestone: the full-size RTL, bench and
-protocol models, and both levels placed within the timing target. In the
-second milestone both levels have been routed and streamed to GDS, and
-`signoff` has run in full on each. The bank is signed off:
-`signoff run signoff/lsf_bank.toml` gives SIGNOFF PASS on run bank-10 (flow
-of 5df57ea) and on bank-11, the first bank built by `make` alone (flow of
-ce1b5b4). The block is not signed off. The top (run top-28) was
-detail-routed without a router marker, filled, extracted and streamed, and
-its recorded sign-off run gives SIGNOFF FAIL on rtl, ir, drc, slack, clocks
-and electrical. Its extraction read long M6 and M7 nets at up to 1.8 times
-the kit's estimate, so setup fell from -17 ps at global route to -204 ps
-and a threshold ECO brought it back to -96 ps. The flow now carries changes
-aimed at three of the six misses, none yet through a top run: the layer RC
-from this extraction (slack), the enable trees built again after the gate
-split (electrical) and read-address registers kept out of memory ports
-(rtl). The GDS stream, which had drawn the flipped banks over their
-neighbours, is fixed, and LVS passes. The RTL is frozen (see below).
+The design has completed its first two milestones: the full-size RTL, bench
+and protocol models, both levels placed within the timing target, and both
+levels routed, streamed to GDS and run through `signoff`. In the closure
+milestone the bank is signed off as `make` builds it:
+`signoff run signoff/lsf_bank.toml` gives SIGNOFF PASS on run bank-13,
+built by `make bank-gds bank-views` from synthesis (flow of 61e172c,
+recorded at ddb4480). The block is not signed off. Its last routed top
+(run top-28) gives SIGNOFF FAIL on rtl, ir, drc, slack, clocks and
+electrical, and each miss has a fix in the flow that has not yet been
+through a routed top: a new top power grid (drop 1.46% and 1.43% solved on
+top-28's layout against the 1.8% share), a reworked clock trunk with a wide
+rule, the groups balanced again on the global route, slew and hold repair
+on the extracted layout with a working reroute, and read-address registers
+kept out of memory ports. Runs t33 and t34 of the top, with bank-13's
+views, were in global routing when these figures were written. The RTL is
+frozen (see below).
 
 ## Targets and results
 
