@@ -50,16 +50,16 @@ figures are from the extracted layout of the run named.
 | Lookups per cycle, random addresses | stated | 2.524 | bench `+test=random +seed=1`, bank-10 sign-off |
 | Mutants caught | 85% of all, 70% in control | bank draw 90%, control 85%; top draw 26 of 30 (86.7%), 17 of 20 (85%) | bank-10 sign-off; CI at 3fe07f1 |
 | Coverage | 90% of lines and branches | 99.2% and 98.7% | bank-09 sign-off (bank-10 passed the same check) |
-| Bank die and core | square, 52% utilization | 137.16 um square, core 135.0 um, 55.2% | bank-10 sign-off |
-| Bank cells | about 22,000 | 22,379 synthesized, 20,667 logic cells placed (27,490 with taps, fill and buffers) | bank-10 sign-off |
-| Bank routed setup, func | met | SS +18.0 ps, TT +156.2 ps, FF +218.6 ps | bank-10 sign-off |
-| Bank routed setup, shift | met | SS +4.57 ns | bank-10 sign-off |
-| Bank routed hold, func and shift | met | SS +34.4 ps, TT +20.3 ps, FF +11.0 ps | bank-10 sign-off |
-| Bank clock tree | insertion at most 350 ps, skew 80 ps | sign-off mean arrival 183.0 ps at SS, skew 41.3 ps, clock-pin slew 50.5 ps at TT | bank-10 sign-off |
-| Bank IR drop at virus power | 0.6% (bank share) | 0.35% (2.19 mV) | bank-10 sign-off |
-| Bank power at SS, virus | stated | 27.1 mW | bank-10 sign-off |
-| Bank routing and DRC | clean | 0 router markers, 0 DRC violations, LVS clean, no signal on M6 | bank-10 sign-off |
-| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, recorded in runs/signoff.csv (bank-10); SIGNOFF PASS on bank-11, built by `make`; bank-12 (`make` with the current synthesis) fails electrical on 7 pins at SS, up to 0.3226 ns against 0.32 | bank-10, bank-11 (ce1b5b4), bank-12 (0c4f68d) |
+| Bank die and core | square, 52% utilization | 137.16 um square, core 135.0 um, 55.1% | bank-13 sign-off |
+| Bank cells | about 22,000 | 22,059 synthesized, 20,382 logic cells placed (27,266 with taps and buffers) | bank-13 sign-off |
+| Bank routed setup, func | met | SS +12.3 ps, TT +156.9 ps, FF +220.2 ps | bank-13 sign-off |
+| Bank routed setup, shift | met | SS +4.57 ns | bank-13 sign-off |
+| Bank routed hold, func and shift | met | SS +40.8 ps, TT +22.4 ps, FF +10.8 ps | bank-13 sign-off |
+| Bank clock tree | insertion at most 350 ps, skew 80 ps | sign-off mean arrival 184.2 ps at SS, skew 44.8 ps, port skew 21.9 ps | bank-13 sign-off |
+| Bank IR drop at virus power | 0.6% (bank share) | 0.385% (2.43 mV) | bank-13 sign-off |
+| Bank power at SS, virus | stated | 27.15 mW | bank-13 sign-off |
+| Bank routing and DRC | clean | 0 router markers, 0 DRC violations (40 of 196 windows), LVS clean, no signal on M6 | bank-13 sign-off |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS on bank-13, built by `make bank-gds bank-views` from synthesis, recorded in runs/signoff.csv; bank-12 had failed electrical on 7 pins (0.3226 ns against 0.32) | bank-13 (flow of 61e172c, recorded at ddb4480) |
 | Top cells | plan: estimate 41,000 (corrected at RTL freeze), ceiling 82,000 | 40,567 synthesized, 43,698 placed, 50,149 after clock and hold repair, 51,448 routed (over the plan's ceiling); block 271,368 with eight banks | top-22 (`make top-place` at 8285b7f), top-24 (`make top-route` at 0654a26), top-28 sign-off and `make check-clock-figures` |
 | Top die | about 306 x 600 um, 12 um channels | 286.308 x 606.960 um, spine 11.988 um, channels 10.80 and 11.88 um | top-22 onwards (banks at the west and east die edges, floorplan of 8285b7f) |
 | Top placed setup WNS | at least -0.047 ns | +0.007 ns with the M7 estimate (top-22) | `make top-place` at 8285b7f |
