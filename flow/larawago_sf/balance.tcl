@@ -33,13 +33,15 @@ proc group_arrival {sinks} {
     return [expr {$count ? $total / $count : 0.0}]
 }
 
-# Register clock pins below a tree's root, through buffers and gates
+# Register clock pins below a tree's root, through buffers and gates. The
+# tree builder leaves dummy load buffers whose outputs drive nothing.
 proc group_sinks {root} {
     set sinks {}
     set nets [list [[$root findITerm Y] getNet]]
     while {[llength $nets]} {
         set net  [lindex $nets 0]
         set nets [lrange $nets 1 end]
+        if {$net eq "NULL"} continue
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst   [$iterm getInst]
