@@ -96,37 +96,36 @@ Closed:
 - two Murphi models that pass with every fix and fail without each one
 - the complete RTL of both levels, lint clean, frozen
 - the self-checking bench, with SRAM faults injected by each model's own
-  bank and way, so that they reach netlists too
-- the bank: scan chains and their shift simulation, clock tree, routing on
-  M2 to M5 with no router marker, GDS, views with M6 open to the top, and
-  SIGNOFF PASS (runs bank-10 and bank-11)
-- the top's floorplan, global route with zero overflow, detailed route with
-  no router marker, fill, extraction, GDS and LVS (run top-28), and the scan
-  shift of the whole block on its final netlist
+  bank and way, so that they reach netlists too, and reset cases at the
+  minimum length, from a random state, with every release skew between the
+  block and the mesh from -8 to +8 cycles
+- the bank as `make` builds it: scan chains and their shift simulation,
+  clock tree, routing on M2 to M5 with no router marker, GDS, views with M6
+  open to the top, and SIGNOFF PASS (run bank-13, recorded)
+- the top's floorplan and a routed, streamed top with LVS clean (run
+  top-28), and the scan shift of the whole block on its final netlist
 - the project's own checks, each failing its bad case: reset X
   propagation, the virus ratio, the scan shift of the bank and of the whole
   block, flat timing, the clock and floorplan figures, the IR report at 1.25
-  times the virus power, and `make signoff`, which rebuilds and checks every
-  level
+  times the virus power (now equal to 1.25 times sign-off's drop on the
+  same layout), and `make signoff`, which rebuilds and checks every level
 - CI: the function checks with mutants and coverage, the bank flow through
   placement, the early sign-off check of both levels and the floorplan
   target check
 
 Open misses, each listed in `signoff/pending` with its figure:
-- the top's sign-off (run top-28): setup -95.5 ps and hold -26.9 ps at FF,
-  port skew 77.8 ps, SE slew up to 8.27 ns, static drop VDD 3.90% and VSS
-  4.55% against 1.8%, V6 spacing in the grid's vias, and 1,408 registers
-  not matched to the RTL
+- the top's sign-off (last routed run top-28): setup -95.5 ps and hold
+  -26.9 ps at FF, port skew 77.8 ps, SE slew up to 8.27 ns, static drop VDD
+  3.90% and VSS 4.55% against 1.8%, V6 spacing in the grid's vias, and 1,408
+  registers not matched to the RTL; each has a fix in the flow (grid,
+  trunk, group balance, eco stage, enable trees, synthesis), none yet
+  through a routed top
 - the block's clock: top registers up to 713.5 ps from the top pin at SS
-  (cap 595 ps) and a block skew of 137 to 144 ps (limit 100 ps); the trunk
-  has no double-width rule (review R26)
+  (cap 595 ps) and a block skew of 137 to 144 ps (limit 100 ps) in top-28
 - flat timing of the whole block and the top's IR report at 1.25 times the
-  virus power
-- the bank built by the current flow (bank-12) misses the slew limit at 7
-  pins; bank-10, built by the earlier flow, is the signed-off bank
-- the eco stage's reroute on the top stopped with DRT-1231
-- `make signoff` has not been run through: every top stage after global
-  routing ran by hand
+  virus power (top-28)
+- `make signoff` has not been run through: no top run of the current flow
+  has reached detailed routing
 
 Known limits that fail no check, in `doc/known_limits.rst`: seven surviving mutants in the top's draw, the
 victim orders that the reference model cannot predict, the unbounded wait
