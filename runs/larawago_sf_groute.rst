@@ -72,3 +72,43 @@ t35    7e66426 on t33's clock database,    see section 3
 
 3. Run t35
 ==========
+
+Run t35 took t33's clock database (bank-13 views, flow of 2e0f406) through
+the global route stage by hand with the region adjustment taken out
+(7e66426). The router counted the usual resources again and reached zero
+overflow after 23 of its 25 iterations, in about 38 minutes, without a
+dropped rule::
+
+    M2  623162  ...  Total  7361259  2097806  28.50%  0 / 0 / 0
+    groute: overflow 0 (at most 200 accepted)
+    groute: 0 nets lost their non-default rule
+
+The stage then stopped in the balance's search for each group's
+registers, on the unconnected outputs of the tree builder's dummy load
+buffers. That was fixed (d84381e), and the stage ran again to the same
+route. On the global route's parasitics, before any repair, setup read -124 ps at
+SS (TNS -3.76 ns) and hold -49 ps at FF (TNS -67.4 ns). Run t29's global
+route estimated -216 ps (TNS -39.2 ns) for top-28's layout with the same
+layer figures.
+
+The balance that followed found the eight channel groups 24 to 33 ps late
+against the banks' mean of 548.7 ps, with no delay buffer to take out, and
+delayed the banks at the taps. Inserting the first of those buffers stopped
+the stage with signal 8 in the placer's macro check (``pointOffMacro``),
+before any legalization in the stage. The stage now legalizes once before
+the balance (e79bde1), and the global route stage was started again on the
+same clock database. A test on the clock database, with placement
+estimates, inserted the bank delay buffers without the error, with and
+without that legalization, so the cause is not confirmed.
+
+4. Failed or not checked
+========================
+
+- No run of the current flow has passed its global route stage, so neither
+  repair at global route nor detailed routing has been seen with the new
+  grid and trunk.
+- The bounded overflow of 200 edges has not been needed by t35.
+- Runs t34 and t35 ran stages by hand from t33's clock database, so their
+  stage signatures do not match the current flow, and ``make`` would build
+  them again from synthesis.
+
