@@ -64,8 +64,8 @@ figures are from the extracted layout of the run named.
 | Top die | about 306 x 600 um, 12 um channels | 286.308 x 606.960 um, spine 11.988 um, channels 10.80 and 11.88 um | top-22 onwards (banks at the west and east die edges, floorplan of 8285b7f) |
 | Top placed setup WNS | at least -0.047 ns | +0.007 ns with the M7 estimate (top-22) | `make top-place` at 8285b7f |
 | SLVT share | at most 25% | bank 8.4%, top 15.7%, block 9.8% | `make check-clock-figures` on top-28 with bank-10 |
-| Top global route | no overflow | 0 after 19 rip-up iterations with resistance weighting (35 min, top-27) and in 37 min (top-28); with the calibrated layer RC (t29) not reached after 47 of 50 iterations, stopped | top-27 and top-28 by hand from the top-24 clock database (flow of fc68c8b and 925a3aa); t29 `make top-groute` at d88bca5 |
-| Top timing after global route | met | on the global route's parasitics at SS: -984 ps stock (top-24), -54 ps with resistance weighting; after repair -17 ps setup (TNS -0.098 ns) and -1 ps hold at FF (top-28) | top-24; top-27 and top-28 by hand on top-24's clock database (flow of 925a3aa for top-28) |
+| Top global route | no overflow | 0 after 23 rip-up iterations (about 38 min) with the new grid and trunk; earlier 0 after 19 (top-27, top-28); t29 to t34 did not converge (runs/larawago_sf_groute.rst) | t35 by hand at 7e66426 and d84381e on t33's clock database (bank-13 views) |
+| Top timing after global route | met | before repair, on the global route's parasitics with the calibrated layer figures: SS -124 ps (TNS -3.76 ns), FF hold -49 ps (t35); top-28's route read -216 ps (TNS -39.2 ns) with the same figures; after repair top-28 read -17 ps with the kit's figures | t35; top-28 |
 | Top routed setup, func | met | SS -95.5 ps on 66 endpoints (TNS -1.53 ns), TT +9.7 ps, FF +50.4 ps; extraction before the threshold ECO -204 ps | top-28 sign-off (recorded) |
 | Top routed setup, shift | met | SS +6.85 ns | top-28 sign-off |
 | Top routed hold | met | SS -4.5 ps, TT -16.4 ps, FF -26.9 ps on 129 endpoints (the eco stage's reroute stopped with DRT-1231) | top-28 sign-off |
@@ -74,7 +74,7 @@ figures are from the extracted layout of the run named.
 | Block power at SS, virus | stated | 241.6 mW, of which 216.9 mW the SRAMs | top-28 sign-off |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: rtl, ir, drc, slack, clocks, electrical; 23 checks passed; recorded in runs/signoff.csv | top-28 |
 | Top clock tree | 595 ps from the top pin, skew 100 ps | flat, extracted: top registers up to 713.5 ps at SS, banks' registers 632 to 695 ps; block skew 143.9 ps SS, 139.1 TT, 136.6 FF (not met); sign-off port skew 77.8 ps against 47.15 | top-28, `make check-clock-figures` and sign-off |
-| Top IR drop at 1.25 times virus power | 2.25% (top share) | VDD 3.75%, VSS 2.76% (not met); sign-off at virus power VDD 3.90%, VSS 4.55% against 1.8% | top-28, `make check-ir-scaled` and sign-off |
+| Top IR drop at 1.25 times virus power | 2.25% (top share) | top-28: VDD 4.873%, VSS 5.683% (not met; the check now reads 1.25 times sign-off's drop on the same layout); new grid solved on top-28's layout: about 1.83% and 1.79% | top-28, `make check-ir-scaled`; grid study (runs/larawago_sf_grid.rst) |
 | Virus switching power | at least 1.3 times the workload's | 2.444 | `make check-virus-ratio`, placed bank at 6d74558 |
 | Control outputs after reset | never unknown | known on all 400 cycles at both levels | `make check-reset-x` at e7be086 |
 | Scan shift, whole block | every chain flushes | 4 of 4 bank chains (bank-10), and every chain of the block on the top-28 final netlist with bank-10 | `make bank-scan-sim`; `make top-scan-sim` on top-28 |
