@@ -32,15 +32,19 @@ frozen (see below).
 
 Figures come from the runs named in the last column. Bench, mutation and
 coverage figures are from the sign-off runs, on the RTL of commit 2e5af51
-(unchanged since). Run bank-10 ran the bank flow of commit 5df57ea by hand
-from the stitched database of run bank-08. Runs bank-11 and bank-12 are
-`make` builds from synthesis. Top run top-28 took the global route of its
-flow by hand through detailed routing, fill, extraction, the final stage
-and GDS (stage commands of c937b03, GDS streamed again at 9c19225), on a
-clock database that `make top-route` built at 0654a26 with the bank-10
-views. Its recorded sign-off ran with the configuration of 2c46c9b. Placement figures are at SS with ideal clocks, scan flops,
-clock gates, 5% OCV and 28 ps of setup uncertainty. Routing and sign-off
-figures are from the extracted layout of the run named.
+(unchanged since). Run bank-13 is the bank built by `make bank-gds
+bank-views` from synthesis with the flow of 61e172c and signed off with
+`--record` at ddb4480. Top run top-28 is the last routed top: it took the
+global route of its flow by hand through detailed routing, fill,
+extraction, the final stage and GDS (stage commands of c937b03, GDS
+streamed again at 9c19225), on a clock database that `make top-route` built
+at 0654a26 with the bank-10 views, and its recorded sign-off ran with the
+configuration of 2c46c9b. Run t35 is the current flow's top with bank-13's
+views, through its global route. Placement figures are at SS with ideal
+clocks, scan flops, clock gates, 5% OCV and 28 ps of setup uncertainty.
+Routing and sign-off figures are from the extracted layout of the run
+named. This README was last brought up to date at the commit that changed
+it last.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
