@@ -43,8 +43,7 @@ configuration of 2c46c9b. Run t35 is the current flow's top with bank-13's
 views, through its global route. Placement figures are at SS with ideal
 clocks, scan flops, clock gates, 5% OCV and 28 ps of setup uncertainty.
 Routing and sign-off figures are from the extracted layout of the run
-named. This README was last brought up to date at the commit that changed
-it last.
+named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
