@@ -90,3 +90,28 @@ t30    bank-10      525.2 ps           3 late by 19-27 ps,  stopped
 t31    bank-10      526.1 ps           all within 16 ps     429.7 to 579.8 ps
 t32    bank-13      526.1 ps           all within 16 ps     429.8 to 575.6 ps
 =====  ===========  =================  ===================  ======================
+
+On the global route's parasitics of run t35 the spine groups stayed within
+the window (542.0 to 549.5 ps against the banks' 548.7 ps), while the eight
+channel groups came 24 to 33 ps late (572.4 to 581.6 ps). Their group
+buffers drive roots up to 140 um away on default-width wire, which the
+placement estimate's M5 figures had put at about the banks' arrival. With
+no delay buffer to take out, the balance delayed the banks at the taps,
+and the stage stopped with signal 8 on that first insertion (see the
+record of the global route). The trunk itself is estimated at the default
+width before extraction, so these arrivals are pessimistic by the same
+amount for the banks and the groups.
+
+4. Failed or not checked
+========================
+
+- No run of the reworked trunk has been routed or extracted, so the
+  specification's 299 ps to the bank pins, the block skew and the port
+  skew are not measured.
+- The channel groups' FF drift (review R30) is not measured.
+- The flow's clock report counts the spread of the top's own registers
+  (428 to 573 ps at SS on the placement estimate, 145 ps) as skew. The
+  spread inside each group's tree and across groups is not yet broken
+  down, and the block's 100 ps limit counts every register of the block.
+- The bank's own insertion (184.2 ps mean at SS, bank-13) was left as it
+  is.
