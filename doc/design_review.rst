@@ -199,10 +199,11 @@ R28  The clock mux drives the south channel's        high      A buffer beside t
      budget, and 622 ps at the registers if the
      wide wire has 0.35 fF/um
 
-R29  A group that comes out late, or that turns      medium    Late and turning groups are returned and      clock stage log of run t30
-     between late and early, is skipped, and the               fail the clock stage; one delay buffer
-     clock stage passes; one BUFx4 delay step                  spans 27 to 31 ps, so the window is 16 ps
-     (27 to 31 ps) is wider than the 24 ps window              on each side
+R29  A group that comes out late, or that turns      medium    A late group without a delay buffer delays    clock stage logs of runs t30 and t31,
+     between late and early, is skipped, and the               the banks at the taps (twice at most);        global route stage of run t35
+     clock stage passes; one BUFx4 delay step                  turning groups are returned and fail the
+     (27 to 31 ps) is wider than the 24 ps window              clock stage; one delay buffer spans 27 to
+                                                               31 ps, so the window is 16 ps on each side
 
 R30  Groups balanced at SS drift late at FF by       medium    None yet. Cell delays at FF are about 0.58    FF arrivals per group in the clock
      0.42 of their arm's wire delay (22 to 29 ps               of SS while wire delay is the same, so        figures of the next routed top
