@@ -97,9 +97,15 @@ delayed the banks at the taps. Inserting the first of those buffers stopped
 the stage with signal 8 in the placer's macro check (``pointOffMacro``),
 before any legalization in the stage. The stage now legalizes once before
 the balance (e79bde1), and the global route stage was started again on the
-same clock database. A test on the clock database, with placement
+same clock database. It reached the same route and the same balance, and
+then spent over 20 minutes at full load in that first insertion, after
+which it was stopped. A test on the clock database, with placement
 estimates, inserted the bank delay buffers without the error, with and
-without that legalization, so the cause is not confirmed.
+without the legalization, so the cause is not found. The next step is to
+insert the banks' delay buffers without the resizer's legalization (an
+instance placed by the script, then legalized with the rest), or to take
+the channel groups' extra delay at global route into the clock stage's
+balance, so that no bank delay is needed there.
 
 4. Failed or not checked
 ========================
