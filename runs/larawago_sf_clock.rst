@@ -96,9 +96,10 @@ the window (542.0 to 549.5 ps against the banks' 548.7 ps), while the eight
 channel groups came 24 to 33 ps late (572.4 to 581.6 ps). Their group
 buffers drive roots up to 140 um away on default-width wire, which the
 placement estimate's M5 figures had put at about the banks' arrival. With
-no delay buffer to take out, the balance delayed the banks at the taps,
-and the stage stopped with signal 8 on that first insertion (see the
-record of the global route). The trunk itself is estimated at the default
+no delay buffer to take out, the balance delayed the banks at the taps.
+The first of those insertions stopped the stage with signal 8, and after a
+legalization had been put ahead of it, it hung there (see the record of
+the global route), so the global route stage has not yet passed. The trunk itself is estimated at the default
 width before extraction, so these arrivals are pessimistic by the same
 amount for the banks and the groups.
 

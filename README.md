@@ -24,8 +24,10 @@ through a routed top: a new top power grid (drop 1.46% and 1.43% solved on
 top-28's layout against the 1.8% share), a reworked clock trunk with a wide
 rule, the groups balanced again on the global route, slew and hold repair
 on the extracted layout with a working reroute, and read-address registers
-kept out of memory ports. Runs t33 and t34 of the top, with bank-13's
-views, were in global routing when these figures were written. The RTL is
+kept out of memory ports. Run t35 of the top, with bank-13's views,
+reached a global route with zero overflow in 23 iterations (t29 had not
+converged in 47), and its stage then stopped in the new balance of the
+register groups. The RTL is
 frozen (see below).
 
 ## Targets and results
@@ -127,6 +129,10 @@ Open misses, each listed in `signoff/pending` with its figure:
   (cap 595 ps) and a block skew of 137 to 144 ps (limit 100 ps) in top-28
 - flat timing of the whole block and the top's IR report at 1.25 times the
   virus power (top-28)
+- the top's global route stage of the current flow has not yet passed: in
+  run t35 the route reached zero overflow, and the balance of the register
+  groups then stopped (signal 8) and, once worked round, hung in its first
+  insertion of a bank delay buffer
 - `make signoff` has not been run through: no top run of the current flow
   has reached detailed routing
 
