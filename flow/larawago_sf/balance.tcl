@@ -67,15 +67,38 @@ proc group_sinks {root} {
 # turns from late to early or back is left and returned with the groups
 # still pending. Arrivals come from the parasitics that the refresh script
 # estimates.
+# A delay buffer in front of one input pin, placed on the load by the script
+# and legalized with the next detailed placement. The resizer's own
+# insertion stopped with signal 8 in its legalization on the global route
+# stage of run t35, and hung there once a legalization had come first.
+proc delay_buffer {pin_name name} {
+    set block  [ord::get_db_block]
+    set load   [$block findInst [file dirname $pin_name]]
+    set pin    [$load findITerm [file tail $pin_name]]
+    set input  [$pin getNet]
+    set master [[ord::get_db] findMaster $::trunk(delay_cell)]
+    set serial 0
+    while {[$block findInst ${name}_$serial] ne "NULL" || [$block findNet ${name}_${serial}_out] ne "NULL"} {
+        incr serial
+    }
+    set buffer [odb::dbInst_create $block $master ${name}_$serial]
+    set output [odb::dbNet_create $block ${name}_${serial}_out]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    $pin disconnect
+    $pin connect $output
+    [$buffer findITerm Y] connect $output
+    set box [$load getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    global_connect
+}
+
 proc delay_banks {} {
     set block [ord::get_db_block]
     foreach inst [$block getInsts] {
         if {![regexp {^clk_tap[0-3][0-9]*$} [$inst getName]]} continue
-        set net [[[$inst findITerm A] getNet] getName]
-        set box [$inst getBBox]
-        insert_buffer -buffer_cell $::trunk(delay_cell) -net $net -load_pins [list [$inst getName]/A] \
-            -location [list [place_microns [$box xMin]] [place_microns [$box yMin]]] \
-            -buffer_name clk_bank_delay -net_name clk_bank_delay_out
+        delay_buffer [$inst getName]/A clk_bank_delay
     }
 }
 
@@ -116,11 +139,7 @@ proc balance_groups {roots registers steps refresh} {
                 odb::dbNet_destroy $output
                 lappend next $group
             } elseif {$move eq "early"} {
-                set net [[[$root findITerm A] getNet] getName]
-                set box [$root getBBox]
-                insert_buffer -buffer_cell $::trunk(delay_cell) -net $net -load_pins [list [$root getName]/A] \
-                    -location [list [place_microns [$box xMin]] [place_microns [$box yMin]]] \
-                    -buffer_name clk_${group}_delay -net_name clk_${group}_delay_out
+                delay_buffer [$root getName]/A clk_${group}_delay
                 lappend next $group
             }
         }
