@@ -101,11 +101,11 @@ same clock database. It reached the same route and the same balance, and
 then spent over 20 minutes at full load in that first insertion, after
 which it was stopped. A test on the clock database, with placement
 estimates, inserted the bank delay buffers without the error, with and
-without the legalization, so the cause is not found. The next step is to
-insert the banks' delay buffers without the resizer's legalization (an
-instance placed by the script, then legalized with the rest), or to take
-the channel groups' extra delay at global route into the clock stage's
-balance, so that no bank delay is needed there.
+without the legalization, so the cause is not found. The balance now places
+its delay buffers by script and legalizes them with the next detailed
+placement (39c4e75). On the clock database with placement estimates that
+inserted the four bank delays and the groups' steps without error, and the
+global route stage of t35 was started a fourth time.
 
 4. Failed or not checked
 ========================
