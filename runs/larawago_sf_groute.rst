@@ -105,7 +105,11 @@ without the legalization, so the cause is not found. The balance now places
 its delay buffers by script and legalizes them with the next detailed
 placement (39c4e75). On the clock database with placement estimates that
 inserted the four bank delays and the groups' steps without error, and the
-global route stage of t35 was started a fourth time.
+global route stage of t35 was started a fourth time. It reached the same
+route, inserted the bank delays and legalized them (16.4 um of total
+displacement), and was still in the incremental global route that follows
+each balance step 20 minutes later, when this record was written. Its
+result is not known here.
 
 4. Failed or not checked
 ========================

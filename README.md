@@ -131,8 +131,9 @@ Open misses, each listed in `signoff/pending` with its figure:
   virus power (top-28)
 - the top's global route stage of the current flow has not yet passed: in
   run t35 the route reached zero overflow, and the balance of the register
-  groups then stopped (signal 8) and, once worked round, hung in its first
-  insertion of a bank delay buffer
+  groups then stopped (signal 8) and hung in the resizer's insertion of a
+  bank delay buffer; with the buffers placed by script (39c4e75) a fourth
+  attempt passed that point and was still running
 - `make signoff` has not been run through: no top run of the current flow
   has reached detailed routing
 
