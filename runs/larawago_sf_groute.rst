@@ -107,9 +107,21 @@ placement (39c4e75). On the clock database with placement estimates that
 inserted the four bank delays and the groups' steps without error, and the
 global route stage of t35 was started a fourth time. It reached the same
 route, inserted the bank delays and legalized them (16.4 um of total
-displacement), and was still in the incremental global route that follows
-each balance step 20 minutes later, when this record was written. Its
-result is not known here.
+displacement), and balanced every group within the window in three steps
+(the banks' mean register arrival 591.9 ps, the groups 558.8 to 604.6 ps
+before the last step), each incremental global route taking 10 to 20
+minutes. After the balance the stage read::
+
+    SS_setup_wns  -0.131 ns   SS_setup_tns  -6.227 ns
+    FF_hold_wns   -0.042 ns   FF_hold_tns  -43.243 ns
+
+The repair that follows then stopped at once::
+
+    [ERROR EST-0104] inconsistent parasitics state
+
+The balance creates its buffers and nets by script inside the incremental
+global route, and the estimator's state after that is the likely cause; it
+has not been traced.
 
 4. Failed or not checked
 ========================

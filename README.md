@@ -133,7 +133,8 @@ Open misses, each listed in `signoff/pending` with its figure:
   run t35 the route reached zero overflow, and the balance of the register
   groups then stopped (signal 8) and hung in the resizer's insertion of a
   bank delay buffer; with the buffers placed by script (39c4e75) a fourth
-  attempt passed that point and was still running
+  attempt balanced every group within 16 ps of the banks and then stopped
+  in the repair that follows (EST-0104, inconsistent parasitics state)
 - `make signoff` has not been run through: no top run of the current flow
   has reached detailed routing
 
