@@ -98,8 +98,12 @@ buffers drive roots up to 140 um away on default-width wire, which the
 placement estimate's M5 figures had put at about the banks' arrival. With
 no delay buffer to take out, the balance delayed the banks at the taps.
 The first of those insertions stopped the stage with signal 8, and after a
-legalization had been put ahead of it, it hung there (see the record of
-the global route), so the global route stage has not yet passed. The trunk itself is estimated at the default
+legalization had been put ahead of it, it hung there. With the buffers
+placed by script, the fourth attempt delayed the banks once and gave the
+spine groups one more delay buffer each, and every group came within
+16 ps of the banks' mean register arrival of 591.9 ps (the channel groups
+at up to +12.7 ps). The repair that follows then stopped (see the record
+of the global route), so the global route stage has not yet passed. The trunk itself is estimated at the default
 width before extraction, so these arrivals are pessimistic by the same
 amount for the banks and the groups.
 
