@@ -58,15 +58,6 @@ proc group_sinks {root} {
     return $sinks
 }
 
-# Each group whose mean register arrival is early gets a delay buffer at its
-# root, and a late group loses its last one, until every group is within the
-# window of the banks' mean. One delay buffer into a group root takes 27 to
-# 31 ps at SS, so the window is 16 ps on each side. Where a late group has
-# no delay buffer left, every tap gets one in front instead, which delays
-# the banks, and all groups are judged again (at most twice). A group that
-# turns from late to early or back is left and returned with the groups
-# still pending. Arrivals come from the parasitics that the refresh script
-# estimates.
 # A delay buffer in front of one input pin, placed on the load by the script
 # and legalized with the next detailed placement. The resizer's own
 # insertion stopped with signal 8 in its legalization on the global route
@@ -102,6 +93,15 @@ proc delay_banks {} {
     }
 }
 
+# Each group whose mean register arrival is early gets a delay buffer at its
+# root, and a late group loses its last one, until every group is within the
+# window of the banks' mean. One delay buffer into a group root takes 27 to
+# 31 ps at SS, so the window is 16 ps on each side. Where a late group has
+# no delay buffer left, every tap gets one in front instead, which delays
+# the banks, and all groups are judged again (at most twice). A group that
+# turns from late to early or back is left and returned with the groups
+# still pending. Arrivals come from the parasitics that the refresh script
+# estimates.
 proc balance_groups {roots registers steps refresh} {
     set block [ord::get_db_block]
     set pending [dict keys $roots]

@@ -23,11 +23,7 @@ set refresh {
     estimate_parasitics -global_routing
     global_route -start_incremental {*}[groute_options]
 }
-# The stage had not legalized before the first delay buffer, and inserting
-# it crashed the placer's macro check (signal 8 in pointOffMacro, run t35).
-# A legalization of the unchanged placement comes first.
 global_route -start_incremental {*}[groute_options]
-detailed_placement
 set pending [balance_groups $roots $registers 6 $refresh]
 global_route -end_incremental {*}[groute_options]
 estimate_parasitics -global_routing

@@ -141,10 +141,7 @@ set flow(groute_script)    flow/larawago_sf/groute.tcl
 # Later iterations took 1 to 5 minutes each, and run t29 had not converged
 # after 47 of them. The router therefore stops after 25, and up to 200
 # overflowing edges are left to the detailed router, which must end with no
-# marker. Every later call of the router then accepts overflow as well. A
-# region adjustment of a tenth in that band (runs t31 to t34) underflowed
-# the capacity of the zero-capacity edges (GRT-0113) and gave M2 to M6 a
-# hundred times their resources, so it was taken out.
+# marker. Every later call of the router then accepts overflow as well.
 set flow(groute_iterations) 25
 set flow(groute_overflow)   200
 lappend flow(groute_options) -allow_congestion
