@@ -65,7 +65,7 @@ named.
 | Bank power at SS, virus | stated | 27.15 mW | bank-13 sign-off |
 | Bank routing and DRC | clean | 0 router markers, 0 DRC violations (40 of 196 windows), LVS clean, no signal on M6 | bank-13 sign-off |
 | Bank sign-off | SIGNOFF PASS | SIGNOFF PASS on bank-13, built by `make bank-gds bank-views` from synthesis, recorded in runs/signoff.csv; bank-12 had failed electrical on 7 pins (0.3226 ns against 0.32) | bank-13 (flow of 61e172c, recorded at ddb4480) |
-| Top cells | plan: estimate 41,000 (corrected at RTL freeze), ceiling 82,000 | 40,567 synthesized, 43,698 placed, 50,149 after clock and hold repair, 51,448 routed (over the plan's ceiling); block 271,368 with eight banks | top-22 (`make top-place` at 8285b7f), top-24 (`make top-route` at 0654a26), top-28 sign-off and `make check-clock-figures` |
+| Top cells | plan: estimate 41,000 (corrected at RTL freeze), ceiling 82,000 | 40,567 synthesized, 43,698 placed, 50,149 after clock and hold repair, 51,448 routed (within the corrected ceiling); block 271,368 with eight banks | top-22 (`make top-place` at 8285b7f), top-24 (`make top-route` at 0654a26), top-28 sign-off and `make check-clock-figures` |
 | Top die | about 306 x 600 um, 12 um channels | 286.308 x 606.960 um, spine 11.988 um, channels 10.80 and 11.88 um | top-22 onwards (banks at the west and east die edges, floorplan of 8285b7f) |
 | Top placed setup WNS | at least -0.047 ns | +0.007 ns with the M7 estimate (top-22) | `make top-place` at 8285b7f |
 | SLVT share | at most 25% | bank 8.4%, top 15.7%, block 9.8% | `make check-clock-figures` on top-28 with bank-10 |
@@ -90,9 +90,9 @@ The RTL is frozen at commit 3f13b64 (tree `e7458c0` of `rtl/`). Line and
 branch coverage of the bench were 99.2% and 98.7% against a floor of 90%
 (bank-09 sign-off, same RTL), and CI runs the coverage check on every
 landing. No failing check of the runs so far calls for an RTL change. The
-top's cell count stays over the plan's ceiling (`doc/known_limits.rst`),
-since sign-off's size bar is met. From here on an RTL change must name the report, review row
-or failing test that calls for it in its commit message.
+top's cell count is within the ceiling corrected at RTL freeze (82,000).
+From here on an RTL change must name the report, review row or failing
+test that calls for it in its commit message.
 
 ## What is closed and what is open
 
