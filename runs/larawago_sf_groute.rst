@@ -115,7 +115,9 @@ minutes. After the balance the stage read::
     SS_setup_wns  -0.131 ns   SS_setup_tns  -6.227 ns
     FF_hold_wns   -0.042 ns   FF_hold_tns  -43.243 ns
 
-The repair that follows then stopped at once::
+The legalization put ahead of the balance in e79bde1 was dropped again in
+8c52255, since the script's own placement made it moot. The repair that
+follows then stopped at once::
 
     [ERROR EST-0104] inconsistent parasitics state
 
