@@ -722,8 +722,8 @@ not routed further in this session.
 - ``runs/larawago_sf_placed.png`` is the clock-stage database of run top-24,
   written by ``save_image`` at 0.27 um a pixel and scaled to half with
   ImageMagick. The flow's own picture of the top, at 0.56 um a pixel, shows
-  the banks but no standard cells. ``runs/lsf_bank_routed.png`` is the final
-  picture of run bank-10.
+  the banks but no standard cells. ``runs/lsf_bank_routed.png`` was then the
+  final picture of run bank-10; it now shows run bank-13.
 - Runs top-21, top-23 and top-27 and the comparisons of sections 9 and 11
   ran stage scripts by hand. Runs top-22 and top-24 to top-26 ran under
   ``make``. No ``make`` run of the flow of commit 925a3aa exists.

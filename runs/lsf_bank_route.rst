@@ -723,7 +723,8 @@ power                    27.2 mW           27.15 mW
 =======================  ================  ================
 
 The flow's own clock report read 151.4 to 223.2 ps of insertion and 71.8 ps
-of skew at SS. Bank-13's views feed run t32 of the top.
+of skew at SS. Bank-13's views feed runs t32 to t35 of the top, and
+``runs/lsf_bank_routed.png`` is its final stage's picture.
 
 12.4 Failed or not checked
 --------------------------
