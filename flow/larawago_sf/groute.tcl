@@ -26,6 +26,11 @@ set refresh {
 global_route -start_incremental {*}[groute_options]
 set pending [balance_groups $roots $registers 6 $refresh]
 global_route -end_incremental {*}[groute_options]
+
+# The estimator keeps every net that the balance edited as invalid, and only
+# the placement estimate clears that list. Without it the repair that follows
+# stops with EST-0104 (run t35).
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 if {[llength $pending]} { puts "clock: groups $pending still outside the window after 6 steps" }
 flow_report_corners groute_balanced $flow(loaded_corners)
