@@ -166,9 +166,9 @@ Responses of the top registers, which include every ``ERROR`` for a reserved
 opcode or an unknown target, carry ``top`` = 1, ``bank`` = 0 and ``seq`` = 0,
 and take no part in the ordering rule of section 6.3.
 
-======  ===============  =====================================================
-Code    Name             Meaning
-======  ===============  =====================================================
+======  ================  ====================================================
+Code    Name              Meaning
+======  ================  ====================================================
 1       ``GRANT_SHARED``  the requester may hold a shared copy
 2       ``GRANT_UNIQUE``  the requester may hold the only copy
 3       ``ACK``           an eviction was recorded
@@ -176,7 +176,7 @@ Code    Name             Meaning
 5       ``CFG_ACK``       configuration write done
 6       ``CFG_BUSY``      memory BIST start refused (section 5.3)
 7       ``ERROR``         reserved opcode, unknown target or register
-======  ===============  =====================================================
+======  ================  ====================================================
 
 3.3 Snoop (``snpL_data``, 80 bits)
 ----------------------------------
@@ -199,9 +199,9 @@ Bits        Field         Description
 79          reserved, 0
 ==========  ============  ==================================================
 
-======  =================  ===================================================
-Code    Name               Meaning; reply to the filter
-======  =================  ===================================================
+======  ==================  ==================================================
+Code    Name                Meaning; reply to the filter
+======  ==================  ==================================================
 1       ``SNP_FWD_SHARED``  owner keeps a clean shared copy, forwards the
                             line to ``core`` and writes it back if dirty;
                             one ``ACK`` reply after the writeback is
@@ -217,7 +217,7 @@ Code    Name               Meaning; reply to the filter
 6       ``SNP_BCAST_INV``   invalidate the copy, acknowledge to ``core``
                             as for ``SNP_INV``; one ``FIND`` or ``MISS``
                             reply per core
-======  =================  ===================================================
+======  ==================  ==================================================
 
 3.4 Snoop response (``srpL_data``, 40 bits)
 -------------------------------------------
@@ -435,6 +435,79 @@ an accepted start wait in its input queue until BIST and the sweep have
 ended. BIST erases the filter, so
 software runs it only before any core caches lines of this quarter.
 
+A start is judged once, in the cycle in which the packet passes stage B4 of
+the bank pipeline. The packet leaves the bank's input queue only after every
+earlier request of the bank has formed its response and made its record
+write, and no lookup leaves the queue behind it until it has been judged.
+Requests that reach the bank after the packet therefore never make it busy.
+The bank counts as empty when no lookup is held, no recall or broadcast
+entry is open, no record write is queued, and the bank's own response and
+snoop queues are empty. Responses and snoops that the bank has already
+passed to the top do not count. The top takes at most four responses and
+two snoops of each bank before their credits return, each credit seven
+cycles after use when the links are free, so a response or snoop formed
+just before the packet can still wait in the bank. With no contention the
+packet is judged six cycles after the cycle in which ``reqL_valid`` carries
+it, and its answer appears on ``rspL`` six cycles later.
+
+The answers to a start sent on link 0 right behind lookups to the same bank
+on the same link are listed in the table below. They were measured with a
+probe harness outside the bench on the frozen RTL (commit 3f13b64), with 15
+credits on every mesh channel, returned at once unless the table says
+otherwise.
+
+==============================================================  =============  ====================
+Lookups ahead of the start                                      ``CFG_ACK``    ``CFG_BUSY``
+==============================================================  =============  ====================
+``EVICT_CLEAN`` of lines that the bank does not record          0 to 8         9 to 12 (most tried)
+``RD_SHARED`` misses that install their line                    4 to 12 tried  none seen
+``RD_UNIQUE`` hits, each sending one ``SNP_FWD_INV`` to link 1  1 or 2         3 or 4
+``EVICT_CLEAN``, no ``rsp0`` credit given from reset            3 or 4         5 or 6
+as row 3, no ``snp1`` credit given from reset                   1 or 2         3 or 4
+==============================================================  =============  ====================
+
+5.4 Memory BIST
+---------------
+
+BIST of the whole block is started in all eight banks at once, so that the
+72 macros are tested in parallel. The packets are listed in the table below
+and can be sent on any link.
+
+====  =============  ======  ===================  ====  ========================================
+Step  Opcode         Target  Register             Data  Response
+====  =============  ======  ===================  ====  ========================================
+1     ``CFG_WRITE``  0 to 7  ``BIST_CTRL`` (1)    1     ``CFG_ACK`` when BIST starts,
+                                                        ``CFG_BUSY`` when the bank is not idle
+2     ``CFG_READ``   8       ``BIST_STATUS`` (2)        ``CFG_DATA``, repeated until bits 7:0
+                                                        read 0
+3     ``CFG_READ``   0 to 7  ``BIST_STATUS`` (2)        ``CFG_DATA``, ``0x00000002`` after a
+                                                        pass
+====  =============  ======  ===================  ====  ========================================
+
+A start is refused with ``CFG_BUSY`` under the rule of section 5.3, and
+nothing starts in that bank. The start can be sent again once the bank's
+traffic has drained. When the busy bits of step 2 read 0, bits 15:8 of the
+same value name the banks that failed. A failed bank reads done and failed
+in its own ``BIST_STATUS``, with the failing macros in bits 12:4.
+
+A run takes 2,823 cycles of ``clk`` (2.66 us at 1.06 GHz), counted from the
+rising edge that takes the start packet at the block's request port to the
+one after which the bank's ``bist_busy`` output falls. The time is close to
+eleven accesses per word of the 256-word macros: ten for March C- and one
+for the sweep. It is the same in every bank, with and without stuck bits,
+and for one bank alone as for all eight together.
+
+The figure was measured by ``make bist-netlist`` on the final netlist of
+top run top-28 with the final netlist of bank run bank-13 in all eight bank
+instances. The netlists were simulated without delays, with two-state models
+of the kit's cells and the project's SRAM models. The check ran the clean
+BIST of all eight banks and two runs of ``+test=config`` with stuck bits,
+one in a way macro of every bank and in the replacement macro of bank 0,
+and one in the replacement macro of bank 2 and two ways of bank 6. Each of
+the 26 BIST runs ended with ``bist_fail`` set in exactly the banks with a
+stuck bit, and the one start sent during a recall was refused with
+``CFG_BUSY`` in both ``+test=config`` runs.
+
 6. Link protocol
 ================
 
@@ -482,6 +555,35 @@ A lookup that waits for a recall or broadcast entry can be overtaken by later
 lookups to other lines. Requests on different links that meet on one line are
 processed in the order in which they reach the bank. That order is free,
 and each response reports the outcome of the order taken.
+
+A lookup that needs a recall entry or a broadcast entry while every entry of
+that kind in its bank is open waits in the bank. Each entry that retires is
+taken by one lookup that needs it, which need not be the oldest waiting one,
+and a lookup that reached the bank later can take it first. The wait
+therefore has no bound while later lookups keep needing entries of the same
+kind in that bank, for example broadcast misses sent to one bank faster than
+its four broadcast entries retire. The wait ends once they stop. Take a
+moment after which no lookup that needs an entry of that kind is sent to the
+bank. If a waiting lookup and ``n`` other lookups of the bank that need such an
+entry were sent before that moment and are not yet answered, the waiting
+lookup takes an entry no later than retirement ``n + 1`` of that kind in the
+bank after that moment.
+
+A lookup needs a broadcast entry if its response carries ``bcast``, and a
+recall entry if a ``SNP_RECALL`` or ``SNP_FWD_SHARED`` names its ``core`` and
+``txn``. At the ports a recall entry retires when ``srpL`` carries its last
+``ACK``, and a broadcast entry when ``srpL`` carries the last of its 32
+replies, if none of them is a ``FIND``. With no other traffic in the bank, the
+response of the lookup that takes the entry appears on ``rspL`` 15 cycles
+after that last ``ACK`` and 18 cycles after that last broadcast reply.
+
+A probe harness outside the bench measured these figures on the frozen RTL
+(commit 3f13b64), with seven lookups waiting in bank 0 behind four open
+broadcasts or twelve open victim recalls and the entries retired one at a
+time. The seventh lookup to arrive took an entry with the seventh retirement.
+When one new broadcast miss was sent to the bank after each retirement, it
+waited 107 retirements, the last seven of them after the hundredth and last
+new miss.
 
 Responses of one bank on one link leave in the order that the bank formed
 them. Each carries the bank's sequence number for the link, which counts

@@ -37,28 +37,25 @@ two, and the bench cases avoid all three.
 2.2 Progress of a parked lookup
 -------------------------------
 
-A lookup parked for a broadcast entry can be overtaken for as long as later
-broadcast misses to its bank keep taking the freed entries. A probe saw
-about 60 cycles of wait. The Larawago-SF interface, section 6.3, allows it,
-and no bound on the wait is stated or tested.
+A lookup that waits for a free recall or broadcast entry has no bound on its
+wait while later lookups to its bank keep needing entries of the same kind.
+The Larawago-SF interface, section 6.3, states this and the bound that holds
+once they stop. No bench case checks either yet.
 
 2.3 Snoop-heavy traffic
 -----------------------
 
-Traffic in which every lookup sends a snoop held a probe of the bench to
-about 2.3 lookups a cycle, with the banks, not the links, as the limit. The
-specification states no acceptance for such traffic, and the cause was not
-found. The virus snoops on every second lookup and accepts 3.983 lookups a
-cycle.
+The acceptance of traffic in which every lookup sends a snoop, 16 / 7
+lookups a cycle, and its cause are given in the Larawago-SF specification,
+section 5.4. No bench run checks it yet.
 
 2.4 Moment of a BIST start
 --------------------------
 
-The Larawago-SF interface, section 5.3, accepts a BIST start only while the
-bank is empty apart from the packet, but does not say at which point of the
-packet's passage that is judged. The case ``directed_bist_behind_lookup``
-expects ``CFG_ACK`` for a start right behind lookups on the same link, which
-is what the RTL answers, and rests on that reading.
+The moment at which a BIST start is judged, and what counts as an empty
+bank, are stated in the Larawago-SF interface, section 5.3. The case
+``directed_bist_behind_lookup`` agrees with it, and no case yet checks a
+start that is refused because a response or snoop still waits in the bank.
 
 3. Surviving mutants
 ====================
