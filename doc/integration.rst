@@ -154,20 +154,107 @@ chip's bump map over the block must match that pitch.
 12. Hand-off views
 ==================
 
-The hand-off views are built by ``make handoff`` into ``build/handoff/``.
-The target is added in a later milestone and is not yet available. The views
-that it will write are listed in the table below.
+12.1 Views
+----------
 
-=========================  ==============================  ================================
-View                       File                            Contents
-=========================  ==============================  ================================
-layout                     ``larawago_sf.gds``             the block with its eight banks
-abstract                   ``larawago_sf.lef``             outline, pins and obstructions
-timing, SS                 ``larawago_sf_ss.lib``          0.63 V, 100 C
-timing, TT                 ``larawago_sf_tt.lib``          0.70 V, 25 C
-timing, FF                 ``larawago_sf_ff.lib``          0.77 V, 0 C
-netlist                    ``larawago_sf.v``               final netlist of both levels
-parasitics                 ``larawago_sf.spef``            extracted from the final layout
-constraints, ``func``      ``larawago_sf_func.sdc``        ``clk`` at 0.943 ns
-constraints, ``shift``     ``larawago_sf_shift.sdc``       ``scan_clk`` at 10.0 ns
-=========================  ==============================  ================================
+``make handoff`` writes the hand-off views into ``build/handoff/``, one
+folder for each level. The folder ``larawago_sf/`` holds the block that the
+chip places, and ``lsf_bank/`` the bank that the block contains. Each folder
+holds the views listed in the table below, where ``<level>`` stands for the
+folder's name, and a ``manifest.txt`` that gives the size and SHA-256 of
+every view and the commit that they were built from. The folder ``work/``
+beside them holds the session logs and the copies of the inputs, and is not
+handed over. Times are in ps and capacitances in fF, as in the kit's
+Liberty.
+
+===========  ========================  ============================  =============================================
+View         File                      Corner or mode                How it was written
+===========  ========================  ============================  =============================================
+layout       ``<level>.gds``                                         final layout streamed with KLayout
+abstract     ``<level>.lef``                                         ``write_abstract_lef`` in the SS session
+timing       ``<level>_SS.lib``        SS, 0.63 V, 100 C             ``write_timing_model``, SS loaded alone
+timing       ``<level>_TT.lib``        TT, 0.70 V, 25 C              ``write_timing_model``, TT loaded alone
+timing       ``<level>_FF.lib``        FF, 0.77 V, 0 C               ``write_timing_model``, FF loaded alone
+netlist      ``<level>.v``                                           final stage, ``write_verilog``
+parasitics   ``<level>_SS.spef``       SS                            OpenRCX on the routed layout
+parasitics   ``<level>_TT.spef``       TT                            OpenRCX on the routed layout
+parasitics   ``<level>_FF.spef``       FF                            OpenRCX on the routed layout
+constraints  ``<level>_func.sdc``      ``func``, ``clk`` at 943 ps   ``write_sdc`` after a read in ``func``
+constraints  ``<level>_shift.sdc``     ``shift``, 10,000 ps          ``write_sdc`` after a read in ``shift``
+===========  ========================  ============================  =============================================
+
+Each timing view is written in an OpenROAD session that loads its corner
+alone, because with several corners loaded the FF view took the SS
+clock-to-output and hid hold misses. The views model the ``func`` mode. Their
+arcs count from the ``clk`` pin with zero source latency, so they include
+the block's own clock insertion delay, and the chip adds its arrival at the
+pin. The port driver of the constraints is left out while a view is
+written, because ``write_timing_model`` would fold the driver of the clock
+port into every arc. The supply pins appear in the timing views as pins
+without arcs.
+
+The kit has one set of extraction rules, so the three SPEF files of a level
+hold the same values. The bank's are extracted in each of its view
+sessions, and the top's three are copies of the SPEF that its final stage
+keeps.
+
+Each constraints file is the level's own constraints, read with the mode
+fixed and written out, so it needs neither ``SIGNOFF_MODE`` nor the
+procedures that the level's constraints source. The port budgets count from
+the mean clock arrival at the registers, and the written file names a
+register clock pin as the reference of each budget, chosen in a session
+with SS, TT and FF loaded together. In ``shift`` the bank's clock is called
+``scan_clk`` and enters at its ``clk`` pin, while the top's enters at
+``scan_clk``.
+
+The two levels differ in the following points.
+
+- The bank's abstract leaves M6 open, because M6 holds only the bank's
+  supply straps, which are its supply pins, so the top can route across
+  the bank on M6 and M7. The top's abstract obstructs every layer that it
+  occupies, and the chip reaches its supply pins on M9 (section 11).
+- The top's layout holds the eight bank cells from the bank's own layout.
+  The kit has no SRAM layout, so at both levels the SRAMs are empty cells.
+- The top's views are written with the bank as a hard macro, described by
+  the bank views that the top's own flow read. ``make handoff-check``
+  fails when those are not the views of the bank's folder.
+
+``make handoff-check`` also fails on a view that is missing or empty, on a
+LEF or Liberty pin list that differs from the netlist's ports, on a timing
+view whose nominal voltage and temperature are not those of its corner, on a
+constraints file that does not define its mode's clock or set
+``test_mode`` and ``scan_en`` for its mode, and on a manifest that does not
+match the views.
+
+12.2 Estimates from the SRAM models
+-----------------------------------
+
+The SRAM macros' Liberty views have a single characterization point
+(0.70 V, 25 C), and the flow reads the same view at SS, TT and FF with a
+derate of 10% early and late on their arcs. Every bank port is registered,
+so no arc of the timing views passes through an SRAM, and the SRAMs enter
+the views only through the typical load of their clock pins on the bank's
+clock tree. The figures in the table below rest on the SRAM models and are
+estimates.
+
+==========================================  ===================================  ===============================
+Figure                                      Estimate                             Run
+==========================================  ===================================  ===============================
+SRAM read data after the clock edge         0.218 ns                             kit's SRAM view
+Slack of bank paths into and out of SRAMs   within the bank's slack, whose       bank-13 sign-off and final
+                                            worst setup path at SS (+12.3 ps)    stage's path report
+                                            runs between registers
+Bank power at SS, virus                     27.15 mW                             bank-13 sign-off
+Block power at SS, virus                    241.6 mW, of which SRAMs 216.9 mW    top-28 sign-off
+Bank IR drop at virus power                 0.385% (2.43 mV)                     bank-13 sign-off
+Top IR drop at 1.25 times virus power       VDD 4.873%, VSS 5.683%               top-28, ``make check-ir-scaled``
+==========================================  ===================================  ===============================
+
+12.3 Views built so far
+-----------------------
+
+The views were built from run top-28, whose stages read the bank-10 views,
+with run bank-13 in the bank's folder. ``make handoff-check`` refused that
+set on the bank model alone, because top-28 was built on bank-10's views.
+With bank-10's own outputs in the bank's folder the same top views passed.
+No top has yet been routed with the views of bank-13, the signed-off bank.
