@@ -243,5 +243,6 @@ estimate_parasitics -placement
 # The groups are balanced here on the placement estimate, and again by the
 # global route stage on its own parasitics.
 source flow/larawago_sf/balance.tcl
+balance_leaves $group_roots 4 {estimate_parasitics -placement}
 set pending [balance_groups $group_roots $group_registers 24 {estimate_parasitics -placement}]
 if {[llength $pending]} { flow_fail "groups $pending not within the window of the banks" }
