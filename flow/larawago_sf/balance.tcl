@@ -193,6 +193,9 @@ proc balance_groups {roots registers steps refresh} {
 # t36, clock stage). Each driver whose registers come more than the window
 # before the group's mean gets a delay buffer at its clock input, until none
 # is left or the steps run out. Late drivers are left to the group balance.
+# The leaves are balanced at the clock stage alone, because each step at
+# the global route stage costs an incremental route of 10 to 20 minutes
+# (run t35) and the wires inside a group change little between the two.
 proc balance_leaves {roots steps refresh} {
     set block [ord::get_db_block]
     set added 0

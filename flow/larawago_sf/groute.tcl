@@ -24,7 +24,6 @@ set refresh {
     global_route -start_incremental {*}[groute_options]
 }
 global_route -start_incremental {*}[groute_options]
-balance_leaves $roots 3 $refresh
 set pending [balance_groups $roots $registers 6 $refresh]
 global_route -end_incremental {*}[groute_options]
 
