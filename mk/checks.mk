@@ -91,103 +91,166 @@ check-reset-x-bad: reset-x-netlists $(CHECK_DIR)/cells/stamp $(RESET_X_CASE)
 # Virus power ratio
 # =============================================================================
 
-VIRUS_ODB       ?= $(BUILD)/lsf_bank/placed.odb
-VIRUS_DIR       := $(CHECK_DIR)/virus
-VIRUS_INSTANCE  := dut.u_bank0
-VIRUS_CASE      := tests/cases/check_virus_ratio_bad.txt
-VIRUS_BENCH     := rtl/lsf_pkg.sv $(shell sed -n '/"bench"/,/\]/s/.*"\(\(rtl\|tb\)\/[^"]*\)".*/\1/p' designs/lsf_bank.json)
-VIRUS_BIN       := $(VIRUS_DIR)/obj/Vpower_top
+# Each level is judged on its final database with its extracted parasitics.
+# The bank's activity is that of bank 0 in the top bench with every bank its
+# final netlist, and the top's that of its final netlist with the banks in
+# RTL, where only the top's own cells count.
+VIRUS_BANK_ODB   ?= $(BANK_OUT)/final.odb
+VIRUS_BANK_SPEF  ?= $(BANK_OUT)/final.spef
+VIRUS_TOP_ODB    ?= $(TOP_OUT)/final.odb
+VIRUS_TOP_SPEF   ?= $(TOP_OUT)/final.spef
+VIRUS_TOP_VIEWS  ?= $(TOP_OUT)/bank
+VIRUS_DIR        := $(CHECK_DIR)/virus
+VIRUS_CASE       := tests/cases/check_virus_ratio_bad.txt
+VIRUS_VECTOR     := tests/cases/virus_vector.txt
+VIRUS_LEVELS     := bank top
+VIRUS_TB         := tb/lsf_ref_model.sv tb/larawago_sf_tb.sv
+VIRUS_TOP_RTL    := rtl/lsf_pkg.sv $(shell sed -n '/"bench"/,/\]/s/.*"\(rtl\/[^"]*\)".*/\1/p' designs/lsf_bank.json)
+VIRUS_BANK_RTL   := $(shell sed -n '/"files"/,/\]/{s/.*"\(rtl\/[^"]*\)".*/\1/p;/\]/q}' designs/lsf_bank.json)
 
-# Every bank of the top bench is the netlist, and only the one instance is
-# traced. The wrapper opens the VCD, which the bench itself never does.
-define VIRUS_TOP
+VIRUS_DESIGN_bank  := lsf_bank
+VIRUS_DESIGN_top   := larawago_sf
+VIRUS_SCOPE_bank   := dut.u_bank0
+VIRUS_SCOPE_top    := dut
+VIRUS_SOURCES_bank := $(VIRUS_TOP_RTL) $(VIRUS_TB) $(VIRUS_DIR)/bank/lsf_bank.v
+VIRUS_SOURCES_top  := $(VIRUS_BANK_RTL) $(VIRUS_TB) $(VIRUS_DIR)/top/larawago_sf.v
+VIRUS_INPUTS_bank  := $(VIRUS_DIR)/bank/lsf_bank.odb $(VIRUS_DIR)/bank/lsf_bank.spef
+VIRUS_INPUTS_top   := $(VIRUS_DIR)/top/larawago_sf.odb $(VIRUS_DIR)/top/larawago_sf.spef $(VIRUS_DIR)/top/lsf_bank_SS.lib
+
+# The wrapper opens the VCD of scope $(1), which the bench itself never does.
+define virus_wrapper
 module power_top;
   larawago_sf_tb bench ();
   string vcd;
   initial begin
     if (!$$value$$plusargs("vcd=%s", vcd)) vcd = "power.vcd";
     $$dumpfile(vcd);
-    $$dumpvars(0, power_top.bench.$(VIRUS_INSTANCE));
+    $$dumpvars(0, power_top.bench.$(1));
   end
 endmodule
 endef
 
-define VIRUS_TRACE
+# Only bank 0 is traced for the bank. For the top, the banks stay out with
+# their pins, which the top's power does not count.
+define VIRUS_TRACE_bank
 `verilator_config
 tracing_off -scope "power_top.*"
-tracing_on -scope "power_top.bench.$(VIRUS_INSTANCE).*"
+tracing_on -scope "power_top.bench.dut.u_bank0.*"
 endef
 
-# ------------------------------------------------------------------ netlist
-# The database is copied when it differs, and is no prerequisite, so that
-# make never starts the bank flow from here.
-$(VIRUS_DIR)/lsf_bank.odb: virus-force
-	@test -f $(VIRUS_ODB) || { echo "check-virus-ratio: $(VIRUS_ODB) is missing, 'make bank-place' writes $(BUILD)/lsf_bank/placed.odb"; exit 1; }
-	@mkdir -p $(@D)
-	@cmp -s $(VIRUS_ODB) $@ || { cp $(VIRUS_ODB) $@; echo "check-virus-ratio: copied $(VIRUS_ODB)"; }
+define VIRUS_TRACE_top
+`verilator_config
+tracing_off -scope "power_top.*"
+tracing_on -scope "power_top.bench.dut.*"
+tracing_off -scope "power_top.bench.dut.u_bank*.*"
+endef
 
-.PHONY: virus-force
-virus-force:
+# ------------------------------------------------------------------ inputs
+$(VIRUS_DIR)/bank/lsf_bank.odb: check-force
+	@$(call check_copy,$(VIRUS_BANK_ODB),$@,check-virus-ratio: $(VIRUS_BANK_ODB) is missing and 'make bank-final' writes it)
 
-$(VIRUS_DIR)/lsf_bank.v: $(VIRUS_DIR)/lsf_bank.odb flow/check/write_netlist.tcl
-	CHECK_ODB=$< CHECK_NETLIST=$@ TMPDIR=/tmp $(CHECK_ROAD) flow/check/write_netlist.tcl > $(VIRUS_DIR)/netlist.log 2>&1 \
-	    || { tail -20 $(VIRUS_DIR)/netlist.log; exit 1; }
+$(VIRUS_DIR)/bank/lsf_bank.spef: check-force
+	@$(call check_copy,$(VIRUS_BANK_SPEF),$@,check-virus-ratio: $(VIRUS_BANK_SPEF) is missing and 'make bank-final' writes it)
+
+$(VIRUS_DIR)/top/larawago_sf.odb: check-force
+	@$(call check_copy,$(VIRUS_TOP_ODB),$@,check-virus-ratio: $(VIRUS_TOP_ODB) is missing and 'make top-final' writes it)
+
+$(VIRUS_DIR)/top/larawago_sf.spef: check-force
+	@$(call check_copy,$(VIRUS_TOP_SPEF),$@,check-virus-ratio: $(VIRUS_TOP_SPEF) is missing and 'make top-final' writes it)
+
+$(VIRUS_DIR)/top/lsf_bank_SS.lib: check-force
+	@$(call check_copy,$(VIRUS_TOP_VIEWS)/lsf_bank_SS.lib,$@,check-virus-ratio: $(VIRUS_TOP_VIEWS)/lsf_bank_SS.lib is missing and 'make top-views' copies it)
+
+# Fillers and taps have no pins and would make up most of the netlist.
+$(VIRUS_DIR)/%.v: $(VIRUS_DIR)/%.odb flow/check/write_netlist.tcl
+	CHECK_ODB=$< CHECK_NETLIST=$@.full TMPDIR=/tmp $(CHECK_ROAD) flow/check/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
+	    || { tail -20 $(@D)/netlist.log; exit 1; }
+	sed -E '/^ +\S+ +\S+ +\(\);$$/d' $@.full > $@
+	rm $@.full
 
 # ------------------------------------------------------------------ simulation
-$(VIRUS_BIN): $(VIRUS_DIR)/lsf_bank.v $(VIRUS_BENCH) $(CHECK_RAM_MODELS) $(CHECK_DIR)/cells_two_state/stamp mk/checks.mk
-	$(shell mkdir -p $(VIRUS_DIR))
-	$(file >$(VIRUS_DIR)/power_top.sv,$(VIRUS_TOP))
-	$(file >$(VIRUS_DIR)/power.vlt,$(VIRUS_TRACE))
+# Runs the bench of level $(1) with +test=$(3). The run must pass, and its
+# steady window (figures $(2)_start_ns and $(2)_end_ns) is cut out of the VCD.
+virus_run = $(VIRUS_DIR)/$(1)/obj/Vpower_top +test=$(3) +vcd=$(VIRUS_DIR)/$(1)/$(3)_full.vcd $(BENCH_ARGS) \
+                > $(VIRUS_DIR)/$(1)/$(3).log 2>&1; \
+            grep -q "^BENCH PASS" $(VIRUS_DIR)/$(1)/$(3).log && ! grep -q "BENCH FAIL" $(VIRUS_DIR)/$(1)/$(3).log \
+                || { echo "check-virus-ratio: +test=$(3) failed on the $(1) netlist"; grep "BENCH FAIL" $(VIRUS_DIR)/$(1)/$(3).log | head; exit 1; }; \
+            start=$$(sed -n 's/^FIGURE $(2)_start_ns //p' $(VIRUS_DIR)/$(1)/$(3).log); \
+            end=$$(sed -n 's/^FIGURE $(2)_end_ns //p' $(VIRUS_DIR)/$(1)/$(3).log); \
+            test -n "$$start" -a -n "$$end" || { echo "check-virus-ratio: +test=$(3) printed no $(2) window"; exit 1; }; \
+            echo "$(1) +test=$(3) steady window $$start to $$end ns" > $(VIRUS_DIR)/$(1)/$(3).window; \
+            $(CHECK_PYTHON) flow/check/vcd_window.py $(VIRUS_DIR)/$(1)/$(3)_full.vcd $(VIRUS_DIR)/$(1)/$(3).vcd.part $$start $$end \
+                >> $(VIRUS_DIR)/$(1)/$(3).window || { cat $(VIRUS_DIR)/$(1)/$(3).window; exit 1; }; \
+            mv $(VIRUS_DIR)/$(1)/$(3).vcd.part $(VIRUS_DIR)/$(1)/$(3).vcd; rm $(VIRUS_DIR)/$(1)/$(3)_full.vcd
+
+define virus_level
+$$(VIRUS_DIR)/$(1)/obj/Vpower_top: $$(VIRUS_SOURCES_$(1)) $$(CHECK_RAM_MODELS) $$(CHECK_DIR)/cells_two_state/stamp mk/checks.mk
+	$$(shell mkdir -p $$(VIRUS_DIR)/$(1))
+	$$(file >$$(VIRUS_DIR)/$(1)/power_top.sv,$$(call virus_wrapper,$$(VIRUS_SCOPE_$(1))))
+	$$(file >$$(VIRUS_DIR)/$(1)/power.vlt,$$(VIRUS_TRACE_$(1)))
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL \
 	    --x-initial unique --x-assign unique --trace --trace-underscore --output-split 20000 \
-	    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module power_top --Mdir $(VIRUS_DIR)/obj \
-	    $(VIRUS_DIR)/power.vlt $(VIRUS_DIR)/power_top.sv $(VIRUS_BENCH) $(VIRUS_DIR)/lsf_bank.v \
-	    $(CHECK_RAM_MODELS) $(CHECK_DIR)/cells_two_state/*.v > $(VIRUS_DIR)/build.log 2>&1 \
-	    || { tail -40 $(VIRUS_DIR)/build.log; exit 1; }
+	    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module power_top --Mdir $$(@D) \
+	    $$(VIRUS_DIR)/$(1)/power.vlt $$(VIRUS_DIR)/$(1)/power_top.sv $$(VIRUS_SOURCES_$(1)) \
+	    $$(CHECK_RAM_MODELS) $$(CHECK_DIR)/cells_two_state/*.v > $$(VIRUS_DIR)/$(1)/build.log 2>&1 \
+	    || { tail -40 $$(VIRUS_DIR)/$(1)/build.log; exit 1; }
 
-# Each run must pass the bench, and its steady window (figures $(1)_start_ns
-# and $(1)_end_ns) is cut out of the VCD.
-virus_run = $(VIRUS_BIN) +test=$(2) +vcd=$(VIRUS_DIR)/$(2)_full.vcd $(BENCH_ARGS) > $(VIRUS_DIR)/$(2).log 2>&1; \
-            grep -q "^BENCH PASS" $(VIRUS_DIR)/$(2).log && ! grep -q "BENCH FAIL" $(VIRUS_DIR)/$(2).log \
-                || { echo "check-virus-ratio: +test=$(2) failed on the netlist"; grep "BENCH FAIL" $(VIRUS_DIR)/$(2).log | head; exit 1; }; \
-            start=$$(sed -n 's/^FIGURE $(1)_start_ns //p' $(VIRUS_DIR)/$(2).log); \
-            end=$$(sed -n 's/^FIGURE $(1)_end_ns //p' $(VIRUS_DIR)/$(2).log); \
-            test -n "$$start" -a -n "$$end" || { echo "check-virus-ratio: +test=$(2) printed no $(1) window"; exit 1; }; \
-            echo "+test=$(2) steady window $$start to $$end ns" > $(VIRUS_DIR)/$(2).window; \
-            $(CHECK_PYTHON) flow/check/vcd_window.py $(VIRUS_DIR)/$(2)_full.vcd $(VIRUS_DIR)/$(2).vcd.part $$start $$end \
-                >> $(VIRUS_DIR)/$(2).window || { cat $(VIRUS_DIR)/$(2).window; exit 1; }; \
-            mv $(VIRUS_DIR)/$(2).vcd.part $(VIRUS_DIR)/$(2).vcd; rm $(VIRUS_DIR)/$(2)_full.vcd
+$$(VIRUS_DIR)/$(1)/workload.vcd: $$(VIRUS_DIR)/$(1)/obj/Vpower_top flow/check/vcd_window.py
+	@$$(call virus_run,$(1),window,workload)
 
-$(VIRUS_DIR)/workload.vcd: $(VIRUS_BIN) flow/check/vcd_window.py
-	@$(call virus_run,window,workload)
-
-$(VIRUS_DIR)/virus.vcd: $(VIRUS_BIN) flow/check/vcd_window.py
-	@$(call virus_run,virus,virus)
+$$(VIRUS_DIR)/$(1)/virus.vcd: $$(VIRUS_DIR)/$(1)/obj/Vpower_top flow/check/vcd_window.py $$(VIRUS_VECTOR)
+	@$$(call virus_run,$(1),virus,virus)
+endef
+$(foreach level,$(VIRUS_LEVELS),$(eval $(call virus_level,$(level))))
 
 # ------------------------------------------------------------------ power
-virus_power = CHECK_ODB=$(VIRUS_DIR)/lsf_bank.odb CHECK_SCOPE=$(subst .,/,power_top.bench.$(VIRUS_INSTANCE)) \
-              CHECK_WORKLOAD_VCD=$(VIRUS_DIR)/workload.vcd CHECK_VIRUS_VCD=$(1) TMPDIR=/tmp \
-              $(CHECK_ROAD) flow/check/virus_power.tcl > $(2) 2>&1
+# Judges level $(1) with $(2) as the virus's activity into log $(3), with
+# the scope $(4) in place of the level's own when given.
+virus_power = CHECK_LEVEL=$(1) CHECK_ODB=$(VIRUS_DIR)/$(1)/$(VIRUS_DESIGN_$(1)).odb \
+              CHECK_SPEF=$(VIRUS_DIR)/$(1)/$(VIRUS_DESIGN_$(1)).spef CHECK_SDC=constraints/$(VIRUS_DESIGN_$(1)).sdc \
+              CHECK_BLOCKS="$(if $(filter top,$(1)),lsf_bank $(VIRUS_DIR)/top/lsf_bank_SS.lib)" \
+              CHECK_SCOPE=$(subst .,/,power_top.bench.$(or $(4),$(VIRUS_SCOPE_$(1)))) \
+              CHECK_WORKLOAD_VCD=$(VIRUS_DIR)/$(1)/workload.vcd CHECK_VIRUS_VCD=$(2) TMPDIR=/tmp \
+              $(CHECK_ROAD) flow/check/virus_power.tcl > $(3) 2>&1
 
-check-virus-ratio: check-virus-ratio-bad
-	@echo "check-virus-ratio: database $(VIRUS_ODB), netlist $(VIRUS_DIR)/lsf_bank.v, instance $(VIRUS_INSTANCE)"
-	@sed 's/^/check-virus-ratio: /' $(VIRUS_DIR)/workload.window $(VIRUS_DIR)/virus.window
-	@$(call virus_power,$(VIRUS_DIR)/virus.vcd,$(VIRUS_DIR)/power.log); status=$$?; \
-	grep "^virus-ratio\|^VIRUS-RATIO" $(VIRUS_DIR)/power.log; \
-	test $$status -eq 0 && grep -q "^VIRUS-RATIO PASS" $(VIRUS_DIR)/power.log
+VIRUS_ALL := $(foreach level,$(VIRUS_LEVELS),$(VIRUS_INPUTS_$(level)) $(VIRUS_DIR)/$(level)/workload.vcd \
+                 $(VIRUS_DIR)/$(level)/virus.vcd) flow/check/virus_power.tcl
 
-# The bad case gives the sustained workload's activity in place of the
-# virus, a ratio of 1, which the check must refuse.
-check-virus-ratio-bad: $(VIRUS_DIR)/workload.vcd $(VIRUS_DIR)/virus.vcd $(VIRUS_CASE)
-	@if $(call virus_power,$(VIRUS_DIR)/workload.vcd,$(VIRUS_DIR)/power_bad.log); then \
-	    echo "check-virus-ratio-bad: the check passed the workload against itself"; exit 1; fi
+# Every level is judged, even after a failure, and the report holds both.
+check-virus-ratio: check-virus-ratio-bad $(VIRUS_ALL)
+	@echo "check-virus-ratio: bank $(VIRUS_BANK_ODB) with $(VIRUS_BANK_SPEF)"
+	@echo "check-virus-ratio: top $(VIRUS_TOP_ODB) with $(VIRUS_TOP_SPEF) and $(VIRUS_TOP_VIEWS)/lsf_bank_SS.lib"
+	@sed 's/^/check-virus-ratio: /' $(foreach level,$(VIRUS_LEVELS),$(VIRUS_DIR)/$(level)/workload.window $(VIRUS_DIR)/$(level)/virus.window)
+	@failed=0; \
+	$(foreach level,$(VIRUS_LEVELS),$(call virus_power,$(level),$(VIRUS_DIR)/$(level)/virus.vcd,$(VIRUS_DIR)/$(level)/power.log) || failed=1; \
+	    grep -q "^VIRUS-RATIO \(PASS\|FAIL\) $(level):" $(VIRUS_DIR)/$(level)/power.log \
+	        || { grep -v STA-1212 $(VIRUS_DIR)/$(level)/power.log | tail -10; echo "VIRUS-RATIO FAIL $(level): no result"; failed=1; }; ) \
+	grep -h "^virus-ratio\|^VIRUS-RATIO" $(foreach level,$(VIRUS_LEVELS),$(VIRUS_DIR)/$(level)/power.log) \
+	    | tee $(VIRUS_DIR)/report.txt; \
+	test $$failed -eq 0
+
+# Each line of the case names a level, the activity given in place of the
+# virus's and the bench scope to read, and the check must refuse each.
+check-virus-ratio-bad: $(VIRUS_ALL) $(VIRUS_CASE)
+	@mkdir -p $(VIRUS_DIR)/bad; rm -f $(VIRUS_DIR)/bad/*.log
+	@failed=0; number=0; \
+	$(foreach level,$(VIRUS_LEVELS),while read -r activity scope; do \
+	    number=$$((number + 1)); log=$(VIRUS_DIR)/bad/$(level)_$$number.log; scope=$$(echo $$scope | tr . /); \
+	    if $(call virus_power,$(level),$(VIRUS_DIR)/$(level)/$$activity.vcd,$$log,$$scope); then \
+	        echo "check-virus-ratio-bad: the check passed $(level) with $$activity activity in $$scope"; failed=1; \
+	    elif ! grep -q "^VIRUS-RATIO FAIL $(level):" $$log; then \
+	        echo "check-virus-ratio-bad: $(level) gave no result"; grep -v STA-1212 $$log | tail -10; failed=1; fi; \
+	done < <(sed -n 's/^$(level) \+//p' $(VIRUS_CASE)); ) \
+	test $$number -gt 0 || { echo "check-virus-ratio-bad: the case names no run"; exit 1; }; \
+	test $$failed -eq 0
 	@expected=$$(sed -n 's/^# expect: //p' $(VIRUS_CASE)); \
 	test -n "$$expected" || { echo "check-virus-ratio-bad: the case names no expected report"; exit 1; }; \
 	missed=0; while read -r line; do \
-	    grep -q -- "$$line" $(VIRUS_DIR)/power_bad.log \
+	    cat $(VIRUS_DIR)/bad/*.log | grep -q -- "$$line" \
 	        || { echo "check-virus-ratio-bad: not reported: $$line"; missed=1; }; \
 	done <<< "$$expected"; test $$missed -eq 0
-	@echo "check-virus-ratio-bad: the equal workloads were refused"
+	@grep -h "^VIRUS-RATIO FAIL" $(VIRUS_DIR)/bad/*.log | sed 's/^/check-virus-ratio-bad: /'
+	@echo "check-virus-ratio-bad: every planted case refused"
 
 # =============================================================================
 # Inputs of the physical checks
@@ -453,10 +516,10 @@ check-ir-scaled-bad: $(CHECK_INPUTS)/lsf_bank.odb $(IR_DIR)/lsf_bank/instances.t
 # sign-off only with the verdict SIGNOFF PASS, so OPEN counts as a failure.
 # Under make -n the recursive steps print their own commands.
 SIGNOFF_DIR    := $(CHECK_DIR)/signoff
-SIGNOFF_BUILD  := bank-gds bank-views top-views top-final top-gds
+SIGNOFF_BUILD  := bank-gds bank-views top-views top-final top-gds handoff
 SIGNOFF_LEVELS := lsf_bank larawago_sf
 SIGNOFF_CHECKS := check-reset-x check-virus-ratio bank-scan-sim bank-scan-sim-bad top-scan-sim top-scan-sim-bad \
-                  check-flat-timing check-clock-figures check-ir-scaled
+                  check-flat-timing check-clock-figures check-ir-scaled bist-netlist handoff-check
 
 .PHONY: signoff
 signoff:

@@ -579,8 +579,8 @@ module larawago_sf_tb;
   //    transaction have been delivered, no other core still holds the line
   //  - at the end of a run, a RD_UNIQUE to a sample of held lines from a core
   //    that does not hold them, which fails if the filter lost a copy
-  //  - in directed runs, every response, directed snoop, recall and broadcast
-  //    against the reference model, and register values
+  //  - in directed runs and the virus, every response, directed snoop, recall
+  //    and broadcast against the reference model, and register values
   //  - in directed steps marked inorder, the order of the snoops of each bank
   //    on each link against the model
   //  - in directed steps marked answered, that every request of a core is
@@ -1566,61 +1566,91 @@ module larawago_sf_tb;
   endfunction
 
   // ---------------------------------------------------------------- power virus
-  // Links 0 and 3 feed banks 0 to 3, and links 1 and 2 feed banks 4 to 7.
-  // Each bank then alternates between a lower core (0, or 8 for banks 4 to 7)
-  // and an upper core (31, or 23), whose requests carry complementary core,
-  // txn, wdata and address fields. Consecutive lookups of a bank also
-  // alternate between sets near 0x55 and near 0xAA, which hold
-  // complementary tags.
-  //
-  // Every line is visited once an epoch, by the lower and the upper core in
-  // turn, and runs the cycle RD_SHARED, EVICT_CLEAN, RD_UNIQUE, RD_UNIQUE
-  // from the state Owned by the previous visitor. Every step changes the
-  // entry. The two groups of sets run two steps apart, so every second
-  // lookup of a bank sends a snoop (FWD_SHARED or FWD_INV). With a snoop on
-  // every lookup the block took only about 2.3 lookups a cycle.
-  localparam logic [28:0] VIRUS_TAG = 29'h0AAA_AAAA;
+  // The requests come from tests/cases/virus_vector.txt, or from the file
+  // named by +virus_vector in tests/cases, which virus_vector.py generates.
+  // Each request carries its own txn, so that the two cores of a bank send
+  // complementary fields, and the run fails if that txn is still open.
+  request_t    virus_requests [LINKS][$];
+  longint      virus_queued [LINKS];
+  bit          virus_dry [LINKS];
+  int          virus_warm_steps;
+  int          virus_window;
 
-  longint      virus_pos [LINKS];
-
-  function automatic void virus_step(int link);
-    longint      p      = virus_pos[link];
-    bit          upper  = link >= 2;
-    int          half   = (link == 1 || link == 2) ? 4 : 0;
-    int          bank   = half + int'((p + 2 * upper) % 4);
-    longint      q      = 2 * (p / 4) + (upper ? 0 : 1);
-    int          slot   = int'(q % 8);
-    longint      period = q / 8;
-    longint      epoch  = period / 8;
-    int          way    = int'(period % 8);
-    bit          group  = (slot + epoch + 1) % 2;
-    logic [2:0]  pair   = 3'(slot / 2);
-    logic [7:0]  set    = (group ? 8'hAA : 8'h55) ^ {5'b0, pair ^ (pair >> 1)};
-    logic [28:0] tag    = VIRUS_TAG ^ {3'(way), 26'b0};
-    int          core   = upper ? 8 * link + 7 : 8 * link;
-    int          txn    = int'(p % 128);
-    logic [31:0] wdata  = upper ? 32'hAAAA_AAAA : 32'h5555_5555;
-    logic [3:0]  opcode;
+  function automatic void load_virus();
+    string       file;
+    string       text;
+    string       first;
+    string       word;
+    int          fd;
+    int          line_number = 0;
+    int          step;
+    int          link;
+    int          bank;
+    int          core;
+    int          t;
     logic [39:0] addr;
+    logic [31:0] wdata;
+    int          count = 0;
 
-    case (int'((epoch + (group ? 1 : 3)) % 4))
-      0: opcode = OP_RD_SHARED;
-      1: opcode = OP_EVICT_CLEAN;
-      default: opcode = OP_RD_UNIQUE;
-    endcase
+    virus_warm_steps = -1;
+    virus_window     = 0;
+    for (int l = 0; l < link_count; l++) begin
+      virus_requests[l].delete();
+      virus_queued[l] = 0;
+      virus_dry[l]    = 0;
+    end
+    if (!$value$plusargs("virus_vector=%s", file)) file = "virus_vector.txt";
+    fd = $fopen({"tests/cases/", file}, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot open tests/cases/%s", file));
+      return;
+    end
 
-    // first visit installs the line
-    if (epoch == 0) opcode = OP_RD_UNIQUE;
+    while ($fgets(text, fd)) begin
+      line_number++;
+      first = "";
+      if ($sscanf(text, "%s", first) < 1 || first.len() == 0 || first.substr(0, 0) == "#") continue;
+      if (first == "window") begin
+        if ($sscanf(text, "%s %d %d", word, virus_warm_steps, virus_window) != 3 || virus_window <= 0)
+          fail($sformatf("%s:%0d: bad window line", file, line_number));
+        continue;
+      end
+      if ($sscanf(text, "%d %d %d %s %d %d %h %h", step, link, bank, word, core, t, addr, wdata) != 8 ||
+          link < 0 || link >= link_count || op_code(word) == 0 || core < 0 || core >= core_count ||
+          t < 0 || t > 255) begin
+        fail($sformatf("%s:%0d: cannot read %s", file, line_number, text));
+        break;
+      end
+      if (step != virus_requests[link].size() || link_of(core) != link || int'(bank_of(addr)) != bank) begin
+        fail($sformatf("%s:%0d: step, core or bank out of place in %s", file, line_number, text));
+        break;
+      end
+      virus_requests[link].push_back('{opcode: op_code(word), core: core, txn: t, addr: addr, target: 0,
+                                        regidx: 0, wdata: wdata, expect_op: 0, check_data: 0, expect_data: 0,
+                                        timed: 0});
+      count++;
+    end
+    $fclose(fd);
+    if (virus_warm_steps < 0) fail($sformatf("%s has no window line", file));
+    $display("virus: %0d requests from tests/cases/%s", count, file);
+  endfunction
 
-    if (group) tag = ~tag;
-    addr = line_addr(bank, int'(set), tag);
-    if (opcode == OP_EVICT_CLEAN && (!holds(core, addr) || get_line(core, addr).dirty))
-      fail($sformatf("virus: core %0d evicts %h, which it does not hold clean", core, addr));
-    // complementary txn, or the next free one
-    next_txn[core] = upper ? 255 - txn : txn;
-    if (!issue(opcode, core, addr, wdata))
-      fail($sformatf("virus: core %0d could not issue for %h at %0d", core, addr, p));
-    virus_pos[link]++;
+  // Queues the link's next request, or returns 0 at the end of the vector.
+  function automatic bit virus_step(int link);
+    request_t r;
+    if (virus_requests[link].size() == 0) begin
+      virus_dry[link] = 1;
+      return 0;
+    end
+    r = virus_requests[link].pop_front();
+    if (r.opcode == OP_EVICT_CLEAN && (!holds(r.core, r.addr) || get_line(r.core, r.addr).dirty))
+      fail($sformatf("virus: core %0d evicts %h, which it does not hold clean", r.core, r.addr));
+    next_txn[r.core] = r.txn;
+    if (!issue(r.opcode, r.core, r.addr, r.wdata) || next_txn[r.core] != (r.txn + 1) % 256)
+      fail($sformatf("virus: core %0d could not issue txn %0d for %h at step %0d", r.core, r.txn, r.addr,
+                     virus_queued[link]));
+    virus_queued[link]++;
+    return 1;
   endfunction
 
   // ==========================================================================
@@ -1690,24 +1720,37 @@ module larawago_sf_tb;
     longint start_sent;
     longint start_cycle;
 
+    // Lookups to one set reach the bank about 16 cycles apart, so the bank
+    // keeps the order of sending and the model predicts every outcome.
+    load_virus();
+    if (virus_window == 0) return;
+    directed_mode = 1;
     start_block();
-    for (int l = 0; l < link_count; l++) virus_pos[l] = 0;
 
-    // Warm up for three epochs. The first installs every line, and in the
-    // second both groups snoop, which slows the block.
-    while (virus_pos[0] < 3 * 128) begin
-      for (int l = 0; l < link_count; l++) while (req_queue[l].size() < 3) virus_step(l);
+    // warm-up
+    while (virus_queued[0] < virus_warm_steps && !virus_dry[0]) begin
+      for (int l = 0; l < link_count; l++) while (req_queue[l].size() < 3 && virus_step(l));
       @(tick);
     end
+
+    // steady window
     start_sent  = sent_lookups;
     start_cycle = cycle;
     $display("FIGURE virus_start_ns %0d", longint'($realtime));
-    for (int n = 0; n < 1200; n++) begin
-      for (int l = 0; l < link_count; l++) while (req_queue[l].size() < 3) virus_step(l);
+    for (int n = 0; n < virus_window; n++) begin
+      for (int l = 0; l < link_count; l++) while (req_queue[l].size() < 3 && virus_step(l));
       @(tick);
     end
     $display("FIGURE virus_end_ns %0d", longint'($realtime));
     $display("FIGURE virus_lookups_per_cycle %0.3f", real'(sent_lookups - start_sent) / real'(cycle - start_cycle));
+    for (int l = 0; l < link_count; l++)
+      if (virus_dry[l]) fail($sformatf("virus: the vector of link %0d ends before the window", l));
+
+    drain();
+    $display("virus: %0d responses and snoops to compare with the model", observed.size());
+    quiet("virus");
+    directed_mode = 0;
+    model_checks  = 0;
     final_checks();
   endtask
 
