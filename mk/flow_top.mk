@@ -162,7 +162,7 @@ $(TOP_OUT)/reports/north_channel.rpt: $(TOP_OUT)/channels.sig | $(TOP_OUT)/place
 # ------------------------------------------------------------------ targets
 .PHONY: top-synth top-floorplan top-scan top-gplace top-place top-timing top-channels
 .PHONY: top-stitch top-clock top-groute top-route top-final
-.PHONY: top-picture top-check top-check-bad
+.PHONY: top-picture top-routed-picture top-check top-check-bad
 
 top-synth:     $(TOP_OUT)/synth.v
 top-floorplan: $(TOP_OUT)/pdn.odb
@@ -179,6 +179,12 @@ top-final:     $(TOP_OUT)/final.odb
 
 top-picture: top-timing
 	cp $(TOP_OUT)/placed.png runs/larawago_sf_placed.png
+
+# The routed picture shows the banks, the channels and the clock wires.
+top-routed-picture: $(TOP_OUT)/final.odb
+	$(TOP_ENV) PICTURE_ODB=$< PICTURE_PNG=runs/larawago_sf_routed.png $(TOP_ROAD) flow/larawago_sf/picture.tcl \
+	    > $(TOP_OUT)/logs/picture.log 2>&1 || { tail -20 $(TOP_OUT)/logs/picture.log; exit 1; }
+	@grep "^picture:" $(TOP_OUT)/logs/picture.log
 
 top-check: top-place top-check-bad
 	$(TOP_RUN) CHECK_ODB=$(TOP_OUT)/placed.odb $(TOP_ROAD) flow/larawago_sf/check.tcl

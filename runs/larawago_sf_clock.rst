@@ -107,6 +107,41 @@ of the global route), so the global route stage has not yet passed. The trunk it
 width before extraction, so these arrivals are pessimistic by the same
 amount for the banks and the groups.
 
+3.1 Registers inside a group (run t36)
+--------------------------------------
+
+The flow's report of t36's first clock stage still spread the top's own
+registers over 429.5 to 580.7 ps at SS, though every group's mean was
+within the window. A probe of that clock database listed each group's
+registers by their driver, with the mean late arrival over 1.05 as the
+balance reads it. Registers behind the clock gates' copies came 45 to 55 ps
+after those on plain tree buffers in every group but the two of the south
+channel, as the lines below show. The tree builder treats the gates as
+macros, so its own balance does not see the gate's delay.
+
+::
+
+    group channel1_east  free 51: mean 491.4  gated 1052: mean 538.7 min 518.6 max 548.3
+    group spine1         free 23: mean 465.7  gated 532:  mean 521.6 min 503.2 max 530.5
+    group channel4_west  free 51: mean 482.3  gated 1075: mean 533.8 min 509.2 max 542.0
+    top registers 464.4 to 557.2
+
+The balance now takes each driver of register clock pins (a tree buffer or
+a gate copy) whose registers come more than 16 ps before the group's mean,
+and puts a delay buffer in front of its clock input, in up to four steps,
+before the groups are balanced to the banks. On t36's clock database with
+the placement estimate, 111 delay buffers in four steps (63 s) left no
+early driver, and the top's registers came 505 to 552 ps by driver (the
+banks' mean 526.1 ps). Each step at the global route stage costs an
+incremental route of 10 to 20 minutes, so the leaves are balanced at the
+clock stage only.
+
+The first clock stage with the leaf balance then stopped, because the
+south channel's east group was 57.5 ps early, took one delay buffer of
+73 ps at its root and came 16.0 ps late, just over the window.
+Such a group now passes when it lies within twice the window, since the
+global route stage balances it again.
+
 4. Failed or not checked
 ========================
 

@@ -121,9 +121,16 @@ follows then stopped at once::
 
     [ERROR EST-0104] inconsistent parasitics state
 
-The balance creates its buffers and nets by script inside the incremental
-global route, and the estimator's state after that is the likely cause; it
-has not been traced.
+The cause was then traced. Every edit of the database by script (a new
+instance, a connection, the supply connections of ``global_connect``) puts
+the edited nets on the estimator's list of invalid parasitics. The
+placement estimate clears that list when it is made, but the global
+route's estimate does not, and the next resizer command refuses to start
+with entries on it. A probe on bank-13's global route database reproduced
+it: three delay buffers inserted the same way, then a global route
+estimate, and ``repair_design`` stopped with EST-0104; with a placement
+estimate made ahead of the global route's one it ran and repaired. The
+stage now makes both estimates in that order after the balance (cc97cb6).
 
 4. Failed or not checked
 ========================

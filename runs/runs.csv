@@ -67,9 +67,10 @@ top-28,larawago_sf,signoff,-0.096,-1.534,-0.027,0,45963,8147.2,51448,SIGNOFF FAI
 bank-12,lsf_bank,signoff,0.014,0.000,0.012,0,0,,27219,make bank-gds bank-views at 0c4f68d (synth -nordff); SIGNOFF FAIL on electrical only (7 pins at SS up to 0.3226 ns against 0.32; 40 at FF); not recorded
 t29,larawago_sf,groute (stopped),,,,,,,51628,make top-groute at d88bca5 with the layer RC from top-28 and the bank-11 views; placed -0.040 ns; clock stage -0.067 ns and insertion 375.1 to 659.2 ps at SS; global route stopped after 47 of 50 rip-up iterations in 155 min without zero overflow
 bank-13,lsf_bank,signoff,0.012,0.000,0.011,0,0,3998.6,27266,make bank-gds bank-views at 61e172c (slew margin 35% and eco slew repair); SIGNOFF PASS recorded at ddb4480 (27 passed); eco changed nothing
+bank-14,lsf_bank,signoff,0.012,0.000,0.011,0,0,3998.6,27266,make bank-gds bank-views at cc97cb6 after the stage changes since 61e172c; final netlist and views byte for byte those of bank-13; SIGNOFF PASS (29 passed) on a run without --record
 t30,larawago_sf,clock (stopped),,,,,,,,make top-groute at 2c89cd8 with bank-10 views; clock stage left channels 3 and 4 late by 19 to 27 ps behind one group buffer for five roots; stopped
 t31,larawago_sf,groute (stopped),-0.037,,,,,,,make top-groute at ac54f04 with bank-10 views; new grid and trunk; clock stage balanced every group; global route with a region adjustment at the spine crawled (18 iterations in 33 min) and was stopped
 t32,larawago_sf,groute (stopped),,,,,,,,make top-groute at 88f8a03 with bank-13 views; as t31; 20 iterations in 54 min; stopped
 t33,larawago_sf,groute (stopped),,,,,,,,make top-groute at 2e0f406 with bank-13 views; trunk rule given only before detailed routing; 31 iterations in 75 min with the region adjustment; stopped
 t34,larawago_sf,groute (failed),,,,5669,,,,groute by hand at 9694c0f on t33's clock database; 25 iterations; the region adjustment had underflowed zero-capacity edges (GRT-0113) and M2 to M6 showed a hundred times their resources
-t35,larawago_sf,groute (stopped),-0.124,-3.761,-0.049,0,,,,groute by hand on t33's clock database (bank-13 views) at 7e66426 then d84381e; zero overflow after 23 iterations in about 38 min each time; before repair SS -124 ps and FF hold -49 ps; stopped first on dummy load buffers, then with signal 8 at the balance's first insertion, at e79bde1 hung in that insertion and was stopped; a fourth attempt at 39c4e75 balanced every group (SS -131 ps, FF hold -42 ps after the balance) and then stopped in repair with EST-0104
+t35,larawago_sf,groute (stopped),-0.124,-3.761,-0.049,0,,,,groute by hand on t33's clock database (bank-13 views) at 7e66426 then d84381e; zero overflow after 23 iterations in about 38 min each time; before repair SS -124 ps and FF hold -49 ps; stopped first on dummy load buffers; then with signal 8 at the balance's first insertion; at e79bde1 hung in that insertion and was stopped; a fourth attempt at 39c4e75 balanced every group (SS -131 ps; FF hold -42 ps after the balance) and then stopped in repair with EST-0104
