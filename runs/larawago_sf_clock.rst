@@ -142,6 +142,17 @@ south channel's east group was 57.5 ps early, took one delay buffer of
 Such a group now passes when it lies within twice the window, since the
 global route stage balances it again.
 
+The global route of that clock database then went wrong. The router ended
+its 25 iterations with 4 overflowing edges (t35 had none after 23), 9.5%
+more wire (1,458,391 um against 1,332,238 um) and 40,000 more pin vias, and
+on its parasitics the banks' mean register arrival was 646.2 ps against
+t35's 548.7 ps, the groups 607 to 905 ps and setup at SS -847 ps (TNS
+-470 ns). The clock stage itself had inserted fewer hold buffers than t33's
+(3,642 against 4,206), so those do not explain it, and the cause is not
+found. The stage was stopped in its balance, the leaf balance was taken out
+again (05eaf32), and the top was started once more from the clock stage,
+which then matches t33's.
+
 4. Failed or not checked
 ========================
 

@@ -122,12 +122,32 @@ a grid of this kind, so the one-point feed of sign-off is kept.
 The generated V6 cuts of every candidate with ``-cut_pitch 0.078`` were at
 least 46 nm apart, against 34 nm before (52,010 pairs under 45 nm).
 
-5. Not checked
+5. Deck on the grid stage
+=========================
+
+The grid stage of run t36 (pdn.odb, with no cells placed yet) was streamed
+to GDS with the banks and SRAMs as empty cells, and the flow's KLayout deck
+was run on it with only its rules from V5 and M6 upward (the whole deck had
+not passed one M1 enclosure rule after 30 minutes). The deck found no
+width or spacing marker on V5 to V8 or on M6 to M9, and in particular no
+V6.S.1-2-3, which gave top-28's 45,963 markers. The 127 markers that it
+did find are of the via alignment rules, listed below, which top-28's
+recorded sign-off did not judge.
+
+=============  =======
+Rule           Markers
+=============  =======
+V7.M8.AUX.2    104
+V6.M7.AUX.2    20
+V4.M5.AUX.2    2
+V5.M6.AUX.2    1
+=============  =======
+
+6. Not checked
 ==============
 
-- No DRC has run on the new grid. The M8 and M9 straps were laid out to the
-  deck's width and spacing rules as read above, and only the V6 spacing of
-  the supply vias was measured.
+- The deck's lower rules (up to V4 and M5) and the whole deck on a routed
+  top have not run on the new grid.
 - The study laid the new grid over top-28's signal routing, so the M7
   straps overlapped signal wires there. Its effect on routing shows only in
   the next top run.
