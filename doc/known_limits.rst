@@ -40,22 +40,72 @@ two, and the bench cases avoid all three.
 A lookup that waits for a free recall or broadcast entry has no bound on its
 wait while later lookups to its bank keep needing entries of the same kind.
 The Larawago-SF interface, section 6.3, states this and the bound that holds
-once they stop. No bench case checks either yet.
+once they stop. Three directed cases check it in bank 0, with the mesh
+keeping every snoop reply back and sending those of one entry at a time.
+They are listed in the table below. Each retirement must admit exactly one
+waiting lookup and open exactly one entry, and the response must leave the
+stated number of cycles after the last reply.
+
+===============================  ==============================================  ======
+Case                             Traffic                                         Delay
+===============================  ==============================================  ======
+``directed_progress_bcast``      seven broadcast misses behind four open         18
+                                 broadcasts, all 32 replies ``MISS``
+``directed_progress_recall``     seven victim recalls behind twelve open         15
+                                 recall entries, ``ACK`` 50 cycles apart
+``directed_progress_overtake``   as the first, with one new broadcast miss       18
+                                 after each of ten retirements
+===============================  ==============================================  ======
+
+In every case each lookup still waiting when the last new lookup is sent
+must be answered by the seventh retirement after it (``n`` = 6). Parked
+broadcast misses leave the reference model's victim order (section 2.1), so
+the cases run without the model once the sets are prepared. The requester
+of each broadcast answers ``MISS`` to its own snoop (``ownmiss``), so the
+delay after a last reply that is a ``FIND`` is not checked. Only one bank and
+one arbitration order are exercised.
 
 2.3 Snoop-heavy traffic
 -----------------------
 
 The acceptance of traffic in which every lookup sends a snoop, 16 / 7
 lookups a cycle, and its cause are given in the Larawago-SF specification,
-section 5.4. No bench run checks it yet.
+section 5.4. The case ``directed_snoop_bound``, in ``+test=directed``, runs
+the four streams of the sustained workload over 512 lines each, with
+``RD_UNIQUE`` from cores ``8k`` and ``8k + 1`` in alternate rounds. After two
+warm-up rounds it measures 4,000 cycles and requires 2.27 to 2.29 lookups a
+cycle and at most 2 / 7 of the cycles plus 2 snoops from any bank. The run
+prints ``FIGURE snoop_bound_lookups_per_cycle`` (2.284) and the busiest
+bank's snoops a cycle (0.2858). The reference model checks every outcome.
+A rate with more than two snoop credits a bank is not run.
 
 2.4 Moment of a BIST start
 --------------------------
 
 The moment at which a BIST start is judged, and what counts as an empty
-bank, are stated in the Larawago-SF interface, section 5.3. The case
-``directed_bist_behind_lookup`` agrees with it, and no case yet checks a
-start that is refused because a response or snoop still waits in the bank.
+bank, are stated in the Larawago-SF interface, section 5.3. The cases
+``directed_bist_start_*`` send the start on link 0 right behind lookups to
+bank 1 and check each row of its table at both ends of every range, with
+``CFG_ACK`` up to the stated count and ``CFG_BUSY`` from one past it. They
+are listed in the table below. After every ``CFG_BUSY`` the bank's
+``BIST_STATUS`` must read 0.
+
+=======================================  =======================================  ==============  ==============
+Case                                     Lookups ahead                            ``CFG_ACK``     ``CFG_BUSY``
+=======================================  =======================================  ==============  ==============
+``directed_bist_start_evict``            ``EVICT_CLEAN`` of unrecorded lines      0, 8            9, 12
+``directed_bist_start_fill``             ``RD_SHARED`` misses                     4, 12
+``directed_bist_start_forward``          ``RD_UNIQUE`` hits forwarding to link 1  1, 2            3, 4
+``directed_bist_start_no_rsp_credit``    as the first, no ``rsp0`` credit         3, 4            5, 6
+``directed_bist_start_no_snp_credit``    as the third, no ``snp1`` credit         1, 2            3, 4
+=======================================  =======================================  ==============  ==============
+
+On the idle bank the start must be answered 12 cycles after it was sent.
+``directed_bist_start_open_bcast`` requires ``CFG_BUSY`` while a broadcast
+waits for its replies. In ``directed_bist_start_other_links`` lookups sent
+on links 1 to 3 in the cycle after the start must leave the start accepted,
+stay unanswered for 2,800 cycles and then find an erased filter. Counts
+between the ends of a range are not run.
 
 3. Surviving mutants
 ====================
@@ -79,4 +129,28 @@ Mutant   Change                               Why it survives
                                               of the twelve runs
 =======  ===================================  ===================================================
 
-No better RTL test has been written for any of them.
+The tests below were written for them. None has yet been run against its
+mutant in a mutant draw.
+
+- Mutant 25: the test-mode phase of ``+test=latency`` now sends 24 top
+  register reads with ``test_mode`` high and ``scan_en`` low, so the block
+  runs on ``scan_clk`` and the bench's check that no output changes on the
+  falling edge of ``scan_clk`` sees the outputs move. The reads take no
+  bank. A copy of the bench that drives the block's ``scan_clk`` pin
+  inverted fails the run.
+- Mutant 96: ``directed_snoop_hold_bank3`` holds two forwards of bank 3 at
+  the top while 40 lookups of link 3 reach the bank. The bench now fails a
+  snoop that is passed by more than 15 responses of its bank on its link
+  (the Larawago-SF specification, section 4.2), where it failed only from 32.
+- Mutant 27: ``directed_bcast_entry3_bank2`` opens broadcast entry 3 of bank
+  2 for two lines with complementary set and tag bits. A lookup to the line
+  must park, evictions of the 37 lines one bit away must be answered, and
+  the two finds may lower the region counter only once.
+- Mutant 30: ``directed_set_conflict_bank5_all_sets`` sends two dependent
+  ``RD_UNIQUE`` back to back to every set of bank 5.
+- Mutant 6: no test. A reply that reaches the block in reset cannot outlast
+  it, because the mesh end is itself in reset or holds no snoop response
+  credit for the last cycles of the block's reset, and
+  ``reset_during_replies`` of ``+test=reset`` already sends replies into
+  the reset at six offsets.
+- Mutants 93 and 110: no test, for the reason in the table.

@@ -133,6 +133,7 @@ module larawago_sf_tb;
     int          blocking_tag;
     int          blocking_serial;
     bit          first_snoop;
+    int          latency;
   } txn_t;
 
   typedef struct {
@@ -260,6 +261,19 @@ module larawago_sf_tb;
   longint      reply_sent_at      [CORES];
   forward_t    held_forwards[$];
   forward_t    released_forwards[$];
+
+  // snoop replies kept back by the mesh, released one entry at a time
+  localparam longint KEPT = 64'h4000_0000_0000_0000;
+  bit          reply_hold;
+  bit          own_miss;
+  bit          reply_released[int];
+  longint      retired_at[int];
+  int          watch_bank;
+  longint      watch_cycles[$];
+  string       watch_names[$];
+  int          watch_opened;
+  bit          count_snoops;
+  longint      bank_snoops [BANKS];
 
   // memory faults
   logic [8:0]  faulty_macros [BANKS];
@@ -415,6 +429,12 @@ module larawago_sf_tb;
     released_forwards.delete();
     opens.delete();
     open_count.delete();
+    reply_hold   = 0;
+    own_miss     = 0;
+    reply_released.delete();
+    retired_at.delete();
+    watch_bank   = -1;
+    count_snoops = 0;
     observed.delete();
     snoop_order = 0;
     model.reset();
@@ -717,6 +737,10 @@ module larawago_sf_tb;
       if (seq != want)
         fail($sformatf("link %0d bank %0d: response sequence %0d, expected %0d", link, bank, seq, want));
       formed_seq[link][bank] = seq;
+      if (bank == watch_bank) begin
+        watch_cycles.push_back(cycle);
+        watch_names.push_back($sformatf("core %0d txn %0d bcast %0d", core, t, bcast));
+      end
     end
 
     // configuration
@@ -726,6 +750,9 @@ module larawago_sf_tb;
                        core, t, opname(x.opcode), opcode, x.expect_op));
       else if (x.check_data && d[63:32] != x.expect_data)
         fail($sformatf("core %0d txn %0d: register value %h, expected %h", core, t, d[63:32], x.expect_data));
+      if (x.latency > 0 && cycle - x.sent_cycle != longint'(x.latency))
+        fail($sformatf("core %0d txn %0d %s: answered %0d cycles after it was sent, expected %0d",
+                       core, t, opname(x.opcode), cycle - x.sent_cycle, x.latency));
       txns[core][t].rsp_arrived = 1;
       txns[core][t].rsp_op      = opcode;
       txns[core][t].expect_data = d[63:32];
@@ -850,6 +877,7 @@ module larawago_sf_tb;
     logic [31:0] targets;
 
     last_progress = cycle;
+    if (count_snoops) bank_snoops[bank]++;
     targets = 32'(mask) << (8 * link);
     if (mask == 0 || d[79] != 0 || !(opcode inside {[SNP_FWD_SHARED:SNP_BCAST_INV]})) begin
       fail($sformatf("link %0d: malformed snoop %h", link, d));
@@ -863,8 +891,10 @@ module larawago_sf_tb;
       fail($sformatf("link %0d: snoop opcode %0d for %h names entry %0d", link, opcode, addr, entry));
 
     // Stamp window. A lag of 48 to 63 is a snoop that overtook up to 16
-    // responses still held in the block, which is allowed.
-    if (lag >= 32 && lag < 48)
+    // responses still held in the block, which is allowed. The bank stops
+    // issue for the link before a snoop can trail by 16, so no snoop is
+    // passed by more than 15 responses of its bank.
+    if (lag >= 16 && lag < 48)
       fail($sformatf("link %0d bank %0d: snoop for %h arrives %0d responses after its stamp %0d",
                      link, bank, addr, lag, d[78:73]));
 
@@ -903,6 +933,7 @@ module larawago_sf_tb;
           open_serials++;
           opens[tag] = '{addr: addr, bcast: 0, pending: 1, messages: 1, serial: open_serials, core: -1, txn: -1};
           open_count[addr] = (open_count.exists(addr) ? open_count[addr] : 0) + 1;
+          if (bank == watch_bank) watch_opened++;
         end
       end
     end
@@ -921,6 +952,7 @@ module larawago_sf_tb;
         opens[tag] = '{addr: addr, bcast: 0, pending: $countones(mask), messages: 1,
                        serial: open_serials, core: -1, txn: -1};
         open_count[addr] = (open_count.exists(addr) ? open_count[addr] : 0) + 1;
+        if (bank == watch_bank) watch_opened++;
       end
     end
 
@@ -954,6 +986,7 @@ module larawago_sf_tb;
         opens[tag] = '{addr: addr, bcast: 1, pending: CORES, messages: 1, serial: open_serials,
                        core: owner < 0 ? -1 : owner / 256, txn: owner < 0 ? -1 : owner % 256};
         open_count[addr] = (open_count.exists(addr) ? open_count[addr] : 0) + 1;
+        if (bank == watch_bank) watch_opened++;
       end
     end
 
@@ -977,7 +1010,7 @@ module larawago_sf_tb;
     e.data[3:0]   = kind;
     e.data[8:4]   = 5'(core);
     e.data[16:9]  = 8'(tag);
-    e.ready       = cycle + delay;
+    e.ready       = (reply_hold && !reply_released.exists(tag)) ? KEPT : cycle + delay;
     e.addr        = addr;
     srp_queue[link_of(core)].push_back(e);
   endfunction
@@ -1047,9 +1080,11 @@ module larawago_sf_tb;
       end
 
       // The requester's own broadcast leaves its copy alone and is not one of
-      // the 31 acknowledgements it waits for.
+      // the 31 acknowledgements it waits for. Its reply never counts as a
+      // find, and with own_miss it is a MISS, as from a core whose fill has
+      // not landed yet.
       default: begin
-        bit          found = line.state != CORE_I;
+        bit          found = line.state != CORE_I && !(own_miss && core == q);
         open_entry_t entry = open_at(tag);
         if (opcode == SNP_BCAST_INV && core != q) begin
           line.state = CORE_I;
@@ -1073,6 +1108,8 @@ module larawago_sf_tb;
       opens[tag].pending--;
       if (opens[tag].pending <= 0) begin
         logic [39:0] addr = opens[tag].addr;
+        retired_at[tag] = cycle;
+        reply_released.delete(tag);
         opens.delete(tag);
         open_count[addr]--;
         if (open_count[addr] == 0) open_count.delete(addr);
@@ -1203,6 +1240,9 @@ module larawago_sf_tb;
         req_data[l]  = encode(r);
         req_credits[l]--;
         if (first_request_at[l] < 0) first_request_at[l] = cycle;
+        if (model_checks && r.opcode == OP_CFG_WRITE && r.target < BANKS && r.regidx == BANK_REG_BIST &&
+            r.wdata[0] && r.expect_op == RSP_CFG_ACK)
+          model.erase(r.target);
         sent_total++;
         if (is_lookup(r.opcode)) sent_lookups++;
         txns[r.core][r.txn].sent       = 1;
@@ -1810,21 +1850,34 @@ module larawago_sf_tb;
     end
   end
 
-  // Shift mode on scan_clk while clk is stopped, then a reset and a lookup
-  // on every link. The mesh is detached while the chains shift, since the
-  // outputs of a scanned netlist then carry chain data. No lookups are sent
-  // with test_mode high and scan_en low: the clock gates then pass every
-  // edge, so the block keeps no functional state in that mode.
+  // Top register reads on scan_clk with test_mode high and scan_en low,
+  // then shift mode while clk is stopped, then a reset and a lookup on every
+  // link. The reads take no bank, since the clock gates pass every edge in
+  // test mode and the banks then keep no functional state. The mesh is
+  // detached while the chains shift, since the outputs of a scanned netlist
+  // then carry chain data.
   task automatic scan_clock_phase();
     longint start_responses;
 
     drain();
     while (scan_clk) @(tick);
+    test_mode  = 1;
+    scan_phase = 1;
+
+    // register reads in test mode
+    start_responses = responses_seen;
+    for (int i = 0; i < 6; i++)
+      for (int l = 0; l < link_count; l++)
+        void'(issue_cfg(OP_CFG_READ, 8 * l + i, 8, i % 3 == 2 ? TOP_REG_SCRATCH : TOP_REG_ID, 0, RSP_CFG_DATA,
+                        1, i % 3 == 2 ? 32'h0 : TOP_ID_VALUE));
+    drain(400);
+    if (responses_seen - start_responses != 24)
+      fail($sformatf("test mode: %0d responses to 24 register reads", responses_seen - start_responses));
+
+    // shift
     in_reset   = 1;
     detached   = 1;
-    test_mode  = 1;
     scan_en    = 1;
-    scan_phase = 1;
     for (int n = 0; n < 64; n++) begin
       scan_in = {4'(rnd()), rnd()};
       @(tick);
@@ -2728,6 +2781,118 @@ module larawago_sf_tb;
     if (waited >= 5000) fail($sformatf("timed out waiting for %s", label));
   endtask
 
+  // Releases the kept replies of the bank's oldest open entry. Once its last
+  // reply has left the mesh, the bank must form exactly one response within
+  // WINDOW cycles, DELAY cycles after that reply, and open exactly one entry.
+  task automatic retire_entry(int bank, int delay, int window, string where);
+    int     tag = -1;
+    int     serial = 0;
+    int     waited = 0;
+    longint last;
+
+    foreach (opens[t])
+      if (t >= 0 && t / 32 == bank && (tag < 0 || opens[t].serial < serial)) begin
+        tag    = t;
+        serial = opens[t].serial;
+      end
+    if (tag < 0) begin
+      fail($sformatf("%s: bank %0d has no open entry to retire", where, bank));
+      return;
+    end
+    watch_bank     = bank;
+    watch_opened   = 0;
+    watch_cycles.delete();
+    watch_names.delete();
+    reply_released[tag] = 1;
+    for (int l = 0; l < link_count; l++)
+      for (int i = 0; i < srp_queue[l].size(); i++)
+        if (int'(srp_queue[l][i].data[16:9]) == tag && srp_queue[l][i].ready == KEPT) srp_queue[l][i].ready = cycle;
+
+    while (opens.exists(tag) && opens[tag].serial == serial && waited < 400) begin
+      @(tick);
+      waited++;
+    end
+    if (opens.exists(tag) && opens[tag].serial == serial) begin
+      fail($sformatf("%s: entry %h of bank %0d did not retire at the mesh", where, tag, bank));
+      watch_bank = -1;
+      return;
+    end
+    last = retired_at[tag];
+    while (cycle < last + window) @(tick);
+    watch_bank = -1;
+
+    if (watch_cycles.size() != 1 || watch_cycles[0] != last + delay || watch_opened != 1) begin
+      fail($sformatf("%s: entry %h retired in cycle %0d, bank %0d then formed %0d responses and opened %0d entries, expected one of each %0d cycles later",
+                     where, tag, last, bank, watch_cycles.size(), watch_opened, delay));
+      foreach (watch_cycles[i]) $display("  response %s, %0d cycles after the reply", watch_names[i], watch_cycles[i] - last);
+    end else begin
+      $display("%s: entry %h retired in cycle %0d, response %s %0d cycles later", where, tag, last, watch_names[0],
+               watch_cycles[0] - last);
+    end
+  endtask
+
+  // ---------------------------------------------------------------- snoop bound
+  // The streams of the sustained workload, each over ROUND lines, with
+  // RD_UNIQUE from cores 8k and 8k + 1 in alternate rounds. From the second
+  // round on every lookup forwards the line from the other core.
+  function automatic void snoop_step(int k, longint position, int round_lines);
+    int core = 8 * k + int'((position / round_lines) % 2);
+    if (!issue(OP_RD_UNIQUE, core, stream_line(k, position % round_lines)))
+      fail($sformatf("snoop bound: core %0d could not issue at position %0d", core, position));
+  endfunction
+
+  task automatic snoop_bound(int round_lines, int window, real low, real high, int credits, int loop,
+                             string where);
+    longint position [LINKS];
+    longint start_sent;
+    longint start_cycle;
+    longint most = 0;
+    int     busiest = 0;
+    real    rate;
+    real    limit;
+
+    // two warm-up rounds
+    for (int k = 0; k < link_count; k++) position[k] = 0;
+    while (position[0] < 2 * round_lines || position[1] < 2 * round_lines ||
+           position[2] < 2 * round_lines || position[3] < 2 * round_lines) begin
+      for (int k = 0; k < link_count; k++)
+        while (req_queue[k].size() < 3) begin
+          snoop_step(k, position[k], round_lines);
+          position[k]++;
+        end
+      @(tick);
+    end
+
+    // window
+    for (int b = 0; b < bank_count; b++) bank_snoops[b] = 0;
+    count_snoops = 1;
+    start_sent   = sent_lookups;
+    start_cycle  = cycle;
+    for (int n = 0; n < window; n++) begin
+      for (int k = 0; k < link_count; k++)
+        while (req_queue[k].size() < 3) begin
+          snoop_step(k, position[k], round_lines);
+          position[k]++;
+        end
+      @(tick);
+    end
+    count_snoops = 0;
+    rate  = real'(sent_lookups - start_sent) / real'(cycle - start_cycle);
+    limit = real'(credits) / real'(loop) * real'(cycle - start_cycle) + real'(credits);
+    for (int b = 0; b < bank_count; b++)
+      if (bank_snoops[b] > most) begin
+        most    = bank_snoops[b];
+        busiest = b;
+      end
+    $display("FIGURE snoop_bound_lookups_per_cycle %0.3f", rate);
+    $display("FIGURE snoop_bound_bank_snoops_per_cycle %0.4f", real'(most) / real'(cycle - start_cycle));
+    if (rate < low || rate > high)
+      fail($sformatf("%s: %0.3f lookups a cycle, expected %0.3f to %0.3f", where, rate, low, high));
+    if (real'(most) > limit)
+      fail($sformatf("%s: bank %0d sent %0d snoops in %0d cycles, limit %0.1f", where, busiest, most,
+                     cycle - start_cycle, limit));
+  endtask
+
   // Case files hold one command a line. CORE and BANK are decimal, SET and
   // TAG hex, and a line is named by BANK SET TAG. A request command waits
   // until the block is quiet and compares the step with the model, while
@@ -2744,15 +2909,27 @@ module larawago_sf_tb;
   //   answered CORE N                every request of the core answered within N cycles
   //   ackdelay|replydelay CORE N     cycles before the core's recall ACK or broadcast reply
   //   snpdelay|rspdelay LINK N       cycles the mesh holds each snoop or response
-  //   snphold LINK 1|0               hold back or return the mesh's snoop credits on LINK
+  //   snphold|rsphold LINK 1|0       hold back or return the mesh's snoop or response
+  //                                  credits on LINK
+  //   replyhold 1|0                  keep every snoop reply in the mesh, or send them all
+  //   ownmiss 1|0                    requesters answer their own broadcast MISS
+  //   retire BANK DELAY WINDOW       send the kept replies of the bank's oldest open entry,
+  //                                  then exactly one response and one new entry of the
+  //                                  bank within WINDOW, DELAY cycles after the last reply
+  //   waiting CORE N                 no request of the core answered for N cycles
+  //   forget BANK                    every core drops its copies of the bank's lines
+  //   snoopbound ROUND WINDOW LOW HIGH CREDITS LOOP
+  //                                  snoop-bound streams, lookups a cycle from LOW to HIGH
+  //                                  and at most CREDITS snoops every LOOP cycles a bank
   //   inorder                        until the next quiet, snoops of each bank and link
   //                                  must arrive in the model's order
   //   loose                          stop comparing with the model until reset
   //   expect counter BANK SET REGION N
   //   expect record BANK SET TAG STATE VECTOR
   //   expect victim BANK SET TAG
-  //   cfgwr CORE TARGET REG VALUE ack|busy|error
-  //   cfgrd CORE TARGET REG VALUE value|any|error
+  //   cfgwr CORE TARGET REG VALUE ack|busy|error [CYCLES]
+  //   cfgrd CORE TARGET REG VALUE value|any|error [CYCLES]
+  //                                  CYCLES from request to response, where given
   task automatic run_case(string path);
     int          fd;
     string       text;
@@ -2877,10 +3054,75 @@ module larawago_sf_tb;
 
         // A hold given before reset stays in force through it, so the block
         // then starts with no snoop credits on that link.
-        "snphold": begin
+        "snphold", "rsphold": begin
           n = $sscanf(text, "%s %d %d", word, extra, value);
-          if (n != 3 || extra < 0 || extra >= link_count) fail($sformatf("%s: bad snphold", where));
-          else snp_withhold[extra] = value != 0;
+          if (n != 3 || extra < 0 || extra >= link_count) fail($sformatf("%s: bad %s", where, word));
+          else if (word == "snphold") snp_withhold[extra] = value != 0;
+          else rsp_withhold[extra] = value != 0;
+        end
+
+        "replyhold": begin
+          n = $sscanf(text, "%s %d", word, value);
+          if (n != 2) fail($sformatf("%s: bad replyhold", where));
+          reply_hold = value != 0;
+          if (!reply_hold) begin
+            reply_released.delete();
+            for (int l = 0; l < link_count; l++)
+              for (int i = 0; i < srp_queue[l].size(); i++)
+                if (srp_queue[l][i].ready == KEPT) srp_queue[l][i].ready = cycle;
+          end
+        end
+
+        "ownmiss": begin
+          n = $sscanf(text, "%s %d", word, value);
+          if (n != 2) fail($sformatf("%s: bad ownmiss", where));
+          own_miss = value != 0;
+        end
+
+        "retire": begin
+          n = $sscanf(text, "%s %d %d %d", word, bank, value, extra);
+          if (n != 4 || bank < 0 || bank >= bank_count) fail($sformatf("%s: bad retire", where));
+          else retire_entry(bank, value, extra, where);
+        end
+
+        "waiting": begin
+          int open_list[$];
+          n = $sscanf(text, "%s %d %d", word, core, value);
+          if (n != 3) fail($sformatf("%s: bad waiting", where));
+          for (int t = 0; t < 256; t++)
+            if (txns[core][t].open && !txns[core][t].rsp_arrived) open_list.push_back(t);
+          if (open_list.size() == 0) fail($sformatf("%s: core %0d has no request waiting", where, core));
+          for (int waited = 0; waited <= value; waited++) begin
+            bit answered_early = 0;
+            foreach (open_list[i]) if (txns[core][open_list[i]].rsp_arrived) answered_early = 1;
+            if (answered_early) begin
+              fail($sformatf("%s: core %0d answered after %0d cycles, expected no response for %0d", where, core,
+                             waited, value));
+              break;
+            end
+            if (waited < value) @(tick);
+          end
+        end
+
+        "forget": begin
+          n = $sscanf(text, "%s %d", word, bank);
+          if (n != 2) fail($sformatf("%s: bad forget", where));
+          for (int c = 0; c < core_count; c++)
+            foreach (lines[c][a])
+              if (int'(bank_of(a)) == bank) begin
+                lines[c][a].state = CORE_I;
+                lines[c][a].dirty = 0;
+              end
+        end
+
+        "snoopbound": begin
+          real low;
+          real high;
+          int  credits;
+          int  loop;
+          n = $sscanf(text, "%s %d %d %f %f %d %d", word, value, extra, low, high, credits, loop);
+          if (n != 7 || value <= 0 || loop <= 0) fail($sformatf("%s: bad snoopbound", where));
+          else snoop_bound(value, extra, low, high, credits, loop, where);
         end
 
         "waitsnoop", "waitreply": begin
@@ -2931,14 +3173,18 @@ module larawago_sf_tb;
 
         "cfgwr", "cfgrd": begin
           logic [3:0] expect_op;
+          int         latency = 0;
+          bit         done;
           arg = "";
-          n = $sscanf(text, "%s %d %d %d %h %s", word, core, bank, extra, value, arg);
+          n = $sscanf(text, "%s %d %d %d %h %s %d", word, core, bank, extra, value, arg, latency);
           expect_op = arg == "busy" ? RSP_CFG_BUSY : arg == "error" ? RSP_ERROR :
                       word == "cfgrd" ? RSP_CFG_DATA : RSP_CFG_ACK;
           if (word == "cfgwr")
-            void'(issue_cfg(OP_CFG_WRITE, core, bank, extra, value, expect_op, 0, 0));
+            done = issue_cfg(OP_CFG_WRITE, core, bank, extra, value, expect_op, 0, 0);
           else
-            void'(issue_cfg(OP_CFG_READ, core, bank, extra, 0, expect_op, arg == "value", value));
+            done = issue_cfg(OP_CFG_READ, core, bank, extra, 0, expect_op, arg == "value", value);
+          if (!done) fail($sformatf("%s: cannot issue %s", where, text));
+          else if (n == 7) txns[core][next_txn[core] == 0 ? 255 : next_txn[core] - 1].latency = latency;
         end
 
         default: fail($sformatf("%s: unknown command %s", where, word));
@@ -3022,7 +3268,7 @@ module larawago_sf_tb;
       "random":       test_random(0);
       "hot":          test_random(1);
       "bcast":        test_bcast();
-      "directed":     begin cycle_limit = 200000; test_directed(); end
+      "directed":     begin cycle_limit = 250000; test_directed(); end
       "reset":        test_reset();
       "reset_min":    begin cycle_limit = 120000; test_reset_min(); end
       "reset_skew":   begin cycle_limit = 120000; test_reset_skew(); end

@@ -103,6 +103,20 @@ package lsf_ref_model_pkg;
       lost_reason  = "";
     endfunction
 
+    // An accepted BIST start erases the bank's record and region counters.
+    function void erase(int bank);
+      for (int s = 0; s < SETS; s++) begin
+        for (int w = 0; w < WAYS; w++) begin
+          tags[bank][s][w]    = '0;
+          states[bank][s][w]  = '0;
+          vectors[bank][s][w] = '0;
+        end
+        trees[bank][s]      = '0;
+        order_free[bank][s] = 0;
+        for (int r = 0; r < 4; r++) counters[bank][s][r] = '0;
+      end
+    endfunction
+
     function void lose(string why);
       if (exact) lost_reason = why;
       exact = 0;
