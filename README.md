@@ -11,24 +11,26 @@ replacement macro (72 macros). It is built in the ASAP7 kit for 1.06 GHz
 
 ![larawago_sf routed](runs/larawago_sf_routed.png) ![lsf_bank routed](runs/lsf_bank_routed.png)
 
-The design has completed its first two milestones: the full-size RTL, bench
-and protocol models, both levels placed within the timing target, and both
-levels routed, streamed to GDS and run through `signoff`. In the closure
-milestone the bank is signed off as `make` builds it:
-`signoff run signoff/lsf_bank.toml` gives SIGNOFF PASS on run bank-13,
-built by `make bank-gds bank-views` from synthesis (flow of 61e172c,
-recorded at ddb4480). The block is not signed off. Its last routed top
-(run top-28) gives SIGNOFF FAIL on rtl, ir, drc, slack, clocks and
-electrical, and each miss has a fix in the flow that has not yet been
-through a routed top: a new top power grid (drop 1.46% and 1.43% solved on
-top-28's layout against the 1.8% share), a reworked clock trunk with a wide
-rule, the groups balanced again on the global route, slew and hold repair
-on the extracted layout with a working reroute, and read-address registers
-kept out of memory ports. Run t35 of the top, with bank-13's views,
-reached a global route with zero overflow in 23 iterations (t29 had not
-converged in 47), and its stage then stopped in the new balance of the
-register groups. The RTL is
-frozen (see below).
+The picture of the top shows the eight banks, the channels between them
+with their cells, and the clock wires: the trunk up the spine and the
+register groups' trees in the channels (routed top of run top-28, drawn by
+`make top-routed-picture`). The bank's picture is its routed layout (run
+bank-13).
+
+The bank is signed off as `make` builds it: `signoff run
+signoff/lsf_bank.toml` gives SIGNOFF PASS on run bank-13 (flow of 61e172c,
+recorded at ddb4480), and run bank-14, built again by `make bank-gds
+bank-views` at cc97cb6, came out byte for byte the same and passed again.
+The block is not signed off. Its last routed top (run top-28) gives
+SIGNOFF FAIL on rtl, ir, drc, slack, clocks and electrical, and each miss
+has a fix in the flow that has not yet been through a routed top: a new
+top power grid (drop 1.46% and 1.43% solved on top-28's layout against
+the 1.8% share, with no spacing marker from the kit's deck on its vias), a
+reworked clock trunk with a wide rule, the groups balanced again on the
+global route, slew and hold repair on the extracted layout with a working
+reroute, and read-address registers kept out of memory ports. The current
+flow's top (run t36) is being built by `make top-final`; see the runs
+table for the stage it reached. The RTL is frozen (see below).
 
 ## Targets and results
 
@@ -80,7 +82,9 @@ named.
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: rtl, ir, drc, slack, clocks, electrical; 23 checks passed; recorded in runs/signoff.csv | top-28 |
 | Top clock tree | 595 ps from the top pin, skew 100 ps | flat, extracted: top registers up to 713.5 ps at SS, banks' registers 632 to 695 ps; block skew 143.9 ps SS, 139.1 TT, 136.6 FF (not met); sign-off port skew 77.8 ps against 47.15 | top-28, `make check-clock-figures` and sign-off |
 | Top IR drop at 1.25 times virus power | 2.25% (top share) | top-28: VDD 4.873%, VSS 5.683% (not met; the check now reads 1.25 times sign-off's drop on the same layout); new grid solved on top-28's layout: about 1.83% and 1.79% | top-28, `make check-ir-scaled`; grid study (runs/larawago_sf_grid.rst) |
-| Virus switching power | at least 1.3 times the workload's | 2.444 | `make check-virus-ratio`, placed bank at 6d74558 |
+| Virus switching power | at least 1.3 times the workload's | bank 1.658 (3.040 against 1.834 mW), top's own cells 1.577 (9.687 against 6.144 mW), with 100% and 99.98% of pins annotated | `make check-virus-ratio` on the final databases and SPEF of bank-13 and top-28 |
+| Memory BIST on the final netlists | every macro, clean and with faults | all 72 macros pass clean in 2,823 cycles; stuck bits in way and replacement macros flag exactly their banks | `make bist-netlist` on the final netlists of top-28 and bank-13 |
+| Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC by mode | built for both levels and checked by `make handoff-check` | `make handoff` on top-28 with bank-10's views |
 | Control outputs after reset | never unknown | known on all 400 cycles at both levels | `make check-reset-x` at e7be086 |
 | Scan shift, whole block | every chain flushes | 4 of 4 bank chains (bank-10), and every chain of the block on the top-28 final netlist with bank-10 | `make bank-scan-sim`; `make top-scan-sim` on top-28 |
 
