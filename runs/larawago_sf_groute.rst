@@ -132,12 +132,45 @@ estimate, and ``repair_design`` stopped with EST-0104; with a placement
 estimate made ahead of the global route's one it ran and repaired. The
 stage now makes both estimates in that order after the balance (cc97cb6).
 
-4. Failed or not checked
+4. Run t36
+==========
+
+Run t36 was the first top of the current flow built by ``make top-final``
+(bank-13's views). Its global route did not repeat t35's, though both
+start from the same placement. The clock stage of t36 places the group
+delay buffers by script (39c4e75), where t33's used the resizer's
+insertion, and from there the repair after the tree took a different
+course (2,648 hold buffers against 2,170, and 261 fewer nets in all). The
+router then ended its 25 iterations with overflow and far more wire, with
+the leaf balance (fa9392b) and without it (05eaf32) alike, as the table
+below shows. The trunk's arrivals on the leaf attempt's route (a probe
+that saved the database) show where the time went: 66 ps from the entry
+buffer to the spine's foot, 100 ps up the spine to its middle and 140 ps
+out to the lower H buffer, against 27, 33 and 53 ps of wire on top-28's
+extracted trunk.
+
+=================  ==========  ========  =========  ===========  ========
+Clock database     Iterations  Overflow  Wire (um)  Banks' mean  SS setup
+=================  ==========  ========  =========  ===========  ========
+t33's (t35)        23          0         1,332,238  548.7 ps     -124 ps
+t36, leaf balance  25          4         1,458,391  646.2 ps     -847 ps
+t36, without       25          3         1,452,491  718.8 ps     -743 ps
+=================  ==========  ========  =========  ===========  ========
+
+The router's result thus turns on small changes of the netlist, and t35's
+convergence in 23 iterations was not a margin. Both t36 attempts were
+stopped in the balance. Run t37 takes t33's clock database again, by hand,
+through the current flow's stages from global route on, so that the other
+fixes get a routed top while the router's sensitivity is open.
+
+5. Failed or not checked
 ========================
 
 - No run of the current flow has passed its global route stage, so neither
   repair at global route nor detailed routing has been seen with the new
-  grid and trunk.
+  grid and trunk. The cause of the router's sensitivity (t36) is not found:
+  no congestion map of the t36 routes has been read, and routing the trunk
+  first or on reserved tracks has not been tried.
 - The bounded overflow of 200 edges has not been needed by t35.
 - Runs t34 and t35 ran stages by hand from t33's clock database, so their
   stage signatures do not match the current flow, and ``make`` would build
