@@ -150,8 +150,11 @@ t35's 548.7 ps, the groups 607 to 905 ps and setup at SS -847 ps (TNS
 -470 ns). The clock stage itself had inserted fewer hold buffers than t33's
 (3,642 against 4,206), so those do not explain it, and the cause is not
 found. The stage was stopped in its balance, the leaf balance was taken out
-again (05eaf32), and the top was started once more from the clock stage,
-which then matches t33's.
+again (05eaf32), and the top was started once more from the clock stage
+(t36b). That clock stage did not match t33's after all, and its global route
+went wrong in the same way without the leaf balance (see the record of the
+global route), so the leaf balance was not the cause. It stays out until the
+router's sensitivity is understood, and its script is in fa9392b.
 
 4. Failed or not checked
 ========================
