@@ -129,8 +129,11 @@ Mutant   Change                               Why it survives
                                               of the twelve runs
 =======  ===================================  ===================================================
 
-The tests below were written for them. None has yet been run against its
-mutant in a mutant draw.
+The tests below were written for them. The mutant check of CI on commit
+b277654, which draws the same mutants, then killed mutant 25, while 6, 27,
+30, 93, 96 and 110 still survived, so the tests for 27, 30 and 96 do not
+yet reach the changed logic (the bank-2 broadcast entry's free flag, a
+pending-set compare of bank 5, and the fan-out queue of bank 3).
 
 - Mutant 25: the test-mode phase of ``+test=latency`` now sends 24 top
   register reads with ``test_mode`` high and ``scan_en`` low, so the block
