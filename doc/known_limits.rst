@@ -122,18 +122,18 @@ Mutant   Change                               Why it survives
                                               depends on the scan clock's edge; only the netlist
                                               shift simulations see it, and the bench's test-mode
                                               phase sends no lookups with ``test_mode`` high
-27       broadcast entry 3 of bank 2          probes found no legal traffic that changes an output
-30       a pending-set bit of bank 5          probes found no legal traffic that changes an output
+27       broadcast entry 3 of bank 2          the allocation index changes only while all four
+                                              entries are open, when none is allocated
+30       a pending-set bit of bank 5          the slot is an update-queue entry, and a new lookup
+                                              never issues while an update waits
 93, 110  counter top-byte bits                need 2^24 lookups in one bank
-96       bank 3's snoop queue read as empty   survives although a hand-made copy of it fails six
-                                              of the twelve runs
+96       bank 3's snoop queue read as empty   the changed term needs a third snoop of the bank in
+                                              the fan-out, which its two credits exclude
 =======  ===================================  ===================================================
 
 The tests below were written for them. The mutant check of CI on commit
 b277654, which draws the same mutants, then killed mutant 25, while 6, 27,
-30, 93, 96 and 110 still survived, so the tests for 27, 30 and 96 do not
-yet reach the changed logic (the bank-2 broadcast entry's free flag, a
-pending-set compare of bank 5, and the fan-out queue of bank 3).
+30, 93, 96 and 110 still survived.
 
 - Mutant 25: the test-mode phase of ``+test=latency`` now sends 24 top
   register reads with ``test_mode`` high and ``scan_en`` low, so the block
@@ -157,3 +157,53 @@ pending-set compare of bank 5, and the fan-out queue of bank 3).
   ``reset_during_replies`` of ``+test=reset`` already sends replies into
   the reset at six offsets.
 - Mutants 93 and 110: no test, for the reason in the table.
+
+The cases for 27, 30 and 96 reach the changed signals, but the change does
+not reach an output. This was found with a copy of the bench that sets the
+named signal from outside the design and reports each cycle in which the
+mutant's logic would differ. The copy ran the 16 runs of ``make bench`` on
+the frozen RTL (commit 3f13b64). Its findings are listed in the table below.
+
+=======  ===========================================  ===============================
+Mutant   Copy of the bench                            Result
+=======  ===========================================  ===============================
+96       ``empty`` of bank 3's queue held at 1 in     10 of 16 runs fail, 6 of them
+         every use, stronger than the mutant          among the mutant check's 12
+96       reports a stored entry, a pop and an         no such cycle in any bank
+         arrival in one cycle
+27       bank 2's allocation index given as the       all 16 runs pass
+         mutant gives it
+27       reports an allocation with all four          no such cycle in any bank
+         entries open
+30       bit 4 of slot 5 held at 0 in all three       all 16 runs pass
+         compares, stronger than the mutant
+30       reports a new lookup issued while an         none in 3,511 issues of bank 5
+         update-queue slot is valid                   in five of the runs
+=======  ===========================================  ===============================
+
+In the mutant check's netlist the changed ``empty`` feeds a single gate,
+the one that stores an arriving snoop while the queue's entry moves to the
+head register. That needs a stored entry, the head register and an arriving
+snoop at once, which is three snoops of one bank in the fan-out against its
+two credits (the Larawago-SF specification, section 5.4). A credit returns
+six cycles after its snoop leaves, and by then the stored entry has moved to
+the head register.
+
+Mutant 27 turns bank 2's allocation index from 0 to 3 only while all four
+broadcast entries are open. A lookup that needs an entry then parks until
+one retires, and the index has its usual value again by the time the entry
+is taken. In the copy bank 2 took the same entries with and without the
+change, and ``directed_every_bank_bcast4`` alone keeps all four open for
+210 cycles.
+
+Mutant 30 changes the compare of slot 5 of bank 5's seven pending writes.
+In the copy's traces slots 0 to 2 follow B2 to B4 and slots 3 to 6 are the
+four update-queue entries, so slot 5 is an update-queue entry. The issue
+order puts an update before a new lookup, so a new lookup never issues
+while the slot is valid, whatever its conflict. The mutant changes it in 152 cycles of
+``+test=directed``, all of them such cycles.
+
+No legal traffic at the ports was found for any of the three, and the rules
+above suggest that none exists. The copy's reports rest on signal names of
+the elaborated design, and the force for mutant 30 changes all three
+compares where the mutant changes only the one of new lookups.

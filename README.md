@@ -101,23 +101,30 @@ test that calls for it in its commit message.
 ## What is closed and what is open
 
 Closed:
-- the specification, interface and review table (doc/)
+- the specification, interface and review table (doc/), including the
+  wait bound of a lookup that needs a recall or broadcast entry, the
+  acceptance under snoop-heavy traffic (16/7 lookups a cycle) and the
+  moment at which a BIST start is judged, each with bench cases
 - two Murphi models that pass with every fix and fail without each one
 - the complete RTL of both levels, lint clean, frozen
 - the self-checking bench, with SRAM faults injected by each model's own
-  bank and way, so that they reach netlists too, and reset cases at the
-  minimum length, from a random state, with every release skew between the
-  block and the mesh from -8 to +8 cycles
+  bank and way, reset cases at the minimum length from a random state with
+  every release skew between the block and the mesh from -8 to +8 cycles,
+  and the power virus driven from its generated vector in `tests/cases/`
 - the bank as `make` builds it: scan chains and their shift simulation,
   clock tree, routing on M2 to M5 with no router marker, GDS, views with M6
-  open to the top, and SIGNOFF PASS (run bank-13, recorded)
-- the top's floorplan and a routed, streamed top with LVS clean (run
-  top-28), and the scan shift of the whole block on its final netlist
+  open to the top, and SIGNOFF PASS (run bank-13, recorded; bank-14 built
+  again at cc97cb6 is the same byte for byte and passes)
+- memory BIST of all 72 macros simulated on the final netlists, clean and
+  with stuck bits in both macro kinds (`make bist-netlist`)
+- the virus ratio on the final routed databases with extracted parasitics:
+  bank 1.658, top 1.577 (`make check-virus-ratio`)
+- hand-off views of both levels, built and checked by `make handoff` and
+  `make handoff-check` (so far from top-28 and bank-13)
 - the project's own checks, each failing its bad case: reset X
   propagation, the virus ratio, the scan shift of the bank and of the whole
   block, flat timing, the clock and floorplan figures, the IR report at 1.25
-  times the virus power (now equal to 1.25 times sign-off's drop on the
-  same layout), and `make signoff`, which rebuilds and checks every level
+  times the virus power, BIST on the netlists and the hand-off views
 - CI: the function checks with mutants and coverage, the bank flow through
   placement, the early sign-off check of both levels and the floorplan
   target check
@@ -130,22 +137,21 @@ Open misses, each listed in `signoff/pending` with its figure:
   trunk, group balance, eco stage, enable trees, synthesis), none yet
   through a routed top
 - the block's clock: top registers up to 713.5 ps from the top pin at SS
-  (cap 595 ps) and a block skew of 137 to 144 ps (limit 100 ps) in top-28
+  (cap 595 ps) and a block skew of 137 to 144 ps (limit 100 ps) in top-28;
+  inside a register group the registers behind clock gates come 45 to
+  55 ps after the free ones (t36's clock stage)
 - flat timing of the whole block and the top's IR report at 1.25 times the
   virus power (top-28)
-- the top's global route stage of the current flow has not yet passed: in
-  run t35 the route reached zero overflow, and the balance of the register
-  groups then stopped (signal 8) and hung in the resizer's insertion of a
-  bank delay buffer; with the buffers placed by script (39c4e75) a fourth
-  attempt balanced every group within 16 ps of the banks and then stopped
-  in the repair that follows (EST-0104, inconsistent parasitics state)
-- `make signoff` has not been run through: no top run of the current flow
-  has reached detailed routing
+- the top's global route: the current flow's clock database (t36, t36b)
+  ends its 25 iterations with 3 or 4 overflowing edges, 9% more wire and
+  the clock 100 to 170 ps later, where t33's database converged (t35); run
+  t37 takes t33's database through the current flow by hand
+- `make signoff` has not been run through
 
-Known limits that fail no check, in `doc/known_limits.rst`: seven surviving mutants in the top's draw, the
-victim orders that the reference model cannot predict, the unbounded wait
-of a parked lookup, snoop-heavy acceptance, and the moment at which a BIST
-start is judged.
+Known limits that fail no check, in `doc/known_limits.rst`: six surviving
+mutants in the top's draw (6, 27, 30, 93, 96, 110), the victim orders that
+the reference model cannot predict, and the unbounded wait of a lookup
+that needs an entry while later lookups keep needing them.
 
 ## Tools
 
@@ -166,9 +172,9 @@ the bank flow through placement with its failure checks, `signoff run --early`
 on the placed bank and on the synthesized top, and the floorplan and scan
 target check with its bad case. It ends with a line `N passed, N failed`.
 `.ci/run` installs what it uses and calls it. From a clean clone at commit
-133dabc it passed all five steps in 14 minutes on 8 threads, with the top's
-mutation check at 26 of 30 and 17 of 20. Later commits change only the
-README.
+b277654 it passed all five steps in about 20 minutes on 8 threads, with the
+top's mutation check passing both bars (six survivors, listed in
+`doc/known_limits.rst`).
 
 ## Layout
 
@@ -188,6 +194,8 @@ Main targets: `make lint`, `make bench`, `make model`, `make bank-timing`,
 `make bank-scan-sim`, `make bank-signoff`, `make check-reset-x`,
 `make check-virus-ratio`, `make check-flat-timing`, `make check-clock-figures`,
 `make check-ir-scaled`, `make top-synth`, `make top-place`, `make top-check`,
-`make top-final`, `make top-gds`, `make top-scan-sim`, `make signoff`,
-`make ci`. `make signoff` has not yet been run through, since the top's
-stages after global routing have only run by hand.
+`make top-final`, `make top-gds`, `make top-routed-picture`,
+`make top-scan-sim`, `make bist-netlist`, `make handoff`,
+`make handoff-check`, `make signoff`, `make ci`. `make signoff` has not yet
+been run through, since no top of the current flow has passed its global
+route stage.
