@@ -12,7 +12,7 @@ CHECK_TCLSH        := tclsh
 
 .PHONY: check-reset-x check-reset-x-bad check-virus-ratio check-virus-ratio-bad
 .PHONY: check-flat-timing check-flat-timing-bad check-clock-figures check-clock-figures-bad
-.PHONY: check-ir-scaled check-ir-scaled-bad check-force
+.PHONY: check-ir-scaled check-ir-scaled-bad ir-maps ir-map-bad check-force
 
 # ------------------------------------------------------------------ cell models
 # Four-state kit models for Icarus, and the same with two-state flops and
@@ -453,8 +453,13 @@ check-clock-figures-bad: $(filter %.log,$(CLOCK_LOGS)) $(CLOCK_CASE) $(CLOCK_PLA
 IR_DIR       := $(CHECK_DIR)/ir
 IR_RUNS      := $(BUILD)/signoff
 IR_CASE      := tests/cases/check_ir_scaled_bad.tcl
+IR_MAP_CASE  := tests/cases/ir_map_bad.csv
+IR_MAP       := $(CHECK_PYTHON) flow/check/ir_map.py
 IR_KIT_RC    := $(FLOW_HOME)/platforms/asap7/setRC.tcl
 IR_LEVELS    := lsf_bank larawago_sf
+IR_RAILS     := VDD VSS
+IR_LIMIT     := 3.00
+IR_PICTURES  := runs
 
 IR_LEVEL_lsf_bank    := bank
 IR_LEVEL_larawago_sf := top
@@ -472,28 +477,42 @@ $(IR_DIR)/%/report.json: check-force
 # counts with the bank run's own power, as in sign-off.
 ir_scaled = CHECK_LEVEL=$(IR_LEVEL_$(1)) CHECK_LIMIT_PCT=$(IR_LIMIT_$(1)) CHECK_ODB=$(CHECK_INPUTS)/$(1).odb \
             CHECK_POWER=$(IR_DIR)/$(1)/instances.tsv CHECK_RUN=$(IR_DIR)/$(1)/report.json CHECK_CONFIG=signoff/$(1).toml \
-            CHECK_KIT_RC=$(IR_KIT_RC) \
+            CHECK_KIT_RC=$(IR_KIT_RC) CHECK_MAP="$(IR_MAP)" \
             $(if $(filter larawago_sf,$(1)),CHECK_BLOCKS="lsf_bank $(IR_DIR)/lsf_bank/report.json") \
             CHECK_CASE=$(2) CHECK_OUT=$(dir $(3)) TMPDIR=/tmp $(CHECK_ROAD) flow/check/ir_scaled.tcl > $(3) 2>&1
 
 IR_INPUTS := $(foreach level,$(IR_LEVELS),$(CHECK_INPUTS)/$(level).odb $(IR_DIR)/$(level)/instances.tsv \
                  $(IR_DIR)/$(level)/report.json signoff/$(level).toml $(IR_FILES_$(level))) \
-             $(IR_KIT_RC) flow/check/ir_scaled.tcl
+             $(IR_KIT_RC) flow/check/ir_scaled.tcl flow/check/ir_map.py
 
 # Every level is solved, even after a failure, and the report holds both.
-check-ir-scaled: check-ir-scaled-bad $(IR_INPUTS)
+# Each level leaves a drop map of each rail beside its log. The sum of the
+# bank's and the top's worst drops of a rail is held to the whole limit.
+check-ir-scaled: check-ir-scaled-bad ir-map-bad $(IR_INPUTS)
 	@failed=0; \
 	$(foreach level,$(IR_LEVELS),$(call ir_scaled,$(level),,$(IR_DIR)/$(level)/ir.log) || failed=1; \
 	    grep -q "^IR-SCALED \(PASS\|FAIL\)" $(IR_DIR)/$(level)/ir.log \
 	        || { grep -v STA-1212 $(IR_DIR)/$(level)/ir.log | tail -10; echo "IR-SCALED FAIL $(level): no result"; failed=1; }; ) \
-	grep -h "^ir-scaled: \(virus\|.* fed at\|.* worst drop\)\|^IR-SCALED" $(foreach level,$(IR_LEVELS),$(IR_DIR)/$(level)/ir.log) \
-	    | tee $(IR_DIR)/report.txt; \
+	grep -h "^ir-scaled: \(virus\|.* fed at\)\|^ir_map: .* worst drop\|^IR-SCALED" $(foreach level,$(IR_LEVELS),$(IR_DIR)/$(level)/ir.log) \
+	    > $(IR_DIR)/report.txt; \
+	for rail in $(IR_RAILS); do \
+	    bank=$$(sed -n "s/^ir_map: bank $$rail worst drop [0-9.]* mV, \([0-9.]*\) %.*/\1/p" $(IR_DIR)/report.txt); \
+	    top=$$(sed -n "s/^ir_map: top $$rail worst drop [0-9.]* mV, \([0-9.]*\) %.*/\1/p" $(IR_DIR)/report.txt); \
+	    if [ -z "$$bank" ] || [ -z "$$top" ]; then \
+	        echo "IR-SCALED FAIL sum: $$rail lacks the worst drop of a level" >> $(IR_DIR)/report.txt; failed=1; continue; fi; \
+	    awk -v rail=$$rail -v bank=$$bank -v top=$$top -v limit=$(IR_LIMIT) 'BEGIN { \
+	        line = sprintf("%s bank %.3f %% + top %.3f %% = %.3f %%, limit %.2f %%", rail, bank, top, bank + top, limit); \
+	        print "ir-scaled: sum " line; \
+	        if (bank + top > limit) { printf "IR-SCALED FAIL sum: %s %.3f %% over %.2f %%\n", rail, bank + top, limit; exit 1 } }' \
+	        >> $(IR_DIR)/report.txt || failed=1; \
+	done; \
+	cat $(IR_DIR)/report.txt; \
 	test $$failed -eq 0
 
 # The bad case feeds the bank's VSS from one pin shape, and the check must
 # report the bank's VSS drop over its share.
 check-ir-scaled-bad: $(CHECK_INPUTS)/lsf_bank.odb $(IR_DIR)/lsf_bank/instances.tsv $(IR_DIR)/lsf_bank/report.json \
-                     signoff/lsf_bank.toml $(IR_KIT_RC) flow/check/ir_scaled.tcl $(IR_CASE)
+                     signoff/lsf_bank.toml $(IR_KIT_RC) flow/check/ir_scaled.tcl flow/check/ir_map.py $(IR_CASE)
 	@mkdir -p $(IR_DIR)/bad
 	@if $(call ir_scaled,lsf_bank,$(IR_CASE),$(IR_DIR)/bad/ir.log); then \
 	    echo "check-ir-scaled-bad: the check passed a bank fed from one VSS pin shape"; exit 1; fi
@@ -505,6 +524,34 @@ check-ir-scaled-bad: $(CHECK_INPUTS)/lsf_bank.odb $(IR_DIR)/lsf_bank/instances.t
 	done <<< "$$expected"; test $$missed -eq 0
 	@grep "^IR-SCALED FAIL" $(IR_DIR)/bad/ir.log | sed 's/^/check-ir-scaled-bad: /'
 	@echo "check-ir-scaled-bad: the missing VSS pins were found"
+
+# The map must refuse a voltage file cut off in its last line and leave no
+# picture. The comment lines of the case are dropped first.
+ir-map-bad: flow/check/ir_map.py $(IR_MAP_CASE)
+	@mkdir -p $(IR_DIR)/map_bad; rm -f $(IR_DIR)/map_bad/*
+	@sed '/^#/d' $(IR_MAP_CASE) > $(IR_DIR)/map_bad/VDD.voltage.csv
+	@if $(IR_MAP) $(IR_DIR)/map_bad/VDD.voltage.csv $(IR_DIR)/map_bad/VDD.png --level bank --rail VDD \
+	        --net-voltage 0.63 --supply 0.63 --limit 0.75 --scale 1.25 --die 0 0 137.16 137.16 > $(IR_DIR)/map_bad/map.log 2>&1; then \
+	    echo "ir-map-bad: the map took a voltage file cut off in its last line"; exit 1; fi
+	@if [ -e $(IR_DIR)/map_bad/VDD.png ]; then echo "ir-map-bad: a picture was written"; exit 1; fi
+	@expected=$$(sed -n 's/^# expect: //p' $(IR_MAP_CASE)); \
+	test -n "$$expected" || { echo "ir-map-bad: the case names no expected report"; exit 1; }; \
+	missed=0; while read -r line; do \
+	    grep -q -- "$$line" $(IR_DIR)/map_bad/map.log \
+	        || { echo "ir-map-bad: not reported: $$line"; missed=1; }; \
+	done <<< "$$expected"; test $$missed -eq 0
+	@sed 's/^/ir-map-bad: /' $(IR_DIR)/map_bad/map.log
+	@echo "ir-map-bad: the cut-off voltage file was refused"
+
+# Copies the maps of the last check-ir-scaled, which writes them whether or
+# not a level passes, and shows the report that goes with them.
+ir-maps: $(foreach level,$(IR_LEVELS),$(CHECK_INPUTS)/$(level).odb)
+	@$(foreach level,$(IR_LEVELS),$(foreach rail,$(IR_RAILS),\
+	    test -f $(IR_DIR)/$(level)/$(rail).png || { echo "ir-maps: no $(IR_DIR)/$(level)/$(rail).png, run make check-ir-scaled"; exit 1; }; \
+	    test $(IR_DIR)/$(level)/$(rail).png -nt $(CHECK_INPUTS)/$(level).odb \
+	        || { echo "ir-maps: $(IR_DIR)/$(level)/$(rail).png is older than its database, run make check-ir-scaled"; exit 1; }; ))
+	$(foreach level,$(IR_LEVELS),$(foreach rail,$(IR_RAILS),cp $(IR_DIR)/$(level)/$(rail).png $(IR_PICTURES)/$(level)_ir_$(rail).png; ))
+	@grep "^ir_map:\|^ir-scaled: sum\|^IR-SCALED" $(IR_DIR)/report.txt
 
 # =============================================================================
 # Sign-off of every level

@@ -16,6 +16,7 @@ foreach name {CHECK_ODB CHECK_POWER CHECK_RUN CHECK_CONFIG CHECK_KIT_RC} {
     if {![info exists ::env($name)]} { fail "$name is not set" }
     if {![file exists $::env($name)]} { fail "$::env($name) is missing" }
 }
+if {![info exists ::env(CHECK_MAP)]} { fail "CHECK_MAP is not set" }
 
 # ---------------------------------------------------------------------------
 # Configuration
@@ -311,7 +312,10 @@ foreach rail {VDD VSS} {
     feed $net $sources
     puts "ir-scaled: $rail fed at $words"
 
-    tee -quiet -variable log [list analyze_power_grid -net $rail -voltage_file $::env(CHECK_OUT)/$rail.voltage.csv]
+    set voltages [file join $::env(CHECK_OUT) $rail.voltage.csv]
+    set map      [file join $::env(CHECK_OUT) $rail.png]
+    file delete $voltages $map
+    tee -quiet -variable log [list analyze_power_grid -net $rail -voltage_file $voltages]
     puts $log
     if {![regexp {Worstcase IR drop:\s*([0-9.eE+-]+) V} $log -> drop]} { fail "no IR report for $rail" }
     set percent [expr {100.0 * $drop / $supply}]
@@ -319,6 +323,21 @@ foreach rail {VDD VSS} {
         $level $rail [expr {1e3 * $drop}] $percent $supply $scale $limit_pct]
     puts "ir-scaled: $line"
     if {$percent > $limit_pct} { lappend failures $line }
+
+    # The map takes its worst node from the voltage file, and the solver
+    # prints its own with three digits, so the two must agree within 1%.
+    set die [$block getDieArea]
+    set corners [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $units} }]
+    set net_voltage [expr {[$net getSigType] eq "GROUND" ? 0 : $supply}]
+    if {[catch {exec {*}$::env(CHECK_MAP) $voltages $map --level $level --rail $rail --net-voltage $net_voltage \
+            --supply $supply --limit $limit_pct --scale $scale --die {*}$corners 2>@1} output]} {
+        fail "no map of $rail: [lindex [split [string trim $output] \n] end]"
+    }
+    puts $output
+    if {![regexp {worst drop ([0-9.]+) mV} $output -> map_mv]} { fail "no worst drop in the map of $rail" }
+    if {abs($map_mv - 1e3 * $drop) > 0.01 * 1e3 * $drop} {
+        fail [format "the voltage file of %s reads %.3f mV at worst, the solver %.3f mV" $rail $map_mv [expr {1e3 * $drop}]]
+    }
 }
 
 # ---------------------------------------------------------------------------
