@@ -29,8 +29,11 @@ the 1.8% share, with no spacing marker from the kit's deck on its vias), a
 reworked clock trunk with a wide rule, the groups balanced again on the
 global route, slew and hold repair on the extracted layout with a working
 reroute, and read-address registers kept out of memory ports. The current
-flow's top (run t36) is being built by `make top-final`; see the runs
-table for the stage it reached. The RTL is frozen (see below).
+flow's own clock database did not pass its global route (runs t36 and
+t36b ended with overflow, 9% more wire and the clock 100 to 170 ps later),
+so run t37 takes t33's clock database by hand through the current flow's
+stages; the runs table gives the stage it reached. The RTL is frozen (see
+below).
 
 ## Targets and results
 
