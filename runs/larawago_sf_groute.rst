@@ -163,6 +163,26 @@ stopped in the balance. Run t37 takes t33's clock database again, by hand,
 through the current flow's stages from global route on, so that the other
 fixes get a routed top while the router's sensitivity is open.
 
+4.1 Run t37
+-----------
+
+Run t37 ran the current flow's global route stage by hand on t33's clock
+database. The route repeated t35's exactly (0 overflow after 23 iterations,
+SS -124 ps), and the balance repeated t35's fourth attempt (banks delayed
+once, every group within 16 ps of 591.9 ps). With the placement estimate
+made ahead of the global route's one, the repair then ran::
+
+    [INFO RSZ-0034] Found 293 slew violations.
+    [INFO RSZ-0038] Inserted 507 buffers in 293 nets.
+        final |  26 | 442 | 48 | 0 | 69 | +0.0% | -130.005 | -127214.3 | -1100.1 | 33 | scan_out[28]
+    [INFO RSZ-0046] Found 2434 endpoints with hold violations.
+
+The worst setup endpoint left is the output scan_out[28], which bank 7's
+scan chain reaches over about 600 um to the south edge (top-28's sign-off
+read -76.6 ps there). The hold repair at FF (-42 ps, TNS -43.9 ns, against
+-9.6 ps on 1,629 endpoints in top-28) had not ended after 50 minutes when
+the session landed.
+
 5. Failed or not checked
 ========================
 
