@@ -46,8 +46,10 @@ global route of its flow by hand through detailed routing, fill,
 extraction, the final stage and GDS (stage commands of c937b03, GDS
 streamed again at 9c19225), on a clock database that `make top-route` built
 at 0654a26 with the bank-10 views, and its recorded sign-off ran with the
-configuration of 2c46c9b. Run t35 is the current flow's top with bank-13's
-views, through its global route. Placement figures are at SS with ideal
+configuration of 2c46c9b. Runs t35 and t37 take t33's clock database
+(bank-13's views) through the global route stage, t37 with the current
+flow at b277654; runs t36 and t36b are the current flow's own top, built by
+`make top-final`, whose global route did not converge. Placement figures are at SS with ideal
 clocks, scan flops, clock gates, 5% OCV and 28 ps of setup uncertainty.
 Routing and sign-off figures are from the extracted layout of the run
 named.
