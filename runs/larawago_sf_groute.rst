@@ -180,8 +180,15 @@ made ahead of the global route's one, the repair then ran::
 The worst setup endpoint left is the output scan_out[28], which bank 7's
 scan chain reaches over about 600 um to the south edge (top-28's sign-off
 read -76.6 ps there). The hold repair at FF (-42 ps, TNS -43.9 ns, against
--9.6 ps on 1,629 endpoints in top-28) had not ended after 50 minutes when
-the session landed.
+-9.6 ps on 1,629 endpoints in top-28) took about an hour and inserted 290
+buffers, and the stage closed at 2 h 48 min with::
+
+    SS_setup_wns  -0.130 ns   SS_setup_tns  -31.956 ns
+    FF_hold_wns   -0.008 ns   FF_hold_tns    -0.122 ns
+
+The setup TNS rose from -1.1 ns after the repair to -32.0 ns after the
+legalization and incremental route that close the stage, which was not
+looked into. Detailed routing started after it.
 
 5. Failed or not checked
 ========================

@@ -77,7 +77,7 @@ named.
 | Top placed setup WNS | at least -0.047 ns | +0.007 ns with the M7 estimate (top-22) | `make top-place` at 8285b7f |
 | SLVT share | at most 25% | bank 8.4%, top 15.7%, block 9.8% | `make check-clock-figures` on top-28 with bank-10 |
 | Top global route | no overflow | 0 after 23 rip-up iterations (about 38 min) on t33's clock database (t35, and t37 with the current flow); the current flow's own clock database ends with 3 or 4 overflowing edges after 25 (t36, t36b; runs/larawago_sf_groute.rst) | t35, t36, t36b, t37 |
-| Top timing after global route | met | before repair SS -124 ps, FF hold -49 ps; after the clock balance and the repair of t37: SS -130 ps on 33 endpoints (worst at scan_out[28], about 600 um from bank 7 to the south edge), hold repair at FF (-42 ps on 2,434 endpoints) still running at landing | t35; t37 |
+| Top timing after global route | met | before repair SS -124 ps, FF hold -49 ps; after the clock balance and the repair of t37: SS -130 ps on 33 endpoints (worst at scan_out[28], about 600 um from bank 7 to the south edge), then 290 hold buffers, and after the stage's last legalization SS -130 ps (TNS -32.0 ns) and FF hold -8 ps; detailed routing of t37 had started at landing | t35; t37 |
 | Top routed setup, func | met | SS -95.5 ps on 66 endpoints (TNS -1.53 ns), TT +9.7 ps, FF +50.4 ps; extraction before the threshold ECO -204 ps | top-28 sign-off (recorded) |
 | Top routed setup, shift | met | SS +6.85 ns | top-28 sign-off |
 | Top routed hold | met | SS -4.5 ps, TT -16.4 ps, FF -26.9 ps on 129 endpoints (the eco stage's reroute stopped with DRT-1231) | top-28 sign-off |
