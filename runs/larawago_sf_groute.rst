@@ -163,6 +163,22 @@ stopped in the balance. Run t37 takes t33's clock database again, by hand,
 through the current flow's stages from global route on, so that the other
 fixes get a routed top while the router's sensitivity is open.
 
+4.0 More iterations
+-------------------
+
+A probe then routed t36b's clock database (the current flow's own, without
+the leaf balance) with the same options but a stop after 50 iterations. It
+converged after 28, in 53 minutes, to t35's figures::
+
+    Total          7361277       2103803           28.58%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1336411 um
+    PROBE banks 551.6 (bank clock pins 383.7 to 391.2 ps)
+
+So the stop after 25 iterations, not the clock stage, gave t36's and t36b's
+routes: the router left 3 or 4 edges and a far worse route when it was cut
+off. The stop is now 50 (setup of the top); no run of the flow has used it
+yet, and the leaf balance has not been routed with it.
+
 4.1 Run t37
 -----------
 

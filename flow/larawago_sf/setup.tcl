@@ -139,10 +139,13 @@ set flow(groute_script)    flow/larawago_sf/groute.tcl
 # by one, all within 20 um of the spine, 16 of them at zero capacity in the
 # bank pin strips, where a pin's global cell lies in the bank's obstruction.
 # Later iterations took 1 to 5 minutes each, and run t29 had not converged
-# after 47 of them. The router therefore stops after 25, and up to 200
-# overflowing edges are left to the detailed router, which must end with no
-# marker. Every later call of the router then accepts overflow as well.
-set flow(groute_iterations) 25
+# after 47 of them. Up to 200 overflowing edges are left to the detailed
+# router, which must end with no marker, and every later call of the router
+# accepts overflow as well. A stop after 25 left 3 or 4 edges and a route
+# with 9% more wire and the clock 100 ps later (t36, t36b), while the same
+# database converged after 28 iterations to t35's figures, so the router
+# now stops after 50.
+set flow(groute_iterations) 50
 set flow(groute_overflow)   200
 lappend flow(groute_options) -allow_congestion
 set flow(route_script)     flow/larawago_sf/route.tcl

@@ -29,9 +29,9 @@ the 1.8% share, with no spacing marker from the kit's deck on its vias), a
 reworked clock trunk with a wide rule, the groups balanced again on the
 global route, slew and hold repair on the extracted layout with a working
 reroute, and read-address registers kept out of memory ports. The current
-flow's own clock database did not pass its global route (runs t36 and
-t36b ended with overflow, 9% more wire and the clock 100 to 170 ps later),
-so run t37 takes t33's clock database by hand through the current flow's
+flow's own clock database did not pass its global route within 25
+iterations (runs t36 and t36b), though a probe converged it after 28, so
+run t37 takes t33's clock database by hand through the current flow's
 stages; the runs table gives the stage it reached. The RTL is frozen (see
 below).
 
@@ -148,9 +148,10 @@ Open misses, each listed in `signoff/pending` with its figure:
 - flat timing of the whole block and the top's IR report at 1.25 times the
   virus power (top-28)
 - the top's global route: the current flow's clock database (t36, t36b)
-  ends its 25 iterations with 3 or 4 overflowing edges, 9% more wire and
-  the clock 100 to 170 ps later, where t33's database converged (t35); run
-  t37 takes t33's database through the current flow by hand
+  ended its 25 iterations with 3 or 4 overflowing edges, 9% more wire and
+  the clock 100 to 170 ps later; a probe converged it after 28 iterations
+  to t35's figures, and the stop is now 50, not yet used by a run; run t37
+  takes t33's database through the current flow by hand
 - `make signoff` has not been run through
 
 Known limits that fail no check, in `doc/known_limits.rst`: six surviving
@@ -177,9 +178,10 @@ the bank flow through placement with its failure checks, `signoff run --early`
 on the placed bank and on the synthesized top, and the floorplan and scan
 target check with its bad case. It ends with a line `N passed, N failed`.
 `.ci/run` installs what it uses and calls it. From a clean clone at commit
-b277654 it passed all five steps in about 20 minutes on 8 threads, with the
+66983c0 it passed all five steps in about 20 minutes on 8 threads, with the
 top's mutation check passing both bars (six survivors, listed in
-`doc/known_limits.rst`).
+`doc/known_limits.rst`). Later commits change records, documents and the
+top's global route iteration limit.
 
 ## Layout
 
