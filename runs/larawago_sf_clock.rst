@@ -153,8 +153,10 @@ found. The stage was stopped in its balance, the leaf balance was taken out
 again (05eaf32), and the top was started once more from the clock stage
 (t36b). That clock stage did not match t33's after all, and its global route
 went wrong in the same way without the leaf balance (see the record of the
-global route), so the leaf balance was not the cause. It stays out until the
-router's sensitivity is understood, and its script is in fa9392b.
+global route), so the leaf balance was not the cause. A probe later traced the
+failure to the router's stop after 25 iterations (see the record of the
+global route). The leaf balance is in fa9392b and has not yet been routed
+with the new stop of 50.
 
 4. Failed or not checked
 ========================
