@@ -373,8 +373,10 @@ proc eco_slew_misses {} {
 # taken up so that the router may route that pin afresh
 proc eco_nets_near {pin distance} {
     set block [ord::get_db_block]
-    set inst  [$block findInst [file dirname $pin]]
-    if {$inst eq "NULL"} { return {} }
+    set name  [file dirname $pin]
+    set inst  [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
+    if {$inst eq "NULL"} { flow_fail "eco route: no instance $name near the pin without access" }
     set box [$inst getBBox]
     set nets {}
     foreach other [$block getInsts] {
@@ -485,7 +487,8 @@ proc stage_eco {} {
         if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $log -> pin]} {
             flow_fail "eco route: $message"
         }
-        set pin [string map {\\ {}} $pin]
+        # The router names the instance as the database does, brackets
+        # escaped, which t37's first attempt lost by taking the escapes out.
         set nets [eco_nets_near $pin [place_dbu 2.0]]
         foreach net $nets {
             if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
