@@ -204,7 +204,24 @@ buffers, and the stage closed at 2 h 48 min with::
 
 The setup TNS rose from -1.1 ns after the repair to -32.0 ns after the
 legalization and incremental route that close the stage, which was not
-looked into. Detailed routing started after it.
+looked into.
+
+The detailed router then finished in 46 minutes (peak 26 GB) with no
+marker, the first routed top of the new grid and trunk. On the extracted
+layout at the start of the eco stage the top read::
+
+    SS_setup_wns  -0.221 ns   SS_setup_tns  -103.868 ns
+    FF_hold_wns   -0.008 ns   FF_hold_tns     -0.030 ns
+    eco: 409 slew and capacitance misses
+    eco: 152 slew and capacitance misses after repair
+
+The eco stage repaired slew and 19 hold endpoints (23 buffers) and its
+reroute then stopped with DRT-1231 on the SE pin of a link buffer flop. The
+retry took up no wire, because it looked for the instance under its name
+without the escapes of its brackets, and the database holds the escaped
+name; a test on t37's filled database found the escaped name and not the
+other. The retry now tries the escaped name first and fails the stage if it
+finds neither (266682a), and t37's eco stage was started again with it.
 
 5. Failed or not checked
 ========================
