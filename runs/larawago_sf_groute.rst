@@ -176,8 +176,11 @@ converged after 28, in 53 minutes, to t35's figures::
 
 So the stop after 25 iterations, not the clock stage, gave t36's and t36b's
 routes: the router left 3 or 4 edges and a far worse route when it was cut
-off. The stop is now 50 (setup of the top); no run of the flow has used it
-yet, and the leaf balance has not been routed with it.
+off. The stop is now 50 (setup of the top). Run t38, built by ``make
+top-final`` with it, then converged after 22 iterations (1,329,515 um, SS
+-125 ps and FF hold -61 ps before repair, banks 551.5 ps), so the same flow
+also reaches different routes from run to run. The leaf balance has not been
+routed with the new stop.
 
 4.1 Run t37
 -----------

@@ -151,8 +151,9 @@ Open misses, each listed in `signoff/pending` with its figure:
 - the top's global route: the current flow's clock database (t36, t36b)
   ended its 25 iterations with 3 or 4 overflowing edges, 9% more wire and
   the clock 100 to 170 ps later; a probe converged it after 28 iterations
-  to t35's figures, and the stop is now 50, not yet used by a run; run t37
-  takes t33's database through the current flow by hand
+  to t35's figures, and with the stop now at 50 the make-built run t38
+  converged after 22 (its balance and repair had not ended at landing); run
+  t37 takes t33's database through the current flow by hand
 - `make signoff` has not been run through
 
 Known limits that fail no check, in `doc/known_limits.rst`: six surviving
