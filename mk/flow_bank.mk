@@ -182,7 +182,7 @@ $(BANK_OUT)/final.gds: $(BANK_OUT)/final.def flow/lib/stream.py $(BANK_MACRO_LEF
 BANK_VIEWS   := $(BANK_OUT)/views
 BANK_CORNERS := SS TT FF
 
-$(BANK_VIEWS)/lsf_bank_%.lib: $(BANK_OUT)/final.odb flow/lib/views.tcl constraints/lsf_bank.sdc
+$(BANK_VIEWS)/lsf_bank_%.lib: $(BANK_OUT)/final.odb flow/lib/views.tcl flow/lib/timing_model.tcl constraints/lsf_bank.sdc
 	@mkdir -p $(BANK_VIEWS)
 	$(BANK_RUN) VIEW_CORNER=$* $(BANK_OPENROAD) flow/lib/views.tcl > $(BANK_OUT)/logs/views_$*.log 2>&1 \
 	    || { grep -v STA-1212 $(BANK_OUT)/logs/views_$*.log | tail -20; exit 1; }

@@ -74,7 +74,7 @@ HANDOFF_BANK_VIEWS := $(addprefix $(HANDOFF_WORK)/bank/,lsf_bank.lef \
 # no view takes another corner's clock-to-output. The SS session also writes
 # the abstract.
 $(HANDOFF_TOP)/larawago_sf_%.lib: $(HANDOFF_WORK)/larawago_sf.odb $(HANDOFF_TOP)/larawago_sf_%.spef $(HANDOFF_BANK_VIEWS) \
-                                  flow/larawago_sf/views.tcl constraints/larawago_sf.sdc
+                                  flow/larawago_sf/views.tcl flow/lib/timing_model.tcl constraints/larawago_sf.sdc
 	@mkdir -p $(HANDOFF_WORK)/logs
 	$(HANDOFF_ENV) VIEW_CORNER=$* VIEW_DIR=$(HANDOFF_TOP) VIEW_WORK=$(HANDOFF_WORK)/larawago_sf \
 	    VIEW_ODB=$< VIEW_BANK=$(HANDOFF_WORK)/bank \
