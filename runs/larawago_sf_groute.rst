@@ -227,7 +227,7 @@ other. The retry now tries the escaped name first and fails the stage if it
 finds neither (266682a), and t37's eco stage was started again with it.
 It met the same DRT-1231 on the same pin, and the retry then took up the
 wires of 431 nets within 2 um of it and routed again; that second attempt
-was still running when the session ended, so t37 has no final stage yet.
+was stopped when the session ended, so t37 has no final stage yet.
 
 5. Failed or not checked
 ========================

@@ -76,5 +76,5 @@ t34,larawago_sf,groute (failed),,,,5669,,,,groute by hand at 9694c0f on t33's cl
 t35,larawago_sf,groute (stopped),-0.124,-3.761,-0.049,0,,,,groute by hand on t33's clock database (bank-13 views) at 7e66426 then d84381e; zero overflow after 23 iterations in about 38 min each time; before repair SS -124 ps and FF hold -49 ps; stopped first on dummy load buffers; then with signal 8 at the balance's first insertion; at e79bde1 hung in that insertion and was stopped; a fourth attempt at 39c4e75 balanced every group (SS -131 ps; FF hold -42 ps after the balance) and then stopped in repair with EST-0104
 t36,larawago_sf,groute (stopped),-0.847,-469.632,-0.234,4,,,,make top-final at fa9392b with bank-13 views and the leaf balance in the clock stage (111 delay buffers; top registers 505 to 552 ps on the placement estimate); global route 4 overflow after 25 iterations; banks 646 ps and groups 607 to 905 ps on its parasitics; stopped in the balance
 t36b,larawago_sf,groute (stopped),-0.743,-230.791,-0.131,3,,,,make top-final at 05eaf32 (leaf balance out again) with bank-13 views; clock stage as t36 without the leaf balance; global route 3 overflow after 25 iterations and 1452491 um of wire; banks 718.8 ps and groups 662 to 805 ps on its parasitics; stopped in the balance
-t37,larawago_sf,eco (second route attempt running at the end),-0.221,-103.868,-0.008,0,0,,,by hand from t33's clock database (bank-13 views) through the current flow's stages at b277654 (eco at 266682a); global route as t35; balance to 591.9 ps; SS -130 ps and FF hold -8 ps after the global route's repair; detailed route 46 min and 0 markers; extracted at eco start SS -221 ps (TNS -103.9 ns) and FF hold -8 ps; 409 slew misses to 152; eco reroute stopped on DRT-1231 with a retry that found no instance (escaped name); eco started again with the fix; the retry then took up 431 nets near the pin
-t38,larawago_sf,groute (balance at the end),-0.125,-3.388,-0.061,0,,,,make top-final at d46f532 (global route stop 50) with bank-14 views; global route 0 overflow after 22 iterations in 38 min (1329515 um); before repair SS -125 ps and FF hold -61 ps; banks 551.5 ps and channel groups up to 586.6 ps; in the balance at the end (banks delayed to 609.1 ps)
+t37,larawago_sf,eco (stopped in its second route attempt),-0.221,-103.868,-0.008,0,0,,,by hand from t33's clock database (bank-13 views) through the current flow's stages at b277654 (eco at 266682a); global route as t35; balance to 591.9 ps; SS -130 ps and FF hold -8 ps after the global route's repair; detailed route 46 min and 0 markers; extracted at eco start SS -221 ps (TNS -103.9 ns) and FF hold -8 ps; 409 slew misses to 152; eco reroute stopped on DRT-1231 with a retry that found no instance (escaped name); eco started again with the fix; the retry then took up 431 nets near the pin
+t38,larawago_sf,groute (stopped in the balance),-0.125,-3.388,-0.061,0,,,,make top-final at d46f532 (global route stop 50) with bank-14 views; global route 0 overflow after 22 iterations in 38 min (1329515 um); before repair SS -125 ps and FF hold -61 ps; banks 551.5 ps and channel groups up to 586.6 ps; stopped in the balance (banks delayed to 609.1 ps)

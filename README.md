@@ -32,7 +32,7 @@ reroute, and read-address registers kept out of memory ports. The current
 flow's own clock database did not pass its global route within 25
 iterations (runs t36 and t36b), though a probe converged it after 28, so
 run t37 takes t33's clock database by hand through the current flow's
-stages. It routed with no marker, and its eco stage was running at landing; the runs table gives the stage it reached. The RTL is frozen (see
+stages. It routed with no marker, and its eco stage was stopped in its second route attempt when the session ended; the runs table gives the stage it reached. The RTL is frozen (see
 below).
 
 ## Targets and results
@@ -78,7 +78,7 @@ named.
 | Top placed setup WNS | at least -0.047 ns | +0.007 ns with the M7 estimate (top-22) | `make top-place` at 8285b7f |
 | SLVT share | at most 25% | bank 8.4%, top 15.7%, block 9.8% | `make check-clock-figures` on top-28 with bank-10 |
 | Top global route | no overflow | 0 after 23 rip-up iterations (about 38 min) on t33's clock database (t35, and t37 with the current flow); the current flow's own clock database ends with 3 or 4 overflowing edges after 25 (t36, t36b; runs/larawago_sf_groute.rst) | t35, t36, t36b, t37 |
-| Top timing after global route | met | before repair SS -124 ps, FF hold -49 ps; after the clock balance and the repair of t37: SS -130 ps on 33 endpoints (worst at scan_out[28], about 600 um from bank 7 to the south edge), then 290 hold buffers, and after the stage's last legalization SS -130 ps (TNS -32.0 ns) and FF hold -8 ps; detailed routing of t37 had started at landing | t35; t37 |
+| Top timing after global route | met | before repair SS -124 ps, FF hold -49 ps; after the clock balance and the repair of t37: SS -130 ps on 33 endpoints (worst at scan_out[28], about 600 um from bank 7 to the south edge), then 290 hold buffers, and after the stage's last legalization SS -130 ps (TNS -32.0 ns) and FF hold -8 ps; t37 was then routed (see the next row) | t35; t37 |
 | Top routed, current flow (t37) | met, no marker | detailed route 0 markers in 46 min on the new grid and trunk; extracted before the eco stage SS -221 ps (TNS -103.9 ns), FF hold -8 ps, 409 slew and capacitance misses (152 after repair); not yet through the eco stage, final stage and sign-off | t37 |
 | Top routed setup, func | met | SS -95.5 ps on 66 endpoints (TNS -1.53 ns), TT +9.7 ps, FF +50.4 ps; extraction before the threshold ECO -204 ps | top-28 sign-off (recorded) |
 | Top routed setup, shift | met | SS +6.85 ns | top-28 sign-off |
@@ -153,7 +153,7 @@ Open misses, each listed in `signoff/pending` with its figure:
   ended its 25 iterations with 3 or 4 overflowing edges, 9% more wire and
   the clock 100 to 170 ps later; a probe converged it after 28 iterations
   to t35's figures, and with the stop now at 50 the make-built run t38
-  converged after 22 (its balance and repair had not ended at landing); run
+  converged after 22 (it was stopped in its clock balance when the session ended); run
   t37 takes t33's database through the current flow by hand
 - `make signoff` has not been run through
 
