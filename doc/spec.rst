@@ -521,6 +521,10 @@ Ports                                                             Edge
 ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``  south or west
 ================================================================  ============================================
 
+The scan ports of the banks in rows 1 to 3 (chains 8 to 31) are on the west
+edge, in the horizontal channel below their bank's row. Those of row 0 and
+the top's own chains are on the south edge.
+
 Each link's input register and input buffer sit under the link's pins. The
 north channel's horizontal tracks (M4 and M6, since M2 serves the cells) are
 budgeted before the pins are placed. The placed channel has 247 M4 and 185 M6

@@ -84,6 +84,32 @@ proc delay_buffer {pin_name name} {
     $buffer setPlacementStatus PLACED
 }
 
+# Drivers of register clock pins below a group root, each with its
+# registers. A driver is a tree buffer or a clock gate.
+proc group_leaves {root} {
+    set leaves [dict create]
+    set nets [list [[$root findITerm Y] getNet]]
+    while {[llength $nets]} {
+        set net  [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[string match ICG* $master]} {
+                lappend nets [[$inst findITerm GCLK] getNet]
+            } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+                set driver [[$net getFirstOutput] getInst]
+                dict lappend leaves [$driver getName] [$inst getName]/[[$iterm getMTerm] getName]
+            }
+        }
+    }
+    return $leaves
+}
+
 proc delay_banks {} {
     set block [ord::get_db_block]
     foreach inst [$block getInsts] {
@@ -160,4 +186,42 @@ proc balance_groups {roots registers steps refresh} {
         }
     }
     return [concat $pending $left]
+}
+
+# Inside a group the registers behind clock gates come 45 to 55 ps after
+# the free ones, which the tree builder's own balance does not see (run
+# t36, clock stage). Each driver whose registers come more than the window
+# before the group's mean gets a delay buffer at its clock input, until none
+# is left or the steps run out. Late drivers are left to the group balance.
+# The leaves are balanced at the clock stage alone, because each step at
+# the global route stage costs an incremental route of 10 to 20 minutes
+# (run t35) and the wires inside a group change little between the two.
+proc balance_leaves {roots steps refresh} {
+    set block [ord::get_db_block]
+    set added 0
+    for {set step 0} {$step < $steps} {incr step} {
+        set early {}
+        foreach group [dict keys $roots] {
+            set root   [$block findInst [dict get $roots $group]]
+            set leaves [group_leaves $root]
+            set sinks  [concat {*}[dict values $leaves]]
+            set mean   [group_arrival $sinks]
+            foreach driver [dict keys $leaves] {
+                set arrival [group_arrival [dict get $leaves $driver]]
+                if {$arrival < $mean - $::trunk(window_ps)} { lappend early $driver }
+            }
+        }
+        puts "clock: leaf step $step, [llength $early] drivers early in their group"
+        if {![llength $early]} break
+        foreach driver $early {
+            set inst [$block findInst $driver]
+            set pin  [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+            delay_buffer $driver/$pin clk_leaf_delay
+            incr added
+        }
+        global_connect
+        detailed_placement
+        eval $refresh
+    }
+    puts "clock: $added leaf delay buffers"
 }

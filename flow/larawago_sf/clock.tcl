@@ -243,6 +243,7 @@ estimate_parasitics -placement
 # The groups are balanced here on the placement estimate, and again by the
 # global route stage on its own parasitics.
 source flow/larawago_sf/balance.tcl
+balance_leaves $group_roots 4 {estimate_parasitics -placement}
 set pending [balance_groups $group_roots $group_registers 24 {estimate_parasitics -placement}]
 
 # A group left between two steps of one delay buffer stays, since the global

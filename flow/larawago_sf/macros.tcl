@@ -101,18 +101,36 @@ for {set link 0} {$link < 4} {incr link} {
 }
 
 # The clocks enter at the southwest corner, with reset and test controls
-# beside them. Scan ports spread along the rest of the south edge.
+# beside them.
 set west_x  $flow(channel)
 set control [list clk scan_clk rst_n test_mode scan_en]
 place_edge_pins $control south $flow(pin_ver) 1.0 [expr {$west_x - 1.0}]
 
-set scan {}
+# Chain 4b + k is chain k of bank b. The chains of the banks in rows 1 to 3
+# leave the west edge through the horizontal channel below their row, since
+# the scan outputs of the north banks missed their func budget by up to
+# 133 ps on their way to the south edge (run t37). Row 0 and the top's own
+# chains stay on the south edge.
+set south_scan {}
+set west_scan [dict create]
 foreach chain [lsort -integer [lmap port [place_ports_matching {scan_in*}] {
     regexp {\[(\d+)\]} $port -> bit; set bit
 }]] {
-    lappend scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+    set pair [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+    set row  [expr {$chain / 8}]
+    if {$chain < 32 && $row > 0} {
+        dict lappend west_scan $row {*}$pair
+    } else {
+        lappend south_scan {*}$pair
+    }
 }
-place_edge_pins $scan south $flow(pin_ver) [expr {$west_x + 2.0}] [expr {$die_x - $west_x - 2.0}]
+place_edge_pins $south_scan south $flow(pin_ver) [expr {$west_x + 2.0}] [expr {$die_x - $west_x - 2.0}]
+
+dict for {row ports} $west_scan {
+    set low  [place_microns [expr {[lindex $bank_y [expr {$row - 1}]] + $bank_h}]]
+    set high [place_microns [lindex $bank_y $row]]
+    place_edge_pins $ports west [lindex $flow(pin_hor) 0] [expr {$low + 0.5}] [expr {$high - 0.5}]
+}
 
 set placed 0
 foreach port [$block getBTerms] {
