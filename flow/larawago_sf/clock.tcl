@@ -229,8 +229,9 @@ clock_tree_synthesis -clk_nets $group_nets -root_buf BUFx16f_ASAP7_75t_SL -apply
     -macro_clustering_size 8 -macro_clustering_max_diameter 40
 
 # Port budgets count from the mean register arrival, so the constraints are
-# read again once the tree exists.
+# read again once the tree exists, on the placement estimate.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 flow_read_sdc
 repair_clock_nets
 detailed_placement

@@ -153,6 +153,10 @@ set flow(hold_margin)      10
 set flow(setup_margin)     5
 set flow(route_iterations) 64
 
+# The reference register of the port budgets is chosen on the stage's own
+# parasitics once the tree stands.
+set flow(budget_parasitics) 1
+
 # Hold at the global route ended 1 ps short at FF (run top-28). Hold under
 # 5 ps after extraction is repaired on the routed layout, and paths under
 # 5 ps of setup get faster threshold flavors in place.

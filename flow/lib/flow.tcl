@@ -45,14 +45,29 @@ proc flow_layers {} {
     }
 }
 
-proc flow_load {stage} {
+# Once the tree stands, the SDC takes the register nearest the mean clock
+# arrival as the reference of the port budgets, under the parasitics present
+# as it is read. On run t37's final layout, the SDC read ahead of the SPEF
+# took a reference 17 ps later than the one that it took on the SPEF, and
+# after the global route's hold repair some input paths held 146 ps of hold
+# slack at -115 ps of setup. A block that sets budget_parasitics gets its
+# parasitics first, the stage's SPEF or else the placement estimate. The SPEF
+# is read again after the SDC, whose output loads it would otherwise miss.
+proc flow_load {stage {spef ""}} {
     read_db [flow_path $stage.odb]
-    flow_read_sdc
+    set first [expr {[info exists ::flow(budget_parasitics)]
+        && [info exists ::clock_tree_built] && $::clock_tree_built}]
+    if {!$first} { flow_read_sdc }
     flow_layers
     kit_rc
     if {[info exists ::flow(signal_rc_layer)]} {
         set_wire_rc -signal -layer $::flow(signal_rc_layer)
     }
+    if {$first} {
+        if {$spef ne ""} { eco_read_spef $spef } else { estimate_parasitics -placement }
+        flow_read_sdc
+    }
+    if {$spef ne ""} { eco_read_spef $spef }
 }
 
 # ---------------------------------------------------------------------------

@@ -394,9 +394,8 @@ proc eco_nets_near {pin distance} {
 proc stage_eco {} {
     global flow
     set ::clock_tree_built 1
-    flow_load filled
+    flow_load filled [flow_path filled.spef]
     kit_dont_use
-    eco_read_spef [flow_path filled.spef]
     flow_report_corners eco_extracted $flow(loaded_corners)
 
     set worst [eco_worst_hold]
@@ -561,8 +560,7 @@ proc eco_vt_swap {margin_ps} {
 proc stage_final {} {
     global flow
     set ::clock_tree_built 1
-    flow_load eco
-    eco_read_spef [flow_path eco.spef]
+    flow_load eco [flow_path eco.spef]
     if {[info exists flow(eco_setup_margin)]} {
         eco_vt_swap $flow(eco_setup_margin)
     }
