@@ -632,3 +632,14 @@ rules below, which the block cannot check.
   before it writes the line.
 - A core answers a broadcast of its own lookup from its current state. That
   reply counts towards the 32 but never as a find.
+
+6.5 Test mode
+-------------
+
+With ``test_mode`` high the block runs on ``scan_clk``, and every clock gate
+of both levels passes every edge. A register behind a clock gate then takes
+its data input on each rising edge of ``scan_clk``, whether its write is
+enabled or not. The block therefore keeps no functional state in test mode,
+and the messages that it sends on the links have no defined content. Its
+registered outputs still change only after a rising edge of ``scan_clk``.
+The block must be reset after test mode before functional use.

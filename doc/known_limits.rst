@@ -138,9 +138,14 @@ b277654, which draws the same mutants, then killed mutant 25, while 6, 27,
 - Mutant 25: the test-mode phase of ``+test=latency`` now sends 24 top
   register reads with ``test_mode`` high and ``scan_en`` low, so the block
   runs on ``scan_clk`` and the bench's check that no output changes on the
-  falling edge of ``scan_clk`` sees the outputs move. The reads take no
-  bank. A copy of the bench that drives the block's ``scan_clk`` pin
-  inverted fails the run.
+  falling edge of ``scan_clk`` sees the outputs move. A copy of the bench
+  that drives the block's ``scan_clk`` pin inverted fails the run. The
+  answers to the reads are not judged, since the block keeps no functional
+  state in test mode (Larawago-SF interface, section 6.5). The first version
+  of the phase expected every read to be answered, which the RTL and the
+  synthesized netlist did, while the final netlist of run t37, whose clock
+  gates pass every edge in test mode, answered with messages that named no
+  open request.
 - Mutant 96: ``directed_snoop_hold_bank3`` holds two forwards of bank 3 at
   the top while 40 lookups of link 3 reach the bank. The bench now fails a
   snoop that is passed by more than 15 responses of its bank on its link

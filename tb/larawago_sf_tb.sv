@@ -203,6 +203,7 @@ module larawago_sf_tb;
   bit          model_checks;
   bit          in_reset;
   bit          detached;
+  bit          unjudged;
   longint      first_credit_cycle;
   event        tick;
 
@@ -448,6 +449,7 @@ module larawago_sf_tb;
     last_progress      = 0;
     in_reset           = 1;
     detached           = 0;
+    unjudged           = 0;
     first_credit_cycle = -1;
     rst_high           = 0;
     mesh_live          = 0;
@@ -1146,6 +1148,12 @@ module larawago_sf_tb;
         srp_credits[l]++;
         if (srp_credits[l] > 8) fail($sformatf("link %0d: more than 8 snoop response credits", l));
       end
+      // In test mode the block's messages have no defined content, so each
+      // one only earns its credit back.
+      if (unjudged) begin
+        if (rsp_valid[l]) rsp_owed[l]++;
+        if (snp_valid[l]) snp_owed[l]++;
+      end else begin
       if (rsp_valid[l]) begin
         if (rsp_block_credits[l] == 0)
           fail($sformatf("link %0d: response without credit", l));
@@ -1163,6 +1171,7 @@ module larawago_sf_tb;
         snp_buffer[l].push_back('{data: snp_data[l], arrival: cycle});
         snoop_arrived(l, snp_data[l]);
         trace(snp_data[l][59:20], $sformatf("snoop %h link %0d", snp_data[l], l));
+      end
       end
     end
 
@@ -1852,10 +1861,11 @@ module larawago_sf_tb;
 
   // Top register reads on scan_clk with test_mode high and scan_en low,
   // then shift mode while clk is stopped, then a reset and a lookup on every
-  // link. The reads take no bank, since the clock gates pass every edge in
-  // test mode and the banks then keep no functional state. The mesh is
-  // detached while the chains shift, since the outputs of a scanned netlist
-  // then carry chain data.
+  // link. In test mode the clock gates pass every edge, so the block keeps no
+  // functional state and its answers are not judged (Larawago-SF interface,
+  // section 6.5). The reads only make its outputs move, for the edge check
+  // above. The mesh is detached while the chains shift, since the outputs of
+  // a scanned netlist then carry chain data.
   task automatic scan_clock_phase();
     longint start_responses;
 
@@ -1865,14 +1875,12 @@ module larawago_sf_tb;
     scan_phase = 1;
 
     // register reads in test mode
-    start_responses = responses_seen;
+    unjudged = 1;
     for (int i = 0; i < 6; i++)
       for (int l = 0; l < link_count; l++)
         void'(issue_cfg(OP_CFG_READ, 8 * l + i, 8, i % 3 == 2 ? TOP_REG_SCRATCH : TOP_REG_ID, 0, RSP_CFG_DATA,
                         1, i % 3 == 2 ? 32'h0 : TOP_ID_VALUE));
-    drain(400);
-    if (responses_seen - start_responses != 24)
-      fail($sformatf("test mode: %0d responses to 24 register reads", responses_seen - start_responses));
+    cycles(400);
 
     // shift
     in_reset   = 1;
@@ -1888,6 +1896,7 @@ module larawago_sf_tb;
     scan_in    = '0;
     apply_reset(20);
     detached   = 0;
+    unjudged   = 0;
     wait_credits();
 
     start_responses = responses_seen;
