@@ -78,3 +78,5 @@ t36,larawago_sf,groute (stopped),-0.847,-469.632,-0.234,4,,,,make top-final at f
 t36b,larawago_sf,groute (stopped),-0.743,-230.791,-0.131,3,,,,make top-final at 05eaf32 (leaf balance out again) with bank-13 views; clock stage as t36 without the leaf balance; global route 3 overflow after 25 iterations and 1452491 um of wire; banks 718.8 ps and groups 662 to 805 ps on its parasitics; stopped in the balance
 t37,larawago_sf,eco (stopped in its second route attempt),-0.221,-103.868,-0.008,0,0,,,by hand from t33's clock database (bank-13 views) through the current flow's stages at b277654 (eco at 266682a); global route as t35; balance to 591.9 ps; SS -130 ps and FF hold -8 ps after the global route's repair; detailed route 46 min and 0 markers; extracted at eco start SS -221 ps (TNS -103.9 ns) and FF hold -8 ps; 409 slew misses to 152; eco reroute stopped on DRT-1231 with a retry that found no instance (escaped name); eco started again with the fix; the retry then took up 431 nets near the pin
 t38,larawago_sf,groute (stopped in the balance),-0.125,-3.388,-0.061,0,,,,make top-final at d46f532 (global route stop 50) with bank-14 views; global route 0 overflow after 22 iterations in 38 min (1329515 um); before repair SS -125 ps and FF hold -61 ps; banks 551.5 ps and channel groups up to 586.6 ps; stopped in the balance (banks delayed to 609.1 ps)
+t37,larawago_sf,eco,-0.221,-103.868,-0.008,0,168,,,eco stage again from filled.odb at 266682a (61 min); slew 409 to 152 misses (the rest on the constant nets of scan_en and test_mode); DRT-1231 on the same pin and 431 nets near it taken up; the second route stopped improving at 168 markers from its sixth pass to its 64th
+t37,larawago_sf,final,-0.133,-7.113,0.002,0,168,8413.5,53990,1586 threshold swaps in 12 passes (-213.6 to -133.1 ps after three) and SLVT 16.5%; worst path bank 6 scan_out[1] to the south pin scan_out[25]; FF hold +2 ps; GDS streamed with the bank-13 GDS

@@ -391,6 +391,32 @@ proc eco_nets_near {pin distance} {
     return [lsort -unique $nets]
 }
 
+# Signal nets named by the router's markers, with every net of a named
+# instance
+proc eco_marker_nets {file} {
+    set block [ord::get_db_block]
+    set nets {}
+    set in [open $file]
+    foreach line [split [read $in] \n] {
+        if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
+        foreach source $sources {
+            if {[regexp {^net:(.+)$} $source -> name]} {
+                set net [$block findNet $name]
+                if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { lappend nets $net }
+            } elseif {[regexp {^inst:(.+)$} $source -> name]} {
+                set inst [$block findInst $name]
+                if {$inst eq "NULL"} continue
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { lappend nets $net }
+                }
+            }
+        }
+    }
+    close $in
+    return [lsort -unique $nets]
+}
+
 proc stage_eco {} {
     global flow
     set ::clock_tree_built 1
@@ -493,6 +519,19 @@ proc stage_eco {} {
             if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         }
         puts "eco: route attempt $attempt stopped at $pin, [llength $nets] nets near it routed again"
+    }
+
+    # Markers that the router cannot clear stay through its remaining passes:
+    # 168 from the 7th pass to the 64th in run t37, shorts and via spacing.
+    # The nets that they name lose their wires and are routed again, at most
+    # twice. On t37's eco database one round took the 168 markers to 2.
+    for {set round 1} {$round <= 2 && [flow_report_markers $markers] > 0} {incr round} {
+        set nets [eco_marker_nets $markers]
+        foreach net $nets {
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        puts "eco: round $round, [llength $nets] nets named by markers routed again"
+        detailed_route -droute_end_iter $flow(route_iterations) -output_drc $markers -verbose 1
     }
     flow_report_markers $markers
 

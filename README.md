@@ -22,19 +22,17 @@ The bank is signed off as `make` builds it: `signoff run
 signoff/lsf_bank.toml` gives SIGNOFF PASS on run bank-13 (flow of 61e172c,
 recorded at ddb4480), and run bank-14, built again by `make bank-gds
 bank-views` at cc97cb6, came out byte for byte the same and passed again.
-The block is not signed off. Its last routed top (run top-28) gives
-SIGNOFF FAIL on rtl, ir, drc, slack, clocks and electrical, and each miss
-has a fix in the flow that has not yet been through a routed top: a new
-top power grid (drop 1.46% and 1.43% solved on top-28's layout against
-the 1.8% share, with no spacing marker from the kit's deck on its vias), a
-reworked clock trunk with a wide rule, the groups balanced again on the
-global route, slew and hold repair on the extracted layout with a working
-reroute, and read-address registers kept out of memory ports. The current
-flow's own clock database did not pass its global route within 25
-iterations (runs t36 and t36b), though a probe converged it after 28, so
-run t37 takes t33's clock database by hand through the current flow's
-stages. It routed with no marker, and its eco stage was stopped in its second route attempt when the session ended; the runs table gives the stage it reached. The RTL is frozen (see
-below).
+The block is not signed off. Its last routed top, run t37 (t33's clock
+database taken by hand through the stages of the flow at b277654 and
+266682a), gives SIGNOFF FAIL with IR drop, DRC, LVS, the grid and 21 other
+checks passing. What fails is setup on request inputs and on the north
+banks' scan outputs, port skew, slew on the test control nets, spacing
+beside the clock trunk after the eco reroute, a test-mode bench case on the
+final netlist, 56 compare points of t33's synthesis, and the record of its
+figures (runs/larawago_sf_t37.rst). Each has a fix in the flow or the bench
+that has not yet been through a routed top. Run t39, the top built by
+`make top-gds` at 865177a with those fixes, was running when these figures
+were written. The RTL is frozen (see below).
 
 ## Targets and results
 
@@ -42,15 +40,14 @@ Figures come from the runs named in the last column. Bench, mutation and
 coverage figures are from the sign-off runs, on the RTL of commit 2e5af51
 (unchanged since). Run bank-13 is the bank built by `make bank-gds
 bank-views` from synthesis with the flow of 61e172c and signed off with
-`--record` at ddb4480. Top run top-28 is the last routed top: it took the
-global route of its flow by hand through detailed routing, fill,
-extraction, the final stage and GDS (stage commands of c937b03, GDS
-streamed again at 9c19225), on a clock database that `make top-route` built
-at 0654a26 with the bank-10 views, and its recorded sign-off ran with the
-configuration of 2c46c9b. Runs t35 and t37 take t33's clock database
-(bank-13's views) through the global route stage, t37 with the current
-flow at b277654; runs t36 and t36b are the current flow's own top, built by
-`make top-final`, whose global route did not converge. Placement figures are at SS with ideal
+`--record` at ddb4480. Top run t37 is the last routed top: it took t33's
+clock database (bank-13's views) by hand through the stages of the flow at
+b277654 (global route to fill) and 266682a (eco and final stages), was
+streamed to GDS with the bank-13 GDS, and was signed off with the
+configuration of 266682a (not recorded). Run top-28, the routed top before
+it, is the one recorded in runs/signoff.csv. Runs t36 and t36b are the
+current flow's own top, built by `make top-final`, whose global route did
+not converge. Placement figures are at SS with ideal
 clocks, scan flops, clock gates, 5% OCV and 28 ps of setup uncertainty.
 Routing and sign-off figures are from the extracted layout of the run
 named.
@@ -70,26 +67,26 @@ named.
 | Bank routed hold, func and shift | met | SS +40.8 ps, TT +22.4 ps, FF +10.8 ps | bank-13 sign-off |
 | Bank clock tree | insertion at most 350 ps, skew 80 ps | sign-off mean arrival 184.2 ps at SS, skew 44.8 ps, port skew 21.9 ps | bank-13 sign-off |
 | Bank IR drop at virus power | 0.6% (bank share) | 0.385% (2.43 mV) | bank-13 sign-off |
-| Own IR check at 1.25 times virus power | 0.75% in the bank, 2.25% at the top, 3% summed per rail | bank VDD 0.481%, VSS 0.410% (maps in runs/); the top awaits a routed top of the new grid | `make check-ir-scaled` at 7ac6161 on bank-13's recorded sign-off |
+| Own IR check at 1.25 times virus power, bank | 0.75% in the bank | bank VDD 0.481%, VSS 0.410% (maps in runs/) | `make check-ir-scaled` at 7ac6161 on bank-13's recorded sign-off, again with t37 |
 | Bank power at SS, virus | stated | 27.15 mW | bank-13 sign-off |
 | Bank routing and DRC | clean | 0 router markers, 0 DRC violations (40 of 196 windows), LVS clean, no signal on M6 | bank-13 sign-off |
 | Bank sign-off | SIGNOFF PASS | SIGNOFF PASS on bank-13, built by `make bank-gds bank-views` from synthesis, recorded in runs/signoff.csv; bank-12 had failed electrical on 7 pins (0.3226 ns against 0.32) | bank-13 (flow of 61e172c, recorded at ddb4480) |
 | Top cells | plan: estimate 41,000 (corrected at RTL freeze), ceiling 82,000 | 40,567 synthesized, 43,698 placed, 50,149 after clock and hold repair, 51,448 routed (within the corrected ceiling); block 271,368 with eight banks | top-22 (`make top-place` at 8285b7f), top-24 (`make top-route` at 0654a26), top-28 sign-off and `make check-clock-figures` |
 | Top die | about 306 x 600 um, 12 um channels | 286.308 x 606.960 um, spine 11.988 um, channels 10.80 and 11.88 um | top-22 onwards (banks at the west and east die edges, floorplan of 8285b7f) |
 | Top placed setup WNS | at least -0.047 ns | +0.007 ns with the M7 estimate (top-22) | `make top-place` at 8285b7f |
-| SLVT share | at most 25% | bank 8.4%, top 15.7%, block 9.8% | `make check-clock-figures` on top-28 with bank-10 |
+| SLVT share | at most 25% | bank 8.4%, top 16.5%, block 10.0% | `make check-clock-figures` on t37 with bank-13 |
 | Top global route | no overflow | 0 after 23 rip-up iterations (about 38 min) on t33's clock database (t35, and t37 with the current flow); the current flow's own clock database ends with 3 or 4 overflowing edges after 25 (t36, t36b; runs/larawago_sf_groute.rst) | t35, t36, t36b, t37 |
 | Top timing after global route | met | before repair SS -124 ps, FF hold -49 ps; after the clock balance and the repair of t37: SS -130 ps on 33 endpoints (worst at scan_out[28], about 600 um from bank 7 to the south edge), then 290 hold buffers, and after the stage's last legalization SS -130 ps (TNS -32.0 ns) and FF hold -8 ps; t37 was then routed (see the next row) | t35; t37 |
-| Top routed, current flow (t37) | met, no marker | detailed route 0 markers in 46 min on the new grid and trunk; extracted before the eco stage SS -221 ps (TNS -103.9 ns), FF hold -8 ps, 409 slew and capacitance misses (152 after repair); not yet through the eco stage, final stage and sign-off | t37 |
-| Top routed setup, func | met | SS -95.5 ps on 66 endpoints (TNS -1.53 ns), TT +9.7 ps, FF +50.4 ps; extraction before the threshold ECO -204 ps | top-28 sign-off (recorded) |
-| Top routed setup, shift | met | SS +6.85 ns | top-28 sign-off |
-| Top routed hold | met | SS -4.5 ps, TT -16.4 ps, FF -26.9 ps on 129 endpoints (the eco stage's reroute stopped with DRT-1231) | top-28 sign-off |
-| Top routing, DRC and LVS | clean | 0 router markers; LVS clean; 45,963 V6.S.1-2-3 markers in the grid's M6 to M7 vias (354 of 1,769 windows drawn) | top-28 sign-off |
-| Flat timing, whole block | met | func SS -215.1 ps at a scan input inside bank 5; func FF hold -26.9 ps; shift FF hold -28.6 ps | top-28 with bank-10, `make check-flat-timing` |
-| Block power at SS, virus | stated | 241.6 mW, of which 216.9 mW the SRAMs | top-28 sign-off |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: rtl, ir, drc, slack, clocks, electrical; 23 checks passed; recorded in runs/signoff.csv | top-28 |
-| Top clock tree | 595 ps from the top pin, skew 100 ps | flat, extracted: top registers up to 713.5 ps at SS, banks' registers 632 to 695 ps; block skew 143.9 ps SS, 139.1 TT, 136.6 FF (not met); sign-off port skew 77.8 ps against 47.15 | top-28, `make check-clock-figures` and sign-off |
-| Top IR drop at 1.25 times virus power | 2.25% (top share) | top-28: VDD 4.873%, VSS 5.683% (not met; the check now reads 1.25 times sign-off's drop on the same layout); new grid solved on top-28's layout: about 1.83% and 1.79% | top-28, `make check-ir-scaled`; grid study (runs/larawago_sf_grid.rst) |
+| Top routed, current flow (t37) | met, no marker | detailed route 0 markers in 46 min on the new grid and trunk; the eco stage repaired slew and hold on the extraction (SS -221 ps, FF hold -8 ps before), and its reroute ended with 168 router markers; the final stage's threshold swaps then gave SS -133.1 ps (TNS -7.11 ns) and FF hold +2 ps | t37 (runs/larawago_sf_t37.rst) |
+| Top routed setup, func | met | SS -153.0 ps (output scan_out[25] from bank 6; the input paths -110.1 ps on 126 endpoints, TNS -3.90 ns), TT -11.5 ps, FF +72.6 ps | t37 sign-off (not recorded) |
+| Top routed setup, shift | met | SS +6.78 ns | t37 sign-off |
+| Top routed hold | met | SS +12.9 ps, TT +7.7 ps, FF +2.5 ps, in both modes | t37 sign-off |
+| Top routing, DRC and LVS | clean | DRC clean (0 violations in 354 of 1,769 windows; the stock blocks' 17 rules not judged) and LVS clean; 19 spacing markers on M6 and M7 beside the trunk after the eco reroute, which had left 168 router markers | t37 sign-off |
+| Flat timing, whole block | met | func SS -134.9 ps at scan_out[25] (TNS -4.60 ns), FF +74.1 ps; hold met (func and shift SS +12.9 ps, FF +0.1 ps) | t37 with bank-13, `make check-flat-timing` |
+| Block power at SS, virus | stated | 242.4 mW, of which 217.2 mW the SRAMs | t37 sign-off |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: gatesim, routing, record (and the pending rows of IR and DRC, which now pass); open: rtl, slack, clocks, electrical; 21 checks passed; not recorded | t37 |
+| Top clock tree | 595 ps from the top pin, skew 100 ps | flat, extracted: registers up to 570.7 ps at SS from the top pin, block skew 80.9 ps at SS, 70.4 at TT, 66.7 at FF; sign-off port skew 54.2 ps against 47.15 ps | t37, `make check-clock-figures` and sign-off |
+| Top IR drop at 1.25 times virus power | 2.25% (top share), 3% summed per rail | top VDD 2.135%, VSS 2.192%; with bank-13, VDD 2.616% and VSS 2.602% summed (maps in runs/); sign-off's own drop at virus power 1.75% against the top's 1.8% share | t37, `make check-ir-scaled`; t37 sign-off |
 | Virus switching power | at least 1.3 times the workload's | bank 1.658 (3.040 against 1.834 mW), top's own cells 1.577 (9.687 against 6.144 mW), with 100% and 99.98% of pins annotated | `make check-virus-ratio` at 02cdc5d on the final databases and SPEF of bank-13 and top-28 |
 | Memory BIST on the final netlists | every macro, clean and with faults | all 72 macros pass clean in 2,823 cycles; stuck bits in way and replacement macros flag exactly their banks | `make bist-netlist` at f813099 on the final netlists of top-28 and bank-13 |
 | Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC by mode | built for both levels and checked by `make handoff-check` | `make handoff` at 1ed1e80 on top-28 with bank-10's views |
@@ -137,25 +134,37 @@ Closed:
   placement, the early sign-off check of both levels and the floorplan
   target check
 
+Closed on the last routed top (t37), each not yet through a `make`-built
+top: the top's IR drop (sign-off 1.75% against 1.8%, own check at 1.25
+times the virus power 2.135% and 2.192%, summed with the bank 2.616% and
+2.602% against 3%), DRC and LVS, hold at every corner in both modes, the
+clock figures (570.7 ps from the top pin at SS, block skew 80.9 ps) and
+the gate-level bench on the final netlist with the test-mode section of
+the interface.
+
 Open misses, each listed in `signoff/pending` with its figure:
-- the top's sign-off (last routed run top-28): setup -95.5 ps and hold
-  -26.9 ps at FF, port skew 77.8 ps, SE slew up to 8.27 ns, static drop VDD
-  3.90% and VSS 4.55% against 1.8%, V6 spacing in the grid's vias, and 1,408
-  registers not matched to the RTL; each has a fix in the flow (grid,
-  trunk, group balance, eco stage, enable trees, synthesis), none yet
-  through a routed top
-- the block's clock: top registers up to 713.5 ps from the top pin at SS
-  (cap 595 ps) and a block skew of 137 to 144 ps (limit 100 ps) in top-28;
-  inside a register group the registers behind clock gates come 45 to
-  55 ps after the free ones (t36's clock stage)
-- flat timing of the whole block and the top's IR report at 1.25 times the
-  virus power (top-28)
-- the top's global route: the current flow's clock database (t36, t36b)
-  ended its 25 iterations with 3 or 4 overflowing edges, 9% more wire and
-  the clock 100 to 170 ps later; a probe converged it after 28 iterations
-  to t35's figures, and with the stop now at 50 the make-built run t38
-  converged after 22 (it was stopped in its clock balance when the session ended); run
-  t37 takes t33's database through the current flow by hand
+- setup on the last routed top (t37): -110.1 ps on request inputs whose
+  paths carry five to nine hold buffers, and -153.0 ps at the scan output
+  of bank 6 on the south edge; fixes: the SDC's reference register chosen
+  on the stage's parasitics (4868878) and the scan pins of the banks in
+  rows 1 to 3 on the west edge (294e2d6)
+- port skew 54.2 ps against 47.15 ps, from free registers 45 to 70 ps
+  before those behind clock gates; fix: the leaf balance back in the
+  clock stage (294e2d6)
+- slew up to 3.04 ns on the constant nets of `scan_en` and `test_mode`;
+  fix: their repair with the case analysis lifted (865177a)
+- 19 spacing markers beside the clock trunk after the eco reroute, which
+  left 168 router markers; fix: the eco stage routes the nets named by
+  markers again (one round on t37's eco database took them from 168 to
+  none)
+- 56 compare points of t33's synthesis that rest on random simulation,
+  which 0c4f68d removes, and t37's figures, which were not recorded
+- flat timing of the whole block: func SS -134.9 ps at the same scan
+  output
+- the current flow's own top through detailed routing: run t39 (`make
+  top-gds` at 865177a) converged its global route after 28 iterations with
+  no overflow, SS -94 ps and FF hold -6 ps before repair (t38: -125 ps and
+  -61 ps), and was in its clock balance when this was written
 - `make signoff` has not been run through
 
 Known limits that fail no check, in `doc/known_limits.rst`: six surviving
