@@ -191,10 +191,10 @@ the bank flow through placement with its failure checks, `signoff run --early`
 on the placed bank and on the synthesized top, and the floorplan and scan
 target check with its bad case. It ends with a line `N passed, N failed`.
 `.ci/run` installs what it uses and calls it. From a clean clone at commit
-66983c0 it passed all five steps in about 20 minutes on 8 threads, with the
-top's mutation check passing both bars (six survivors, listed in
-`doc/known_limits.rst`). Later commits change records, documents and the
-top's global route iteration limit.
+5d7e796 it passed all five steps in about 20 minutes on 8 threads, with the
+top's mutation check passing both bars on the bench whose test-mode phase
+no longer judges answers (six survivors in the draw, 6, 27, 30, 93, 96 and 110,
+listed in `doc/known_limits.rst`).
 
 ## Layout
 
