@@ -245,16 +245,17 @@ Slack of bank paths into and out of SRAMs   within the bank's slack, whose      
                                             worst setup path at SS (+12.3 ps)    stage's path report
                                             runs between registers
 Bank power at SS, virus                     27.15 mW                             bank-13 sign-off
-Block power at SS, virus                    241.6 mW, of which SRAMs 216.9 mW    top-28 sign-off
+Block power at SS, virus                    242.4 mW, of which SRAMs 217.2 mW    t37 sign-off
 Bank IR drop at virus power                 0.385% (2.43 mV)                     bank-13 sign-off
-Top IR drop at 1.25 times virus power       VDD 4.873%, VSS 5.683%               top-28, ``make check-ir-scaled``
+Top IR drop at 1.25 times virus power       VDD 2.135%, VSS 2.192%               t37, ``make check-ir-scaled``
 ==========================================  ===================================  ===============================
 
 12.3 Views built so far
 -----------------------
 
-The views were built from run top-28, whose stages read the bank-10 views,
-with run bank-13 in the bank's folder. ``make handoff-check`` refused that
-set on the bank model alone, because top-28 was built on bank-10's views.
-With bank-10's own outputs in the bank's folder the same top views passed.
-No top has yet been routed with the views of bank-13, the signed-off bank.
+The views were built by ``make handoff`` from run t37, which was routed
+with the views of bank-13, the signed-off bank, and from bank-13 itself, in
+t37's checkout at 266682a. ``make handoff-check`` passed on them (11 of 11
+views at each level, 311 bank ports and 1,229 top ports). Run t37 is not
+signed off, so these views show the form of the hand-off and not its final
+timing.
