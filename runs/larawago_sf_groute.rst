@@ -229,6 +229,35 @@ It met the same DRT-1231 on the same pin, and the retry then took up the
 wires of 431 nets within 2 um of it and routed again; that second attempt
 was stopped when the session ended, so t37 has no final stage yet.
 
+4.2 Run t39
+-----------
+
+Run t39 is the flow's own top, built by ``make top-views top-gds`` at
+865177a with the bank-14 views. It carries the fixes that run t37's
+sign-off called for (runs/larawago_sf_t37.rst): the scan pins of the banks
+in rows 1 to 3 on the west edge, the leaf balance in the clock stage, the
+test control nets repaired with their case analysis lifted, and the SDC
+read on the stage's parasitics once the tree stands. The global route
+converged after 28 iterations in 52 minutes (0 overflow, 1,318,486 um). The
+table below compares the stage with run t37's, which read its SDC before
+any parasitics.
+
+=============================  ===================  ===================
+Global route stage             t37                  t39
+=============================  ===================  ===================
+before repair, SS setup        -124 ps              -94 ps
+before repair, FF hold         -42 ps               -6 ps
+hold endpoints found           2,434                388
+hold buffers                   290                  2
+end of stage, SS setup         -130 ps (-32.0 ns)   -70 ps (-0.49 ns)
+end of stage, FF hold          -8 ps                +9 ps
+stage time                     2 h 48 min           2 h 0 min
+=============================  ===================  ===================
+
+The worst setup path left is inside the snoop response router
+(``u_srp_route`` read pointer), which placement already showed at -21 ps
+with ideal clocks.
+
 5. Failed or not checked
 ========================
 

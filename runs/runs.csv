@@ -80,3 +80,5 @@ t37,larawago_sf,eco (stopped in its second route attempt),-0.221,-103.868,-0.008
 t38,larawago_sf,groute (stopped in the balance),-0.125,-3.388,-0.061,0,,,,make top-final at d46f532 (global route stop 50) with bank-14 views; global route 0 overflow after 22 iterations in 38 min (1329515 um); before repair SS -125 ps and FF hold -61 ps; banks 551.5 ps and channel groups up to 586.6 ps; stopped in the balance (banks delayed to 609.1 ps)
 t37,larawago_sf,eco,-0.221,-103.868,-0.008,0,168,,,eco stage again from filled.odb at 266682a (61 min); slew 409 to 152 misses (the rest on the constant nets of scan_en and test_mode); DRT-1231 on the same pin and 431 nets near it taken up; the second route stopped improving at 168 markers from its sixth pass to its 64th
 t37,larawago_sf,final,-0.133,-7.113,0.002,0,168,8413.5,53990,1586 threshold swaps in 12 passes (-213.6 to -133.1 ps after three) and SLVT 16.5%; worst path bank 6 scan_out[1] to the south pin scan_out[25]; FF hold +2 ps; GDS streamed with the bank-13 GDS
+t39,larawago_sf,clock,0.001,0.000,0.008,,,,51362,make top-views top-gds at 865177a with bank-14 views: scan pins of rows 1 to 3 on the west edge; 113 leaf delay buffers and the group balance within 16 ps of the banks; the scan_en and test_mode nets repaired with their case analysis lifted (259 buffers in 115 nets on the placement estimate); SDC read on the placement estimate once the tree stands
+t39,larawago_sf,groute,-0.070,-0.485,0.009,0,,,52157,0 overflow after 28 iterations (1318486 um; 52 min); before repair SS -94 ps and FF hold -6 ps (t38 -125 and -61 ps); banks delayed once and every group within 16 ps of 602.8 ps; setup repair to -40.6 ps and 2 hold buffers; stage 2 h

@@ -87,11 +87,11 @@ named.
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: gatesim, routing, record (and the pending rows of IR and DRC, which now pass); open: rtl, slack, clocks, electrical; 21 checks passed; not recorded | t37 |
 | Top clock tree | 595 ps from the top pin, skew 100 ps | flat, extracted: registers up to 570.7 ps at SS from the top pin, block skew 80.9 ps at SS, 70.4 at TT, 66.7 at FF; sign-off port skew 54.2 ps against 47.15 ps | t37, `make check-clock-figures` and sign-off |
 | Top IR drop at 1.25 times virus power | 2.25% (top share), 3% summed per rail | top VDD 2.135%, VSS 2.192%; with bank-13, VDD 2.616% and VSS 2.602% summed (maps in runs/); sign-off's own drop at virus power 1.75% against the top's 1.8% share | t37, `make check-ir-scaled`; t37 sign-off |
-| Virus switching power | at least 1.3 times the workload's | bank 1.658 (3.040 against 1.834 mW), top's own cells 1.577 (9.687 against 6.144 mW), with 100% and 99.98% of pins annotated | `make check-virus-ratio` at 02cdc5d on the final databases and SPEF of bank-13 and top-28 |
-| Memory BIST on the final netlists | every macro, clean and with faults | all 72 macros pass clean in 2,823 cycles; stuck bits in way and replacement macros flag exactly their banks | `make bist-netlist` at f813099 on the final netlists of top-28 and bank-13 |
+| Virus switching power | at least 1.3 times the workload's | bank 1.658 (3.040 against 1.834 mW), top's own cells 1.562 (9.871 against 6.318 mW), with 100% and 99.98% of pins annotated | `make check-virus-ratio` on the final databases and SPEF of bank-13 and t37 (t37's checkout at 266682a) |
+| Memory BIST on the final netlists | every macro, clean and with faults | all 72 macros pass clean in 2,823 cycles; stuck bits in way and replacement macros flag exactly their banks | `make bist-netlist` on the final netlists of t37 and bank-13 (at 266682a; earlier at f813099 on top-28) |
 | Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC by mode | built for both levels and checked by `make handoff-check` (HANDOFF PASS, 11 of 11 views at each level) | `make handoff` at 266682a on t37 with bank-13 |
 | Control outputs after reset | never unknown | known on all 400 cycles at both levels | `make check-reset-x` at e7be086 |
-| Scan shift, whole block | every chain flushes | 4 of 4 bank chains (bank-10), and every chain of the block on the top-28 final netlist with bank-10 | `make bank-scan-sim`; `make top-scan-sim` on top-28 |
+| Scan shift, whole block | every chain flushes | 4 of 4 bank chains (bank-10), and every chain of the block on the final netlists of t37 with bank-13; a cut link fails the bad case | `make bank-scan-sim`; `make top-scan-sim` on t37 |
 
 ## RTL freeze
 
@@ -123,7 +123,7 @@ Closed:
 - memory BIST of all 72 macros simulated on the final netlists, clean and
   with stuck bits in both macro kinds (`make bist-netlist`)
 - the virus ratio on the final routed databases with extracted parasitics:
-  bank 1.658, top 1.577 (`make check-virus-ratio`)
+  bank 1.658, top 1.562 on t37 (`make check-virus-ratio`)
 - hand-off views of both levels, built and checked by `make handoff` and
   `make handoff-check` (so far from t37 and bank-13)
 - the project's own checks, each failing its bad case: reset X
