@@ -779,14 +779,14 @@ of both runs over their steady windows. The bank's activity is that of bank
 0 in the testbench with all eight banks as the final netlist. The top's is
 that of its final netlist with the banks in RTL, and only the top's own
 cells count. At least 95% of the pins must be annotated from the VCD. The
-check gave the results in the table below, with the bank views of top-28's
-sign-off at the top.
+check gave the results in the table below, with the bank-13 views at the
+top.
 
 =====  =======  ===========================  ========  ========  =====
 Level  Run      Pins annotated from the VCD  Workload  Virus     Ratio
 =====  =======  ===========================  ========  ========  =====
 bank   bank-13  97,146 of 97,146             1.834 mW  3.040 mW  1.658
-top    top-28   181,843 of 181,883 (99.98%)  6.144 mW  9.687 mW  1.577
+top    t37      186,798 of 186,838 (99.98%)  6.318 mW  9.871 mW  1.562
 =====  =======  ===========================  ========  ========  =====
 
 The 40 pins left unannotated at the top are the outputs of tie cells, and
