@@ -82,3 +82,5 @@ t37,larawago_sf,eco,-0.221,-103.868,-0.008,0,168,,,eco stage again from filled.o
 t37,larawago_sf,final,-0.133,-7.113,0.002,0,168,8413.5,53990,1586 threshold swaps in 12 passes (-213.6 to -133.1 ps after three) and SLVT 16.5%; worst path bank 6 scan_out[1] to the south pin scan_out[25]; FF hold +2 ps; GDS streamed with the bank-13 GDS
 t39,larawago_sf,clock,0.001,0.000,0.008,,,,51362,make top-views top-gds at 865177a with bank-14 views: scan pins of rows 1 to 3 on the west edge; 113 leaf delay buffers and the group balance within 16 ps of the banks; the scan_en and test_mode nets repaired with their case analysis lifted (259 buffers in 115 nets on the placement estimate); SDC read on the placement estimate once the tree stands
 t39,larawago_sf,groute,-0.070,-0.485,0.009,0,,,52157,0 overflow after 28 iterations (1318486 um; 52 min); before repair SS -94 ps and FF hold -6 ps (t38 -125 and -61 ps); banks delayed once and every group within 16 ps of 602.8 ps; setup repair to -40.6 ps and 2 hold buffers; stage 2 h
+t39,larawago_sf,routed,,,,0,0,,,detailed route 45 min at 8 threads (peak 27 GB) in 30 passes with no marker; 23959 markers after the first pass; 1179063 um of wire
+t39,larawago_sf,filled,-0.034,-0.200,-0.006,0,0,,,430080 fill cells and extraction; extracted SS -34 ps (TNS -0.20 ns) and FF hold -6.2 ps at the start of the eco stage (t37: -221 ps and -8.3 ps); 239 slew and capacitance misses (59 after repair)
