@@ -1,0 +1,72 @@
+.. ===========================================================================
+.. larawago_sf_t39.rst : run t39, the make-built top after run t37's fixes
+.. ===========================================================================
+
+=====================================
+Run t39: the make-built top after t37
+=====================================
+
+1. Run
+======
+
+Run t39 is ``make top-views top-gds`` at 865177a with the bank-14 views,
+on 8 OpenROAD threads. It is the first top that ``make`` took from
+synthesis through detailed routing with the current grid and trunk. It
+carries the fixes that run t37's sign-off called for
+(runs/larawago_sf_t37.rst), listed in the table below.
+
+=======  =================================================================
+Commit   Change
+=======  =================================================================
+294e2d6  scan pins of the banks in rows 1 to 3 on the west edge; leaf
+         balance back in the clock stage
+4868878  the SDC read on the stage's SPEF or placement estimate once the
+         tree stands, so that the port budgets' reference register sits at
+         the mean under the timing that repairs against it
+865177a  the nets of ``scan_en`` and ``test_mode`` repaired with their case
+         analysis lifted
+=======  =================================================================
+
+The eco stage's reroute of the nets named by markers (5d7e796) came after
+865177a and is not in this run.
+
+2. Stages
+=========
+
+The clock stage placed 113 leaf delay buffers, repaired the test control
+nets with 259 buffers in 115 nets on the placement estimate, and ended at
+SS +1 ps and FF hold +8 ps. The global route is described in
+runs/larawago_sf_groute.rst, section 4.2. The table below compares the
+stages after it with run t37's.
+
+===============================  =====================  =====================
+Figure                           t37                    t39
+===============================  =====================  =====================
+global route stage, SS setup     -130 ps (-32.0 ns)     -70 ps (-0.49 ns)
+global route stage, FF hold      -8 ps                  +9 ps
+detailed route                   46 min, 0 markers      45 min, 0 markers
+extracted, SS setup              -221 ps (-103.9 ns)    -34 ps (-0.20 ns)
+extracted, FF hold               -8.3 ps                -6.2 ps
+slew and capacitance misses      409, 152 after repair  239, 59 after repair
+===============================  =====================  =====================
+
+The input paths, which made up 1,139 of t37's 1,192 failing endpoints at
+the extraction, no longer lead. With the SDC's reference register chosen on
+the parasitics, the global route's hold repair found 388 endpoints under
+its margin instead of 2,434 and inserted 2 buffers instead of 290.
+
+The eco stage repaired slew and hold (164 new or resized cells, 325 nets
+routed again), and its reroute met DRT-1231 at the SE pin of a response
+queue register::
+
+    [ERROR DRT-1231] Pin u_rsp_merge.g_bank\[3\].u_queue.entry\[2\]\[38\]$_DFFE_PP_/SE
+    does not have access point
+    eco: route attempt 1 stopped at ..., 164 nets near it routed again
+
+3. Failed or not checked
+========================
+
+- The eco stage's second route attempt was running when this record was
+  written, and the final stage, the GDS and sign-off had not run.
+- The 59 slew and capacitance misses left after the eco stage's repair were
+  not looked at.
