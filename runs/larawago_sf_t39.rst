@@ -63,10 +63,50 @@ queue register::
     does not have access point
     eco: route attempt 1 stopped at ..., 164 nets near it routed again
 
-3. Failed or not checked
+The second attempt stopped improving after its ninth pass, as t37's had::
+
+    Number of violations = 3831.
+    Number of violations = 546.
+    Number of violations = 382.
+    Number of violations = 270.
+    Number of violations = 254.
+    ... 253 from the 22nd pass to the 64th
+    markers: Lef58CutSpacingTable V6    148
+    markers: Short M2 18, M3 12, M6 8
+
+The marker reroute of 5d7e796, which cleared t37's 168 markers, came after
+865177a. It was started by hand on a copy of t39's eco database.
+
+3. Final stage
+==============
+
+The threshold swaps took setup from -36.0 ps to +0.1 ps in three passes
+(111 swaps, SLVT 15.5% of 52,318 cells). The final stage's figures are
+listed below.
+
+=================  ===========  ===========
+Figure             SS           FF
+=================  ===========  ===========
+setup WNS          0.0 ps       +128 ps
+setup TNS          0            0
+hold WNS           +9 ps        +4 ps
+=================  ===========  ===========
+
+``make top-gds`` then began to rebuild the bank, because 4868878 had
+changed a flow file that the bank's stages read, although the bank's own
+order of reading is the same. It was stopped in the bank's placement, after
+it had rewritten the floorplan, macro, grid and scan databases of the
+bank-14 folder. The bank's final databases, GDS and views were not touched,
+and the top's GDS was streamed by hand with the same command and the
+bank-14 GDS. Sign-off then started on t39 with the configuration and bench
+of fd88ba0.
+
+4. Failed or not checked
 ========================
 
-- The eco stage's second route attempt was running when this record was
-  written, and the final stage, the GDS and sign-off had not run.
+- The eco stage left 253 router markers, which sign-off's routing check
+  will judge, and the marker reroute ran only by hand.
 - The 59 slew and capacitance misses left after the eco stage's repair were
   not looked at.
+- The bank-14 folder's early-stage databases no longer belong to its final
+  databases, so ``make`` will rebuild the bank.

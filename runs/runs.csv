@@ -84,3 +84,5 @@ t39,larawago_sf,clock,0.001,0.000,0.008,,,,51362,make top-views top-gds at 86517
 t39,larawago_sf,groute,-0.070,-0.485,0.009,0,,,52157,0 overflow after 28 iterations (1318486 um; 52 min); before repair SS -94 ps and FF hold -6 ps (t38 -125 and -61 ps); banks delayed once and every group within 16 ps of 602.8 ps; setup repair to -40.6 ps and 2 hold buffers; stage 2 h
 t39,larawago_sf,routed,,,,0,0,,,detailed route 45 min at 8 threads (peak 27 GB) in 30 passes with no marker; 23959 markers after the first pass; 1179063 um of wire
 t39,larawago_sf,filled,-0.034,-0.200,-0.006,0,0,,,430080 fill cells and extraction; extracted SS -34 ps (TNS -0.20 ns) and FF hold -6.2 ps at the start of the eco stage (t37: -221 ps and -8.3 ps); 239 slew and capacitance misses (59 after repair)
+t39,larawago_sf,eco,-0.034,-0.200,-0.006,0,253,,,eco stage of 865177a (55 min): slew 239 to 59 misses and hold repair; DRT-1231 at an SE pin of a response queue register and 164 nets near it taken up; the second route stopped improving at 253 markers (148 of them V6 cut spacing) from its ninth pass to its 64th; the marker reroute of 5d7e796 is not in this run
+t39,larawago_sf,final,0.000,0.000,0.004,0,253,8299.9,52318,111 threshold swaps in 3 passes (-36.0 ps to +0.1 ps) and SLVT 15.5%; SS setup met with no negative slack and FF hold +4 ps; GDS streamed by hand with the bank-14 GDS after make top-gds was stopped (it had begun to rebuild the bank)

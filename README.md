@@ -36,8 +36,10 @@ fix in the flow that t37 did not have (runs/larawago_sf_t37.rst). Run t39,
 the top built by `make top-gds` at 865177a with those fixes, ended its
 global route at SS -70 ps and FF hold +9 ps (t37: -130 ps and -8 ps),
 routed with no marker, and read SS -34 ps (TNS -0.20 ns) and FF hold
--6.2 ps on its extraction (t37: -221 ps and -8.3 ps). It was in its eco
-stage when these figures were written. The RTL is frozen (see below).
+-6.2 ps on its extraction (t37: -221 ps and -8.3 ps). After its eco and
+final stages it met setup at SS (0.0 ps) and hold at FF (+4 ps), with 253
+router markers left by the eco reroute, which predates the marker reroute
+of 5d7e796. Its sign-off was running when these figures were written. The RTL is frozen (see below).
 
 ## Targets and results
 
@@ -83,7 +85,7 @@ named.
 | Top global route | no overflow | 0 after 23 rip-up iterations (about 38 min) on t33's clock database (t35, and t37 with the current flow); the current flow's own clock database ends with 3 or 4 overflowing edges after 25 (t36, t36b; runs/larawago_sf_groute.rst) | t35, t36, t36b, t37 |
 | Top timing after global route | met | before repair SS -124 ps, FF hold -49 ps; after the clock balance and the repair of t37: SS -130 ps on 33 endpoints (worst at scan_out[28], about 600 um from bank 7 to the south edge), then 290 hold buffers, and after the stage's last legalization SS -130 ps (TNS -32.0 ns) and FF hold -8 ps; t37 was then routed (see the next row) | t35; t37 |
 | Top routed, current flow (t37) | met, no marker | detailed route 0 markers in 46 min on the new grid and trunk; the eco stage repaired slew and hold on the extraction (SS -221 ps, FF hold -8 ps before), and its reroute ended with 168 router markers; the final stage's threshold swaps then gave SS -133.1 ps (TNS -7.11 ns) and FF hold +2 ps | t37 (runs/larawago_sf_t37.rst) |
-| Top routed, make-built (t39) | met, no marker | `make top-gds` at 865177a: global route 0 overflow, SS -70 ps and FF hold +9 ps after repair; detailed route 0 markers in 45 min; extracted SS -34 ps (TNS -0.20 ns), FF hold -6.2 ps, 239 slew and capacitance misses (59 after repair); eco stage not finished | t39 |
+| Top routed, make-built (t39) | met, no marker | `make top-gds` at 865177a: global route 0 overflow, SS -70 ps and FF hold +9 ps after repair; detailed route 0 markers in 45 min; extracted SS -34 ps (TNS -0.20 ns), FF hold -6.2 ps; eco reroute left 253 markers; final stage SS 0.0 ps (TNS 0), FF hold +4 ps, SLVT 15.5% | t39 (runs/larawago_sf_t39.rst) |
 | Top routed setup, func | met | SS -153.0 ps (output scan_out[25] from bank 6; the input paths -110.1 ps on 126 endpoints, TNS -3.90 ns), TT -11.5 ps, FF +72.6 ps | t37 sign-off (not recorded) |
 | Top routed setup, shift | met | SS +6.78 ns | t37 sign-off |
 | Top routed hold | met | SS +12.9 ps, TT +7.7 ps, FF +2.5 ps, in both modes | t37 sign-off |
@@ -168,11 +170,9 @@ Open misses, each listed in `signoff/pending` with its figure:
 - flat timing of the whole block: func SS -134.9 ps at the same scan
   output
 - the current flow's own top through sign-off: run t39 (`make top-gds` at
-  865177a) converged its global route after 28 iterations with no
-  overflow, routed with no marker in 45 minutes and read SS -34 ps and FF
-  hold -6.2 ps on its extraction; its eco stage met DRT-1231 and was
-  routing again when this was written, and it has no final stage, GDS or
-  sign-off yet
+  865177a) met setup and hold in its final stage (SS 0.0 ps, FF hold
+  +4 ps), but its eco reroute left 253 router markers, and its sign-off had
+  not ended when this was written (runs/larawago_sf_t39.rst)
 - `make signoff` has not been run through
 
 Known limits that fail no check, in `doc/known_limits.rst`: six surviving
