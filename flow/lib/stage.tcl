@@ -424,11 +424,17 @@ proc stage_eco {} {
     kit_dont_use
     flow_report_corners eco_extracted $flow(loaded_corners)
 
+    # A block may name ports that func mode holds constant but whose nets
+    # sign-off still holds to the slew limit. Their case analysis is lifted
+    # while slew is counted and repaired.
+    set controls [expr {[info exists flow(eco_slew_controls)] ? [get_ports $flow(eco_slew_controls)] : {}}]
     set worst [eco_worst_hold]
+    if {[llength $controls]} { unset_case_analysis $controls }
     set slews [eco_slew_misses]
     puts [format "eco: worst hold %.1f ps, repair below %s ps" $worst $flow(eco_hold_margin)]
     puts "eco: $slews slew and capacitance misses"
     if {$worst >= $flow(eco_hold_margin) && !$slews} {
+        if {[llength $controls]} { set_case_analysis 0 $controls }
         flow_save eco
         file copy -force [flow_path filled.spef] [flow_path eco.spef]
         return
@@ -447,6 +453,7 @@ proc stage_eco {} {
         repair_design -slew_margin $flow(eco_slew_margin) -cap_margin $flow(eco_slew_margin)
         puts "eco: [eco_slew_misses] slew and capacitance misses after repair"
     }
+    if {[llength $controls]} { set_case_analysis 0 $controls }
     if {$worst < $flow(eco_hold_margin)} {
         repair_timing -hold -hold_margin $flow(eco_hold_margin)
     }
