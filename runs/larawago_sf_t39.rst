@@ -101,11 +101,63 @@ and the top's GDS was streamed by hand with the same command and the
 bank-14 GDS. Sign-off then started on t39 with the configuration and bench
 of fd88ba0.
 
-4. Failed or not checked
+4. Sign-off
+===========
+
+``signoff run signoff/larawago_sf.toml`` ran on t39 with the configuration
+and bench of fd88ba0 (52 min) and gave SIGNOFF FAIL with 23 checks passed.
+Slack, clocks, gatesim, IR drop and DRC improved on t37 as listed below.
+
+==============  ====================================  ====================================
+Check           t37                                   t39
+==============  ====================================  ====================================
+setup, func SS  -153.0 ps (scan_out[25]); inputs      -0.8 ps at one input endpoint
+                -110.1 ps on 126 endpoints
+setup, func TT  -11.5 ps                              +83.5 ps
+hold            +12.9 / +7.7 / +2.5 ps (SS/TT/FF)     +9.3 / +9.6 / +4.3 ps
+port skew       54.2 ps (limit 47.15 ps)              25.9 ps
+clock skew      80.9 ps                               51.9 ps
+slew misses     211 at SS, worst 3.04 ns              105 at SS, worst 1.19 ns
+routing         19 spacing markers beside the trunk   26 spacing markers beside the trunk
+gatesim         +test=latency failed                  24 of 24
+rtl             56 points on random simulation        the same 56 points
+DRC, LVS        pass                                  pass
+==============  ====================================  ====================================
+
+The check ``levels`` failed, because the bank's GDS in t39's folder came from
+bank-14, whose GDS differs from the bank-13 GDS that the bank's sign-off
+judged (the databases and netlists are the same). The banks' power was then
+left out of the top's power and IR drop (25.0 mW and 1.17% in all). The top
+was streamed again with the bank-13 GDS, and ``--only levels,power,ir,lvs``
+passed on it: block power 242.2 mW at SS under the virus, of which 217.2 mW
+the SRAMs, and static drop 1.753% (11.04 mV) against the top's share of 1.8%.
+
+The routing check was also run alone on the layout of the by-hand marker
+reroute (section 6). It still found 26 spacing markers beside the trunk (7
+on M6, 17 on M7, one corner and one end-of-line marker on M7), some of them
+with nets that the eco stage did not touch. The router counts none of
+them. The deck wants 0.072 um beside a wire 0.16 um wide, and the trunk's
+rule asks 0.096 um, so the neighbours that come closer break a rule that
+the router holds only for the trunk's own wires; this was not confirmed.
+
+5. Own checks
+=============
+
+``make check-clock-figures check-flat-timing`` ran in t39's checkout with
+bank-14. The clock figures fail by 2.7 ps: the registers of banks 6 and 7
+reach 597.7 ps and 596.9 ps from the top pin at SS (cap 595 ps), after the
+global route's balance delayed the banks by one buffer, and the block skew
+is 56.4 ps. Flat timing reads func SS -28.5 ps at the SI pin of a register
+in bank 3, and func FF hold -2.6 ps and shift FF hold -5.9 ps at the snoop
+response router's input entries.
+
+6. Failed or not checked
 ========================
 
 - The eco stage left 253 router markers, which sign-off's routing check
-  will judge, and the marker reroute ran only by hand.
+  does not count. The marker reroute ran by hand on a copy of the eco
+  database (396 nets, 0 markers after it), and the final stage ran on it,
+  but that layout was judged only by the routing check.
 - The 59 slew and capacitance misses left after the eco stage's repair were
   not looked at.
 - The bank-14 folder's early-stage databases no longer belong to its final

@@ -36,10 +36,14 @@ fix in the flow that t37 did not have (runs/larawago_sf_t37.rst). Run t39,
 the top built by `make top-gds` at 865177a with those fixes, ended its
 global route at SS -70 ps and FF hold +9 ps (t37: -130 ps and -8 ps),
 routed with no marker, and read SS -34 ps (TNS -0.20 ns) and FF hold
--6.2 ps on its extraction (t37: -221 ps and -8.3 ps). After its eco and
-final stages it met setup at SS (0.0 ps) and hold at FF (+4 ps), with 253
-router markers left by the eco reroute, which predates the marker reroute
-of 5d7e796. Its sign-off was running when these figures were written. The RTL is frozen (see below).
+-6.2 ps on its extraction (t37: -221 ps and -8.3 ps). Its sign-off (GDS
+streamed by hand, configuration and bench of fd88ba0) gives SIGNOFF FAIL
+with 23 checks passed: setup misses by 0.8 ps at one input endpoint, slew
+is over on 105 pins of the test control nets, 26 spacing markers stand
+beside the clock trunk after the eco reroute, 56 compare points rest on
+random simulation, and the bank's GDS of its folder was not the one that
+the bank's sign-off judged (runs/larawago_sf_t39.rst). Port skew, clock
+skew, hold, gatesim, DRC and LVS pass. The RTL is frozen (see below).
 
 ## Targets and results
 
@@ -86,15 +90,15 @@ named.
 | Top timing after global route | met | before repair SS -124 ps, FF hold -49 ps; after the clock balance and the repair of t37: SS -130 ps on 33 endpoints (worst at scan_out[28], about 600 um from bank 7 to the south edge), then 290 hold buffers, and after the stage's last legalization SS -130 ps (TNS -32.0 ns) and FF hold -8 ps; t37 was then routed (see the next row) | t35; t37 |
 | Top routed, current flow (t37) | met, no marker | detailed route 0 markers in 46 min on the new grid and trunk; the eco stage repaired slew and hold on the extraction (SS -221 ps, FF hold -8 ps before), and its reroute ended with 168 router markers; the final stage's threshold swaps then gave SS -133.1 ps (TNS -7.11 ns) and FF hold +2 ps | t37 (runs/larawago_sf_t37.rst) |
 | Top routed, make-built (t39) | met, no marker | `make top-gds` at 865177a: global route 0 overflow, SS -70 ps and FF hold +9 ps after repair; detailed route 0 markers in 45 min; extracted SS -34 ps (TNS -0.20 ns), FF hold -6.2 ps; eco reroute left 253 markers; final stage SS 0.0 ps (TNS 0), FF hold +4 ps, SLVT 15.5% | t39 (runs/larawago_sf_t39.rst) |
-| Top routed setup, func | met | SS -153.0 ps (output scan_out[25] from bank 6; the input paths -110.1 ps on 126 endpoints, TNS -3.90 ns), TT -11.5 ps, FF +72.6 ps | t37 sign-off (not recorded) |
+| Top routed setup, func | met | t39: SS -0.8 ps at one input endpoint, TT +83.5 ps, FF +128.9 ps; t37: SS -153.0 ps | t39 and t37 sign-off (not recorded) |
 | Top routed setup, shift | met | SS +6.78 ns | t37 sign-off |
-| Top routed hold | met | SS +12.9 ps, TT +7.7 ps, FF +2.5 ps, in both modes | t37 sign-off |
-| Top routing, DRC and LVS | clean | DRC clean (0 violations in 354 of 1,769 windows; the stock blocks' 17 rules not judged) and LVS clean; 19 spacing markers on M6 and M7 beside the trunk after the eco reroute, which had left 168 router markers | t37 sign-off |
-| Flat timing, whole block | met | func SS -134.9 ps at scan_out[25] (TNS -4.60 ns), FF +74.1 ps; hold met (func and shift SS +12.9 ps, FF +0.1 ps) | t37 with bank-13, `make check-flat-timing` |
-| Block power at SS, virus | stated | 242.4 mW, of which 217.2 mW the SRAMs | t37 sign-off |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: gatesim, routing, record (and the pending rows of IR and DRC, which now pass); open: rtl, slack, clocks, electrical; 21 checks passed; not recorded | t37 |
-| Top clock tree | 595 ps from the top pin, skew 100 ps | flat, extracted: registers up to 570.7 ps at SS from the top pin, block skew 80.9 ps at SS, 70.4 at TT, 66.7 at FF; sign-off port skew 54.2 ps against 47.15 ps | t37, `make check-clock-figures` and sign-off |
-| Top IR drop at 1.25 times virus power | 2.25% (top share), 3% summed per rail | top VDD 2.135%, VSS 2.192%; with bank-13, VDD 2.616% and VSS 2.602% summed (maps in runs/); sign-off's own drop at virus power 1.75% against the top's 1.8% share | t37, `make check-ir-scaled`; t37 sign-off |
+| Top routed hold | met | t39: SS +9.3 ps, TT +9.6 ps, FF +4.3 ps; t37: SS +12.9 ps, TT +7.7 ps, FF +2.5 ps | t39 and t37 sign-off |
+| Top routing, DRC and LVS | clean | DRC clean (0 violations in 354 of 1,769 windows; the stock blocks' 17 rules not judged) and LVS clean on t37 and t39; 26 spacing markers beside the trunk on t39 (19 on t37), which the router does not count, also after the eco stage's marker reroute | t39 and t37 sign-off |
+| Flat timing, whole block | met | t39: func SS -28.5 ps at an SI pin inside bank 3, func FF hold -2.6 ps and shift FF hold -5.9 ps at the snoop response router's inputs; t37: func SS -134.9 ps at scan_out[25], hold met | t39 with bank-14 and t37 with bank-13, `make check-flat-timing` |
+| Block power at SS, virus | stated | 242.2 mW, of which 217.2 mW the SRAMs | t39 with the bank-13 GDS, `--only levels,power,ir,lvs` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on t39 (make-built): 23 checks passed; failed: clocks (a pending row that t39 no longer needs), levels (bank-14 GDS in its folder); open: slack (-0.8 ps), electrical, routing, rtl, record; not recorded. t37: SIGNOFF FAIL with 21 passed | t39; t37 |
+| Top clock tree | 595 ps from the top pin, skew 100 ps | t39: registers up to 597.7 ps at SS from the top pin (2.7 ps over), block skew 56.4 ps at SS; sign-off port skew 25.9 ps against 47.15 ps; t37: 570.7 ps and 80.9 ps, port skew 54.2 ps | t39 and t37, `make check-clock-figures` and sign-off |
+| Top IR drop at 1.25 times virus power | 2.25% (top share), 3% summed per rail | top VDD 2.135%, VSS 2.192%; with bank-13, VDD 2.616% and VSS 2.602% summed (maps in runs/); sign-off's own drop at virus power 1.75% against the top's 1.8% share on t37 and t39 | t37, `make check-ir-scaled`; t37 and t39 sign-off |
 | Virus switching power | at least 1.3 times the workload's | bank 1.658 (3.040 against 1.834 mW), top's own cells 1.562 (9.871 against 6.318 mW), with 100% and 99.98% of pins annotated | `make check-virus-ratio` on the final databases and SPEF of bank-13 and t37 (t37's checkout at 266682a) |
 | Memory BIST on the final netlists | every macro, clean and with faults | all 72 macros pass clean in 2,823 cycles; stuck bits in way and replacement macros flag exactly their banks | `make bist-netlist` on the final netlists of t37 and bank-13 (at 266682a; earlier at f813099 on top-28) |
 | Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC by mode | built for both levels and checked by `make handoff-check` (HANDOFF PASS, 11 of 11 views at each level) | `make handoff` at 266682a on t37 with bank-13 |
@@ -169,10 +173,14 @@ Open misses, each listed in `signoff/pending` with its figure:
   which 0c4f68d removes, and t37's figures, which were not recorded
 - flat timing of the whole block: func SS -134.9 ps at the same scan
   output
-- the current flow's own top through sign-off: run t39 (`make top-gds` at
-  865177a) met setup and hold in its final stage (SS 0.0 ps, FF hold
-  +4 ps), but its eco reroute left 253 router markers, and its sign-off had
-  not ended when this was written (runs/larawago_sf_t39.rst)
+- the make-built top (t39): setup -0.8 ps at one endpoint, 105 slew
+  misses on the test control nets, 26 spacing markers beside the trunk
+  (which the router does not count, so the eco stage's marker reroute does
+  not clear them), insertion 597.7 ps from the top pin against 595 ps
+  (`make check-clock-figures`), flat timing func SS -28.5 ps inside bank 3
+  and FF hold -2.6 ps (func) and -5.9 ps (shift) at the snoop response
+  router's inputs (`make check-flat-timing`), and 56 compare points of
+  synthesis on random simulation, whose cause is not found
 - `make signoff` has not been run through
 
 Known limits that fail no check, in `doc/known_limits.rst`: six surviving
