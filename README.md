@@ -51,12 +51,15 @@ Figures come from the runs named in the last column. Bench, mutation and
 coverage figures are from the sign-off runs, on the RTL of commit 2e5af51
 (unchanged since). Run bank-13 is the bank built by `make bank-gds
 bank-views` from synthesis with the flow of 61e172c and signed off with
-`--record` at ddb4480. Top run t37 is the last routed top: it took t33's
+`--record` at ddb4480. Top run t39 is the last routed top, built by `make
+top-views top-gds` at 865177a through the final stage (its GDS streamed by
+hand), and signed off with the configuration of fd88ba0 (not recorded).
+Top run t37, the routed top before it, took t33's
 clock database (bank-13's views) by hand through the stages of the flow at
 b277654 (global route to fill) and 266682a (eco and final stages), was
 streamed to GDS with the bank-13 GDS, and was signed off with the
-configuration of 266682a (not recorded). Run top-28, the routed top before
-it, is the one recorded in runs/signoff.csv. Runs t36 and t36b are the
+configuration of 266682a (not recorded). Run top-28 is the top recorded in
+runs/signoff.csv. Runs t36 and t36b are the
 current flow's own top, built by `make top-final`, whose global route did
 not converge. Placement figures are at SS with ideal
 clocks, scan flops, clock gates, 5% OCV and 28 ps of setup uncertainty.
