@@ -210,7 +210,8 @@ the bank flow through placement with its failure checks, `signoff run --early`
 on the placed bank and on the synthesized top, and the floorplan and scan
 target check with its bad case. It ends with a line `N passed, N failed`.
 `.ci/run` installs what it uses and calls it. From a clean clone at commit
-5d7e796 it passed all five steps in about 20 minutes on 8 threads, with the
+5d7e796 it passed all five steps in about 20 minutes on 8 threads, and again
+at d4dfa9e (later commits change only this README), with the
 top's mutation check passing both bars on the bench whose test-mode phase
 no longer judges answers (six survivors in the draw, 6, 27, 30, 93, 96 and 110,
 listed in `doc/known_limits.rst`).
