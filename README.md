@@ -13,9 +13,9 @@ replacement macro (72 macros). It is built in the ASAP7 kit for 1.06 GHz
 
 The picture of the top shows the eight banks, the channels between them
 with their cells, and the clock wires: the trunk up the spine and the
-register groups' trees in the channels (detailed-routed top of run t37,
-before its eco stage, drawn by flow/larawago_sf/picture.tcl as `make
-top-routed-picture` does). The bank's picture is its routed layout (run
+register groups' trees in the channels (final layout of run t39, drawn by
+flow/larawago_sf/picture.tcl as `make top-routed-picture` does, at
+a66f816). The bank's picture is its routed layout (run
 bank-13).
 
 The bank is signed off as `make` builds it: `signoff run
