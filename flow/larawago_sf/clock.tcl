@@ -26,12 +26,10 @@ clock_split_gates 20 ICGx5_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL 40
 scan_place_tree scan_test_enable BUFx4_ASAP7_75t_L 8
 scan_place_tree [[scan_port_net $flow(scan_enable)] getName] BUFx4_ASAP7_75t_L 24
 
-# The test controls are constant in func mode, so no repair of the flow
-# touches their nets, while sign-off reads their slew in both modes. The root
-# of scan_en spans the die, and run t37 read 3.04 ns at a second-level buffer
-# and 2.77 ns at the test enable's gate. The nets are repaired here with the
-# case analysis lifted.
-set controls [get_ports [list $flow(scan_enable) $flow(test_mode)]]
+# The root of scan_en spans the die, and run t37 read 3.04 ns at a
+# second-level buffer and 2.77 ns at the test enable's gate. The test
+# controls' nets are repaired here with their case analysis lifted.
+set controls [get_ports $flow(slew_controls)]
 estimate_parasitics -placement
 unset_case_analysis $controls
 repair_design -slew_margin 20 -cap_margin 20

@@ -164,11 +164,13 @@ set flow(eco_hold_margin)  5
 set flow(eco_setup_margin) 5
 set flow(eco_slew_margin)  10
 
-# The routed trees of scan_en and test_mode still read up to 1.19 ns of slew
-# at sign-off after the clock stage's repair (run t39), so the eco stage
-# repairs them again on the extraction. On t39's extraction that left 47
-# misses where the stage had left 59.
-set flow(eco_slew_controls) [list $flow(scan_enable) $flow(test_mode)]
+# Func mode holds scan_en and test_mode constant, so no repair touches their
+# nets, while sign-off holds them to the slew limit in both modes. The clock
+# stage and the eco stage repair them with their case analysis lifted. After
+# the clock stage's repair alone, run t39 still read up to 1.19 ns at
+# sign-off, and the eco stage's repair on its extraction left 47 misses
+# where the stage had left 59.
+set flow(slew_controls) [list $flow(scan_enable) $flow(test_mode)]
 
 # The global router of this OpenROAD blocks its highest layer over a macro
 # whose obstruction reaches the layer below, so with M7 as the highest layer

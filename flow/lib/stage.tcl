@@ -427,7 +427,8 @@ proc stage_eco {} {
     # A block may name ports that func mode holds constant but whose nets
     # sign-off still holds to the slew limit. Their case analysis is lifted
     # while slew is counted and repaired.
-    set controls [expr {[info exists flow(eco_slew_controls)] ? [get_ports $flow(eco_slew_controls)] : {}}]
+    set controls {}
+    if {[info exists flow(slew_controls)]} { set controls [get_ports $flow(slew_controls)] }
     set worst [eco_worst_hold]
     if {[llength $controls]} { unset_case_analysis $controls }
     set slews [eco_slew_misses]
