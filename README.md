@@ -211,7 +211,9 @@ on the placed bank and on the synthesized top, and the floorplan and scan
 target check with its bad case. It ends with a line `N passed, N failed`.
 `.ci/run` installs what it uses and calls it. From a clean clone at commit
 5d7e796 it passed all five steps in about 20 minutes on 8 threads, and again
-at d4dfa9e (later commits change only this README), with the
+at d4dfa9e (later commits change this README, its picture, and the name and
+place of the top's slew-control setting, which CI's steps read only in
+stage.tcl's eco stage and do not run), with the
 top's mutation check passing both bars on the bench whose test-mode phase
 no longer judges answers (six survivors in the draw, 6, 27, 30, 93, 96 and 110,
 listed in `doc/known_limits.rst`).
