@@ -18,6 +18,17 @@ set flow(rtl_first)  rtl/lsf_pkg.sv
 set flow(blackboxes) {lsf_bank}
 set flow(keep)       {lsf_link_in lsf_router lsf_rsp_merge lsf_snoop_fanout lsf_srp_route}
 set flow(keep_registers) {lsf_reset}
+# The spine's data registers load opcode bit 3 of the bank's response and
+# snoop as a constant 0 (lsf_spine). Yosys folds such a register into the
+# constant, while the RTL's register starts at a random value, so sign-off's
+# RTL comparison found eight outputs different in cycle 0 and left 56
+# registers behind them to random simulation (run t39). Each entry names a
+# module, its register, the package parameter of its width and the bit that
+# synth.tcl keeps as a register.
+set flow(constant_bits) {
+    lsf_spine rsp_data_out BANK_RSP_W 3
+    lsf_spine snp_data_out BANK_SNP_W 3
+}
 set flow(macros)     {}
 set flow(bank_macros) {fakeram_256x64 fakeram7_256x32}
 set flow(gate_min)   8

@@ -62,6 +62,22 @@ foreach module $flow(keep_registers) {
     setattr -set keep 1 $module*/t:\$_DFF_*
 }
 
+# A register whose data is a constant and which has no start value is
+# folded into that constant by opt_dff, keep or not. Each bit named in
+# flow(constant_bits) gets a start value other than its data, which only
+# stops that fold: the kit's flip-flops have no start value, and mapping
+# drops it. The netlist's check below fails if a bit is missing.
+set package [read [open rtl/lsf_pkg.sv]]
+set held_bits {}
+foreach {module register width_name bit} $flow(constant_bits) {
+    if {![regexp "localparam int $width_name *= *(\\d+);" $package -> width]} {
+        error "synth: no width $width_name in rtl/lsf_pkg.sv"
+    }
+    set init [string repeat x [expr {$width - 1 - $bit}]]1[string repeat x $bit]
+    setattr -set init ${width}'b$init $module*/w:$register
+    lappend held_bits $register $bit
+}
+
 # ---------------------------------------------------------------------------
 # Generic synthesis and mapping
 # ---------------------------------------------------------------------------
@@ -88,4 +104,13 @@ tee -o $out/reports/synth_check.txt check -mapped
 check -assert -mapped
 tee -o $out/reports/synth_stat.txt stat {*}$liberty_args -liberty $bank_lib
 write_verilog -noattr -noexpr -nohex -nodec $out/synth.v.part
+
+# Every bank's spine keeps the registers of flow(constant_bits).
+set netlist [read [open $out/synth.v.part]]
+foreach {register bit} $held_bits {
+    set pattern [format {DFF\S* \\\S*u_spine\.%s\[%d\]\$} $register $bit]
+    set count [regexp -all $pattern $netlist]
+    puts "synth: $count registers of $register\[$bit\]"
+    if {$count != 8} { error "synth: $count registers of $register\[$bit\] in the netlist, 8 expected" }
+}
 file rename -force $out/synth.v.part $out/synth.v
