@@ -173,6 +173,13 @@ set flow(budget_parasitics) 1
 # 5 ps of setup get faster threshold flavors in place.
 set flow(eco_hold_margin)  5
 set flow(eco_setup_margin) 5
+
+# Run t39's final stage left two input paths at +0.1 ps with no cell left
+# to swap, and sign-off read -0.8 ps on them. Paths under 10 ps on the
+# extraction are sized and buffered in the eco stage, before its route. On
+# t39's filled database that took setup from -34.4 to +5.3 ps in 17 s, and
+# the hold repair after it left setup +8.0 ps and hold +5.0 ps (a probe).
+set flow(eco_setup_repair) 10
 set flow(eco_slew_margin)  10
 
 # Func mode holds scan_en and test_mode constant, so no repair touches their

@@ -333,6 +333,15 @@ proc eco_read_spef {file} {
     }
 }
 
+proc eco_worst_setup {} {
+    set worst 1.0
+    foreach corner $::flow(loaded_corners) {
+        set slack [sta::worst_slack_scene [sta::find_scene [string tolower $corner]] max]
+        set worst [expr {min($worst, $slack)}]
+    }
+    return [expr {$worst * 1e12}]
+}
+
 proc eco_worst_hold {} {
     set worst 1.0
     foreach corner $::flow(loaded_corners) {
@@ -434,7 +443,16 @@ proc stage_eco {} {
     set slews [eco_slew_misses]
     puts [format "eco: worst hold %.1f ps, repair below %s ps" $worst $flow(eco_hold_margin)]
     puts "eco: $slews slew and capacitance misses"
-    if {$worst >= $flow(eco_hold_margin) && !$slews} {
+
+    # A block may ask for setup to be repaired here on the extraction, by
+    # sizing and buffering, where the final stage's threshold swaps have no
+    # faster cell left (run t39: two endpoints at +0.1 ps, all of their
+    # cells already SLVT, read -0.8 ps at sign-off).
+    set setup_target [expr {[info exists flow(eco_setup_repair)] ? $flow(eco_setup_repair) : -1e9}]
+    set setup [eco_worst_setup]
+    puts [format "eco: worst setup %.1f ps, repair below %s ps" $setup \
+        [expr {$setup_target > -1e9 ? $setup_target : "none"}]]
+    if {$worst >= $flow(eco_hold_margin) && !$slews && $setup >= $setup_target} {
         if {[llength $controls]} { set_case_analysis 0 $controls }
         flow_save eco
         file copy -force [flow_path filled.spef] [flow_path eco.spef]
@@ -455,7 +473,11 @@ proc stage_eco {} {
         puts "eco: [eco_slew_misses] slew and capacitance misses after repair"
     }
     if {[llength $controls]} { set_case_analysis 0 $controls }
-    if {$worst < $flow(eco_hold_margin)} {
+    if {$setup < $setup_target} {
+        repair_timing -setup -setup_margin $setup_target -repair_tns 100
+        puts [format "eco: worst setup %.1f ps after repair" [eco_worst_setup]]
+    }
+    if {$worst < $flow(eco_hold_margin) || $setup < $setup_target} {
         repair_timing -hold -hold_margin $flow(eco_hold_margin)
     }
 
