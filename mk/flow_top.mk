@@ -33,7 +33,7 @@ top_inputs_clock     := $(TOP_LIB) flow/larawago_sf/clock.tcl flow/larawago_sf/b
 top_inputs_groute    := $(TOP_LIB) flow/larawago_sf/groute.tcl flow/larawago_sf/balance.tcl
 top_inputs_routed    := $(TOP_LIB) flow/larawago_sf/route.tcl
 top_inputs_filled    := $(TOP_LIB)
-top_inputs_eco       := $(TOP_LIB)
+top_inputs_eco       := $(TOP_LIB) flow/larawago_sf/eco_route.tcl
 top_inputs_final     := $(TOP_LIB)
 
 define top_signature

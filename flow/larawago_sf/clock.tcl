@@ -33,6 +33,25 @@ set controls [get_ports $flow(slew_controls)]
 estimate_parasitics -placement
 unset_case_analysis $controls
 repair_design -slew_margin 20 -cap_margin 20
+
+# The resizer models every wire with M7 (signal_rc_layer), while nothing
+# times the control nets and the router put them low: run t39's net17224,
+# 228 um across its three pins, was routed over 467 um, 84% of it on M2
+# and M3, and extraction read 1.19 ns at its far load, which the eco
+# stage's repair on the extraction left as it was. The control trees alone
+# are repaired once more with a bound on their wire length, every other net
+# held by dont-touch meanwhile.
+set tree [scan_control_nets $flow(slew_controls)]
+set held {}
+foreach net [$block getNets] {
+    if {[dict exists $tree [$net getName]] || [$net isDoNotTouch]} continue
+    $net setDoNotTouch 1
+    lappend held $net
+}
+set before [llength [$block getInsts]]
+repair_design -max_wire_length $flow(control_max_wire) -slew_margin 20 -cap_margin 20
+foreach net $held { $net setDoNotTouch 0 }
+puts "clock: [dict size $tree] test control nets, [expr {[llength [$block getInsts]] - $before}] buffers added for wires over $flow(control_max_wire) um"
 set_case_analysis 0 $controls
 detailed_placement
 global_connect

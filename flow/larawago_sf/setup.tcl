@@ -180,6 +180,20 @@ set flow(eco_setup_margin) 5
 # t39's filled database that took setup from -34.4 to +5.3 ps in 17 s, and
 # the hold repair after it left setup +8.0 ps and hold +5.0 ps (a probe).
 set flow(eco_setup_repair) 10
+
+# The resizer models wires with M7 (signal_rc_layer), and on t39's filled
+# database the eco stage's slew repair left 47 misses, most of them on
+# snoop fan-out nets of 41 to 48 loads routed on the lower layers. With M3
+# for its model during that repair alone, 13 were left, and one step of
+# drive strength on their drivers took them to the 2 pins of one test
+# control net (probes on that database), which the clock stage now bounds.
+set flow(eco_slew_rc_layer) M3
+
+# Beside a wire wider than 0.033 um, M6 and M7 want 0.072 um (the kit's
+# spacing table). The eco stage's route keeps that beside the trunk's wide
+# wires by eco_route.tcl.
+set flow(ndr_spacing)      {M6 {0.033 0.072} M7 {0.033 0.072}}
+set flow(eco_route_script) flow/larawago_sf/eco_route.tcl
 set flow(eco_slew_margin)  10
 
 # Func mode holds scan_en and test_mode constant, so no repair touches their
@@ -189,6 +203,10 @@ set flow(eco_slew_margin)  10
 # sign-off, and the eco stage's repair on its extraction left 47 misses
 # where the stage had left 59.
 set flow(slew_controls) [list $flow(scan_enable) $flow(test_mode)]
+
+# The clock stage bounds the wires of the test control trees (clock.tcl):
+# 80 um across their pins, about 160 um routed on the lower layers.
+set flow(control_max_wire) 80
 
 # The global router of this OpenROAD blocks its highest layer over a macro
 # whose obstruction reaches the layer below, so with M7 as the highest layer

@@ -8,6 +8,29 @@ proc scan_port_net {name} {
     return [$port getNet]
 }
 
+# Nets of the trees that the named ports drive through buffers and
+# inverters, as a dict of net names
+proc scan_control_nets {ports} {
+    set nets [dict create]
+    set frontier {}
+    foreach port $ports { lappend frontier [scan_port_net $port] }
+    while {[llength $frontier]} {
+        set net [lindex $frontier end]
+        set frontier [lrange $frontier 0 end-1]
+        if {[dict exists $nets [$net getName]]} continue
+        dict set nets [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend frontier [$out getNet] }
+            }
+        }
+    }
+    return $nets
+}
+
 proc scan_connect {inst pin net} {
     set iterm [$inst findITerm $pin]
     if {[$iterm getNet] ne "NULL"} { $iterm disconnect }

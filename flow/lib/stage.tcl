@@ -378,6 +378,72 @@ proc eco_slew_misses {} {
     return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
+# The next stronger drive of a combinational cell in its family and
+# threshold flavor, or nothing. Sequential cells keep their drive.
+proc eco_next_drive {master} {
+    if {![regexp {^(.*)x(\d+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> base drive fast flavor]} { return "" }
+    if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} $base]} { return "" }
+    set best ""
+    set best_key ""
+    set key [expr {$drive * 2 + ($fast eq "f")}]
+    foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+            set name [$candidate getName]
+            if {![regexp {^(.*)x(\d+)(f?)_ASAP7_75t_(R|L|SL)$} $name -> b d f v]} continue
+            if {$b ne $base || $v ne $flavor} continue
+            set k [expr {$d * 2 + ($f eq "f")}]
+            if {$k <= $key || ($best_key ne "" && $k >= $best_key)} continue
+            set barred 0
+            foreach pattern $::kit(dont_use) {
+                if {[string match $pattern $name]} { set barred 1 }
+            }
+            if {$barred} continue
+            set best $name
+            set best_key $k
+        }
+    }
+    return $best
+}
+
+# The resizer models every wire with one layer, so nets routed on lower
+# layers can keep slew misses that only the extraction shows. The drivers
+# of the nets that still miss the limit after the repair move one drive up,
+# at most the given number of times, judged on the extracted parasitics.
+# On t39's filled database (probes) this took the repair's 47 misses to 33
+# with the top's M7 model, and its 13 to 2 with an M3 model.
+proc eco_slew_upsize {passes} {
+    set total 0
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        tee -quiet -variable report {report_check_types -max_slew -violators}
+        set drivers [dict create]
+        foreach line [split $report \n] {
+            if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+            set pin [get_pins -quiet $name]
+            if {![llength $pin]} continue
+            if {[get_property $pin direction] eq "output"} {
+                set driver $pin
+            } else {
+                set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+            }
+            foreach d $driver {
+                set inst [sta::sta_to_db_inst [$d instance]]
+                if {$inst ne "NULL"} { dict set drivers [$inst getName] $inst }
+            }
+        }
+        set changed 0
+        dict for {name inst} $drivers {
+            set bigger [eco_next_drive [[$inst getMaster] getName]]
+            if {$bigger eq ""} continue
+            $inst swapMaster [[ord::get_db] findMaster $bigger]
+            incr changed
+        }
+        puts "eco: slew pass $pass, [dict size $drivers] drivers of misses, $changed given a stronger drive, [eco_slew_misses] misses"
+        incr total $changed
+        if {!$changed} break
+    }
+    return $total
+}
+
 # Nets of every instance within the given distance of a pin, whose wires are
 # taken up so that the router may route that pin afresh
 proc eco_nets_near {pin distance} {
@@ -469,8 +535,11 @@ proc stage_eco {} {
     # under the limit that extraction read over it (run bank-12), so slew is
     # repaired again on the extracted parasitics of the unchanged nets.
     if {$slews} {
+        if {[info exists flow(eco_slew_rc_layer)]} { set_wire_rc -signal -layer $flow(eco_slew_rc_layer) }
         repair_design -slew_margin $flow(eco_slew_margin) -cap_margin $flow(eco_slew_margin)
+        if {[info exists flow(eco_slew_rc_layer)]} { set_wire_rc -signal -layer $flow(signal_rc_layer) }
         puts "eco: [eco_slew_misses] slew and capacitance misses after repair"
+        if {[eco_slew_misses]} { eco_slew_upsize 3 }
     }
     if {[llength $controls]} { set_case_analysis 0 $controls }
     if {$setup < $setup_target} {
@@ -563,6 +632,9 @@ proc stage_eco {} {
         puts "eco: round $round, [llength $nets] nets named by markers routed again"
         detailed_route -droute_end_iter $flow(route_iterations) -output_drc $markers -verbose 1
     }
+    # A block may name a script that checks and mends the routed ECO
+    # further, with the router's markers file at hand.
+    if {[info exists flow(eco_route_script)]} { source $flow(eco_route_script) }
     flow_report_markers $markers
 
     filler_placement $::kit(fill)

@@ -1,0 +1,107 @@
+# =============================================================================
+# eco_route.tcl : larawago_sf trunk spacing after the eco stage's route
+# =============================================================================
+
+# Sourced by the eco stage after its detailed route, in the stage's own
+# scope ($markers names the router's markers file).
+
+# Wire rectangles of a net on the given layers, as {layer xl yl xh yh}
+proc route_wire_rects {net layers} {
+    set rects {}
+    set itr  [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set ps   [odb::new_dbWirePathShape]
+    $itr begin [$net getWire]
+    while {[$itr getNextPath $path]} {
+        while {[$itr getNextShape $ps]} {
+            set shape [$ps cget -shape]
+            if {[$shape isVia]} continue
+            set layer [[$shape getTechLayer] getName]
+            if {$layer ni $layers} continue
+            lappend rects [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    odb::delete_dbWirePathItr $itr
+    odb::delete_dbWirePath $path
+    odb::delete_dbWirePathShape $ps
+    return $rects
+}
+
+# The router holds other nets at a non-default rule's spacing only while
+# it routes the rule's own net. Nets that the eco stage routed beside a
+# trunk wire already in place came as close as the layer's minimum, 0.032
+# um from a wire 0.16 um wide, where the kit's spacing table wants 0.072 um
+# beside any wire wider than 0.033 um: run t39's eco stage left 21 such
+# gaps on 9 nets (0 after its detailed route), which sign-off's routing
+# check reads and the router's own check does not. Rules gives, by layer,
+# the width above which a shape is wide and the spacing that it needs, in
+# um. Returns one {layer rule_net other_net gap_um x_um y_um} for each
+# shape of another net that comes closer than that alongside a wide shape.
+proc route_ndr_gaps {rules} {
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set layers [dict keys $rules]
+    set bin    [expr {2 * $dbu}]
+    set bins   [dict create]
+    set ruled  {}
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+        lappend ruled [$net getName]
+        foreach rect [route_wire_rects $net $layers] {
+            lassign $rect layer xl yl xh yh
+            lassign [dict get $rules $layer] wide need
+            if {min($xh - $xl, $yh - $yl) <= round($wide * $dbu)} continue
+            set need [expr {round($need * $dbu)}]
+            for {set gx [expr {($xl - $need) / $bin}]} {$gx <= ($xh + $need) / $bin} {incr gx} {
+                for {set gy [expr {($yl - $need) / $bin}]} {$gy <= ($yh + $need) / $bin} {incr gy} {
+                    dict lappend bins $layer,$gx,$gy [list [$net getName] $xl $yl $xh $yh $need]
+                }
+            }
+        }
+    }
+    set gaps {}
+    foreach net [$block getNets] {
+        if {[$net getWire] eq "NULL" || [$net getName] in $ruled} continue
+        foreach rect [route_wire_rects $net $layers] {
+            lassign $rect layer xl yl xh yh
+            set seen {}
+            for {set gx [expr {$xl / $bin}]} {$gx <= $xh / $bin} {incr gx} {
+                for {set gy [expr {$yl / $bin}]} {$gy <= $yh / $bin} {incr gy} {
+                    if {![dict exists $bins $layer,$gx,$gy]} continue
+                    foreach wide [dict get $bins $layer,$gx,$gy] {
+                        if {$wide in $seen} continue
+                        lappend seen $wide
+                        lassign $wide name wxl wyl wxh wyh need
+                        set dx [expr {max($wxl - $xh, $xl - $wxh, 0)}]
+                        set dy [expr {max($wyl - $yh, $yl - $wyh, 0)}]
+                        if {$dx > 0 && $dy > 0} continue
+                        if {max($dx, $dy) >= $need} continue
+                        lappend gaps [list $layer $name [$net getName] [expr {max($dx, $dy) / double($dbu)}] \
+                            [expr {$xl / double($dbu)}] [expr {$yl / double($dbu)}]]
+                    }
+                }
+            }
+        }
+    }
+    return [lsort -unique $gaps]
+}
+
+# The nets beside the gaps and the trunk nets that they run along lose
+# their wires and are routed again, at most twice, so that the trunk's rule
+# applies while its own nets are routed.
+set block [ord::get_db_block]
+for {set round 1} {1} {incr round} {
+    set gaps [route_ndr_gaps $flow(ndr_spacing)]
+    puts "eco: [llength $gaps] gaps beside the trunk's wide wires after route round $round"
+    foreach gap [lrange $gaps 0 9] { puts "eco:   $gap" }
+    if {![llength $gaps] || $round > 2} break
+    set names {}
+    foreach gap $gaps { lappend names [lindex $gap 1] [lindex $gap 2] }
+    set names [lsort -unique $names]
+    foreach name $names {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "eco: [llength $names] nets at the gaps routed again"
+    detailed_route -droute_end_iter $flow(route_iterations) -output_drc $markers -verbose 1
+}
