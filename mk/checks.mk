@@ -561,7 +561,9 @@ ir-maps: $(foreach level,$(IR_LEVELS),$(CHECK_INPUTS)/$(level).odb)
 # then the project's own checks. Every step runs even after a failure, and
 # the target fails at the end with the list of failed steps. A level passes
 # sign-off only with the verdict SIGNOFF PASS, so OPEN counts as a failure.
-# Under make -n the recursive steps print their own commands.
+# Each sign-off run records its figures in runs/signoff.csv (--record), which
+# is then committed with the run. Under make -n the recursive steps print
+# their own commands.
 SIGNOFF_DIR    := $(CHECK_DIR)/signoff
 SIGNOFF_BUILD  := bank-gds bank-views top-views top-final top-gds handoff
 SIGNOFF_LEVELS := lsf_bank larawago_sf
@@ -572,7 +574,7 @@ SIGNOFF_CHECKS := check-reset-x check-virus-ratio bank-scan-sim bank-scan-sim-ba
 signoff:
 	@mkdir -p $(SIGNOFF_DIR); rm -f $(SIGNOFF_DIR)/failed
 	mkdir -p $(SIGNOFF_DIR); $(foreach step,$(SIGNOFF_BUILD),$(MAKE) --no-print-directory $(step) || echo $(step) >> $(SIGNOFF_DIR)/failed; )
-	$(foreach level,$(SIGNOFF_LEVELS),signoff run signoff/$(level).toml --out $(BUILD)/signoff/$(level) -j $(NUM_CORES) \
+	$(foreach level,$(SIGNOFF_LEVELS),signoff run signoff/$(level).toml --out $(BUILD)/signoff/$(level) --record -j $(NUM_CORES) \
 	    > $(SIGNOFF_DIR)/$(level).log 2>&1; tail -1 $(SIGNOFF_DIR)/$(level).log; \
 	    grep -q "^SIGNOFF PASS" $(SIGNOFF_DIR)/$(level).log || echo "signoff $(level)" >> $(SIGNOFF_DIR)/failed; )
 	mkdir -p $(SIGNOFF_DIR); $(foreach step,$(SIGNOFF_CHECKS),$(MAKE) --no-print-directory $(step) || echo $(step) >> $(SIGNOFF_DIR)/failed; )
