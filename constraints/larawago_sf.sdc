@@ -86,7 +86,16 @@ set func_budgets [list \
   420 [get_ports {srp*_valid srp*_data[*]}]      [get_ports srp*_credit] \
   380 [get_ports [list $idle_clock_port rst_n test_mode scan_en scan_in[*]]] [get_ports {scan_out[*]}]]
 
-set outside [at_mean_arrival $clock]
+# The budgets count from the register nearest the mean clock arrival of the
+# top's own registers, the banks being macros here. The project's flat check
+# of the whole block, where every bank register would count too, names the
+# register that the top's own session chose (port_reference_pin), so that
+# both time the ports against the same register.
+if {[info exists ::port_reference_pin]} {
+  set outside [list -clock $clock -reference_pin [get_pins $::port_reference_pin]]
+} else {
+  set outside [at_mean_arrival $clock]
+}
 if {$mode eq "shift"} {
   set shift_inputs {}
   foreach port [all_inputs] {
