@@ -293,6 +293,7 @@ CHECK_BANK_ODB     ?= $(BUILD)/lsf_bank/final.odb
 CHECK_TOP_NETLIST  ?= $(BUILD)/larawago_sf/final.v
 CHECK_TOP_SPEF     ?= $(BUILD)/larawago_sf/final.spef
 CHECK_TOP_ODB      ?= $(BUILD)/larawago_sf/final.odb
+CHECK_TOP_VIEWS    ?= $(BUILD)/larawago_sf/bank
 CHECK_INPUTS       := $(CHECK_DIR)/inputs
 
 $(CHECK_INPUTS)/lsf_bank.v: check-force
@@ -312,6 +313,10 @@ $(CHECK_INPUTS)/lsf_bank.odb: check-force
 
 $(CHECK_INPUTS)/larawago_sf.odb: check-force
 	@$(call check_copy,$(CHECK_TOP_ODB),$@,check: $(CHECK_TOP_ODB) is missing and 'make top-final' writes it)
+
+# The bank's views as the top read them
+$(CHECK_INPUTS)/lsf_bank_%.lib: check-force
+	@$(call check_copy,$(CHECK_TOP_VIEWS)/lsf_bank_$*.lib,$@,check: $(CHECK_TOP_VIEWS)/lsf_bank_$*.lib is missing and 'make top-views' copies it)
 
 # ------------------------------------------------------------------ sessions
 # One corner and mode a session, as sign-off times them: $(1) the design,
@@ -343,10 +348,20 @@ FLAT_LOGS     := $(FLAT_DIR)/func_SS.log $(FLAT_DIR)/func_FF.log $(FLAT_DIR)/shi
 FLAT_CASE     := tests/cases/check_flat_timing_bad.txt
 FLAT_REPORT   := $(CHECK_TCLSH) flow/check/flat_report.tcl
 
+# The ports count from the register that the top level's own session picks
+# with the bank's views (the SDC's mean over the top's registers), which the
+# reference session names; over the flat design the mean would take in
+# every bank register and pick another (run t39: 6 ps earlier at FF).
 define flat_rule
-$$(FLAT_DIR)/$(1)_$(2).log: $$(FLAT_INPUTS)
+$$(FLAT_DIR)/reference_$(1)_$(2).log: $$(FLAT_INPUTS) $$(CHECK_INPUTS)/lsf_bank_$(2).lib
 	@mkdir -p $$(@D)
-	@$$(call timing_session,larawago_sf,$(1),$(2),$$(FLAT_NETLISTS),$$(CHECK_INPUTS)/larawago_sf.spef,$$(FLAT_SPEFS),constraints/larawago_sf.sdc,$$@)
+	@CHECK_BLOCK_LIBS=$$(CHECK_INPUTS)/lsf_bank_$(2).lib \
+	    $$(call timing_session,larawago_sf,$(1),$(2),$$(CHECK_INPUTS)/larawago_sf.v,$$(CHECK_INPUTS)/larawago_sf.spef,,constraints/larawago_sf.sdc,$$@)
+	@grep -q "^reference " $$@ || { echo "check: $$@ names no reference register"; exit 1; }
+$$(FLAT_DIR)/$(1)_$(2).log: $$(FLAT_INPUTS) $$(FLAT_DIR)/reference_$(1)_$(2).log
+	@mkdir -p $$(@D)
+	@CHECK_REFERENCE_FROM=$$(FLAT_DIR)/reference_$(1)_$(2).log \
+	    $$(call timing_session,larawago_sf,$(1),$(2),$$(FLAT_NETLISTS),$$(CHECK_INPUTS)/larawago_sf.spef,$$(FLAT_SPEFS),constraints/larawago_sf.sdc,$$@)
 endef
 $(foreach mode,func shift,$(foreach corner,SS TT FF,$(eval $(call flat_rule,$(mode),$(corner)))))
 
@@ -355,7 +370,8 @@ check-flat-timing: check-flat-timing-bad $(FLAT_LOGS) flow/check/flat_report.tcl
 
 # The bad case scales the capacitance of one net in the SPEF of one bank
 # copy, and the check must report the setup miss that follows.
-check-flat-timing-bad: $(FLAT_INPUTS) $(FLAT_CASE) flow/check/scale_spef_net.py flow/check/flat_report.tcl
+check-flat-timing-bad: $(FLAT_INPUTS) $(FLAT_CASE) flow/check/scale_spef_net.py flow/check/flat_report.tcl \
+                       $(FLAT_DIR)/reference_func_SS.log
 	@mkdir -p $(FLAT_DIR)/bad
 	@read -r instance pin copy factor < <(grep -v '^#' $(FLAT_CASE) | grep .); \
 	test -n "$$factor" || { echo "check-flat-timing-bad: the case names no net"; exit 1; }; \
@@ -364,6 +380,7 @@ check-flat-timing-bad: $(FLAT_INPUTS) $(FLAT_CASE) flow/check/scale_spef_net.py 
 	spefs=$$(for bank in $(FLAT_BANKS); do \
 	    if [ $$bank = $$copy ]; then echo $$bank $(FLAT_DIR)/bad/lsf_bank.spef; else echo $$bank $(CHECK_INPUTS)/lsf_bank.spef; fi; \
 	done); \
+	CHECK_REFERENCE_FROM=$(FLAT_DIR)/reference_func_SS.log \
 	$(call timing_session,larawago_sf,func,SS,$(FLAT_NETLISTS),$(CHECK_INPUTS)/larawago_sf.spef,$$spefs,constraints/larawago_sf.sdc,$(FLAT_DIR)/bad/func_SS.log)
 	@if $(FLAT_REPORT) $(FLAT_DIR)/bad/report.txt $(FLAT_FILES) $(FLAT_DIR)/bad/func_SS.log > $(FLAT_DIR)/bad/judge.log; then \
 	    echo "check-flat-timing-bad: the check passed a bank copy with a scaled net"; exit 1; fi

@@ -30,6 +30,10 @@ foreach lib [kit_liberty $session(corner)] {
     read_liberty $lib
 }
 foreach ram $session(rams) { read_liberty [kit_macro_lib $ram] }
+# Views of blocks that the netlists use as cells (the bank at the top level)
+if {[info exists ::env(CHECK_BLOCK_LIBS)]} {
+    foreach lib $::env(CHECK_BLOCK_LIBS) { read_liberty $lib }
+}
 
 # ---------------------------------------------------------------------------
 # Netlists and parasitics
@@ -58,7 +62,27 @@ foreach {path spef} [list {} $::env(CHECK_SPEF) {*}$session(blocks)] {
 
 set ::SIGNOFF_MODE     $session(mode)
 set ::clock_tree_built 1
+
+# A session may time the ports against the register that another session
+# chose (its 'reference' line): the flat session takes the top level's.
+if {[info exists ::env(CHECK_REFERENCE_FROM)]} {
+    set in [open $::env(CHECK_REFERENCE_FROM)]
+    set found [regexp -line {^reference (\S+)$} [read $in] -> ::port_reference_pin]
+    close $in
+    if {!$found} {
+        puts "session: no reference register in $::env(CHECK_REFERENCE_FROM)"
+        exit 1
+    }
+}
 read_sdc $::env(CHECK_SDC)
+if {[info exists ::port_reference_pin]} {
+    puts "reference $::port_reference_pin"
+} elseif {[array exists ::clock_arrival::chosen]} {
+    foreach key [array names ::clock_arrival::chosen] {
+        regexp {^[^,]*,(.*)$} $key -> label
+        puts "reference $label"
+    }
+}
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 set ::sta_recovery_removal_checks_enabled 1
