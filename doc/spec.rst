@@ -602,6 +602,15 @@ is bounded, to one period. Each bank port is registered inside the bank, and
 the top registers each bank signal in the spine at the bank's row. The
 bank's budget of half a period on each side is set by the project.
 
+The budgets count from the register whose clock arrives nearest the mean of
+its level's registers at every corner loaded. At the top the banks are
+macros, so the mean is that of the top's own registers. The project's flat
+timing of the whole block, where every bank register would count too, times
+the ports against the register that the top's own session chose at the same
+mode and corner. Run t39's flat timing had picked a bank register instead,
+6 ps earlier at FF, and read -2.6 ps of hold at the snoop response inputs
+that the top alone timed at +4 ps.
+
 8. Clock tree
 =============
 
@@ -631,9 +640,15 @@ nets, from that buffer to the taps, are routed under the non-default rule
 tables (0.032, 0.16, 0.288, 0.416 and 0.544 um), so the rule uses 0.16 um,
 the first width above the minimum. The deck wants 0.072 um of spacing beside
 a wire that wide, and the rule keeps 0.096 um, so that neighbours stay on
-their tracks. The group buffers' nets keep the default rule, so that the
-estimates before extraction treat the banks and the groups alike up to the
-taps.
+their tracks. The router holds that spacing only while it routes the
+trunk's own nets: nets that the eco stage routed later beside a trunk wire
+came to the layer's minimum of 0.032 um (run t39, 21 gaps on 9 nets, none
+after the detailed route stage), and the router's own check does not count
+them. The eco stage therefore measures the gaps beside the trunk's wide
+wires after its route, and routes the nets at a gap together with the trunk
+nets that they run along again, at most twice. The group buffers' nets keep
+the default rule, so that the estimates before extraction treat the banks
+and the groups alike up to the taps.
 
 The trunk's stage delays at SS are estimated in the table below. Wire
 resistance is the routed top's default-width figure (run top-28) scaled by
