@@ -87,3 +87,4 @@ t39,larawago_sf,filled,-0.034,-0.200,-0.006,0,0,,,430080 fill cells and extracti
 t39,larawago_sf,eco,-0.034,-0.200,-0.006,0,253,,,eco stage of 865177a (55 min): slew 239 to 59 misses and hold repair; DRT-1231 at an SE pin of a response queue register and 164 nets near it taken up; the second route stopped improving at 253 markers (148 of them V6 cut spacing) from its ninth pass to its 64th; the marker reroute of 5d7e796 is not in this run
 t39,larawago_sf,final,0.000,0.000,0.004,0,253,8299.9,52318,111 threshold swaps in 3 passes (-36.0 ps to +0.1 ps) and SLVT 15.5%; SS setup met with no negative slack and FF hold +4 ps; GDS streamed by hand with the bank-14 GDS after make top-gds was stopped (it had begun to rebuild the bank)
 t39,larawago_sf,signoff,-0.001,-0.001,0.001,0,0,8299.9,52318,SIGNOFF FAIL not recorded (configuration and bench of fd88ba0): 23 passed; setup -0.8 ps at one endpoint; port skew 25.9 ps; 105 slew misses on the test control nets; 26 spacing markers beside the trunk; 56 compare points on random simulation; levels failed on the bank-14 GDS and passed with the bank-13 GDS (242.2 mW and IR 1.753%)
+bank-15,lsf_bank,signoff,0.012,0.000,0.011,0,0,3998.6,27266,make bank-gds bank-views at bb39947 (NUM_CORES=4) after the eco stage's slew and setup steps; netlist and views byte for byte those of bank-14; SIGNOFF PASS recorded (28 passed) at 0b52a05 with the bench of 0b52a05

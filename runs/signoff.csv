@@ -38,7 +38,7 @@ lsf_bank,bench_backpressure_srp_stall_cycles,0
 lsf_bank,bench_bcast_bound_lookups_per_cycle,3.955
 lsf_bank,bench_bcast_fraction,0.032
 lsf_bank,bench_bcast_srp_stall_cycles,0
-lsf_bank,bench_cycles,2022
+lsf_bank,bench_cycles,2046
 lsf_bank,bench_hot_bcast_fraction,0.1591
 lsf_bank,bench_hot_lookups_per_cycle,0.592
 lsf_bank,bench_lookup_latency_cycles,12
@@ -47,6 +47,8 @@ lsf_bank,bench_lookups_per_cycle,4
 lsf_bank,bench_random_bcast_fraction,0
 lsf_bank,bench_random_lookups_per_cycle,2.524
 lsf_bank,bench_reset_to_credit_cycles,262
+lsf_bank,bench_snoop_bound_bank_snoops_per_cycle,0.2858
+lsf_bank,bench_snoop_bound_lookups_per_cycle,2.284
 lsf_bank,bench_snoop_latency_cycles,12
 lsf_bank,bench_virus_end_ns,1848
 lsf_bank,bench_virus_lookups_per_cycle,3.983
