@@ -19,31 +19,29 @@ a66f816). The bank's picture is its routed layout (run
 bank-13).
 
 The bank is signed off as `make` builds it: `signoff run
-signoff/lsf_bank.toml` gives SIGNOFF PASS on run bank-13 (flow of 61e172c,
-recorded at ddb4480), and run bank-14, built again by `make bank-gds
-bank-views` at cc97cb6, came out byte for byte the same and passed again.
-The block is not signed off. Its last routed top, run t37 (t33's clock
-database taken by hand through the stages of the flow at b277654 and
-266682a), gives SIGNOFF FAIL. 21 checks pass, LVS and hold among them, and
-IR drop and DRC are met, failing only on top-28's pending rows, which are
-now removed. What fails is setup on request inputs and on the north banks' scan
-outputs, port skew, slew on the test control nets, spacing beside the clock
-trunk after the eco reroute, 56 compare points of t33's synthesis, the
-record of its figures, and a test-mode bench case on the final netlist,
-whose expectation the interface did not support (the bench now follows
-the interface's new test-mode section and passes there). Each miss has a
-fix in the flow that t37 did not have (runs/larawago_sf_t37.rst). Run t39,
-the top built by `make top-gds` at 865177a with those fixes, ended its
-global route at SS -70 ps and FF hold +9 ps (t37: -130 ps and -8 ps),
-routed with no marker, and read SS -34 ps (TNS -0.20 ns) and FF hold
--6.2 ps on its extraction (t37: -221 ps and -8.3 ps). Its sign-off (GDS
-streamed by hand, configuration and bench of fd88ba0) gives SIGNOFF FAIL
-with 23 checks passed: setup misses by 0.8 ps at one input endpoint, slew
-is over on 105 pins of the test control nets, 26 spacing markers stand
-beside the clock trunk after the eco reroute, 56 compare points rest on
-random simulation, and the bank's GDS of its folder was not the one that
-the bank's sign-off judged (runs/larawago_sf_t39.rst). Port skew, clock
-skew, hold, gatesim, DRC and LVS pass. The RTL is frozen (see below).
+signoff/lsf_bank.toml --record` gives SIGNOFF PASS (28 passed) on run
+bank-15, built by `make bank-gds bank-views` at bb39947 and the same byte
+for byte in its netlist and views as bank-13 and bank-14 (bank-13 was
+first recorded at ddb4480). The block is not signed off. Its last signed-off
+top, run t39 (`make top-gds` at 865177a, GDS streamed by hand, configuration
+and bench of fd88ba0, not recorded), gives SIGNOFF FAIL with 23 checks
+passed: setup misses by 0.8 ps at one input endpoint, slew is over on 105
+pins, 26 spacing markers stand beside the clock trunk after the eco stage's
+route, 56 compare points rest on random simulation, and the bank's GDS of
+its folder was not the one that the bank's sign-off judged
+(runs/larawago_sf_t39.rst). Port skew, clock skew, hold, gatesim, DRC, LVS
+and IR drop pass. Each of these misses now has its cause found and a fix in
+the flow, tried on copies of t39's databases (runs/larawago_sf_t40.rst,
+table in section 1): the spine's constant opcode bit kept as a register,
+setup sized on the extraction in the eco stage, the test control trees
+bounded and the eco stage's slew repair on an M3 wire model, the gaps
+beside the trunk measured and routed again, and `make signoff` recording.
+Run t40, `make top-views top-groute` with those fixes at 0b52a05 and the
+bank-15 views, reached 0 overflow in its global route, but its clock
+balance left three register groups of row 3 20 to 50 ps after the banks,
+and it was still in the global route stage's setup repair (SS -118 ps
+before repair) at this README's commit; it goes on to `make top-final
+top-gds` by itself. The RTL is frozen (see below).
 
 ## Targets and results
 
@@ -84,7 +82,7 @@ named.
 | Own IR check at 1.25 times virus power, bank | 0.75% in the bank | bank VDD 0.481%, VSS 0.410% (maps in runs/) | `make check-ir-scaled` at 7ac6161 on bank-13's recorded sign-off, again with t37 |
 | Bank power at SS, virus | stated | 27.15 mW | bank-13 sign-off |
 | Bank routing and DRC | clean | 0 router markers, 0 DRC violations (40 of 196 windows), LVS clean, no signal on M6 | bank-13 sign-off |
-| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS on bank-13, built by `make bank-gds bank-views` from synthesis, recorded in runs/signoff.csv; bank-12 had failed electrical on 7 pins (0.3226 ns against 0.32) | bank-13 (flow of 61e172c, recorded at ddb4480) |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS on bank-15 (28 passed, recorded in runs/signoff.csv), built by `make bank-gds bank-views` from synthesis and the same byte for byte as bank-13 (first recorded at ddb4480); bank-12 had failed electrical on 7 pins (0.3226 ns against 0.32) | bank-15 (make at bb39947, recorded at 0b52a05) |
 | Top cells | plan: estimate 41,000 (corrected at RTL freeze), ceiling 82,000 | 40,567 synthesized, 43,698 placed, 50,149 after clock and hold repair, 51,448 routed (within the corrected ceiling); block 271,368 with eight banks | top-22 (`make top-place` at 8285b7f), top-24 (`make top-route` at 0654a26), top-28 sign-off and `make check-clock-figures` |
 | Top die | about 306 x 600 um, 12 um channels | 286.308 x 606.960 um, spine 11.988 um, channels 10.80 and 11.88 um | top-22 onwards (banks at the west and east die edges, floorplan of 8285b7f) |
 | Top placed setup WNS | at least -0.047 ns | +0.007 ns with the M7 estimate (top-22) | `make top-place` at 8285b7f |
@@ -133,8 +131,8 @@ Closed:
   and the power virus driven from its generated vector in `tests/cases/`
 - the bank as `make` builds it: scan chains and their shift simulation,
   clock tree, routing on M2 to M5 with no router marker, GDS, views with M6
-  open to the top, and SIGNOFF PASS (run bank-13, recorded; bank-14 built
-  again at cc97cb6 is the same byte for byte and passes)
+  open to the top, and SIGNOFF PASS (run bank-15 at bb39947, recorded; it
+  is the same byte for byte as bank-13 and bank-14)
 - memory BIST of all 72 macros simulated on the final netlists, clean and
   with stuck bits in both macro kinds (`make bist-netlist`)
 - the virus ratio on the final routed databases with extracted parasitics:
@@ -149,41 +147,41 @@ Closed:
   placement, the early sign-off check of both levels and the floorplan
   target check
 
-Closed on the last routed top (t37), each not yet through a `make`-built
-top: the top's IR drop (sign-off 1.75% against 1.8%, own check at 1.25
-times the virus power 2.135% and 2.192%, summed with the bank 2.616% and
-2.602% against 3%), DRC and LVS, hold at every corner in both modes, the
-clock figures (570.7 ps from the top pin at SS, block skew 80.9 ps) and
-the gate-level bench on the final netlist with the test-mode section of
-the interface.
+Closed on routed tops, each not yet in one `make signoff`: the top's IR
+drop (sign-off 1.75% against 1.8% on t37 and t39; own check at 1.25 times
+the virus power 2.135% and 2.192% on t37, summed with the bank 2.616% and
+2.602% against 3%), DRC and LVS, hold at every corner in both modes, port
+skew (25.9 ps on t39), the gate-level bench on the final netlist with the
+test-mode section of the interface, scan shift of the whole block and BIST
+on the final netlists (t37).
 
-Open misses, each listed in `signoff/pending` with its figure:
-- setup on the last routed top (t37): -110.1 ps on request inputs whose
-  paths carry five to nine hold buffers, and -153.0 ps at the scan output
-  of bank 6 on the south edge; fixes: the SDC's reference register chosen
-  on the stage's parasitics (4868878) and the scan pins of the banks in
-  rows 1 to 3 on the west edge (294e2d6)
-- port skew 54.2 ps against 47.15 ps, from free registers 45 to 70 ps
-  before those behind clock gates; fix: the leaf balance back in the
-  clock stage (294e2d6)
-- slew up to 3.04 ns on the constant nets of `scan_en` and `test_mode`;
-  fix: their repair with the case analysis lifted (865177a)
-- 19 spacing markers beside the clock trunk after the eco reroute, which
-  left 168 router markers; fix: the eco stage routes the nets named by
-  markers again (one round on t37's eco database took them from 168 to
-  none)
-- 56 compare points of t33's synthesis that rest on random simulation,
-  which 0c4f68d removes, and t37's figures, which were not recorded
-- flat timing of the whole block: func SS -134.9 ps at the same scan
-  output
-- the make-built top (t39): setup -0.8 ps at one endpoint, 105 slew
-  misses on the test control nets, 26 spacing markers beside the trunk
-  (which the router does not count, so the eco stage's marker reroute does
-  not clear them), insertion 597.7 ps from the top pin against 595 ps
-  (`make check-clock-figures`), flat timing func SS -28.5 ps inside bank 3
-  and FF hold -2.6 ps (func) and -5.9 ps (shift) at the snoop response
-  router's inputs (`make check-flat-timing`), and 56 compare points of
-  synthesis on random simulation, whose cause is not found
+Open misses, each listed in `signoff/pending` with its figure and cause.
+Each has a fix in the flow that was tried on a copy of one of t39's
+databases and is not yet through a routed top (run t40 carries them all):
+- setup: -0.8 ps at one input endpoint on t39, whose cells were all SLVT;
+  the eco stage now sizes and buffers paths under 10 ps (e0c5197)
+- slew: 105 pins on t39, worst 1.19 ns on a scan_en net routed 467 um
+  mostly on M2 and M3, and up to 37 ps over on snoop fan-out nets, where
+  the resizer models every wire as M7; the clock stage now bounds the test
+  control trees at 80 um, and the eco stage repairs with an M3 model and
+  steps up the drivers of what is left (bb39947)
+- routing: 26 spacing markers beside the trunk's 0.16 um wires on t39, from
+  nets that the eco stage routed at 0.032 um beside them; the eco stage now
+  measures these gaps and routes those nets with the trunk again (bb39947)
+- rtl: 56 compare points on random simulation and 8 outputs different in
+  cycle 0, because Yosys folded the spine's constant opcode-bit registers;
+  synthesis now keeps them (8a604a6)
+- record: the top's sign-off figures are not recorded; `make signoff` now
+  records (40aa1a5)
+- flat timing (`make check-flat-timing`): the flat session now counts the
+  port budgets from the top session's register (c61aff7), which clears the
+  hold misses on t39's databases; func SS -25.0 ps stays at an SI pin in
+  bank 3 behind `scan_in[15]`, whose 270 ps edge the bank view's scalar
+  setup does not cover (no fix yet)
+- clock figures (`make check-clock-figures`): t39's banks 6 and 7 reached
+  597.7 ps against 595 ps after two bank delays; run t40's balance on the
+  global route left three groups of row 3 20 to 50 ps after the banks,
+  where one delay buffer moved a group by up to 112 ps (cause not found)
 - `make signoff` has not been run through
 
 Known limits that fail no check, in `doc/known_limits.rst`: six surviving
@@ -209,14 +207,12 @@ It runs `signoff run signoff/larawago_sf.toml --only lock,design,bench,mutants,c
 the bank flow through placement with its failure checks, `signoff run --early`
 on the placed bank and on the synthesized top, and the floorplan and scan
 target check with its bad case. It ends with a line `N passed, N failed`.
-`.ci/run` installs what it uses and calls it. From a clean clone at commit
-5d7e796 it passed all five steps in about 20 minutes on 8 threads, and again
-at d4dfa9e (later commits change this README, its picture, and the name and
-place of the top's slew-control setting, which CI's steps read only in
-stage.tcl's eco stage and do not run), with the
-top's mutation check passing both bars on the bench whose test-mode phase
-no longer judges answers (six survivors in the draw, 6, 27, 30, 93, 96 and 110,
-listed in `doc/known_limits.rst`).
+`.ci/run` installs what it uses and calls it. From a clean clone with an
+empty HOME it passed all five steps at 5d7e796 and d4dfa9e in about 20
+minutes on 8 threads, and at 03d0c80 in 14 minutes, with the top's mutation
+check passing both bars (six survivors in the draw, 6, 27, 30, 93, 96 and
+110, listed in `doc/known_limits.rst`). Later commits change records,
+documents and the pending list only.
 
 ## Layout
 
