@@ -89,3 +89,14 @@ After the balance the stage read SS -118 ps (TNS -20.5 ns) and FF hold
 -22 ps (TNS -8.7 ns), against t39's -94 ps and -6 ps, and its slew repair
 inserted 474 buffers in 271 nets (25 minutes on one thread) before the
 setup repair of 765 endpoints began.
+
+On t39's final database with its extraction (a probe, SS), the same two
+groups came out balanced with the rest: every group's mean register
+arrival lay between 525.4 and 552.3 ps (channel3_west 543.6 ps,
+channel4_east 547.4 ps), as t39's last balance step had put them on the
+global route's parasitics (607.6 and 605.5 ps against the banks' 602.8 ps,
+all about 60 ps over the extraction). The global route's figures thus
+follow the extraction, and t40's late groups are likely late after
+extraction too. A next balance should take back a delay buffer that turns
+a group from early to late by more than the window, and offer a smaller
+step than one BUFx4 for such groups.
