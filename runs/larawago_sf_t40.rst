@@ -100,3 +100,8 @@ follow the extraction, and t40's late groups are likely late after
 extraction too. A next balance should take back a delay buffer that turns
 a group from early to late by more than the window, and offer a smaller
 step than one BUFx4 for such groups.
+
+The flat session stops when the reference session's log names no register
+(tried with an empty log: exit 1, ``session: no reference register``), and
+the synthesis stops unless all 16 kept registers are in the netlist (its
+count read 0 of 8 on t39's netlist).
