@@ -105,3 +105,26 @@ The flat session stops when the reference session's log names no register
 (tried with an empty log: exit 1, ``session: no reference register``), and
 the synthesis stops unless all 16 kept registers are in the netlist (its
 count read 0 of 8 on t39's netlist).
+
+The setup repair (about an hour on one thread) took SS from -118.0 ps to
+-40.6 ps on 50 endpoints (34 buffers removed, 50 inserted, 466 cells
+resized, 338 of them to a faster threshold; t39's ended at -40.6 ps on 23).
+The hold repair then found 2,111 endpoints under its margin at FF, worst
+-22.1 ps (TNS -8.83 ns; t39's global route stage ended at FF +9 ps with 2
+hold buffers), and it was still running when this record was written. A
+script starts ``make top-views top-final top-gds`` when the stage ends.
+
+3. Next
+=======
+
+- Balance: take back a delay buffer that turns a group from early to late
+  by more than the window, offer a smaller step for such groups, and find
+  why row 3's groups moved by about 110 ps on one buffer at the global
+  route while the placement estimate gives 23 ps.
+- Finish t40 through detailed route, eco, final stage and sign-off, to
+  read the slew, trunk-gap, setup and RTL-match fixes on a routed top.
+- Flat timing at ``scan_in[15]``: hold the bank's input pins to a slew
+  that the view's scalar constraints cover, or write the views for a real
+  input edge (``write_timing_model`` gave -39.8 ps setup at ``scan_in[3]``
+  with the SDC's driving cell against -20.5 ps without it, the opposite of
+  a slower edge's effect, so its handling of input slew is not understood).
