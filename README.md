@@ -39,9 +39,9 @@ beside the trunk measured and routed again, and `make signoff` recording.
 Run t40, `make top-views top-groute` with those fixes at 0b52a05 and the
 bank-15 views, reached 0 overflow in its global route, but its clock
 balance left three register groups of row 3 20 to 50 ps after the banks,
-and it was still in the global route stage's setup repair (SS -118 ps
-before repair) at this README's commit; it goes on to `make top-final
-top-gds` by itself. The RTL is frozen (see below).
+and at this README's commit it was in the global route stage's hold repair
+(SS -118 ps before and -40.6 ps after its setup repair, FF hold -22 ps on
+2,111 endpoints); a script then starts `make top-views top-final top-gds`. The RTL is frozen (see below).
 
 ## Targets and results
 
