@@ -177,7 +177,7 @@ databases and is not yet through a routed top (run t40 carries them all):
   port budgets from the top session's register (c61aff7), which clears the
   hold misses on t39's databases; func SS -25.0 ps stays at an SI pin in
   bank 3 behind `scan_in[15]`, whose 270 ps edge the bank view's scalar
-  setup does not cover (no fix yet)
+  setup, written without a port driver, does not follow (no fix yet)
 - clock figures (`make check-clock-figures`): t39's banks 6 and 7 reached
   597.7 ps against 595 ps after two bank delays; run t40's balance on the
   global route left three groups of row 3 20 to 50 ps after the banks,
