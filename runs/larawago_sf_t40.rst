@@ -111,8 +111,10 @@ The setup repair (about an hour on one thread) took SS from -118.0 ps to
 resized, 338 of them to a faster threshold; t39's ended at -40.6 ps on 23).
 The hold repair then found 2,111 endpoints under its margin at FF, worst
 -22.1 ps (TNS -8.83 ns; t39's global route stage ended at FF +9 ps with 2
-hold buffers), and it was still running when this record was written. A
-script starts ``make top-views top-final top-gds`` when the stage ends.
+hold buffers). It was stopped after 25 minutes for the landing, with the
+script that was to start ``make top-views top-final top-gds``; the global
+route stage saves its database only at its end, so t40 stands at its clock
+database.
 
 3. Next
 =======
@@ -121,7 +123,7 @@ script starts ``make top-views top-final top-gds`` when the stage ends.
   by more than the window, offer a smaller step for such groups, and find
   why row 3's groups moved by about 110 ps on one buffer at the global
   route while the placement estimate gives 23 ps.
-- Finish t40 through detailed route, eco, final stage and sign-off, to
+- Take a top through detailed route, eco, final stage and sign-off, to
   read the slew, trunk-gap, setup and RTL-match fixes on a routed top.
 - Flat timing at ``scan_in[15]``: hold the bank's input pins to a slew
   that the view's scalar constraints cover, or write the views for a real

@@ -89,4 +89,4 @@ t39,larawago_sf,final,0.000,0.000,0.004,0,253,8299.9,52318,111 threshold swaps i
 t39,larawago_sf,signoff,-0.001,-0.001,0.001,0,0,8299.9,52318,SIGNOFF FAIL not recorded (configuration and bench of fd88ba0): 23 passed; setup -0.8 ps at one endpoint; port skew 25.9 ps; 105 slew misses on the test control nets; 26 spacing markers beside the trunk; 56 compare points on random simulation; levels failed on the bank-14 GDS and passed with the bank-13 GDS (242.2 mW and IR 1.753%)
 bank-15,lsf_bank,signoff,0.012,0.000,0.011,0,0,3998.6,27266,make bank-gds bank-views at bb39947 (NUM_CORES=4) after the eco stage's slew and setup steps; netlist and views byte for byte those of bank-14; SIGNOFF PASS recorded (28 passed) at 0b52a05 with the bench of 0b52a05
 t40,larawago_sf,clock,-0.012,,0.009,,,,,make top-views top-groute at 0b52a05 with bank-15 views (third start); control trees bounded at 80 um (62 buffers in 33 nets) after the lifted-case repair (273 buffers in 111 nets)
-t40,larawago_sf,groute (running),-0.041,,-0.022,0,,,,0 overflow after 28 iterations (1325408 um; 48 min); balance left channel3_west and channel4_east 46 and 50 ps and spine3 20 ps after the banks; before repair SS -118 ps and FF hold -22 ps; setup repair to -40.6 ps on 50 endpoints; hold repair of 2111 endpoints running at landing
+t40,larawago_sf,groute (stopped),-0.041,,-0.022,0,,,,0 overflow after 28 iterations (1325408 um; 48 min); balance left channel3_west and channel4_east 46 and 50 ps and spine3 20 ps after the banks; before repair SS -118 ps and FF hold -22 ps; setup repair to -40.6 ps on 50 endpoints; hold repair of 2111 endpoints stopped after 25 min at landing; no database saved

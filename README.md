@@ -39,9 +39,9 @@ beside the trunk measured and routed again, and `make signoff` recording.
 Run t40, `make top-views top-groute` with those fixes at 0b52a05 and the
 bank-15 views, reached 0 overflow in its global route, but its clock
 balance left three register groups of row 3 20 to 50 ps after the banks,
-and at this README's commit it was in the global route stage's hold repair
+and it was stopped at landing in the global route stage's hold repair
 (SS -118 ps before and -40.6 ps after its setup repair, FF hold -22 ps on
-2,111 endpoints); a script then starts `make top-views top-final top-gds`. The RTL is frozen (see below).
+2,111 endpoints), before that stage saved its database. The RTL is frozen (see below).
 
 ## Targets and results
 
@@ -157,7 +157,7 @@ on the final netlists (t37).
 
 Open misses, each listed in `signoff/pending` with its figure and cause.
 Each has a fix in the flow that was tried on a copy of one of t39's
-databases and is not yet through a routed top (run t40 carries them all):
+databases and is not yet through a routed top (run t40, stopped in its global route, carried them all):
 - setup: -0.8 ps at one input endpoint on t39, whose cells were all SLVT;
   the eco stage now sizes and buffers paths under 10 ps (e0c5197)
 - slew: 105 pins on t39, worst 1.19 ns on a scan_en net routed 467 um
