@@ -33,28 +33,37 @@ proc route_wire_rects {net layers} {
 # um from a wire 0.16 um wide, where the kit's spacing table wants 0.072 um
 # beside any wire wider than 0.033 um: run t39's eco stage left 21 such
 # gaps on 9 nets (0 after its detailed route), which sign-off's routing
-# check reads and the router's own check does not. Rules gives, by layer,
-# the width above which a shape is wide and the spacing that it needs, in
-# um. Returns one {layer rule_net other_net gap_um x_um y_um} for each
-# shape of another net that comes closer than that alongside a wide shape.
-proc route_ndr_gaps {rules} {
+# check reads and the router's own check does not. A shape of a net under a
+# non-default rule is wide where it is wider than its layer's width, and
+# each other net's shape alongside it is held to the spacing that the
+# layer's table gives for that width and their parallel run. Returns one
+# {layer rule_net other_net gap_um x_um y_um} for each shape that comes
+# closer.
+proc route_ndr_gaps {} {
     set block  [ord::get_db_block]
+    set tech   [ord::get_db_tech]
     set dbu    [$block getDbUnitsPerMicron]
-    set layers [dict keys $rules]
+    set all    {}
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] eq "ROUTING"} { lappend all [$layer getName] }
+    }
     set bin    [expr {2 * $dbu}]
     set bins   [dict create]
     set ruled  {}
+    set layers {}
     foreach net [$block getNets] {
         if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
         lappend ruled [$net getName]
-        foreach rect [route_wire_rects $net $layers] {
-            lassign $rect layer xl yl xh yh
-            lassign [dict get $rules $layer] wide need
-            if {min($xh - $xl, $yh - $yl) <= round($wide * $dbu)} continue
-            set need [expr {round($need * $dbu)}]
-            for {set gx [expr {($xl - $need) / $bin}]} {$gx <= ($xh + $need) / $bin} {incr gx} {
-                for {set gy [expr {($yl - $need) / $bin}]} {$gy <= ($yh + $need) / $bin} {incr gy} {
-                    dict lappend bins $layer,$gx,$gy [list [$net getName] $xl $yl $xh $yh $need]
+        foreach rect [route_wire_rects $net $all] {
+            lassign $rect name xl yl xh yh
+            set layer [$tech findLayer $name]
+            set width [expr {min($xh - $xl, $yh - $yl)}]
+            if {$width <= [$layer getWidth]} continue
+            if {$name ni $layers} { lappend layers $name }
+            set reach [$layer findV55Spacing $width [expr {max($xh - $xl, $yh - $yl)}]]
+            for {set gx [expr {($xl - $reach) / $bin}]} {$gx <= ($xh + $reach) / $bin} {incr gx} {
+                for {set gy [expr {($yl - $reach) / $bin}]} {$gy <= ($yh + $reach) / $bin} {incr gy} {
+                    dict lappend bins $name,$gx,$gy [list [$net getName] $xl $yl $xh $yh $width]
                 }
             }
         }
@@ -63,20 +72,23 @@ proc route_ndr_gaps {rules} {
     foreach net [$block getNets] {
         if {[$net getWire] eq "NULL" || [$net getName] in $ruled} continue
         foreach rect [route_wire_rects $net $layers] {
-            lassign $rect layer xl yl xh yh
+            lassign $rect name xl yl xh yh
             set seen {}
             for {set gx [expr {$xl / $bin}]} {$gx <= $xh / $bin} {incr gx} {
                 for {set gy [expr {$yl / $bin}]} {$gy <= $yh / $bin} {incr gy} {
-                    if {![dict exists $bins $layer,$gx,$gy]} continue
-                    foreach wide [dict get $bins $layer,$gx,$gy] {
+                    if {![dict exists $bins $name,$gx,$gy]} continue
+                    foreach wide [dict get $bins $name,$gx,$gy] {
                         if {$wide in $seen} continue
                         lappend seen $wide
-                        lassign $wide name wxl wyl wxh wyh need
+                        lassign $wide rule_net wxl wyl wxh wyh width
                         set dx [expr {max($wxl - $xh, $xl - $wxh, 0)}]
                         set dy [expr {max($wyl - $yh, $yl - $wyh, 0)}]
                         if {$dx > 0 && $dy > 0} continue
+                        # The parallel run is the overlap across the gap.
+                        set run [expr {$dx > 0 ? min($yh, $wyh) - max($yl, $wyl) : min($xh, $wxh) - max($xl, $wxl)}]
+                        set need [[$tech findLayer $name] findV55Spacing $width [expr {max($run, 0)}]]
                         if {max($dx, $dy) >= $need} continue
-                        lappend gaps [list $layer $name [$net getName] [expr {max($dx, $dy) / double($dbu)}] \
+                        lappend gaps [list $name $rule_net [$net getName] [expr {max($dx, $dy) / double($dbu)}] \
                             [expr {$xl / double($dbu)}] [expr {$yl / double($dbu)}]]
                     }
                 }
@@ -92,17 +104,13 @@ proc route_ndr_gaps {rules} {
 # round (13 nets, 31 min at 6 threads) left no gap and no router marker.
 set block [ord::get_db_block]
 for {set round 1} {1} {incr round} {
-    set gaps [route_ndr_gaps $flow(ndr_spacing)]
+    set gaps [route_ndr_gaps]
     puts "eco: [llength $gaps] gaps beside the trunk's wide wires after route round $round"
     foreach gap [lrange $gaps 0 9] { puts "eco:   $gap" }
     if {![llength $gaps] || $round > 2} break
-    set names {}
-    foreach gap $gaps { lappend names [lindex $gap 1] [lindex $gap 2] }
-    set names [lsort -unique $names]
-    foreach name $names {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    puts "eco: [llength $names] nets at the gaps routed again"
-    detailed_route -droute_end_iter $flow(route_iterations) -output_drc $markers -verbose 1
+    set nets {}
+    foreach gap $gaps { lappend nets [$block findNet [lindex $gap 1]] [$block findNet [lindex $gap 2]] }
+    set nets [lsort -unique $nets]
+    puts "eco: [llength $nets] nets at the gaps routed again"
+    eco_route_again $nets $markers
 }

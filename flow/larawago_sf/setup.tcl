@@ -189,10 +189,8 @@ set flow(eco_setup_repair) 10
 # control net (probes on that database), which the clock stage now bounds.
 set flow(eco_slew_rc_layer) M3
 
-# Beside a wire wider than 0.033 um, M6 and M7 want 0.072 um (the kit's
-# spacing table). The eco stage's route keeps that beside the trunk's wide
-# wires by eco_route.tcl.
-set flow(ndr_spacing)      {M6 {0.033 0.072} M7 {0.033 0.072}}
+# The eco stage's route keeps the kit's spacing beside the trunk's wide
+# wires by eco_route.tcl, which reads both from the kit's layers.
 set flow(eco_route_script) flow/larawago_sf/eco_route.tcl
 set flow(eco_slew_margin)  10
 

@@ -333,19 +333,11 @@ proc eco_read_spef {file} {
     }
 }
 
-proc eco_worst_setup {} {
+# Worst slack in ps over the loaded corners, of setup (max) or hold (min)
+proc eco_worst_slack {side} {
     set worst 1.0
     foreach corner $::flow(loaded_corners) {
-        set slack [sta::worst_slack_scene [sta::find_scene [string tolower $corner]] max]
-        set worst [expr {min($worst, $slack)}]
-    }
-    return [expr {$worst * 1e12}]
-}
-
-proc eco_worst_hold {} {
-    set worst 1.0
-    foreach corner $::flow(loaded_corners) {
-        set slack [sta::worst_slack_scene [sta::find_scene [string tolower $corner]] min]
+        set slack [sta::worst_slack_scene [sta::find_scene [string tolower $corner]] $side]
         set worst [expr {min($worst, $slack)}]
     }
     return [expr {$worst * 1e12}]
@@ -492,6 +484,38 @@ proc eco_marker_nets {file} {
     return [lsort -unique $nets]
 }
 
+# The eco stage's detailed route. A pin that the router finds without an
+# access point stops it (DRT-1231). In run top-28 that was the SI pin of a
+# link buffer flop whose own net was not touched, and the same repair placed
+# no new cell within 2 um of it. The wires of every net within 2 um of the
+# pin are taken up and the route is run again, up to three times.
+proc eco_route {markers} {
+    global flow
+    for {set attempt 1} {1} {incr attempt} {
+        set route [list detailed_route -droute_end_iter $flow(route_iterations) -output_drc $markers -verbose 1]
+        set failed [catch {tee -variable log $route} message]
+        if {!$failed} return
+        if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $log -> pin]} {
+            flow_fail "eco route: $message"
+        }
+        # The router names the instance as the database does, brackets
+        # escaped, which t37's first attempt lost by taking the escapes out.
+        set nets [eco_nets_near $pin [place_dbu 2.0]]
+        foreach net $nets {
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        puts "eco: route attempt $attempt stopped at $pin, [llength $nets] nets near it routed again"
+    }
+}
+
+# The given nets lose their wires and the eco route runs again
+proc eco_route_again {nets markers} {
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    eco_route $markers
+}
+
 proc stage_eco {} {
     global flow
     set ::clock_tree_built 1
@@ -504,7 +528,7 @@ proc stage_eco {} {
     # while slew is counted and repaired.
     set controls {}
     if {[info exists flow(slew_controls)]} { set controls [get_ports $flow(slew_controls)] }
-    set worst [eco_worst_hold]
+    set worst [eco_worst_slack min]
     if {[llength $controls]} { unset_case_analysis $controls }
     set slews [eco_slew_misses]
     puts [format "eco: worst hold %.1f ps, repair below %s ps" $worst $flow(eco_hold_margin)]
@@ -515,7 +539,7 @@ proc stage_eco {} {
     # faster cell left (run t39: two endpoints at +0.1 ps, all of their
     # cells already SLVT, read -0.8 ps at sign-off).
     set setup_target [expr {[info exists flow(eco_setup_repair)] ? $flow(eco_setup_repair) : -1e9}]
-    set setup [eco_worst_setup]
+    set setup [eco_worst_slack max]
     puts [format "eco: worst setup %.1f ps, repair below %s ps" $setup \
         [expr {$setup_target > -1e9 ? $setup_target : "none"}]]
     if {$worst >= $flow(eco_hold_margin) && !$slews && $setup >= $setup_target} {
@@ -544,7 +568,7 @@ proc stage_eco {} {
     if {[llength $controls]} { set_case_analysis 0 $controls }
     if {$setup < $setup_target} {
         repair_timing -setup -setup_margin $setup_target -repair_tns 100
-        puts [format "eco: worst setup %.1f ps after repair" [eco_worst_setup]]
+        puts [format "eco: worst setup %.1f ps after repair" [eco_worst_slack max]]
     }
     if {$worst < $flow(eco_hold_margin) || $setup < $setup_target} {
         repair_timing -hold -hold_margin $flow(eco_hold_margin)
@@ -596,29 +620,10 @@ proc stage_eco {} {
     global_route -end_incremental {*}[groute_options] \
         -congestion_report_file [flow_path reports/eco_congestion.rpt]
 
-    # A pin that the router finds without an access point stops it
-    # (DRT-1231). In run top-28 that was the SI pin of a link buffer flop
-    # whose own net was not touched, and the same repair placed no new cell
-    # within 2 um of it. The wires of every net within 2 um of the pin are
-    # taken up and the route is run again, up to three times.
     set markers [flow_path reports/eco_markers.rpt]
     set_routing_layers -signal $flow(min_layer)-$flow(max_layer) \
         -clock $flow(clock_layer)-$flow(max_layer)
-    for {set attempt 1} {1} {incr attempt} {
-        set route [list detailed_route -droute_end_iter $flow(route_iterations) -output_drc $markers -verbose 1]
-        set failed [catch {tee -variable log $route} message]
-        if {!$failed} break
-        if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $log -> pin]} {
-            flow_fail "eco route: $message"
-        }
-        # The router names the instance as the database does, brackets
-        # escaped, which t37's first attempt lost by taking the escapes out.
-        set nets [eco_nets_near $pin [place_dbu 2.0]]
-        foreach net $nets {
-            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        }
-        puts "eco: route attempt $attempt stopped at $pin, [llength $nets] nets near it routed again"
-    }
+    eco_route $markers
 
     # Markers that the router cannot clear stay through its remaining passes:
     # 168 from the 7th pass to the 64th in run t37, shorts and via spacing.
@@ -626,11 +631,8 @@ proc stage_eco {} {
     # twice. On t37's eco database one round took the 168 markers to 2.
     for {set round 1} {$round <= 2 && [flow_report_markers $markers] > 0} {incr round} {
         set nets [eco_marker_nets $markers]
-        foreach net $nets {
-            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        }
         puts "eco: round $round, [llength $nets] nets named by markers routed again"
-        detailed_route -droute_end_iter $flow(route_iterations) -output_drc $markers -verbose 1
+        eco_route_again $nets $markers
     }
     # A block may name a script that checks and mends the routed ECO
     # further, with the router's markers file at hand.
