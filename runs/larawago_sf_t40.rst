@@ -130,3 +130,12 @@ database.
   input edge (``write_timing_model`` gave -39.8 ps setup at ``scan_in[3]``
   with the SDC's driving cell against -20.5 ps without it, the opposite of
   a slower edge's effect, so its handling of input slew is not understood).
+
+After t40 was stopped, c18a2e4 put the eco stage's detailed route with its
+DRT-1231 retry into one procedure, used also by the marker and trunk-gap
+rounds, and made the gap check read the wide width and the spacing from
+the kit's layers. The gap script then ran inside those procedures on a
+copy of t39's eco database: 21 gaps on 9 nets, one reroute of 13 nets, 0
+gaps and 0 router markers (26 min at 8 threads). Since the eco stage's
+file is read by both levels, the next ``make`` rebuilds the bank (about 40
+minutes) and the top from its floorplan.

@@ -209,10 +209,10 @@ on the placed bank and on the synthesized top, and the floorplan and scan
 target check with its bad case. It ends with a line `N passed, N failed`.
 `.ci/run` installs what it uses and calls it. From a clean clone with an
 empty HOME it passed all five steps at 5d7e796 and d4dfa9e in about 20
-minutes on 8 threads, and at 03d0c80 in 14 minutes, with the top's mutation
-check passing both bars (six survivors in the draw, 6, 27, 30, 93, 96 and
-110, listed in `doc/known_limits.rst`). Later commits change records,
-documents and the pending list only.
+minutes on 8 threads, at 03d0c80 in 14 minutes and at c18a2e4 in 17
+minutes, with the top's mutation check passing both bars (six survivors in
+the draw, 6, 27, 30, 93, 96 and 110, listed in `doc/known_limits.rst`).
+Later commits change records and this README only.
 
 ## Layout
 
