@@ -137,8 +137,18 @@ proc balance_groups {roots registers steps refresh} {
         set bank [bank_register_arrival]
         set next {}
         set bare {}
+
+        # Every group is read before any is edited. An edit drops the
+        # parasitics of the net that it touches until the next refresh, so a
+        # group read after an edit on its feed net showed no wire delay and
+        # came out 60 to 110 ps early (runs t39 and t40).
+        set arrivals [dict create]
         foreach group $pending {
-            set top [group_arrival [dict get $registers $group]]
+            dict set arrivals $group [group_arrival [dict get $registers $group]]
+        }
+
+        foreach group $pending {
+            set top [dict get $arrivals $group]
             puts [format "clock: step %d, group %s mean arrival %.1f ps, banks %.1f ps" $step $group $top $bank]
             set root [$block findInst [dict get $roots $group]]
             set driver [[[$root findITerm A] getNet] getFirstOutput]

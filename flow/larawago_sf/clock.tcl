@@ -276,8 +276,7 @@ balance_leaves $group_roots 4 {estimate_parasitics -placement}
 set pending [balance_groups $group_roots $group_registers 24 {estimate_parasitics -placement}]
 
 # A group left between two steps of one delay buffer stays, since the global
-# route stage balances it again. One delay buffer took 73 ps at the root of
-# the south channel's east group (run t36), which left it 16.0 ps late.
+# route stage balances it again.
 set bank [bank_register_arrival]
 foreach group $pending {
     set offset [expr {[group_arrival [dict get $group_registers $group]] - $bank}]
