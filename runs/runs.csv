@@ -90,3 +90,4 @@ t39,larawago_sf,signoff,-0.001,-0.001,0.001,0,0,8299.9,52318,SIGNOFF FAIL not re
 bank-15,lsf_bank,signoff,0.012,0.000,0.011,0,0,3998.6,27266,make bank-gds bank-views at bb39947 (NUM_CORES=4) after the eco stage's slew and setup steps; netlist and views byte for byte those of bank-14; SIGNOFF PASS recorded (28 passed) at 0b52a05 with the bench of 0b52a05
 t40,larawago_sf,clock,-0.012,,0.009,,,,,make top-views top-groute at 0b52a05 with bank-15 views (third start); control trees bounded at 80 um (62 buffers in 33 nets) after the lifted-case repair (273 buffers in 111 nets)
 t40,larawago_sf,groute (stopped),-0.041,,-0.022,0,,,,0 overflow after 28 iterations (1325408 um; 48 min); balance left channel3_west and channel4_east 46 and 50 ps and spine3 20 ps after the banks; before repair SS -118 ps and FF hold -22 ps; setup repair to -40.6 ps on 50 endpoints; hold repair of 2111 endpoints stopped after 25 min at landing; no database saved
+bank-16,lsf_bank,signoff,0.012,0.000,0.011,0,0,3998.6,27266,make bank-gds bank-views at d744b23 (NUM_CORES=4) after the stage library's eco refactor; netlist and layout byte for byte those of bank-15 and its views the same but for max_transition 100 ps on the 124 data input pins; SIGNOFF PASS recorded (28 passed) at d744b23 with figures equal to bank-15's
