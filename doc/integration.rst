@@ -193,6 +193,12 @@ written, because ``write_timing_model`` would fold the driver of the clock
 port into every arc. The supply pins appear in the timing views as pins
 without arcs.
 
+The views' setup and hold checks are scalar values taken with an ideal
+edge at the port, so every data input pin carries ``max_transition`` of
+100 ps, which the parent's repair and slew check must meet. A 270 ps edge at
+a bank's scan input gave 25 ps less setup in flat timing than the view did
+(run t39). The clock pins carry no limit of their own.
+
 The kit has one set of extraction rules, so the three SPEF files of a level
 hold the same values. The bank's are extracted in each of its view
 sessions, and the top's three are copies of the SPEF that its final stage
