@@ -20,8 +20,8 @@ bank-13).
 
 The bank is signed off as `make` builds it: `signoff run
 signoff/lsf_bank.toml --record` gives SIGNOFF PASS (28 passed) on run
-bank-15, built by `make bank-gds bank-views` at bb39947 and the same byte
-for byte in its netlist and views as bank-13 and bank-14 (bank-13 was
+bank-16, built by `make bank-gds bank-views` at d744b23 and the same byte
+for byte in its netlist and layout as bank-13 to bank-15 (bank-13 was
 first recorded at ddb4480). The block is not signed off. Its last signed-off
 top, run t39 (`make top-gds` at 865177a, GDS streamed by hand, configuration
 and bench of fd88ba0, not recorded), gives SIGNOFF FAIL with 23 checks
@@ -32,16 +32,19 @@ its folder was not the one that the bank's sign-off judged
 (runs/larawago_sf_t39.rst). Port skew, clock skew, hold, gatesim, DRC, LVS
 and IR drop pass. Each of these misses now has its cause found and a fix in
 the flow, tried on copies of t39's databases (runs/larawago_sf_t40.rst,
-table in section 1): the spine's constant opcode bit kept as a register,
-setup sized on the extraction in the eco stage, the test control trees
-bounded and the eco stage's slew repair on an M3 wire model, the gaps
-beside the trunk measured and routed again, and `make signoff` recording.
-Run t40, `make top-views top-groute` with those fixes at 0b52a05 and the
-bank-15 views, reached 0 overflow in its global route, but its clock
-balance left three register groups of row 3 20 to 50 ps after the banks,
-and it was stopped at landing in the global route stage's hold repair
-(SS -118 ps before and -40.6 ps after its setup repair, FF hold -22 ps on
-2,111 endpoints), before that stage saved its database. The RTL is frozen (see below).
+table in section 1). The clock balance's jumps of 60 to 110 ps on one delay
+buffer (t39, t40) came from reading a group after its neighbours on the same
+feed net had been edited, when that net had no parasitics until the next
+refresh; the balance now reads every group first (0843c60). The bank views
+now hold every data input pin to a 100 ps edge, since their scalar checks
+assume a sharp one (d744b23). Run t41, `make top-views top-gds` at d744b23
+with the bank-16 views, carries every fix: its clock stage and its global
+route balance moved each group by 19 to 21 ps a buffer and left every group
+within 11 ps of the banks, its global route reached 0 overflow, and its
+setup repair there ended at SS -34.9 ps on 16 endpoints
+(runs/larawago_sf_t41.rst). At landing it was in the global route stage's
+hold repair (858 endpoints, FF -13.4 ps), before detailed routing, so no top
+of the current flow has reached sign-off. The RTL is frozen (see below).
 
 ## Targets and results
 
@@ -82,7 +85,7 @@ named.
 | Own IR check at 1.25 times virus power, bank | 0.75% in the bank | bank VDD 0.481%, VSS 0.410% (maps in runs/) | `make check-ir-scaled` at 7ac6161 on bank-13's recorded sign-off, again with t37 |
 | Bank power at SS, virus | stated | 27.15 mW | bank-13 sign-off |
 | Bank routing and DRC | clean | 0 router markers, 0 DRC violations (40 of 196 windows), LVS clean, no signal on M6 | bank-13 sign-off |
-| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS on bank-15 (28 passed, recorded in runs/signoff.csv), built by `make bank-gds bank-views` from synthesis and the same byte for byte as bank-13 (first recorded at ddb4480); bank-12 had failed electrical on 7 pins (0.3226 ns against 0.32) | bank-15 (make at bb39947, recorded at 0b52a05) |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS on bank-16 (28 passed, recorded in runs/signoff.csv), built by `make bank-gds bank-views` from synthesis and the same byte for byte in netlist and layout as bank-13 (first recorded at ddb4480) to bank-15; bank-12 had failed electrical on 7 pins (0.3226 ns against 0.32) | bank-16 (make and record at d744b23) |
 | Top cells | plan: estimate 41,000 (corrected at RTL freeze), ceiling 82,000 | 40,567 synthesized, 43,698 placed, 50,149 after clock and hold repair, 51,448 routed (within the corrected ceiling); block 271,368 with eight banks | top-22 (`make top-place` at 8285b7f), top-24 (`make top-route` at 0654a26), top-28 sign-off and `make check-clock-figures` |
 | Top die | about 306 x 600 um, 12 um channels | 286.308 x 606.960 um, spine 11.988 um, channels 10.80 and 11.88 um | top-22 onwards (banks at the west and east die edges, floorplan of 8285b7f) |
 | Top placed setup WNS | at least -0.047 ns | +0.007 ns with the M7 estimate (top-22) | `make top-place` at 8285b7f |
@@ -131,8 +134,8 @@ Closed:
   and the power virus driven from its generated vector in `tests/cases/`
 - the bank as `make` builds it: scan chains and their shift simulation,
   clock tree, routing on M2 to M5 with no router marker, GDS, views with M6
-  open to the top, and SIGNOFF PASS (run bank-15 at bb39947, recorded; it
-  is the same byte for byte as bank-13 and bank-14)
+  open to the top, and SIGNOFF PASS (run bank-16 at d744b23, recorded; it
+  is the same byte for byte as bank-13 to bank-15)
 - memory BIST of all 72 macros simulated on the final netlists, clean and
   with stuck bits in both macro kinds (`make bist-netlist`)
 - the virus ratio on the final routed databases with extracted parasitics:
@@ -157,7 +160,8 @@ on the final netlists (t37).
 
 Open misses, each listed in `signoff/pending` with its figure and cause.
 Each has a fix in the flow that was tried on a copy of one of t39's
-databases and is not yet through a routed top (run t40, stopped in its global route, carried them all):
+databases and is not yet through a routed top (run t41 carries them all
+and was in its global route stage at landing):
 - setup: -0.8 ps at one input endpoint on t39, whose cells were all SLVT;
   the eco stage now sizes and buffers paths under 10 ps (e0c5197)
 - slew: 105 pins on t39, worst 1.19 ns on a scan_en net routed 467 um
@@ -177,11 +181,15 @@ databases and is not yet through a routed top (run t40, stopped in its global ro
   port budgets from the top session's register (c61aff7), which clears the
   hold misses on t39's databases; func SS -25.0 ps stays at an SI pin in
   bank 3 behind `scan_in[15]`, whose 270 ps edge the bank view's scalar
-  setup, written without a port driver, does not follow (no fix yet)
+  setup, written without a port driver, does not follow; the views now
+  hold every data input pin to a 100 ps edge, which the top's repair meets
+  (d744b23)
 - clock figures (`make check-clock-figures`): t39's banks 6 and 7 reached
   597.7 ps against 595 ps after two bank delays; run t40's balance on the
   global route left three groups of row 3 20 to 50 ps after the banks,
-  where one delay buffer moved a group by up to 112 ps (cause not found)
+  where one delay buffer moved a group by up to 112 ps; the cause was the
+  order of reads and edits in the balance, now fixed (0843c60), and t41's
+  balance left every group within 11 ps of the banks on its global route
 - `make signoff` has not been run through
 
 Known limits that fail no check, in `doc/known_limits.rst`: six surviving
@@ -209,10 +217,10 @@ on the placed bank and on the synthesized top, and the floorplan and scan
 target check with its bad case. It ends with a line `N passed, N failed`.
 `.ci/run` installs what it uses and calls it. From a clean clone with an
 empty HOME it passed all five steps at 5d7e796 and d4dfa9e in about 20
-minutes on 8 threads, at 03d0c80 in 14 minutes and at c18a2e4 in 17
-minutes, with the top's mutation check passing both bars (six survivors in
+minutes on 8 threads, at 03d0c80 in 14 minutes, at c18a2e4 in 17 minutes
+and at 02e9f38 in 17 minutes, with the top's mutation check passing both bars (six survivors in
 the draw, 6, 27, 30, 93, 96 and 110, listed in `doc/known_limits.rst`).
-Later commits change records and this README only.
+Later commits change documents, records and this README only.
 
 ## Layout
 
