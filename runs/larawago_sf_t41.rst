@@ -67,6 +67,12 @@ slew repair            474 buffers in 271 nets,    514 buffers in 292 nets,
                        25 min                      about 60 min
 =====================  ==========================  ==========================
 
+In the global route's balance, step 0 found four groups 18 to 25 ps after
+the banks and took one delay buffer from each. Step 1 read them 1.1 to
+5.0 ps earlier and the banks' mean 13.0 ps later, with no bank edited, so
+the four came within 11 ps of the banks and the balance ended. The shift
+of the banks is not explained.
+
 The slew repair on the global route's parasitics reroutes each net that it
 buffers, and a stack taken with gdb showed it inside the global router's
 usage check under every repeater. The bank pins' new limit added the long

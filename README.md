@@ -38,9 +38,9 @@ feed net had been edited, when that net had no parasitics until the next
 refresh; the balance now reads every group first (0843c60). The bank views
 now hold every data input pin to a 100 ps edge, since their scalar checks
 assume a sharp one (d744b23). Run t41, `make top-views top-gds` at d744b23
-with the bank-16 views, carries every fix: its clock stage and its global
-route balance moved each group by 19 to 21 ps a buffer and left every group
-within 11 ps of the banks, its global route reached 0 overflow, and its
+with the bank-16 views, carries every fix: its clock stage moved each
+group by 19 to 21 ps a buffer, its global route reached 0 overflow, its
+balance there left every group within 11 ps of the banks in one step, and its
 setup repair there ended at SS -34.9 ps on 16 endpoints
 (runs/larawago_sf_t41.rst). At landing it was in the global route stage's
 hold repair (858 endpoints, FF -13.4 ps), before detailed routing, so no top
