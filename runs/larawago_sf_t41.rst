@@ -90,7 +90,10 @@ under its margin at FF, worst -13.4 ps (TNS -0.81 ns; t40: 2,111 at
 ===================
 
 At landing the run was still in the global route stage's hold repair,
-which had shown no iteration after 15 minutes. The stage saves its
+which had shown no iteration after 15 minutes, and after 95 minutes it had
+still not ended. A stack taken with gdb showed it, like the slew repair,
+inside the global router's incremental route under each hold buffer that
+it made (``makeHoldDelay``, ``updateParasitics``, ``updateDirtyRoutes``). The stage saves its
 database only at its end, and the later stages (detailed route, fill and
 extraction, eco, final, GDS) and sign-off had not run. The run's
 databases up to the clock stage are in its build folder, so ``make
@@ -103,6 +106,9 @@ top-gds`` continues from the first stage whose inputs changed.
   and sign-off, and read the slew, trunk-gap, setup and RTL-match fixes
   and the flat and clock figures on its routed layout.
 - The global route stage's repairs reroute every net that they change,
-  which cost about an hour for 514 slew buffers. Repairing the bank
+  which cost about an hour for 514 slew buffers and over 95 minutes for
+  the hold repair of 858 endpoints. The clock stage's hold margin, or a
+  repair between the router's incremental marks, would leave that stage
+  less to do. Repairing the bank
   input edges earlier, with the eco stage's M3 wire model, would leave
   that stage less to do.
