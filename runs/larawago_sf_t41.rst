@@ -86,18 +86,28 @@ router's link 3 input buffer. The hold repair then found 858 endpoints
 under its margin at FF, worst -13.4 ps (TNS -0.81 ns; t40: 2,111 at
 -22.1 ps).
 
-4. State at landing
-===================
+4. End of the global route stage
+================================
 
-At landing the run was still in the global route stage's hold repair,
-which had shown no iteration after 15 minutes, and after 95 minutes it had
-still not ended. A stack taken with gdb showed it, like the slew repair,
-inside the global router's incremental route under each hold buffer that
-it made (``makeHoldDelay``, ``updateParasitics``, ``updateDirtyRoutes``). The stage saves its
-database only at its end, and the later stages (detailed route, fill and
-extraction, eco, final, GDS) and sign-off had not run. The run's
-databases up to the clock stage are in its build folder, so ``make
-top-gds`` continues from the first stage whose inputs changed.
+At landing the run was in the global route stage's hold repair, which had
+shown no iteration after 15 minutes. A stack taken with gdb showed it, like
+the slew repair, inside the global router's incremental route under each
+hold delay that it tried (``makeHoldDelay``, ``updateParasitics``,
+``updateDirtyRoutes``). It ended about two hours after it began, with 2
+hold buffers and 1 resized cell, at FF +6.9 ps against its 18 ps margin
+(RSZ-0064). The stage then legalized and saved its database:
+
+==========  =================  =================
+Corner      Setup WNS (TNS)    Hold WNS
+==========  =================  =================
+SS          -41 ps (-0.80 ns)  +25 ps
+FF          +103 ps            +2 ps
+==========  =================  =================
+
+Utilization was 91.6%. The detailed route began at 08:26 and was running
+when the session's time ran out; the fill, eco and final stages, GDS and
+sign-off had not run. ``make top-gds`` continues from the first stage
+whose inputs changed.
 
 5. Next
 =======
@@ -106,8 +116,8 @@ top-gds`` continues from the first stage whose inputs changed.
   and sign-off, and read the slew, trunk-gap, setup and RTL-match fixes
   and the flat and clock figures on its routed layout.
 - The global route stage's repairs reroute every net that they change,
-  which cost about an hour for 514 slew buffers and over 95 minutes for
-  the hold repair of 858 endpoints. The clock stage's hold margin, or a
+  which cost about an hour for 514 slew buffers and two hours for a hold
+  repair that kept 2 buffers. The clock stage's hold margin, or a
   repair between the router's incremental marks, would leave that stage
   less to do. Repairing the bank
   input edges earlier, with the eco stage's M3 wire model, would leave
