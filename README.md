@@ -244,5 +244,5 @@ Main targets: `make lint`, `make bench`, `make model`, `make bank-timing`,
 `make top-final`, `make top-gds`, `make top-routed-picture`,
 `make top-scan-sim`, `make bist-netlist`, `make handoff`,
 `make handoff-check`, `make signoff`, `make ci`. `make signoff` has not yet
-been run through, since no top of the current flow has passed its global
-route stage.
+been run through, since no top of the current flow has yet been routed to
+its final stage.
