@@ -104,8 +104,10 @@ SS          -41 ps (-0.80 ns)  +25 ps
 FF          +103 ps            +2 ps
 ==========  =================  =================
 
-Utilization was 91.6%. The detailed route began at 08:26 and was running
-when the session's time ran out; the fill, eco and final stages, GDS and
+Utilization was 91.6%. The detailed route began at 08:26 and was in its
+third optimization pass when the session's time ran out (23,978
+violations after the first pass and 4,394 after the second; t39's ended
+with 0 markers in 45 minutes); the fill, eco and final stages, GDS and
 sign-off had not run. ``make top-gds`` continues from the first stage
 whose inputs changed.
 
