@@ -89,7 +89,7 @@ under its margin at FF, worst -13.4 ps (TNS -0.81 ns; t40: 2,111 at
 4. End of the global route stage
 ================================
 
-At landing the run was in the global route stage's hold repair, which had
+At 06:35 the run was in the global route stage's hold repair, which had
 shown no iteration after 15 minutes. A stack taken with gdb showed it, like
 the slew repair, inside the global router's incremental route under each
 hold delay that it tried (``makeHoldDelay``, ``updateParasitics``,
@@ -105,11 +105,12 @@ FF          +103 ps            +2 ps
 ==========  =================  =================
 
 Utilization was 91.6%. The detailed route began at 08:26 and was in its
-third optimization pass when the session's time ran out (23,978
-violations after the first pass and 4,394 after the second; t39's ended
-with 0 markers in 45 minutes); the fill, eco and final stages, GDS and
-sign-off had not run. ``make top-gds`` continues from the first stage
-whose inputs changed.
+third optimization pass when it was stopped at 09:10 for the landing
+(23,978 violations after the first pass and 4,394 after the second; t39's
+ended with 0 markers in 45 minutes). No routed database was saved, and
+the fill, eco and final stages, GDS and sign-off did not run. ``make
+top-gds`` continues from the detailed route while the global route
+stage's database and inputs stand.
 
 5. Next
 =======

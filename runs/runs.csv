@@ -92,4 +92,5 @@ t40,larawago_sf,clock,-0.012,,0.009,,,,,make top-views top-groute at 0b52a05 wit
 t40,larawago_sf,groute (stopped),-0.041,,-0.022,0,,,,0 overflow after 28 iterations (1325408 um; 48 min); balance left channel3_west and channel4_east 46 and 50 ps and spine3 20 ps after the banks; before repair SS -118 ps and FF hold -22 ps; setup repair to -40.6 ps on 50 endpoints; hold repair of 2111 endpoints stopped after 25 min at landing; no database saved
 bank-16,lsf_bank,signoff,0.012,0.000,0.011,0,0,3998.6,27266,make bank-gds bank-views at d744b23 (NUM_CORES=4) after the stage library's eco refactor; netlist and layout byte for byte those of bank-15 and its views the same but for max_transition 100 ps on the 124 data input pins; SIGNOFF PASS recorded (28 passed) at d744b23 with figures equal to bank-15's
 t41,larawago_sf,clock,-0.009,-0.151,0.008,,,,,make top-views top-gds at d744b23 with bank-16 views; balance reads every group before editing (0843c60): 4 steps of 19 to 21 ps a buffer; 57 control-tree buffers; SS insertion up to 590.0 ps on the placement estimate
-t41,larawago_sf,groute,-0.041,-0.803,0.002,0,,,,0 overflow (1325238 um; 63 min); balance 1 step and every group within 11 ps of the banks; before repair SS -77 ps and FF hold -13 ps; slew repair 514 buffers in 292 nets (about 60 min); setup repair -85.4 to -34.9 ps on 16 endpoints; hold repair of 858 endpoints kept 2 buffers in about 2 h (FF +6.9 ps against an 18 ps margin); utilization 91.6%; detailed route running when the session ended
+t41,larawago_sf,groute,-0.041,-0.803,0.002,0,,,,0 overflow (1325238 um; 63 min); balance 1 step and every group within 11 ps of the banks; before repair SS -77 ps and FF hold -13 ps; slew repair 514 buffers in 292 nets (about 60 min); setup repair -85.4 to -34.9 ps on 16 endpoints; hold repair of 858 endpoints kept 2 buffers in about 2 h (FF +6.9 ps against an 18 ps margin); utilization 91.6%
+t41,larawago_sf,route (stopped),,,,,4394,,,detailed route from the global route stage of t41; 23978 violations after the first pass and 4394 after the second; stopped at 09:10 in the third pass for the landing; no database saved

@@ -44,8 +44,9 @@ balance there left every group within 11 ps of the banks in one step, and its
 setup repair there ended at SS -34.9 ps on 16 endpoints
 (runs/larawago_sf_t41.rst). Its global route stage ended at SS -41 ps
 (TNS -0.80 ns) and FF hold +2 ps after two hours of hold repair that kept
-2 buffers, and its detailed route was running when the session's time ran
-out, so no top of the current flow has reached sign-off. The RTL is frozen (see below).
+2 buffers, and its detailed route was stopped for the landing in its third
+pass (4,394 violations after the second), so no top of the current flow has
+reached sign-off. The RTL is frozen (see below).
 
 ## Targets and results
 
@@ -162,7 +163,7 @@ on the final netlists (t37).
 Open misses, each listed in `signoff/pending` with its figure and cause.
 Each has a fix in the flow that was tried on a copy of one of t39's
 databases and is not yet through a routed top (run t41 carries them all
-and was in its detailed route when the session ended):
+and was stopped in its detailed route for the landing):
 - setup: -0.8 ps at one input endpoint on t39, whose cells were all SLVT;
   the eco stage now sizes and buffers paths under 10 ps (e0c5197)
 - slew: 105 pins on t39, worst 1.19 ns on a scan_en net routed 467 um
