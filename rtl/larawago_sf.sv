@@ -244,6 +244,8 @@ module larawago_sf
   );
 
   // ---------------------------------------------------------------- response merge
+  logic [BANKS-1:0][LINKS-1:0]            held_valid;
+  logic [BANKS-1:0][LINKS-1:0][SEQ_W-1:0] held_stamp;
   logic [BANKS-1:0]                 merge_valid;
   logic [BANKS-1:0][BANK_RSP_W-1:0] merge_data;
   logic [BANKS-1:0]                 merge_credit;
@@ -261,7 +263,9 @@ module larawago_sf
     .top_taken   (top_rsp_taken),
     .rsp_valid   (rsp_valid),
     .rsp_data    (rsp_data),
-    .rsp_credit  (rsp_credit)
+    .rsp_credit  (rsp_credit),
+    .held_valid  (held_valid),
+    .held_stamp  (held_stamp)
   );
 
   // ---------------------------------------------------------------- snoop fan-out
@@ -278,7 +282,9 @@ module larawago_sf
     .bank_credit (fanout_credit),
     .snp_valid   (snp_valid),
     .snp_data    (snp_data),
-    .snp_credit  (snp_credit)
+    .snp_credit  (snp_credit),
+    .held_valid  (held_valid),
+    .held_stamp  (held_stamp)
   );
 
   // ---------------------------------------------------------------- snoop response routing

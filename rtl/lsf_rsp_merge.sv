@@ -20,7 +20,10 @@ module lsf_rsp_merge
 
   output logic [LINKS-1:0]                 rsp_valid,
   output logic [LINKS-1:0][RSP_W-1:0]      rsp_data,
-  input  logic [LINKS-1:0]                 rsp_credit
+  input  logic [LINKS-1:0]                 rsp_credit,
+
+  input  logic [BANKS-1:0][LINKS-1:0]      held_valid,
+  input  logic [BANKS-1:0][LINKS-1:0][SEQ_W-1:0] held_stamp
 );
 
   // The queue drops the bank field and the top bit, which a bank always sends
@@ -29,6 +32,7 @@ module lsf_rsp_merge
   localparam int SOURCES = BANKS + 1;
 
   logic [BANKS-1:0][LINKS-1:0]    head_request;
+  logic [BANKS-1:0][LINKS-1:0]    window_closed;
   logic [SOURCES-1:0][RSP_W-1:0]  head_rsp;
   logic [BANKS-1:0]               pop;
   logic [LINKS-1:0][SOURCES-1:0]  grant;
@@ -94,6 +98,35 @@ module lsf_rsp_merge
 
     assign head_request[b] = head_link;
 
+    // ---------------------------------------------------------------- snoop window
+    // The oldest snoop of the bank that the mesh end may still hold on a
+    // link must stay fewer than 32 responses behind, or the mesh end can
+    // never deliver it. Its stamp comes from the east edge and is
+    // registered here. The copy is a cycle late, which errs towards holding
+    // after a snoop is known delivered, and the bank's own snoop lag bound
+    // keeps its responses 32 behind a new snoop for longer than that.
+    logic [LINKS-1:0]            window_valid;
+    logic [LINKS-1:0][SEQ_W-1:0] window_stamp;
+    logic [SEQ_W-1:0]            head_seq;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        window_valid <= '0;
+      end else begin
+        window_valid <= held_valid[b];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      window_stamp <= held_stamp[b];
+    end
+
+    assign head_seq = head_entry[RSP_BANK_LO +: SEQ_W];
+
+    for (genvar l = 0; l < LINKS; l++) begin : g_window
+      assign window_closed[b][l] = window_valid[l] && (head_seq == window_stamp[l] + SEQ_W'(32));
+    end
+
     assign head_rsp[b] = {head_entry[ENTRY_W-1:RSP_BANK_LO + SEQ_W],
                           1'b0,
                           head_entry[RSP_BANK_LO +: SEQ_W],
@@ -128,7 +161,7 @@ module lsf_rsp_merge
     logic [RSP_W-1:0]   send_data;
 
     for (genvar s = 0; s < BANKS; s++) begin : g_source
-      assign request[s] = head_request[s][l];
+      assign request[s] = head_request[s][l] && !window_closed[s][l];
     end
     assign request[BANKS] = top_valid && (top_link == 2'(l));
 

@@ -15,7 +15,10 @@ module lsf_snoop_fanout
 
   output logic [LINKS-1:0]                 snp_valid,
   output logic [LINKS-1:0][SNP_W-1:0]      snp_data,
-  input  logic [LINKS-1:0]                 snp_credit
+  input  logic [LINKS-1:0]                 snp_credit,
+
+  output logic [BANKS-1:0][LINKS-1:0]      held_valid,
+  output logic [BANKS-1:0][LINKS-1:0][SEQ_W-1:0] held_stamp
 );
 
   // A queue entry holds the fields common to every link, with the address
@@ -24,10 +27,15 @@ module lsf_snoop_fanout
   localparam int LINK_W   = 8 + SEQ_W;
   localparam int ENTRY_W  = COMMON_W + LINKS * LINK_W;
 
+  // Stamps kept for each bank and link while their snoops may be undelivered
+  localparam int TRACK_DEPTH = 4;
+  localparam int TRACK_W     = $clog2(TRACK_DEPTH + 1);
+
   logic [BANKS-1:0][LINKS-1:0]   head_target;
   logic [BANKS-1:0][ENTRY_W-1:0] head;
   logic [BANKS-1:0][LINKS-1:0]   pending;
   logic [LINKS-1:0][BANKS-1:0]   grant;
+  logic [LINKS-1:0][BANKS-1:0]   track_full;
 
   // ---------------------------------------------------------------- bank queues
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
@@ -145,7 +153,7 @@ module lsf_snoop_fanout
     logic [SNP_W-1:0]      message;
 
     for (genvar b = 0; b < BANKS; b++) begin : g_source
-      assign request[b] = pending[b][l];
+      assign request[b] = pending[b][l] && !track_full[l][b];
     end
 
     logic                  credit_in;
@@ -204,6 +212,63 @@ module lsf_snoop_fanout
       message[SNP_BANK_LO +: 3]      = bank;
       message[SNP_MASK_LO +: 8]      = chosen[COMMON_W + LINK_W*l +: 8];
       message[SNP_STAMP_LO +: SEQ_W] = chosen[COMMON_W + LINK_W*l + 8 +: SEQ_W];
+    end
+
+    // ---------------------------------------------------------------- delivery tracking
+    // The mesh end returns a credit for each snoop that it delivers, but not
+    // which one, and it may deliver the banks' snoops in any order. A snoop
+    // is known delivered once fewer snoops of the link are outstanding than
+    // its bank has sent since. Credits that come back while none is
+    // outstanding are the mesh end's initial ones.
+    logic [3:0] outstanding;
+    logic [3:0] outstanding_next;
+
+    assign outstanding_next = outstanding + 4'(send) - 4'(credit_in && outstanding != '0);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        outstanding <= '0;
+      end else begin
+        outstanding <= outstanding_next;
+      end
+    end
+
+    for (genvar b = 0; b < BANKS; b++) begin : g_track
+      logic [TRACK_W-1:0]                   count;
+      logic [TRACK_W:0]                     count_sent;
+      logic                                 known;
+      logic [TRACK_W-1:0]                   count_next;
+      logic [TRACK_DEPTH-1:0][SEQ_W-1:0]    stamp;
+
+      assign count_sent = (TRACK_W + 1)'(count) + (TRACK_W + 1)'(grant[l][b]);
+      assign known      = count_sent > (TRACK_W + 1)'(outstanding_next);
+      assign count_next = TRACK_W'(count_sent - (TRACK_W + 1)'(known));
+
+      // A bank that has as many snoops of the link in doubt as there are
+      // stamp registers sends no more until one is known delivered.
+      assign track_full[l][b] = (count == TRACK_W'(TRACK_DEPTH));
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          count <= '0;
+        end else begin
+          count <= count_next;
+        end
+      end
+
+      // Oldest stamp at the bottom
+      always_ff @(posedge clk) begin
+        for (int i = 0; i < TRACK_DEPTH; i++) begin
+          if (grant[l][b] && TRACK_W'(i) == TRACK_W'(count - TRACK_W'(known))) begin
+            stamp[i] <= head[b][COMMON_W + LINK_W*l + 8 +: SEQ_W];
+          end else if (known && i < TRACK_DEPTH - 1) begin
+            stamp[i] <= stamp[i+1];
+          end
+        end
+      end
+
+      assign held_valid[b][l] = (count != '0);
+      assign held_stamp[b][l] = stamp[0];
     end
 
     // ---------------------------------------------------------------- output register

@@ -240,6 +240,7 @@ module larawago_sf_tb;
   int          snp_owed    [LINKS];
   bit          rsp_withhold[LINKS];
   bit          snp_withhold[LINKS];
+  bit          snp_stall   [LINKS];
   int          rsp_delay   [LINKS];
   int          snp_delay   [LINKS];
   int          last_seq    [LINKS][BANKS];
@@ -479,6 +480,7 @@ module larawago_sf_tb;
       snp_capacity[l] = 15;
       rsp_withhold[l] = 0;
       snp_withhold[l] = 0;
+      snp_stall[l]    = 0;
       rsp_delay[l]    = 0;
       snp_delay[l]    = 0;
       req_pause[l]    = 0;
@@ -816,6 +818,24 @@ module larawago_sf_tb;
     if (directed_mode)
       observed.push_back($sformatf("response core %0d txn %0d opcode %0d snoops %0d bcast %0d",
                                    core, t, opcode, snoops, bcast));
+  endfunction
+
+  // A response may leave only while every snoop of its bank that the mesh
+  // end still holds on that link stays fewer than 32 responses behind it.
+  // A stamp up to 16 ahead of the response belongs to a snoop formed after
+  // it, which the window allows.
+  function automatic void check_snoop_window(int link, logic [63:0] d);
+    int bank = int'(d[19:17]);
+    int seq  = int'(d[25:20]);
+    if (d[26]) return;
+    foreach (snp_buffer[link][i]) begin
+      logic [79:0] s     = snp_buffer[link][i].data;
+      int          stamp = int'(s[78:73]);
+      int          lag   = (seq - stamp + 64) % 64;
+      if (int'(s[19:17]) == bank && lag >= 32 && lag < 48)
+        fail($sformatf("link %0d: response %0d of bank %0d leaves %0d behind a held snoop with stamp %0d",
+                       link, seq, bank, lag, stamp));
+    end
   endfunction
 
   function automatic void response_delivered(int link, logic [63:0] d);
@@ -1161,6 +1181,7 @@ module larawago_sf_tb;
           rsp_block_credits[l]--;
         rsp_buffer[l].push_back('{data: rsp_data[l], arrival: cycle});
         response_arrived(l, rsp_data[l]);
+        check_snoop_window(l, rsp_data[l]);
         trace(txns[rsp_data[l][8:4]][rsp_data[l][16:9]].addr, $sformatf("response %h link %0d", rsp_data[l], l));
       end
       if (snp_valid[l]) begin
@@ -1182,7 +1203,7 @@ module larawago_sf_tb;
         response_delivered(l, e.data);
         rsp_owed[l]++;
       end
-      if (snp_buffer[l].size() > 0 && snp_buffer[l][0].arrival + snp_delay[l] < cycle) begin
+      if (snp_buffer[l].size() > 0 && !snp_stall[l] && snp_buffer[l][0].arrival + snp_delay[l] < cycle) begin
         logic [79:0] d     = snp_buffer[l][0].data;
         int          bank  = int'(d[19:17]);
         int          stamp = int'(d[78:73]);
@@ -3068,6 +3089,13 @@ module larawago_sf_tb;
           if (n != 3 || extra < 0 || extra >= link_count) fail($sformatf("%s: bad %s", where, word));
           else if (word == "snphold") snp_withhold[extra] = value != 0;
           else rsp_withhold[extra] = value != 0;
+        end
+
+        // The mesh end keeps every snoop of the link and delivers responses.
+        "snpstall": begin
+          n = $sscanf(text, "%s %d %d", word, extra, value);
+          if (n != 3 || extra < 0 || extra >= link_count) fail($sformatf("%s: bad snpstall", where));
+          else snp_stall[extra] = value != 0;
         end
 
         "replyhold": begin
