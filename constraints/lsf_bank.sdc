@@ -57,7 +57,10 @@ set_timing_derate -late  1.10 -cell_delay $rams
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
 set_load 10 [all_outputs]
 
-# Every bank port is registered on both sides, so each side has half a period.
+# Every bank port is registered on both sides, so each side has half a period,
+# except rst_n: it comes from a row register of lsf_reset at the top and
+# reaches the synchronous reset of every bank flop with no register between.
+# It is given the same half period.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $clock]
 set budget  [expr {$period / 2.0}]

@@ -25,12 +25,12 @@ module lsf_reset #(
 
   // ---------------------------------------------------------------- distribution
   // rst_n must be low for at least 3 cycles of clk. One edge may sample it
-  // metastable and the next two then sample it low, so the top's flops take two
-  // reset edges. The second one is needed because a bank registers its reset
-  // once more, and its output registers can still show a valid in the cycle
-  // after the top's first reset edge. Release reaches the top's logic 3 edges
-  // after rst_n rises, or 4 where the first sample is lost, and the banks one
-  // edge later.
+  // metastable and the next two then sample it low, so the flops of both
+  // levels take at least two reset edges. A bank's rst_n is a row register
+  // below, and it reaches the synchronous reset of every bank flop with no
+  // register between, so the banks enter and leave reset with the top's
+  // logic. Release reaches both 3 edges after rst_n rises, or 4 where the
+  // first sample is lost.
   //
   // Each region of the die has its own register, so that no single net spans
   // the die. Row r resets the banks and spine registers of that row. The
