@@ -74,6 +74,11 @@ set flow(pin_ver)    M5
 
 set flow(tap_distance) 25
 
+# Supply bumps of both rails share one array. A feed point may stand up to
+# bump_reach from its site's centre (bumps.tcl gives the reason).
+set flow(bump_pitch)   50.0
+set flow(bump_reach)   3.6
+
 # ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
@@ -173,6 +178,11 @@ set flow(budget_parasitics) 1
 # 5 ps of setup get faster threshold flavors in place.
 set flow(eco_hold_margin)  5
 set flow(eco_setup_margin) 5
+
+# Run t41's hold repair on the global route took two hours for 2 buffers
+# (FF -13.4 ps before it), since each delay that it tried rerouted its net.
+# Hold above -30 ps there is left to the eco stage's repair.
+set flow(groute_hold_floor) -30
 
 # Run t39's final stage left two input paths at +0.1 ps with no cell left
 # to swap, and sign-off read -0.8 ps on them. Paths under 10 ps on the

@@ -250,7 +250,16 @@ proc stage_groute {} {
     }
     groute_legalize
     repair_timing -setup -setup_margin $flow(setup_margin) -repair_tns $flow(repair_tns)
-    repair_timing -hold -hold_margin $flow(hold_margin)
+
+    # Each delay that the hold repair tries here reroutes its net, so a block
+    # may leave small misses to the eco stage's repair on the extraction and
+    # repair here only below a floor.
+    set hold [eco_worst_slack min]
+    if {![info exists flow(groute_hold_floor)] || $hold < $flow(groute_hold_floor)} {
+        repair_timing -hold -hold_margin $flow(hold_margin)
+    } else {
+        puts [format "groute: worst hold %.1f ps, left to the eco stage (floor %s ps)" $hold $flow(groute_hold_floor)]
+    }
     groute_legalize
     check_placement -verbose
     global_connect
