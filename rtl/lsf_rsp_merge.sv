@@ -102,9 +102,10 @@ module lsf_rsp_merge
     // The oldest snoop of the bank that the mesh end may still hold on a
     // link must stay fewer than 32 responses behind, or the mesh end can
     // never deliver it. Its stamp comes from the east edge and is
-    // registered here. The copy is a cycle late, which errs towards holding
-    // after a snoop is known delivered, and the bank's own snoop lag bound
-    // keeps its responses 32 behind a new snoop for longer than that.
+    // registered here, so the hold starts two cycles after the snoop is
+    // sent and ends a cycle late. The bank lets no more than 15 responses
+    // pass a snoop that the top has not sent, so at least 16 more must
+    // leave on the link before the hold is needed.
     logic [LINKS-1:0]            window_valid;
     logic [LINKS-1:0][SEQ_W-1:0] window_stamp;
     logic [SEQ_W-1:0]            head_seq;
