@@ -139,19 +139,19 @@ R20  After an ownership broadcast the requester is   high      Every core acknow
      writes the line while another core still holds            waits for 31 acknowledgements before it       block's side
      its old copy.                                             writes.
 
-R21  A forward for a core's write is held back       high      A core answers every snoop from its current   message model (FIX_EARLY_SNOOP),
-     while the owner evicts and reads the line                 state without waiting for its own request.    +test=directed with
-     again. The writer, still waiting for its data             The one exception, in the Larawago-SF         model_early_snoop.txt
-     from the owner, then receives the forward for             interface, section 6.4, waits only for
-     the owner's new read. If each core holds its              acknowledgements, which never wait.
+R21  A forward for a core's write is held back       high      A snoop formed before the core's grant of     message model (FIX_EARLY_SNOOP),
+     while the owner evicts and reads the line                 its line is answered at once from the         +test=directed with
+     again. The writer, still waiting for its data             current state, and only a later one waits     model_early_snoop.txt
+     from the owner, then receives the forward for             for the read to complete (Larawago-SF
+     the owner's new read. If each core holds its              interface, section 6.4).
      snoop until its own request completes, neither
      completes.
 
-R22  An SNP_INV overtakes the data of a granted      high      An SNP_INV or SNP_BCAST_INV that arrives      message model (FIX_FILL_INVALIDATE),
-     read on its way to the core. The core has                 before the data of a granted read             +test=directed with
-     nothing to invalidate yet, installs the data              invalidates that data, which the core uses    model_fill_invalidate.txt, which shows
-     when it arrives and keeps a copy that the                 once and does not keep.                       the block's side
-     record no longer names.
+R22  An SNP_INV overtakes the data of a granted      high      An SNP_INV formed after the core's grant of   message model (FIX_FILL_INVALIDATE),
+     read on its way to the core. The core has                 its line makes the core use the grant's data  +test=directed with
+     nothing to invalidate yet, installs the data              once and not keep it. An older SNP_INV        model_fill_invalidate.txt, which shows
+     when it arrives and keeps a copy that the                 invalidates only the copy that the core       the block's side
+     record no longer names.                                   holds.
 
 R23  A response or snoop queue placed near its       high      Each queue keeps only its oldest entry in a   runs top-03 to top-05 (placed WNS
      bank feeds the link arbiters at the north or              head register beside the arbiters, fed        -0.194 to -0.038 ns), +test=latency

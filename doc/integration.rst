@@ -33,8 +33,9 @@ the clock entry selects it while ``test_mode`` is high. In functional use
 3. Reset
 ========
 
-``rst_n`` is active low and asynchronous at the pin. The chip must hold it
-low for at least 16 cycles of ``clk``. The mesh at the other end of each link
+``rst_n`` is active low and asynchronous at the pin, where it enters a
+synchronizer on ``clk``. The chip must hold it low for at least 16 cycles of
+a running ``clk``. The mesh at the other end of each link
 is reset at the same time, with a reset that overlaps ``rst_n``, and the two
 ends leave reset at most 8 cycles apart.
 
@@ -90,14 +91,17 @@ The cores' caches must keep the core rules of the Larawago-SF interface,
 section 6.4, which the block cannot check. Without them the protocol can
 deadlock or leave stale copies. The rules cover the following behaviour.
 
-- Snoops are answered from the current state without waiting for the core's
-  own request, with the one exception that the interface gives for
-  forwarding snoops.
+- A snoop formed before the core's grant of its line is answered at once
+  from the current state, without waiting for the core's own request.
+- A later snoop, other than ``SNP_INV`` and the core's own broadcast, waits
+  until the core's read of the line is complete. The core tells the two
+  apart by the snoop's stamp.
+- The snoops of one line are taken in the order in which they arrive.
 - An owner acknowledges ``SNP_FWD_SHARED`` to the block after its writeback.
 - Every core acknowledges ``SNP_BCAST_INV`` to the requester, and the
   requester waits for those acknowledgements before it writes.
-- An invalidation that overtakes the data of a granted read invalidates that
-  data.
+- An ``SNP_INV`` formed after the core's grant makes the core use the
+  grant's data once and not keep it.
 - A core's reply to its own broadcast is sent from its current state.
 
 7. Credits
@@ -237,8 +241,8 @@ match the views.
 
 The SRAM macros' Liberty views have a single characterization point
 (0.70 V, 25 C), and the flow reads the same view at SS, TT and FF with a
-derate of 10% early and late on their arcs. Every bank port is registered,
-so no arc of the timing views passes through an SRAM, and the SRAMs enter
+derate of 10% early and late on their arcs. Every bank port other than
+``rst_n`` is registered, and ``rst_n`` drives only synchronous resets, so no arc of the timing views passes through an SRAM, and the SRAMs enter
 the views only through the typical load of their clock pins on the bank's
 clock tree. The figures in the table below rest on the SRAM models and are
 estimates.
@@ -251,7 +255,8 @@ Slack of bank paths into and out of SRAMs   within the bank's slack, whose      
                                             worst setup path at SS (+12.3 ps)    stage's path report
                                             runs between registers
 Bank power at SS, virus                     27.15 mW                             bank-13 sign-off
-Block power at SS, virus                    242.4 mW, of which SRAMs 217.2 mW    t37 sign-off
+Block power at SS, virus                    242.4 mW, of which the eight         t37 sign-off
+                                            banks 217.2 mW
 Bank IR drop at virus power                 0.385% (2.43 mV)                     bank-13 sign-off
 Top IR drop at 1.25 times virus power       VDD 2.135%, VSS 2.192%               t37, ``make check-ir-scaled``
 ==========================================  ===================================  ===============================

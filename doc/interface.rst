@@ -38,7 +38,7 @@ Port                   Direction  Width    Description
 =====================  =========  =======  ==========================================
 ``clk``                in         1        core clock, 1.06 GHz
 ``scan_clk``           in         1        scan shift clock, 100 MHz
-``rst_n``              in         1        reset, active low, asynchronous assertion
+``rst_n``              in         1        reset, active low, sampled by ``clk``
 ``test_mode``          in         1        test mode, selects ``scan_clk``
 ``scan_en``            in         1        scan shift enable
 ``scan_in``            in         36       scan chain inputs
@@ -60,11 +60,16 @@ Port                   Direction  Width    Description
 Scan chains 0 to 31 belong to the banks (chain ``4b+k`` is chain ``k`` of
 bank ``b``) and chains 32 to 35 to the top.
 
+``rst_n`` reaches only a two-stage synchronizer on ``clk``, so ``clk`` must
+run while ``rst_n`` is low for the reset to take effect.
+
 2.2 Bank partition (``lsf_bank``)
 ---------------------------------
 
 The bank is hardened once and placed eight times. Its ports are listed in
-the table below. Every bank port is registered inside the bank.
+the table below. The message and credit ports are registered inside the
+bank. ``rst_n`` is driven by a row register of the top's reset unit and
+reaches the synchronous reset of the bank's flops with no register between.
 
 =====================  =========  =======  ==========================================
 Port                   Direction  Width    Description
@@ -262,7 +267,13 @@ name the four broadcast entries.
 The top completes ``a[2:0]`` from the bank number and the tag, sets the bank
 field of the response and of the snoop tag, and counts the broadcast
 replies, so that the bank receives finds, recall acknowledgements and one
-completion for each broadcast.
+completion for each broadcast. Every ``FIND`` reaches the bank, the
+requester's own included, and the bank ignores the requester's.
+
+After its initialization sweep the bank returns 4 request credits and 4
+snoop-reply credits, one a cycle on each port. It starts with no response or
+snoop credit. The top returns 4 response credits and 2 snoop credits to each
+bank once every bank has ended its first sweep.
 
 4. Lookup outcomes
 ==================
@@ -350,9 +361,10 @@ The replacement state of a set is a 7-bit tree. Bit 0 chooses between ways
 0 to 3 (0) and ways 4 to 7 (1), bits 1 and 2 choose within those halves
 (ways 0 and 1 against 2 and 3, ways 4 and 5 against 6 and 7), and bits 3 to 6
 choose within each pair (0 selects the lower way). The victim is found by
-following the bits from bit 0. Where the chosen half holds no eligible way,
-the other half is taken. Each write of a way points the bits on its path
-away from that way. A lookup that writes nothing leaves the tree unchanged.
+following the bits from bit 0. At each bit, where the chosen side holds no
+eligible way, the other side is taken. Each write of a way points the bits on
+its path away from that way. A lookup that writes nothing leaves the tree
+unchanged.
 An invalid way is always taken first, the lowest-numbered one.
 
 A recalled line stays in a recall entry until its last ``ACK`` arrives. A
@@ -381,6 +393,11 @@ copy when the snoop arrived and ``MISS`` otherwise.
 The block holds four broadcast entries in each bank. A broadcast lookup that
 finds none free waits until one frees.
 
+A find has no fixed delay from its ``FIND`` on ``srpL`` to its record write.
+A lookup of another line of the same set that arrives after the ``FIND`` can
+be processed before or after that write. That order is free, and the
+lookup's response reports the outcome of the order taken.
+
 5. Configuration registers
 ==========================
 
@@ -404,7 +421,7 @@ Index  Name             Access  Description
 0      ``ID``           RO      ``0x4C534601``
 1      ``SCRATCH``      RW      scratch register, reset 0
 2      ``BIST_STATUS``  RO      bits 7:0 BIST busy per bank, bits 15:8 BIST
-                                failed per bank
+                                failed per bank, 0 after reset
 =====  ===============  ======  ==============================================
 
 5.3 Bank registers (targets 0 to 7)
@@ -419,8 +436,9 @@ Index  Name                Access  Description
 1      ``BIST_CTRL``       WO      write bit 0 = 1 to start memory BIST
 2      ``BIST_STATUS``     RO      bit 0 busy, bit 1 done, bit 2 failed,
                                    bits 12:4 failing macro (ways 0 to 7,
-                                   then replacement)
-3      ``LOOKUPS``         RO      lookups processed
+                                   then replacement), 0 after reset
+3      ``LOOKUPS``         RO      lookups processed, each counted once
+                                   (a replay is not counted again)
 4      ``BROADCASTS``      RO      broadcasts opened
 5      ``RECALLS``         RO      recall entries allocated
 =====  ==================  ======  ===========================================
@@ -434,6 +452,8 @@ answered ``CFG_BUSY`` and nothing starts. Requests that reach the bank after
 an accepted start wait in its input queue until BIST and the sweep have
 ended. BIST erases the filter, so
 software runs it only before any core caches lines of this quarter.
+A read of ``BIST_CTRL`` answers ``ERROR``, and a write with bit 0 = 0
+answers ``CFG_ACK`` and starts nothing.
 
 A start is judged once, in the cycle in which the packet passes stage B4 of
 the bank pipeline. The packet leaves the bank's input queue only after every
@@ -540,9 +560,12 @@ cycles. It then returns its initial ``reqL`` and ``srpL`` credits, one a
 cycle, so that no port accepts a transfer while the logic behind it is in
 reset or initializing. The block accepts ``rspL`` and ``snpL`` credits from
 the 16th cycle after ``rst_n`` rises. The mesh returns its first credit no
-earlier than that. A reset in mid-traffic therefore resets the mesh ends of
-all four links with the block. Messages in flight on the links are lost,
-and the cores' caches must be emptied by the same reset.
+earlier than that, and returns all of its initial ``snpL`` credits before
+the block returns its first ``reqL`` credit, because the block takes a
+``snpL`` credit that arrives while none of its snoops is outstanding on the
+link as an initial one (section 6.3). A reset in mid-traffic therefore
+resets the mesh ends of all four links with the block. Messages in flight on
+the links are lost, and the cores' caches must be emptied by the same reset.
 
 Only ``clk`` has reset logic. The ``scan_clk`` domain holds only the scan
 path.
@@ -550,11 +573,12 @@ path.
 6.3 Ordering
 ------------
 
-Requests on one link to the same line are processed in order of arrival.
-A lookup that waits for a recall or broadcast entry can be overtaken by later
-lookups to other lines. Requests on different links that meet on one line are
-processed in the order in which they reach the bank. That order is free,
-and each response reports the outcome of the order taken.
+Requests on one link to one set are processed in order of arrival, except
+that a lookup that waits for a recall or broadcast entry is processed when it
+is replayed. Later lookups to other lines can overtake it, and later lookups
+to its line wait behind it. Requests on different links that meet on one
+line are processed in the order in which they reach the bank. That order is
+free, and each response reports the outcome of the order taken.
 
 A lookup that needs a recall entry or a broadcast entry while every entry of
 that kind in its bank is open waits in the bank. Each entry that retires is
@@ -587,19 +611,28 @@ new miss.
 
 Responses of one bank on one link leave in the order that the bank formed
 them. Each carries the bank's sequence number for the link, which counts
-from 1 after reset and wraps at 64. Each snoop carries in ``stamp`` the
-sequence number of the last response that its bank had formed on that link
-before it, or 0 before the first. The mesh end keeps for each bank the
-sequence number of the last response that it delivered on the link (0 after
-reset), and delivers a snoop to its cores only once that number minus
-``stamp``, modulo 64, is below 32. A response may overtake a snoop.
+from 1 after reset, modulo 64, so that 63 is followed by 0. Each snoop
+carries in ``stamp`` the sequence number of the last response that its bank
+had formed on that link before it, or 0 before the first. A lookup's own
+response on that link counts as formed before its snoops. The mesh end keeps
+for each bank the sequence number of the last response that it delivered on
+the link (0 after reset), and delivers a snoop to its cores only once that
+number minus ``stamp``, modulo 64, is below 32. A response may overtake a
+snoop.
 
-The window of 32 holds because fewer than 32 responses of one bank and link
-are ever formed and not yet delivered: the block holds at most 16 of them
-and the mesh end at most 15. The block also sends every snoop before the
-32nd later response of its bank on the same link, holding that response back
-if the snoop channel is stalled. Cores answer a
-snoop without waiting for their own outstanding requests.
+The block keeps every snoop inside that window for as long as the mesh end
+holds it. While the snoop is in the block, its bank lets at most 15 later
+responses on the same link pass it, holding the next one back if the snoop
+channel is stalled. Once the snoop is on the link, the block holds back the
+response of that bank and link that would be the 32nd after the snoop's
+stamp, until the snoop is known delivered. A snoop is known delivered once
+fewer snoops of the link are outstanding (sent and not yet credited) than
+its bank has sent on the link since. The block keeps four stamps for each
+bank and link, and sends no further snoop of a bank on a link while four of
+them are in doubt. The mesh end may therefore keep a snoop for any time and
+deliver the banks' snoops in any order, as long as it delivers the snoops of
+one bank in the order formed and returns a credit for each snoop that it
+delivers.
 
 Snoops of one bank on one link leave in the order formed. Replies may
 arrive in any order.
@@ -608,30 +641,38 @@ arrive in any order.
 --------------
 
 The protocol is free of deadlock and stale copies only if the cores keep the
-rules below, which the block cannot check.
+rules below, which the block cannot check. They are the rules that the
+message model of the Larawago-SF specification, section 13, checks.
 
-- A core accepts every snoop that the mesh end delivers, and answers a snoop
-  from its current state without waiting for its own outstanding request.
-- The one exception is a forwarding snoop (``SNP_FWD_SHARED`` or
-  ``SNP_FWD_INV``) to a core that holds a unique grant and is still
-  collecting the messages of that grant (the ``snoops`` messages, including
-  data forwarded by a previous owner, or the 31 broadcast
-  acknowledgements). It is answered once they have arrived, so that no
-  sharer keeps a copy after the line has been forwarded. A forward whose
-  stamp is older than that grant is still answered at once, with no data.
-  The wait cannot deadlock, because acknowledgements to ``SNP_INV`` and
-  ``SNP_BCAST_INV`` never wait.
-- An ``SNP_INV`` or ``SNP_BCAST_INV`` that arrives while the data of a
-  granted read is still on its way invalidates that data: the core uses it
-  once and does not keep it.
+A core's read of a line is complete once its grant and every message that
+the grant announces have arrived. These are the ``snoops`` messages from
+other cores, data forwarded by a previous owner included, or the 31
+acknowledgements that follow a ``GRANT_UNIQUE`` with ``bcast`` set. A snoop
+of the same line is older than the grant if the bank formed it before the
+grant. The grant and the snoop come from the same bank on the same link, and
+the snoop is older when the grant's ``seq`` minus the snoop's ``stamp``,
+modulo 64, lies between 1 and 31, and newer otherwise.
+
+- A core accepts every snoop that the mesh end delivers. It takes the snoops
+  of one line in the order in which they reach it, so a snoop behind a
+  waiting one waits too.
+- A snoop older than the core's grant of its line is answered at once from
+  the core's current state, with the data that the core holds. So is every
+  snoop that arrives while the core has no granted read of the line still to
+  complete, and the core never waits for a request that is not yet granted.
+- A snoop newer than the core's grant of its line waits until that read is
+  complete. This holds for shared and unique grants and for every snoop
+  except ``SNP_INV`` and the core's own broadcast, so it covers
+  ``SNP_RECALL``, the forwarding snoops and the broadcasts of other cores.
+- ``SNP_INV`` is answered at once. If it is newer than a grant whose read is
+  not complete, the core uses the grant's data once and does not keep it. An
+  older ``SNP_INV`` invalidates only the copy that the core holds.
 - A dirty owner writes the line back when it forwards for ``SNP_FWD_SHARED``.
 - A forwarding snoop to a core without the line is answered to the requester
   with no data, and the requester then reads memory.
-- The requester of a lookup waits for ``snoops`` messages from other cores,
-  or for 31 acknowledgements after a ``GRANT_UNIQUE`` with ``bcast`` set,
-  before it writes the line.
-- A core answers a broadcast of its own lookup from its current state. That
-  reply counts towards the 32 but never as a find.
+- The requester of a lookup writes the line only once its read is complete.
+- A core answers a broadcast of its own lookup at once from its current
+  state. That reply counts towards the 32 but never as a find.
 
 6.5 Test mode
 -------------

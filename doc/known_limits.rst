@@ -107,6 +107,28 @@ on links 1 to 3 in the cycle after the start must leave the start accepted,
 stay unanswered for 2,800 cycles and then find an erased filter. Counts
 between the ends of a range are not run.
 
+2.5 Initial snoop credits
+-------------------------
+
+The Larawago-SF interface, section 6.2, asks the mesh to return its initial
+``snpL`` credits before the block returns its first ``reqL`` credit. Four
+directed cases hold a link's snoop credits through reset and return them
+later, one a cycle, while snoops may already be outstanding
+(``directed_bist_start_no_snp_credit``, ``directed_every_bank_snoop_hold``,
+``directed_snoop_hold_bank3`` and ``directed_snoop_hold_link3``). The block
+then takes some of those credits as deliveries. The cases pass, and the
+bench's window check on every response would report a response that left
+a snoop held by the mesh end 32 behind, but no case runs the two together.
+
+2.6 Cores of the bench
+----------------------
+
+The bench's cores hold only forwarding snoops while they collect a unique
+grant, and answer recalls and broadcasts at once. The core rules of the
+Larawago-SF interface, section 6.4, hold every later snoop of the line
+until the read is complete. The message model of the specification,
+section 13, checks those rules, and the bench does not.
+
 3. Surviving mutants
 ====================
 

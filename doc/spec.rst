@@ -84,13 +84,18 @@ response merge                         ``lsf_rsp_merge``        queue and head r
                                                                 per bank, per-link
                                                                 arbitration of the eight
                                                                 banks' responses, response
-                                                                credits
+                                                                credits, holds a response
+                                                                that a held snoop would
+                                                                trail by 32
 broadcast fan-out and snoop routing    ``lsf_snoop_fanout``     queue and head register
                                                                 per bank, completes
                                                                 ``a[2:0]``, splits a snoop
                                                                 by target link,
                                                                 copies a broadcast to all
-                                                                four links, snoop credits
+                                                                four links, snoop credits,
+                                                                four stamps per bank and
+                                                                link of snoops not known
+                                                                delivered
 snoop response routing                 ``lsf_srp_route``        per-bank queues, counts each
                                                                 broadcast's replies, passes
                                                                 the bank its finds, recall
@@ -210,9 +215,9 @@ rules.
   of operations in B2 to B4, and replays go before new lookups.
 - Issue for a link stops while a snoop of the bank for that link, not yet
   sent by the top, could trail the link's response sequence by 16. No snoop
-  is then passed by more than 15 responses of its bank, which keeps the stamp
-  window of the Larawago-SF interface, section 6.3, at any mesh credit
-  behaviour.
+  is then passed by more than 15 responses of its bank before the top sends
+  it. From then on the top's response merge keeps the stamp window of the
+  Larawago-SF interface, section 6.3, until the snoop is known delivered.
 
 An update whose entry does not change is not written. The replacement word is
 written only together with a way or when a counter changes, so a hit that
@@ -368,7 +373,10 @@ leaves and carries the next snoop in the seventh cycle. The loop passes seven
 registers, which are the bank's output register, the spine, the fan-out head
 register, the fan-out's credit register, the spine again, the bank's credit
 input register and its credit count. A bank therefore sends at most
-2 / 7 = 0.286 snoops a cycle, and the block 16 / 7 = 2.286.
+2 / 7 = 0.286 snoops a cycle, and the block 16 / 7 = 2.286. The fan-out
+also stops a bank's snoops on a link while four of them are not known
+delivered (Larawago-SF interface, section 6.3), which a mesh end that
+delivers within 13 cycles never causes at that rate.
 
 The bound counts the bank's snoop messages. A directed snoop is one message
 whatever cores and links it names, and so is a broadcast, while a lookup that
@@ -598,8 +606,9 @@ bank ports                          func    471.5 ps  471.5 ps   443.5 ps
 ==================================  ======  ========  =========  ==========
 
 ``rst_n`` is asynchronous, and only its wire to the first synchronizer stage
-is bounded, to one period. Each bank port is registered inside the bank, and
-the top registers each bank signal in the spine at the bank's row. The
+is bounded, to one period. Each bank port other than ``rst_n`` is registered
+inside the bank, and a bank's ``rst_n`` comes from a register of ``lsf_reset``
+and reaches the synchronous reset of every bank flop directly. The top registers each bank signal in the spine at the bank's row. The
 bank's budget of half a period on each side is set by the project.
 
 The budgets count from the register whose clock arrives nearest the mean of
@@ -845,8 +854,10 @@ disturb shifting.
 (``lsf_reset``) it passes a two-stage synchronizer (``lsf_sync``) and one
 distribution register. That register has a copy for each region of the die
 (the north edge, the router, the east edge and each bank row), so that no
-reset net spans the die, and synthesis keeps the copies apart. The bank
-registers its reset input once more. Each flop in
+reset net spans the die, and synthesis keeps the copies apart. A bank's
+``rst_n`` is the register of its row and reaches the synchronous reset of the
+bank's flops with no register between. The pin reaches only the
+synchronizer, so a reset takes effect only while ``clk`` runs. Each flop in
 both levels has a synchronous reset or none, as the ASAP7 scan flops
 require. A flop without reset holds only data that a reset flop qualifies.
 
@@ -862,13 +873,12 @@ Step                                          Cycles
 sampling of the asynchronous edge             1
 synchronizer                                  2
 distribution register in ``lsf_reset``        1
-bank input register                           1
 synchronous reset taken at every flop         1
-total                                         6
+total                                         5
 ============================================  ======
 
 A synchronous reset clears each pipeline stage, queue, credit count and
-handshake state in the cycle in which it is taken, so 6 cycles reach and
+handshake state in the cycle in which it is taken, so 5 cycles reach and
 clear all flops. ``rst_n`` must be held low for at least 16 cycles of
 ``clk``, more than twice that, for margin. The link rule of section 12 adds
 the condition on the reset of the mesh.
@@ -876,8 +886,8 @@ the condition on the reset of the mesh.
 10.3 Release
 ------------
 
-The release takes the same path. It reaches the top's logic 3 or 4 cycles
-after ``rst_n`` rises and the bank's logic one cycle later. Each bank then
+The release takes the same path. It reaches the logic of the top and of the
+banks together, 3 or 4 cycles after ``rst_n`` rises. Each bank then
 runs its initialization sweep of 256 cycles, and the top returns its initial
 request and snoop-response credits, one a cycle, once all banks have finished.
 The first credit leaves about 260 cycles after ``rst_n`` rises, so no port
@@ -975,14 +985,19 @@ interface, section 6.4.
    ``SNP_BCAST_INV`` also acknowledges to the requester. The requester of a
    ``GRANT_UNIQUE`` with ``bcast`` set waits for 31 acknowledgements before
    it writes the line.
-9. **Snoops answered at once.** A core answers a snoop from its current
-   state without waiting for its own outstanding request, because that
-   request can be parked in the bank behind the entry that the snoop belongs
-   to. The one exception, a forwarding snoop to a core that still collects
-   the acknowledgements of its unique grant, is given in the interface.
-10. **Invalidated fills.** A ``SNP_INV`` or ``SNP_BCAST_INV`` that overtakes
-    the data of a granted read invalidates that data. The core uses the data
-    once and does not keep it.
+9. **Snoops against a grant.** A snoop that the bank formed before a
+   core's grant of the same line is answered at once from the core's current
+   state. It refers to an earlier copy, and its requester may be the core
+   that is to send the grant's data. A core never waits for its own request
+   before the grant, because that request can be parked in the bank behind
+   the entry that the snoop belongs to. A later snoop, other than
+   ``SNP_INV`` and the core's own broadcast, waits until the core's read is
+   complete. The interface gives the stamp comparison that tells the two
+   apart. A core takes the snoops of one line in order of arrival.
+10. **Invalidated fills.** An ``SNP_INV`` formed after a core's grant of
+    the same line, arriving before the read is complete, makes the core use
+    the grant's data once and not keep it. An older ``SNP_INV`` invalidates
+    only the copy that the core holds.
 
 13. Protocol models
 ===================
