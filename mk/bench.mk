@@ -25,6 +25,8 @@ BENCH_RUNS  := +test=workload, \
                +test=reset_skew +seed=7, \
                +test=backpressure +seed=4, \
                +test=backpressure +seed=11, \
+               +test=stall +seed=1, \
+               +test=stall +seed=2, \
                +test=config +sram_faults=bist_faults.txt, \
                +test=hot +seed=2, \
                +test=hot +seed=5

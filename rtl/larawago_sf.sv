@@ -246,6 +246,8 @@ module larawago_sf
   // ---------------------------------------------------------------- response merge
   logic [BANKS-1:0][LINKS-1:0]            held_valid;
   logic [BANKS-1:0][LINKS-1:0][SEQ_W-1:0] held_stamp;
+  logic [BANKS-1:0][LINKS-1:0][SEQ_W-1:0] sent_seq;
+  logic [BANKS-1:0]                       window_clear;
   logic [BANKS-1:0]                 merge_valid;
   logic [BANKS-1:0][BANK_RSP_W-1:0] merge_data;
   logic [BANKS-1:0]                 merge_credit;
@@ -265,7 +267,9 @@ module larawago_sf
     .rsp_data    (rsp_data),
     .rsp_credit  (rsp_credit),
     .held_valid  (held_valid),
-    .held_stamp  (held_stamp)
+    .held_stamp  (held_stamp),
+    .sent_seq    (sent_seq),
+    .window_clear (window_clear)
   );
 
   // ---------------------------------------------------------------- snoop fan-out
@@ -284,7 +288,9 @@ module larawago_sf
     .snp_data    (snp_data),
     .snp_credit  (snp_credit),
     .held_valid  (held_valid),
-    .held_stamp  (held_stamp)
+    .held_stamp  (held_stamp),
+    .sent_seq    (sent_seq),
+    .window_clear (window_clear)
   );
 
   // ---------------------------------------------------------------- snoop response routing

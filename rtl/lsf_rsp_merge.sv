@@ -23,7 +23,9 @@ module lsf_rsp_merge
   input  logic [LINKS-1:0]                 rsp_credit,
 
   input  logic [BANKS-1:0][LINKS-1:0]      held_valid,
-  input  logic [BANKS-1:0][LINKS-1:0][SEQ_W-1:0] held_stamp
+  input  logic [BANKS-1:0][LINKS-1:0][SEQ_W-1:0] held_stamp,
+  output logic [BANKS-1:0][LINKS-1:0][SEQ_W-1:0] sent_seq,
+  output logic [BANKS-1:0]                 window_clear
 );
 
   // The queue drops the bank field and the top bit, which a bank always sends
@@ -124,8 +126,37 @@ module lsf_rsp_merge
 
     assign head_seq = head_entry[RSP_BANK_LO +: SEQ_W];
 
+    logic [LINKS-1:0] near_closing;
+
     for (genvar l = 0; l < LINKS; l++) begin : g_window
+      logic [SEQ_W-1:0] passed;
+
       assign window_closed[b][l] = window_valid[l] && (head_seq == window_stamp[l] + SEQ_W'(32));
+
+      // Responses sent past the oldest snoop in doubt, 12 to 47
+      assign passed          = sent_seq[b][l] - window_stamp[l];
+      assign near_closing[l] = window_valid[l] && (passed >= SEQ_W'(12)) && (passed < SEQ_W'(48));
+
+      // Last sequence number sent, for the snoop fan-out
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          sent_seq[b][l] <= '0;
+        end else if (grant[l][b]) begin
+          sent_seq[b][l] <= head_seq;
+        end
+      end
+    end
+
+    // No response of the bank that is formed now can be held while every
+    // snoop in doubt has fewer than 12 responses past it. The bank has at
+    // most 16 formed and not sent on a link, and the flag reaches the
+    // snoop fan-out two cycles late, in which 2 more can pass.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        window_clear[b] <= 1'b1;
+      end else begin
+        window_clear[b] <= (near_closing == '0);
+      end
     end
 
     assign head_rsp[b] = {head_entry[ENTRY_W-1:RSP_BANK_LO + SEQ_W],

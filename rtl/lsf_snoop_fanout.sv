@@ -18,7 +18,9 @@ module lsf_snoop_fanout
   input  logic [LINKS-1:0]                 snp_credit,
 
   output logic [BANKS-1:0][LINKS-1:0]      held_valid,
-  output logic [BANKS-1:0][LINKS-1:0][SEQ_W-1:0] held_stamp
+  output logic [BANKS-1:0][LINKS-1:0][SEQ_W-1:0] held_stamp,
+  input  logic [BANKS-1:0][LINKS-1:0][SEQ_W-1:0] sent_seq,
+  input  logic [BANKS-1:0]                 window_clear
 );
 
   // A queue entry holds the fields common to every link, with the address
@@ -152,8 +154,34 @@ module lsf_snoop_fanout
     logic [ENTRY_W-1:0]    chosen;
     logic [SNP_W-1:0]      message;
 
+    // While a bank's responses may be held for a snoop in doubt, its next
+    // snoop leaves only after the response that its stamp names. The mesh
+    // end can then deliver every snoop on the link with the responses that
+    // it already holds, even where it delivers in arrival order, and no
+    // held response waits on a snoop behind it. Both inputs come from the
+    // north edge and are registered here, which only delays a snoop.
+    logic [BANKS-1:0][SEQ_W-1:0] sent;
+    logic [BANKS-1:0]            clear;
+    logic [BANKS-1:0]            stamp_sent;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        sent  <= '0;
+        clear <= '1;
+      end else begin
+        for (int b = 0; b < BANKS; b++) begin
+          sent[b]  <= sent_seq[b][l];
+          clear[b] <= window_clear[b];
+        end
+      end
+    end
+
     for (genvar b = 0; b < BANKS; b++) begin : g_source
-      assign request[b] = pending[b][l] && !track_full[l][b];
+      logic [SEQ_W-1:0] passed;
+
+      assign passed        = sent[b] - head[b][COMMON_W + LINK_W*l + 8 +: SEQ_W];
+      assign stamp_sent[b] = !passed[SEQ_W-1];
+      assign request[b]    = pending[b][l] && !track_full[l][b] && (clear[b] || stamp_sent[b]);
     end
 
     logic                  credit_in;
