@@ -629,10 +629,14 @@ stamp, until the snoop is known delivered. A snoop is known delivered once
 fewer snoops of the link are outstanding (sent and not yet credited) than
 its bank has sent on the link since. The block keeps four stamps for each
 bank and link, and sends no further snoop of a bank on a link while four of
-them are in doubt. The mesh end may therefore keep a snoop for any time and
-deliver the banks' snoops in any order, as long as it delivers the snoops of
-one bank in the order formed and returns a credit for each snoop that it
-delivers.
+them are in doubt. Once 12 or more responses of a bank have passed one of
+its snoops in doubt, the bank's next snoops leave only after the response
+that their stamp names, so that every snoop that the mesh end holds can be
+delivered with the responses that it already holds. The mesh end may
+therefore keep a snoop for any time and deliver the banks' snoops in any
+order, its arrival order included, as long as it delivers the snoops of one
+bank in the order formed, returns a credit for each snoop that it delivers,
+and goes on delivering responses.
 
 Snoops of one bank on one link leave in the order formed. Replies may
 arrive in any order.
