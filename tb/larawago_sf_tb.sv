@@ -1961,45 +1961,46 @@ module larawago_sf_tb;
     final_checks();
   endtask
 
-  // The mesh end of one link at a time keeps every snoop for 200 to 600
-  // cycles and goes on delivering responses. Each bank has two invalidations
-  // held for that link, formed 100 cycles apart, while every link reads
-  // fresh lines of all eight banks, so that each bank's later responses on
-  // the stalled link pass its held snoops by more than 32. Random traffic
-  // runs between the stalls.
+  // For every bank and link in turn, the mesh end of the link keeps its
+  // snoops while two invalidations of the bank, formed about 20 responses
+  // apart, wait there and the link's cores read 80 fresh lines of the bank.
+  // Each bank's later responses on the stalled link would pass its held
+  // snoops by more than 32. Random traffic runs between the stalls.
   task automatic test_stall();
     logic [39:0] pool[$];
-    logic [39:0] shared[2][8];
+    logic [39:0] shared[2];
     longint      window_lookups;
     int          fresh = 0;
 
     start_block();
     for (int n = 0; n < 600; n++) pool.push_back(line_addr(pick(8), pick(32), 29'h40 + 29'(pick(12))));
-    for (int phase = 0; phase < 8; phase++) begin
+    for (int phase = 0; phase < 8 * link_count; phase++) begin
       int stalled = phase % link_count;
-      int length  = 200 + pick(401);
+      int bank    = phase / link_count;
+      int reads   = 0;
 
       // sharers on the stalled link
-      for (int k = 0; k < 2; k++)
-        for (int b = 0; b < 8; b++) begin
-          shared[k][b] = line_addr(b, 64 + pick(192), 29'h500 + 29'(2 * phase + k));
-          void'(issue(OP_RD_SHARED, 8 * stalled + pick(8), shared[k][b]));
-        end
+      for (int k = 0; k < 2; k++) begin
+        shared[k] = line_addr(bank, 64 + pick(192), 29'h500 + 29'(2 * phase + k));
+        void'(issue(OP_RD_SHARED, 8 * stalled + pick(8), shared[k]));
+      end
       drain();
       snp_stall[stalled] = 1;
 
-      for (int n = 0; n < length; n++) begin
-        if (n == 0 || n == 100)
-          for (int b = 0; b < 8; b++)
-            void'(issue(OP_RD_UNIQUE, 8 * ((stalled + 1 + pick(3)) % link_count) + pick(8), shared[n / 100][b]));
-        for (int l = 0; l < link_count; l++)
-          if (req_queue[l].size() < 3)
-            void'(issue(OP_RD_SHARED, 8 * l + pick(8), line_addr(pick(8), 64 + pick(192), 29'h10000 + 29'(fresh++))));
+      for (int n = 0; n < 300 + pick(200); n++) begin
+        if (reads == 0 || reads == 20)
+          void'(issue(OP_RD_UNIQUE, 8 * ((stalled + 1 + pick(3)) % link_count) + pick(8), shared[reads / 20]));
+        if (reads < 80 && req_queue[stalled].size() < 3 &&
+            issue(OP_RD_SHARED, 8 * stalled + pick(8), line_addr(bank, 64 + pick(192), 29'h10000 + 29'(fresh))))
+        begin
+          fresh++;
+          reads++;
+        end
         @(tick);
       end
       snp_stall[stalled] = 0;
       drain();
-      random_traffic(pool, 150, 3, window_lookups, 0, 150);
+      random_traffic(pool, 50, 3, window_lookups, 0, 50);
     end
     $display("FIGURE stall_lookups %0d", sent_lookups);
     sweep(64);
