@@ -94,3 +94,4 @@ bank-16,lsf_bank,signoff,0.012,0.000,0.011,0,0,3998.6,27266,make bank-gds bank-v
 t41,larawago_sf,clock,-0.009,-0.151,0.008,,,,,make top-views top-gds at d744b23 with bank-16 views; balance reads every group before editing (0843c60): 4 steps of 19 to 21 ps a buffer; 57 control-tree buffers; SS insertion up to 590.0 ps on the placement estimate
 t41,larawago_sf,groute,-0.041,-0.803,0.002,0,,,,0 overflow (1325238 um; 63 min); balance 1 step and every group within 11 ps of the banks; before repair SS -77 ps and FF hold -13 ps; slew repair 514 buffers in 292 nets (about 60 min); setup repair -85.4 to -34.9 ps on 16 endpoints; hold repair of 858 endpoints kept 2 buffers in about 2 h (FF +6.9 ps against an 18 ps margin); utilization 91.6%
 t41,larawago_sf,route (stopped),,,,,4394,,,detailed route from the global route stage of t41; 23978 violations after the first pass and 4394 after the second; stopped at 09:10 in the third pass for the landing; no database saved
+bank-17,lsf_bank,signoff,0.012,0.000,0.011,0,0,3998.6,27266,make bank-gds bank-views from a clean build folder (NUM_CORES=4) with the bank inputs of 74c3008; the groute stage's process ended with an error after saving its database since the stage library was edited under it and the later stages ran with the earlier library whose bank path is unchanged; SIGNOFF PASS recorded (28 passed) at 74c3008 with figures equal to bank-16's
