@@ -92,10 +92,12 @@ module lsf_rsp_merge
       end
     end
 
+    logic [ENTRY_W-1:0] head_next;
+
+    assign head_next = (refill && queue_valid) ? queue_entry : head_entry;
+
     always_ff @(posedge clk) begin
-      if (refill && queue_valid) begin
-        head_entry <= queue_entry;
-      end
+      head_entry <= head_next;
     end
 
     assign head_request[b] = head_link;
@@ -129,35 +131,51 @@ module lsf_rsp_merge
     logic [LINKS-1:0] near_closing;
 
     for (genvar l = 0; l < LINKS; l++) begin : g_window
+      logic             closed;
+      logic [SEQ_W-1:0] last_sent;
       logic [SEQ_W-1:0] passed;
 
-      assign window_closed[b][l] = window_valid[l] && (head_seq == window_stamp[l] + SEQ_W'(32));
-
-      // Responses sent past the oldest snoop in doubt, 12 to 47
-      assign passed          = sent_seq[b][l] - window_stamp[l];
-      assign near_closing[l] = window_valid[l] && (passed >= SEQ_W'(12)) && (passed < SEQ_W'(48));
+      // Compared with the next head and registered, off the arbiter's path
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          closed <= 1'b0;
+        end else begin
+          closed <= held_valid[b][l] && (head_next[RSP_BANK_LO +: SEQ_W] == held_stamp[b][l] + SEQ_W'(32));
+        end
+      end
 
       // Last sequence number sent, for the snoop fan-out
       always_ff @(posedge clk) begin
         if (!rst_n) begin
-          sent_seq[b][l] <= '0;
+          last_sent <= '0;
         end else if (grant[l][b]) begin
-          sent_seq[b][l] <= head_seq;
+          last_sent <= head_seq;
         end
       end
+
+      assign window_closed[b][l] = closed;
+      assign sent_seq[b][l]      = last_sent;
+
+      // Responses sent past the oldest snoop in doubt, 12 to 47
+      assign passed          = last_sent - window_stamp[l];
+      assign near_closing[l] = window_valid[l] && (passed >= SEQ_W'(12)) && (passed < SEQ_W'(48));
     end
 
     // No response of the bank that is formed now can be held while every
     // snoop in doubt has fewer than 12 responses past it. The bank has at
     // most 16 formed and not sent on a link, and the flag reaches the
     // snoop fan-out two cycles late, in which 2 more can pass.
+    logic clear;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        window_clear[b] <= 1'b1;
+        clear <= 1'b1;
       end else begin
-        window_clear[b] <= (near_closing == '0);
+        clear <= (near_closing == '0);
       end
     end
+
+    assign window_clear[b] = clear;
 
     assign head_rsp[b] = {head_entry[ENTRY_W-1:RSP_BANK_LO + SEQ_W],
                           1'b0,

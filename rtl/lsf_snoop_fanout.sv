@@ -35,6 +35,7 @@ module lsf_snoop_fanout
 
   logic [BANKS-1:0][LINKS-1:0]   head_target;
   logic [BANKS-1:0][ENTRY_W-1:0] head;
+  logic [BANKS-1:0][ENTRY_W-1:0] head_next;
   logic [BANKS-1:0][LINKS-1:0]   pending;
   logic [LINKS-1:0][BANKS-1:0]   grant;
   logic [LINKS-1:0][BANKS-1:0]   track_full;
@@ -108,10 +109,10 @@ module lsf_snoop_fanout
       end
     end
 
+    assign head_next[b] = (refill && queue_valid) ? queue_entry : head[b];
+
     always_ff @(posedge clk) begin
-      if (refill && queue_valid) begin
-        head[b] <= queue_entry;
-      end
+      head[b] <= head_next[b];
     end
 
     // ---------------------------------------------------------------- link copies
@@ -159,29 +160,26 @@ module lsf_snoop_fanout
     // end can then deliver every snoop on the link with the responses that
     // it already holds, even where it delivers in arrival order, and no
     // held response waits on a snoop behind it. Both inputs come from the
-    // north edge and are registered here, which only delays a snoop.
-    logic [BANKS-1:0][SEQ_W-1:0] sent;
-    logic [BANKS-1:0]            clear;
-    logic [BANKS-1:0]            stamp_sent;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        sent  <= '0;
-        clear <= '1;
-      end else begin
-        for (int b = 0; b < BANKS; b++) begin
-          sent[b]  <= sent_seq[b][l];
-          clear[b] <= window_clear[b];
-        end
-      end
-    end
-
+    // north edge and are compared with the next head and registered here,
+    // which only delays a snoop.
     for (genvar b = 0; b < BANKS; b++) begin : g_source
+      logic             clear;
+      logic             stamp_sent;
       logic [SEQ_W-1:0] passed;
 
-      assign passed        = sent[b] - head[b][COMMON_W + LINK_W*l + 8 +: SEQ_W];
-      assign stamp_sent[b] = !passed[SEQ_W-1];
-      assign request[b]    = pending[b][l] && !track_full[l][b] && (clear[b] || stamp_sent[b]);
+      assign passed = sent_seq[b][l] - head_next[b][COMMON_W + LINK_W*l + 8 +: SEQ_W];
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          clear      <= 1'b1;
+          stamp_sent <= 1'b1;
+        end else begin
+          clear      <= window_clear[b];
+          stamp_sent <= !passed[SEQ_W-1];
+        end
+      end
+
+      assign request[b] = pending[b][l] && !track_full[l][b] && (clear || stamp_sent);
     end
 
     logic                  credit_in;
@@ -244,33 +242,34 @@ module lsf_snoop_fanout
 
     // ---------------------------------------------------------------- delivery tracking
     // The mesh end returns a credit for each snoop that it delivers, but not
-    // which one, and it may deliver the banks' snoops in any order. A snoop
-    // is known delivered once fewer snoops of the link are outstanding than
-    // its bank has sent since. Credits that come back while none is
-    // outstanding are the mesh end's initial ones.
+    // which one, and it may deliver the banks' snoops in any order. After a
+    // delivery a bank has at most as many snoops of the link in doubt as
+    // remain outstanding, and the oldest of them are known delivered.
+    // Credits that come back while none is outstanding are the mesh end's
+    // initial ones.
+    logic       delivered;
     logic [3:0] outstanding;
-    logic [3:0] outstanding_next;
+    logic [3:0] remaining;
 
-    assign outstanding_next = outstanding + 4'(send) - 4'(credit_in && outstanding != '0);
+    assign delivered = credit_in && (outstanding != '0);
+    assign remaining = outstanding - 4'(delivered);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         outstanding <= '0;
       end else begin
-        outstanding <= outstanding_next;
+        outstanding <= remaining + 4'(send);
       end
     end
 
     for (genvar b = 0; b < BANKS; b++) begin : g_track
       logic [TRACK_W-1:0]                   count;
-      logic [TRACK_W:0]                     count_sent;
       logic                                 known;
       logic [TRACK_W-1:0]                   count_next;
       logic [TRACK_DEPTH-1:0][SEQ_W-1:0]    stamp;
 
-      assign count_sent = (TRACK_W + 1)'(count) + (TRACK_W + 1)'(grant[l][b]);
-      assign known      = count_sent > (TRACK_W + 1)'(outstanding_next);
-      assign count_next = TRACK_W'(count_sent - (TRACK_W + 1)'(known));
+      assign known      = 4'(count) > remaining;
+      assign count_next = count - TRACK_W'(known) + TRACK_W'(grant[l][b]);
 
       // A bank that has as many snoops of the link in doubt as there are
       // stamp registers sends no more until one is known delivered.
