@@ -6,6 +6,7 @@ TOP_CORES  := 8
 TOP_OUT    ?= $(BUILD)/larawago_sf
 TOP_VIEWS  := $(TOP_OUT)/bank
 BANK_ODB   ?= $(BUILD)/lsf_bank/placed.odb
+TOP_BUMPS  := signoff/larawago_sf.bumps.toml
 TOP_ENV     = FLOW_BLOCK=larawago_sf NUM_CORES=$(TOP_CORES) TMPDIR=/tmp QT_QPA_PLATFORM=offscreen
 TOP_RUN     = $(TOP_ENV) FLOW_OUT=$(TOP_OUT)
 TOP_ROAD    = openroad -no_init -no_splash -threads $(TOP_CORES) -exit
@@ -187,20 +188,28 @@ top-routed-picture: $(TOP_OUT)/final.odb
 	@grep "^picture:" $(TOP_OUT)/logs/picture.log
 
 top-check: top-place top-check-bad
-	$(TOP_RUN) CHECK_ODB=$(TOP_OUT)/placed.odb $(TOP_ROAD) flow/larawago_sf/check.tcl
+	$(TOP_RUN) CHECK_ODB=$(TOP_OUT)/placed.odb CHECK_BUMPS=$(TOP_BUMPS) $(TOP_ROAD) flow/larawago_sf/check.tcl
 
-# The bad case turns one bank away from the spine after the database is read,
-# and the check must refuse it with the expected report.
+# Runs the check with the settings $(1) into log $(2). It must fail and
+# report every expect line of case $(3).
+top_check_refused = if $(TOP_RUN) CHECK_ODB=$(TOP_OUT)/placed.odb $(1) \
+                        $(TOP_ROAD) flow/larawago_sf/check.tcl > $(2) 2>&1; then \
+                        echo "top-check-bad: the check passed $(3)"; exit 1; fi; \
+                    expected=$$(sed -n 's/^\# expect: //p' $(3)); \
+                    test -n "$$expected" || { echo "top-check-bad: $(3) names no expected report"; exit 1; }; \
+                    missed=0; while read -r line; do \
+                        grep -q -- "$$line" $(2) || { echo "top-check-bad: not reported: $$line"; missed=1; }; \
+                    done <<< "$$expected"; test $$missed -eq 0
+
+# The first bad case turns one bank away from the spine after the database
+# is read. The second is a bump map with each rail on its own array, 25 um
+# off the other.
+TOP_CASE_ROTATED := tests/cases/top_rotated_bank.tcl
+TOP_CASE_BUMPS   := tests/cases/top_bumps_interleaved.toml
+
 top-check-bad: top-place
-	@if $(TOP_RUN) CHECK_ODB=$(TOP_OUT)/placed.odb FLOW_CASE=tests/cases/top_rotated_bank.tcl \
-	    $(TOP_ROAD) flow/larawago_sf/check.tcl > $(TOP_OUT)/logs/check_bad.log 2>&1; then \
-	    echo "top-check-bad: the check passed a bad floorplan"; exit 1; fi
-	@expected=$$(sed -n 's/^# expect: //p' tests/cases/top_rotated_bank.tcl); \
-	test -n "$$expected" || { echo "top-check-bad: the case names no expected report"; exit 1; }; \
-	missed=0; while read -r line; do \
-	    grep -q -- "$$line" $(TOP_OUT)/logs/check_bad.log \
-	        || { echo "top-check-bad: not reported: $$line"; missed=1; }; \
-	done <<< "$$expected"; test $$missed -eq 0
+	@$(call top_check_refused,CHECK_BUMPS=$(TOP_BUMPS) FLOW_CASE=$(TOP_CASE_ROTATED),$(TOP_OUT)/logs/check_bad.log,$(TOP_CASE_ROTATED))
+	@$(call top_check_refused,CHECK_BUMPS=$(TOP_CASE_BUMPS),$(TOP_OUT)/logs/check_bumps_bad.log,$(TOP_CASE_BUMPS))
 	@echo "top-check-bad: every planted fault reported"
 
 # ------------------------------------------------------------------ scan shift
@@ -309,6 +318,6 @@ top-scan-sim-bad: $(TOP_SCAN)/larawago_sf.v $(TOP_SCAN)/larawago_sf_chains.rpt $
 # committed list is generated from the grid stage.
 .PHONY: top-bumps
 top-bumps: $(TOP_OUT)/pdn.odb
-	$(TOP_ENV) BUMPS_ODB=$< BUMPS_OUT=signoff/larawago_sf.bumps.toml $(TOP_ROAD) flow/larawago_sf/bumps.tcl \
+	$(TOP_ENV) BUMPS_ODB=$< BUMPS_OUT=$(TOP_BUMPS) $(TOP_ROAD) flow/larawago_sf/bumps.tcl \
 	    > $(TOP_OUT)/logs/bumps.log 2>&1 || { tail -20 $(TOP_OUT)/logs/bumps.log; exit 1; }
 	@grep "^bumps:" $(TOP_OUT)/logs/bumps.log

@@ -2,40 +2,94 @@
 # bumps.tcl : supply bump points of the top for sign-off
 # =============================================================================
 
-# Each rail has a bump every 50 um on the M9 strap under its bump column
-# (10.9 um in every 50 um for VSS and 35.9 um for VDD, as pdn.tcl lays
-# them), at the same offset along the strap as the strap has across, so that
-# the two rails' bumps interleave. Sign-off takes each bump as a feed point
-# at the strap's centre line.
-set pitch_um 50.0
-set columns  {VSS 10.9 VDD 35.9}
+source flow/larawago_sf/setup.tcl
+
 set odb  $::env(BUMPS_ODB)
 set file $::env(BUMPS_OUT)
 
 read_db $odb
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-set pitch [expr {round($pitch_um * $units)}]
+set die   [$block getDieArea]
 
-proc rail_bumps {net pitch units column} {
-    set points {}
+# ---------------------------------------------------------------------------
+# Bump array
+# ---------------------------------------------------------------------------
+
+# The array is centred on the die. Every site stands at least a quarter
+# pitch inside the die edge, so that a pad of half the pitch stays over it.
+set pitch   [expr {round($flow(bump_pitch) * $units)}]
+set margin  [expr {$pitch / 4}]
+set columns [expr {([$die dx] - 2 * $margin) / $pitch + 1}]
+set rows    [expr {([$die dy] - 2 * $margin) / $pitch + 1}]
+set x0      [expr {[$die xMin] + ([$die dx] - ($columns - 1) * $pitch) / 2}]
+set y0      [expr {[$die yMin] + ([$die dy] - ($rows - 1) * $pitch) / 2}]
+
+# The rails alternate along both rows and columns. Sign-off draws each
+# bank's current along the bank's centre line, under one column of sites, and
+# a checkerboard puts bumps of both rails on that line. With the rails in
+# alternate columns, one rail had no bump on the line, and the worst drop of
+# both rails rose by about a fifth.
+proc site_rail {column row} {
+    return [expr {($column + $row) % 2 ? "VDD" : "VSS"}]
+}
+
+# ---------------------------------------------------------------------------
+# Feed points
+# ---------------------------------------------------------------------------
+
+# M9 straps of a net as centre line x, low y and high y
+proc rail_straps {net} {
+    set straps {}
     foreach wire [$net getSWires] {
         foreach box [$wire getWires] {
             if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-            set x [expr {([$box xMin] + [$box xMax]) / 2}]
-            set offset [expr {$x % $pitch}]
-            if {abs($offset - round($column * $units)) > $units / 100} continue
-            set y0 [$box yMin]
-            for {set y [expr {$y0 + ($offset - $y0) % $pitch}]} {$y <= [$box yMax]} {incr y $pitch} {
-                lappend points [list $x $y]
-            }
+            lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
         }
     }
-    set points [lsort -integer -index 0 [lsort -integer -index 1 [lsort -unique $points]]]
-    return [lmap point $points {
-        format {["M9", %.3f, %.3f]} {*}[lmap value $point { expr {double($value) / $units} }]
-    }]
+    return $straps
 }
+
+# A bump is fed at one point, on the M9 strap of its rail nearest the site's
+# centre and at the centre's y. Each rail has a strap every 50 / 7 um
+# (pdn.tcl), so that strap is at most 25 / 7 = 3.57 um off the centre and
+# well inside the pad, and the floorplan check holds every point to
+# bump_reach of its site. The other straps of the rail under the pad are
+# left unfed, which overstates the drop.
+set reach  [expr {round($flow(bump_reach) * $units)}]
+set feeds  [dict create VDD {} VSS {}]
+set offset 0
+foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "no net $name" }
+    dict set straps $name [rail_straps $net]
+    if {![llength [dict get $straps $name]]} { error "$name has no M9 strap" }
+}
+for {set column 0} {$column < $columns} {incr column} {
+    for {set row 0} {$row < $rows} {incr row} {
+        set name [site_rail $column $row]
+        set x [expr {$x0 + $column * $pitch}]
+        set y [expr {$y0 + $row * $pitch}]
+        set best ""
+        foreach strap [dict get $straps $name] {
+            lassign $strap centre low high
+            if {$y < $low || $y > $high} continue
+            if {$best eq "" || abs($centre - $x) < abs($best - $x)} { set best $centre }
+        }
+        if {$best eq "" || abs($best - $x) > $reach} {
+            error [format "no %s strap within %.3f um of site (%.3f, %.3f)" $name $flow(bump_reach) \
+                [expr {double($x) / $units}] [expr {double($y) / $units}]]
+        }
+        set offset [expr {max($offset, abs($best - $x))}]
+        dict lappend feeds $name [list $best $y]
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Map
+# ---------------------------------------------------------------------------
+
+proc microns {value} { return [format %.3f [expr {double($value) / $::units}]] }
 
 set out [open $file.part w]
 puts $out "# ============================================================================="
@@ -43,17 +97,17 @@ puts $out "# [file tail $file] : supply bumps of the top level"
 puts $out "# ============================================================================="
 puts $out ""
 puts $out "# Generated by flow/larawago_sf/bumps.tcl from [file tail $odb] (make top-bumps)."
+puts $out "# One array of $columns x $rows sites at [microns $pitch] um pitch from ([microns $x0], [microns $y0]),"
+puts $out "# VDD and VSS in a checkerboard, each fed on the M9 strap of its rail."
 puts $out ""
 puts $out "\[power\]"
 foreach name {VDD VSS} {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { error "no net $name" }
-    set points [rail_bumps $net $pitch $units [dict get $columns $name]]
-    if {![llength $points]} { error "$name has no M9 strap" }
+    set points [lsort -integer -index 0 [lsort -integer -index 1 [dict get $feeds $name]]]
     puts "bumps: $name [llength $points] points"
     puts $out "sources.$name = \["
-    puts $out "    [join $points ",\n    "],"
+    puts $out "    [join [lmap point $points { format {["M9", %s, %s]} [microns [lindex $point 0]] [microns [lindex $point 1]] }] ",\n    "],"
     puts $out "\]"
 }
 close $out
 file rename -force $file.part $file
+puts "bumps: $columns x $rows sites, feed points at most [microns $offset] um off their site's centre"

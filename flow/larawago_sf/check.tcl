@@ -207,6 +207,114 @@ if {$share > $flow(slvt_limit)} {
 }
 
 # ---------------------------------------------------------------------------
+# Supply bumps
+# ---------------------------------------------------------------------------
+
+# Feed points of each rail in um. Every line of the map must be a table
+# title, a comment or part of a rail's list of whole points.
+proc read_bumps {path} {
+    set in [open $path]
+    set text [read $in]
+    close $in
+    set number {-?[0-9]+(?:\.[0-9]*)?}
+    set point  "\\\[\\s*\"M9\"\\s*,\\s*($number)\\s*,\\s*($number)\\s*\\\]"
+    set feeds  [dict create]
+    set table  ""
+    set rail   ""
+    foreach line [split $text \n] {
+        set line [string trim [regsub {#.*$} $line ""]]
+        if {$rail eq ""} {
+            if {$line eq "" || [regexp {^\[(\w+)\]$} $line -> table]} continue
+            if {$table ne "power" || ![regexp {^sources\.(\w+)\s*=\s*\[(.*)$} $line -> rail line]} {
+                error "unparsed line in $path: $line"
+            }
+            if {$rail ni {VDD VSS}} { error "$path names a rail $rail" }
+            if {[dict exists $feeds $rail]} { error "$path gives sources.$rail twice" }
+            dict set feeds $rail {}
+        }
+        foreach {match x y} [regexp -all -inline $point $line] { dict lappend feeds $rail [list $x $y] }
+        set rest [regsub -all $point $line ""]
+        if {[regexp {^[\s,]*\]\s*$} $rest]} {
+            set rail ""
+        } elseif {![regexp {^[\s,]*$} $rest]} {
+            error "unparsed line in $path: $line"
+        }
+    }
+    if {$rail ne ""} { error "sources.$rail is not closed in $path" }
+    return $feeds
+}
+
+# The sites' offset from the origin in one axis: the middle of the shortest
+# stretch, modulo the pitch, that holds every point's coordinate
+proc array_offset {values pitch} {
+    set residues [lsort -real [lmap value $values { expr {fmod(fmod($value, $pitch) + $pitch, $pitch)} }]]
+    set gap   [expr {[lindex $residues 0] + $pitch - [lindex $residues end]}]
+    set start [lindex $residues 0]
+    foreach low [lrange $residues 0 end-1] high [lrange $residues 1 end] {
+        if {$high - $low > $gap} {
+            set gap   [expr {$high - $low}]
+            set start $high
+        }
+    }
+    return [expr {fmod($start + ($pitch - $gap) / 2, $pitch)}]
+}
+
+puts "bumps"
+set pitch $flow(bump_pitch)
+set reach $flow(bump_reach)
+if {![info exists ::env(CHECK_BUMPS)]} {
+    fail "CHECK_BUMPS names no bump map"
+} elseif {[catch {read_bumps $::env(CHECK_BUMPS)} feeds]} {
+    fail "bump map: $feeds"
+} else {
+    set points {}
+    foreach rail {VDD VSS} {
+        set list [expr {[dict exists $feeds $rail] ? [dict get $feeds $rail] : {}}]
+        puts "  [llength $list] $rail feed points"
+        if {![llength $list]} { fail "no $rail bump" }
+        lappend points {*}[lmap point $list { list $rail {*}$point }]
+    }
+    if {[llength $points]} {
+        set x0      [array_offset [lmap point $points { lindex $point 1 }] $pitch]
+        set y0      [array_offset [lmap point $points { lindex $point 2 }] $pitch]
+        set sites   [dict create]
+        set far     0
+        set outside 0
+        set worst   0.0
+        set die_um  [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { place_microns $value }]
+        foreach point $points {
+            lassign $point rail x y
+            set column [expr {round(($x - $x0) / $pitch)}]
+            set row    [expr {round(($y - $y0) / $pitch)}]
+            set site_x [expr {$x0 + $column * $pitch}]
+            set site_y [expr {$y0 + $row * $pitch}]
+            set distance [expr {hypot($x - $site_x, $y - $site_y)}]
+            set worst [expr {max($worst, $distance)}]
+            if {$distance > $reach && [incr far] == 1} {
+                fail [format "%s feed point (%.3f, %.3f) stands %.3f um from its site" $rail $x $y $distance]
+            }
+            if {$site_x < [lindex $die_um 0] || $site_y < [lindex $die_um 1] ||
+                $site_x > [lindex $die_um 2] || $site_y > [lindex $die_um 3]} {
+                incr outside
+            }
+            dict set sites [list $column $row] $rail 1
+        }
+        puts [format "  %d sites of the %.0f um array fitted from (%.3f, %.3f), feed points up to %.3f um off" \
+            [dict size $sites] $pitch $x0 $y0 $worst]
+        if {$far} {
+            fail [format "%d feed points stand more than %.1f um from the nearest site of one %.0f um array" $far $reach $pitch]
+        }
+        if {$outside} {
+            fail "$outside feed points belong to sites off the die"
+        }
+        set shared [llength [lmap {site rails} $sites { if {[dict size $rails] < 2} continue; set site }]]
+        if {$shared} {
+            fail "$shared bump sites hold both rails"
+        }
+    }
+}
+
+# ---------------------------------------------------------------------------
 # Verdict
 # ---------------------------------------------------------------------------
 

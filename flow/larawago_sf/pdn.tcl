@@ -22,9 +22,9 @@ add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.072 -pitch 12.429 -o
 
 # M8 and M9 carry nothing but power. The deck allows straps of at most 2 um
 # there and wants 1 um between long straps, so both layers alternate VDD and
-# VSS straps of 2 um. On M9 the pitch is 50 / 7 um, which puts a VSS strap
-# under every VSS bump column (10.9 um in every 50 um) and a VDD strap under
-# every VDD column (35.9 um).
+# VSS straps of 2 um. On M9 the pitch is 50 / 7 um, so the straps repeat
+# seven times across a bump pitch, and every bump site has a strap of each
+# rail within 25 / 7 um of its centre.
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.04 -pitch 6.08 -offset 1.52
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.5714 -pitch 7.1428 -offset 3.7571
 
