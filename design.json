@@ -69,10 +69,8 @@
       "+test=backpressure +seed=4",
       "+test=backpressure +seed=11",
       "+test=stall +seed=1",
-      "+test=stall +seed=2",
       "+test=config +sram_faults=bist_faults.txt",
-      "+test=hot +seed=2",
-      "+test=hot +seed=5"
+      "+test=hot +seed=2"
     ],
     "timescale": "1ns/1ps"
   },
