@@ -151,9 +151,11 @@ the clock while either is high.
 11. Power
 =========
 
-Supply enters on M9. The top's M8 and M9 meshes are fed from bumps, one
-bump every 50 um on each rail with the two rails' bumps interleaved, and the
-chip's bump map over the block must match that pitch.
+Supply enters on M9. The top's M8 and M9 meshes are fed from one bump array
+of 50 um pitch that carries both rails, with VDD and VSS alternating along its
+rows and columns. The chip's bump map over the block must match the array of
+``signoff/larawago_sf.bumps.toml``, including its offset from the block origin
+(first site at 18.154, 28.480 um, VSS).
 
 12. Hand-off views
 ==================

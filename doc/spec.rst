@@ -375,8 +375,9 @@ register, the fan-out's credit register, the spine again, the bank's credit
 input register and its credit count. A bank therefore sends at most
 2 / 7 = 0.286 snoops a cycle, and the block 16 / 7 = 2.286. The fan-out
 also stops a bank's snoops on a link while four of them are not known
-delivered (Larawago-SF interface, section 6.3), which a mesh end that
-delivers within 13 cycles never causes at that rate.
+delivered (Larawago-SF interface, section 6.3). At 2 / 7 snoops a cycle
+that happens only where the mesh end keeps a snoop, or its credit, for
+more than about ten cycles.
 
 The bound counts the bank's snoop messages. A directed snoop is one message
 whatever cores and links it names, and so is a broadcast, while a lookup that
@@ -832,12 +833,40 @@ bank       M5          straps, denser over the macro rows, where signals cannot
                        use M1 to M4
 bank       M6          straps, and the bank's power pins
 top        M7          straps over the banks, tied to the banks' M6 pins
-top        M8, M9      meshes fed from bumps, one bump every 50 um on each rail,
-                       the two rails' bumps interleaved
+top        M8, M9      alternating VDD and VSS straps of 2 um (M8 every 6.08 um,
+                       M9 every 50 / 7 um), fed from one bump array of both rails
 =========  ==========  ==========================================================
 
 The pin channels between facing macros carry no extra straps, to leave their
 tracks to the macro pins.
+
+The supply bumps of both rails stand on one array of 50 um pitch, centred on
+the die, and every site lies at least a quarter pitch inside the die edge. Its
+sites alternate between VDD and VSS along both rows and columns, as given in
+the table below.
+
+============================  =================================================
+Figure                        Value
+============================  =================================================
+pitch                         50 um in x and y
+sites                         6 columns x 12 rows, 36 VDD and 36 VSS
+first site (column 0, row 0)  18.154, 28.480 um, VSS
+rail of column c, row r       VSS when c + r is even, VDD when it is odd
+feed point                    one a bump, at most 3.6 um from the site's centre
+============================  =================================================
+
+Sign-off draws each bank's current along the bank's vertical centre line,
+which runs under one column of sites. The checkerboard gives both rails bumps
+on that line. With the rails in alternate columns, one rail has no bump there,
+and the top's solved drop of both rails was about a fifth higher.
+
+Each bump feeds its rail at one point, on the M9 strap of that rail nearest the
+site's centre and at the centre's y. Each rail has an M9 strap every 50 / 7 um,
+so the point lies at most 25 / 7 um (3.57 um) off the centre, well inside the
+bump's pad. ``signoff/larawago_sf.bumps.toml`` lists the points, and
+``make top-check`` holds every point within 3.6 um of a site of one 50 um
+array, with one rail a site and both rails present. The other straps of a
+rail under the pad are left unfed, which overstates the drop.
 
 10. Resets
 ==========
