@@ -38,7 +38,6 @@ module lsf_snoop_fanout
   logic [BANKS-1:0][ENTRY_W-1:0] head_next;
   logic [BANKS-1:0][LINKS-1:0]   pending;
   logic [LINKS-1:0][BANKS-1:0]   grant;
-  logic [LINKS-1:0][BANKS-1:0]   track_full;
 
   // ---------------------------------------------------------------- bank queues
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
@@ -155,31 +154,10 @@ module lsf_snoop_fanout
     logic [ENTRY_W-1:0]    chosen;
     logic [SNP_W-1:0]      message;
 
-    // While a bank's responses may be held for a snoop in doubt, its next
-    // snoop leaves only after the response that its stamp names. The mesh
-    // end can then deliver every snoop on the link with the responses that
-    // it already holds, even where it delivers in arrival order, and no
-    // held response waits on a snoop behind it. Both inputs come from the
-    // north edge and are compared with the next head and registered here,
-    // which only delays a snoop.
+    logic [BANKS-1:0] may_send;
+
     for (genvar b = 0; b < BANKS; b++) begin : g_source
-      logic             clear;
-      logic             stamp_sent;
-      logic [SEQ_W-1:0] passed;
-
-      assign passed = sent_seq[b][l] - head_next[b][COMMON_W + LINK_W*l + 8 +: SEQ_W];
-
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          clear      <= 1'b1;
-          stamp_sent <= 1'b1;
-        end else begin
-          clear      <= window_clear[b];
-          stamp_sent <= !passed[SEQ_W-1];
-        end
-      end
-
-      assign request[b] = pending[b][l] && !track_full[l][b] && (clear || stamp_sent);
+      assign request[b] = pending[b][l] && may_send[b];
     end
 
     logic                  credit_in;
@@ -246,7 +224,8 @@ module lsf_snoop_fanout
     // delivery a bank has at most as many snoops of the link in doubt as
     // remain outstanding, and the oldest of them are known delivered.
     // Credits that come back while none is outstanding are the mesh end's
-    // initial ones.
+    // initial ones. A snoop is counted from the output register, a cycle
+    // after its grant, to keep the arbiter's grant off these registers.
     logic       delivered;
     logic [3:0] outstanding;
     logic [3:0] remaining;
@@ -258,36 +237,53 @@ module lsf_snoop_fanout
       if (!rst_n) begin
         outstanding <= '0;
       end else begin
-        outstanding <= remaining + 4'(send);
+        outstanding <= remaining + 4'(snp_valid[l]);
       end
     end
 
     for (genvar b = 0; b < BANKS; b++) begin : g_track
       logic [TRACK_W-1:0]                   count;
+      logic                                 push;
       logic                                 known;
       logic [TRACK_W-1:0]                   count_next;
+      logic [TRACK_W:0]                     count_after;
+      logic [SEQ_W-1:0]                     passed;
       logic [TRACK_DEPTH-1:0][SEQ_W-1:0]    stamp;
+      logic                                 allowed;
 
-      assign known      = 4'(count) > remaining;
-      assign count_next = count - TRACK_W'(known) + TRACK_W'(grant[l][b]);
+      assign push        = snp_valid[l] && (snp_data[l][SNP_BANK_LO +: 3] == 3'(b));
+      assign known       = 4'(count) > remaining;
+      assign count_next  = count - TRACK_W'(known) + TRACK_W'(push);
+      assign count_after = (TRACK_W + 1)'(count_next) + (TRACK_W + 1)'(grant[l][b]);
 
-      // A bank that has as many snoops of the link in doubt as there are
-      // stamp registers sends no more until one is known delivered.
-      assign track_full[l][b] = (count == TRACK_W'(TRACK_DEPTH));
+      // A bank sends no snoop of the link while its stamps in doubt, with
+      // the one granted and not yet counted, fill the stamp registers.
+      // While its responses may be held for a snoop in doubt, its next
+      // snoop also waits for the response that its stamp names. The mesh
+      // end can then deliver every snoop on the link with the responses that
+      // it already holds, even where it delivers in arrival order, and no
+      // held response waits on a snoop behind it. Both inputs come from the
+      // north edge and are compared with the next head, which only delays a
+      // snoop.
+      assign passed = sent_seq[b][l] - head_next[b][COMMON_W + LINK_W*l + 8 +: SEQ_W];
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
-          count <= '0;
+          count   <= '0;
+          allowed <= 1'b1;
         end else begin
-          count <= count_next;
+          count   <= count_next;
+          allowed <= (count_after < (TRACK_W + 1)'(TRACK_DEPTH)) && (window_clear[b] || !passed[SEQ_W-1]);
         end
       end
+
+      assign may_send[b] = allowed;
 
       // Oldest stamp at the bottom
       always_ff @(posedge clk) begin
         for (int i = 0; i < TRACK_DEPTH; i++) begin
-          if (grant[l][b] && TRACK_W'(i) == TRACK_W'(count - TRACK_W'(known))) begin
-            stamp[i] <= head[b][COMMON_W + LINK_W*l + 8 +: SEQ_W];
+          if (push && TRACK_W'(i) == TRACK_W'(count - TRACK_W'(known))) begin
+            stamp[i] <= snp_data[l][SNP_STAMP_LO +: SEQ_W];
           end else if (known && i < TRACK_DEPTH - 1) begin
             stamp[i] <= stamp[i+1];
           end

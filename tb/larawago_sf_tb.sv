@@ -1962,13 +1962,15 @@ module larawago_sf_tb;
   endtask
 
   // For every bank and link in turn, the mesh end of the link keeps its
-  // snoops while two invalidations of the bank, formed about 20 responses
-  // apart, wait there and the link's cores read 80 fresh lines of the bank.
-  // Each bank's later responses on the stalled link would pass its held
-  // snoops by more than 32. Random traffic runs between the stalls.
+  // snoops while five invalidations of the bank, formed about 5 responses
+  // apart, are sent to it and the link's cores read 80 fresh lines of the
+  // bank. Each bank's later responses on the stalled link would pass its
+  // held snoops by more than 32, and the fifth snoop finds the block's four
+  // stamps of that bank and link in doubt. Random traffic runs between the
+  // stalls.
   task automatic test_stall();
     logic [39:0] pool[$];
-    logic [39:0] shared[2];
+    logic [39:0] shared[5];
     longint      window_lookups;
     int          fresh = 0;
 
@@ -1978,18 +1980,20 @@ module larawago_sf_tb;
       int stalled = phase % link_count;
       int bank    = phase / link_count;
       int reads   = 0;
+      bit sent_unique[5] = '{default: 0};
 
       // sharers on the stalled link
-      for (int k = 0; k < 2; k++) begin
-        shared[k] = line_addr(bank, 64 + pick(192), 29'h500 + 29'(2 * phase + k));
+      for (int k = 0; k < 5; k++) begin
+        shared[k] = line_addr(bank, 64 + pick(192), 29'h500 + 29'(5 * phase + k));
         void'(issue(OP_RD_SHARED, 8 * stalled + pick(8), shared[k]));
       end
       drain();
       snp_stall[stalled] = 1;
 
       for (int n = 0; n < 300 + pick(200); n++) begin
-        if (reads == 0 || reads == 20)
-          void'(issue(OP_RD_UNIQUE, 8 * ((stalled + 1 + pick(3)) % link_count) + pick(8), shared[reads / 20]));
+        if (reads % 5 == 0 && reads < 25 && !sent_unique[reads / 5])
+          sent_unique[reads / 5] = issue(OP_RD_UNIQUE, 8 * ((stalled + 1 + pick(3)) % link_count) + pick(8),
+                                         shared[reads / 5]);
         if (reads < 80 && req_queue[stalled].size() < 3 &&
             issue(OP_RD_SHARED, 8 * stalled + pick(8), line_addr(bank, 64 + pick(192), 29'h10000 + 29'(fresh))))
         begin
