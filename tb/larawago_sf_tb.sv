@@ -241,6 +241,7 @@ module larawago_sf_tb;
   bit          rsp_withhold[LINKS];
   bit          snp_withhold[LINKS];
   bit          snp_stall   [LINKS];
+  int          snp_release [LINKS];
   int          rsp_delay   [LINKS];
   int          snp_delay   [LINKS];
   int          last_seq    [LINKS][BANKS];
@@ -481,6 +482,7 @@ module larawago_sf_tb;
       rsp_withhold[l] = 0;
       snp_withhold[l] = 0;
       snp_stall[l]    = 0;
+      snp_release[l]  = 0;
       rsp_delay[l]    = 0;
       snp_delay[l]    = 0;
       req_pause[l]    = 0;
@@ -1203,7 +1205,8 @@ module larawago_sf_tb;
         response_delivered(l, e.data);
         rsp_owed[l]++;
       end
-      if (snp_buffer[l].size() > 0 && !snp_stall[l] && snp_buffer[l][0].arrival + snp_delay[l] < cycle) begin
+      if (snp_buffer[l].size() > 0 && (!snp_stall[l] || snp_release[l] > 0) &&
+          snp_buffer[l][0].arrival + snp_delay[l] < cycle) begin
         logic [79:0] d     = snp_buffer[l][0].data;
         int          bank  = int'(d[19:17]);
         int          stamp = int'(d[78:73]);
@@ -1212,6 +1215,7 @@ module larawago_sf_tb;
           for (int i = 0; i < 8; i++)
             if (d[4 + i]) deliver_snoop(8 * l + i, d);
           snp_owed[l]++;
+          if (snp_stall[l]) snp_release[l]--;
         end
       end
     end
@@ -1962,12 +1966,13 @@ module larawago_sf_tb;
   endtask
 
   // For every bank and link in turn, the mesh end of the link keeps its
-  // snoops while five invalidations of the bank, formed about 5 responses
-  // apart, are sent to it and the link's cores read 80 fresh lines of the
-  // bank. Each bank's later responses on the stalled link would pass its
-  // held snoops by more than 32, and the fifth snoop finds the block's four
-  // stamps of that bank and link in doubt. Random traffic runs between the
-  // stalls.
+  // snoops while five invalidations of the bank are sent to it, after 0, 6,
+  // 12, 18 and 20 of 80 fresh reads of the bank by the link's cores, so that
+  // their stamps differ. The fifth snoop finds the block's four stamps of
+  // that bank and link in doubt. After 24 reads the mesh end delivers two
+  // snoops, and one more in each of cycles 200 and 280 of the stall, so the
+  // block's oldest stamp moves on while later responses would pass the held
+  // snoops by more than 32. Random traffic runs between the stalls.
   task automatic test_stall();
     logic [39:0] pool[$];
     logic [39:0] shared[5];
@@ -1980,7 +1985,9 @@ module larawago_sf_tb;
       int stalled = phase % link_count;
       int bank    = phase / link_count;
       int reads   = 0;
-      bit sent_unique[5] = '{default: 0};
+      bit sent_unique[5]   = '{default: 0};
+      int invalidate_at[5] = '{0, 6, 12, 18, 20};
+      bit released       = 0;
 
       // sharers on the stalled link
       for (int k = 0; k < 5; k++) begin
@@ -1991,9 +1998,14 @@ module larawago_sf_tb;
       snp_stall[stalled] = 1;
 
       for (int n = 0; n < 300 + pick(200); n++) begin
-        if (reads % 5 == 0 && reads < 25 && !sent_unique[reads / 5])
-          sent_unique[reads / 5] = issue(OP_RD_UNIQUE, 8 * ((stalled + 1 + pick(3)) % link_count) + pick(8),
-                                         shared[reads / 5]);
+        for (int k = 0; k < 5; k++)
+          if (reads == invalidate_at[k] && !sent_unique[k])
+            sent_unique[k] = issue(OP_RD_UNIQUE, 8 * ((stalled + 1 + pick(3)) % link_count) + pick(8), shared[k]);
+        if (reads == 24 && !released) begin
+          snp_release[stalled] = 2;
+          released = 1;
+        end
+        if (n == 200 || n == 280) snp_release[stalled]++;
         if (reads < 80 && req_queue[stalled].size() < 3 &&
             issue(OP_RD_SHARED, 8 * stalled + pick(8), line_addr(bank, 64 + pick(192), 29'h10000 + 29'(fresh))))
         begin
@@ -2002,7 +2014,8 @@ module larawago_sf_tb;
         end
         @(tick);
       end
-      snp_stall[stalled] = 0;
+      snp_stall[stalled]   = 0;
+      snp_release[stalled] = 0;
       drain();
       random_traffic(pool, 50, 3, window_lookups, 0, 50);
     end
