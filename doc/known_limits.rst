@@ -132,9 +132,11 @@ section 13, checks those rules, and the bench does not.
 3. Surviving mutants
 ====================
 
-The top's mutant draw at commit 8340980 passes both bars (26 of 30, and 17
-of 20 in control logic), but seven mutants survive. They are listed in the
-table below.
+The top's mutant draw at commit dd69a35 passes both bars, and five mutants
+survive (6, 27, 30, 94 and 97). Mutants 94 and 97 are the ones numbered 93
+and 96 in the draw at commit 8340980, where mutant 110, a second counter
+bit, also survived; the snoop tracker added after that moved the numbers.
+The survivors of both draws are listed in the table below.
 
 =======  ===================================  ===================================================
 Mutant   Change                               Why it survives
@@ -148,8 +150,9 @@ Mutant   Change                               Why it survives
                                               entries are open, when none is allocated
 30       a pending-set bit of bank 5          the slot is an update-queue entry, and a new lookup
                                               never issues while an update waits
-93, 110  counter top-byte bits                need 2^24 lookups in one bank
-96       bank 3's snoop queue read as empty   the changed term needs a third snoop of the bank in
+93, 94,  counter top-byte bits                need 2^24 lookups in one bank
+110
+96, 97   bank 3's snoop queue read as empty   the changed term needs a third snoop of the bank in
                                               the fan-out, which its two credits exclude
 =======  ===================================  ===================================================
 
@@ -184,6 +187,11 @@ b277654, which draws the same mutants, then killed mutant 25, while 6, 27,
   ``reset_during_replies`` of ``+test=reset`` already sends replies into
   the reset at six offsets.
 - Mutants 93 and 110: no test, for the reason in the table.
+- Mutant 109 of the draw at commit 6a89acf (a stamp register of the snoop
+  tracker of bank 2 on link 1 that shifts in every cycle): the stall test's
+  mesh end now delivers some of the held snoops during the stall, so that
+  a later stamp becomes the oldest while responses are held. The mutant's
+  own run command fails with that bench, and CI's draw at dd69a35 kills it.
 
 The cases for 27, 30 and 96 reach the changed signals, but the change does
 not reach an output. This was found with a copy of the bench that sets the
