@@ -260,8 +260,13 @@ Bank power at SS, virus                     27.15 mW                            
 Block power at SS, virus                    242.4 mW, of which the eight         t37 sign-off
                                             banks 217.2 mW
 Bank IR drop at virus power                 0.385% (2.43 mV)                     bank-13 sign-off
-Top IR drop at 1.25 times virus power       VDD 2.135%, VSS 2.192%               t37, ``make check-ir-scaled``
+Top IR drop at 1.25 times virus power       VDD 2.135%, VSS 2.192%               t37, former bump map
 ==========================================  ===================================  ===============================
+
+The top's IR figure above rests on the former bump map, with each rail on
+its own 50 um array. With the array of section 11 a solve outside sign-off
+estimates about 2.42% (VDD) and 3.32% (VSS) at 1.25 times the virus power,
+over the top's 2.25%, and that miss is open.
 
 12.3 Views built so far
 -----------------------

@@ -20,33 +20,37 @@ bank-13).
 
 The bank is signed off as `make` builds it: `signoff run
 signoff/lsf_bank.toml --record` gives SIGNOFF PASS (28 passed) on run
-bank-16, built by `make bank-gds bank-views` at d744b23 and the same byte
-for byte in its netlist and layout as bank-13 to bank-15 (bank-13 was
-first recorded at ddb4480). The block is not signed off. Its last signed-off
-top, run t39 (`make top-gds` at 865177a, GDS streamed by hand, configuration
-and bench of fd88ba0, not recorded), gives SIGNOFF FAIL with 23 checks
-passed: setup misses by 0.8 ps at one input endpoint, slew is over on 105
-pins, 26 spacing markers stand beside the clock trunk after the eco stage's
-route, 56 compare points rest on random simulation, and the bank's GDS of
-its folder was not the one that the bank's sign-off judged
-(runs/larawago_sf_t39.rst). Port skew, clock skew, hold, gatesim, DRC, LVS
-and IR drop pass. Each of these misses now has its cause found and a fix in
-the flow, tried on copies of t39's databases (runs/larawago_sf_t40.rst,
-table in section 1). The clock balance's jumps of 60 to 110 ps on one delay
-buffer (t39, t40) came from reading a group after its neighbours on the same
-feed net had been edited, when that net had no parasitics until the next
-refresh; the balance now reads every group first (0843c60). The bank views
-now hold every data input pin to a 100 ps edge, since their scalar checks
-assume a sharp one (d744b23). Run t41, `make top-views top-gds` at d744b23
-with the bank-16 views, carries every fix: its clock stage moved each
-group by 19 to 21 ps a buffer, its global route reached 0 overflow, its
-balance there left every group within 11 ps of the banks in one step, and its
-setup repair there ended at SS -34.9 ps on 16 endpoints
-(runs/larawago_sf_t41.rst). Its global route stage ended at SS -41 ps
-(TNS -0.80 ns) and FF hold +2 ps after two hours of hold repair that kept
-2 buffers, and its detailed route was stopped for the landing in its third
-pass (4,394 violations after the second), so no top of the current flow has
-reached sign-off. The RTL is frozen (see below).
+bank-17, built by `make bank-gds bank-views` from an empty build folder and
+recorded at 74c3008, with the figures of bank-13 to bank-16 (bank-13 was
+first recorded at ddb4480). The block is not signed off, and no top of the
+current RTL or flow has been routed.
+
+Two changes of the top followed the last routed tops. A mesh end that kept
+a snoop while 32 or more later responses of the same bank passed it on the
+link could never deliver it, and the lookup that waited for it hung. The
+top now follows each bank's snoops on each link until the link's credits
+show them delivered, holds a response that would leave such a snoop 32
+behind, and under that pressure sends a bank's next snoop only after the
+response that its stamp names (Larawago-SF interface, section 6.3; commits
+40ec449 to f0bc659). The bank's RTL is unchanged. The bench case
+`directed_snoop_window` and the test `+test=stall` fail on the RTL before
+the change and pass after it, with the earlier throughput and latency
+figures. The sign-off bump map now puts both rails on one array of 50 um
+pitch (b64db26), where each rail had its own 50 um array before. A solve
+outside sign-off on t42's first placement scales the top's drop at 1.25
+times the virus power to about 2.42% (VDD) and 3.32% (VSS) against its
+2.25%, and no grid change within the deck's rules closes it
+(`signoff/pending`).
+
+Run t42, `make top-views top-final` at b64db26 with bank-17's views,
+carries these changes and the flow's fixes of t40 and t41
+(runs/larawago_sf_t42.rst). The last signed-off top, run t39 (`make
+top-gds` at 865177a, not recorded), gave SIGNOFF FAIL with 23 checks
+passed: setup -0.8 ps at one input endpoint, slew over on 105 pins, 26
+spacing markers beside the clock trunk, 56 compare points on random
+simulation, and a bank GDS other than the one signed off
+(runs/larawago_sf_t39.rst). Each of those misses has a fix in the flow,
+tried on copies of t39's databases and not yet through a routed top.
 
 ## Targets and results
 
@@ -75,7 +79,7 @@ named.
 | Lookup latency, uncontended | at most 13 cycles | 12 | bench `+test=latency` |
 | Lookups per cycle at the broadcast bound | stated | 3.955 (3.2% broadcasts); 3.996 with six response credits | bench `+test=bcast`, bank-10 sign-off |
 | Lookups per cycle, random addresses | stated | 2.524 | bench `+test=random +seed=1`, bank-10 sign-off |
-| Mutants caught | 85% of all, 70% in control | bank draw 90%, control 85%; top draw 26 of 30 (86.7%), 17 of 20 (85%) | bank-10 sign-off; CI at 3fe07f1 |
+| Mutants caught | 85% of all, 70% in control | bank draw 90%, control 85%; top draw 27 of 30 (90%), 18 of 20 in control (90%) | bank-10 sign-off; CI at dd69a35 |
 | Coverage | 90% of lines and branches | 99.2% and 98.7% | bank-09 sign-off (bank-10 passed the same check) |
 | Bank die and core | square, 52% utilization | 137.16 um square, core 135.0 um, 55.1% | bank-13 sign-off |
 | Bank cells | about 22,000 | 22,059 synthesized, 20,382 logic cells placed (27,266 with taps and buffers) | bank-13 sign-off |
@@ -88,7 +92,7 @@ named.
 | Bank power at SS, virus | stated | 27.15 mW | bank-13 sign-off |
 | Bank routing and DRC | clean | 0 router markers, 0 DRC violations (40 of 196 windows), LVS clean, no signal on M6 | bank-13 sign-off |
 | Bank sign-off | SIGNOFF PASS | SIGNOFF PASS on bank-16 (28 passed, recorded in runs/signoff.csv), built by `make bank-gds bank-views` from synthesis and the same byte for byte in netlist and layout as bank-13 (first recorded at ddb4480) to bank-15; bank-12 had failed electrical on 7 pins (0.3226 ns against 0.32) | bank-16 (make and record at d744b23) |
-| Top cells | plan: estimate 41,000 (corrected at RTL freeze), ceiling 82,000 | 40,567 synthesized, 43,698 placed, 50,149 after clock and hold repair, 51,448 routed (within the corrected ceiling); block 271,368 with eight banks | top-22 (`make top-place` at 8285b7f), top-24 (`make top-route` at 0654a26), top-28 sign-off and `make check-clock-figures` |
+| Top cells | plan: estimate 41,000 (corrected at RTL freeze), ceiling 82,000 | t42: 51,085 synthesized, 56,154 placed, 64,523 after the clock stage's 3,665 hold buffers; earlier: 40,567 synthesized, 43,698 placed, 50,149 after clock and hold repair, 51,448 routed (within the corrected ceiling); block 271,368 with eight banks | top-22 (`make top-place` at 8285b7f), top-24 (`make top-route` at 0654a26), top-28 sign-off and `make check-clock-figures` |
 | Top die | about 306 x 600 um, 12 um channels | 286.308 x 606.960 um, spine 11.988 um, channels 10.80 and 11.88 um | top-22 onwards (banks at the west and east die edges, floorplan of 8285b7f) |
 | Top placed setup WNS | at least -0.047 ns | +0.007 ns with the M7 estimate (top-22) | `make top-place` at 8285b7f |
 | SLVT share | at most 25% | bank 8.4%, top 16.5%, block 10.0% | `make check-clock-figures` on t37 with bank-13 |
@@ -104,7 +108,7 @@ named.
 | Block power at SS, virus | stated | 242.2 mW, of which 217.2 mW the eight banks | t39 with the bank-13 GDS, `--only levels,power,ir,lvs` |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on t39 (make-built): 23 checks passed; failed: clocks (a pending row that t39 no longer needs), levels (bank-14 GDS in its folder); open: slack (-0.8 ps), electrical, routing, rtl, record; not recorded. t37: SIGNOFF FAIL with 21 passed | t39; t37 |
 | Top clock tree | 595 ps from the top pin, skew 100 ps | t39: registers up to 597.7 ps at SS from the top pin (2.7 ps over), block skew 56.4 ps at SS; sign-off port skew 25.9 ps against 47.15 ps; t37: 570.7 ps and 80.9 ps, port skew 54.2 ps | t39 and t37, `make check-clock-figures` and sign-off |
-| Top IR drop at 1.25 times virus power | 2.25% (top share), 3% summed per rail | top VDD 2.135%, VSS 2.192%; with bank-13, VDD 2.616% and VSS 2.602% summed (maps in runs/); sign-off's own drop at virus power 1.75% against the top's 1.8% share on t37 and t39 | t37, `make check-ir-scaled`; t37 and t39 sign-off |
+| Top IR drop at 1.25 times virus power | 2.25% (top share), 3% summed per rail | with one 50 um bump array for both rails, an estimate of about 2.42% (VDD) and 3.32% (VSS), listed in `signoff/pending`; with the former map of two 50 um arrays 25 um apart, top VDD 2.135%, VSS 2.192% and, with bank-13, VDD 2.616% and VSS 2.602% summed; sign-off's own drop at virus power 1.75% against the top's 1.8% on t37 and t39 with the former map | solve outside sign-off on t42's first placement (runs/larawago_sf_t42.rst); t37, `make check-ir-scaled`; t37 and t39 sign-off |
 | Virus switching power | at least 1.3 times the workload's | bank 1.658 (3.040 against 1.834 mW), top's own cells 1.562 (9.871 against 6.318 mW), with 100% and 99.98% of pins annotated | `make check-virus-ratio` on the final databases and SPEF of bank-13 and t37 (t37's checkout at 266682a) |
 | Memory BIST on the final netlists | every macro, clean and with faults | all 72 macros pass clean in 2,823 cycles; stuck bits in way and replacement macros flag exactly their banks | `make bist-netlist` on the final netlists of t37 and bank-13 (at 266682a; earlier at f813099 on top-28) |
 | Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC by mode | built for both levels and checked by `make handoff-check` (HANDOFF PASS, 11 of 11 views at each level) | `make handoff` at 266682a on t37 with bank-13 |
@@ -113,89 +117,90 @@ named.
 
 ## RTL freeze
 
-The RTL is frozen at commit 3f13b64 (tree `e7458c0` of `rtl/`). Line and
-branch coverage of the bench were 99.2% and 98.7% against a floor of 90%
-(bank-09 sign-off, same RTL), and CI runs the coverage check on every
-landing. No failing check of the runs so far calls for an RTL change. The
-top's cell count is within the ceiling corrected at RTL freeze (82,000).
-From here on an RTL change must name the report, review row or failing
-test that calls for it in its commit message.
+The RTL was frozen at commit 3f13b64 (tree `e7458c0` of `rtl/`). After the
+freeze the top's snoop fan-out and response merge changed for the snoop
+window of the Larawago-SF interface, section 6.3 (commits 40ec449, 74c3008
+and f0bc659), each commit naming the bench case that fails without it;
+the bank's RTL is unchanged, and two comments changed (da3e25e, 4a13dd2).
+Line and branch coverage of the bench were 99.2% and 98.7% against a floor
+of 90% (bank-09 sign-off), and CI runs the coverage check on every landing.
+From here on an RTL change must name the report, review row or failing test
+that calls for it in its commit message.
 
 ## What is closed and what is open
 
 Closed:
 - the specification, interface and review table (doc/), including the
   wait bound of a lookup that needs a recall or broadcast entry, the
-  acceptance under snoop-heavy traffic (16/7 lookups a cycle) and the
-  moment at which a BIST start is judged, each with bench cases
+  acceptance under snoop-heavy traffic (16/7 lookups a cycle), the moment
+  at which a BIST start is judged, the core rules that the message model
+  checks and the snoop window kept while the mesh end holds a snoop, each
+  with bench cases or the model
 - two Murphi models that pass with every fix and fail without each one
-- the complete RTL of both levels, lint clean, frozen
+- the complete RTL of both levels, lint clean
 - the self-checking bench, with SRAM faults injected by each model's own
   bank and way, reset cases at the minimum length from a random state with
   every release skew between the block and the mesh from -8 to +8 cycles,
-  and the power virus driven from its generated vector in `tests/cases/`
+  snoop delivery stalled on each link while later responses pass, a check
+  of every response against the snoops that the mesh end holds, and the
+  power virus driven from its generated vector in `tests/cases/`
 - the bank as `make` builds it: scan chains and their shift simulation,
   clock tree, routing on M2 to M5 with no router marker, GDS, views with M6
-  open to the top, and SIGNOFF PASS (run bank-16 at d744b23, recorded; it
-  is the same byte for byte as bank-13 to bank-15)
+  open to the top, and SIGNOFF PASS (run bank-17, recorded at 74c3008, with
+  the figures of bank-13 to bank-16)
+- the sign-off bump map on one 50 um array for both rails, held to that
+  array by the top's floorplan check (`make top-check`), which refuses the
+  former map
 - memory BIST of all 72 macros simulated on the final netlists, clean and
-  with stuck bits in both macro kinds (`make bist-netlist`)
-- the virus ratio on the final routed databases with extracted parasitics:
-  bank 1.658, top 1.562 on t37 (`make check-virus-ratio`)
-- hand-off views of both levels, built and checked by `make handoff` and
-  `make handoff-check` (so far from t37 and bank-13)
+  with stuck bits in both macro kinds (`make bist-netlist`, on t37)
 - the project's own checks, each failing its bad case: reset X
   propagation, the virus ratio, the scan shift of the bank and of the whole
-  block, flat timing, the clock and floorplan figures, the IR report at 1.25
-  times the virus power, BIST on the netlists and the hand-off views
+  block, flat timing, the clock and floorplan figures, the bump array, the
+  IR report at 1.25 times the virus power, BIST on the netlists and the
+  hand-off views
 - CI: the function checks with mutants and coverage, the bank flow through
   placement, the early sign-off check of both levels and the floorplan
   target check
 
-Closed on routed tops, each not yet in one `make signoff`: the top's IR
-drop (sign-off 1.75% against 1.8% on t37 and t39; own check at 1.25 times
-the virus power 2.135% and 2.192% on t37, summed with the bank 2.616% and
-2.602% against 3%), DRC and LVS, hold at every corner in both modes, port
-skew (25.9 ps on t39), the gate-level bench on the final netlist with the
-test-mode section of the interface, scan shift of the whole block and BIST
-on the final netlists (t37).
+Passed on earlier routed tops (t37, t39) with the RTL before the snoop
+window change and the former bump map, and to be shown again on a routed
+top of the current RTL: DRC and LVS, hold at every corner in both modes,
+port skew (25.9 ps on t39), the gate-level bench on the final netlist,
+scan shift of the whole block, BIST on the final netlists, the virus ratio
+(bank 1.658, top 1.562 on t37) and the hand-off views.
 
-Open misses, each listed in `signoff/pending` with its figure and cause.
-Each has a fix in the flow that was tried on a copy of one of t39's
-databases and is not yet through a routed top (run t41 carries them all
-and was stopped in its detailed route for the landing):
+Open, each listed in `signoff/pending` with its figure and cause:
+- the top as a whole: no top of the current RTL and flow has been routed;
+  run t42 is under way (runs/larawago_sf_t42.rst)
+- IR drop of the top: with one 50 um bump array the estimated drop at 1.25
+  times the virus power is about 2.42% (VDD) and 3.32% (VSS) against the
+  top's 2.25%, and neither a denser M9 nor M7 closes it; sign-off's IR check
+  and `make check-ir-scaled` have not run on a layout with this map
 - setup: -0.8 ps at one input endpoint on t39, whose cells were all SLVT;
   the eco stage now sizes and buffers paths under 10 ps (e0c5197)
 - slew: 105 pins on t39, worst 1.19 ns on a scan_en net routed 467 um
-  mostly on M2 and M3, and up to 37 ps over on snoop fan-out nets, where
-  the resizer models every wire as M7; the clock stage now bounds the test
-  control trees at 80 um, and the eco stage repairs with an M3 model and
-  steps up the drivers of what is left (bb39947)
-- routing: 26 spacing markers beside the trunk's 0.16 um wires on t39, from
-  nets that the eco stage routed at 0.032 um beside them; the eco stage now
-  measures these gaps and routes those nets with the trunk again (bb39947)
-- rtl: 56 compare points on random simulation and 8 outputs different in
-  cycle 0, because Yosys folded the spine's constant opcode-bit registers;
-  synthesis now keeps them (8a604a6)
+  mostly on M2 and M3, and up to 37 ps over on snoop fan-out nets; the
+  clock stage now bounds the test control trees at 80 um, and the eco stage
+  repairs with an M3 model and steps up the drivers of what is left
+  (bb39947)
+- routing: 26 spacing markers beside the trunk's 0.16 um wires on t39; the
+  eco stage now measures these gaps and routes those nets with the trunk
+  again (bb39947)
+- rtl: 56 compare points on random simulation on t39, because Yosys folded
+  the spine's constant opcode-bit registers; synthesis now keeps them
+  (8a604a6)
 - record: the top's sign-off figures are not recorded; `make signoff` now
   records (40aa1a5)
-- flat timing (`make check-flat-timing`): the flat session now counts the
-  port budgets from the top session's register (c61aff7), which clears the
-  hold misses on t39's databases; func SS -25.0 ps stays at an SI pin in
-  bank 3 behind `scan_in[15]`, whose 270 ps edge the bank view's scalar
-  setup, written without a port driver, does not follow; the views now
-  hold every data input pin to a 100 ps edge, which the top's repair meets
-  (d744b23)
+- flat timing (`make check-flat-timing`): func SS -25.0 ps at an SI pin in
+  bank 3 behind `scan_in[15]` on t39's databases; the bank views now hold
+  every data input pin to a 100 ps edge (d744b23)
 - clock figures (`make check-clock-figures`): t39's banks 6 and 7 reached
-  597.7 ps against 595 ps after two bank delays; run t40's balance on the
-  global route left three groups of row 3 20 to 50 ps after the banks,
-  where one delay buffer moved a group by up to 112 ps; the cause was the
-  order of reads and edits in the balance, now fixed (0843c60), and t41's
-  balance left every group within 11 ps of the banks on its global route
+  597.7 ps against 595 ps; the balance's order of reads and edits, the
+  cause, is fixed (0843c60)
 - `make signoff` has not been run through
 
-Known limits that fail no check, in `doc/known_limits.rst`: six surviving
-mutants in the top's draw (6, 27, 30, 93, 96, 110), the victim orders that
+Known limits that fail no check, in `doc/known_limits.rst`: five surviving
+mutants in the top's draw (6, 27, 30, 94, 97), the victim orders that
 the reference model cannot predict, and the unbounded wait of a lookup
 that needs an entry while later lookups keep needing them.
 
