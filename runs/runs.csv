@@ -95,3 +95,5 @@ t41,larawago_sf,clock,-0.009,-0.151,0.008,,,,,make top-views top-gds at d744b23 
 t41,larawago_sf,groute,-0.041,-0.803,0.002,0,,,,0 overflow (1325238 um; 63 min); balance 1 step and every group within 11 ps of the banks; before repair SS -77 ps and FF hold -13 ps; slew repair 514 buffers in 292 nets (about 60 min); setup repair -85.4 to -34.9 ps on 16 endpoints; hold repair of 858 endpoints kept 2 buffers in about 2 h (FF +6.9 ps against an 18 ps margin); utilization 91.6%
 t41,larawago_sf,route (stopped),,,,,4394,,,detailed route from the global route stage of t41; 23978 violations after the first pass and 4394 after the second; stopped at 09:10 in the third pass for the landing; no database saved
 bank-17,lsf_bank,signoff,0.012,0.000,0.011,0,0,3998.6,27266,make bank-gds bank-views from a clean build folder (NUM_CORES=4) with the bank inputs of 74c3008; the groute stage's process ended with an error after saving its database since the stage library was edited under it and the later stages ran with the earlier library whose bank path is unchanged; SIGNOFF PASS recorded (28 passed) at 74c3008 with figures equal to bank-16's
+t42,larawago_sf,placed,-0.226,,,,,,56154,make top-views top-final at 6a89acf with bank-17 views (third start; the starts at 74c3008 and f0bc659 were stopped in their clock stage for the snoop tracker's paths of -192 and -134 ps on their stitched databases); global placement -0.056 ns; stitched -0.158 ns; utilization 91.9%
+t42,larawago_sf,clock,-0.004,-0.030,0.009,,,,64523,setup repair -226.6 to +5.8 ps on 277 endpoints; 3665 hold buffers for FF -83.7 ps on 5523 endpoints; balance 3 steps of 21 to 23 ps on the four spine groups; SS insertion 314.7 to 583.7 ps on the placement estimate; utilization 92.4%
