@@ -1,0 +1,113 @@
+.. ===========================================================================
+.. larawago_sf_t42.rst : run t42, the snoop window and the bump array
+.. ===========================================================================
+
+=================================================
+Run t42: the snoop window and the bump array
+=================================================
+
+1. Snoop window
+===============
+
+A mesh end may keep a snoop while it delivers later responses of the same
+bank on the link. The bank's snoop lag bound followed a snoop only until the
+top sent it, so once 32 or more responses of the bank passed a snoop in the
+mesh end, the mesh end's window rule of the Larawago-SF interface, section
+6.3, no longer let it deliver the snoop, and the lookup that waited for it
+hung. The bench's mesh end can now stall snoop delivery on a link
+(``snpstall``), and every response that leaves the block is checked against
+the snoops that the mesh end still holds. On the RTL before the change:
+
+==================================  ============================================================
+Run                                 First failure
+==================================  ============================================================
+``directed_snoop_window``           cycle 472: link 1, response 33 of bank 3 leaves 32 behind a
+                                    held snoop with stamp 1
+``+test=stall +seed=1``             cycle 396: link 0, response 37 of bank 0 leaves 32 behind a
+                                    held snoop with stamp 5
+==================================  ============================================================
+
+The top now follows each bank's snoops on each link until the link's
+credits show them delivered (four stamps a bank and link), the response
+merge holds the response that would be the 32nd after the oldest of them,
+and under that pressure a bank's next snoop waits for the response that its
+stamp names. The last rule keeps a mesh end that delivers a link's snoops
+in arrival order from waiting on a response that is itself held. A first
+form that always waited took the virus from 3.983 to 3.733 lookups a cycle,
+since half of its lookups snoop their own link. With the final form all 18
+runs of ``make bench`` pass with the figures of the RTL before the change
+(workload 4.000, latency 12, broadcast bound 3.955, random 2.524, virus
+3.983, snoop bound 2.284 lookups a cycle).
+
+The first two starts of this run were stopped at the clock stage for the
+timing of that logic:
+
+=========  ===========================================  ================  ================
+Start      Worst path at SS (stitched, placement RC)    Placed WNS        Stitched WNS
+=========  ===========================================  ================  ================
+74c3008    tracker count, arbiter, grant, outstanding   -0.298 ns         -0.225 ns
+           count, stamp shift of another bank: -192 ps
+f0bc659    bank's fan-out head, arbiter, grant, stamp   -0.101 ns         -0.134 ns
+           write of the tracker: -134.5 ps
+6a89acf    (this start)
+=========  ===========================================  ================  ================
+
+Commit f0bc659 took the same-cycle grant out of the tracker's delivery
+count and registered the response hold and the stamp check against the
+next head. Commit 6a89acf counts a snoop from the link's output register a
+cycle after its grant and folds the stamp limit and the stamp check into
+one registered permission a bank and link.
+
+2. Bump array
+=============
+
+The sign-off bump map now holds one array of 50 um pitch for both rails
+(6 x 12 sites, checkerboard), fed at one point a bump on the nearest M9
+strap of its rail. A solve outside sign-off, with OpenROAD's grid analysis,
+the resistances and feed squares of ``flow/check/ir_scaled.tcl``, each bank
+at bank-17's sign-off power (27.15 mW) and the top's own 24.35 mW spread by
+cell area, ran on copies of the grid and placed databases of the first
+start (74c3008). Worst drop at 1.25 times the virus power:
+
+=================================================  ==========  ==========
+Case                                               VDD         VSS
+=================================================  ==========  ==========
+grid only, banks, former map                       10.77 mV    8.60 mV
+grid only, banks, checkerboard                     12.32 mV    12.62 mV
+placed, former map                                 11.36 mV    8.85 mV
+placed, checkerboard                               12.90 mV    13.41 mV
+placed, rails in alternate columns                 15.23 mV    16.29 mV
+placed, checkerboard, M9 at its densest pitch      11.74 mV    13.27 mV
+=================================================  ==========  ==========
+
+Scaled by the placed ratios, t39's sign-off figures of 2.135% and 2.192%
+become about 2.42% and 3.32% against the top's 2.25%. The worst node is at
+bank 0 in the die corner, whose centre line holds one VSS site. Halving
+one layer's resistance moved the worst drop by 2.9 mV (M9), 2.4 mV (M8) and
+under 1 mV (M7, M6, V6 to V8). M8 is at the deck's density limit, and M7 at
+twice its width on top of the densest M9 still read 12.9 mV, so the grid was
+left as it was and the miss is listed in ``signoff/pending``.
+
+A second study with the same solve judged the bump model and a mesh above
+M9. With points on every strap of a bump's rail under a 16 um pad, the bump
+model that the sign-off command's help gives for ASAP7, the drop read
+1.89% and 2.41%, so VSS stays over. A 20 um strap on the kit's Pad layer
+along each bump row, with the rails in alternate rows, read 1.60% and 1.82%,
+but the locked limits hold the top's supply to M9, and sign-off's routing
+check refused that grid (``--only grid,routing`` on a copy of the project
+with the grid database: the grid check passed, the routing check named VDD
+and VSS on Pad). Neither change is in the flow.
+
+=================================================  ==========  ==========
+Case (placed, 1.25 times virus power)              VDD         VSS
+=================================================  ==========  ==========
+checkerboard, points under a 16 um pad             10.08 mV    9.72 mV
+same, M9 at 6 um pitch                             8.73 mV     9.77 mV
+rails in alternate rows, 20 um Pad strap a row     8.49 mV     7.35 mV
+=================================================  ==========  ==========
+
+3. Stages
+=========
+
+Run from ``make top-views top-final`` at 6a89acf in a checkout of that
+commit, with bank-17's views and 8 threads.
