@@ -84,6 +84,13 @@ each bank, the sequence number of the last response that it delivered. It
 delivers the snoop only when the comparison of the Larawago-SF interface,
 section 6.3, allows it. Responses may overtake snoops.
 
+The mesh end may keep a snoop for any time and may deliver the banks'
+snoops in any order, its arrival order included. It must deliver the snoops
+of one bank in the order in which they arrive, return a credit for each
+snoop that it delivers, and go on delivering responses while it keeps
+snoops. The block then holds back any response that would leave a kept
+snoop 32 responses behind.
+
 6. Core rules
 =============
 
@@ -111,7 +118,11 @@ Each channel is credit based, with one credit returned per freed buffer
 entry and at most one a cycle. The block's request and snoop-response
 buffers hold 8 entries on each link. The mesh's response and snoop buffers
 may hold 1 to 15 entries, and the mesh returns that many initial credits.
-The full rules are in the Larawago-SF interface, section 6.1.
+It must return all of its initial snoop credits before the block returns its
+first request credit, about 260 cycles after reset, because the block takes
+a snoop credit that arrives while none of its snoops is outstanding as an
+initial one. The full rules are in the Larawago-SF interface, sections 6.1
+and 6.2.
 
 8. Configuration packets
 ========================
