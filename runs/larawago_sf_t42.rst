@@ -106,6 +106,37 @@ same, M9 at 6 um pitch                             8.73 mV     9.77 mV
 rails in alternate rows, 20 um Pad strap a row     8.49 mV     7.35 mV
 =================================================  ==========  ==========
 
+A third study kept the 16 um pad and the array and moved the rails. In the
+checkerboard each rail's worst node stood at the middle of a bank whose
+centre line held a single site of that rail. With VSS on both end sites of
+every bank's centre line and VDD on the middle one, the rails swapped off
+the centre lines, and row 2 (y = 128.48 um) all VSS, the solve read
+10.36 mV (VDD) and 8.08 mV (VSS), scaled about 1.95% and 2.00%. The worst
+nodes are the centre line of bank 3 (VDD) and of bank 1 at y = 77.2 um
+(VSS). The assignment, top row first and column 0 at the west edge, is
+given in the table below (S for VSS, D for VDD).
+
+=====  ==========  ====  ====  ====  ====  ====  ====
+Row    y (um)      c0    c1    c2    c3    c4    c5
+=====  ==========  ====  ====  ====  ====  ====  ====
+11     578.48      D     S     D     D     S     D
+10     528.48      S     D     S     S     D     S
+9      478.48      D     S     D     D     S     D
+8      428.48      D     S     D     D     S     D
+7      378.48      S     D     S     S     D     S
+6      328.48      D     S     D     D     S     D
+5      278.48      D     S     D     D     S     D
+4      228.48      S     D     S     S     D     S
+3      178.48      D     S     D     D     S     D
+2      128.48      S     S     S     S     S     S
+1      78.48       S     D     S     S     D     S
+0      28.48       D     S     D     D     S     D
+=====  ==========  ====  ====  ====  ====  ====  ====
+
+This map is not yet in the flow. The floorplan check's reach of a feed point
+(3.6 um, in the top's setup) must rise to 8 um for points under a 16 um
+pad, and that setup is an input of every top stage.
+
 3. Stages
 =========
 
