@@ -39,8 +39,9 @@ figures. The sign-off bump map now puts both rails on one array of 50 um
 pitch (b64db26), where each rail had its own 50 um array before. A solve
 outside sign-off on t42's first placement scales the top's drop at 1.25
 times the virus power to about 2.42% (VDD) and 3.32% (VSS) against its
-2.25%, and no grid change within the deck's rules closes it
-(`signoff/pending`).
+2.25%, and no grid change within the deck's rules closes it; a bump model
+under a 16 um pad with another rail assignment reads about 1.95% and 2.00%
+and is not yet in the flow (`signoff/pending`).
 
 Run t42, `make top-views top-final` at b64db26 with bank-17's views,
 carries these changes and the flow's fixes of t40 and t41
@@ -172,10 +173,14 @@ scan shift of the whole block, BIST on the final netlists, the virus ratio
 Open, each listed in `signoff/pending` with its figure and cause:
 - the top as a whole: no top of the current RTL and flow has been routed;
   run t42 is under way (runs/larawago_sf_t42.rst)
-- IR drop of the top: with one 50 um bump array the estimated drop at 1.25
-  times the virus power is about 2.42% (VDD) and 3.32% (VSS) against the
-  top's 2.25%, and neither a denser M9 nor M7 closes it; sign-off's IR check
-  and `make check-ir-scaled` have not run on a layout with this map
+- IR drop of the top: with one 50 um bump array, a checkerboard and one
+  feed point a bump, the estimated drop at 1.25 times the virus power is
+  about 2.42% (VDD) and 3.32% (VSS) against the top's 2.25%, and neither a
+  denser M9 nor M7 closes it. With points under a 16 um pad, as the
+  sign-off command's help models a bump, and the rail assignment of
+  runs/larawago_sf_t42.rst (section 2), the same solve reads about 1.95%
+  and 2.00%; that map is not yet in the flow. Sign-off's IR check and
+  `make check-ir-scaled` have not run on a layout with either map
 - setup: -0.8 ps at one input endpoint on t39, whose cells were all SLVT;
   the eco stage now sizes and buffers paths under 10 ps (e0c5197)
 - slew: 105 pins on t39, worst 1.19 ns on a scan_en net routed 467 um
