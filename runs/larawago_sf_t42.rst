@@ -142,3 +142,33 @@ pad, and that setup is an input of every top stage.
 
 Run from ``make top-views top-final`` at 6a89acf in a checkout of that
 commit, with bank-17's views and 8 threads.
+
+The stages to the clock tree gave the figures in the table below (SS,
+placement estimate with propagated clocks from the clock stage on).
+
+=================  =================  ==========  ===========  ============
+Stage              Setup WNS (TNS)    FF hold     Cells        Utilization
+=================  =================  ==========  ===========  ============
+synthesis                                         51,085
+global placement   -56 ps                         55,894       91.9%
+placement          -226 ps                        56,154       91.9%
+scan and ports     -158 ps                        57,576       91.9%
+clock, end         -4 ps (-0.03 ns)   +9 ps       64,523       92.4%
+=================  =================  ==========  ===========  ============
+
+On the stitched database the worst path (-152 ps) ran from the
+configuration decoder's response valid through the response merge's
+arbiter into a bank queue's write pointer, and the next (-75 ps) from one
+bank's send permission through a link arbiter and the fan-out head's refill
+into another bank's permission. The clock stage's setup repair took SS
+from -226.6 ps on 277 endpoints to +5.8 ps. Its hold repair inserted 3,665
+buffers for FF -83.7 ps on 5,523 endpoints, 1,348 of them at the data pins
+of the link input buffers and most of the rest at scan inputs (earlier
+clock stages inserted 1,673 to 4,687). The balance moved the four spine
+groups by 21 to 23 ps a step in three steps, and the other groups stood
+within 16 ps of the banks' mean of 525.8 ps.
+
+The global route started at 18:32 and took about 5 minutes an iteration
+after its 20th. At the landing it was in its 34th of at most 50 rip-up
+iterations, which t39 had ended after 28 (52 minutes). The run was left
+going; whatever it reaches after the landing is not recorded here.
