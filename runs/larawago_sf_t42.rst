@@ -163,8 +163,8 @@ bank's send permission through a link arbiter and the fan-out head's refill
 into another bank's permission. The clock stage's setup repair took SS
 from -226.6 ps on 277 endpoints to +5.8 ps. Its hold repair inserted 3,665
 buffers for FF -83.7 ps on 5,523 endpoints, 1,348 of them at the data pins
-of the link input buffers and most of the rest at scan inputs (earlier
-clock stages inserted 1,673 to 4,687). The balance moved the four spine
+of the link input buffers and most of the rest at scan inputs (the clock
+stages of t33 and t36 inserted 2,170 and 2,648). The balance moved the four spine
 groups by 21 to 23 ps a step in three steps, and the other groups stood
 within 16 ps of the banks' mean of 525.8 ps.
 
