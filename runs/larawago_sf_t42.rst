@@ -168,7 +168,7 @@ stages of t33 and t36 inserted 2,170 and 2,648). The balance moved the four spin
 groups by 21 to 23 ps a step in three steps, and the other groups stood
 within 16 ps of the banks' mean of 525.8 ps.
 
-The global route started at 18:32 and took about 5 minutes an iteration
+The global route started at 18:12 and took about 5 minutes an iteration
 after its 20th. At the landing it was in its 34th of at most 50 rip-up
 iterations, which t39 had ended after 28 (52 minutes). The run was left
 going; whatever it reaches after the landing is not recorded here.
