@@ -43,9 +43,11 @@ times the virus power to about 2.42% (VDD) and 3.32% (VSS) against its
 under a 16 um pad with another rail assignment reads about 1.95% and 2.00%
 and is not yet in the flow (`signoff/pending`).
 
-Run t42, `make top-views top-final` at b64db26 with bank-17's views,
+Run t42, `make top-views top-final` at 6a89acf with bank-17's views,
 carries these changes and the flow's fixes of t40 and t41
-(runs/larawago_sf_t42.rst). The last signed-off top, run t39 (`make
+(runs/larawago_sf_t42.rst). Its clock stage ended at SS -4 ps and FF hold
++9 ps on the placement estimate, and at the landing its global route was
+in its 34th rip-up iteration after two hours and was left going. The last signed-off top, run t39 (`make
 top-gds` at 865177a, not recorded), gave SIGNOFF FAIL with 23 checks
 passed: setup -0.8 ps at one input endpoint, slew over on 105 pins, 26
 spacing markers beside the clock trunk, 56 compare points on random
