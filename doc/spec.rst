@@ -609,8 +609,9 @@ bank ports                          func    471.5 ps  471.5 ps   443.5 ps
 ``rst_n`` is asynchronous, and only its wire to the first synchronizer stage
 is bounded, to one period. Each bank port other than ``rst_n`` is registered
 inside the bank, and a bank's ``rst_n`` comes from a register of ``lsf_reset``
-and reaches the synchronous reset of every bank flop directly. The top registers each bank signal in the spine at the bank's row. The
-bank's budget of half a period on each side is set by the project.
+and reaches the synchronous reset of every bank flop directly. The top
+registers each bank signal in the spine at the bank's row. The bank's budget
+of half a period on each side is set by the project.
 
 The budgets count from the register whose clock arrives nearest the mean of
 its level's registers at every corner loaded. At the top the banks are
