@@ -168,7 +168,32 @@ stages of t33 and t36 inserted 2,170 and 2,648). The balance moved the four spin
 groups by 21 to 23 ps a step in three steps, and the other groups stood
 within 16 ps of the banks' mean of 525.8 ps.
 
-The global route started at 18:12 and took about 5 minutes an iteration
-after its 20th. At the landing it was in its 34th of at most 50 rip-up
-iterations, which t39 had ended after 28 (52 minutes). The run was left
-going; whatever it reaches after the landing is not recorded here.
+The global route started at 18:12 and stopped the stage after its 50
+rip-up iterations (3 h 53 min) with 349 overflowing edges, over the 200
+that the top accepts:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              615403        325710           52.93%             2 /  1 /  6
+   M3              852735        447610           52.49%             0 /  3 / 43
+   M4              656904        348309           53.02%             2 /  0 / 18
+   M5              634801        210754           33.20%             0 /  4 / 36
+   M6             1557729        304433           19.54%             2 /  0 / 193
+   M7             3035928        988779           32.57%             0 /  3 / 53
+   Total          7353500       2625595           35.71%             6 / 11 / 349
+   [INFO GRT-0018] Total wirelength: 1698026 um
+   FLOW FAIL: global route: overflow 349 over the 200 accepted
+
+Run t39's global route ended with 0 overflow after 28 iterations and
+1,318,486 um of wire, so t42 routed 29% more wire for 26% more cells
+(64,523 against 51,362 after the clock stage). Most overflowing edges lie
+at the banks' pin strips beside the spine (x 132 to 136 um, y 245 to 267 um),
+where an edge holds 3 tracks. The snoop window logic added about 430
+signals between the snoop fan-out at the east edge and the response merge
+at the north edge (the stamps and valid bits in doubt, the sequence numbers
+sent and the clear flags), on top of 3,665 hold buffers. Which of the two
+took the extra wire was not measured. Keeping the window state beside the
+response merge, which needs only the link's snoop sends and credits (about
+44 signals) and returns one send permission a bank and link (32), would
+cut those wires by about four fifths; that is for the next run.

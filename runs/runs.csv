@@ -97,4 +97,4 @@ t41,larawago_sf,route (stopped),,,,,4394,,,detailed route from the global route 
 bank-17,lsf_bank,signoff,0.012,0.000,0.011,0,0,3998.6,27266,make bank-gds bank-views from a clean build folder (NUM_CORES=4) with the bank inputs of 74c3008; the groute stage's process ended with an error after saving its database since the stage library was edited under it and the later stages ran with the earlier library whose bank path is unchanged; SIGNOFF PASS recorded (28 passed) at 74c3008 with figures equal to bank-16's
 t42,larawago_sf,placed,-0.226,,,,,,56154,make top-views top-final at 6a89acf with bank-17 views (third start; the starts at 74c3008 and f0bc659 were stopped in their clock stage for the snoop tracker's paths of -192 and -134 ps on their stitched databases); global placement -0.056 ns; stitched -0.158 ns; utilization 91.9%
 t42,larawago_sf,clock,-0.004,-0.030,0.009,,,,64523,setup repair -226.6 to +5.8 ps on 277 endpoints; 3665 hold buffers for FF -83.7 ps on 5523 endpoints; balance 3 steps of 21 to 23 ps on the four spine groups; SS insertion 314.7 to 583.7 ps on the placement estimate; utilization 92.4%
-t42,larawago_sf,groute (running),,,,,,,,global route started 18:12 at 6a89acf; about 5 min an iteration after the 20th; in its 34th of at most 50 rip-up iterations at the landing and left going
+t42,larawago_sf,groute (failed),,,,349,,,,global route at 6a89acf stopped the stage after 50 rip-up iterations (3 h 53 min) with 349 overflowing edges over the 200 accepted (M6 193); 1698026 um of wire against t39's 1318486; most overflow at the banks' pin strips beside the spine
