@@ -189,11 +189,12 @@ Run t39's global route ended with 0 overflow after 28 iterations and
 1,318,486 um of wire, so t42 routed 29% more wire for 26% more cells
 (64,523 against 51,362 after the clock stage). Most overflowing edges lie
 at the banks' pin strips beside the spine (x 132 to 136 um, y 245 to 267 um),
-where an edge holds 3 tracks. The snoop window logic added about 430
-signals between the snoop fan-out at the east edge and the response merge
-at the north edge (the stamps and valid bits in doubt, the sequence numbers
-sent and the clear flags), on top of 3,665 hold buffers. Which of the two
-took the extra wire was not measured. Keeping the window state beside the
-response merge, which needs only the link's snoop sends and credits (about
-44 signals) and returns one send permission a bank and link (32), would
-cut those wires by about four fifths; that is for the next run.
+where an edge holds 3 tracks. The snoop window logic added 424 signals
+between the snoop fan-out at the east edge and the response merge at the
+north edge: 224 stamps and valid bits in doubt one way, and 192 sequence
+numbers sent and 8 clear flags the other, on top of 3,665 hold buffers.
+Which of the two took the extra wire was not measured. Moving the delivery
+tracking beside the response merge would need only the links' snoop sends
+and credits (44 signals) one way, but the stamp check of a snoop under
+window pressure still compares a number from each edge, so the next form
+of that logic has to be worked out before the next run.
