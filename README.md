@@ -46,8 +46,11 @@ and is not yet in the flow (`signoff/pending`).
 Run t42, `make top-views top-final` at 6a89acf with bank-17's views,
 carries these changes and the flow's fixes of t40 and t41
 (runs/larawago_sf_t42.rst). Its clock stage ended at SS -4 ps and FF hold
-+9 ps on the placement estimate, and at the landing its global route was
-in its 34th rip-up iteration after two hours and was left going. The last signed-off top, run t39 (`make
++9 ps on the placement estimate, but its global route ended after 50
+rip-up iterations (3 h 53 min) with 349 overflowing edges, over the 200
+that the top accepts, and 29% more wire than t39. The snoop window logic
+added 424 signals between the east and north edges, beside 3,665 hold
+buffers, and its next form has to carry fewer of them. The last signed-off top, run t39 (`make
 top-gds` at 865177a, not recorded), gave SIGNOFF FAIL with 23 checks
 passed: setup -0.8 ps at one input endpoint, slew over on 105 pins, 26
 spacing markers beside the clock trunk, 56 compare points on random
@@ -174,7 +177,9 @@ scan shift of the whole block, BIST on the final netlists, the virus ratio
 
 Open, each listed in `signoff/pending` with its figure and cause:
 - the top as a whole: no top of the current RTL and flow has been routed;
-  run t42 is under way (runs/larawago_sf_t42.rst)
+  run t42's global route ended with 349 overflowing edges after 50
+  iterations (runs/larawago_sf_t42.rst), so the snoop window logic needs a
+  form with fewer signals between the east and north edges
 - IR drop of the top: with one 50 um bump array, a checkerboard and one
   feed point a bump, the estimated drop at 1.25 times the virus power is
   about 2.42% (VDD) and 3.32% (VSS) against the top's 2.25%, and neither a
