@@ -163,10 +163,11 @@ the clock while either is high.
 =========
 
 Supply enters on M9. The top's M8 and M9 meshes are fed from one bump array
-of 50 um pitch that carries both rails, with VDD and VSS alternating along its
-rows and columns. The chip's bump map over the block must match the array of
-``signoff/larawago_sf.bumps.toml``, including its offset from the block origin
-(first site at 18.154, 28.480 um, VSS).
+of 50 um pitch that carries both rails, with the rail of each site given in
+the Larawago-SF specification, section 9.4. The chip's bump map over the
+block must match that array, including its offset from the block origin
+(first site at 18.154, 28.480 um, VDD), and each bump's pad of about 16 um
+must connect every M9 strap of its rail under it.
 
 12. Hand-off views
 ==================
@@ -276,8 +277,8 @@ Top IR drop at 1.25 times virus power       VDD 2.135%, VSS 2.192%              
 
 The top's IR figure above rests on the former bump map, with each rail on
 its own 50 um array. With the array of section 11 a solve outside sign-off
-estimates about 2.42% (VDD) and 3.32% (VSS) at 1.25 times the virus power,
-over the top's 2.25%, and that miss is open.
+estimates about 1.95% (VDD) and 2.00% (VSS) at 1.25 times the virus power,
+against the top's 2.25%. Sign-off has not yet judged it on a routed top.
 
 12.3 Views built so far
 -----------------------

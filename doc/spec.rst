@@ -842,32 +842,52 @@ The pin channels between facing macros carry no extra straps, to leave their
 tracks to the macro pins.
 
 The supply bumps of both rails stand on one array of 50 um pitch, centred on
-the die, and every site lies at least a quarter pitch inside the die edge. Its
-sites alternate between VDD and VSS along both rows and columns, as given in
-the table below.
+the die, and every site lies at least a quarter pitch inside the die edge.
+The array is described in the table below.
 
 ============================  =================================================
 Figure                        Value
 ============================  =================================================
 pitch                         50 um in x and y
 sites                         6 columns x 12 rows, 36 VDD and 36 VSS
-first site (column 0, row 0)  18.154, 28.480 um, VSS
-rail of column c, row r       VSS when c + r is even, VDD when it is odd
-feed point                    one a bump, at most 3.6 um from the site's centre
+first site (column 0, row 0)  18.154, 28.480 um, VDD
+bank centre lines             columns 1 and 4, three sites in each bank
+feed points                   every M9 strap of the bump's rail under a 16 um
+                              pad, at most 8 um from the site's centre
 ============================  =================================================
 
-Sign-off draws each bank's current along the bank's vertical centre line,
-which runs under one column of sites. The checkerboard gives both rails bumps
-on that line. With the rails in alternate columns, one rail has no bump there,
-and the top's solved drop of both rails was about a fifth higher.
+Sign-off draws each bank's current along the bank's vertical centre line. A
+rail's worst drop lies on that line in a bank that has a single site of the
+rail there. On the centre lines, VSS takes the two end sites of every bank
+and VDD the middle one, and the rails are swapped in the other columns. The
+banks of the lowest row share the lower die edge with the response router,
+so the off-line sites of their upper end row (row 2) are VSS as well. Every
+column holds both rails. The assignment is given in the table below, top row
+first (S for VSS, D for VDD).
 
-Each bump feeds its rail at one point, on the M9 strap of that rail nearest the
-site's centre and at the centre's y. Each rail has an M9 strap every 50 / 7 um,
-so the point lies at most 25 / 7 um (3.57 um) off the centre, well inside the
-bump's pad. ``signoff/larawago_sf.bumps.toml`` lists the points, and
-``make top-check`` holds every point within 3.6 um of a site of one 50 um
-array, with one rail a site and both rails present. The other straps of a
-rail under the pad are left unfed, which overstates the drop.
+=====  ==========  ====  ====  ====  ====  ====  ====
+Row    y (um)      c0    c1    c2    c3    c4    c5
+=====  ==========  ====  ====  ====  ====  ====  ====
+11     578.48      D     S     D     D     S     D
+10     528.48      S     D     S     S     D     S
+9      478.48      D     S     D     D     S     D
+8      428.48      D     S     D     D     S     D
+7      378.48      S     D     S     S     D     S
+6      328.48      D     S     D     D     S     D
+5      278.48      D     S     D     D     S     D
+4      228.48      S     D     S     S     D     S
+3      178.48      D     S     D     D     S     D
+2      128.48      S     S     S     S     S     S
+1      78.48       S     D     S     S     D     S
+0      28.48       D     S     D     D     S     D
+=====  ==========  ====  ====  ====  ====  ====  ====
+
+A bump lands on a pad of about 16 um on M9, and sign-off takes a feed point
+on every strap of the bump's rail under it, at the site's y. Each rail has an
+M9 strap every 50 / 7 um, so that is two or three straps a bump.
+``signoff/larawago_sf.bumps.toml`` lists the points, and ``make top-check``
+holds every point within 8 um of a site of one 50 um array, with one rail a
+site and both rails present.
 
 10. Resets
 ==========

@@ -133,9 +133,9 @@ Row    y (um)      c0    c1    c2    c3    c4    c5
 0      28.48       D     S     D     D     S     D
 =====  ==========  ====  ====  ====  ====  ====  ====
 
-This map is not yet in the flow. The floorplan check's reach of a feed point
-(3.6 um, in the top's setup) must rise to 8 um for points under a 16 um
-pad, and that setup is an input of every top stage.
+Once this run's global route had failed, the map went into the flow with the
+floorplan check's reach of a feed point raised from 3.6 to 8 um. The check
+passes it on this run's placed database and still refuses the former map.
 
 3. Stages
 =========

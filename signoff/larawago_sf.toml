@@ -93,8 +93,8 @@ names  = [
 reason = "reserved snoop response bits 39:17, and opcode bits 3:2, since the opcodes run 1 to 3 and any other is a protocol error of the sender with undefined behaviour (interface, section 3.4)"
 
 # ------------------------------------------------------------------ power
-# Both rails are fed at the bumps of one 50 um array, one point a bump on
-# an M9 strap of its rail, which larawago_sf.bumps.toml lists.
+# Both rails are fed at the bumps of one 50 um array, on every M9 strap of a
+# bump's rail under its 16 um pad, which larawago_sf.bumps.toml lists.
 [power]
 workload = "test=virus"
 corner   = "SS"

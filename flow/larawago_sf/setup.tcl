@@ -74,10 +74,11 @@ set flow(pin_ver)    M5
 
 set flow(tap_distance) 25
 
-# Supply bumps of both rails share one array. A feed point may stand up to
-# bump_reach from its site's centre (bumps.tcl gives the reason).
+# Supply bumps of both rails share one array. A bump is fed on every M9
+# strap of its rail under a 16 um pad, so a feed point may stand up to
+# bump_reach from its site's centre.
 set flow(bump_pitch)   50.0
-set flow(bump_reach)   3.6
+set flow(bump_reach)   8.0
 
 # ---------------------------------------------------------------------------
 # Scan

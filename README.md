@@ -39,9 +39,11 @@ figures. The sign-off bump map now puts both rails on one array of 50 um
 pitch (b64db26), where each rail had its own 50 um array before. A solve
 outside sign-off on t42's first placement scales the top's drop at 1.25
 times the virus power to about 2.42% (VDD) and 3.32% (VSS) against its
-2.25%, and no grid change within the deck's rules closes it; a bump model
-under a 16 um pad with another rail assignment reads about 1.95% and 2.00%
-and is not yet in the flow (`signoff/pending`).
+2.25%, and no grid change within the deck's rules closes it. The map now
+feeds every strap of a bump's rail under a 16 um pad, as the sign-off
+command's help models a bump, with a rail assignment that puts VSS on both
+end sites of every bank's centre line; the same solve then reads about
+1.95% and 2.00% (`signoff/pending`, specification section 9.4).
 
 Run t42, `make top-views top-final` at 6a89acf with bank-17's views,
 carries these changes and the flow's fixes of t40 and t41
@@ -180,14 +182,11 @@ Open, each listed in `signoff/pending` with its figure and cause:
   run t42's global route ended with 349 overflowing edges after 50
   iterations (runs/larawago_sf_t42.rst), so the snoop window logic needs a
   form with fewer signals between the east and north edges
-- IR drop of the top: with one 50 um bump array, a checkerboard and one
-  feed point a bump, the estimated drop at 1.25 times the virus power is
-  about 2.42% (VDD) and 3.32% (VSS) against the top's 2.25%, and neither a
-  denser M9 nor M7 closes it. With points under a 16 um pad, as the
-  sign-off command's help models a bump, and the rail assignment of
-  runs/larawago_sf_t42.rst (section 2), the same solve reads about 1.95%
-  and 2.00%; that map is not yet in the flow. Sign-off's IR check and
-  `make check-ir-scaled` have not run on a layout with either map
+- IR drop of the top: sign-off's IR check and `make check-ir-scaled` have
+  not run on a layout with the current bump map. A solve outside sign-off
+  estimates about 1.95% (VDD) and 2.00% (VSS) at 1.25 times the virus power
+  against the top's 2.25% with it, where a checkerboard fed at one point a
+  bump read about 2.42% and 3.32% (runs/larawago_sf_t42.rst, section 2)
 - setup: -0.8 ps at one input endpoint on t39, whose cells were all SLVT;
   the eco stage now sizes and buffers paths under 10 ps (e0c5197)
 - slew: 105 pins on t39, worst 1.19 ns on a scan_en net routed 467 um
