@@ -105,26 +105,12 @@ module lsf_rsp_merge
     // ---------------------------------------------------------------- snoop window
     // The oldest snoop of the bank that the mesh end may still hold on a
     // link must stay fewer than 32 responses behind, or the mesh end can
-    // never deliver it. Its stamp comes from the east edge and is
-    // registered here, so the hold starts two cycles after the snoop is
-    // sent and ends a cycle late. The bank lets no more than 15 responses
-    // pass a snoop that the top has not sent, so at least 16 more must
-    // leave on the link before the hold is needed.
-    logic [LINKS-1:0]            window_valid;
-    logic [LINKS-1:0][SEQ_W-1:0] window_stamp;
-    logic [SEQ_W-1:0]            head_seq;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        window_valid <= '0;
-      end else begin
-        window_valid <= held_valid[b];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      window_stamp <= held_stamp[b];
-    end
+    // never deliver it. Its stamp comes from the east edge and is compared
+    // with the next head and registered here, so the hold starts two cycles
+    // after the snoop leaves and ends a cycle late. The bank lets no more
+    // than 15 responses pass a snoop that the top has not sent, so at least
+    // 16 more must leave on the link before the hold is needed.
+    logic [SEQ_W-1:0] head_seq;
 
     assign head_seq = head_entry[RSP_BANK_LO +: SEQ_W];
 
@@ -135,7 +121,7 @@ module lsf_rsp_merge
       logic [SEQ_W-1:0] last_sent;
       logic [SEQ_W-1:0] passed;
 
-      // Compared with the next head and registered, off the arbiter's path
+      // Off the arbiter's path
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           closed <= 1'b0;
@@ -157,8 +143,8 @@ module lsf_rsp_merge
       assign sent_seq[b][l]      = last_sent;
 
       // Responses sent past the oldest snoop in doubt, 12 to 47
-      assign passed          = last_sent - window_stamp[l];
-      assign near_closing[l] = window_valid[l] && (passed >= SEQ_W'(12)) && (passed < SEQ_W'(48));
+      assign passed          = last_sent - held_stamp[b][l];
+      assign near_closing[l] = held_valid[b][l] && (passed >= SEQ_W'(12)) && (passed < SEQ_W'(48));
     end
 
     // No response of the bank that is formed now can be held while every
