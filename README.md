@@ -43,7 +43,8 @@ times the virus power to about 2.42% (VDD) and 3.32% (VSS) against its
 feeds every strap of a bump's rail under a 16 um pad, as the sign-off
 command's help models a bump, with a rail assignment that puts VSS on both
 end sites of every bank's centre line; the same solve then reads about
-1.95% and 2.00% (`signoff/pending`, specification section 9.4).
+1.95% and 2.00% (specification section 9.4). Sign-off's IR check has not
+run on a layout with this map, so no figure of it stands in `signoff/pending`.
 
 Run t42, `make top-views top-final` at 6a89acf with bank-17's views,
 carries these changes and the flow's fixes of t40 and t41
@@ -99,7 +100,7 @@ named.
 | Own IR check at 1.25 times virus power, bank | 0.75% in the bank | bank VDD 0.481%, VSS 0.410% (maps in runs/) | `make check-ir-scaled` at 7ac6161 on bank-13's recorded sign-off, again with t37 |
 | Bank power at SS, virus | stated | 27.15 mW | bank-13 sign-off |
 | Bank routing and DRC | clean | 0 router markers, 0 DRC violations (40 of 196 windows), LVS clean, no signal on M6 | bank-13 sign-off |
-| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS on bank-16 (28 passed, recorded in runs/signoff.csv), built by `make bank-gds bank-views` from synthesis and the same byte for byte in netlist and layout as bank-13 (first recorded at ddb4480) to bank-15; bank-12 had failed electrical on 7 pins (0.3226 ns against 0.32) | bank-16 (make and record at d744b23) |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS on bank-17 (28 passed, recorded in runs/signoff.csv with figures equal to bank-16's), built by `make bank-gds bank-views` from an empty build folder; bank-13 to bank-16 were the same byte for byte in netlist and layout (bank-13 first recorded at ddb4480); bank-12 had failed electrical on 7 pins (0.3226 ns against 0.32) | bank-17 (built at the bank inputs of 74c3008, recorded at 74c3008) |
 | Top cells | plan: estimate 41,000 (corrected at RTL freeze), ceiling 82,000 | t42: 51,085 synthesized, 56,154 placed, 64,523 after the clock stage's 3,665 hold buffers; earlier: 40,567 synthesized, 43,698 placed, 50,149 after clock and hold repair, 51,448 routed (within the corrected ceiling); block 271,368 with eight banks | top-22 (`make top-place` at 8285b7f), top-24 (`make top-route` at 0654a26), top-28 sign-off and `make check-clock-figures` |
 | Top die | about 306 x 600 um, 12 um channels | 286.308 x 606.960 um, spine 11.988 um, channels 10.80 and 11.88 um | top-22 onwards (banks at the west and east die edges, floorplan of 8285b7f) |
 | Top placed setup WNS | at least -0.047 ns | +0.007 ns with the M7 estimate (top-22) | `make top-place` at 8285b7f |
@@ -116,7 +117,7 @@ named.
 | Block power at SS, virus | stated | 242.2 mW, of which 217.2 mW the eight banks | t39 with the bank-13 GDS, `--only levels,power,ir,lvs` |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on t39 (make-built): 23 checks passed; failed: clocks (a pending row that t39 no longer needs), levels (bank-14 GDS in its folder); open: slack (-0.8 ps), electrical, routing, rtl, record; not recorded. t37: SIGNOFF FAIL with 21 passed | t39; t37 |
 | Top clock tree | 595 ps from the top pin, skew 100 ps | t39: registers up to 597.7 ps at SS from the top pin (2.7 ps over), block skew 56.4 ps at SS; sign-off port skew 25.9 ps against 47.15 ps; t37: 570.7 ps and 80.9 ps, port skew 54.2 ps | t39 and t37, `make check-clock-figures` and sign-off |
-| Top IR drop at 1.25 times virus power | 2.25% (top share), 3% summed per rail | with one 50 um bump array for both rails, an estimate of about 2.42% (VDD) and 3.32% (VSS), listed in `signoff/pending`; with the former map of two 50 um arrays 25 um apart, top VDD 2.135%, VSS 2.192% and, with bank-13, VDD 2.616% and VSS 2.602% summed; sign-off's own drop at virus power 1.75% against the top's 1.8% on t37 and t39 with the former map | solve outside sign-off on t42's first placement (runs/larawago_sf_t42.rst); t37, `make check-ir-scaled`; t37 and t39 sign-off |
+| Top IR drop at 1.25 times virus power | 2.25% (top share), 3% summed per rail | with one 50 um bump array for both rails, an estimate of about 2.42% (VDD) and 3.32% (VSS), listed in `signoff/pending`; with the former map of two 50 um arrays 25 um apart, top VDD 2.135%, VSS 2.192% and, with bank-13, VDD 2.616% and VSS 2.602% summed (maps in runs/ are of that map); sign-off's own drop at virus power 1.75% against the top's 1.8% on t37 and t39 with the former map | solve outside sign-off on t42's first placement (runs/larawago_sf_t42.rst); t37, `make check-ir-scaled`; t37 and t39 sign-off |
 | Virus switching power | at least 1.3 times the workload's | bank 1.658 (3.040 against 1.834 mW), top's own cells 1.562 (9.871 against 6.318 mW), with 100% and 99.98% of pins annotated | `make check-virus-ratio` on the final databases and SPEF of bank-13 and t37 (t37's checkout at 266682a) |
 | Memory BIST on the final netlists | every macro, clean and with faults | all 72 macros pass clean in 2,823 cycles; stuck bits in way and replacement macros flag exactly their banks | `make bist-netlist` on the final netlists of t37 and bank-13 (at 266682a; earlier at f813099 on top-28) |
 | Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC by mode | built for both levels and checked by `make handoff-check` (HANDOFF PASS, 11 of 11 views at each level) | `make handoff` at 266682a on t37 with bank-13 |
@@ -127,9 +128,9 @@ named.
 
 The RTL was frozen at commit 3f13b64 (tree `e7458c0` of `rtl/`). After the
 freeze the top's snoop fan-out and response merge changed for the snoop
-window of the Larawago-SF interface, section 6.3 (commits 40ec449, 74c3008
-and f0bc659), each commit naming the bench case that fails without it;
-the bank's RTL is unchanged, and two comments changed (da3e25e, 4a13dd2).
+window of the Larawago-SF interface, section 6.3 (commits 40ec449, 74c3008,
+f0bc659, 6a89acf and 8ebe473), each naming the bench case that fails
+without it or the path or state that it changes; the bank's RTL is unchanged, and two comments changed (da3e25e, 4a13dd2).
 Line and branch coverage of the bench were 99.2% and 98.7% against a floor
 of 90% (bank-09 sign-off), and CI runs the coverage check on every landing.
 From here on an RTL change must name the report, review row or failing test
@@ -177,7 +178,8 @@ port skew (25.9 ps on t39), the gate-level bench on the final netlist,
 scan shift of the whole block, BIST on the final netlists, the virus ratio
 (bank 1.658, top 1.562 on t37) and the hand-off views.
 
-Open, each listed in `signoff/pending` with its figure and cause:
+Open (each miss of a check stands in `signoff/pending` with its figure and
+cause; the first two items have no check result yet):
 - the top as a whole: no top of the current RTL and flow has been routed;
   run t42's global route ended with 349 overflowing edges after 50
   iterations (runs/larawago_sf_t42.rst), so the snoop window logic needs a
