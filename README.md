@@ -238,8 +238,8 @@ target check with its bad case. It ends with a line `N passed, N failed`.
 `.ci/run` installs what it uses and calls it. From a clean clone with an
 empty HOME it passed all five steps at 5d7e796 and d4dfa9e in about 20
 minutes on 8 threads, at 03d0c80, c18a2e4, 02e9f38 and 4537a93 in 14 to 17
-minutes, at dd69a35 in 12 minutes beside a layout run, and at bf48a0d in
-16 minutes, with the top's mutation check passing both bars (27 of 30, and
+minutes, at dd69a35 in 12 minutes beside a layout run, and at bf48a0d and
+7a7bbc1 in 16 and 17 minutes, with the top's mutation check passing both bars (27 of 30, and
 18 of 20 in control; five survivors, 6, 27, 30, 94 and 97, listed in
 `doc/known_limits.rst`). Later commits change documents, records and this
 README only.
