@@ -23,6 +23,7 @@
     "rtl/lsf_router.sv",
     "rtl/lsf_rsp_merge.sv",
     "rtl/lsf_snoop_fanout.sv",
+    "rtl/lsf_snoop_track.sv",
     "rtl/lsf_spine.sv",
     "rtl/lsf_srp_route.sv",
     "rtl/lsf_sync.sv",

@@ -244,10 +244,8 @@ module larawago_sf
   );
 
   // ---------------------------------------------------------------- response merge
-  logic [BANKS-1:0][LINKS-1:0]            held_valid;
-  logic [BANKS-1:0][LINKS-1:0][SEQ_W-1:0] held_stamp;
-  logic [BANKS-1:0][LINKS-1:0][SEQ_W-1:0] sent_seq;
-  logic [BANKS-1:0]                       window_clear;
+  logic [LINKS-1:0]                 snoop_credit;
+  logic [BANKS-1:0]                 window_clear;
   logic [BANKS-1:0]                 merge_valid;
   logic [BANKS-1:0][BANK_RSP_W-1:0] merge_data;
   logic [BANKS-1:0]                 merge_credit;
@@ -266,9 +264,9 @@ module larawago_sf
     .rsp_valid   (rsp_valid),
     .rsp_data    (rsp_data),
     .rsp_credit  (rsp_credit),
-    .held_valid  (held_valid),
-    .held_stamp  (held_stamp),
-    .sent_seq    (sent_seq),
+    .snp_valid   (snp_valid),
+    .snp_data    (snp_data),
+    .snp_credit  (snoop_credit),
     .window_clear (window_clear)
   );
 
@@ -287,9 +285,9 @@ module larawago_sf
     .snp_valid   (snp_valid),
     .snp_data    (snp_data),
     .snp_credit  (snp_credit),
-    .held_valid  (held_valid),
-    .held_stamp  (held_stamp),
-    .sent_seq    (sent_seq),
+    .link_credit (snoop_credit),
+    .rsp_valid   (rsp_valid),
+    .rsp_data    (rsp_data),
     .window_clear (window_clear)
   );
 

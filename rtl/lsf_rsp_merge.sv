@@ -22,9 +22,9 @@ module lsf_rsp_merge
   output logic [LINKS-1:0][RSP_W-1:0]      rsp_data,
   input  logic [LINKS-1:0]                 rsp_credit,
 
-  input  logic [BANKS-1:0][LINKS-1:0]      held_valid,
-  input  logic [BANKS-1:0][LINKS-1:0][SEQ_W-1:0] held_stamp,
-  output logic [BANKS-1:0][LINKS-1:0][SEQ_W-1:0] sent_seq,
+  input  logic [LINKS-1:0]                 snp_valid,
+  input  logic [LINKS-1:0][SNP_W-1:0]      snp_data,
+  input  logic [LINKS-1:0]                 snp_credit,
   output logic [BANKS-1:0]                 window_clear
 );
 
@@ -38,6 +38,27 @@ module lsf_rsp_merge
   logic [SOURCES-1:0][RSP_W-1:0]  head_rsp;
   logic [BANKS-1:0]               pop;
   logic [LINKS-1:0][SOURCES-1:0]  grant;
+
+  // ---------------------------------------------------------------- snoop tracking
+  // The snoops that each link's mesh end may still hold, followed from the
+  // snoop output registers and the registered snoop credits at the east
+  // edge, in step with the snoop fan-out's own count
+  logic [LINKS-1:0][BANKS-1:0]             held_valid;
+  logic [LINKS-1:0][BANKS-1:0][SEQ_W-1:0]  held_stamp;
+
+  for (genvar l = 0; l < LINKS; l++) begin : g_track
+    lsf_snoop_track u_track (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .sent       (snp_valid[l]),
+      .sent_bank  (snp_data[l][SNP_BANK_LO +: 3]),
+      .sent_stamp (snp_data[l][SNP_STAMP_LO +: SEQ_W]),
+      .credit     (snp_credit[l]),
+      .count_next (),
+      .held_valid (held_valid[l]),
+      .held_stamp (held_stamp[l])
+    );
+  end
 
   // ---------------------------------------------------------------- bank queues
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
@@ -105,9 +126,9 @@ module lsf_rsp_merge
     // ---------------------------------------------------------------- snoop window
     // The oldest snoop of the bank that the mesh end may still hold on a
     // link must stay fewer than 32 responses behind, or the mesh end can
-    // never deliver it. Its stamp comes from the east edge and is compared
-    // with the next head and registered here, so the hold starts two cycles
-    // after the snoop leaves and ends a cycle late. The bank lets no more
+    // never deliver it. Its stamp is compared with the next head and
+    // registered, so the hold starts two cycles after the snoop leaves and
+    // ends a cycle late. The bank lets no more
     // than 15 responses pass a snoop that the top has not sent, so at least
     // 16 more must leave on the link before the hold is needed.
     logic [SEQ_W-1:0] head_seq;
@@ -126,11 +147,11 @@ module lsf_rsp_merge
         if (!rst_n) begin
           closed <= 1'b0;
         end else begin
-          closed <= held_valid[b][l] && (head_next[RSP_BANK_LO +: SEQ_W] == held_stamp[b][l] + SEQ_W'(32));
+          closed <= held_valid[l][b] && (head_next[RSP_BANK_LO +: SEQ_W] == held_stamp[l][b] + SEQ_W'(32));
         end
       end
 
-      // Last sequence number sent, for the snoop fan-out
+      // Last sequence number sent
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           last_sent <= '0;
@@ -140,11 +161,10 @@ module lsf_rsp_merge
       end
 
       assign window_closed[b][l] = closed;
-      assign sent_seq[b][l]      = last_sent;
 
       // Responses sent past the oldest snoop in doubt, 12 to 47
-      assign passed          = last_sent - held_stamp[b][l];
-      assign near_closing[l] = held_valid[b][l] && (passed >= SEQ_W'(12)) && (passed < SEQ_W'(48));
+      assign passed          = last_sent - held_stamp[l][b];
+      assign near_closing[l] = held_valid[l][b] && (passed >= SEQ_W'(12)) && (passed < SEQ_W'(48));
     end
 
     // No response of the bank that is formed now can be held while every

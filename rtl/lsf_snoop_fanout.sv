@@ -17,9 +17,9 @@ module lsf_snoop_fanout
   output logic [LINKS-1:0][SNP_W-1:0]      snp_data,
   input  logic [LINKS-1:0]                 snp_credit,
 
-  output logic [BANKS-1:0][LINKS-1:0]      held_valid,
-  output logic [BANKS-1:0][LINKS-1:0][SEQ_W-1:0] held_stamp,
-  input  logic [BANKS-1:0][LINKS-1:0][SEQ_W-1:0] sent_seq,
+  output logic [LINKS-1:0]                 link_credit,
+  input  logic [LINKS-1:0]                 rsp_valid,
+  input  logic [LINKS-1:0][RSP_W-1:0]      rsp_data,
   input  logic [BANKS-1:0]                 window_clear
 );
 
@@ -28,10 +28,6 @@ module lsf_snoop_fanout
   localparam int COMMON_W = 4 + 5 + ADDR_W + 5 + TXN_W;
   localparam int LINK_W   = 8 + SEQ_W;
   localparam int ENTRY_W  = COMMON_W + LINKS * LINK_W;
-
-  // Stamps kept for each bank and link while their snoops may be undelivered
-  localparam int TRACK_DEPTH = 4;
-  localparam int TRACK_W     = $clog2(TRACK_DEPTH + 1);
 
   logic [BANKS-1:0][LINKS-1:0]   head_target;
   logic [BANKS-1:0][ENTRY_W-1:0] head;
@@ -218,43 +214,41 @@ module lsf_snoop_fanout
       message[SNP_STAMP_LO +: SEQ_W] = chosen[COMMON_W + LINK_W*l + 8 +: SEQ_W];
     end
 
+    assign link_credit[l] = credit_in;
+
     // ---------------------------------------------------------------- delivery tracking
-    // The mesh end returns a credit for each snoop that it delivers, but not
-    // which one, and it may deliver the banks' snoops in any order. After a
-    // delivery a bank has at most as many snoops of the link in doubt as
-    // remain outstanding, and the oldest of them are known delivered.
-    // Credits that come back while none is outstanding are the mesh end's
-    // initial ones. A snoop is counted from the output register, a cycle
-    // after its grant, to keep the arbiter's grant off these registers.
-    logic       delivered;
-    logic [3:0] outstanding;
-    logic [3:0] remaining;
+    // A snoop is counted from the output register, a cycle after its grant,
+    // to keep the arbiter's grant off these registers. The response merge
+    // keeps the same count with the stamps.
+    logic [BANKS-1:0][TRACK_W-1:0] count_next;
 
-    assign delivered = credit_in && (outstanding != '0);
-    assign remaining = outstanding - 4'(delivered);
+    lsf_snoop_track u_track (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .sent       (snp_valid[l]),
+      .sent_bank  (snp_data[l][SNP_BANK_LO +: 3]),
+      .sent_stamp (snp_data[l][SNP_STAMP_LO +: SEQ_W]),
+      .credit     (credit_in),
+      .count_next (count_next),
+      .held_valid (),
+      .held_stamp ()
+    );
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        outstanding <= '0;
-      end else begin
-        outstanding <= remaining + 4'(snp_valid[l]);
+    for (genvar b = 0; b < BANKS; b++) begin : g_window
+      logic [TRACK_W:0]   count_after;
+      logic [SEQ_W-1:0]   sent_seq;
+      logic [SEQ_W-1:0]   passed;
+      logic               allowed;
+
+      // Last sequence number of the bank's responses on the link, read from
+      // the response output register at the north edge
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          sent_seq <= '0;
+        end else if (rsp_valid[l] && !rsp_data[l][RSP_TOP_BIT] && (rsp_data[l][RSP_BANK_LO +: 3] == 3'(b))) begin
+          sent_seq <= rsp_data[l][RSP_SEQ_LO +: SEQ_W];
+        end
       end
-    end
-
-    for (genvar b = 0; b < BANKS; b++) begin : g_track
-      logic [TRACK_W-1:0]                   count;
-      logic                                 push;
-      logic                                 known;
-      logic [TRACK_W-1:0]                   count_next;
-      logic [TRACK_W:0]                     count_after;
-      logic [SEQ_W-1:0]                     passed;
-      logic [TRACK_DEPTH-1:0][SEQ_W-1:0]    stamp;
-      logic                                 allowed;
-
-      assign push        = snp_valid[l] && (snp_data[l][SNP_BANK_LO +: 3] == 3'(b));
-      assign known       = 4'(count) > remaining;
-      assign count_next  = count - TRACK_W'(known) + TRACK_W'(push);
-      assign count_after = (TRACK_W + 1)'(count_next) + (TRACK_W + 1)'(grant[l][b]);
 
       // A bank sends no snoop of the link while its stamps in doubt, with
       // the one granted and not yet counted, fill the stamp registers.
@@ -262,36 +256,21 @@ module lsf_snoop_fanout
       // snoop also waits for the response that its stamp names. The mesh
       // end can then deliver every snoop on the link with the responses that
       // it already holds, even where it delivers in arrival order, and no
-      // held response waits on a snoop behind it. Both inputs come from the
-      // north edge and are compared with the next head, which only delays a
-      // snoop.
-      assign passed = sent_seq[b][l] - head_next[b][COMMON_W + LINK_W*l + 8 +: SEQ_W];
+      // held response waits on a snoop behind it. The window flag comes from
+      // the north edge and the last response is seen a cycle after it
+      // leaves, which only delays a snoop.
+      assign count_after = (TRACK_W + 1)'(count_next[b]) + (TRACK_W + 1)'(grant[l][b]);
+      assign passed      = sent_seq - head_next[b][COMMON_W + LINK_W*l + 8 +: SEQ_W];
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
-          count   <= '0;
           allowed <= 1'b1;
         end else begin
-          count   <= count_next;
           allowed <= (count_after < (TRACK_W + 1)'(TRACK_DEPTH)) && (window_clear[b] || !passed[SEQ_W-1]);
         end
       end
 
       assign may_send[b] = allowed;
-
-      // Oldest stamp at the bottom
-      always_ff @(posedge clk) begin
-        for (int i = 0; i < TRACK_DEPTH; i++) begin
-          if (push && TRACK_W'(i) == TRACK_W'(count - TRACK_W'(known))) begin
-            stamp[i] <= snp_data[l][SNP_STAMP_LO +: SEQ_W];
-          end else if (known && i < TRACK_DEPTH - 1) begin
-            stamp[i] <= stamp[i+1];
-          end
-        end
-      end
-
-      assign held_valid[b][l] = (count != '0);
-      assign held_stamp[b][l] = stamp[0];
     end
 
     // ---------------------------------------------------------------- output register
