@@ -84,18 +84,19 @@ response merge                         ``lsf_rsp_merge``        queue and head r
                                                                 per bank, per-link
                                                                 arbitration of the eight
                                                                 banks' responses, response
-                                                                credits, holds a response
-                                                                that a held snoop would
-                                                                trail by 32
+                                                                credits, four stamps per
+                                                                bank and link of snoops
+                                                                not known delivered, holds
+                                                                a response that a held
+                                                                snoop would trail by 32
 broadcast fan-out and snoop routing    ``lsf_snoop_fanout``     queue and head register
                                                                 per bank, completes
                                                                 ``a[2:0]``, splits a snoop
                                                                 by target link,
                                                                 copies a broadcast to all
                                                                 four links, snoop credits,
-                                                                four stamps per bank and
-                                                                link of snoops not known
-                                                                delivered
+                                                                count per bank and link of
+                                                                snoops not known delivered
 snoop response routing                 ``lsf_srp_route``        per-bank queues, counts each
                                                                 broadcast's replies, passes
                                                                 the bank its finds, recall
