@@ -16,9 +16,12 @@ top-lint-verilator:
 	verilator --lint-only -Wall --top-module larawago_sf mk/lsf_bank.vlt mk/larawago_sf.vlt \
 	    $(TOP_LINT_SOURCES) $(TOP_LINT_MODELS)
 
+# The kit models are read as black boxes, as in the bank's lint, because
+# read_verilog does not parse the string functions of the SRAM models.
+TOP_LINT_BLACKBOXES := $(foreach model,$(TOP_LINT_MODELS),--blackboxed-module $(basename $(notdir $(model))))
+
 top-lint-slang:
 	mkdir -p $(TOP_LINT_OUT)
 	TMPDIR=/tmp yosys -q -l $(TOP_LINT_OUT)/lint_slang.log \
-	    -p "read_verilog -sv -lib $(TOP_LINT_MODELS)" \
-	    -p "read_slang --top larawago_sf $(TOP_LINT_SOURCES)" \
+	    -p "read_slang --top larawago_sf $(TOP_LINT_BLACKBOXES) $(TOP_LINT_SOURCES) $(TOP_LINT_MODELS)" \
 	    -p "hierarchy -check -top larawago_sf"
