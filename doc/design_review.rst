@@ -17,7 +17,12 @@ of the Larawago-SF specification, section 13, found in the protocol after
 those reviews. R23 to R27 were found later by the placement and routing
 runs, and changed the units and the flow. R28 to R32 come from a review of
 the top's reworked clock trunk against the requirements, before its first
-run. Each finding and its fix are
+run. R33 is a mesh behaviour that the interface allows and the block did not
+survive, and R34 was found by the global route of run t42. The form of R34's
+fix was worked through cycle by cycle against the Larawago-SF interface,
+section 6.3, with probes on the two tracker copies in about 80 short bench
+runs against a harsher mesh end, and no fault was found. The one weakness
+that this found is listed in the known limits. Each finding and its fix are
 listed in the table below.
 
 The last column names the checks that exercise each case. A model switch is
@@ -218,4 +223,18 @@ R31  Under congestion the global router drops a      medium    The global route 
 
 R32  The rule's 0.064 um spacing is under the        low       Spacing 0.096 um                              router markers of the next routed top
      deck's 0.072 um beside a 0.16 um wire                                                                   (planned)
+
+R33  A mesh end that keeps a snoop while it goes on  high      The top follows each bank's snoops on each    ``directed_snoop_window``, ``+test=stall``
+     delivering responses lets 40 responses of the             link until the credits show them delivered    (seeds 1 and 2), and the bench's window
+     bank pass it (stamp 1 against 41), so the                 (four stamps per bank and link), holds the    check on every response
+     snoop can never be delivered and its lookup               response that would be the 32nd after the
+     hangs                                                     oldest, and under that pressure sends a
+                                                               bank's next snoop only after the response
+                                                               that its stamp names
+
+R34  The stamps of R33 kept at the east edge and     high      The stamps are kept beside the response       global route of run t43 (planned)
+     the sequence numbers at the north edge cross              merge, fed from the snoop output registers
+     the die as 424 signals; run t42's global                  and credits, and the fan-out reads the
+     route ended with 349 overflowing edges and                sequence numbers from the response output
+     29% more wire than run t39                                registers, so 96 signals cross
 ===  ==============================================  ========  ============================================  ========================================

@@ -120,7 +120,22 @@ then takes some of those credits as deliveries. The cases pass, and the
 bench's window check on every response would report a response that left
 a snoop held by the mesh end 32 behind, but no case runs the two together.
 
-2.6 Cores of the bench
+2.6 Progress of a held response
+-------------------------------
+
+A snoop stays in doubt until the link's snoop credits show it delivered. A
+bank with one snoop in doubt on a link learns of its delivery only when no
+snoop of the link is outstanding at all, because the credits do not name
+the snoop. Where the mesh end keeps credits back while other banks send a
+steady stream of snoops on the link, a response of that bank that would be
+the 32nd after the snoop's stamp can be held for as long as the stream
+lasts. This was found by reasoning over the RTL of commit 9c02657, not by a
+failing run, and no bench case gives such a stream. The harshest mesh end
+tried (random snoop order across banks, skipped deliveries, credits kept
+back, 1 to 6 snoop credits) held responses for up to about 7,100 cycles and
+completed every lookup.
+
+2.7 Cores of the bench
 ----------------------
 
 The bench's cores hold only forwarding snoops while they collect a unique
@@ -132,11 +147,13 @@ section 13, checks those rules, and the bench does not.
 3. Surviving mutants
 ====================
 
-The top's mutant draw at commit dd69a35 passes both bars, and five mutants
-survive (6, 27, 30, 94 and 97). Mutants 94 and 97 are the ones numbered 93
-and 96 in the draw at commit 8340980, where mutant 110, a second counter
-bit, also survived; the snoop tracker added after that moved the numbers.
-The survivors of both draws are listed in the table below.
+The top's mutant draw at commit 9c02657 passes both bars, and five mutants
+survive (6, 28, 31, 93 and 96). They make the same changes as mutants 6, 27,
+30, 94 and 97 of the draw at commit dd69a35, and as 6, 27, 30, 93 and 96 of
+the draw at commit 8340980, where mutant 110, a second counter bit, also
+survived. Each new RTL file moves the numbers. The survivors of the three
+draws are listed in the table below. The text after it uses the numbers of
+commit 8340980.
 
 =======  ===================================  ===================================================
 Mutant   Change                               Why it survives
@@ -146,9 +163,9 @@ Mutant   Change                               Why it survives
                                               depends on the scan clock's edge; only the netlist
                                               shift simulations see it, and the bench's test-mode
                                               phase sends no lookups with ``test_mode`` high
-27       broadcast entry 3 of bank 2          the allocation index changes only while all four
+27, 28   broadcast entry 3 of bank 2          the allocation index changes only while all four
                                               entries are open, when none is allocated
-30       a pending-set bit of bank 5          the slot is an update-queue entry, and a new lookup
+30, 31   a pending-set bit of bank 5          the slot is an update-queue entry, and a new lookup
                                               never issues while an update waits
 93, 94,  counter top-byte bits                need 2^24 lookups in one bank
 110
