@@ -246,6 +246,7 @@ module larawago_sf
   // ---------------------------------------------------------------- response merge
   logic [LINKS-1:0]                 snoop_credit;
   logic [BANKS-1:0]                 window_clear;
+  logic [LINKS-1:0]                 link_drain;
   logic [BANKS-1:0]                 merge_valid;
   logic [BANKS-1:0][BANK_RSP_W-1:0] merge_data;
   logic [BANKS-1:0]                 merge_credit;
@@ -267,7 +268,8 @@ module larawago_sf
     .snp_valid   (snp_valid),
     .snp_data    (snp_data),
     .snp_credit  (snoop_credit),
-    .window_clear (window_clear)
+    .window_clear (window_clear),
+    .link_drain  (link_drain)
   );
 
   // ---------------------------------------------------------------- snoop fan-out
@@ -288,7 +290,8 @@ module larawago_sf
     .link_credit (snoop_credit),
     .rsp_valid   (rsp_valid),
     .rsp_data    (rsp_data),
-    .window_clear (window_clear)
+    .window_clear (window_clear),
+    .link_drain  (link_drain)
   );
 
   // ---------------------------------------------------------------- snoop response routing

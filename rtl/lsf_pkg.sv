@@ -13,7 +13,6 @@ package lsf_pkg;
   localparam int BCAST_ENTRIES  = 4;
   localparam int HELD_ENTRIES   = 8;
   localparam int BCAST_BASE     = 28;
-  localparam int TRACK_DEPTH    = 4;
 
   // ---------------------------------------------------------------- widths
   localparam int REQ_W          = 96;
@@ -28,7 +27,6 @@ package lsf_pkg;
   localparam int SET_W          = 8;
   localparam int TXN_W          = 8;
   localparam int SEQ_W          = 6;
-  localparam int TRACK_W        = $clog2(TRACK_DEPTH + 1);
 
   // ---------------------------------------------------------------- request fields
   localparam int REQ_OP_LO      = 0;

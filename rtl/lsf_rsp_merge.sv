@@ -25,7 +25,8 @@ module lsf_rsp_merge
   input  logic [LINKS-1:0]                 snp_valid,
   input  logic [LINKS-1:0][SNP_W-1:0]      snp_data,
   input  logic [LINKS-1:0]                 snp_credit,
-  output logic [BANKS-1:0]                 window_clear
+  output logic [BANKS-1:0]                 window_clear,
+  output logic [LINKS-1:0]                 link_drain
 );
 
   // The queue drops the bank field and the top bit, which a bank always sends
@@ -41,8 +42,7 @@ module lsf_rsp_merge
 
   // ---------------------------------------------------------------- snoop tracking
   // The snoops that each link's mesh end may still hold, followed from the
-  // snoop output registers and the registered snoop credits at the east
-  // edge, in step with the snoop fan-out's own count
+  // snoop output registers and the registered snoop credits at the east edge
   logic [LINKS-1:0][BANKS-1:0]             held_valid;
   logic [LINKS-1:0][BANKS-1:0][SEQ_W-1:0]  held_stamp;
 
@@ -54,7 +54,6 @@ module lsf_rsp_merge
       .sent_bank  (snp_data[l][SNP_BANK_LO +: 3]),
       .sent_stamp (snp_data[l][SNP_STAMP_LO +: SEQ_W]),
       .credit     (snp_credit[l]),
-      .count_next (),
       .held_valid (held_valid[l]),
       .held_stamp (held_stamp[l])
     );
@@ -124,11 +123,11 @@ module lsf_rsp_merge
     assign head_request[b] = head_link;
 
     // ---------------------------------------------------------------- snoop window
-    // The oldest snoop of the bank that the mesh end may still hold on a
-    // link must stay fewer than 32 responses behind, or the mesh end can
-    // never deliver it. Its stamp is compared with the next head and
-    // registered, so the hold starts two cycles after the snoop leaves and
-    // ends a cycle late. The bank lets no more
+    // Every snoop of the bank that the mesh end may still hold on a link
+    // must stay fewer than 32 responses behind, or the mesh end can never
+    // deliver it. The tracked stamp is that of the oldest or an earlier
+    // one. It is compared with the next head and registered, so the hold
+    // starts two cycles after the snoop leaves and ends a cycle late. The bank lets no more
     // than 15 responses pass a snoop that the top has not sent, so at least
     // 16 more must leave on the link before the hold is needed.
     logic [SEQ_W-1:0] head_seq;
@@ -162,13 +161,13 @@ module lsf_rsp_merge
 
       assign window_closed[b][l] = closed;
 
-      // Responses sent past the oldest snoop in doubt, 12 to 47
+      // Responses sent past the tracked stamp, 12 to 47
       assign passed          = last_sent - held_stamp[l][b];
       assign near_closing[l] = held_valid[l][b] && (passed >= SEQ_W'(12)) && (passed < SEQ_W'(48));
     end
 
     // No response of the bank that is formed now can be held while every
-    // snoop in doubt has fewer than 12 responses past it. The bank has at
+    // tracked stamp has fewer than 12 responses past it. The bank has at
     // most 16 formed and not sent on a link, and the flag reaches the
     // snoop fan-out two cycles late, in which 2 more can pass.
     logic clear;
@@ -218,6 +217,22 @@ module lsf_rsp_merge
 
     for (genvar s = 0; s < BANKS; s++) begin : g_source
       assign request[s] = head_request[s][l] && !window_closed[s][l];
+    end
+
+    // While a response of the link is held, the snoop fan-out sends no
+    // snoop on the link, so that the link drains and its stamps clear.
+    logic [BANKS-1:0] closed_any;
+
+    for (genvar b = 0; b < BANKS; b++) begin : g_closed
+      assign closed_any[b] = window_closed[b][l];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        link_drain[l] <= 1'b0;
+      end else begin
+        link_drain[l] <= |closed_any;
+      end
     end
     assign request[BANKS] = top_valid && (top_link == 2'(l));
 

@@ -20,7 +20,8 @@ module lsf_snoop_fanout
   output logic [LINKS-1:0]                 link_credit,
   input  logic [LINKS-1:0]                 rsp_valid,
   input  logic [LINKS-1:0][RSP_W-1:0]      rsp_data,
-  input  logic [BANKS-1:0]                 window_clear
+  input  logic [BANKS-1:0]                 window_clear,
+  input  logic [LINKS-1:0]                 link_drain
 );
 
   // A queue entry holds the fields common to every link, with the address
@@ -216,26 +217,8 @@ module lsf_snoop_fanout
 
     assign link_credit[l] = credit_in;
 
-    // ---------------------------------------------------------------- delivery tracking
-    // A snoop is counted from the output register, a cycle after its grant,
-    // to keep the arbiter's grant off these registers. The response merge
-    // keeps the same count with the stamps.
-    logic [BANKS-1:0][TRACK_W-1:0] count_next;
-
-    lsf_snoop_track u_track (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .sent       (snp_valid[l]),
-      .sent_bank  (snp_data[l][SNP_BANK_LO +: 3]),
-      .sent_stamp (snp_data[l][SNP_STAMP_LO +: SEQ_W]),
-      .credit     (credit_in),
-      .count_next (count_next),
-      .held_valid (),
-      .held_stamp ()
-    );
-
+    // ---------------------------------------------------------------- snoop window
     for (genvar b = 0; b < BANKS; b++) begin : g_window
-      logic [TRACK_W:0]   count_after;
       logic [SEQ_W-1:0]   sent_seq;
       logic [SEQ_W-1:0]   passed;
       logic               allowed;
@@ -250,23 +233,21 @@ module lsf_snoop_fanout
         end
       end
 
-      // A bank sends no snoop of the link while its stamps in doubt, with
-      // the one granted and not yet counted, fill the stamp registers.
-      // While its responses may be held for a snoop in doubt, its next
-      // snoop also waits for the response that its stamp names. The mesh
+      // While a bank's responses may be held for a snoop in doubt, its
+      // next snoop waits for the response that its stamp names. The mesh
       // end can then deliver every snoop on the link with the responses that
       // it already holds, even where it delivers in arrival order, and no
-      // held response waits on a snoop behind it. The window flag comes from
-      // the north edge and the last response is seen a cycle after it
-      // leaves, which only delays a snoop.
-      assign count_after = (TRACK_W + 1)'(count_next[b]) + (TRACK_W + 1)'(grant[l][b]);
-      assign passed      = sent_seq - head_next[b][COMMON_W + LINK_W*l + 8 +: SEQ_W];
+      // held response waits on a snoop behind it. While a response of the
+      // link is held, no snoop leaves on it. Both flags come from the north
+      // edge and the last response is seen a cycle after it leaves, which
+      // only delays a snoop.
+      assign passed = sent_seq - head_next[b][COMMON_W + LINK_W*l + 8 +: SEQ_W];
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           allowed <= 1'b1;
         end else begin
-          allowed <= (count_after < (TRACK_W + 1)'(TRACK_DEPTH)) && (window_clear[b] || !passed[SEQ_W-1]);
+          allowed <= !link_drain[l] && (window_clear[b] || !passed[SEQ_W-1]);
         end
       end
 

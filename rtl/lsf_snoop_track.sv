@@ -1,35 +1,34 @@
 // ============================================================================
-// lsf_snoop_track.sv : snoops of one link not yet known delivered
+// lsf_snoop_track.sv : oldest snoop stamps of one link in doubt
 // ============================================================================
 
 module lsf_snoop_track
   import lsf_pkg::*;
 (
-  input  logic                                   clk,
-  input  logic                                   rst_n,
+  input  logic                        clk,
+  input  logic                        rst_n,
 
-  input  logic                                   sent,
-  input  logic [2:0]                             sent_bank,
-  input  logic [SEQ_W-1:0]                       sent_stamp,
-  input  logic                                   credit,
+  input  logic                        sent,
+  input  logic [2:0]                  sent_bank,
+  input  logic [SEQ_W-1:0]            sent_stamp,
+  input  logic                        credit,
 
-  output logic [BANKS-1:0][TRACK_W-1:0]      count_next,
-  output logic [BANKS-1:0]                       held_valid,
-  output logic [BANKS-1:0][SEQ_W-1:0]            held_stamp
+  output logic [BANKS-1:0]            held_valid,
+  output logic [BANKS-1:0][SEQ_W-1:0] held_stamp
 );
 
   // The mesh end returns a credit for each snoop that it delivers, but not
-  // which one, and it may deliver the banks' snoops in any order. After a
-  // delivery a bank has at most as many snoops of the link in doubt as
-  // remain outstanding, and the oldest of them are known delivered.
-  // Credits that come back while none is outstanding are the mesh end's
-  // initial ones.
+  // which one. Once every snoop sent on the link has been credited, none is
+  // in doubt. Credits that come back while none is outstanding are the mesh
+  // end's initial ones.
   logic       delivered;
+  logic       drained;
   logic [3:0] outstanding;
   logic [3:0] remaining;
 
   assign delivered = credit && (outstanding != '0);
   assign remaining = outstanding - 4'(delivered);
+  assign drained   = (remaining == '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -40,37 +39,29 @@ module lsf_snoop_track
   end
 
   // ---------------------------------------------------------------- bank stamps
+  // Each bank keeps the stamp of its first snoop on the link since the link
+  // was last drained. A bank's snoops leave in the order formed, so every
+  // snoop of the bank still in doubt has that stamp or a later one.
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    logic [TRACK_W-1:0]                   count;
-    logic                                     push;
-    logic                                     known;
-    logic [TRACK_DEPTH-1:0][SEQ_W-1:0]    stamp;
+    logic push;
 
-    assign push          = sent && (sent_bank == 3'(b));
-    assign known         = 4'(count) > remaining;
-    assign count_next[b] = count - TRACK_W'(known) + TRACK_W'(push);
+    assign push = sent && (sent_bank == 3'(b));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        count <= '0;
-      end else begin
-        count <= count_next[b];
+        held_valid[b] <= 1'b0;
+      end else if (push) begin
+        held_valid[b] <= 1'b1;
+      end else if (drained) begin
+        held_valid[b] <= 1'b0;
       end
     end
 
-    // Oldest stamp at the bottom
     always_ff @(posedge clk) begin
-      for (int i = 0; i < TRACK_DEPTH; i++) begin
-        if (push && TRACK_W'(i) == TRACK_W'(count - TRACK_W'(known))) begin
-          stamp[i] <= sent_stamp;
-        end else if (known && i < TRACK_DEPTH - 1) begin
-          stamp[i] <= stamp[i+1];
-        end
+      if (push && (!held_valid[b] || drained)) begin
+        held_stamp[b] <= sent_stamp;
       end
     end
-
-    assign held_valid[b] = (count != '0);
-    assign held_stamp[b] = stamp[0];
   end
 
 endmodule
