@@ -18,12 +18,8 @@ those reviews. R23 to R27 were found later by the placement and routing
 runs, and changed the units and the flow. R28 to R32 come from a review of
 the top's reworked clock trunk against the requirements, before its first
 run. R33 is a mesh behaviour that the interface allows and the block did not
-survive, and R34 was found by the global route of run t42. The form of R34's
-fix was worked through cycle by cycle against the Larawago-SF interface,
-section 6.3, with probes on the two tracker copies in about 80 short bench
-runs against a harsher mesh end, and no fault was found. The one weakness
-that this found is listed in the known limits. Each finding and its fix are
-listed in the table below.
+survive, and R34 was found by the global routes of runs t42 and t43. Each
+finding and its fix are listed in the table below.
 
 The last column names the checks that exercise each case. A model switch is
 cleared by ``make model-variants``, and the bench case files in
@@ -232,9 +228,12 @@ R33  A mesh end that keeps a snoop while it goes on  high      The top follows e
                                                                bank's next snoop only after the response
                                                                that its stamp names
 
-R34  The stamps of R33 kept at the east edge and     high      The stamps are kept beside the response       global route of run t43 (planned)
-     the sequence numbers at the north edge cross              merge, fed from the snoop output registers
-     the die as 424 signals; run t42's global                  and credits, and the fan-out reads the
-     route ended with 349 overflowing edges and                sequence numbers from the response output
-     29% more wire than run t39                                registers, so 96 signals cross
+R34  The tracking of R33 added 11,400 cells to the   high      One stamp a bank and link, that of the first  global route of the next top (planned),
+     top (40,540 to 51,912 synthesized), and its               snoop since the link last drained, beside     ``+test=stall``, ``+test=virus``
+     stamps at the east edge and sequence numbers              the response merge; a held response stops
+     at the north edge crossed the die as 424                  the link's snoops until it drains; the
+     signals; run t42's global route ended with                fan-out reads the sequence numbers from the
+     349 overflowing edges, and run t43's, with                response output registers
+     the stamps moved north, had not converged
+     after 32 rip-up iterations
 ===  ==============================================  ========  ============================================  ========================================

@@ -623,20 +623,20 @@ snoop.
 The block keeps every snoop inside that window for as long as the mesh end
 holds it. While the snoop is in the block, its bank lets at most 15 later
 responses on the same link pass it, holding the next one back if the snoop
-channel is stalled. Once the snoop is on the link, the block holds back the
-response of that bank and link that would be the 32nd after the snoop's
-stamp, until the snoop is known delivered. A snoop is known delivered once
-fewer snoops of the link are outstanding (sent and not yet credited) than
-its bank has sent on the link since. The block keeps four stamps for each
-bank and link, and sends no further snoop of a bank on a link while four of
-them are in doubt. Once 12 or more responses of a bank have passed one of
-its snoops in doubt, the bank's next snoops leave only after the response
-that their stamp names, so that every snoop that the mesh end holds can be
-delivered with the responses that it already holds. The mesh end may
-therefore keep a snoop for any time and deliver the banks' snoops in any
-order, its arrival order included, as long as it delivers the snoops of one
-bank in the order formed, returns a credit for each snoop that it delivers,
-and goes on delivering responses.
+channel is stalled. Once snoops are on the link, the block treats them as
+undelivered until every snoop sent on the link has been credited. For each
+bank and link it keeps the stamp of the first snoop sent since then, which
+is the stamp of the oldest undelivered snoop or an earlier one. It holds
+back the response of that bank and link that would be the 32nd after that
+stamp, and while it holds one on a link, it sends no snoop on that link, so
+that the link drains and the hold ends. Once 12 or more responses of a bank
+have passed its stamp on a link, the bank's next snoops leave only after
+the response that their stamp names, so that every snoop that the mesh end
+holds can be delivered with the responses that it already holds. The mesh
+end may therefore keep a snoop for any time and deliver the banks' snoops
+in any order, its arrival order included, as long as it delivers the
+snoops of one bank in the order formed, returns a credit for each snoop
+that it delivers, and goes on delivering responses.
 
 Snoops of one bank on one link leave in the order formed. Replies may
 arrive in any order.

@@ -120,22 +120,7 @@ then takes some of those credits as deliveries. The cases pass, and the
 bench's window check on every response would report a response that left
 a snoop held by the mesh end 32 behind, but no case runs the two together.
 
-2.6 Progress of a held response
--------------------------------
-
-A snoop stays in doubt until the link's snoop credits show it delivered. A
-bank with one snoop in doubt on a link learns of its delivery only when no
-snoop of the link is outstanding at all, because the credits do not name
-the snoop. Where the mesh end keeps credits back while other banks send a
-steady stream of snoops on the link, a response of that bank that would be
-the 32nd after the snoop's stamp can be held for as long as the stream
-lasts. This was found by reasoning over the RTL of commit 9c02657, not by a
-failing run, and no bench case gives such a stream. The harshest mesh end
-tried (random snoop order across banks, skipped deliveries, credits kept
-back, 1 to 6 snoop credits) held responses for up to about 7,100 cycles and
-completed every lookup.
-
-2.7 Cores of the bench
+2.6 Cores of the bench
 ----------------------
 
 The bench's cores hold only forwarding snoops while they collect a unique

@@ -84,19 +84,19 @@ response merge                         ``lsf_rsp_merge``        queue and head r
                                                                 per bank, per-link
                                                                 arbitration of the eight
                                                                 banks' responses, response
-                                                                credits, four stamps per
-                                                                bank and link of snoops
-                                                                not known delivered, holds
-                                                                a response that a held
-                                                                snoop would trail by 32
+                                                                credits, a stamp per bank
+                                                                and link of snoops not
+                                                                known delivered, holds a
+                                                                response that a held snoop
+                                                                would trail by 32
 broadcast fan-out and snoop routing    ``lsf_snoop_fanout``     queue and head register
                                                                 per bank, completes
                                                                 ``a[2:0]``, splits a snoop
                                                                 by target link,
                                                                 copies a broadcast to all
                                                                 four links, snoop credits,
-                                                                count per bank and link of
-                                                                snoops not known delivered
+                                                                no snoop on a link while a
+                                                                response of it is held
 snoop response routing                 ``lsf_srp_route``        per-bank queues, counts each
                                                                 broadcast's replies, passes
                                                                 the bank its finds, recall
@@ -795,7 +795,7 @@ Figure                              Value
 ==================================  ======
 ``virus_start_ns``                  716
 ``virus_end_ns``                    1848
-``virus_lookups_per_cycle``         3.983
+``virus_lookups_per_cycle``         3.843
 responses and snoops checked        9,470
 ==================================  ======
 
