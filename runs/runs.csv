@@ -98,3 +98,6 @@ bank-17,lsf_bank,signoff,0.012,0.000,0.011,0,0,3998.6,27266,make bank-gds bank-v
 t42,larawago_sf,placed,-0.226,,,,,,56154,make top-views top-final at 6a89acf with bank-17 views (third start; the starts at 74c3008 and f0bc659 were stopped in their clock stage for the snoop tracker's paths of -192 and -134 ps on their stitched databases); global placement -0.056 ns; stitched -0.158 ns; utilization 91.9%
 t42,larawago_sf,clock,-0.004,-0.030,0.009,,,,64523,setup repair -226.6 to +5.8 ps on 277 endpoints; 3665 hold buffers for FF -83.7 ps on 5523 endpoints; balance 3 steps of 21 to 23 ps on the four spine groups; SS insertion 314.7 to 583.7 ps on the placement estimate; utilization 92.4%
 t42,larawago_sf,groute (failed),,,,349,,,,global route at 6a89acf stopped the stage after 50 rip-up iterations (3 h 53 min) with 349 overflowing edges over the 200 accepted (M6 193); 1698026 um of wire against t39's 1318486; most overflow at the banks' pin strips beside the spine
+t43,larawago_sf,clock,-0.007,,0.008,,,,63606,make top-views top-final at 9c02657 with bank-17 views on 8 threads; synthesized 51912 cells; global placement -0.029 ns; placed -0.054 ns; stitched -0.073 ns; 3122 hold buffers; utilization 92.4%
+t43,larawago_sf,groute (stopped),,,,,,,,global route from 23:58 had not converged after 38 rip-up iterations and was stopped at 02:02; a 3-iteration probe read 771 overflowing edges and 1420899 um against 425 and 1257458 um on t41r
+t41r,larawago_sf,clock,-0.009,,0.008,,,,51810,probe run: make top-views top-clock at d744b23 on 6 threads in its own build folder; 40540 cells synthesized; 2155 hold buffers; a 3-iteration global route read 425 overflowing edges
