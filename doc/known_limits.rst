@@ -132,11 +132,12 @@ section 13, checks those rules, and the bench does not.
 3. Surviving mutants
 ====================
 
-The top's mutant draw at commit 9c02657 passes both bars, and five mutants
-survive (6, 28, 31, 93 and 96). They make the same changes as mutants 6, 27,
-30, 94 and 97 of the draw at commit dd69a35, and as 6, 27, 30, 93 and 96 of
-the draw at commit 8340980, where mutant 110, a second counter bit, also
-survived. Each new RTL file moves the numbers. The survivors of the three
+The top's mutant draw at commit 1db3913 passes both bars (27 of 30 caught
+in all logic, 17 of 20 in control), and six mutants survive (6, 19, 28, 93,
+96 and 110). Mutants 6, 28, 93 and 96 make the same changes as mutants 6,
+27, 94 and 97 of the draw at commit dd69a35 and 6, 27, 93 and 96 of the
+draw at commit 8340980, where mutant 110, a second counter bit, also
+survived. Each change of the RTL moves the numbers. The survivors of these
 draws are listed in the table below. The text after it uses the numbers of
 commit 8340980.
 
@@ -144,6 +145,9 @@ commit 8340980.
 Mutant   Change                               Why it survives
 =======  ===================================  ===================================================
 6        reset of the snoop-reply events      probes found no legal traffic that changes an output
+19       the test enable of bank 0's way 0     the gate then passes every edge of the macro
+         clock gate held high                 clock, which the macro model ignores without an
+                                              access, and no check counts macro clock edges
 25       ``scan_clk`` inverted in the mux     the RTL has no stitched chain, so no RTL output
                                               depends on the scan clock's edge; only the netlist
                                               shift simulations see it, and the bench's test-mode
@@ -189,6 +193,10 @@ b277654, which draws the same mutants, then killed mutant 25, while 6, 27,
   ``reset_during_replies`` of ``+test=reset`` already sends replies into
   the reset at six offsets.
 - Mutants 93 and 110: no test, for the reason in the table.
+- Mutant 19 of the draw at commit 1db3913: no test yet. The Larawago-SF
+  specification, section 3, asks each macro clock to toggle only for an
+  access, and a check in the macro models of every clock edge without an
+  access, outside test mode, would catch it.
 - Mutant 109 of the draw at commit 6a89acf (a stamp register of the snoop
   tracker of bank 2 on link 1 that shifts in every cycle): the stall test's
   mesh end now delivers some of the held snoops during the stall, so that
