@@ -18,8 +18,13 @@ those reviews. R23 to R27 were found later by the placement and routing
 runs, and changed the units and the flow. R28 to R32 come from a review of
 the top's reworked clock trunk against the requirements, before its first
 run. R33 is a mesh behaviour that the interface allows and the block did not
-survive, and R34 was found by the global routes of runs t42 and t43. Each
-finding and its fix are listed in the table below.
+survive, and R34 was found by the global routes of runs t42 and t43. The
+form of R34's fix was worked through cycle by cycle against the
+Larawago-SF interface, section 6.3, and run against a mesh end that skips
+most deliveries and keeps credits back, with probes for the window and for
+a cycle of held responses across links. No fault was found, and the one
+weakness found is listed in the known limits. Each finding and its fix are
+listed in the table below.
 
 The last column names the checks that exercise each case. A model switch is
 cleared by ``make model-variants``, and the bench case files in
