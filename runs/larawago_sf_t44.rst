@@ -1,0 +1,63 @@
+.. ===========================================================================
+.. larawago_sf_t44.rst : run t44, the one-stamp snoop window laid out
+.. ===========================================================================
+
+=================================================
+Run t44: the one-stamp snoop window laid out
+=================================================
+
+1. Run
+======
+
+Run t44 lays out commit dc6bb1c, the one-stamp snoop window of run t43's
+record, with bank-17's views. It is ``make TOP_CORES=4 top-views
+top-final`` in its own build folder, on 4 threads from synthesis on, so
+that ``make TOP_CORES=4`` repeats it. Synthesis to the clock stage ran as
+probe run tA, and the same command went on from its clock database.
+
+==========================  ==============  ==============  ==============
+Stage                       t41r            t43             t44
+==========================  ==============  ==============  ==============
+commit                      d744b23         9c02657         dc6bb1c
+threads                     6               8               4
+synthesized cells           40,540          51,912          47,602
+global placement WNS        -0.099 ns       -0.029 ns       -0.193 ns
+placed WNS                  +0.004 ns       -0.054 ns       +0.009 ns
+stitched WNS                -0.025 ns       -0.073 ns       -0.038 ns
+clock stage WNS             -0.009 ns       -0.007 ns       +0.001 ns
+clock stage FF hold         +0.008 ns       +0.008 ns       +0.007 ns
+hold buffers                2,155           3,122           2,745
+cells after clock stage     51,810          63,606          59,831
+utilization                 91.5%           92.4%           92.2%
+==========================  ==============  ==============  ==============
+
+2. Global route
+===============
+
+The global route started at 02:02 and reached zero overflow in its 25th
+rip-up iteration, about an hour later, with 1,444,250 um of wire. The
+router's report:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              619474        271610           43.85%             0 /  0 /  0
+   M3              852735        345868           40.56%             0 /  0 /  0
+   M4              656904        284220           43.27%             0 /  0 /  0
+   M5              634801        172086           27.11%             0 /  0 /  0
+   M6             1557729        239061           15.35%             0 /  0 /  0
+   M7             3035928        964895           31.78%             0 /  0 /  0
+   Total          7357571       2277740           30.96%             0 /  0 /  0
+   groute: overflow 0 (at most 200 accepted)
+
+Before repair the global route's parasitics read SS -84 ps and FF hold
+-7 ps. The balance found ten channel groups 20 to 34 ps after the banks
+with no delay buffer left, and delayed the banks by one buffer.
+
+3. Not run
+==========
+
+The stage's slew, setup and hold repairs were still running at the end of
+the session (the slew repair had run about an hour), so no global route
+database was saved. Detailed routing, extraction, the eco and final stages,
+the GDS and sign-off have not run on t44.

@@ -28,38 +28,40 @@ current RTL or flow has been routed.
 Two changes of the top followed the last routed tops. A mesh end that kept
 a snoop while 32 or more later responses of the same bank passed it on the
 link could never deliver it, and the lookup that waited for it hung. The
-top now follows each bank's snoops on each link until the link's credits
-show them delivered, holds a response that would leave such a snoop 32
-behind, and under that pressure sends a bank's next snoop only after the
-response that its stamp names (Larawago-SF interface, section 6.3; commits
-40ec449 to f0bc659). The bank's RTL is unchanged. The bench case
+top now keeps, for each bank and link, the stamp of the first snoop sent
+since the link last had every snoop credited, holds a response that would
+leave that stamp 32 behind, stops the link's snoops while it holds one, and
+under that pressure sends a bank's next snoop only after the response that
+its stamp names (Larawago-SF interface, section 6.3; commits 40ec449 to
+8ebe473, 9c02657 and dc6bb1c). The bank's RTL is unchanged. The bench case
 `directed_snoop_window` and the test `+test=stall` fail on the RTL before
-the change and pass after it, with the earlier throughput and latency
-figures. The sign-off bump map now puts both rails on one array of 50 um
-pitch (b64db26), where each rail had its own 50 um array before. A solve
-outside sign-off on t42's first placement scales the top's drop at 1.25
-times the virus power to about 2.42% (VDD) and 3.32% (VSS) against its
-2.25%, and no grid change within the deck's rules closes it. The map now
-feeds every strap of a bump's rail under a 16 um pad, as the sign-off
-command's help models a bump, with a rail assignment that puts VSS on both
-end sites of every bank's centre line; the same solve then reads about
-1.95% and 2.00% (specification section 9.4). Sign-off's IR check has not
-run on a layout with this map, so no figure of it stands in `signoff/pending`.
+the change and pass after it. The workload, latency, broadcast, random and
+snoop-bound figures are unchanged, and the virus runs at 3.843 lookups a
+cycle, against 3.983 before. The sign-off bump map now puts both rails on
+one array of 50 um pitch, fed on every strap of a bump's rail under a 16 um
+pad, with VSS on both end sites of every bank's centre line. A solve
+outside sign-off reads about 1.95% (VDD) and 2.00% (VSS) at 1.25 times the
+virus power with it, against the top's 2.25% (specification section 9.4).
+Sign-off's IR check has not run on a layout with this map.
 
-Run t42, `make top-views top-final` at 6a89acf with bank-17's views,
-carries these changes and the flow's fixes of t40 and t41
-(runs/larawago_sf_t42.rst). Its clock stage ended at SS -4 ps and FF hold
-+9 ps on the placement estimate, but its global route ended after 50
-rip-up iterations (3 h 53 min) with 349 overflowing edges, over the 200
-that the top accepts, and 29% more wire than t39. The snoop window logic
-added 424 signals between the east and north edges, beside 3,665 hold
-buffers, and its next form has to carry fewer of them. The last signed-off top, run t39 (`make
-top-gds` at 865177a, not recorded), gave SIGNOFF FAIL with 23 checks
-passed: setup -0.8 ps at one input endpoint, slew over on 105 pins, 26
-spacing markers beside the clock trunk, 56 compare points on random
-simulation, and a bank GDS other than the one signed off
-(runs/larawago_sf_t39.rst). Each of those misses has a fix in the flow,
-tried on copies of t39's databases and not yet through a routed top.
+The first form of the snoop window logic added 11,400 cells to the top
+(40,540 to 51,912 synthesized), and the global routes of runs t42 and t43
+did not converge (runs/larawago_sf_t42.rst, runs/larawago_sf_t43.rst). The
+one-stamp form synthesizes to 47,602 cells, and a three-iteration global
+route on its clock database read 326 overflowing edges, against 425 for
+the last top that converged and 771 for t43. Run t44 lays it out (`make TOP_CORES=4 top-views top-final` at 1db3913,
+runs/larawago_sf_t44.rst). Its global route reached zero overflow in 25
+rip-up iterations (about an hour, 1,444,250 um of wire), and its clock
+stage had ended at SS +1 ps and FF hold +7 ps on the placement estimate.
+The global route stage's repairs were still running at the end of this
+session, so t44 has no routed database yet.
+The last signed-off top, run t39 (`make top-gds` at 865177a, not recorded),
+gave SIGNOFF FAIL with 23 checks passed: setup -0.8 ps at one input
+endpoint, slew over on 105 pins, 26 spacing markers beside the clock trunk,
+56 compare points on random simulation, and a bank GDS other than the one
+signed off (runs/larawago_sf_t39.rst). Each of those misses has a fix in
+the flow, tried on copies of t39's databases and not yet through a routed
+top.
 
 ## Targets and results
 
@@ -88,7 +90,7 @@ named.
 | Lookup latency, uncontended | at most 13 cycles | 12 | bench `+test=latency` |
 | Lookups per cycle at the broadcast bound | stated | 3.955 (3.2% broadcasts); 3.996 with six response credits | bench `+test=bcast`, bank-10 sign-off |
 | Lookups per cycle, random addresses | stated | 2.524 | bench `+test=random +seed=1`, bank-10 sign-off |
-| Mutants caught | 85% of all, 70% in control | bank draw 90%, control 85%; top draw 27 of 30 (90%), 18 of 20 in control (90%) | bank-10 sign-off; CI at dd69a35 |
+| Mutants caught | 85% of all, 70% in control | bank draw 90%, control 85%; top draw 27 of 30 (90%), 17 of 20 in control (85%) | bank-10 sign-off; `signoff run --only design,bench,mutants,coverage` at 1db3913 |
 | Coverage | 90% of lines and branches | 99.2% and 98.7% | bank-09 sign-off (bank-10 passed the same check) |
 | Bank die and core | square, 52% utilization | 137.16 um square, core 135.0 um, 55.1% | bank-13 sign-off |
 | Bank cells | about 22,000 | 22,059 synthesized, 20,382 logic cells placed (27,266 with taps and buffers) | bank-13 sign-off |
@@ -101,11 +103,11 @@ named.
 | Bank power at SS, virus | stated | 27.15 mW | bank-13 sign-off |
 | Bank routing and DRC | clean | 0 router markers, 0 DRC violations (40 of 196 windows), LVS clean, no signal on M6 | bank-13 sign-off |
 | Bank sign-off | SIGNOFF PASS | SIGNOFF PASS on bank-17 (28 passed, recorded in runs/signoff.csv with figures equal to bank-16's), built by `make bank-gds bank-views` from an empty build folder; bank-13 to bank-16 were the same byte for byte in netlist and layout (bank-13 first recorded at ddb4480); bank-12 had failed electrical on 7 pins (0.3226 ns against 0.32) | bank-17 (built at the bank inputs of 74c3008, recorded at 74c3008) |
-| Top cells | plan: estimate 41,000 (corrected at RTL freeze), ceiling 82,000 | t42: 51,085 synthesized, 56,154 placed, 64,523 after the clock stage's 3,665 hold buffers; earlier: 40,567 synthesized, 43,698 placed, 50,149 after clock and hold repair, 51,448 routed (within the corrected ceiling); block 271,368 with eight banks | top-22 (`make top-place` at 8285b7f), top-24 (`make top-route` at 0654a26), top-28 sign-off and `make check-clock-figures` |
+| Top cells | plan: estimate 41,000 (corrected at RTL freeze), ceiling 82,000 | t44 (one-stamp snoop window, dc6bb1c): 47,602 synthesized, 52,464 placed, 59,831 after the clock stage's 2,745 hold buffers; t43 (four stamps, 9c02657): 51,912 synthesized, 63,606 after the clock stage; earlier: 40,567 synthesized, 43,698 placed, 50,149 after clock and hold repair, 51,448 routed (within the corrected ceiling); block 271,368 with eight banks | t44 and t43 (runs/larawago_sf_t43.rst), top-22 (`make top-place` at 8285b7f), top-24 (`make top-route` at 0654a26), top-28 sign-off and `make check-clock-figures` |
 | Top die | about 306 x 600 um, 12 um channels | 286.308 x 606.960 um, spine 11.988 um, channels 10.80 and 11.88 um | top-22 onwards (banks at the west and east die edges, floorplan of 8285b7f) |
 | Top placed setup WNS | at least -0.047 ns | +0.007 ns with the M7 estimate (top-22) | `make top-place` at 8285b7f |
 | SLVT share | at most 25% | bank 8.4%, top 16.5%, block 10.0% | `make check-clock-figures` on t37 with bank-13 |
-| Top global route | no overflow | 0 after 23 rip-up iterations (about 38 min) on t33's clock database (t35, and t37 with the current flow); the current flow's own clock database ends with 3 or 4 overflowing edges after 25 (t36, t36b; runs/larawago_sf_groute.rst) | t35, t36, t36b, t37 |
+| Top global route | no overflow | t44 (one-stamp snoop window): 0 after 25 rip-up iterations (about an hour, 1,444,250 um); t43 (four stamps): not converged after 38, stopped; t42: 349 after 50; earlier: 0 after 23 rip-up iterations (about 38 min) on t33's clock database (t35, and t37 with the current flow); the current flow's own clock database ends with 3 or 4 overflowing edges after 25 (t36, t36b; runs/larawago_sf_groute.rst) | t44, t43, t42 (runs/), t35, t36, t36b, t37 |
 | Top timing after global route | met | before repair SS -124 ps, FF hold -49 ps; after the clock balance and the repair of t37: SS -130 ps on 33 endpoints (worst at scan_out[28], about 600 um from bank 7 to the south edge), then 290 hold buffers, and after the stage's last legalization SS -130 ps (TNS -32.0 ns) and FF hold -8 ps; t37 was then routed (see the next row) | t35; t37 |
 | Top routed, current flow (t37) | met, no marker | detailed route 0 markers in 46 min on the new grid and trunk; the eco stage repaired slew and hold on the extraction (SS -221 ps, FF hold -8 ps before), and its reroute ended with 168 router markers; the final stage's threshold swaps then gave SS -133.1 ps (TNS -7.11 ns) and FF hold +2 ps | t37 (runs/larawago_sf_t37.rst) |
 | Top routed, make-built (t39) | met, no marker | `make top-gds` at 865177a: global route 0 overflow, SS -70 ps and FF hold +9 ps after repair; detailed route 0 markers in 45 min; extracted SS -34 ps (TNS -0.20 ns), FF hold -6.2 ps; eco reroute left 253 markers; final stage SS 0.0 ps (TNS 0), FF hold +4 ps, SLVT 15.5% | t39 (runs/larawago_sf_t39.rst) |
@@ -117,7 +119,7 @@ named.
 | Block power at SS, virus | stated | 242.2 mW, of which 217.2 mW the eight banks | t39 with the bank-13 GDS, `--only levels,power,ir,lvs` |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on t39 (make-built): 23 checks passed; failed: clocks (a pending row that t39 no longer needs), levels (bank-14 GDS in its folder); open: slack (-0.8 ps), electrical, routing, rtl, record; not recorded. t37: SIGNOFF FAIL with 21 passed | t39; t37 |
 | Top clock tree | 595 ps from the top pin, skew 100 ps | t39: registers up to 597.7 ps at SS from the top pin (2.7 ps over), block skew 56.4 ps at SS; sign-off port skew 25.9 ps against 47.15 ps; t37: 570.7 ps and 80.9 ps, port skew 54.2 ps | t39 and t37, `make check-clock-figures` and sign-off |
-| Top IR drop at 1.25 times virus power | 2.25% (top share), 3% summed per rail | with one 50 um bump array for both rails, an estimate of about 2.42% (VDD) and 3.32% (VSS), listed in `signoff/pending`; with the former map of two 50 um arrays 25 um apart, top VDD 2.135%, VSS 2.192% and, with bank-13, VDD 2.616% and VSS 2.602% summed (maps in runs/ are of that map); sign-off's own drop at virus power 1.75% against the top's 1.8% on t37 and t39 with the former map | solve outside sign-off on t42's first placement (runs/larawago_sf_t42.rst); t37, `make check-ir-scaled`; t37 and t39 sign-off |
+| Top IR drop at 1.25 times virus power | 2.25% (top share), 3% summed per rail | with the landed map (one 50 um array for both rails, VSS on both end sites of each bank's centre line, every strap of a bump's rail fed under a 16 um pad), an estimate of about 1.95% (VDD) and 2.00% (VSS); a checkerboard fed at one point a bump read 2.42% and 3.32%; sign-off's IR check has not run with the landed map; with the former map of two 50 um arrays 25 um apart, top VDD 2.135%, VSS 2.192% and, with bank-13, VDD 2.616% and VSS 2.602% summed (maps in runs/ are of that map); sign-off's own drop at virus power 1.75% against the top's 1.8% on t37 and t39 with the former map | solve outside sign-off on t42's first placement (runs/larawago_sf_t42.rst); t37, `make check-ir-scaled`; t37 and t39 sign-off |
 | Virus switching power | at least 1.3 times the workload's | bank 1.658 (3.040 against 1.834 mW), top's own cells 1.562 (9.871 against 6.318 mW), with 100% and 99.98% of pins annotated | `make check-virus-ratio` on the final databases and SPEF of bank-13 and t37 (t37's checkout at 266682a) |
 | Memory BIST on the final netlists | every macro, clean and with faults | all 72 macros pass clean in 2,823 cycles; stuck bits in way and replacement macros flag exactly their banks | `make bist-netlist` on the final netlists of t37 and bank-13 (at 266682a; earlier at f813099 on top-28) |
 | Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC by mode | built for both levels and checked by `make handoff-check` (HANDOFF PASS, 11 of 11 views at each level) | `make handoff` at 266682a on t37 with bank-13 |
@@ -129,7 +131,7 @@ named.
 The RTL was frozen at commit 3f13b64 (tree `e7458c0` of `rtl/`). After the
 freeze the top's snoop fan-out and response merge changed for the snoop
 window of the Larawago-SF interface, section 6.3 (commits 40ec449, 74c3008,
-f0bc659, 6a89acf and 8ebe473), each naming the bench case that fails
+f0bc659, 6a89acf, 8ebe473, 9c02657 and dc6bb1c), each naming the bench case that fails
 without it or the path or state that it changes; the bank's RTL is unchanged, and two comments changed (da3e25e, 4a13dd2).
 Line and branch coverage of the bench were 99.2% and 98.7% against a floor
 of 90% (bank-09 sign-off), and CI runs the coverage check on every landing.
@@ -180,10 +182,9 @@ scan shift of the whole block, BIST on the final netlists, the virus ratio
 
 Open (each miss of a check stands in `signoff/pending` with its figure and
 cause; the first two items have no check result yet):
-- the top as a whole: no top of the current RTL and flow has been routed;
-  run t42's global route ended with 349 overflowing edges after 50
-  iterations (runs/larawago_sf_t42.rst), so the snoop window logic needs a
-  form with fewer signals between the east and north edges
+- the top as a whole: no top of the current RTL and flow has been routed.
+  Run t44 of the current RTL passed global route with no overflow, and its
+  detailed route, eco and final stages, GDS and sign-off remain
 - IR drop of the top: sign-off's IR check and `make check-ir-scaled` have
   not run on a layout with the current bump map. A solve outside sign-off
   estimates about 1.95% (VDD) and 2.00% (VSS) at 1.25 times the virus power
@@ -212,10 +213,11 @@ cause; the first two items have no check result yet):
   cause, is fixed (0843c60)
 - `make signoff` has not been run through
 
-Known limits that fail no check, in `doc/known_limits.rst`: five surviving
-mutants in the top's draw (6, 27, 30, 94, 97), the victim orders that
-the reference model cannot predict, and the unbounded wait of a lookup
-that needs an entry while later lookups keep needing them.
+Known limits that fail no check, in `doc/known_limits.rst`: six surviving
+mutants in the top's draw at 1db3913 (6, 19, 28, 93, 96, 110), the victim
+orders that the reference model cannot predict, the unbounded wait of a
+lookup that needs an entry while later lookups keep needing them, and a
+hold flag that can stop a link's snoops without a held response.
 
 ## Tools
 
@@ -239,8 +241,9 @@ target check with its bad case. It ends with a line `N passed, N failed`.
 empty HOME it passed all five steps at 5d7e796 and d4dfa9e in about 20
 minutes on 8 threads, at 03d0c80, c18a2e4, 02e9f38 and 4537a93 in 14 to 17
 minutes, at dd69a35 in 12 minutes beside a layout run, and at bf48a0d and
-7a7bbc1 in 16 and 17 minutes, with the top's mutation check passing both bars (27 of 30, and
-18 of 20 in control; five survivors, 6, 27, 30, 94 and 97, listed in
+7a7bbc1 in 16 and 17 minutes, at ed2f0eb in 15 minutes and at 952ea5e in
+18 minutes beside a layout run, with the top's mutation check passing both
+bars (27 of 30, and 17 of 20 in control at 952ea5e; survivors listed in
 `doc/known_limits.rst`). Later commits change documents, records and this
 README only.
 
