@@ -49,12 +49,14 @@ The first form of the snoop window logic added 11,400 cells to the top
 did not converge (runs/larawago_sf_t42.rst, runs/larawago_sf_t43.rst). The
 one-stamp form synthesizes to 47,602 cells, and a three-iteration global
 route on its clock database read 326 overflowing edges, against 425 for
-the last top that converged and 771 for t43. Run t44 lays it out (`make TOP_CORES=4 top-views top-final` at 1db3913,
-runs/larawago_sf_t44.rst). Its global route reached zero overflow in 25
-rip-up iterations (about an hour, 1,444,250 um of wire), and its clock
-stage had ended at SS +1 ps and FF hold +7 ps on the placement estimate.
-The global route stage's repairs were still running at the end of this
-session, so t44 has no routed database yet.
+the last top that converged and 771 for t43. Run t44 lays it out (`make
+TOP_CORES=4 top-views top-final` at 1db3913, runs/larawago_sf_t44.rst).
+Its global route reached zero overflow in 25 rip-up iterations (about an
+hour, 1,444,250 um of wire), and its clock stage had ended at SS +1 ps and
+FF hold +7 ps on the placement estimate. The global route stage's repairs
+were still running when this README was written, so t44 has no routed
+database yet.
+
 The last signed-off top, run t39 (`make top-gds` at 865177a, not recorded),
 gave SIGNOFF FAIL with 23 checks passed: setup -0.8 ps at one input
 endpoint, slew over on 105 pins, 26 spacing markers beside the clock trunk,
@@ -65,9 +67,10 @@ top.
 
 ## Targets and results
 
-Figures come from the runs named in the last column. Bench, mutation and
-coverage figures are from the sign-off runs, on the RTL of commit 2e5af51
-(unchanged since). Run bank-13 is the bank built by `make bank-gds
+Figures come from the runs named in the last column. Bench figures are
+from `make bench` on the RTL of commit dc6bb1c (unchanged since), and the
+top's mutation figures from sign-off's function checks at 1db3913. The
+bank's bench, mutation and coverage figures are from its sign-off runs. Run bank-13 is the bank built by `make bank-gds
 bank-views` from synthesis with the flow of 61e172c and signed off with
 `--record` at ddb4480. Top run t39 is the last routed top, built by `make
 top-views top-gds` at 865177a through the final stage (its GDS streamed by
