@@ -54,10 +54,21 @@ Before repair the global route's parasitics read SS -84 ps and FF hold
 -7 ps. The balance found ten channel groups 20 to 34 ps after the banks
 with no delay buffer left, and delayed the banks by one buffer.
 
+The slew repair took about 70 minutes and inserted 297 buffers in 193
+nets. The legalization after it moved cells up to 65.6 um, and the setup
+repair then began at SS -180 ps (TNS -139.6 ns) on 622 endpoints, the worst
+at a snoop output. Why the legalization moved cells so far was not studied.
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 193 slew violations.
+   [INFO RSZ-0038] Inserted 297 buffers in 193 nets.
+   max displacement           65.6 u
+   [INFO RSZ-0094] Found 622 endpoints with setup violations.
+
 3. Not run
 ==========
 
-The stage's slew, setup and hold repairs were still running at the end of
-the session (the slew repair had run about an hour), so no global route
-database was saved. Detailed routing, extraction, the eco and final stages,
-the GDS and sign-off have not run on t44.
+The setup repair was still running when this record was written, so no
+global route database was saved. Detailed routing, extraction, the eco and
+final stages, the GDS and sign-off have not run on t44.

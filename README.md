@@ -53,9 +53,10 @@ the last top that converged and 771 for t43. Run t44 lays it out (`make
 TOP_CORES=4 top-views top-final` at 1db3913, runs/larawago_sf_t44.rst).
 Its global route reached zero overflow in 25 rip-up iterations (about an
 hour, 1,444,250 um of wire), and its clock stage had ended at SS +1 ps and
-FF hold +7 ps on the placement estimate. The global route stage's repairs
-were still running when this README was written, so t44 has no routed
-database yet.
+FF hold +7 ps on the placement estimate. After the global route stage's
+slew repair (297 buffers) and legalization, its setup repair began at SS
+-180 ps and was still running when this README was written, so t44 has no
+routed database yet.
 
 The last signed-off top, run t39 (`make top-gds` at 865177a, not recorded),
 gave SIGNOFF FAIL with 23 checks passed: setup -0.8 ps at one input
@@ -244,9 +245,9 @@ target check with its bad case. It ends with a line `N passed, N failed`.
 empty HOME it passed all five steps at 5d7e796 and d4dfa9e in about 20
 minutes on 8 threads, at 03d0c80, c18a2e4, 02e9f38 and 4537a93 in 14 to 17
 minutes, at dd69a35 in 12 minutes beside a layout run, and at bf48a0d and
-7a7bbc1 in 16 and 17 minutes, at ed2f0eb in 15 minutes and at 952ea5e in
-18 minutes beside a layout run, with the top's mutation check passing both
-bars (27 of 30, and 17 of 20 in control at 952ea5e; survivors listed in
+7a7bbc1 in 16 and 17 minutes, and at ed2f0eb, 952ea5e and c1607e6 in 15,
+18 and 17 minutes beside a layout run, with the top's mutation check passing both
+bars (27 of 30, and 17 of 20 in control at c1607e6; survivors listed in
 `doc/known_limits.rst`). Later commits change documents, records and this
 README only.
 
