@@ -66,9 +66,15 @@ at a snoop output. Why the legalization moved cells so far was not studied.
    max displacement           65.6 u
    [INFO RSZ-0094] Found 622 endpoints with setup violations.
 
+The setup repair took SS from -180 ps to +5.3 ps (308 gates resized, 38
+buffers, 13 pin swaps). Hold at FF was -5.7 ps, above the stage's floor of
+-30 ps, so it is left to the eco stage's repair on the extraction. The
+stage saved its database at 04:50 with SS +4 ps and FF hold -6 ps on the
+global route's parasitics, 60,169 cells and 92.2% utilization.
+
 3. Not run
 ==========
 
-The setup repair was still running when this record was written, so no
-global route database was saved. Detailed routing, extraction, the eco and
-final stages, the GDS and sign-off have not run on t44.
+Detailed routing had started from the saved global route database when
+this record was written. Extraction, the eco and final stages, the GDS and
+sign-off have not run on t44.

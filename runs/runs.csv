@@ -102,4 +102,4 @@ t43,larawago_sf,clock,-0.007,,0.008,,,,63606,make top-views top-final at 9c02657
 t43,larawago_sf,groute (stopped),,,,,,,,global route from 23:58 had not converged after 38 rip-up iterations and was stopped at 02:02; a 3-iteration probe read 771 overflowing edges and 1420899 um against 425 and 1257458 um on t41r
 t41r,larawago_sf,clock,-0.009,,0.008,,,,51810,probe run: make top-views top-clock at d744b23 on 6 threads in its own build folder; 40540 cells synthesized; 2155 hold buffers; a 3-iteration global route read 425 overflowing edges
 tA,larawago_sf,clock,0.001,,0.007,,,,59831,probe run and first part of t44: make TOP_CORES=4 top-views top-clock at dc6bb1c in its own build folder; 47602 cells synthesized; global placement -0.193 ns; placed +0.009 ns; stitched -0.038 ns; 2745 hold buffers; utilization 92.2%; a 3-iteration global route read 326 overflowing edges
-t44,larawago_sf,groute (running at landing),-0.090,,-0.006,0,,,,make TOP_CORES=4 top-views top-final at 1db3913 from tA's clock database; 0 overflow after 25 rip-up iterations (1444250 um; about an hour); banks delayed one buffer for ten late channel groups; SS -90 ps and FF hold -6 ps before repair; slew repair 297 buffers in 193 nets (about 70 min); legalization moved cells up to 65.6 um; setup repair from -180 ps on 622 endpoints still running when recorded and no database saved
+t44,larawago_sf,groute,0.004,,-0.006,0,,,60169,make TOP_CORES=4 top-views top-final at 1db3913 from tA's clock database; 0 overflow after 25 rip-up iterations (1444250 um; about an hour); banks delayed one buffer for ten late channel groups; slew repair 297 buffers in 193 nets (about 70 min); legalization moved cells up to 65.6 um; setup repair -180 ps to +5.3 ps on 622 endpoints; FF hold -5.7 ps left to the eco stage; utilization 92.2%; saved at 04:50

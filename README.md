@@ -53,10 +53,11 @@ the last top that converged and 771 for t43. Run t44 lays it out (`make
 TOP_CORES=4 top-views top-final` at 1db3913, runs/larawago_sf_t44.rst).
 Its global route reached zero overflow in 25 rip-up iterations (about an
 hour, 1,444,250 um of wire), and its clock stage had ended at SS +1 ps and
-FF hold +7 ps on the placement estimate. After the global route stage's
-slew repair (297 buffers) and legalization, its setup repair began at SS
--180 ps and was still running when this README was written, so t44 has no
-routed database yet.
+FF hold +7 ps on the placement estimate. The global route stage ended
+with SS +4 ps and FF hold -6 ps (left to the eco stage) on the global
+route's parasitics, after a slew repair of 297 buffers and a setup repair
+from -180 ps. Detailed routing had just started when this README was
+written, so t44 has no routed database yet.
 
 The last signed-off top, run t39 (`make top-gds` at 865177a, not recorded),
 gave SIGNOFF FAIL with 23 checks passed: setup -0.8 ps at one input
@@ -187,8 +188,9 @@ scan shift of the whole block, BIST on the final netlists, the virus ratio
 Open (each miss of a check stands in `signoff/pending` with its figure and
 cause; the first two items have no check result yet):
 - the top as a whole: no top of the current RTL and flow has been routed.
-  Run t44 of the current RTL passed global route with no overflow, and its
-  detailed route, eco and final stages, GDS and sign-off remain
+  Run t44 of the current RTL ended its global route stage with no overflow,
+  SS +4 ps and FF hold -6 ps, and its detailed route, eco and final stages,
+  GDS and sign-off remain
 - IR drop of the top: sign-off's IR check and `make check-ir-scaled` have
   not run on a layout with the current bump map. A solve outside sign-off
   estimates about 1.95% (VDD) and 2.00% (VSS) at 1.25 times the virus power
