@@ -233,7 +233,7 @@ R33  A mesh end that keeps a snoop while it goes on  high      The top follows e
                                                                bank's next snoop only after the response
                                                                that its stamp names
 
-R34  The tracking of R33 added 11,400 cells to the   high      One stamp a bank and link, that of the first  global route of the next top (planned),
+R34  The tracking of R33 added 11,400 cells to the   high      One stamp a bank and link, that of the first  global route of run t44 (no overflow), 
      top (40,540 to 51,912 synthesized), and its               snoop since the link last drained, beside     ``+test=stall``, ``+test=virus``
      stamps at the east edge and sequence numbers              the response merge; a held response stops
      at the north edge crossed the die as 424                  the link's snoops until it drains; the
