@@ -75,6 +75,7 @@ global route's parasitics, 60,169 cells and 92.2% utilization.
 3. Not run
 ==========
 
-Detailed routing had started from the saved global route database when
-this record was written. Extraction, the eco and final stages, the GDS and
+Detailed routing started from the saved global route database at 04:50
+and was stopped about 20 minutes later, before its first pass ended, with
+no database saved. Extraction, the eco and final stages, the GDS and
 sign-off have not run on t44.

@@ -56,8 +56,8 @@ hour, 1,444,250 um of wire), and its clock stage had ended at SS +1 ps and
 FF hold +7 ps on the placement estimate. The global route stage ended
 with SS +4 ps and FF hold -6 ps (left to the eco stage) on the global
 route's parasitics, after a slew repair of 297 buffers and a setup repair
-from -180 ps. Detailed routing had just started when this README was
-written, so t44 has no routed database yet.
+from -180 ps. Its detailed route was stopped before its first pass ended,
+so t44 has no routed database yet.
 
 The last signed-off top, run t39 (`make top-gds` at 865177a, not recorded),
 gave SIGNOFF FAIL with 23 checks passed: setup -0.8 ps at one input
