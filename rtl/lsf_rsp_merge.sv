@@ -102,13 +102,17 @@ module lsf_rsp_merge
     // ---------------------------------------------------------------- head register
     assign refill = !head_valid || pop[b];
 
+    logic [LINKS-1:0] link_next;
+
+    assign link_next = refill ? (queue_valid ? queue_request : '0) : head_link;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         head_valid <= 1'b0;
         head_link  <= '0;
       end else if (refill) begin
         head_valid <= queue_valid;
-        head_link  <= queue_valid ? queue_request : '0;
+        head_link  <= link_next;
       end
     end
 
@@ -146,7 +150,7 @@ module lsf_rsp_merge
         if (!rst_n) begin
           closed <= 1'b0;
         end else begin
-          closed <= held_valid[l][b] && (head_next[RSP_BANK_LO +: SEQ_W] == held_stamp[l][b] + SEQ_W'(32));
+          closed <= held_valid[l][b] && link_next[l] && (head_next[RSP_BANK_LO +: SEQ_W] == held_stamp[l][b] + SEQ_W'(32));
         end
       end
 

@@ -1790,9 +1790,13 @@ module larawago_sf_tb;
     final_checks();
   endtask
 
+  // Virus floor, specification section 9.3
+  localparam real VIRUS_MIN_RATE = 3.983;
+
   task automatic test_virus();
     longint start_sent;
     longint start_cycle;
+    real    virus_rate;
 
     // Lookups to one set reach the bank about 16 cycles apart, so the bank
     // keeps the order of sending and the model predicts every outcome.
@@ -1816,7 +1820,10 @@ module larawago_sf_tb;
       @(tick);
     end
     $display("FIGURE virus_end_ns %0d", longint'($realtime));
-    $display("FIGURE virus_lookups_per_cycle %0.3f", real'(sent_lookups - start_sent) / real'(cycle - start_cycle));
+    virus_rate = real'(sent_lookups - start_sent) / real'(cycle - start_cycle);
+    $display("FIGURE virus_lookups_per_cycle %0.3f", virus_rate);
+    if (virus_rate < VIRUS_MIN_RATE)
+      fail($sformatf("virus: %0.3f lookups a cycle, below %0.3f", virus_rate, VIRUS_MIN_RATE));
     for (int l = 0; l < link_count; l++)
       if (virus_dry[l]) fail($sformatf("virus: the vector of link %0d ends before the window", l));
 
