@@ -131,9 +131,10 @@ module lsf_rsp_merge
     // must stay fewer than 32 responses behind, or the mesh end can never
     // deliver it. The tracked stamp is that of the oldest or an earlier
     // one. It is compared with the next head and registered, so the hold
-    // starts two cycles after the snoop leaves and ends a cycle late. The bank lets no more
-    // than 15 responses pass a snoop that the top has not sent, so at least
-    // 16 more must leave on the link before the hold is needed.
+    // starts two cycles after the snoop leaves and ends a cycle late. The
+    // bank lets no more than 15 responses pass a snoop that the top has not
+    // sent, so at least 16 more must leave on the link before the hold is
+    // needed.
     logic [SEQ_W-1:0] head_seq;
 
     assign head_seq = head_entry[RSP_BANK_LO +: SEQ_W];
@@ -150,7 +151,8 @@ module lsf_rsp_merge
         if (!rst_n) begin
           closed <= 1'b0;
         end else begin
-          closed <= held_valid[l][b] && link_next[l] && (head_next[RSP_BANK_LO +: SEQ_W] == held_stamp[l][b] + SEQ_W'(32));
+          closed <= held_valid[l][b] && link_next[l]
+                 && (head_next[RSP_BANK_LO +: SEQ_W] == held_stamp[l][b] + SEQ_W'(32));
         end
       end
 
@@ -223,6 +225,8 @@ module lsf_rsp_merge
       assign request[s] = head_request[s][l] && !window_closed[s][l];
     end
 
+    assign request[BANKS] = top_valid && (top_link == 2'(l));
+
     // While a response of the link is held, the snoop fan-out sends no
     // snoop on the link, so that the link drains and its stamps clear.
     logic [BANKS-1:0] closed_any;
@@ -238,7 +242,6 @@ module lsf_rsp_merge
         link_drain[l] <= |closed_any;
       end
     end
-    assign request[BANKS] = top_valid && (top_link == 2'(l));
 
     lsf_credit_count #(
       .WIDTH (4)
