@@ -22,9 +22,9 @@ survive, and R34 was found by the global routes of runs t42 and t43. The
 form of R34's fix was worked through cycle by cycle against the
 Larawago-SF interface, section 6.3, and run against a mesh end that skips
 most deliveries and keeps credits back, with probes for the window and for
-a cycle of held responses across links. No fault was found, and the one
-weakness found is listed in the known limits. Each finding and its fix are
-listed in the table below.
+a cycle of held responses across links. That study found the hold flag of
+R35. The aging stamps of R35 were found in the virus traffic. Each finding
+and its fix are listed in the table below.
 
 The last column names the checks that exercise each case. A model switch is
 cleared by ``make model-variants``, and the bench case files in
@@ -227,9 +227,9 @@ R32  The rule's 0.064 um spacing is under the        low       Spacing 0.096 um 
 
 R33  A mesh end that keeps a snoop while it goes on  high      The top follows each bank's snoops on each    ``directed_snoop_window``, ``+test=stall``
      delivering responses lets 40 responses of the             link until the credits show them delivered    (seeds 1 and 2), and the bench's window
-     bank pass it (stamp 1 against 41), so the                 (four stamps per bank and link), holds the    check on every response
-     snoop can never be delivered and its lookup               response that would be the 32nd after the
-     hangs                                                     oldest, and under that pressure sends a
+     bank pass it (stamp 1 against 41), so the                 (in the form of R35), holds the response      check on every response
+     snoop can never be delivered and its lookup               that would be the 32nd after the tracked
+     hangs                                                     stamp, and under that pressure sends a
                                                                bank's next snoop only after the response
                                                                that its stamp names
 
@@ -241,4 +241,12 @@ R34  The tracking of R33 added 11,400 cells to the   high      One stamp a bank 
      349 overflowing edges, and run t43's, with                response output registers
      the stamps moved north, had not converged
      after 32 rip-up iterations
+
+R35  With R34's stamp, a link that carries a snoop   high      Each bank and link also keeps a candidate,    ``+test=virus`` (fails below 3.983),
+     every two cycles seldom drains, so the stamps             the first snoop after the tracked one; once   ``directed_snoop_keep_bank0``
+     age and the virus fell from 3.983 to 3.843                the bank's snoops from it on cover the
+     lookups a cycle; and a head bound for another             link's uncredited count, its stamp takes
+     link, or no head, raised the hold flag, so a              over; the hold flag needs a valid head
+     mesh end that keeps bank 0's snoop until bank             bound for the link
+     1's later one arrives waited for ever
 ===  ==============================================  ========  ============================================  ========================================

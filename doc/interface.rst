@@ -483,7 +483,6 @@ Lookups ahead of the start                                      ``CFG_ACK``    `
 ``RD_SHARED`` misses that install their line                    4 to 12 tried  none seen
 ``RD_UNIQUE`` hits, each sending one ``SNP_FWD_INV`` to link 1  1 or 2         3 or 4
 ``EVICT_CLEAN``, no ``rsp0`` credit given from reset            3 or 4         5 or 6
-as row 3, no ``snp1`` credit given from reset                   1 or 2         3 or 4
 ==============================================================  =============  ====================
 
 5.4 Memory BIST
@@ -623,13 +622,19 @@ snoop.
 The block keeps every snoop inside that window for as long as the mesh end
 holds it. While the snoop is in the block, its bank lets at most 15 later
 responses on the same link pass it, holding the next one back if the snoop
-channel is stalled. Once snoops are on the link, the block treats them as
-undelivered until every snoop sent on the link has been credited. For each
-bank and link it keeps the stamp of the first snoop sent since then, which
-is the stamp of the oldest undelivered snoop or an earlier one. It holds
-back the response of that bank and link that would be the 32nd after that
-stamp, and while it holds one on a link, it sends no snoop on that link, so
-that the link drains and the hold ends. Once 12 or more responses of a bank
+channel is stalled. Once snoops are on the link, the block counts those
+that have not been credited. A bank's snoops are delivered in order, so
+with ``n`` snoops of the link uncredited, only the last ``n`` snoops of each
+bank on it can be undelivered. For each bank and link the block keeps the
+stamp of a snoop no later than the oldest that can be undelivered. It moves
+to the stamp of a later snoop of the bank once the bank has sent as many
+snoops from that one on as the link has uncredited, and it is dropped once
+every snoop of the link has been credited. A mesh end that delivers each
+snoop and returns its credit within a few cycles therefore keeps the stamp
+within a few responses of the bank's newest. The block holds back the
+response of the bank and link that would be the 32nd after the kept stamp,
+and while it holds one on a link, it sends no snoop on that link, so that
+the link drains and the hold ends. Once 12 or more responses of a bank
 have passed its stamp on a link, the bank's next snoops leave only after
 the response that their stamp names, so that every snoop that the mesh end
 holds can be delivered with the responses that it already holds. The mesh

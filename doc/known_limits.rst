@@ -120,21 +120,7 @@ then takes some of those credits as deliveries. The cases pass, and the
 bench's window check on every response would report a response that left
 a snoop held by the mesh end 32 behind, but no case runs the two together.
 
-2.6 Drains without a held response
------------------------------------
-
-The response merge sets a bank and link's hold flag when the next head of
-the bank's queue carries the sequence number 32 after the link's tracked
-stamp, without checking that the head is valid and bound for that link. A
-stale or other-link head can then raise the flag, which stops the link's
-snoops until the link drains. No response is held by it and the window
-rule is kept, so it costs only snoop bandwidth. A mesh end that skips most
-deliveries and keeps credits back raised it for 4 to 867 cycles a link in a
-run of commit dc6bb1c. Adding the next head's link to the comparison leaves
-every figure of ``make bench`` unchanged, and it is not yet in the RTL,
-because the top laid out as run t44 carries the RTL without it.
-
-2.7 Cores of the bench
+2.6 Cores of the bench
 ----------------------
 
 The bench's cores hold only forwarding snoops while they collect a unique
@@ -266,3 +252,15 @@ No legal traffic at the ports was found for any of the three, and the rules
 above suggest that none exists. The copy's reports rest on signal names of
 the elaborated design, and the force for mutant 30 changes all three
 compares where the mutant changes only the one of new lookups.
+
+4. Virus rate
+=============
+
+The power virus runs at 3.983 lookups a cycle, not four. It keeps every
+bank's SRAM and every link's response channel busy in every cycle and
+sends each bank's snoops at 0.25 a cycle, close to the bank's bound of
+0.286. The bank's snoop-queue reservation at issue then costs one SRAM
+cycle in a bank about every 256 cycles, as the Larawago-SF specification,
+section 9.3, describes. The sustained workload of section 5.2, with a
+demand of 0.9 SRAM cycles a bank, runs at 4.000. Raising the rate of the
+virus would need a change of the bank's issue rule and a new bank layout.

@@ -374,11 +374,14 @@ leaves and carries the next snoop in the seventh cycle. The loop passes seven
 registers, which are the bank's output register, the spine, the fan-out head
 register, the fan-out's credit register, the spine again, the bank's credit
 input register and its credit count. A bank therefore sends at most
-2 / 7 = 0.286 snoops a cycle, and the block 16 / 7 = 2.286. The fan-out
-also stops a bank's snoops on a link while four of them are not known
-delivered (Larawago-SF interface, section 6.3). At 2 / 7 snoops a cycle
-that happens only where the mesh end keeps a snoop, or its credit, for
-more than about ten cycles.
+2 / 7 = 0.286 snoops a cycle, and the block 16 / 7 = 2.286. A bank's
+snoops can also wait in the fan-out under the snoop window of the
+Larawago-SF interface, section 6.3. No snoop leaves on a link while a
+response of that link is held, and once 12 responses of a bank have passed
+its kept stamp on a link, the bank's next snoop there leaves only after the
+response that its stamp names. Both need a mesh end that keeps snoops or
+their credits back. With one that delivers each snoop and returns its
+credit a cycle later, neither happened in the virus traffic of section 9.3.
 
 The bound counts the bank's snoop messages. A directed snoop is one message
 whatever cores and links it names, and so is a broadcast, while a lookup that
@@ -787,17 +790,28 @@ The first 128 steps install every line and in the next 128 both groups
 snoop, so the window opens after 3 x 128 steps. Lookups to one set reach
 the bank about 16 cycles apart, which fixes the bank's order, and the
 testbench checks every response and snoop of the run against the reference
-model. It fails when the vector ends before the window does. ``make bench``
-with this vector printed the figures in the table below.
+model. It fails when the vector ends before the window does, and when the
+window's rate falls below 3.983 lookups a cycle. ``make bench`` with this
+vector printed the figures in the table below at commit ed535b6.
 
 ==================================  ======
 Figure                              Value
 ==================================  ======
 ``virus_start_ns``                  716
 ``virus_end_ns``                    1848
-``virus_lookups_per_cycle``         3.843
+``virus_lookups_per_cycle``         3.983
 responses and snoops checked        9,470
 ==================================  ======
+
+The rate stays under four because every bank's SRAM and every link's
+response channel are busy in every cycle, and each bank sends 0.25 snoops
+a cycle against its bound of 0.286 (section 5.4). A bank issues a lookup
+only while its snoop queue of eight entries has room for two snoops of
+each lookup in flight and of the next two. About every 256 cycles the
+queued and reserved snoops of a bank reach that limit for a cycle, the
+SRAM cycle is lost, and two links then go two cycles without a request
+credit. A probe of the bench outside the repository found these stalls
+at cycles 788, 1045, 1298, 1555 and 1816 of the run, and no other.
 
 The virus's standard-cell switching power must be at least 1.3 times that
 of the sustained workload at each level. ``make check-virus-ratio`` takes
