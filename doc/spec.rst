@@ -381,7 +381,8 @@ response of that link is held, and once 12 responses of a bank have passed
 its kept stamp on a link, the bank's next snoop there leaves only after the
 response that its stamp names. Both need a mesh end that keeps snoops or
 their credits back. With one that delivers each snoop and returns its
-credit a cycle later, neither happened in the virus traffic of section 9.3.
+credit a cycle later, neither happened in the steady window of the virus
+of section 9.3 (a probe of the bench at commit ed535b6).
 
 The bound counts the bank's snoop messages. A directed snoop is one message
 whatever cores and links it names, and so is a broadcast, while a lookup that
