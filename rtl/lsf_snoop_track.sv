@@ -42,41 +42,35 @@ module lsf_snoop_track
   // A bank's snoops are delivered in the order formed, so at most the last
   // `remaining` of them are still in doubt, whichever bank the credits were
   // for. Each bank keeps the stamp of its oldest snoop that may be in doubt,
-  // and a candidate, the first of its snoops sent after that one. Once the
-  // bank has sent as many snoops from the candidate on as the link has
-  // outstanding, every earlier snoop of the bank has been delivered and the
-  // candidate's stamp takes over. Once the link has drained, none is in doubt.
+  // and a candidate, the first of its snoops sent after that one, with the
+  // count of its snoops from the candidate on (0 for none, saturating at 3).
+  // Once that count covers the link's outstanding snoops, every earlier
+  // snoop of the bank has been delivered and the candidate's stamp takes
+  // over. Once the link has drained, none is in doubt.
   logic [3:0] in_doubt;
+  logic [3:0] covered;
 
   assign in_doubt = remaining + 4'(sent);
 
+  assign covered[0] = 1'b0;
+
+  for (genvar k = 1; k < 4; k++) begin : g_cover
+    assign covered[k] = (in_doubt <= 4'(k));
+  end
+
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic             push;
-    logic             next_valid;
-    logic [SEQ_W-1:0] next_stamp;
-    logic [3:0]       next_count;
-    logic             candidate_valid;
     logic [SEQ_W-1:0] candidate_stamp;
-    logic [3:0]       candidate_count;
+    logic [1:0]       candidate_count;
+    logic [SEQ_W-1:0] next_stamp;
+    logic [1:0]       next_count;
     logic             promote;
 
     assign push = sent && (sent_bank == 3'(b));
 
-    // Candidate after this cycle's snoop, its count saturating at 15
-    always_comb begin
-      next_valid = candidate_valid;
-      next_stamp = candidate_stamp;
-      next_count = candidate_count;
-      if (push && !candidate_valid) begin
-        next_valid = 1'b1;
-        next_stamp = sent_stamp;
-        next_count = 4'd1;
-      end else if (push && (candidate_count != 4'd15)) begin
-        next_count = candidate_count + 4'd1;
-      end
-    end
-
-    assign promote = held_valid[b] && next_valid && (next_count >= in_doubt);
+    assign next_stamp = (candidate_count == 2'd0) ? sent_stamp : candidate_stamp;
+    assign next_count = (push && (candidate_count != 2'd3)) ? candidate_count + 2'd1 : candidate_count;
+    assign promote    = held_valid[b] && covered[next_count];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -98,17 +92,18 @@ module lsf_snoop_track
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        candidate_valid <= 1'b0;
+        candidate_count <= 2'd0;
       end else if (!held_valid[b] || drained || promote) begin
-        candidate_valid <= 1'b0;
+        candidate_count <= 2'd0;
       end else begin
-        candidate_valid <= next_valid;
+        candidate_count <= next_count;
       end
     end
 
     always_ff @(posedge clk) begin
-      candidate_stamp <= next_stamp;
-      candidate_count <= next_count;
+      if (candidate_count == 2'd0) begin
+        candidate_stamp <= sent_stamp;
+      end
     end
   end
 
