@@ -242,6 +242,7 @@ module larawago_sf_tb;
   bit          snp_withhold[LINKS];
   bit          snp_stall   [LINKS];
   int          snp_release [LINKS];
+  bit          snp_keep    [LINKS][BANKS];
   int          rsp_delay   [LINKS];
   int          snp_delay   [LINKS];
   int          last_seq    [LINKS][BANKS];
@@ -483,6 +484,7 @@ module larawago_sf_tb;
       snp_withhold[l] = 0;
       snp_stall[l]    = 0;
       snp_release[l]  = 0;
+      for (int b = 0; b < bank_count; b++) snp_keep[l][b] = 0;
       rsp_delay[l]    = 0;
       snp_delay[l]    = 0;
       req_pause[l]    = 0;
@@ -1200,18 +1202,26 @@ module larawago_sf_tb;
 
     // deliver
     for (int l = 0; l < link_count; l++) begin
+      int next = -1;
       if (rsp_buffer[l].size() > 0 && rsp_buffer[l][0].arrival + rsp_delay[l] < cycle) begin
         rsp_entry_t e = rsp_buffer[l].pop_front();
         response_delivered(l, e.data);
         rsp_owed[l]++;
       end
-      if (snp_buffer[l].size() > 0 && (!snp_stall[l] || snp_release[l] > 0) &&
-          snp_buffer[l][0].arrival + snp_delay[l] < cycle) begin
-        logic [79:0] d     = snp_buffer[l][0].data;
+
+      // Later snoops of the other banks overtake the snoops of a kept bank.
+      foreach (snp_buffer[l][i])
+        if (!snp_keep[l][int'(snp_buffer[l][i].data[19:17])]) begin
+          next = i;
+          break;
+        end
+      if (next >= 0 && (!snp_stall[l] || snp_release[l] > 0) &&
+          snp_buffer[l][next].arrival + snp_delay[l] < cycle) begin
+        logic [79:0] d     = snp_buffer[l][next].data;
         int          bank  = int'(d[19:17]);
         int          stamp = int'(d[78:73]);
         if ((last_seq[l][bank] - stamp + 64) % 64 < 32) begin
-          void'(snp_buffer[l].pop_front());
+          snp_buffer[l].delete(next);
           for (int i = 0; i < 8; i++)
             if (d[4 + i]) deliver_snoop(8 * l + i, d);
           snp_owed[l]++;
@@ -3011,6 +3021,9 @@ module larawago_sf_tb;
   //   snpdelay|rspdelay LINK N       cycles the mesh holds each snoop or response
   //   snphold|rsphold LINK 1|0       hold back or return the mesh's snoop or response
   //                                  credits on LINK
+  //   snpkeep LINK BANK 1|0          keep the snoops of BANK on LINK undelivered and
+  //                                  uncredited while later snoops of other banks pass,
+  //                                  or deliver them again in order
   //   replyhold 1|0                  keep every snoop reply in the mesh, or send them all
   //   ownmiss 1|0                    requesters answer their own broadcast MISS
   //   retire BANK DELAY WINDOW       send the kept replies of the bank's oldest open entry,
@@ -3070,6 +3083,7 @@ module larawago_sf_tb;
           for (int l = 0; l < link_count; l++) begin
             rsp_delay[l] = 0;
             snp_delay[l] = 0;
+            for (int b = 0; b < bank_count; b++) snp_keep[l][b] = 0;
           end
           start_block();
         end
@@ -3166,6 +3180,13 @@ module larawago_sf_tb;
           n = $sscanf(text, "%s %d %d", word, extra, value);
           if (n != 3 || extra < 0 || extra >= link_count) fail($sformatf("%s: bad snpstall", where));
           else snp_stall[extra] = value != 0;
+        end
+
+        "snpkeep": begin
+          n = $sscanf(text, "%s %d %d %d", word, extra, bank, value);
+          if (n != 4 || extra < 0 || extra >= link_count || bank < 0 || bank >= bank_count)
+            fail($sformatf("%s: bad snpkeep", where));
+          else snp_keep[extra][bank] = value != 0;
         end
 
         "replyhold": begin
