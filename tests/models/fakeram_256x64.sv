@@ -2,6 +2,60 @@
 // fakeram_256x64.sv : behavioural model of the kit 256 x 64 SRAM
 // ============================================================================
 
+// Outside test mode a macro is clocked only in a cycle in which it is
+// accessed, and in test mode every clock gate passes the same edge. A rising
+// edge with ce_in low therefore fails the run unless every instance of the
+// model rose in the same time step.
+// verilator lint_off DECLFILENAME
+package fakeram_256x64_clock;
+
+  int      instances  = 0;
+  realtime step_time  = -1.0;
+  int      step_rises = 0;
+  int      step_idle  = 0;
+  string   idle_name  = "";
+  bit      reported   = 1'b0;
+
+  function automatic void count_instance();
+    instances++;
+  endfunction
+
+  // A step is judged when a later one begins or at the next falling edge.
+  function automatic void judge_step();
+    if (!reported && step_rises > instances) begin
+      reported = 1'b1;
+      $display("BENCH FAIL: %0d fakeram_256x64 models rose at %.3f ns, but %0d were counted",
+               step_rises, step_time, instances);
+      $display("  Idle clock edges cannot be judged against a wrong count.");
+    end else if (!reported && step_idle > 0 && step_rises < instances) begin
+      reported = 1'b1;
+      $display("BENCH FAIL: %s rose with ce_in low at %.3f ns, and only %0d of %0d fakeram_256x64 models rose",
+               idle_name, step_time, step_rises, instances);
+      $display("  Its clock gate passed an edge without an access, which only test mode allows.");
+    end
+    step_idle = 0;
+  endfunction
+
+  function automatic void clock_rise(realtime now, bit idle, string name);
+    if (now != step_time) begin
+      judge_step();
+      step_time  = now;
+      step_rises = 0;
+    end
+    step_rises++;
+    if (idle) begin
+      if (step_idle == 0) idle_name = name;
+      step_idle++;
+    end
+  endfunction
+
+  function automatic void clock_fall(realtime now);
+    if (now != step_time) judge_step();
+  endfunction
+
+endpackage
+// verilator lint_on DECLFILENAME
+
 // A write overwrites the word and leaves the read data unknown. The read data
 // holds while ce_in is low, so the design may use it only after a read.
 //
@@ -21,6 +75,8 @@ module fakeram_256x64 (
   input  logic        clk,
   input  logic        ce_in
 );
+
+  import fakeram_256x64_clock::*;
 
   logic [63:0] storage [256];
 
@@ -117,6 +173,31 @@ module fakeram_256x64 (
       end else begin
         rd_out <= storage[addr_in];
       end
+    end
+  end
+
+  // -------------------------------------------------------------- clock check
+  // A gate latch can power up open and pass an edge before it has sampled
+  // its enable. An edge is therefore judged only once the clock has fallen
+  // after time 0, which gives the latch one full low phase.
+  logic    low_phase_seen;
+  realtime last_rise;
+
+  initial begin
+    low_phase_seen = 1'b0;
+    last_rise      = -1.0;
+    count_instance();
+  end
+
+  always @(negedge clk) begin
+    if ($realtime > 0.0) low_phase_seen <= 1'b1;
+    clock_fall($realtime);
+  end
+
+  always @(posedge clk) begin
+    if (clk === 1'b1 && $realtime != last_rise) begin
+      last_rise <= $realtime;
+      clock_rise($realtime, low_phase_seen && ce_in === 1'b0, instance_name);
     end
   end
 
