@@ -22,13 +22,11 @@ module lsf_snoop_track
   // in doubt. Credits that come back while none is outstanding are the mesh
   // end's initial ones.
   logic       delivered;
-  logic       drained;
   logic [3:0] outstanding;
   logic [3:0] remaining;
 
   assign delivered = credit && (outstanding != '0);
   assign remaining = outstanding - 4'(delivered);
-  assign drained   = (remaining == '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -47,30 +45,51 @@ module lsf_snoop_track
   // Once that count covers the link's outstanding snoops, every earlier
   // snoop of the bank has been delivered and the candidate's stamp takes
   // over. Once the link has drained, none is in doubt.
-  logic [3:0] in_doubt;
-  logic [3:0] covered;
+  //
+  // The snoop and credit flags arrive late from the east edge, so the
+  // compares are made on the registered count and the flags only select.
+  // With in_doubt = remaining + sent, in_doubt <= k holds exactly when
+  // outstanding < k + 1 + credit - sent, for k of 1 or more.
+  logic       drained;
+  logic [5:0] below;
 
-  assign in_doubt = remaining + 4'(sent);
+  assign below[0] = 1'b0;
 
-  assign covered[0] = 1'b0;
-
-  for (genvar k = 1; k < 4; k++) begin : g_cover
-    assign covered[k] = (in_doubt <= 4'(k));
+  for (genvar j = 1; j < 6; j++) begin : g_below
+    assign below[j] = (outstanding < 4'(j));
   end
+
+  assign drained = credit ? below[2] : below[1];
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic             push;
     logic [SEQ_W-1:0] candidate_stamp;
     logic [1:0]       candidate_count;
+    logic [1:0]       count_up;
+    logic [2:0]       count_index;
+    logic [2:0]       up_index;
     logic [SEQ_W-1:0] next_stamp;
     logic [1:0]       next_count;
+    logic             cover_kept;
+    logic             cover_other;
+    logic             cover_own;
     logic             promote;
 
-    assign push = sent && (sent_bank == 3'(b));
+    assign push     = sent && (sent_bank == 3'(b));
+    assign count_up = (candidate_count == 2'd3) ? 2'd3 : candidate_count + 2'd1;
 
+    // Candidate covers the link: with no snoop, another bank's, or its own
+    assign count_index = 3'(candidate_count);
+    assign up_index    = 3'(count_up);
+    assign cover_kept  = (candidate_count != 2'd0)
+                      && (credit ? below[count_index + 3'd2] : below[count_index + 3'd1]);
+    assign cover_other = (candidate_count != 2'd0)
+                      && (credit ? below[count_index + 3'd1] : below[count_index]);
+    assign cover_own   = credit ? below[up_index + 3'd1] : below[up_index];
+
+    assign promote    = held_valid[b] && (!sent ? cover_kept : (push ? cover_own : cover_other));
     assign next_stamp = (candidate_count == 2'd0) ? sent_stamp : candidate_stamp;
-    assign next_count = (push && (candidate_count != 2'd3)) ? candidate_count + 2'd1 : candidate_count;
-    assign promote    = held_valid[b] && covered[next_count];
+    assign next_count = push ? count_up : candidate_count;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
