@@ -132,22 +132,24 @@ section 13, checks those rules, and the bench does not.
 3. Surviving mutants
 ====================
 
-The top's mutant draw at commit 1db3913 passes both bars (27 of 30 caught
-in all logic, 17 of 20 in control), and six mutants survive (6, 19, 28, 93,
-96 and 110). Mutants 6, 28, 93 and 96 make the same changes as mutants 6,
-27, 94 and 97 of the draw at commit dd69a35 and 6, 27, 93 and 96 of the
+The top's mutant draw at commit c85404d passes both bars (27 of 30 caught
+in all logic, 17 of 20 in control), and six mutants survive (2, 7, 28, 93,
+96 and 110). Mutants 7, 28, 93 and 96 make the same changes as mutants 6,
+28, 93 and 96 of the draw at commit 1db3913 and 6, 27, 93 and 96 of the
 draw at commit 8340980, where mutant 110, a second counter bit, also
-survived. Each change of the RTL moves the numbers. The survivors of these
-draws are listed in the table below. The text after it uses the numbers of
-commit 8340980.
+survived. Mutant 2 is new with the snoop tracking of that commit. Mutant 19
+of the draw at 1db3913, which the draw at c85404d makes again, is now
+caught by ``+test=workload``. Each change of the RTL moves the numbers. The
+survivors of these draws are listed in the table below. The text after it
+uses the numbers of commit 8340980.
 
 =======  ===================================  ===================================================
 Mutant   Change                               Why it survives
 =======  ===================================  ===================================================
+2        a candidate of bank 5 on link 1      the candidate takes over in a later cycle in
+         does not take over in a cycle with   which it still covers the link, and until then
+         a credit and no snoop                the kept stamp is older but still safe
 6        reset of the snoop-reply events      probes found no legal traffic that changes an output
-19       the test enable of bank 0's way 0     the gate then passes every edge of the macro
-         clock gate held high                 clock, which the macro model ignores without an
-                                              access, and no check counts macro clock edges
 25       ``scan_clk`` inverted in the mux     the RTL has no stitched chain, so no RTL output
                                               depends on the scan clock's edge; only the netlist
                                               shift simulations see it, and the bench's test-mode
@@ -193,10 +195,16 @@ b277654, which draws the same mutants, then killed mutant 25, while 6, 27,
   ``reset_during_replies`` of ``+test=reset`` already sends replies into
   the reset at six offsets.
 - Mutants 93 and 110: no test, for the reason in the table.
-- Mutant 19 of the draw at commit 1db3913: no test yet. The Larawago-SF
-  specification, section 3, asks each macro clock to toggle only for an
-  access, and a check in the macro models of every clock edge without an
-  access, outside test mode, would catch it.
+- Mutant 19 of the draw at commit 1db3913 (a clock gate's test enable held
+  high): the project's SRAM models now fail a run in which a macro's clock
+  rises without an access while not every macro of its kind rises with it.
+  A copy of the bench that forces bank 0 way 0's gate enable high fails
+  ``+test=workload``, and the draw at c85404d catches the mutant there. A
+  fault that opens every gate at once looks like test mode to this check.
+- Mutant 2 of the draw at commit c85404d: no test. The stamp it delays is
+  conservative in every cycle, and a delay of the take-over changes an
+  output only where it brings a hold or a snoop wait into play. No such
+  traffic was looked for.
 - Mutant 109 of the draw at commit 6a89acf (a stamp register of the snoop
   tracker of bank 2 on link 1 that shifts in every cycle): the stall test's
   mesh end now delivers some of the held snoops during the stall, so that
