@@ -14,6 +14,8 @@ BENCH_TB    := tb/lsf_ref_model.sv tb/larawago_sf_tb.sv
 # One entry per run, separated by commas. BENCH_ARGS is added last.
 BENCH_RUNS  := +test=workload, \
                +test=virus, \
+               +test=virus +snp_credit_lag=3, \
+               +test=virus +snp_credit_lag=8, \
                +test=latency, \
                +test=random +seed=1, \
                +test=bcast, \

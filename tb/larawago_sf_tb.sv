@@ -196,6 +196,7 @@ module larawago_sf_tb;
   int unsigned idle_state;
   longint      cycle;
   longint      cycle_limit;
+  int          credit_lag;
   longint      since_rise;
   longint      last_progress;
   int          errors;
@@ -245,6 +246,8 @@ module larawago_sf_tb;
   bit          snp_keep    [LINKS][BANKS];
   int          rsp_delay   [LINKS];
   int          snp_delay   [LINKS];
+  int          snp_lag     [LINKS];
+  longint      snp_due     [LINKS][$];
   int          last_seq    [LINKS][BANKS];
   int          formed_seq  [LINKS][BANKS];
   longint      delivered   [LINKS][BANKS];
@@ -412,6 +415,7 @@ module larawago_sf_tb;
       snp_block_credits[l] = 0;
       rsp_owed[l]          = rsp_capacity[l];
       snp_owed[l]          = snp_capacity[l];
+      snp_due[l].delete();
       req_credit_at[l].delete();
       srp_credit_at[l].delete();
       first_request_at[l]  = -1;
@@ -487,6 +491,7 @@ module larawago_sf_tb;
       for (int b = 0; b < bank_count; b++) snp_keep[l][b] = 0;
       rsp_delay[l]    = 0;
       snp_delay[l]    = 0;
+      snp_lag[l]      = credit_lag;
       req_pause[l]    = 0;
       req_valid[l]    = 0;
       req_data[l]     = '0;
@@ -1224,7 +1229,8 @@ module larawago_sf_tb;
           snp_buffer[l].delete(next);
           for (int i = 0; i < 8; i++)
             if (d[4 + i]) deliver_snoop(8 * l + i, d);
-          snp_owed[l]++;
+          if (snp_lag[l] > 1) snp_due[l].push_back(cycle + snp_lag[l] - 1);
+          else                snp_owed[l]++;
           if (snp_stall[l]) snp_release[l]--;
         end
       end
@@ -1233,6 +1239,10 @@ module larawago_sf_tb;
 
     // credits to the block
     for (int l = 0; l < link_count; l++) begin
+      while (snp_due[l].size() > 0 && snp_due[l][0] <= cycle) begin
+        void'(snp_due[l].pop_front());
+        snp_owed[l]++;
+      end
       rsp_credit[l] = 0;
       snp_credit[l] = 0;
       if (rst_n === 1'b1 && since_rise >= 16 && rsp_owed[l] > 0 && !rsp_withhold[l]) begin
@@ -3019,6 +3029,8 @@ module larawago_sf_tb;
   //   answered CORE N                every request of the core answered within N cycles
   //   ackdelay|replydelay CORE N     cycles before the core's recall ACK or broadcast reply
   //   snpdelay|rspdelay LINK N       cycles the mesh holds each snoop or response
+  //   snplag LINK N                  the mesh returns each snoop credit N cycles after
+  //                                  delivering the snoop, one a cycle (1 by default)
   //   snphold|rsphold LINK 1|0       hold back or return the mesh's snoop or response
   //                                  credits on LINK
   //   snpkeep LINK BANK 1|0          keep the snoops of BANK on LINK undelivered and
@@ -3180,6 +3192,12 @@ module larawago_sf_tb;
           n = $sscanf(text, "%s %d %d", word, extra, value);
           if (n != 3 || extra < 0 || extra >= link_count) fail($sformatf("%s: bad snpstall", where));
           else snp_stall[extra] = value != 0;
+        end
+
+        "snplag": begin
+          n = $sscanf(text, "%s %d %d", word, extra, value);
+          if (n != 3 || extra < 0 || extra >= link_count || value < 1) fail($sformatf("%s: bad snplag", where));
+          else snp_lag[extra] = value;
         end
 
         "snpkeep": begin
@@ -3376,6 +3394,9 @@ module larawago_sf_tb;
     scan_en   = 0;
     scan_in   = '0;
     cycle_limit = 60000;
+    credit_lag  = 1;
+    void'($value$plusargs("snp_credit_lag=%d", credit_lag));
+    if (credit_lag < 1) fail("snp_credit_lag must be 1 or more");
     init_bench();
 
     seed = 1;
