@@ -41,54 +41,53 @@ module lsf_snoop_track
   // `remaining` of them are still in doubt, whichever bank the credits were
   // for. Each bank keeps the stamp of its oldest snoop that may be in doubt,
   // and a candidate, the first of its snoops sent after that one, with the
-  // count of its snoops from the candidate on (0 for none, saturating at 3).
-  // Once that count covers the link's outstanding snoops, every earlier
-  // snoop of the bank has been delivered and the candidate's stamp takes
-  // over. Once the link has drained, none is in doubt.
+  // count of its snoops from the candidate on (0 for none, saturating at 15,
+  // the link's credits). Once that count covers the link's snoops in doubt,
+  // every earlier snoop of the bank has been delivered and the candidate's
+  // stamp takes over. Once the link has drained, none is in doubt.
   //
   // The snoop and credit flags arrive late from the east edge, so the
-  // compares are made on the registered count and the flags only select.
-  // With in_doubt = remaining + sent, in_doubt <= k holds exactly when
-  // outstanding < k + 1 + credit - sent, for k of 1 or more.
-  logic       drained;
-  logic [5:0] below;
+  // compares are made on the registered counts and the flags only select.
+  // With in_doubt = remaining + sent, the candidate covers the link when
+  // count >= outstanding - credit + sent, for a nonzero outstanding.
+  logic drained;
 
-  assign below[0] = 1'b0;
-
-  for (genvar j = 1; j < 6; j++) begin : g_below
-    assign below[j] = (outstanding < 4'(j));
-  end
-
-  assign drained = credit ? below[2] : below[1];
+  assign drained = credit ? (outstanding < 4'd2) : (outstanding == 4'd0);
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic             push;
     logic [SEQ_W-1:0] candidate_stamp;
-    logic [1:0]       candidate_count;
-    logic [1:0]       count_up;
-    logic [2:0]       count_index;
-    logic [2:0]       up_index;
+    logic [3:0]       candidate_count;
+    logic [3:0]       count_up;
+    logic             saturated;
+    logic [4:0]       margin;
+    logic             reach_plus;
+    logic             reach_even;
+    logic             reach_minus;
     logic [SEQ_W-1:0] next_stamp;
-    logic [1:0]       next_count;
+    logic [3:0]       next_count;
     logic             cover_kept;
     logic             cover_other;
     logic             cover_own;
     logic             promote;
 
-    assign push     = sent && (sent_bank == 3'(b));
-    assign count_up = (candidate_count == 2'd3) ? 2'd3 : candidate_count + 2'd1;
+    assign push      = sent && (sent_bank == 3'(b));
+    assign saturated = (candidate_count == 4'd15);
+    assign count_up  = saturated ? 4'd15 : candidate_count + 4'd1;
+
+    // Count against outstanding: one more, equal, one fewer
+    assign margin      = {1'b0, candidate_count} - {1'b0, outstanding};
+    assign reach_even  = !margin[4];
+    assign reach_minus = !margin[4] && (margin != 5'd0);
+    assign reach_plus  = !margin[4] || (margin == 5'h1f);
 
     // Candidate covers the link: with no snoop, another bank's, or its own
-    assign count_index = 3'(candidate_count);
-    assign up_index    = 3'(count_up);
-    assign cover_kept  = (candidate_count != 2'd0)
-                      && (credit ? below[count_index + 3'd2] : below[count_index + 3'd1]);
-    assign cover_other = (candidate_count != 2'd0)
-                      && (credit ? below[count_index + 3'd1] : below[count_index]);
-    assign cover_own   = credit ? below[up_index + 3'd1] : below[up_index];
+    assign cover_kept  = (candidate_count != 4'd0) && (credit ? reach_plus : reach_even);
+    assign cover_other = (candidate_count != 4'd0) && (credit ? reach_even : reach_minus);
+    assign cover_own   = credit ? reach_plus : (saturated ? reach_minus : reach_even);
 
     assign promote    = held_valid[b] && (!sent ? cover_kept : (push ? cover_own : cover_other));
-    assign next_stamp = (candidate_count == 2'd0) ? sent_stamp : candidate_stamp;
+    assign next_stamp = (candidate_count == 4'd0) ? sent_stamp : candidate_stamp;
     assign next_count = push ? count_up : candidate_count;
 
     always_ff @(posedge clk) begin
@@ -111,16 +110,16 @@ module lsf_snoop_track
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        candidate_count <= 2'd0;
+        candidate_count <= 4'd0;
       end else if (!held_valid[b] || drained || promote) begin
-        candidate_count <= 2'd0;
+        candidate_count <= 4'd0;
       end else begin
         candidate_count <= next_count;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (candidate_count == 2'd0) begin
+      if (candidate_count == 4'd0) begin
         candidate_stamp <= sent_stamp;
       end
     end
