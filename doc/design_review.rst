@@ -23,8 +23,9 @@ form of R34's fix was worked through cycle by cycle against the
 Larawago-SF interface, section 6.3, and run against a mesh end that skips
 most deliveries and keeps credits back, with probes for the window and for
 a cycle of held responses across links. That study found the hold flag of
-R35. The aging stamps of R35 were found in the virus traffic. Each finding
-and its fix are listed in the table below.
+R35. The aging stamps of R35 were found in the virus traffic, first with
+snoop credits returned at once and then with credits returned a few cycles
+after delivery. Each finding and its fix are listed in the table below.
 
 The last column names the checks that exercise each case. A model switch is
 cleared by ``make model-variants``, and the bench case files in
@@ -242,11 +243,15 @@ R34  The tracking of R33 added 11,400 cells to the   high      One stamp a bank 
      the stamps moved north, had not converged
      after 32 rip-up iterations
 
-R35  With R34's stamp, a link that carries a snoop   high      Each bank and link also keeps a candidate,    ``+test=virus`` (fails below 3.983),
-     every two cycles seldom drains, so the stamps             the first snoop after the tracked one; once   ``directed_snoop_keep_bank0``
-     age and the virus fell from 3.983 to 3.843                the bank's snoops from it on cover the
-     lookups a cycle; and a head bound for another             link's uncredited count, its stamp takes
-     link, or no head, raised the hold flag, so a              over; the hold flag needs a valid head
-     mesh end that keeps bank 0's snoop until bank             bound for the link
-     1's later one arrives waited for ever
+R35  With R34's stamp, a link that carries a snoop   high      Each bank and link also keeps a candidate,    ``+test=virus`` (fails below 3.983), also
+     every two cycles seldom drains, so the stamps             the first snoop after the tracked one; once   with ``+snp_credit_lag`` 3 and 8;
+     age and the virus fell from 3.983 to 3.843                the bank's snoops from it on cover the        ``directed_snoop_keep_bank0``,
+     lookups a cycle; and a head bound for another             link's uncredited count, at any count up to   ``directed_snoop_bound_lag3`` and ``_lag8``
+     link, or no head, raised the hold flag, so a              the link's 15 credits, its stamp takes over;
+     mesh end that keeps bank 0's snoop until bank             the hold flag needs a valid head bound for
+     1's later one arrives waited for ever. With a             the link
+     candidate counted only to three, a mesh end
+     that returns snoop credits three or more
+     cycles after delivery aged the stamps again
+     (virus 3.682 and snoop bound 2.208 at eight)
 ===  ==============================================  ========  ============================================  ========================================

@@ -628,10 +628,11 @@ with ``n`` snoops of the link uncredited, only the last ``n`` snoops of each
 bank on it can be undelivered. For each bank and link the block keeps the
 stamp of a snoop no later than the oldest that can be undelivered. It moves
 to the stamp of a later snoop of the bank once the bank has sent as many
-snoops from that one on as the link has uncredited, which it counts up to
-three, and it is dropped once every snoop of the link has been credited. A mesh end that delivers each
-snoop and returns its credit within a few cycles therefore keeps the stamp
-within a few responses of the bank's newest. The block holds back the
+snoops from that one on as the link has uncredited, at any count up to the
+link's 15 credits, and it is dropped once every snoop of the link has been
+credited. A mesh end that delivers each snoop and returns its credit within
+a few cycles therefore keeps the stamp within a few responses of the bank's
+newest. The block holds back the
 response of the bank and link that would be the 32nd after the kept stamp,
 and while it holds one on a link, it sends no snoop on that link, so that
 the link drains and the hold ends. Once 12 or more responses of a bank

@@ -76,8 +76,11 @@ the four streams of the sustained workload over 512 lines each, with
 warm-up rounds it measures 4,000 cycles and requires 2.27 to 2.29 lookups a
 cycle and at most 2 / 7 of the cycles plus 2 snoops from any bank. The run
 prints ``FIGURE snoop_bound_lookups_per_cycle`` (2.284) and the busiest
-bank's snoops a cycle (0.2858). The reference model checks every outcome.
-A rate with more than two snoop credits a bank is not run.
+bank's snoops a cycle (0.2858). The cases ``directed_snoop_bound_lag3`` and
+``directed_snoop_bound_lag8`` run the same streams with each snoop credit
+returned three and eight cycles after delivery and require the same rate.
+The reference model checks every outcome. A rate with more than two snoop
+credits a bank is not run.
 
 2.4 Moment of a BIST start
 --------------------------
@@ -270,5 +273,9 @@ sends each bank's snoops at 0.25 a cycle, close to the bank's bound of
 0.286. The bank's snoop-queue reservation at issue then costs one SRAM
 cycle in a bank about every 256 cycles, as the Larawago-SF specification,
 section 9.3, describes. The sustained workload of section 5.2, with a
-demand of 0.9 SRAM cycles a bank, runs at 4.000. Raising the rate of the
+demand of 0.9 SRAM cycles a bank, runs at 4.000. The virus keeps 3.983
+where the mesh end returns each snoop credit three or eight cycles after
+delivery (``+test=virus`` with ``+snp_credit_lag=3`` and ``=8``), so the
+snoop window costs it nothing there. Longer lags were not run. Raising the
+rate of the
 virus would need a change of the bank's issue rule and a new bank layout.

@@ -382,7 +382,10 @@ its kept stamp on a link, the bank's next snoop there leaves only after the
 response that its stamp names. Both need a mesh end that keeps snoops or
 their credits back. With one that delivers each snoop and returns its
 credit a cycle later, neither happened in the steady window of the virus
-of section 9.3 (a probe of the bench at commit ed535b6).
+of section 9.3 (a probe of the bench at commit ed535b6). A mesh end that
+returns each snoop credit three or eight cycles after delivery leaves the
+virus and the snoop-bound traffic below at the same rates (``make bench``
+at commit 911e50b).
 
 The bound counts the bank's snoop messages. A directed snoop is one message
 whatever cores and links it names, and so is a broadcast, while a lookup that
@@ -404,7 +407,10 @@ A probe harness outside the bench drove the streams of section 5.2 on the
 frozen RTL (commit 3f13b64) with ``RD_UNIQUE`` from cores ``8k`` and
 ``8k + 1`` in turn, so that after the first round every lookup sent one
 ``SNP_FWD_INV``. Over 4,000 cycles it measured 2.284 lookups a cycle and
-0.2858 snoops a cycle in every bank. The same run with ``TOP_SNP_CREDITS``
+0.2858 snoops a cycle in every bank. The bench case ``directed_snoop_bound``
+measures the same 2.284, and its copies with snoop credits returned three
+and eight cycles after delivery measure 2.284 too (commit 911e50b). The
+same probe run with ``TOP_SNP_CREDITS``
 raised to 3 in a copy of the package gave 3.428 lookups a cycle, which is
 24 / 7.
 
@@ -792,8 +798,11 @@ snoop, so the window opens after 3 x 128 steps. Lookups to one set reach
 the bank about 16 cycles apart, which fixes the bank's order, and the
 testbench checks every response and snoop of the run against the reference
 model. It fails when the vector ends before the window does, and when the
-window's rate falls below 3.983 lookups a cycle. ``make bench`` with this
-vector printed the figures in the table below at commit ed535b6.
+window's rate falls below 3.983 lookups a cycle. The bench also runs the
+virus with a mesh end that returns each snoop credit three and eight
+cycles after delivery (``+snp_credit_lag``), and the floor holds there too.
+``make bench`` with this vector printed the figures in the table below at
+commit 911e50b, the same at all three credit lags.
 
 ==================================  ======
 Figure                              Value
@@ -811,8 +820,9 @@ only while its snoop queue of eight entries has room for two snoops of
 each lookup in flight and of the next two. About every 256 cycles the
 queued and reserved snoops of a bank reach that limit for a cycle, the
 SRAM cycle is lost, and two links then go two cycles without a request
-credit. A probe of the bench outside the repository found these stalls
-at cycles 788, 1045, 1298, 1555 and 1816 of the run, and no other.
+credit. A probe of the bench outside the repository at commit ed535b6
+found these stalls at cycles 788, 1045, 1298, 1555 and 1816 of the run,
+and no other.
 
 The virus's standard-cell switching power must be at least 1.3 times that
 of the sustained workload at each level. ``make check-virus-ratio`` takes
