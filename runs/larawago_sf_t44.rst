@@ -72,10 +72,60 @@ buffers, 13 pin swaps). Hold at FF was -5.7 ps, above the stage's floor of
 stage saved its database at 04:50 with SS +4 ps and FF hold -6 ps on the
 global route's parasitics, 60,169 cells and 92.2% utilization.
 
-3. Not run
+3. Detailed route and fill
+==========================
+
+Detailed routing was started again from the saved global route database
+and ran on 4 threads for 2 h 07 min (peak 25.2 GB). Its first pass left
+27,263 markers and its 32nd none. The routed database has 1,309,127 um of
+wire. The fill stage then placed 391,392 filler cells and extracted the
+layout.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 27263.
+   [INFO DRT-0195] Start 32nd stubborn tiles iteration.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 1309127 um.
+   [INFO DRT-0267] cpu time = 07:41:42, elapsed time = 02:06:51, memory = 24645.83 (MB), peak = 25163.23 (MB)
+
+4. Eco stage
+============
+
+On the extraction the eco stage read SS setup -124 ps, FF hold -13.6 ps
+and 340 slew and capacitance misses. The slew repair inserted 261 buffers
+in 276 nets and left 16 misses, and three passes of stronger drivers took
+them to 9. The setup repair (85 endpoints, -99.6 ps on the worst) ended at
++10.5 ps, and the hold repair added 304 buffers. In all 665 cells were new
+or resized and 1,364 nets lost their wires.
+
+The first route of those nets stopped 14 minutes into its first pass with
+DRT-1231 on the scan enable pin of a snoop-response queue register, and
+162 nets near it lost their wires too. The second route began at 15,935
+markers and stalled from its fourth pass on, at 4,329 to 4,374 markers for
+more than 60 passes, most of them shorts on M7 (1,748) and M6 (782). A
+round of rerouting the 1,776 nets that the markers named went up to
+10,317 markers in its first pass, and the run was stopped at the landing
+with no eco database saved.
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_srp_route.g_bank\[3\].u_queue.entry\[1\]\[5\]$_DFFE_PP_/SE does not have access point
+   markers: Short M7                                 1748
+   markers: Short M6                                 782
+   markers: Lef58EolKeepOut M6                       404
+   markers: 4329 in all
+   eco: round 1, 1776 nets named by markers routed again
+
+The eco stage of t39 (55 minutes, 253 markers left) and of t37 (168 left)
+changed fewer cells. Why t44's reroute stalled at thousands of markers was
+not studied further. The repair of 665 cells at 92% utilization in the
+channels moves new cells into crowded rows, and every rerouted net then
+runs among fixed wires.
+
+5. Not run
 ==========
 
-Detailed routing started from the saved global route database at 04:50
-and was stopped about 20 minutes later, before its first pass ended, with
-no database saved. Extraction, the eco and final stages, the GDS and
-sign-off have not run on t44.
+The final stage, the GDS and sign-off have not run on t44. Its routed and
+filled databases stay in its build folder, and its RTL (dc6bb1c) is no
+longer that of the head.

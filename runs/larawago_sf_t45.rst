@@ -59,3 +59,39 @@ hold buffers                2,745           3,018           2,231
 cells after clock stage     59,831          60,721          60,906
 utilization                 92.2%           92.1%           92.1%
 ==========================  ==============  ==============  ==============
+
+3. Global route
+===============
+
+The global route of the third start began at 08:15 on 8 threads and had
+not reached zero overflow after 34 rip-up iterations, 2 h 15 min later, so
+it was stopped with no database saved. A 3-iteration probe on its clock
+database, on 4 threads, read 697 overflow on 628 edges and 1,417,376 um of
+wire.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Total          7356081       2241414           30.47%            10 /  5 / 697
+   [INFO GRT-0018] Total wirelength: 1417376 um
+
+The same probe gave the figures in the table below on earlier clock
+databases. The two whose global route converged read under 430, and the
+two that did not, over 690.
+
+=========  =======  =================  ==============  ==========================
+Run        Threads  Synthesized cells  Probe overflow  Global route
+=========  =======  =================  ==============  ==========================
+t41r       6        40,540             425             converged (as t41)
+tA (t44)   4        47,602             326             converged, 25 iterations
+t43        8        51,912             771             not after 38 iterations
+t45        8        49,519             697             not after 34 iterations
+=========  =======  =================  ==============  ==========================
+
+Of the probe's overflow on t45, 377 lay within 40 um of the spine between
+y = 150 and 300 um, around the pin edge of bank 2 and the spine beside rows
+1 and 2, where the router's output register stands. The nets through those
+edges were mostly repair and hold buffer chains along the spine and the
+spine registers' nets (502 of 718 nets are named by the buffers that drive
+them). The RTL that follows changes the tracker again (commit 911e50b), so
+the route was not pursued on this placement.

@@ -103,3 +103,9 @@ t43,larawago_sf,groute (stopped),,,,,,,,global route from 23:58 had not converge
 t41r,larawago_sf,clock,-0.009,,0.008,,,,51810,probe run: make top-views top-clock at d744b23 on 6 threads in its own build folder; 40540 cells synthesized; 2155 hold buffers; a 3-iteration global route read 425 overflowing edges
 tA,larawago_sf,clock,0.001,,0.007,,,,59831,probe run and first part of t44: make TOP_CORES=4 top-views top-clock at dc6bb1c in its own build folder; 47602 cells synthesized; global placement -0.193 ns; placed +0.009 ns; stitched -0.038 ns; 2745 hold buffers; utilization 92.2%; a 3-iteration global route read 326 overflowing edges
 t44,larawago_sf,groute,0.004,,-0.006,0,,,60169,make TOP_CORES=4 top-views top-final at 1db3913 from tA's clock database; 0 overflow after 25 rip-up iterations (1444250 um; about an hour); banks delayed one buffer for ten late channel groups; slew repair 297 buffers in 193 nets (about 70 min); legalization moved cells up to 65.6 um; setup repair -180 ps to +5.3 ps on 622 endpoints; FF hold -5.7 ps left to the eco stage; utilization 92.2%; saved at 04:50
+t44,larawago_sf,routed,,,,0,0,,,detailed route from t44's global route on 4 threads: 27263 markers after the first pass and none after the 32nd (2 h 07 min; peak 25.2 GB); 1309127 um of wire
+t44,larawago_sf,filled,-0.124,,-0.014,,0,,,391392 filler cells and extraction; SS -124 ps and FF hold -13.6 ps and 340 slew and capacitance misses at the start of the eco stage
+t44,larawago_sf,eco (stopped),0.010,,,,4329,,,slew repair 261 buffers (9 misses left); setup repair to +10.5 ps; 304 hold buffers; 665 cells new or resized and 1364 nets rerouted; DRT-1231 on a snoop-response queue SE pin; the second route stalled at 4329 markers (M7 shorts 1748 and M6 782); stopped at the landing with no eco database
+t45a,larawago_sf,clock,-0.002,,0.008,,,,60721,make top-views top-final at f0c9671 on 8 threads (second start); placed -639 ps and stitched -408 ps on the tracker's east-edge path; stopped in its global route since the RTL moved on
+t45,larawago_sf,clock,-0.005,,0.008,,,,60906,make top-views top-final at c85404d on 8 threads (third start); 49519 cells synthesized; placed -14 ps; stitched -36 ps; 2231 hold buffers; utilization 92.1%
+t45,larawago_sf,groute (stopped),,,,,,,,global route from 08:15 had not converged after 34 rip-up iterations and was stopped at 10:33; a 3-iteration probe read 697 overflow (1417376 um) against 326 on tA and 771 on t43
