@@ -135,22 +135,23 @@ section 13, checks those rules, and the bench does not.
 3. Surviving mutants
 ====================
 
-The top's mutant draw at commit c85404d passes both bars (27 of 30 caught
-in all logic, 17 of 20 in control), and six mutants survive (2, 7, 28, 93,
-96 and 110). Mutants 7, 28, 93 and 96 make the same changes as mutants 6,
-28, 93 and 96 of the draw at commit 1db3913 and 6, 27, 93 and 96 of the
-draw at commit 8340980, where mutant 110, a second counter bit, also
-survived. Mutant 2 is new with the snoop tracking of that commit. Mutant 19
-of the draw at 1db3913, which the draw at c85404d makes again, is now
-caught by ``+test=workload``. Each change of the RTL moves the numbers. The
-survivors of these draws are listed in the table below. The text after it
-uses the numbers of commit 8340980.
+The top's mutant draw at commit 911e50b passes both bars (27 of 30 caught
+in all logic, 17 of 20 in control), and six mutants survive (6, 28, 31, 93,
+96 and 110). They make the same changes as mutants 6, 28, 30, 93, 96 and
+110 of the table below, in the same or another copy of the unit. Three
+more were proved equivalent by the check (12, 18 and 90), among them
+mutant 12, which stops a candidate stamp from taking over in a cycle in
+which another bank's snoop is sent. The tracker's mutant of the draw at
+c85404d, whose candidate did not take over in a cycle with a credit and no
+snoop, is not drawn at 911e50b. Each change of the RTL moves the numbers.
+The survivors of these draws are listed in the table below. The text after
+it uses the numbers of commit 8340980.
 
 =======  ===================================  ===================================================
 Mutant   Change                               Why it survives
 =======  ===================================  ===================================================
-2        a candidate of bank 5 on link 1      the candidate takes over in a later cycle in
-         does not take over in a cycle with   which it still covers the link, and until then
+2 of     a candidate of bank 5 on link 1      the candidate takes over in a later cycle in
+c85404d  does not take over in a cycle with   which it still covers the link, and until then
          a credit and no snoop                the kept stamp is older but still safe
 6        reset of the snoop-reply events      probes found no legal traffic that changes an output
 25       ``scan_clk`` inverted in the mux     the RTL has no stitched chain, so no RTL output
