@@ -25,39 +25,38 @@ recorded at 74c3008, with the figures of bank-13 to bank-16 (bank-13 was
 first recorded at ddb4480). The block is not signed off, and no top of the
 current RTL or flow has been routed.
 
-Two changes of the top followed the last routed tops. A mesh end that kept
-a snoop while 32 or more later responses of the same bank passed it on the
-link could never deliver it, and the lookup that waited for it hung. The
-top now keeps, for each bank and link, the stamp of the first snoop sent
-since the link last had every snoop credited, holds a response that would
-leave that stamp 32 behind, stops the link's snoops while it holds one, and
-under that pressure sends a bank's next snoop only after the response that
-its stamp names (Larawago-SF interface, section 6.3; commits 40ec449 to
-8ebe473, 9c02657 and dc6bb1c). The bank's RTL is unchanged. The bench case
-`directed_snoop_window` and the test `+test=stall` fail on the RTL before
-the change and pass after it. The workload, latency, broadcast, random and
-snoop-bound figures are unchanged, and the virus runs at 3.843 lookups a
-cycle, against 3.983 before. The sign-off bump map now puts both rails on
-one array of 50 um pitch, fed on every strap of a bump's rail under a 16 um
-pad, with VSS on both end sites of every bank's centre line. A solve
-outside sign-off reads about 1.95% (VDD) and 2.00% (VSS) at 1.25 times the
-virus power with it, against the top's 2.25% (specification section 9.4).
-Sign-off's IR check has not run on a layout with this map.
+The top keeps every snoop inside the snoop window of the Larawago-SF
+interface, section 6.3. For each bank and link it keeps the stamp of the
+oldest snoop that can still be undelivered, with a candidate stamp that
+takes over once the bank's later snoops cover the link's uncredited count,
+at any count up to the link's 15 credits. It holds back a response that
+would leave that stamp 32 behind and stops the link's snoops while it holds
+one (commits 40ec449 to dc6bb1c, ed535b6, c85404d and 911e50b). The bank's
+RTL is unchanged. The bench cases `directed_snoop_window`,
+`directed_snoop_keep_bank0` and `directed_snoop_bound_lag8`, the test
+`+test=stall` and the virus runs with snoop credits returned three and eight
+cycles after delivery fail on the RTL before the change that each belongs
+to and pass after it. The virus runs at 3.983 lookups a cycle and the
+snoop-bound streams at 2.284, with credits returned one, three or eight
+cycles after delivery (`make bench` at 911e50b). The other bench figures
+are unchanged.
 
-The first form of the snoop window logic added 11,400 cells to the top
-(40,540 to 51,912 synthesized), and the global routes of runs t42 and t43
-did not converge (runs/larawago_sf_t42.rst, runs/larawago_sf_t43.rst). The
-one-stamp form synthesizes to 47,602 cells, and a three-iteration global
-route on its clock database read 326 overflowing edges, against 425 for
-the last top that converged and 771 for t43. Run t44 lays it out (`make
-TOP_CORES=4 top-views top-final` at 1db3913, runs/larawago_sf_t44.rst).
-Its global route reached zero overflow in 25 rip-up iterations (about an
-hour, 1,444,250 um of wire), and its clock stage had ended at SS +1 ps and
-FF hold +7 ps on the placement estimate. The global route stage ended
-with SS +4 ps and FF hold -6 ps (left to the eco stage) on the global
-route's parasitics, after a slew repair of 297 buffers and a setup repair
-from -180 ps. Its detailed route was stopped before its first pass ended,
-so t44 has no routed database yet.
+The sign-off bump map puts both rails on one array of 50 um pitch, fed on
+every strap of a bump's rail under a 16 um pad, with VSS on both end sites
+of every bank's centre line. A solve outside sign-off reads about 1.95%
+(VDD) and 2.00% (VSS) at 1.25 times the virus power with it, against the
+top's 2.25% (specification section 9.4). Sign-off's IR check and `make
+check-ir-scaled` have not run on a layout with this map.
+
+No top of the current RTL has been routed. Run t44 laid out the RTL of
+dc6bb1c, before the candidate stamps. Its global route converged in 25
+rip-up iterations and its detailed route ended with no router marker
+(2 h 07 min on 4 threads, 1,309,127 um of wire), but the eco stage's
+reroute of 1,364 nets stalled at 4,329 markers and was stopped, so t44 has
+no eco or final database (runs/larawago_sf_t44.rst). The global route of
+run t45 (c85404d) had not converged after 34 rip-up iterations and was
+stopped (runs/larawago_sf_t45.rst). Run t46 lays out 911e50b (`make
+TOP_CORES=8 top-views top-final`, runs/larawago_sf_t46.rst).
 
 The last signed-off top, run t39 (`make top-gds` at 865177a, not recorded),
 gave SIGNOFF FAIL with 23 checks passed: setup -0.8 ps at one input
@@ -70,8 +69,8 @@ top.
 ## Targets and results
 
 Figures come from the runs named in the last column. Bench figures are
-from `make bench` on the RTL of commit dc6bb1c (unchanged since), and the
-top's mutation figures from sign-off's function checks at 1db3913. The
+from `make bench` on the RTL of commit 911e50b (unchanged since), and the
+top's mutation figures from sign-off's function checks at 911e50b. The
 bank's bench, mutation and coverage figures are from its sign-off runs. Run bank-13 is the bank built by `make bank-gds
 bank-views` from synthesis with the flow of 61e172c and signed off with
 `--record` at ddb4480. Top run t39 is the last routed top, built by `make
@@ -93,9 +92,11 @@ named.
 |---|---|---|---|
 | Sustained lookups per cycle | at least 4.0 | 4.000 | bench `+test=workload`, bank-10 sign-off |
 | Lookup latency, uncontended | at most 13 cycles | 12 | bench `+test=latency` |
+| Virus lookups per cycle | at least 3.983 (specification section 9.3) | 3.983, also with snoop credits returned three and eight cycles after delivery | bench `+test=virus`, with `+snp_credit_lag=3` and `=8` |
+| Lookups per cycle, one snoop per lookup | 2.27 to 2.29 (specification section 5.4) | 2.284, also with snoop credits returned three and eight cycles after delivery | bench cases `directed_snoop_bound`, `_lag3`, `_lag8` |
 | Lookups per cycle at the broadcast bound | stated | 3.955 (3.2% broadcasts); 3.996 with six response credits | bench `+test=bcast`, bank-10 sign-off |
 | Lookups per cycle, random addresses | stated | 2.524 | bench `+test=random +seed=1`, bank-10 sign-off |
-| Mutants caught | 85% of all, 70% in control | bank draw 90%, control 85%; top draw 27 of 30 (90%), 17 of 20 in control (85%) | bank-10 sign-off; `signoff run --only design,bench,mutants,coverage` at 1db3913 |
+| Mutants caught | 85% of all, 70% in control | bank draw 90%, control 85%; top draw 27 of 30 (90%), 17 of 20 in control (85%) | bank-10 sign-off; `signoff run --only design,bench,mutants,coverage` at 911e50b |
 | Coverage | 90% of lines and branches | 99.2% and 98.7% | bank-09 sign-off (bank-10 passed the same check) |
 | Bank die and core | square, 52% utilization | 137.16 um square, core 135.0 um, 55.1% | bank-13 sign-off |
 | Bank cells | about 22,000 | 22,059 synthesized, 20,382 logic cells placed (27,266 with taps and buffers) | bank-13 sign-off |
@@ -187,10 +188,10 @@ scan shift of the whole block, BIST on the final netlists, the virus ratio
 
 Open (each miss of a check stands in `signoff/pending` with its figure and
 cause; the first two items have no check result yet):
-- the top as a whole: no top of the current RTL and flow has been routed.
-  Run t44 of the current RTL ended its global route stage with no overflow,
-  SS +4 ps and FF hold -6 ps, and its detailed route, eco and final stages,
-  GDS and sign-off remain
+- the top as a whole: no top of the current RTL has been routed. Run t44
+  (RTL of dc6bb1c) routed with no router marker, but its eco stage's reroute
+  stalled at 4,329 markers; the global route of t45 (c85404d) did not
+  converge; run t46 (911e50b) is recorded in runs/larawago_sf_t46.rst
 - IR drop of the top: sign-off's IR check and `make check-ir-scaled` have
   not run on a layout with the current bump map. A solve outside sign-off
   estimates about 1.95% (VDD) and 2.00% (VSS) at 1.25 times the virus power
@@ -220,10 +221,11 @@ cause; the first two items have no check result yet):
 - `make signoff` has not been run through
 
 Known limits that fail no check, in `doc/known_limits.rst`: six surviving
-mutants in the top's draw at 1db3913 (6, 19, 28, 93, 96, 110), the victim
+mutants in the top's draw at 911e50b (6, 28, 31, 93, 96, 110), the victim
 orders that the reference model cannot predict, the unbounded wait of a
-lookup that needs an entry while later lookups keep needing them, and a
-hold flag that can stop a link's snoops without a held response.
+lookup that needs an entry while later lookups keep needing them, and the
+virus rate of 3.983 rather than four lookups a cycle, which the bank's
+snoop-queue reservation at issue sets.
 
 ## Tools
 
