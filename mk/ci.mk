@@ -2,7 +2,7 @@
 # ci.mk : the checks that run on every landing
 # =============================================================================
 
-CI_STEPS := ci-function ci-bank-place ci-bank-early ci-top-early ci-floorplan-check
+CI_STEPS := ci-function ci-track-sim ci-bank-place ci-bank-early ci-top-early ci-floorplan-check
 
 .PHONY: ci $(CI_STEPS)
 
@@ -24,6 +24,8 @@ ci-function:
 	signoff run signoff/larawago_sf.toml --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci_function -j $(THREADS)
 
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
+
+ci-track-sim: track-sim
 
 # ------------------------------------------------------------------ bank flow
 ci-bank-place: bank-ci

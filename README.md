@@ -161,6 +161,12 @@ Closed:
   snoop delivery stalled on each link while later responses pass, a check
   of every response against the snoops that the mesh end holds, and the
   power virus driven from its generated vector in `tests/cases/`
+- the snoop tracker's own bench (`make track-sim`, tests/unit): random mesh
+  ends that deliver each bank's snoops in order and other banks' in any
+  order and return credits up to 16 or 40 cycles after delivery, with every
+  undelivered snoop checked against its bank's held stamp; it fails on a
+  copy of the tracker whose candidate takes over one snoop early and on one
+  that drops the stamps one credit early
 - the bank as `make` builds it: scan chains and their shift simulation,
   clock tree, routing on M2 to M5 with no router marker, GDS, views with M6
   open to the top, and SIGNOFF PASS (run bank-17, recorded at 74c3008, with
@@ -242,7 +248,7 @@ make ci
 ```
 
 It runs `signoff run signoff/larawago_sf.toml --only lock,design,bench,mutants,coverage`,
-the bank flow through placement with its failure checks, `signoff run --early`
+the snoop tracker's random bench (`make track-sim`), the bank flow through placement with its failure checks, `signoff run --early`
 on the placed bank and on the synthesized top, and the floorplan and scan
 target check with its bad case. It ends with a line `N passed, N failed`.
 `.ci/run` installs what it uses and calls it. From a clean clone with an
