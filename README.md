@@ -55,8 +55,16 @@ rip-up iterations and its detailed route ended with no router marker
 reroute of 1,364 nets stalled at 4,329 markers and was stopped, so t44 has
 no eco or final database (runs/larawago_sf_t44.rst). The global route of
 run t45 (c85404d) had not converged after 34 rip-up iterations and was
-stopped (runs/larawago_sf_t45.rst). Run t46 lays out 911e50b (`make
-TOP_CORES=8 top-views top-final`, runs/larawago_sf_t46.rst).
+stopped (runs/larawago_sf_t45.rst). Run t46 laid out 911e50b (`make
+TOP_CORES=8 top-views top-final`) to its clock stage at SS -2 ps and FF
+hold -1 ps, and its global route stopped the run after 50 rip-up
+iterations with 644 overflow, over the 200 that the stage accepts
+(runs/larawago_sf_t46.rst). The overflow sits where the channel logic's
+nets cross the west bank rows, on M6 between the bank's straps. The top's
+own cells have grown with the snoop window (40,540 synthesized for the
+last converged route of t41, 50,441 for t46) in channels at 92%
+utilization, and a top of the current RTL needs that crossing reduced
+before it can be routed.
 
 The last signed-off top, run t39 (`make top-gds` at 865177a, not recorded),
 gave SIGNOFF FAIL with 23 checks passed: setup -0.8 ps at one input
@@ -109,11 +117,11 @@ named.
 | Bank power at SS, virus | stated | 27.15 mW | bank-13 sign-off |
 | Bank routing and DRC | clean | 0 router markers, 0 DRC violations (40 of 196 windows), LVS clean, no signal on M6 | bank-13 sign-off |
 | Bank sign-off | SIGNOFF PASS | SIGNOFF PASS on bank-17 (28 passed, recorded in runs/signoff.csv with figures equal to bank-16's), built by `make bank-gds bank-views` from an empty build folder; bank-13 to bank-16 were the same byte for byte in netlist and layout (bank-13 first recorded at ddb4480); bank-12 had failed electrical on 7 pins (0.3226 ns against 0.32) | bank-17 (built at the bank inputs of 74c3008, recorded at 74c3008) |
-| Top cells | plan: estimate 41,000 (corrected at RTL freeze), ceiling 82,000 | t44 (one-stamp snoop window, dc6bb1c): 47,602 synthesized, 52,464 placed, 59,831 after the clock stage's 2,745 hold buffers; t43 (four stamps, 9c02657): 51,912 synthesized, 63,606 after the clock stage; earlier: 40,567 synthesized, 43,698 placed, 50,149 after clock and hold repair, 51,448 routed (within the corrected ceiling); block 271,368 with eight banks | t44 and t43 (runs/larawago_sf_t43.rst), top-22 (`make top-place` at 8285b7f), top-24 (`make top-route` at 0654a26), top-28 sign-off and `make check-clock-figures` |
+| Top cells | plan: estimate 41,000 (corrected at RTL freeze), ceiling 82,000 | t46 (911e50b): 50,441 synthesized, 54,185 placed, 62,071 after the clock stage; t44 (one-stamp snoop window, dc6bb1c): 47,602 synthesized, 52,464 placed, 59,831 after the clock stage's 2,745 hold buffers; t43 (four stamps, 9c02657): 51,912 synthesized, 63,606 after the clock stage; earlier: 40,567 synthesized, 43,698 placed, 50,149 after clock and hold repair, 51,448 routed (within the corrected ceiling); block 271,368 with eight banks | t46, t44 and t43 (runs/), top-22 (`make top-place` at 8285b7f), top-24 (`make top-route` at 0654a26), top-28 sign-off and `make check-clock-figures` |
 | Top die | about 306 x 600 um, 12 um channels | 286.308 x 606.960 um, spine 11.988 um, channels 10.80 and 11.88 um | top-22 onwards (banks at the west and east die edges, floorplan of 8285b7f) |
 | Top placed setup WNS | at least -0.047 ns | +0.007 ns with the M7 estimate (top-22) | `make top-place` at 8285b7f |
 | SLVT share | at most 25% | bank 8.4%, top 16.5%, block 10.0% | `make check-clock-figures` on t37 with bank-13 |
-| Top global route | no overflow | t44 (one-stamp snoop window, `make TOP_CORES=4 top-views top-final` at 1db3913): 0 after 25 rip-up iterations (about an hour, 1,444,250 um), stage ended at SS +4 ps and FF hold -6 ps; t43 (four stamps, at 9c02657): not converged after 38, stopped; t42: 349 after 50; earlier: 0 after 23 rip-up iterations (about 38 min) on t33's clock database (t35, and t37 with the current flow); the current flow's own clock database ends with 3 or 4 overflowing edges after 25 (t36, t36b; runs/larawago_sf_groute.rst) | t44, t43, t42 (runs/), t35, t36, t36b, t37 |
+| Top global route | no overflow | t46 (911e50b): 644 after 50 rip-up iterations (3 h 17 min), stage failed; t45 (c85404d): not converged after 34, stopped; t44 (one-stamp snoop window, `make TOP_CORES=4 top-views top-final` at 1db3913): 0 after 25 rip-up iterations (about an hour, 1,444,250 um), stage ended at SS +4 ps and FF hold -6 ps; t43 (four stamps, at 9c02657): not converged after 38, stopped; t42: 349 after 50; earlier: 0 after 23 rip-up iterations (about 38 min) on t33's clock database (t35, and t37 with the current flow); the current flow's own clock database ends with 3 or 4 overflowing edges after 25 (t36, t36b; runs/larawago_sf_groute.rst) | t46, t45, t44, t43, t42 (runs/), t35, t36, t36b, t37 |
 | Top timing after global route | met | before repair SS -124 ps, FF hold -49 ps; after the clock balance and the repair of t37: SS -130 ps on 33 endpoints (worst at scan_out[28], about 600 um from bank 7 to the south edge), then 290 hold buffers, and after the stage's last legalization SS -130 ps (TNS -32.0 ns) and FF hold -8 ps; t37 was then routed (see the next row) | t35; t37 |
 | Top routed, current flow (t37) | met, no marker | detailed route 0 markers in 46 min on the new grid and trunk; the eco stage repaired slew and hold on the extraction (SS -221 ps, FF hold -8 ps before), and its reroute ended with 168 router markers; the final stage's threshold swaps then gave SS -133.1 ps (TNS -7.11 ns) and FF hold +2 ps | t37 (runs/larawago_sf_t37.rst) |
 | Top routed, make-built (t39) | met, no marker | `make top-gds` at 865177a: global route 0 overflow, SS -70 ps and FF hold +9 ps after repair; detailed route 0 markers in 45 min; extracted SS -34 ps (TNS -0.20 ns), FF hold -6.2 ps; eco reroute left 253 markers; final stage SS 0.0 ps (TNS 0), FF hold +4 ps, SLVT 15.5% | t39 (runs/larawago_sf_t39.rst) |
@@ -196,8 +204,8 @@ Open (each miss of a check stands in `signoff/pending` with its figure and
 cause; the first two items have no check result yet):
 - the top as a whole: no top of the current RTL has been routed. Run t44
   (RTL of dc6bb1c) routed with no router marker, but its eco stage's reroute
-  stalled at 4,329 markers; the global route of t45 (c85404d) did not
-  converge; run t46 (911e50b) is recorded in runs/larawago_sf_t46.rst
+  stalled at 4,329 markers; the global routes of t45 (c85404d) and t46
+  (911e50b, 644 overflow after 50 iterations) did not converge
 - IR drop of the top: sign-off's IR check and `make check-ir-scaled` have
   not run on a layout with the current bump map. A solve outside sign-off
   estimates about 1.95% (VDD) and 2.00% (VSS) at 1.25 times the virus power
