@@ -206,6 +206,10 @@ cause; the first two items have no check result yet):
   (RTL of dc6bb1c) routed with no router marker, but its eco stage's reroute
   stalled at 4,329 markers; the global routes of t45 (c85404d) and t46
   (911e50b, 644 overflow after 50 iterations) did not converge
+- eco route: t44's eco stage stalled at 4,329 markers after rerouting
+  1,364 changed nets among fixed wires; the top's eco stage now runs 8
+  passes and then reroutes every signal net if more than 100 markers are
+  left (d138609), not yet through a routed top
 - IR drop of the top: sign-off's IR check and `make check-ir-scaled` have
   not run on a layout with the current bump map. A solve outside sign-off
   estimates about 1.95% (VDD) and 2.00% (VSS) at 1.25 times the virus power
