@@ -16,7 +16,7 @@ TOP_ROAD    = openroad -no_init -no_splash -threads $(TOP_CORES) -exit
 # inputs changes. Each .sig file holds that hash and is rewritten only when
 # the hash differs. The bank views count as inputs of synthesis and floorplan.
 TOP_LIB := flow/lib/kit.tcl flow/lib/flow.tcl flow/lib/place.tcl flow/lib/scan.tcl \
-           flow/lib/report.tcl flow/lib/stage.tcl flow/larawago_sf/setup.tcl flow/larawago_sf/eco.tcl
+           flow/lib/report.tcl flow/lib/stage.tcl flow/larawago_sf/setup.tcl
 TOP_BANK_VIEWS := $(TOP_VIEWS)/lsf_bank.lef $(TOP_VIEWS)/lsf_bank_SS.lib $(TOP_VIEWS)/lsf_bank_FF.lib
 
 top_inputs_synth     := flow/larawago_sf/synth.tcl flow/lib/map.tcl flow/lib/kit.tcl flow/larawago_sf/setup.tcl \

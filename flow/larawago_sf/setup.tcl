@@ -203,7 +203,6 @@ set flow(eco_slew_rc_layer) M3
 # The eco stage's route keeps the kit's spacing beside the trunk's wide
 # wires by eco_route.tcl, which reads both from the kit's layers.
 set flow(eco_route_script) flow/larawago_sf/eco_route.tcl
-source flow/larawago_sf/eco.tcl
 set flow(eco_slew_margin)  10
 
 # Func mode holds scan_en and test_mode constant, so no repair touches their
