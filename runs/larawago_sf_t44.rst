@@ -123,6 +123,27 @@ not studied further. The repair of 665 cells at 92% utilization in the
 channels moves new cells into crowded rows, and every rerouted net then
 runs among fixed wires.
 
+A probe on the filled database with a fallback of commit d138609 repeated
+the same repairs, ran one incremental pass (5,424 markers left), removed
+the wires of every signal and clock net (62,587) and routed them all again
+on the eco stage's guides with 10 threads. That route went from 33,597
+markers after its first pass to 5,869 after its fourth and stayed between
+5,424 and 5,635 to its 64th, with markers over the whole top and over the
+banks (809 of them V6 cut spacing). The route stage had cleared 27,263 on
+the same placement from the global route's guides, so the stall comes from
+the eco stage's guides or its new cells rather than from routing among
+fixed wires. The incremental global route printed no report and wrote no
+congestion file. The fallback was reverted (ec19f55).
+
+.. code-block:: text
+
+   eco: 5424 markers after 1 passes, 62587 nets routed again in full
+   [INFO DRT-0199]   Number of violations = 33597.
+   [INFO DRT-0199]   Number of violations = 5869.
+   [INFO DRT-0199]   Number of violations = 5424.
+   markers: Lef58CutSpacingTable V6                  809
+   markers: 5424 in all
+
 5. Not run
 ==========
 

@@ -207,9 +207,10 @@ cause; the first two items have no check result yet):
   stalled at 4,329 markers; the global routes of t45 (c85404d) and t46
   (911e50b, 644 overflow after 50 iterations) did not converge
 - eco route: t44's eco stage stalled at 4,329 markers after rerouting
-  1,364 changed nets among fixed wires; the top's eco stage now runs 8
-  passes and then reroutes every signal net if more than 100 markers are
-  left (d138609), not yet through a routed top
+  1,364 changed nets among fixed wires, and a full reroute of every net on
+  the eco stage's guides stalled at 5,424 in a probe (d138609, reverted in
+  ec19f55), so the cause lies in the eco stage's guides or new cells; not
+  yet found
 - IR drop of the top: sign-off's IR check and `make check-ir-scaled` have
   not run on a layout with the current bump map. A solve outside sign-off
   estimates about 1.95% (VDD) and 2.00% (VSS) at 1.25 times the virus power
@@ -264,7 +265,8 @@ the snoop tracker's random bench (`make track-sim`), the bank flow through place
 on the placed bank and on the synthesized top, and the floorplan and scan
 target check with its bad case. It ends with a line `N passed, N failed`.
 `.ci/run` installs what it uses and calls it. From a clean clone with an
-empty HOME it passed all five steps at 5d7e796 and d4dfa9e in about 20
+empty HOME it passed all six steps at 27a9b43 in 18 minutes beside a
+layout run, and the five steps before the tracker's bench was added at 5d7e796 and d4dfa9e in about 20
 minutes on 8 threads, at 03d0c80, c18a2e4, 02e9f38 and 4537a93 in 14 to 17
 minutes, at dd69a35 in 12 minutes beside a layout run, and at bf48a0d and
 7a7bbc1 in 16 and 17 minutes, and at ed2f0eb, 952ea5e and c1607e6 in 15,
