@@ -90,7 +90,9 @@ grew with the snoop window (40,540 synthesized for t41, 47,602 for t44 and
 50,441 for t46) in channels that stand at 92% utilization, and the spill of
 the channel logic's nets over the west banks on M7, with M6 jogs between
 the bank's straps, is where the overflow sits. Fifty rip-up iterations did
-not clear it, and a lower adjustment on M6 and M7 left 530 on the probe. A
+not clear it, and with the M6 and M7 adjustment at 0.10 a probe's 50
+iterations (3 threads, 4 h 6 min) ended at 396 overflow (M6 190, M4 112,
+M2 84) and 1,600,970 um, still over the 200 accepted. A
 top of this RTL needs the
 channel logic placed or structured so that fewer of its nets cross the
 bank rows, or more channel area, and neither was started in this run.

@@ -112,3 +112,4 @@ t45,larawago_sf,groute (stopped),,,,,,,,global route from 08:15 had not converge
 t46,larawago_sf,clock,-0.002,-0.007,-0.001,,,,62071,make TOP_CORES=8 top-views top-final at 911e50b (candidate count to 15); 50441 cells synthesized; global placement +34 ps; placed +22 ps; stitched -38 ps; 179 hold buffers (FF -1.5 ps against the 10 ps margin); utilization 92.2%; a 3-iteration probe read 685 overflow (530 with M6 and M7 adjusted 0.10)
 t46,larawago_sf,groute (failed),,,,644,,,,global route from 15:58 stopped the stage after 50 rip-up iterations (3 h 17 min) with 644 overflow over the 200 accepted (M6 275 and M4 167 and M2 133); 1569493 um; no database saved
 t44p,larawago_sf,eco (probe),0.010,,,,5424,,,probe on t44's filled database at d138609 with 10 threads: same repairs; one incremental pass left 5424 markers; all 62587 signal and clock nets rerouted on the eco guides: 33597 after the first pass and 5424 to 5635 from the fourth to the 64th; stopped; fallback reverted in ec19f55
+t46p,larawago_sf,groute (probe),,,,396,,,,probe on t46's clock database with the M6 and M7 global route adjustment at 0.10 on 3 threads: 396 overflow after 50 rip-up iterations (M6 190 and M4 112 and M2 84); 1600970 um; 4 h 6 min; not accepted by the stage

@@ -60,7 +60,9 @@ TOP_CORES=8 top-views top-final`) to its clock stage at SS -2 ps and FF
 hold -1 ps, and its global route stopped the run after 50 rip-up
 iterations with 644 overflow, over the 200 that the stage accepts
 (runs/larawago_sf_t46.rst). The overflow sits where the channel logic's
-nets cross the west bank rows, on M6 between the bank's straps. The top's
+nets cross the west bank rows, on M6 between the bank's straps. With the
+M6 and M7 adjustment lowered to 0.10, a probe's 50 iterations still ended
+at 396. The top's
 own cells have grown with the snoop window (40,540 synthesized for the
 last converged route of t41, 50,441 for t46) in channels at 92%
 utilization, and a top of the current RTL needs that crossing reduced
@@ -265,8 +267,8 @@ the snoop tracker's random bench (`make track-sim`), the bank flow through place
 on the placed bank and on the synthesized top, and the floorplan and scan
 target check with its bad case. It ends with a line `N passed, N failed`.
 `.ci/run` installs what it uses and calls it. From a clean clone with an
-empty HOME it passed all six steps at 27a9b43 in 18 minutes beside a
-layout run, and the five steps before the tracker's bench was added at 5d7e796 and d4dfa9e in about 20
+empty HOME it passed all six steps at d138609 and 429c67f in 18 and 17
+minutes beside layout runs, and the five steps before the tracker's bench was added at 5d7e796 and d4dfa9e in about 20
 minutes on 8 threads, at 03d0c80, c18a2e4, 02e9f38 and 4537a93 in 14 to 17
 minutes, at dd69a35 in 12 minutes beside a layout run, and at bf48a0d and
 7a7bbc1 in 16 and 17 minutes, and at ed2f0eb, 952ea5e and c1607e6 in 15,
