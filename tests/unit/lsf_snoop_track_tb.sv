@@ -146,9 +146,12 @@ module lsf_snoop_track_tb;
       if (undelivered.size() > 0 && pick(100) < deliver_percent) begin
         automatic int index = pick(undelivered.size());
         automatic int bank  = undelivered[index].bank;
+        automatic longint due;
         foreach (undelivered[i]) if (undelivered[i].bank == bank) begin index = i; break; end
         undelivered.delete(index);
-        credit_due.push_back(credit_due.size() > 0 ? credit_due[$] + 1 : cycle + 1 + pick(max_lag));
+        due = cycle + 1 + pick(max_lag);
+        if (credit_due.size() > 0 && due <= credit_due[$]) due = credit_due[$] + 1;
+        credit_due.push_back(due);
       end
 
       if (!sent && !credit && undelivered.size() == 0 && credit_due.size() == 0) idle_cycles++;
