@@ -113,3 +113,7 @@ t46,larawago_sf,clock,-0.002,-0.007,-0.001,,,,62071,make TOP_CORES=8 top-views t
 t46,larawago_sf,groute (failed),,,,644,,,,global route from 15:58 stopped the stage after 50 rip-up iterations (3 h 17 min) with 644 overflow over the 200 accepted (M6 275 and M4 167 and M2 133); 1569493 um; no database saved
 t44p,larawago_sf,eco (probe),0.010,,,,5424,,,probe on t44's filled database at d138609 with 10 threads: same repairs; one incremental pass left 5424 markers; all 62587 signal and clock nets rerouted on the eco guides: 33597 after the first pass and 5424 to 5635 from the fourth to the 64th; stopped; fallback reverted in ec19f55
 t46p,larawago_sf,groute (probe),,,,396,,,,probe on t46's clock database with the M6 and M7 global route adjustment at 0.10 on 3 threads: 396 overflow after 50 rip-up iterations (M6 190 and M4 112 and M2 84); 1600970 um; 4 h 6 min; not accepted by the stage
+bank-18,lsf_bank,signoff,0.012,0.000,0.011,0,0,3998.6,27266,make NUM_CORES=4 bank-gds bank-views from an empty build folder at 18e9eca (40 min); SIGNOFF PASS recorded (28 passed) at 18e9eca with the timing and routing figures of bank-17 and 27.12 mW
+t47P,larawago_sf,placed (probe),0.021,,,864,,,,probe at 18e9eca on the bank-18 clock-stage abstract with 8 threads; 50441 cells synthesized; gplace +44 ps with 5497 placer buffers kept; 3-iteration global route 1076 on gplace and 864 on placed (M6 409 and M4 197); 660 placer buffers in the spine beside row 1
+t47Q,larawago_sf,placed (probe),0.005,,,1004,,,,as t47P with the bank's request and response pins at the north end of its edge and its snoop pins at the south end (bank laid out in its own folder to its eco stage); 979 on gplace and 1004 on placed; pins put back
+t47P2,larawago_sf,placed (probe),-0.099,,,5953,,,,as t47P with -keep_resize_below_overflow 0; gplace -3.373 ns; the place stage inserted 5656 buffers in 2766 nets for 2765 slew misses (695 in the spine beside row 1); 844 on gplace and 5953 on placed (M6 4579); dropped

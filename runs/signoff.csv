@@ -66,7 +66,7 @@ lsf_bank,excepted_endpoints,0
 lsf_bank,exceptions,4
 lsf_bank,hold_slack_ns,0.010795
 lsf_bank,period_ns,0.943
-lsf_bank,power_mw,27.1503
+lsf_bank,power_mw,27.1232
 lsf_bank,setup_slack_ns,0.012296
 lsf_bank,synth_cells,22059
 lsf_bank,timed_endpoints,21670

@@ -20,9 +20,9 @@ bank-13).
 
 The bank is signed off as `make` builds it: `signoff run
 signoff/lsf_bank.toml --record` gives SIGNOFF PASS (28 passed) on run
-bank-17, built by `make bank-gds bank-views` from an empty build folder and
-recorded at 74c3008, with the figures of bank-13 to bank-16 (bank-13 was
-first recorded at ddb4480). The block is not signed off, and no top of the
+bank-18, built by `make bank-gds bank-views` from an empty build folder at
+18e9eca and recorded there, with the timing, area and routing figures of
+bank-13 to bank-17 (bank-13 was first recorded at ddb4480). The block is not signed off, and no top of the
 current RTL or flow has been routed.
 
 The top keeps every snoop inside the snoop window of the Larawago-SF
@@ -66,7 +66,15 @@ at 396. The top's
 own cells have grown with the snoop window (40,540 synthesized for the
 last converged route of t41, 50,441 for t46) in channels at 92%
 utilization, and a top of the current RTL needs that crossing reduced
-before it can be routed.
+before it can be routed. Run t47 placed the top three times from an empty
+build folder and judged each placement by a 3-iteration global route
+(runs/larawago_sf_t47.rst): the flow as it stands read 864 on its placed
+database, and neither the bank's pins moved to the ends of its edge (1,004)
+nor the placer's own buffers dropped (5,953) helped, so both were left out.
+The overflow sits where buffers of the long vertical nets are legalized
+into the spine beside a bank row (660 beside row 1), and where the response
+merge's and the router's own nets cross bank rows between the channels that
+each unit is spread over.
 
 The last signed-off top, run t39 (`make top-gds` at 865177a, not recorded),
 gave SIGNOFF FAIL with 23 checks passed: setup -0.8 ps at one input
@@ -116,9 +124,9 @@ named.
 | Bank clock tree | insertion at most 350 ps, skew 80 ps | sign-off mean arrival 184.2 ps at SS, skew 44.8 ps, port skew 21.9 ps | bank-13 sign-off |
 | Bank IR drop at virus power | 0.6% (bank share) | 0.385% (2.43 mV) | bank-13 sign-off |
 | Own IR check at 1.25 times virus power, bank | 0.75% in the bank | bank VDD 0.481%, VSS 0.410% (maps in runs/) | `make check-ir-scaled` at 7ac6161 on bank-13's recorded sign-off, again with t37 |
-| Bank power at SS, virus | stated | 27.15 mW | bank-13 sign-off |
+| Bank power at SS, virus | stated | 27.12 mW (27.15 mW recorded on bank-13 to bank-17) | bank-18 sign-off |
 | Bank routing and DRC | clean | 0 router markers, 0 DRC violations (40 of 196 windows), LVS clean, no signal on M6 | bank-13 sign-off |
-| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS on bank-17 (28 passed, recorded in runs/signoff.csv with figures equal to bank-16's), built by `make bank-gds bank-views` from an empty build folder; bank-13 to bank-16 were the same byte for byte in netlist and layout (bank-13 first recorded at ddb4480); bank-12 had failed electrical on 7 pins (0.3226 ns against 0.32) | bank-17 (built at the bank inputs of 74c3008, recorded at 74c3008) |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS on bank-18 (28 passed, recorded in runs/signoff.csv at 18e9eca, from an empty build folder); bank-17 the same (recorded at 74c3008), built by `make bank-gds bank-views` from an empty build folder; bank-13 to bank-16 were the same byte for byte in netlist and layout (bank-13 first recorded at ddb4480); bank-12 had failed electrical on 7 pins (0.3226 ns against 0.32) | bank-18 (built and recorded at 18e9eca), bank-17 (74c3008) |
 | Top cells | plan: estimate 41,000 (corrected at RTL freeze), ceiling 82,000 | t46 (911e50b): 50,441 synthesized, 54,185 placed, 62,071 after the clock stage; t44 (one-stamp snoop window, dc6bb1c): 47,602 synthesized, 52,464 placed, 59,831 after the clock stage's 2,745 hold buffers; t43 (four stamps, 9c02657): 51,912 synthesized, 63,606 after the clock stage; earlier: 40,567 synthesized, 43,698 placed, 50,149 after clock and hold repair, 51,448 routed (within the corrected ceiling); block 271,368 with eight banks | t46, t44 and t43 (runs/), top-22 (`make top-place` at 8285b7f), top-24 (`make top-route` at 0654a26), top-28 sign-off and `make check-clock-figures` |
 | Top die | about 306 x 600 um, 12 um channels | 286.308 x 606.960 um, spine 11.988 um, channels 10.80 and 11.88 um | top-22 onwards (banks at the west and east die edges, floorplan of 8285b7f) |
 | Top placed setup WNS | at least -0.047 ns | +0.007 ns with the M7 estimate (top-22) | `make top-place` at 8285b7f |
@@ -179,8 +187,8 @@ Closed:
   that drops the stamps one credit early
 - the bank as `make` builds it: scan chains and their shift simulation,
   clock tree, routing on M2 to M5 with no router marker, GDS, views with M6
-  open to the top, and SIGNOFF PASS (run bank-17, recorded at 74c3008, with
-  the figures of bank-13 to bank-16)
+  open to the top, and SIGNOFF PASS (run bank-18, built from an empty build
+  folder and recorded at 18e9eca, with the figures of bank-13 to bank-17)
 - the sign-off bump map on one 50 um array for both rails, held to that
   array by the top's floorplan check (`make top-check`), which refuses the
   former map
@@ -207,7 +215,9 @@ cause; the first two items have no check result yet):
 - the top as a whole: no top of the current RTL has been routed. Run t44
   (RTL of dc6bb1c) routed with no router marker, but its eco stage's reroute
   stalled at 4,329 markers; the global routes of t45 (c85404d) and t46
-  (911e50b, 644 overflow after 50 iterations) did not converge
+  (911e50b, 644 overflow after 50 iterations) did not converge; t47's
+  placement probes found where the overflow comes from but no change that
+  lowers it (runs/larawago_sf_t47.rst)
 - eco route: t44's eco stage stalled at 4,329 markers after rerouting
   1,364 changed nets among fixed wires, and a full reroute of every net on
   the eco stage's guides stalled at 5,424 in a probe (d138609, reverted in
