@@ -13,7 +13,7 @@ Run t47 starts from an empty build folder at commit 18e9eca, whose RTL is
 that of 911e50b. The bank was rebuilt first (bank-18, ``make NUM_CORES=4
 bank-gds bank-views``, 40 minutes), with the figures of bank-17: 27,266
 cells, SS setup +12 ps and no marker after detailed routing. The top was
-then placed three times in a build folder of its own on 8 threads, from
+then placed four times in a build folder of its own on 8 threads, from
 views that ``make top-abstract`` wrote from bank-18's clock-stage database.
 Each placement was judged by a global route of 3 rip-up iterations on its
 own database (4 to 8 threads). Runs t43 to t46 read 685 to 771 on the same
@@ -25,6 +25,7 @@ Run   Change                                       gplace      placed
 P     none (flow of 18e9eca)                       1,076       864
 Q     bank pins at the ends of the bank's edge     979         1,004
 P2    placer's own buffers not kept                844         5,953
+P3    spine blocked through the place stage        1,076       not legal
 ====  ===========================================  ==========  ==========
 
 The figures are overflow after the 3-iteration route. The synthesized top
@@ -87,7 +88,27 @@ stage's repair then found 2,765 slew misses and inserted 5,656 buffers in
 them, and the placed top overflowed by 5,953 (M6 4,579). The option was
 dropped.
 
-5. What follows
+5. Spine blocked through the place stage (P3)
+=============================================
+
+Run P3 kept the spine beside the rows blocked, and the spine registers
+fixed, through the place stage's repair and legalization, so that the
+placer's buffers would be legalized into the channels. Global placement
+repeated P's exactly (the same 5,497 buffers and +44 ps). The detailed
+placer failed on 1,993 cells with its default window, and with the 70 um
+window it moved cells up to 73.9 um and raised the wirelength by 8%, and
+then left 264 cells overlapping the spine registers, so the stage failed
+its placement check and no route was probed.
+
+.. code-block:: text
+
+   [INFO DPL-0034] Detailed placement failed on the following 1993 instances:
+   max displacement           73.9 u
+   delta HPWL                    8 %
+   [WARNING DPL-0005] Overlap check failed (264).
+   [ERROR DPL-0033] detailed placement checks failed.
+
+6. What follows
 ===============
 
 In every run the overflow sits where buffers of the long vertical nets are
@@ -95,10 +116,11 @@ legalized into the spine beside a bank row, and the units whose own nets
 overflow most, the response merge (cells in channels 2, 3 and 4) and the
 router (channels 2, 3 and 4), are split over several channels, so that their
 internal nets cross whole bank rows. The next layout needs the repeaters of
-the long nets kept out of the spine beside the rows, and the response merge
-and the router each kept to fewer channels.
+the long nets put in the channels as they are inserted, since legalizing
+them there afterwards failed in P3, and the response merge and the router
+each kept to fewer channels.
 
-6. Not run
+7. Not run
 ==========
 
 The clock stage, global route, detailed route and every later stage of the

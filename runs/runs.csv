@@ -117,3 +117,4 @@ bank-18,lsf_bank,signoff,0.012,0.000,0.011,0,0,3998.6,27266,make NUM_CORES=4 ban
 t47P,larawago_sf,placed (probe),0.021,,,864,,,,probe at 18e9eca on the bank-18 clock-stage abstract with 8 threads; 50441 cells synthesized; gplace +44 ps with 5497 placer buffers kept; 3-iteration global route 1076 on gplace and 864 on placed (M6 409 and M4 197); 660 placer buffers in the spine beside row 1
 t47Q,larawago_sf,placed (probe),0.005,,,1004,,,,as t47P with the bank's request and response pins at the north end of its edge and its snoop pins at the south end (bank laid out in its own folder to its eco stage); 979 on gplace and 1004 on placed; pins put back
 t47P2,larawago_sf,placed (probe),-0.099,,,5953,,,,as t47P with -keep_resize_below_overflow 0; gplace -3.373 ns; the place stage inserted 5656 buffers in 2766 nets for 2765 slew misses (695 in the spine beside row 1); 844 on gplace and 5953 on placed (M6 4579); dropped
+t47P3,larawago_sf,place (failed),,,,,,,,as t47P with the spine beside the rows blocked and its registers fixed through the place stage's repair and legalization; 1993 cells failed the default window; the 70 um window moved cells up to 73.9 um (HPWL +8%) and left 264 overlaps; stage failed DPL-0033; no route probe

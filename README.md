@@ -66,18 +66,22 @@ at 396. The top's
 own cells have grown with the snoop window (40,540 synthesized for the
 last converged route of t41, 50,441 for t46) in channels at 92%
 utilization, and a top of the current RTL needs that crossing reduced
-before it can be routed. Run t47 placed the top three times from an empty
+before it can be routed. Run t47 placed the top four times from an empty
 build folder and judged each placement by a 3-iteration global route
 (runs/larawago_sf_t47.rst): the flow as it stands read 864 on its placed
 database, and neither the bank's pins moved to the ends of its edge (1,004)
-nor the placer's own buffers dropped (5,953) helped, so both were left out.
+nor the placer's own buffers dropped (5,953) helped, and keeping the spine
+blocked through legalization left 264 overlaps, so all three were left out.
 The overflow sits where buffers of the long vertical nets are legalized
 into the spine beside a bank row (660 beside row 1), and where the response
 merge's and the router's own nets cross bank rows between the channels that
 each unit is spread over.
 
-The last signed-off top, run t39 (`make top-gds` at 865177a, not recorded),
-gave SIGNOFF FAIL with 23 checks passed: setup -0.8 ps at one input
+The last top laid out through its final stage, run t39 (`make top-gds` at
+865177a), has the RTL from before the snoop window mend, so it can hang a
+link for good when the mesh end holds a snoop while 32 or more later
+responses of the snoop's bank leave on that link. Its sign-off (not
+recorded) gave SIGNOFF FAIL with 23 checks passed: setup -0.8 ps at one input
 endpoint, slew over on 105 pins, 26 spacing markers beside the clock trunk,
 56 compare points on random simulation, and a bank GDS other than the one
 signed off (runs/larawago_sf_t39.rst). Each of those misses has a fix in
