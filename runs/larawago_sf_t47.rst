@@ -25,11 +25,12 @@ Run   Change                                       gplace      placed
 P     none (flow of 18e9eca)                       1,076       864
 Q     bank pins at the ends of the bank's edge     979         1,004
 P2    placer's own buffers not kept                844         5,953
-P3    spine blocked through the place stage        1,076       not legal
+P3    spine blocked through the place stage        not run     not legal
 ====  ===========================================  ==========  ==========
 
-The figures are overflow after the 3-iteration route. The synthesized top
-has 50,441 cells in every run.
+The figures are overflow after the 3-iteration route. P3's global placement
+was the same as P's, and its route was not run. The synthesized top has
+50,441 cells in every run.
 
 2. Where the overflow sits (P)
 ==============================
