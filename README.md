@@ -281,7 +281,7 @@ the snoop tracker's random bench (`make track-sim`), the bank flow through place
 on the placed bank and on the synthesized top, and the floorplan and scan
 target check with its bad case. It ends with a line `N passed, N failed`.
 `.ci/run` installs what it uses and calls it. From a clean clone with an
-empty HOME it passed all six steps at d138609, 429c67f and 18b2e87 in 18, 17 and 19
+empty HOME it passed all six steps at d138609, 429c67f, 18b2e87 and d94a711 in 18, 17, 19 and 17
 minutes beside layout runs, and the five steps before the tracker's bench was added at 5d7e796 and d4dfa9e in about 20
 minutes on 8 threads, at 03d0c80, c18a2e4, 02e9f38 and 4537a93 in 14 to 17
 minutes, at dd69a35 in 12 minutes beside a layout run, and at bf48a0d and
