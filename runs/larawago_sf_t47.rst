@@ -36,7 +36,19 @@ was the same as P's, and its route was not run. The synthesized top has
 ==============================
 
 The route of P's placed database overflowed by 864, 409 of it on M6 and 197
-on M4. Its congestion report puts the overflow over the east strip of
+on M4.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              665854        279039           41.91%             2 /  1 / 48
+   M3              906606        344401           37.99%             0 /  4 / 92
+   M4              697056        311508           44.69%             3 /  0 / 197
+   M5              675468        178926           26.49%             0 /  2 / 64
+   M6             1570635        222121           14.14%             3 /  0 / 409
+   M7             3035928        789173           25.99%             0 /  2 / 54
+   Total          7551547       2125168           28.14%             8 /  9 / 864
+ Its congestion report puts the overflow over the east strip of
 bank 2 (x 120 to 140 um, y 216 to 300 um), at the spine's mouths of
 channels 2 and 3 (x 90 to 130 um), and little elsewhere. The nets in the
 overflowing cells were traced through buffers to the units that they join.

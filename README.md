@@ -135,7 +135,7 @@ named.
 | Top die | about 306 x 600 um, 12 um channels | 286.308 x 606.960 um, spine 11.988 um, channels 10.80 and 11.88 um | top-22 onwards (banks at the west and east die edges, floorplan of 8285b7f) |
 | Top placed setup WNS | at least -0.047 ns | +0.007 ns with the M7 estimate (top-22) | `make top-place` at 8285b7f |
 | SLVT share | at most 25% | bank 8.4%, top 16.5%, block 10.0% | `make check-clock-figures` on t37 with bank-13 |
-| Top global route | no overflow | t46 (911e50b): 644 after 50 rip-up iterations (3 h 17 min), stage failed; t45 (c85404d): not converged after 34, stopped; t44 (one-stamp snoop window, `make TOP_CORES=4 top-views top-final` at 1db3913): 0 after 25 rip-up iterations (about an hour, 1,444,250 um), stage ended at SS +4 ps and FF hold -6 ps; t43 (four stamps, at 9c02657): not converged after 38, stopped; t42: 349 after 50; earlier: 0 after 23 rip-up iterations (about 38 min) on t33's clock database (t35, and t37 with the current flow); the current flow's own clock database ends with 3 or 4 overflowing edges after 25 (t36, t36b; runs/larawago_sf_groute.rst) | t46, t45, t44, t43, t42 (runs/), t35, t36, t36b, t37 |
+| Top global route | no overflow | t47 (911e50b, 3-iteration probes on placed databases at 18e9eca, no full route): 864 with the flow as it stands, 1,004 with the bank's pins at the ends of its edge, 5,953 with the placer's buffers not kept; t46 (911e50b): 644 after 50 rip-up iterations (3 h 17 min), stage failed; t45 (c85404d): not converged after 34, stopped; t44 (one-stamp snoop window, `make TOP_CORES=4 top-views top-final` at 1db3913): 0 after 25 rip-up iterations (about an hour, 1,444,250 um), stage ended at SS +4 ps and FF hold -6 ps; t43 (four stamps, at 9c02657): not converged after 38, stopped; t42: 349 after 50; earlier: 0 after 23 rip-up iterations (about 38 min) on t33's clock database (t35, and t37 with the current flow); the current flow's own clock database ends with 3 or 4 overflowing edges after 25 (t36, t36b; runs/larawago_sf_groute.rst) | t47, t46, t45, t44, t43, t42 (runs/), t35, t36, t36b, t37 |
 | Top timing after global route | met | before repair SS -124 ps, FF hold -49 ps; after the clock balance and the repair of t37: SS -130 ps on 33 endpoints (worst at scan_out[28], about 600 um from bank 7 to the south edge), then 290 hold buffers, and after the stage's last legalization SS -130 ps (TNS -32.0 ns) and FF hold -8 ps; t37 was then routed (see the next row) | t35; t37 |
 | Top routed, current flow (t37) | met, no marker | detailed route 0 markers in 46 min on the new grid and trunk; the eco stage repaired slew and hold on the extraction (SS -221 ps, FF hold -8 ps before), and its reroute ended with 168 router markers; the final stage's threshold swaps then gave SS -133.1 ps (TNS -7.11 ns) and FF hold +2 ps | t37 (runs/larawago_sf_t37.rst) |
 | Top routed, make-built (t39) | met, no marker | `make top-gds` at 865177a: global route 0 overflow, SS -70 ps and FF hold +9 ps after repair; detailed route 0 markers in 45 min; extracted SS -34 ps (TNS -0.20 ns), FF hold -6.2 ps; eco reroute left 253 markers; final stage SS 0.0 ps (TNS 0), FF hold +4 ps, SLVT 15.5% | t39 (runs/larawago_sf_t39.rst) |
