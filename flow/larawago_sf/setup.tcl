@@ -117,6 +117,14 @@ set flow(slvt_limit)   0.25
 set flow(routability)  0
 set flow(repair_tns)   100
 
+# With the placer's default, its second repair came at an overflow of 0.19,
+# the 1,754 buffers that it inserted there made the placement diverge, and
+# the placer went back to a snapshot at 0.22. About 2,300 cells then still
+# stood over the banks, and legalization put most of them into the spine
+# beside the bank rows (run t48). A second repair at 0.40 leaves the placer
+# time to spread its buffers into the channels, and it reaches 0.10.
+set flow(gplace_options) {-timing_driven_net_reweight_overflow {64 40}}
+
 # Estimates use M7. The global router assigns a net's segments to the layers
 # with the fewest vias unless told to weigh resistance, and on the clock
 # database of run top-24 it put long link nets and the trunk on M2 to M5:

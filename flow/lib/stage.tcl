@@ -78,6 +78,7 @@ proc stage_gplace {} {
     if {[info exists flow(place_script)]} { source $flow(place_script) }
     set options {}
     if {$flow(routability)} { lappend options -routability_driven }
+    if {[info exists flow(gplace_options)]} { lappend options {*}$flow(gplace_options) }
     global_placement -density $flow(density) -timing_driven {*}$options \
         -pad_left 1 -pad_right 1
     if {[info commands place_release] ne ""} { place_release }
