@@ -232,6 +232,12 @@ set flow(control_max_wire) 80
 # sees M8 with its capacity taken away, and no signal is routed on it.
 set flow(groute_cap_layer) M8
 
+# M6 and M7 carry the long nets over the banks, where no cell needs their
+# tracks, and the top's M6 use stays near 15%. With them at 0.10 the
+# 3-iteration route of the placed top overflowed by 181 against 382 at 0.25,
+# with no overflow left on M7 (run t48).
+set flow(layer_adjust) {M6 0.10 M7 0.10}
+
 # ---------------------------------------------------------------------------
 # Geometry
 # ---------------------------------------------------------------------------

@@ -40,6 +40,11 @@ proc flow_layers {} {
     if {[info exists flow(groute_cap_layer)]} { set top $flow(groute_cap_layer) }
     set_routing_layers -signal $flow(min_layer)-$top -clock $flow(clock_layer)-$top
     set_global_routing_layer_adjustment $flow(min_layer)-$flow(max_layer) 0.25
+    if {[info exists flow(layer_adjust)]} {
+        foreach {layer value} $flow(layer_adjust) {
+            set_global_routing_layer_adjustment $layer $value
+        }
+    }
     if {$top ne $flow(max_layer)} {
         set_global_routing_layer_adjustment $top 1.0
     }
