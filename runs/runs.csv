@@ -118,3 +118,9 @@ t47P,larawago_sf,placed (probe),0.021,,,864,,,,probe at 18e9eca on the bank-18 c
 t47Q,larawago_sf,placed (probe),0.005,,,1004,,,,as t47P with the bank's request and response pins at the north end of its edge and its snoop pins at the south end (bank laid out in its own folder to its eco stage); 979 on gplace and 1004 on placed; pins put back
 t47P2,larawago_sf,placed (probe),-0.099,,,5953,,,,as t47P with -keep_resize_below_overflow 0; gplace -3.373 ns; the place stage inserted 5656 buffers in 2766 nets for 2765 slew misses (695 in the spine beside row 1); 844 on gplace and 5953 on placed (M6 4579); dropped
 t47P3,larawago_sf,place (failed),,,,,,,,as t47P with the spine beside the rows blocked and its registers fixed through the place stage's repair and legalization; 1993 cells failed the default window; the 70 um window moved cells up to 73.9 um (HPWL +8%) and left 264 overlaps; stage failed DPL-0033; no route probe
+bank-19,lsf_bank,final,0.012,0.000,0.011,0,0,3998.6,27266,make NUM_CORES=4 bank-gds bank-views from an empty build folder at 8ef3c13 on a new machine (40 min); figures of bank-18
+t48base,larawago_sf,placed (probe),0.021,,,572,,,,probe at 8ef3c13 on bank-19's clock-stage abstract with 8 threads; gplace diverged after its second repair at overflow 0.19 and went back to 0.217; 2668 cells over the banks at the end of gplace; 3-iteration global route 572 on placed (M6 210 and M4 119)
+t48G1,larawago_sf,placed (probe),-0.058,,,382,,,,as t48base with the second timing-driven repair at overflow 0.40 on 3 threads; gplace -0.401 ns reached 0.10; 458 cells over the banks; place stage 665 buffers; 382 on placed (M6 144); kept in eac03b4
+t48G3,larawago_sf,placed (probe),-0.033,,,742,,,,as t48base with one timing-driven repair only at 0.64 on 3 threads; gplace -0.462 ns reached 0.10; place stage 1861 buffers; 742 on placed (M6 326); dropped
+t48G1a,larawago_sf,placed (probe),-0.058,,,181,,,,t48G1's placed database routed with the M6 and M7 adjustment at 0.10 on 8 threads; 181 (M4 65 and M6 54 and M7 0); kept in df58273
+bank-20,lsf_bank,final,0.012,0.000,0.011,0,0,3998.6,27266,make NUM_CORES=4 bank-gds bank-views at df58273 (rerun from its floorplan stage since flow/lib changed); views byte for byte those of bank-19
