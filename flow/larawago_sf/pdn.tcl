@@ -15,10 +15,19 @@ set_voltage_domain -power VDD -ground VSS
 # 149.148 um between the bank columns, so that one pair stands on each
 # bank's centre line and one in the middle of the spine. Sign-off draws a
 # bank's current from the middle of each of its M6 supply straps.
+#
+# In the rows every rail is tied to each strap of its net by a via stack
+# whose pads block a track of M3 to M6, one stack every 0.54 um a strap.
+# With the two straps of a pair 0.072 um apart, both nets' stacks shared
+# one 0.57 um global route cell, and a horizontal route crossing a pair lost
+# about a third of its capacity there. The global route of t48's placement
+# overflowed along exactly those columns (175 edges after 3 iterations, 63
+# with the straps 0.6 um apart, run t49), so the two straps of a pair now
+# stand more than one cell apart, centred where the pair stood before.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.072 -pitch 12.429 -offset 6.255
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.6 -pitch 12.429 -offset 5.991
 
 # M8 and M9 carry nothing but power. The deck allows straps of at most 2 um
 # there and wants 1 um between long straps, so both layers alternate VDD and
