@@ -13,13 +13,15 @@ bench shows. Misses of a check are listed in ``signoff/pending`` instead.
 1. Size
 =======
 
-The top synthesizes to 40,567 cells with four response credits a bank. The
-plan's first estimate of 18,000 (ceiling 36,000) did not allow for the link
+The top synthesizes to 50,441 cells with the snoop window of the
+interface, section 6.3 (RTL of 911e50b), against the plan's first estimate
+of 18,000 (ceiling 36,000). That estimate did not allow for the link
 buffers, the spine registers, the queues and their head registers, nor for
 the inverter that each of the kit's inverted-output flops brings. At RTL
-freeze the estimate was corrected to 41,000 and the ceiling to 82,000. The
-top held 43,698 cells placed in run top-22, and 51,448 routed in run top-28
-after the clock tree and hold repair, inside the corrected ceiling.
+freeze the estimate was corrected to 41,000 and the ceiling to 82,000, and
+the snoop trackers and candidate stamps of the window added about 10,000
+cells after the freeze. The top held 63,834 cells after the clock stage of
+run t48, inside the corrected ceiling.
 
 2. Bench and reference model
 ============================

@@ -124,3 +124,8 @@ t48G1,larawago_sf,placed (probe),-0.058,,,382,,,,as t48base with the second timi
 t48G3,larawago_sf,placed (probe),-0.033,,,742,,,,as t48base with one timing-driven repair only at 0.64 on 3 threads; gplace -0.462 ns reached 0.10; place stage 1861 buffers; 742 on placed (M6 326); dropped
 t48G1a,larawago_sf,placed (probe),-0.058,,,181,,,,t48G1's placed database routed with the M6 and M7 adjustment at 0.10 on 8 threads; 181 (M4 65 and M6 54 and M7 0); kept in df58273
 bank-20,lsf_bank,final,0.012,0.000,0.011,0,0,3998.6,27266,make NUM_CORES=4 bank-gds bank-views at df58273 (rerun from its floorplan stage since flow/lib changed); views byte for byte those of bank-19
+bank-21,lsf_bank,signoff,0.012,0.000,0.011,0,0,3998.6,27266,make NUM_CORES=4 bank-gds bank-views from an empty build folder at 8a6ab8b on a new machine (40 min); SIGNOFF PASS recorded at 8a2a0bb (28 passed) with the recorded figures unchanged (27.123 mW)
+t49base,larawago_sf,placed (probe),-0.058,,,175,,,,t48G1's placement rebuilt at 8a6ab8b on bank-21's clock-stage abstract with 8 threads; 3-iteration global route 175 (M6 88 and M4 34) in the columns of the M7 strap pairs
+t49split,larawago_sf,placed (probe),-0.058,,,63,,,,t49base's placement with every M7 strap pair 0.6 um apart; 63 (M6 43 and M4 17); solved drop 11.60 mV against 10.30 mV (VDD at 1.25 times virus power)
+t49ties,larawago_sf,placed (probe),-0.058,,,70,,,,t49base's placement with each rail tied at alternate straps; 70; solved drop 18.30 mV (VDD) at rail ends; dropped
+t49split2,larawago_sf,placed (probe),-0.058,,,90,,,,t49base's placement with the centre-line pairs at 0.072 um and the rest 0.6 um apart (kept in 4c24244); 90 (M4 50 and M6 37); grid solve 10.00 mV as before
