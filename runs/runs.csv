@@ -129,3 +129,5 @@ t49base,larawago_sf,placed (probe),-0.058,,,175,,,,t48G1's placement rebuilt at 
 t49split,larawago_sf,placed (probe),-0.058,,,63,,,,t49base's placement with every M7 strap pair 0.6 um apart; 63 (M6 43 and M4 17); solved drop 11.60 mV against 10.30 mV (VDD at 1.25 times virus power)
 t49ties,larawago_sf,placed (probe),-0.058,,,70,,,,t49base's placement with each rail tied at alternate straps; 70; solved drop 18.30 mV (VDD) at rail ends; dropped
 t49split2,larawago_sf,placed (probe),-0.058,,,90,,,,t49base's placement with the centre-line pairs at 0.072 um and the rest 0.6 um apart (kept in 4c24244); 90 (M4 50 and M6 37); grid solve 10.00 mV as before
+t49,larawago_sf,clock,-0.010,-0.055,0.003,189,,,63834,make TOP_CORES=8 BANK_VIEWS_DIR=... top-views top-final at 4c24244 with bank-21 views; gplace -0.458 ns; placed -0.099 ns; utilization 92.5%; 3-iteration probes 146 on placed and 189 on clock (t48: 331 and 438)
+t49,larawago_sf,groute,,,,0,,,,0 overflow after 21 rip-up iterations (43 min; 1545413 um); before repair SS -94 ps (TNS -16.9 ns) and FF hold -7 ps; banks delayed one buffer for channel1_east

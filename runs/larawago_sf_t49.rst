@@ -1,0 +1,129 @@
+.. ===========================================================================
+.. larawago_sf_t49.rst : run t49, rail ties under the M7 strap pairs
+.. ===========================================================================
+
+=====================================================
+Run t49: rail ties under the M7 strap pairs
+=====================================================
+
+1. Cause
+========
+
+The machine was replaced before this run, so the bank was built again from
+an empty build folder at 8a6ab8b (bank-21, ``make NUM_CORES=4 bank-gds
+bank-views``, 40 min), and t48's placement was rebuilt on bank-21's
+clock-stage abstract with the flow of 8a6ab8b (8 threads). It came out as
+t48's probe G1 had, with global placement at -0.401 ns and the placed
+database at -0.058 ns. A global route of 3 rip-up iterations on it read 175
+overflowing edges, and the router's congestion report placed them in
+columns, not spread over the channels.
+
+.. code-block:: text
+
+   violation type: Horizontal congestion
+       comment: capacity:18 usage:20 overflow:2
+       bbox = (105.4500, 306.6600) - (106.0200, 307.2300) on Layer -
+   violation type: Horizontal congestion
+       comment: capacity:17 usage:18 overflow:1
+       bbox = (92.9100, 299.8200) - (93.4800, 300.3900) on Layer -
+
+Every overflowing cell in the channels stood at x = 93, 105, 118, 180, 193
+or 242 um, which are the columns of the top's M7 strap pairs (every
+12.429 um from 6.435 um). In the rows, pdngen ties every M2 rail to each
+strap of its net with a stack of vias from V2 to V6, whose pads block a
+track of each layer from M3 to M6. The two straps of a pair stood 0.072 um
+apart, so the VDD and VSS stacks of a pair fell in one global route cell
+of 0.57 um, one every 0.27 um, and that cell lost about a third of its
+horizontal capacity. Every net that leaves a channel's west half for the
+spine crosses such columns.
+
+2. Probes
+=========
+
+Each probe changed only the grid of the same placed database and was
+judged by the same 3-iteration global route. The drop is a solve outside
+sign-off with ``flow/check/ir_scaled.tcl`` at 1.25 times the virus power,
+with each bank at bank-17's 27.15 mW and the top's 24.35 mW spread by cell
+area (placed), or with the banks alone (grid). It compares probes and is
+not a sign-off figure.
+
+=====================================  ========  =========  ==========================
+Grid in the rows                       Overflow  M4 / M6    Drop VDD / VSS (mV)
+=====================================  ========  =========  ==========================
+as built (pairs 0.072 um apart)        175       34 / 88    placed 10.30 / 8.08,
+                                                            grid 10.00 / 7.75
+no stack in the rows (capacity only)   90        31 / 56    not solved
+rails tied at alternate straps         70        12 / 34    placed 18.30 / 16.60
+same, first and last stack kept        not run   not run    placed 13.40 / 9.98
+every pair 0.6 um apart                63        17 / 43    placed 11.60,
+                                                            grid 11.30 / 9.11
+pairs on the bank centre lines         90        50 / 37    grid 10.00 / 7.74
+0.072 um, the rest 0.6 um apart
+=====================================  ========  =========  ==========================
+
+Tying each rail at alternate straps halved the stacks and the overflow,
+but a rail then hangs up to 12.4 um from a tie, and the solve put the worst
+drop on rail ends at the east die edge (18.3 mV), or with the end stacks
+kept at mid-span (13.4 mV). Moving the two straps of a pair 0.6 um apart
+puts each net's stacks in a cell of its own and leaves every rail tie in
+place. It cost 1.3 mV at the banks' centre lines, where sign-off draws each
+bank's current from the middle of its M6 straps, since a strap 0.26 um
+further from that point carries the whole strap's current over it. The two
+pairs on the centre lines therefore keep 0.072 um, which gives back the
+drop of the grid as built, and the other 21 pairs stand 0.6 um apart. The
+spread between 63 and 90 lies within what 3 iterations resolve, and both
+leave only single overflows at the bank pin edges, where a pin's cell lies
+in the bank's obstruction.
+
+The grid change is in 8a2a0bb and 4c24244.
+
+3. Run
+======
+
+Run t49 is ``make TOP_CORES=8 BANK_VIEWS_DIR=... top-views top-final`` at
+4c24244 in a build folder of its own, with bank-21's views. Synthesis and
+the stages up to the clock tree came out as in t48, since the grid changes
+nothing that the placer sees. The 3-iteration route of each database
+compares as follows (same probe script, bank-21's views).
+
+==========================  ==============  ==============
+Stage                       t48             t49
+==========================  ==============  ==============
+commit                      df58273         4c24244
+synthesized cells           50,441          50,441
+global placement WNS        -0.458 ns       -0.458 ns
+placed WNS                  -0.099 ns       -0.099 ns
+clock stage WNS (SS)        -0.010 ns       -0.010 ns
+clock stage hold (FF)       +0.003 ns       +0.003 ns
+cells after clock stage     63,834          63,834
+3 iterations, placed        331 (M6 152)    146 (M6 107)
+3 iterations, clock stage   438 (M6 211)    189 (M6 139)
+==========================  ==============  ==============
+
+The drop of t49's placed database, solved as in section 2, is 10.40 mV
+(VDD) and 8.08 mV (VSS), against 10.30 and 8.08 mV with the grid as built.
+What overflow is left lies on M6 over the west banks of rows 1 and 2 within
+30 um of the spine, and in the west half of channel 2, on nets between the
+router's and the response merge's cells in that channel and the spine
+registers beside rows 1 and 2.
+
+The global route stage reached zero overflow in its 21st rip-up iteration
+(43 min, 1,545,413 um of wire), the first convergent global route of the
+top with the snoop window mend.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              617693        281871           45.63%             0 /  0 /  0
+   M3              852052        340320           39.94%             0 /  0 /  0
+   M4              656973        297554           45.29%             0 /  0 /  0
+   M5              634053        169399           26.72%             0 /  0 /  0
+   M6             1696459        285401           16.82%             0 /  0 /  0
+   M7             3964990       1073595           27.08%             0 /  0 /  0
+   Total          8422220       2448140           29.07%             0 /  0 /  0
+   [INFO GRT-0303] Global routing runtime = 00:43:10
+   groute: overflow 0 (at most 200 accepted)
+
+Before repair its parasitics read SS -94 ps (TNS -16.9 ns) and FF hold
+-7 ps. The balance found the group channel1_east 16 ps after the banks
+with no delay buffer left and delayed the banks by one buffer.

@@ -11,19 +11,23 @@ replacement macro (72 macros). It is built in the ASAP7 kit for 1.06 GHz
 
 ![larawago_sf routed](runs/larawago_sf_routed.png) ![lsf_bank routed](runs/lsf_bank_routed.png)
 
-The picture of the top shows the eight banks, the channels between them
-with their cells, and the clock wires: the trunk up the spine and the
-register groups' trees in the channels (final layout of run t39, drawn by
-flow/larawago_sf/picture.tcl as `make top-routed-picture` does, at
-a66f816). The bank's picture is its routed layout (run
-bank-13).
+The picture of the top is the final layout of run t39 (865177a), drawn by
+flow/larawago_sf/picture.tcl as `make top-routed-picture` does. Its RTL is
+from before the snoop window mend described below. The bank's picture is
+its routed layout (run bank-13, the same layout as bank-21).
 
-The bank is signed off as `make` builds it: `signoff run
-signoff/lsf_bank.toml --record` gives SIGNOFF PASS (28 passed) on run
-bank-18, built by `make bank-gds bank-views` from an empty build folder at
-18e9eca and recorded there, with the timing, area and routing figures of
-bank-13 to bank-17 (bank-13 was first recorded at ddb4480). The block is not signed off, and no top of the
-current RTL or flow has been routed.
+The bank is signed off as `make` builds it. Run bank-21 (`make NUM_CORES=4
+bank-gds bank-views` from an empty build folder at 8a6ab8b) gives SIGNOFF
+PASS with 28 checks, recorded at 8a2a0bb with the recorded figures
+unchanged. The block is not signed off. No top of the current RTL has been
+routed, and the last top laid out through its final stage is run t39
+(865177a), whose RTL is from before the mend and can hang a snoop link for
+good (see below). Run t49 (`make TOP_CORES=8 top-views top-final` at
+4c24244, with bank-21's views) lays out the current RTL. Its global route
+converged to zero overflow in 21 rip-up iterations, the first for the
+mended RTL, after the straps of the top's M7 pairs off the banks' centre
+lines were moved 0.6 um apart (runs/larawago_sf_t49.rst). Its later stages
+had not finished when these figures were written.
 
 The top keeps every snoop inside the snoop window of the Larawago-SF
 interface, section 6.3. For each bank and link it keeps the stamp of the
@@ -36,79 +40,31 @@ RTL is unchanged. The bench cases `directed_snoop_window`,
 `directed_snoop_keep_bank0` and `directed_snoop_bound_lag8`, the test
 `+test=stall` and the virus runs with snoop credits returned three and eight
 cycles after delivery fail on the RTL before the change that each belongs
-to and pass after it. The virus runs at 3.983 lookups a cycle and the
-snoop-bound streams at 2.284, with credits returned one, three or eight
-cycles after delivery (`make bench` at 911e50b). The other bench figures
-are unchanged.
+to and pass after it. With credits returned one, three or eight cycles
+after delivery the virus runs at 3.983 lookups a cycle and the snoop-bound
+streams at 2.284 (`make bench` at df58273, RTL of 911e50b).
 
 The sign-off bump map puts both rails on one array of 50 um pitch, fed on
 every strap of a bump's rail under a 16 um pad, with VSS on both end sites
-of every bank's centre line. A solve outside sign-off reads about 1.95%
-(VDD) and 2.00% (VSS) at 1.25 times the virus power with it, against the
-top's 2.25% (specification section 9.4). Sign-off's IR check and `make
-check-ir-scaled` have not run on a layout with this map.
-
-No top of the current RTL has been routed. Run t44 laid out the RTL of
-dc6bb1c, before the candidate stamps. Its global route converged in 25
-rip-up iterations and its detailed route ended with no router marker
-(2 h 07 min on 4 threads, 1,309,127 um of wire), but the eco stage's
-reroute of 1,364 nets stalled at 4,329 markers and was stopped, so t44 has
-no eco or final database (runs/larawago_sf_t44.rst). The global route of
-run t45 (c85404d) had not converged after 34 rip-up iterations and was
-stopped (runs/larawago_sf_t45.rst). Run t46 laid out 911e50b (`make
-TOP_CORES=8 top-views top-final`) to its clock stage at SS -2 ps and FF
-hold -1 ps, and its global route stopped the run after 50 rip-up
-iterations with 644 overflow, over the 200 that the stage accepts
-(runs/larawago_sf_t46.rst). The overflow sits where the channel logic's
-nets cross the west bank rows, on M6 between the bank's straps. With the
-M6 and M7 adjustment lowered to 0.10, a probe's 50 iterations still ended
-at 396. The top's
-own cells have grown with the snoop window (40,540 synthesized for the
-last converged route of t41, 50,441 for t46) in channels at 92%
-utilization, and a top of the current RTL needs that crossing reduced
-before it can be routed. Run t47 placed the top four times from an empty
-build folder and judged each placement by a 3-iteration global route
-(runs/larawago_sf_t47.rst): the flow as it stands read 864 on its placed
-database, and neither the bank's pins moved to the ends of its edge (1,004)
-nor the placer's own buffers dropped (5,953) helped, and keeping the spine
-blocked through legalization left 264 overlaps, so all three were left out.
-The overflow sits where buffers of the long vertical nets are legalized
-into the spine beside a bank row (660 beside row 1), and where the response
-merge's and the router's own nets cross bank rows between the channels that
-each unit is spread over.
-
-The last top laid out through its final stage, run t39 (`make top-gds` at
-865177a), has the RTL from before the snoop window mend, so it can hang a
-link for good when the mesh end holds a snoop while 32 or more later
-responses of the snoop's bank leave on that link. Its sign-off (not
-recorded) gave SIGNOFF FAIL with 23 checks passed: setup -0.8 ps at one input
-endpoint, slew over on 105 pins, 26 spacing markers beside the clock trunk,
-56 compare points on random simulation, and a bank GDS other than the one
-signed off (runs/larawago_sf_t39.rst). Each of those misses has a fix in
-the flow, tried on copies of t39's databases and not yet through a routed
-top.
+of every bank's centre line. Sign-off's IR check and `make check-ir-scaled`
+have not run on a routed top with this map. A solve outside sign-off with
+the project's IR script on t49's placement reads 10.40 mV (VDD, 1.65%) and
+8.08 mV (VSS, 1.28%) at 1.25 times the virus power against the top's
+2.25%, with the top's cells at an estimated 24.35 mW
+(runs/larawago_sf_t49.rst).
 
 ## Targets and results
 
 Figures come from the runs named in the last column. Bench figures are
-from `make bench` on the RTL of commit 911e50b (unchanged since), and the
-top's mutation figures from sign-off's function checks at 911e50b. The
-bank's bench, mutation and coverage figures are from its sign-off runs. Run bank-13 is the bank built by `make bank-gds
-bank-views` from synthesis with the flow of 61e172c and signed off with
-`--record` at ddb4480. Top run t39 is the last routed top, built by `make
-top-views top-gds` at 865177a through the final stage (its GDS streamed by
-hand), and signed off with the configuration of fd88ba0 (not recorded).
-Top run t37, the routed top before it, took t33's
-clock database (bank-13's views) by hand through the stages of the flow at
-b277654 (global route to fill) and 266682a (eco and final stages), was
-streamed to GDS with the bank-13 GDS, and was signed off with the
-configuration of 266682a (not recorded). Run top-28 is the top recorded in
-runs/signoff.csv. Runs t36 and t36b are the
-current flow's own top, built by `make top-final`, whose global route did
-not converge. Placement figures are at SS with ideal
-clocks, scan flops, clock gates, 5% OCV and 28 ps of setup uncertainty.
-Routing and sign-off figures are from the extracted layout of the run
-named.
+from `make bench` at df58273 (RTL of 911e50b, unchanged since) and from the
+bank's sign-off run. The bank's figures are those recorded by sign-off on
+bank-13 at ddb4480, which bank-14 to bank-21 repeat (bank-21 recorded at
+8a2a0bb). Figures of runs t37 and t39 are of tops whose RTL is from before
+the snoop window mend. Run t39 was built by `make top-views top-gds` at
+865177a through the final stage (GDS streamed by hand) and signed off with
+the configuration of fd88ba0, and t37 by hand through the stages of
+b277654 and 266682a, both without `--record`. Placement figures are at SS
+with ideal clocks, routing and sign-off figures from the extracted layout.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -128,17 +84,16 @@ named.
 | Bank clock tree | insertion at most 350 ps, skew 80 ps | sign-off mean arrival 184.2 ps at SS, skew 44.8 ps, port skew 21.9 ps | bank-13 sign-off |
 | Bank IR drop at virus power | 0.6% (bank share) | 0.385% (2.43 mV) | bank-13 sign-off |
 | Own IR check at 1.25 times virus power, bank | 0.75% in the bank | bank VDD 0.481%, VSS 0.410% (maps in runs/) | `make check-ir-scaled` at 7ac6161 on bank-13's recorded sign-off, again with t37 |
-| Bank power at SS, virus | stated | 27.12 mW (27.15 mW recorded on bank-13 to bank-17) | bank-18 sign-off |
+| Bank power at SS, virus | stated | 27.12 mW | bank-21 sign-off (bank-18 to bank-21 the same) |
 | Bank routing and DRC | clean | 0 router markers, 0 DRC violations (40 of 196 windows), LVS clean, no signal on M6 | bank-13 sign-off |
-| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS on bank-18 (28 passed, recorded in runs/signoff.csv at 18e9eca, from an empty build folder); bank-17 the same (recorded at 74c3008), built by `make bank-gds bank-views` from an empty build folder; bank-13 to bank-16 were the same byte for byte in netlist and layout (bank-13 first recorded at ddb4480); bank-12 had failed electrical on 7 pins (0.3226 ns against 0.32) | bank-18 (built and recorded at 18e9eca), bank-17 (74c3008) |
-| Top cells | plan: estimate 41,000 (corrected at RTL freeze), ceiling 82,000 | t46 (911e50b): 50,441 synthesized, 54,185 placed, 62,071 after the clock stage; t44 (one-stamp snoop window, dc6bb1c): 47,602 synthesized, 52,464 placed, 59,831 after the clock stage's 2,745 hold buffers; t43 (four stamps, 9c02657): 51,912 synthesized, 63,606 after the clock stage; earlier: 40,567 synthesized, 43,698 placed, 50,149 after clock and hold repair, 51,448 routed (within the corrected ceiling); block 271,368 with eight banks | t46, t44 and t43 (runs/), top-22 (`make top-place` at 8285b7f), top-24 (`make top-route` at 0654a26), top-28 sign-off and `make check-clock-figures` |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, recorded figures unchanged; bank-13 to bank-21 are the same netlist and layout | bank-21 (`make NUM_CORES=4 bank-gds bank-views` from an empty build folder at 8a6ab8b, recorded at 8a2a0bb) |
+| Top cells | plan: estimate 41,000 (corrected at RTL freeze), ceiling 82,000 | 50,441 synthesized; 63,834 after the clock stage (t48 and t49); block 271,368 with eight banks on t39 | t48, t49 (runs/) |
 | Top die | about 306 x 600 um, 12 um channels | 286.308 x 606.960 um, spine 11.988 um, channels 10.80 and 11.88 um | top-22 onwards (banks at the west and east die edges, floorplan of 8285b7f) |
 | Top placed setup WNS | at least -0.047 ns | +0.007 ns with the M7 estimate (top-22) | `make top-place` at 8285b7f |
 | SLVT share | at most 25% | bank 8.4%, top 16.5%, block 10.0% | `make check-clock-figures` on t37 with bank-13 |
-| Top global route | no overflow | t47 (911e50b, 3-iteration probes on placed databases at 18e9eca, no full route): 864 with the flow as it stands, 1,004 with the bank's pins at the ends of its edge, 5,953 with the placer's buffers not kept; t46 (911e50b): 644 after 50 rip-up iterations (3 h 17 min), stage failed; t45 (c85404d): not converged after 34, stopped; t44 (one-stamp snoop window, `make TOP_CORES=4 top-views top-final` at 1db3913): 0 after 25 rip-up iterations (about an hour, 1,444,250 um), stage ended at SS +4 ps and FF hold -6 ps; t43 (four stamps, at 9c02657): not converged after 38, stopped; t42: 349 after 50; earlier: 0 after 23 rip-up iterations (about 38 min) on t33's clock database (t35, and t37 with the current flow); the current flow's own clock database ends with 3 or 4 overflowing edges after 25 (t36, t36b; runs/larawago_sf_groute.rst) | t47, t46, t45, t44, t43, t42 (runs/), t35, t36, t36b, t37 |
-| Top timing after global route | met | before repair SS -124 ps, FF hold -49 ps; after the clock balance and the repair of t37: SS -130 ps on 33 endpoints (worst at scan_out[28], about 600 um from bank 7 to the south edge), then 290 hold buffers, and after the stage's last legalization SS -130 ps (TNS -32.0 ns) and FF hold -8 ps; t37 was then routed (see the next row) | t35; t37 |
-| Top routed, current flow (t37) | met, no marker | detailed route 0 markers in 46 min on the new grid and trunk; the eco stage repaired slew and hold on the extraction (SS -221 ps, FF hold -8 ps before), and its reroute ended with 168 router markers; the final stage's threshold swaps then gave SS -133.1 ps (TNS -7.11 ns) and FF hold +2 ps | t37 (runs/larawago_sf_t37.rst) |
-| Top routed, make-built (t39) | met, no marker | `make top-gds` at 865177a: global route 0 overflow, SS -70 ps and FF hold +9 ps after repair; detailed route 0 markers in 45 min; extracted SS -34 ps (TNS -0.20 ns), FF hold -6.2 ps; eco reroute left 253 markers; final stage SS 0.0 ps (TNS 0), FF hold +4 ps, SLVT 15.5% | t39 (runs/larawago_sf_t39.rst) |
+| Top global route | no overflow | 0 after 21 rip-up iterations (43 min, 1,545,413 um); 3-iteration probes 146 on the placed and 189 on the clock database, against 331 and 438 on t48 before the grid change | t49 (runs/larawago_sf_t49.rst) |
+| Top timing after global route | met | before repair SS -94 ps (TNS -16.9 ns), FF hold -7 ps; after repair: not finished | t49 |
+| Top routed, last through the final stage (RTL before the mend) | met, no marker | t39 (`make top-gds` at 865177a): detailed route 0 markers; extracted SS -34 ps, FF hold -6.2 ps; eco reroute left 253 markers; final stage SS 0.0 ps, FF hold +4 ps, SLVT 15.5% | t39 (runs/larawago_sf_t39.rst) |
 | Top routed setup, func | met | t39: SS -0.8 ps at one input endpoint, TT +83.5 ps, FF +128.9 ps; t37: SS -153.0 ps | t39 and t37 sign-off (not recorded) |
 | Top routed setup, shift | met | SS +6.78 ns | t37 sign-off |
 | Top routed hold | met | t39: SS +9.3 ps, TT +9.6 ps, FF +4.3 ps; t37: SS +12.9 ps, TT +7.7 ps, FF +2.5 ps | t39 and t37 sign-off |
@@ -147,7 +102,7 @@ named.
 | Block power at SS, virus | stated | 242.2 mW, of which 217.2 mW the eight banks | t39 with the bank-13 GDS, `--only levels,power,ir,lvs` |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on t39 (make-built): 23 checks passed; failed: clocks (a pending row that t39 no longer needs), levels (bank-14 GDS in its folder); open: slack (-0.8 ps), electrical, routing, rtl, record; not recorded. t37: SIGNOFF FAIL with 21 passed | t39; t37 |
 | Top clock tree | 595 ps from the top pin, skew 100 ps | t39: registers up to 597.7 ps at SS from the top pin (2.7 ps over), block skew 56.4 ps at SS; sign-off port skew 25.9 ps against 47.15 ps; t37: 570.7 ps and 80.9 ps, port skew 54.2 ps | t39 and t37, `make check-clock-figures` and sign-off |
-| Top IR drop at 1.25 times virus power | 2.25% (top share), 3% summed per rail | with the landed map (one 50 um array for both rails, VSS on both end sites of each bank's centre line, every strap of a bump's rail fed under a 16 um pad), an estimate of about 1.95% (VDD) and 2.00% (VSS); a checkerboard fed at one point a bump read 2.42% and 3.32%; sign-off's IR check has not run with the landed map; with the former map of two 50 um arrays 25 um apart, top VDD 2.135%, VSS 2.192% and, with bank-13, VDD 2.616% and VSS 2.602% summed (maps in runs/ are of that map); sign-off's own drop at virus power 1.75% against the top's 1.8% on t37 and t39 with the former map | solve outside sign-off on t42's first placement (runs/larawago_sf_t42.rst); t37, `make check-ir-scaled`; t37 and t39 sign-off |
+| Top IR drop at 1.25 times virus power | 2.25% (top share), 3% summed per rail | not run by sign-off or `make check-ir-scaled` on a routed top with the current bump map; a solve outside sign-off with the project's IR script on t49's placement reads 10.40 mV (VDD, 1.65%) and 8.08 mV (VSS, 1.28%), with the top's cells at an estimated 24.35 mW; with the former map of two arrays 25 um apart t37 read top VDD 2.135% and VSS 2.192% (`make check-ir-scaled`) and sign-off 1.75% at virus power on t37 and t39 | solve on t49's placed database (runs/larawago_sf_t49.rst); t37 and t39 |
 | Virus switching power | at least 1.3 times the workload's | bank 1.658 (3.040 against 1.834 mW), top's own cells 1.562 (9.871 against 6.318 mW), with 100% and 99.98% of pins annotated | `make check-virus-ratio` on the final databases and SPEF of bank-13 and t37 (t37's checkout at 266682a) |
 | Memory BIST on the final netlists | every macro, clean and with faults | all 72 macros pass clean in 2,823 cycles; stuck bits in way and replacement macros flag exactly their banks | `make bist-netlist` on the final netlists of t37 and bank-13 (at 266682a; earlier at f813099 on top-28) |
 | Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC by mode | built for both levels and checked by `make handoff-check` (HANDOFF PASS, 11 of 11 views at each level) | `make handoff` at 266682a on t37 with bank-13 |
@@ -191,8 +146,8 @@ Closed:
   that drops the stamps one credit early
 - the bank as `make` builds it: scan chains and their shift simulation,
   clock tree, routing on M2 to M5 with no router marker, GDS, views with M6
-  open to the top, and SIGNOFF PASS (run bank-18, built from an empty build
-  folder and recorded at 18e9eca, with the figures of bank-13 to bank-17)
+  open to the top, and SIGNOFF PASS (run bank-21, built from an empty build
+  folder at 8a6ab8b and recorded at 8a2a0bb, with the figures of bank-13)
 - the sign-off bump map on one 50 um array for both rails, held to that
   array by the top's floorplan check (`make top-check`), which refuses the
   former map
@@ -216,22 +171,17 @@ scan shift of the whole block, BIST on the final netlists, the virus ratio
 
 Open (each miss of a check stands in `signoff/pending` with its figure and
 cause; the first two items have no check result yet):
-- the top as a whole: no top of the current RTL has been routed. Run t44
-  (RTL of dc6bb1c) routed with no router marker, but its eco stage's reroute
-  stalled at 4,329 markers; the global routes of t45 (c85404d) and t46
-  (911e50b, 644 overflow after 50 iterations) did not converge; t47's
-  placement probes found where the overflow comes from but no change that
-  lowers it (runs/larawago_sf_t47.rst)
-- eco route: t44's eco stage stalled at 4,329 markers after rerouting
-  1,364 changed nets among fixed wires, and a full reroute of every net on
-  the eco stage's guides stalled at 5,424 in a probe (d138609, reverted in
-  ec19f55), so the cause lies in the eco stage's guides or new cells; not
-  yet found
+- the top as a whole: no top of the current RTL has been routed through
+  its final stage or signed off. Run t49 (4c24244) has a global route
+  with zero overflow; its detailed route, eco and final stages, GDS and
+  sign-off had not finished when these figures were written
+- eco route: run t44's eco stage (RTL of dc6bb1c) stalled at 4,329 router
+  markers after rerouting 1,364 changed nets among fixed wires, and a full
+  reroute of every net on that stage's guides stalled at 5,424; the cause
+  is not found, and the eco stage is unchanged since
 - IR drop of the top: sign-off's IR check and `make check-ir-scaled` have
-  not run on a layout with the current bump map. A solve outside sign-off
-  estimates about 1.95% (VDD) and 2.00% (VSS) at 1.25 times the virus power
-  against the top's 2.25% with it, where a checkerboard fed at one point a
-  bump read about 2.42% and 3.32% (runs/larawago_sf_t42.rst, section 2)
+  not run on a routed top with the current bump map; the solve outside
+  sign-off on t49's placement is given in the table above
 - setup: -0.8 ps at one input endpoint on t39, whose cells were all SLVT;
   the eco stage now sizes and buffers paths under 10 ps (e0c5197)
 - slew: 105 pins on t39, worst 1.19 ns on a scan_en net routed 467 um
@@ -281,15 +231,10 @@ the snoop tracker's random bench (`make track-sim`), the bank flow through place
 on the placed bank and on the synthesized top, and the floorplan and scan
 target check with its bad case. It ends with a line `N passed, N failed`.
 `.ci/run` installs what it uses and calls it. From a clean clone with an
-empty HOME it passed all six steps at d138609, 429c67f, 18b2e87 and d94a711 in 18, 17, 19 and 17
-minutes beside layout runs, and the five steps before the tracker's bench was added at 5d7e796 and d4dfa9e in about 20
-minutes on 8 threads, at 03d0c80, c18a2e4, 02e9f38 and 4537a93 in 14 to 17
-minutes, at dd69a35 in 12 minutes beside a layout run, and at bf48a0d and
-7a7bbc1 in 16 and 17 minutes, and at ed2f0eb, 952ea5e and c1607e6 in 15,
-18 and 17 minutes beside a layout run, with the top's mutation check passing both
-bars (27 of 30, and 17 of 20 in control at c1607e6; survivors listed in
-`doc/known_limits.rst`). Later commits change documents, records and this
-README only.
+empty HOME it passed all six steps at d94a711 in 17 minutes beside layout
+runs, and the landing of 8a6ab8b passed it in 16 minutes. The top's grid
+change of 8a2a0bb and 4c24244 is outside what CI runs (the top's flow
+after synthesis).
 
 ## Layout
 
