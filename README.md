@@ -14,15 +14,16 @@ replacement macro (72 macros). It is built in the ASAP7 kit for 1.06 GHz
 The picture of the top is the final layout of run t39 (865177a), drawn by
 flow/larawago_sf/picture.tcl as `make top-routed-picture` does. Its RTL is
 from before the snoop window mend described below. The bank's picture is
-its routed layout (run bank-13, the same layout as bank-21).
+its routed layout (run bank-13, whose recorded figures bank-21 repeats).
 
 The bank is signed off as `make` builds it. Run bank-21 (`make NUM_CORES=4
 bank-gds bank-views` from an empty build folder at 8a6ab8b) gives SIGNOFF
 PASS with 28 checks, recorded at 8a2a0bb with the recorded figures
 unchanged. The block is not signed off. No top of the current RTL has been
 routed, and the last top laid out through its final stage is run t39
-(865177a), whose RTL is from before the mend and can hang a snoop link for
-good (see below). Run t49 (`make TOP_CORES=8 top-views top-final` at
+(865177a), whose RTL is from before the snoop window mend. That RTL can
+hang a link for good when the mesh end holds a snoop while 32 or more later
+responses of the snoop's bank leave on the link. Run t49 (`make TOP_CORES=8 top-views top-final` at
 4c24244, with bank-21's views) lays out the current RTL. Its global route
 converged to zero overflow in 21 rip-up iterations, the first for the
 mended RTL, after the straps of the top's M7 pairs off the banks' centre
@@ -86,7 +87,7 @@ with ideal clocks, routing and sign-off figures from the extracted layout.
 | Own IR check at 1.25 times virus power, bank | 0.75% in the bank | bank VDD 0.481%, VSS 0.410% (maps in runs/) | `make check-ir-scaled` at 7ac6161 on bank-13's recorded sign-off, again with t37 |
 | Bank power at SS, virus | stated | 27.12 mW | bank-21 sign-off (bank-18 to bank-21 the same) |
 | Bank routing and DRC | clean | 0 router markers, 0 DRC violations (40 of 196 windows), LVS clean, no signal on M6 | bank-13 sign-off |
-| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, recorded figures unchanged; bank-13 to bank-21 are the same netlist and layout | bank-21 (`make NUM_CORES=4 bank-gds bank-views` from an empty build folder at 8a6ab8b, recorded at 8a2a0bb) |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed, recorded figures unchanged since bank-13 | bank-21 (`make NUM_CORES=4 bank-gds bank-views` from an empty build folder at 8a6ab8b, recorded at 8a2a0bb) |
 | Top cells | plan: estimate 41,000 (corrected at RTL freeze), ceiling 82,000 | 50,441 synthesized; 63,834 after the clock stage (t48 and t49); block 271,368 with eight banks on t39 | t48, t49 (runs/) |
 | Top die | about 306 x 600 um, 12 um channels | 286.308 x 606.960 um, spine 11.988 um, channels 10.80 and 11.88 um | top-22 onwards (banks at the west and east die edges, floorplan of 8285b7f) |
 | Top placed setup WNS | at least -0.047 ns | +0.007 ns with the M7 estimate (top-22) | `make top-place` at 8285b7f |
