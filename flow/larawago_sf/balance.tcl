@@ -11,6 +11,14 @@ set ::trunk(bank_insertion_ps) 183.0
 set ::trunk(delay_cell)        BUFx4_ASAP7_75t_SL
 set ::trunk(window_ps)         16.0
 
+# A delay buffer in front of every tap moved the banks' mean register
+# arrival from 576.7 to 622.0 ps on the global route of run t49. The bank's
+# latest register comes at most its sign-off skew (44.8 ps, bank-13) after
+# its mean, and the block's registers must stay within 595 ps of the top pin.
+set ::trunk(bank_delay_ps)     45.0
+set ::trunk(bank_spread_ps)    45.0
+set ::trunk(insertion_cap_ps)  595.0
+
 proc bank_register_arrival {} {
     set total 0.0
     foreach row {0 1 2 3 4 5 6 7} {
@@ -123,7 +131,8 @@ proc delay_banks {} {
 # window of the banks' mean. One delay buffer into a group root takes 27 to
 # 31 ps at SS, so the window is 16 ps on each side. Where a late group has
 # no delay buffer left, every tap gets one in front instead, which delays
-# the banks, and all groups are judged again (at most twice). A group that
+# the banks, and all groups are judged again (at most twice, and only while
+# the insertion cap allows it). A group that
 # turns from late to early or back is left and returned with the groups
 # still pending. Arrivals come from the parasitics that the refresh script
 # estimates.
@@ -179,7 +188,16 @@ proc balance_groups {roots registers steps refresh} {
             }
         }
         set pending $next
-        if {[llength $bare] && $bank_delays < 2} {
+
+        # The banks are delayed only while their latest registers stay under
+        # the insertion cap. Otherwise a late group is left late, inside the
+        # block's skew budget, and the timing repair that follows sees it.
+        set room [expr {$bank + $::trunk(bank_delay_ps) + $::trunk(bank_spread_ps) <= $::trunk(insertion_cap_ps)}]
+        if {[llength $bare] && !$room} {
+            puts [format "clock: banks not delayed for the late groups %s, their registers would pass %.0f ps" \
+                $bare $::trunk(insertion_cap_ps)]
+        }
+        if {[llength $bare] && $bank_delays < 2 && $room} {
             puts "clock: banks delayed by one buffer for the late groups $bare"
             delay_banks
             incr bank_delays
