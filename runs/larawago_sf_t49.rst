@@ -127,3 +127,35 @@ top with the snoop window mend.
 Before repair its parasitics read SS -94 ps (TNS -16.9 ns) and FF hold
 -7 ps. The balance found the group channel1_east 16 ps after the banks
 with no delay buffer left and delayed the banks by one buffer.
+
+The balance then read the banks' mean register arrival at 622.0 ps after
+its three steps, against the 595 ps cap from the top pin. The same group,
+channel1_east, had already taken every tap one buffer later at the clock
+stage (banks 526.5 to 550.4 ps on the placement estimate), and 0.4 ps
+outside its window it did so again here.
+
+.. code-block:: text
+
+   clock: step 0, group channel1_east mean arrival 593.1 ps, banks 576.7 ps
+   clock: group channel1_east is late and has no delay buffer left
+   clock: banks delayed by one buffer for the late groups channel1_east
+   clock: step 2, group spine1 mean arrival 618.5 ps, banks 622.0 ps
+
+The balance now delays the banks only while their mean, the buffer and the
+bank's own skew stay under the cap (b5fe33f). Run t50 takes t49's stitched
+database through the clock stage and on with that change. t49 was left to
+run on, to show its detailed route and eco stage, and its clock figures
+will read over the cap.
+
+The stage's repair then inserted 289 buffers in 194 nets for slew and took
+setup from -126 ps to -31 ps (TNS -0.05 ns) on 1,075 endpoints, and left
+FF hold at -8.1 ps to the eco stage. It saved its database after about
+1 h 50 min with 64,165 cells at 92.5% utilization.
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 289 buffers in 194 nets.
+   [INFO RSZ-0094] Found 1075 endpoints with setup violations.
+   groute: worst hold -8.1 ps, left to the eco stage (floor -30 ps)
+   SS_setup_wns           -0.031 ns
+   FF_hold_wns            -0.008 ns

@@ -131,3 +131,5 @@ t49ties,larawago_sf,placed (probe),-0.058,,,70,,,,t49base's placement with each 
 t49split2,larawago_sf,placed (probe),-0.058,,,90,,,,t49base's placement with the centre-line pairs at 0.072 um and the rest 0.6 um apart (kept in 4c24244); 90 (M4 50 and M6 37); grid solve 10.00 mV as before
 t49,larawago_sf,clock,-0.010,-0.055,0.003,189,,,63834,make TOP_CORES=8 BANK_VIEWS_DIR=... top-views top-final at 4c24244 with bank-21 views; gplace -0.458 ns; placed -0.099 ns; utilization 92.5%; 3-iteration probes 146 on placed and 189 on clock (t48: 331 and 438)
 t49,larawago_sf,groute,,,,0,,,,0 overflow after 21 rip-up iterations (43 min; 1545413 um); before repair SS -94 ps (TNS -16.9 ns) and FF hold -7 ps; banks delayed one buffer for channel1_east
+t49,larawago_sf,groute,-0.031,-0.048,-0.008,0,,,64165,stage saved after about 1 h 50 min; balance delayed the banks at the clock stage and again here (mean 622.0 ps against the 595 ps cap); slew repair 289 buffers in 194 nets; setup -126 to -31 ps on 1075 endpoints; FF hold -8.1 ps left to the eco stage
+t50,larawago_sf,clock,-0.002,,0.003,,,,63977,t49's stitched database through make TOP_CORES=8 top-final at b5fe33f (balance within the insertion cap); banks not delayed for channel1_east
