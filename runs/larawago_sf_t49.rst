@@ -159,3 +159,34 @@ FF hold at -8.1 ps to the eco stage. It saved its database after about
    groute: worst hold -8.1 ps, left to the eco stage (floor -30 ps)
    SS_setup_wns           -0.031 ns
    FF_hold_wns            -0.008 ns
+
+4. Detailed route, fill and eco stage
+=====================================
+
+The detailed route on 8 threads left 30,858 markers after its first pass,
+82 after its 11th and none after its 13th, in 58 min, with 1,413,173 um of
+wire. The fill stage placed 375,661 filler cells and extracted the layout.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 30858.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 1413173 um.
+   [INFO DRT-0267] cpu time = 06:16:09, elapsed time = 00:58:16, memory = 28250.25 (MB), peak = 29181.84 (MB)
+   markers: 0 in all
+
+On the extraction the eco stage read SS setup -176 ps and FF hold -8.7 ps,
+against -31 ps and -8 ps on the global route's parasitics, and 908 slew and
+capacitance misses. Its slew repair inserted 601 buffers in 661 nets.
+
+.. code-block:: text
+
+   SS_setup_wns           -0.176 ns
+   FF_hold_wns            -0.009 ns
+   eco: 908 slew and capacitance misses
+   [INFO RSZ-0038] Inserted 601 buffers in 661 nets.
+
+The stage reads its setup figure for the repair decision after it has
+lifted the case analysis of the slew control ports, so it printed -1,359 ps
+for paths that func mode holds constant. The repair itself runs with the
+case analysis set again, so only the printed figure is wrong.

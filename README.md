@@ -20,15 +20,26 @@ The bank is signed off as `make` builds it. Run bank-21 (`make NUM_CORES=4
 bank-gds bank-views` from an empty build folder at 8a6ab8b) gives SIGNOFF
 PASS with 28 checks, recorded at 8a2a0bb with the recorded figures
 unchanged. The block is not signed off. No top of the current RTL has been
-routed, and the last top laid out through its final stage is run t39
+taken through its final stage. The last top that was is run t39
 (865177a), whose RTL is from before the snoop window mend. That RTL can
 hang a link for good when the mesh end holds a snoop while 32 or more later
-responses of the snoop's bank leave on the link. Run t49 (`make TOP_CORES=8 top-views top-final` at
-4c24244, with bank-21's views) lays out the current RTL. Its global route
-converged to zero overflow in 21 rip-up iterations, the first for the
-mended RTL, after the straps of the top's M7 pairs off the banks' centre
-lines were moved 0.6 um apart (runs/larawago_sf_t49.rst). Its later stages
-had not finished when these figures were written.
+responses of the snoop's bank leave on the link.
+
+Run t49 (`make TOP_CORES=8 top-views top-final` at 4c24244, with bank-21's
+views) lays out the current RTL. Its global route converged to zero
+overflow in 21 rip-up iterations, the first for the mended RTL, after the
+straps of the top's M7 pairs off the banks' centre lines were moved 0.6 um
+apart, and its detailed route ended with no marker
+(runs/larawago_sf_t49.rst). On the extraction its eco stage read SS
+-176 ps, FF hold -8.7 ps and 908 slew misses, repaired them with 938 new or
+resized cells, and had 1,964 nets to route again when these figures were
+written, so t49 has no eco or final database, GDS or sign-off yet. Its
+clock balance had delayed the banks twice, to a mean register arrival of
+622 ps against the 595 ps cap, so the balance now delays them only within
+the cap (b5fe33f). Run t50 takes t49's stitched database on with that
+change. Its global route stage was saved at SS -26 ps and FF hold -13 ps,
+and it was stopped before its detailed route to leave the memory to t49's
+eco stage.
 
 The top keeps every snoop inside the snoop window of the Larawago-SF
 interface, section 6.3. For each bank and link it keeps the stamp of the
@@ -173,13 +184,29 @@ scan shift of the whole block, BIST on the final netlists, the virus ratio
 Open (each miss of a check stands in `signoff/pending` with its figure and
 cause; the first two items have no check result yet):
 - the top as a whole: no top of the current RTL has been routed through
-  its final stage or signed off. Run t49 (4c24244) has a global route
-  with zero overflow; its detailed route, eco and final stages, GDS and
-  sign-off had not finished when these figures were written
+  its final stage or signed off. Run t49 (4c24244) routed with zero
+  global route overflow and no detailed route marker, and its eco stage
+  (938 changed cells, 1,964 nets to reroute) was running when these
+  figures were written; t50 (b5fe33f) has its global route stage saved;
+  neither has a final database, GDS or sign-off
 - eco route: run t44's eco stage (RTL of dc6bb1c) stalled at 4,329 router
   markers after rerouting 1,364 changed nets among fixed wires, and a full
   reroute of every net on that stage's guides stalled at 5,424; the cause
   is not found, and the eco stage is unchanged since
+- clock insertion of the top: on t49's global route the banks' mean
+  register arrival read 622 ps against the 595 ps cap after the balance had
+  delayed them twice; with the balance of b5fe33f (t50) the banks stay at
+  551.7 ps on the global route, and nine channel groups, which have no
+  delay buffer left, stay up to 41.5 ps after them, inside the block's
+  100 ps skew budget; neither has been measured on an extracted layout
+- eco stage report: the stage reads its setup figure after lifting the
+  case analysis of the slew control ports, so it printed -1,359 ps on t49
+  for paths that func mode holds constant; the repair runs with the case
+  analysis set, so only the figure and the stage's early exit are affected
+- run time: t49 took about 3 h 45 min from synthesis to its eco stage on
+  8 threads, after 40 min for the bank, and its eco stage had run more
+  than 30 min without finishing, so a block built from an empty build
+  folder has not yet reached sign-off within one working session
 - IR drop of the top: sign-off's IR check and `make check-ir-scaled` have
   not run on a routed top with the current bump map; the solve outside
   sign-off on t49's placement is given in the table above
