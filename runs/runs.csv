@@ -133,3 +133,6 @@ t49,larawago_sf,clock,-0.010,-0.055,0.003,189,,,63834,make TOP_CORES=8 BANK_VIEW
 t49,larawago_sf,groute,,,,0,,,,0 overflow after 21 rip-up iterations (43 min; 1545413 um); before repair SS -94 ps (TNS -16.9 ns) and FF hold -7 ps; banks delayed one buffer for channel1_east
 t49,larawago_sf,groute,-0.031,-0.048,-0.008,0,,,64165,stage saved after about 1 h 50 min; balance delayed the banks at the clock stage and again here (mean 622.0 ps against the 595 ps cap); slew repair 289 buffers in 194 nets; setup -126 to -31 ps on 1075 endpoints; FF hold -8.1 ps left to the eco stage
 t50,larawago_sf,clock,-0.002,,0.003,,,,63977,t49's stitched database through make TOP_CORES=8 top-final at b5fe33f (balance within the insertion cap); banks not delayed for channel1_east
+t49,larawago_sf,routed,,,,0,0,,,detailed route on 8 threads: 30858 markers after the first pass and none after the 13th (58 min; peak 29.2 GB); 1413173 um of wire
+t49,larawago_sf,filled,-0.176,,-0.009,,0,,,375661 filler cells and extraction; SS -176 ps and FF hold -8.7 ps and 908 slew and capacitance misses at the start of the eco stage
+t50,larawago_sf,groute,-0.026,-0.409,-0.013,0,,,64421,0 overflow (51 min; 1544019 um); banks at 551.7 ps and not delayed; nine groups up to 41.5 ps late with no delay buffer left; slew repair 403 buffers in 287 nets; stopped before its detailed route

@@ -105,6 +105,7 @@ with ideal clocks, routing and sign-off figures from the extracted layout.
 | SLVT share | at most 25% | bank 8.4%, top 16.5%, block 10.0% | `make check-clock-figures` on t37 with bank-13 |
 | Top global route | no overflow | 0 after 21 rip-up iterations (43 min, 1,545,413 um); 3-iteration probes 146 on the placed and 189 on the clock database, against 331 and 438 on t48 before the grid change | t49 (runs/larawago_sf_t49.rst) |
 | Top timing after global route | met | before repair SS -94 ps (TNS -16.9 ns), FF hold -7 ps; after repair: not finished | t49 |
+| Top routed, current RTL (t49) | met, no marker | global route 0 overflow, SS -31 ps and FF hold -8 ps after repair; detailed route 0 markers in 58 min on 8 threads (1,413,173 um); extracted SS -176 ps, FF hold -8.7 ps, 908 slew misses; eco stage not finished | t49 (runs/larawago_sf_t49.rst) |
 | Top routed, last through the final stage (RTL before the mend) | met, no marker | t39 (`make top-gds` at 865177a): detailed route 0 markers; extracted SS -34 ps, FF hold -6.2 ps; eco reroute left 253 markers; final stage SS 0.0 ps, FF hold +4 ps, SLVT 15.5% | t39 (runs/larawago_sf_t39.rst) |
 | Top routed setup, func | met | t39: SS -0.8 ps at one input endpoint, TT +83.5 ps, FF +128.9 ps; t37: SS -153.0 ps | t39 and t37 sign-off (not recorded) |
 | Top routed setup, shift | met | SS +6.78 ns | t37 sign-off |
