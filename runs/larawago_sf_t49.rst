@@ -190,3 +190,32 @@ The stage reads its setup figure for the repair decision after it has
 lifted the case analysis of the slew control ports, so it printed -1,359 ps
 for paths that func mode holds constant. The repair itself runs with the
 case analysis set again, so only the printed figure is wrong.
+
+The setup repair ended at -50.1 ps (RSZ-0062, not every path repaired) and
+the hold repair added 42 buffers. In all 938 cells were new or resized and
+1,964 nets lost their wires. The incremental global route of those nets
+took about 30 minutes and ended with congestion (GRT-0115). The detailed
+route that followed left 32,031 markers after its first pass, about as many
+as the route stage's first pass over every net (30,858).
+
+.. code-block:: text
+
+   eco: worst setup -50.1 ps after repair
+   [INFO RSZ-0032] Inserted 42 hold buffers.
+   eco: 938 new or resized cells, 1964 nets routed again
+   [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   [INFO DRT-0199]   Number of violations = 32031.
+
+An empty incremental global route on t49's routed database, run as a probe
+beside the stage, left the guides of all 66,200 signal and clock nets as
+they were, so the guides of unchanged nets are not what the eco stage's
+route is given anew.
+
+5. Not run
+==========
+
+At the time of this record the eco stage's detailed route was still in its
+second pass. The final stage, the GDS, sign-off of the top, `make
+check-ir-scaled`, `make check-flat-timing` and `make check-clock-figures`
+were not run on t49, and t50 was stopped after its global route stage. The
+solved drops in section 2 are estimates from a solve outside sign-off.
