@@ -113,8 +113,8 @@ with ideal clocks, routing and sign-off figures from the extracted layout.
 | Top routing, DRC and LVS | clean | DRC clean (0 violations in 354 of 1,769 windows; the stock blocks' 17 rules not judged) and LVS clean on t37 and t39; 26 spacing markers beside the trunk on t39 (19 on t37), which the router does not count, also after the eco stage's marker reroute | t39 and t37 sign-off |
 | Flat timing, whole block | met | t39: func SS -28.5 ps at an SI pin inside bank 3, func FF hold -2.6 ps and shift FF hold -5.9 ps at the snoop response router's inputs; t37: func SS -134.9 ps at scan_out[25], hold met | t39 with bank-14 and t37 with bank-13, `make check-flat-timing` |
 | Block power at SS, virus | stated | 242.2 mW, of which 217.2 mW the eight banks | t39 with the bank-13 GDS, `--only levels,power,ir,lvs` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on t39 (make-built): 23 checks passed; failed: clocks (a pending row that t39 no longer needs), levels (bank-14 GDS in its folder); open: slack (-0.8 ps), electrical, routing, rtl, record; not recorded. t37: SIGNOFF FAIL with 21 passed | t39; t37 |
-| Top clock tree | 595 ps from the top pin, skew 100 ps | t39: registers up to 597.7 ps at SS from the top pin (2.7 ps over), block skew 56.4 ps at SS; sign-off port skew 25.9 ps against 47.15 ps; t37: 570.7 ps and 80.9 ps, port skew 54.2 ps | t39 and t37, `make check-clock-figures` and sign-off |
+| Top sign-off | SIGNOFF PASS | not run on a top of the current RTL (t49's eco stage not finished); on t39 (RTL before the mend) SIGNOFF FAIL with 23 checks passed, not recorded | t39 |
+| Top clock tree | 595 ps from the top pin, skew 100 ps | t49 (current RTL): banks' mean register arrival 622 ps on the global route's parasitics after two bank delays, not measured on an extraction; t50: 551.7 ps with nine channel groups up to 41.5 ps later; t39 (RTL before the mend): registers up to 597.7 ps at SS from the top pin (2.7 ps over), block skew 56.4 ps, sign-off port skew 25.9 ps against 47.15 ps | t49 and t50 global route stage; t39, `make check-clock-figures` and sign-off |
 | Top IR drop at 1.25 times virus power | 2.25% (top share), 3% summed per rail | not run by sign-off or `make check-ir-scaled` on a routed top with the current bump map; a solve outside sign-off with the project's IR script on t49's placement reads 10.40 mV (VDD, 1.65%) and 8.08 mV (VSS, 1.28%), with the top's cells at an estimated 24.35 mW; with the former map of two arrays 25 um apart t37 read top VDD 2.135% and VSS 2.192% (`make check-ir-scaled`) and sign-off 1.75% at virus power on t37 and t39 | solve on t49's placed database (runs/larawago_sf_t49.rst); t37 and t39 |
 | Virus switching power | at least 1.3 times the workload's | bank 1.658 (3.040 against 1.834 mW), top's own cells 1.562 (9.871 against 6.318 mW), with 100% and 99.98% of pins annotated | `make check-virus-ratio` on the final databases and SPEF of bank-13 and t37 (t37's checkout at 266682a) |
 | Memory BIST on the final netlists | every macro, clean and with faults | all 72 macros pass clean in 2,823 cycles; stuck bits in way and replacement macros flag exactly their banks | `make bist-netlist` on the final netlists of t37 and bank-13 (at 266682a; earlier at f813099 on top-28) |
@@ -157,6 +157,8 @@ Closed:
   undelivered snoop checked against its bank's held stamp; it fails on a
   copy of the tracker whose candidate takes over one snoop early and on one
   that drops the stamps one credit early
+- the top's global route with zero overflow and its detailed route with
+  no marker on the current RTL (t49, 4c24244)
 - the bank as `make` builds it: scan chains and their shift simulation,
   clock tree, routing on M2 to M5 with no router marker, GDS, views with M6
   open to the top, and SIGNOFF PASS (run bank-21, built from an empty build
@@ -183,7 +185,7 @@ scan shift of the whole block, BIST on the final netlists, the virus ratio
 (bank 1.658, top 1.562 on t37) and the hand-off views.
 
 Open (each miss of a check stands in `signoff/pending` with its figure and
-cause; the first two items have no check result yet):
+cause; the items down to the IR drop have no check result yet):
 - the top as a whole: no top of the current RTL has been routed through
   its final stage or signed off. Run t49 (4c24244) routed with zero
   global route overflow and no detailed route marker, and its eco stage
@@ -205,8 +207,8 @@ cause; the first two items have no check result yet):
   for paths that func mode holds constant; the repair runs with the case
   analysis set, so only the figure and the stage's early exit are affected
 - run time: t49 took about 3 h 45 min from synthesis to its eco stage on
-  8 threads, after 40 min for the bank, and its eco stage had run more
-  than 30 min without finishing, so a block built from an empty build
+  8 threads, after 40 min for the bank, and its eco stage had run for an
+  hour without finishing, so a block built from an empty build
   folder has not yet reached sign-off within one working session
 - IR drop of the top: sign-off's IR check and `make check-ir-scaled` have
   not run on a routed top with the current bump map; the solve outside
@@ -262,8 +264,8 @@ target check with its bad case. It ends with a line `N passed, N failed`.
 `.ci/run` installs what it uses and calls it. From a clean clone with an
 empty HOME it passed all six steps at d94a711 in 17 minutes beside layout
 runs, and the landing of 8a6ab8b passed it in 16 minutes. The top's grid
-change of 8a2a0bb and 4c24244 is outside what CI runs (the top's flow
-after synthesis).
+change (8a2a0bb, 4c24244) and clock balance change (b5fe33f) lie in the
+top's flow after synthesis, which CI does not run.
 
 ## Layout
 
