@@ -206,6 +206,19 @@ as the route stage's first pass over every net (30,858).
    [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
    [INFO DRT-0199]   Number of violations = 32031.
 
+The route then cleared every marker in its passes that followed, in
+30 min on 8 threads, where t44's had stalled at 4,329. The stage's check
+of the gaps beside the clock trunk's wide wires then found 130 gaps on M6
+at 0.032 um and routed the 110 nets at them again.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 03:43:37, elapsed time = 00:30:03, memory = 15284.43 (MB), peak = 16557.50 (MB)
+   markers: 0 in all
+   eco: 130 gaps beside the trunk's wide wires after route round 1
+   eco: 110 nets at the gaps routed again
+
 An empty incremental global route on t49's routed database, run as a probe
 beside the stage, left the guides of all 66,200 signal and clock nets as
 they were, so the guides of unchanged nets are not what the eco stage's
@@ -214,8 +227,8 @@ route is given anew.
 5. Not run
 ==========
 
-At the time of this record the eco stage's detailed route was still in its
-second pass. The final stage, the GDS, sign-off of the top, `make
+At the time of this record the eco stage was routing the nets beside the
+trunk again. The final stage, the GDS, sign-off of the top, `make
 check-ir-scaled`, `make check-flat-timing` and `make check-clock-figures`
 were not run on t49, and t50 was stopped after its global route stage. The
 solved drops in section 2 are estimates from a solve outside sign-off.
