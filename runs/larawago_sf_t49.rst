@@ -224,11 +224,39 @@ beside the stage, left the guides of all 66,200 signal and clock nets as
 they were, so the guides of unchanged nets are not what the eco stage's
 route is given anew.
 
+The second round found no gap and the stage saved its database. Its
+extraction, and the final stage after it, then read setup far worse than
+before the eco route. The final stage's threshold swaps began at
+-1,205.9 ps and stopped at -854.0 ps (TNS -372.7 ns at SS, FF setup
+-562 ps), with hold met and SLVT at 14.1%.
+
+.. code-block:: text
+
+   eco: 0 gaps beside the trunk's wide wires after route round 2
+   eco: pass 0, 200 endpoints under 5 ps, worst -1205.9 ps, 390 cells swapped
+   eco: pass 9, 200 endpoints under 5 ps, worst -854.0 ps, 0 cells swapped
+   SS_setup_wns           -0.854 ns
+   SS_setup_tns           -372.732 ns
+   FF_setup_wns           -0.562 ns
+
+The worst path runs from a spine register of bank 6 to its response queue
+in the response merge, through a repair buffer whose net now loads it with
+160 fF and an INVx1 that takes 1.41 ns at a 765 ps slew. The eco stage's
+setup repair had left -50.1 ps before its route, so the route itself made
+the loss. Its incremental global route ended with congestion, and nets
+routed around congestion there are the likely cause. This was not studied
+further in this run. The clock at SS read 477.7 to 598.5 ps of insertion
+with 120.8 ps of skew, over the 595 ps cap and the 100 ps skew limit.
+
+.. code-block:: text
+
+   wire25928/Y (BUFx2_ASAP7_75t_SL)   159.809 fF   390.971 ps slew   104.275 ps
+   _3453_/Y (INVx1_ASAP7_75t_SL)        3.233 fF   764.708 ps slew  1411.915 ps
+   clock: clk at SS, insertion 477.7 to 598.5 ps, skew 120.8 ps
+
 5. Not run
 ==========
 
-At the time of this record the eco stage was routing the nets beside the
-trunk again. The final stage, the GDS, sign-off of the top, `make
-check-ir-scaled`, `make check-flat-timing` and `make check-clock-figures`
-were not run on t49, and t50 was stopped after its global route stage. The
+Sign-off of the top as a whole, `make check-flat-timing` and `make
+check-clock-figures` were not run on t49, and t50 was stopped after its global route stage. The
 solved drops in section 2 are estimates from a solve outside sign-off.

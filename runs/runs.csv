@@ -136,3 +136,5 @@ t50,larawago_sf,clock,-0.002,,0.003,,,,63977,t49's stitched database through mak
 t49,larawago_sf,routed,,,,0,0,,,detailed route on 8 threads: 30858 markers after the first pass and none after the 13th (58 min; peak 29.2 GB); 1413173 um of wire
 t49,larawago_sf,filled,-0.176,,-0.009,,0,,,375661 filler cells and extraction; SS -176 ps and FF hold -8.7 ps and 908 slew and capacitance misses at the start of the eco stage
 t50,larawago_sf,groute,-0.026,-0.409,-0.013,0,,,64421,0 overflow (51 min; 1544019 um); banks at 551.7 ps and not delayed; nine groups up to 41.5 ps late with no delay buffer left; slew repair 403 buffers in 287 nets; stopped before its detailed route
+t49,larawago_sf,eco,,,,,0,,,eco stage: slew repair 601 buffers in 661 nets; setup repair to -50.1 ps; 42 hold buffers; 938 cells new or resized; incremental global route of 1964 nets ended with congestion (GRT-0115); their route 32031 markers after the first pass and none after 30 min; two gap rounds beside the trunk (110 nets); saved at 12:48
+t49,larawago_sf,final,-0.854,-372.732,0.000,,0,,64809,threshold swaps from -1205.9 ps to -854.0 ps (860 swaps; SLVT 14.1%); FF setup -562 ps; clock at SS 477.7 to 598.5 ps with 120.8 ps skew; worst path through a 160 fF repair buffer net after the eco route
