@@ -33,9 +33,11 @@ apart, and its detailed route ended with no marker
 (runs/larawago_sf_t49.rst). On the extraction its eco stage read SS
 -176 ps, FF hold -8.7 ps and 908 slew misses, and repaired them with 938
 new or resized cells. Its route of the 1,964 changed nets ended with no
-marker in 30 min, and it was routing 110 nets beside the clock trunk again
-when these figures were written, so t49 has no eco or final database, GDS
-or sign-off yet. Its
+marker, but around congestion in its incremental global route, and the
+final stage's threshold swaps then began at SS -1,206 ps and ended at
+-854 ps (FF setup -562 ps, hold met), with 120.8 ps of clock skew. So t49
+has a final database and GDS whose timing fails by far, and the top of
+the current RTL is not signed off. Its
 clock balance had delayed the banks twice, to a mean register arrival of
 622 ps against the 595 ps cap, so the balance now delays them only within
 the cap (b5fe33f). Run t50 takes t49's stitched database on with that
@@ -107,7 +109,7 @@ with ideal clocks, routing and sign-off figures from the extracted layout.
 | SLVT share | at most 25% | bank 8.4%, top 16.5%, block 10.0% | `make check-clock-figures` on t37 with bank-13 |
 | Top global route | no overflow | 0 after 21 rip-up iterations (43 min, 1,545,413 um); 3-iteration probes 146 on the placed and 189 on the clock database, against 331 and 438 on t48 before the grid change | t49 (runs/larawago_sf_t49.rst) |
 | Top timing after global route | met | before repair SS -94 ps (TNS -16.9 ns), FF hold -7 ps; after repair: not finished | t49 |
-| Top routed, current RTL (t49) | met, no marker | global route 0 overflow, SS -31 ps and FF hold -8 ps after repair; detailed route 0 markers in 58 min on 8 threads (1,413,173 um); extracted SS -176 ps, FF hold -8.7 ps, 908 slew misses; eco route of 1,964 nets 0 markers in 30 min; eco stage not finished | t49 (runs/larawago_sf_t49.rst) |
+| Top routed, current RTL (t49) | met, no marker | global route 0 overflow, SS -31 ps and FF hold -8 ps after repair; detailed route 0 markers in 58 min on 8 threads (1,413,173 um); extracted SS -176 ps, FF hold -8.7 ps, 908 slew misses; eco route of 1,964 nets 0 markers in 30 min; final stage SS -854 ps (TNS -372.7 ns), FF setup -562 ps, hold met, SLVT 14.1% | t49 (runs/larawago_sf_t49.rst) |
 | Top routed, last through the final stage (RTL before the mend) | met, no marker | t39 (`make top-gds` at 865177a): detailed route 0 markers; extracted SS -34 ps, FF hold -6.2 ps; eco reroute left 253 markers; final stage SS 0.0 ps, FF hold +4 ps, SLVT 15.5% | t39 (runs/larawago_sf_t39.rst) |
 | Top routed setup, func | met | t39: SS -0.8 ps at one input endpoint, TT +83.5 ps, FF +128.9 ps; t37: SS -153.0 ps | t39 and t37 sign-off (not recorded) |
 | Top routed setup, shift | met | SS +6.78 ns | t37 sign-off |
@@ -209,8 +211,8 @@ cause; the items down to the IR drop have no check result yet):
   for paths that func mode holds constant; the repair runs with the case
   analysis set, so only the figure and the stage's early exit are affected
 - run time: t49 took about 3 h 45 min from synthesis to its eco stage on
-  8 threads, after 40 min for the bank, and its eco stage took more than
-  an hour, so a block built from an empty build
+  8 threads, after 40 min for the bank, and its eco and final stages
+  another 1 h 45 min, so a block built from an empty build
   folder has not yet reached sign-off within one working session
 - IR drop of the top: sign-off's IR check and `make check-ir-scaled` have
   not run on a routed top with the current bump map; the solve outside
