@@ -190,16 +190,16 @@ scan shift of the whole block, BIST on the final netlists, the virus ratio
 
 Open (each miss of a check stands in `signoff/pending` with its figure and
 cause; the items down to the IR drop have no check result yet):
-- the top as a whole: no top of the current RTL has been routed through
-  its final stage or signed off. Run t49 (4c24244) routed with zero
-  global route overflow and no detailed route marker, and its eco stage's
-  route of 1,964 changed nets ended with no marker; the stage was routing
-  the nets beside the clock trunk again when these figures were written; t50 (b5fe33f) has its global route stage saved;
-  neither has a final database, GDS or sign-off
-- eco route: run t44's eco stage (RTL of dc6bb1c) stalled at 4,329 router
-  markers after rerouting 1,364 changed nets among fixed wires; the same
-  stage, unchanged, routed t49's 1,964 changed nets with no marker (32,031
-  after its first pass), so t44's cause is not found but no longer blocks
+- the top as a whole: no top of the current RTL is signed off. Run t49
+  (4c24244) routed with zero global route overflow and no marker through
+  its eco stage, but the eco route left setup at SS -1,206 ps (-854 ps
+  after the final stage's swaps, FF -562 ps) on nets that it rerouted
+  around congestion, and clock skew at 120.8 ps against 100 ps; t50
+  (b5fe33f) has its global route stage saved
+- eco route: the eco stage reroutes changed nets among fixed wires after
+  an incremental global route. On t44 (RTL of dc6bb1c) that route stalled
+  at 4,329 markers; on t49 it ended with no marker but wrecked setup, so
+  the eco stage's incremental route is the blocker of the top
 - clock insertion of the top: on t49's global route the banks' mean
   register arrival read 622 ps against the 595 ps cap after the balance had
   delayed them twice; with the balance of b5fe33f (t50) the banks stay at
