@@ -11,9 +11,10 @@ replacement macro (72 macros). It is built in the ASAP7 kit for 1.06 GHz
 
 ![larawago_sf routed](runs/larawago_sf_routed.png) ![lsf_bank routed](runs/lsf_bank_routed.png)
 
-The picture of the top is the final layout of run t39 (865177a), drawn by
-flow/larawago_sf/picture.tcl as `make top-routed-picture` does. Its RTL is
-from before the snoop window mend described below. The bank's picture is
+The picture of the top is the final layout of run t49 (4c24244, current
+RTL, not signed off), drawn by flow/larawago_sf/picture.tcl as `make
+top-routed-picture` does, with the banks, the cells in the channels and
+the clock wires. The bank's picture is
 its routed layout (run bank-13, whose recorded figures bank-21 repeats).
 
 The bank is signed off as `make` builds it. Run bank-21 (`make NUM_CORES=4
