@@ -240,12 +240,17 @@ before the eco route. The final stage's threshold swaps began at
    FF_setup_wns           -0.562 ns
 
 The worst path runs from a spine register of bank 6 to its response queue
-in the response merge, through a repair buffer whose net now loads it with
-160 fF and an INVx1 that takes 1.41 ns at a 765 ps slew. The eco stage's
-setup repair had left -50.1 ps before its route, so the route itself made
-the loss. Its incremental global route ended with congestion, and nets
-routed around congestion there are the likely cause. This was not studied
-further in this run. The clock at SS read 477.7 to 598.5 ps of insertion
+in the response merge. Its net leaves the spine for a placer buffer in the
+north channel (122.9, 595.6 um) and comes back to the queue in the west
+half of channel 3 (55 to 58 um, 454 um). The eco stage's slew repair split
+it with a buffer, wire25928, in the spine beside row 3 (138.6, 533.8 um),
+whose new net to an INVx1 at the queue spans 160 um of half perimeter but
+loads the buffer with 160 fF, about 800 um of wire. The INVx1 behind it
+then takes 1.41 ns at a 765 ps slew. The eco stage's setup repair had left
+-50.1 ps before its route, so the route made the loss, and its incremental
+global route, which counts every fixed wire as an obstruction and ended
+with congestion, sent new nets such as this one round congested cells.
+Other failing paths were not read. The clock at SS read 477.7 to 598.5 ps of insertion
 with 120.8 ps of skew, over the 595 ps cap and the 100 ps skew limit.
 
 .. code-block:: text
