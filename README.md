@@ -63,12 +63,15 @@ streams at 2.284 (`make bench` at df58273, RTL of 911e50b).
 
 The sign-off bump map puts both rails on one array of 50 um pitch, fed on
 every strap of a bump's rail under a 16 um pad, with VSS on both end sites
-of every bank's centre line. Sign-off's IR check and `make check-ir-scaled`
-have not run on a routed top with this map. A solve outside sign-off with
-the project's IR script on t49's placement reads 10.40 mV (VDD, 1.65%) and
-8.08 mV (VSS, 1.28%) at 1.25 times the virus power against the top's
-2.25%, with the top's cells at an estimated 24.35 mW
-(runs/larawago_sf_t49.rst).
+of every bank's centre line. On t49's final layout, sign-off's IR check
+(`--only power,ir` at 5c3dd9e, not recorded) reads 1.94% (VDD) against the
+top's 1.8% at the virus power and 1.66% (VSS), and `make check-ir-scaled`
+reads 2.425% (VDD) and 2.079% (VSS) against the top's 2.25% at 1.25 times
+the virus power. Summed with the bank's 0.481% and 0.410%, the block's drop
+is 2.906% and 2.489% against the specification's 3%, so the rail drop
+itself is met and the top's share is not. The worst nodes are clock
+buffers and cells in the channels, between the M7 strap pairs
+(runs/larawago_sf_ir_VDD.png).
 
 ## Targets and results
 
@@ -117,10 +120,10 @@ with ideal clocks, routing and sign-off figures from the extracted layout.
 | Top routed hold | met | t39: SS +9.3 ps, TT +9.6 ps, FF +4.3 ps; t37: SS +12.9 ps, TT +7.7 ps, FF +2.5 ps | t39 and t37 sign-off |
 | Top routing, DRC and LVS | clean | DRC clean (0 violations in 354 of 1,769 windows; the stock blocks' 17 rules not judged) and LVS clean on t37 and t39; 26 spacing markers beside the trunk on t39 (19 on t37), which the router does not count, also after the eco stage's marker reroute | t39 and t37 sign-off |
 | Flat timing, whole block | met | t39: func SS -28.5 ps at an SI pin inside bank 3, func FF hold -2.6 ps and shift FF hold -5.9 ps at the snoop response router's inputs; t37: func SS -134.9 ps at scan_out[25], hold met | t39 with bank-14 and t37 with bank-13, `make check-flat-timing` |
-| Block power at SS, virus | stated | 242.2 mW, of which 217.2 mW the eight banks | t39 with the bank-13 GDS, `--only levels,power,ir,lvs` |
+| Block power at SS, virus | stated | 248.49 mW, the eight banks at 27.12 mW each | t49, `signoff run --only power,ir` |
 | Top sign-off | SIGNOFF PASS | not run on a top of the current RTL (t49's eco stage not finished); on t39 (RTL before the mend) SIGNOFF FAIL with 23 checks passed, not recorded | t39 |
 | Top clock tree | 595 ps from the top pin, skew 100 ps | t49 (current RTL): banks' mean register arrival 622 ps on the global route's parasitics after two bank delays, not measured on an extraction; t50: 551.7 ps with nine channel groups up to 41.5 ps later; t39 (RTL before the mend): registers up to 597.7 ps at SS from the top pin (2.7 ps over), block skew 56.4 ps, sign-off port skew 25.9 ps against 47.15 ps | t49 and t50 global route stage; t39, `make check-clock-figures` and sign-off |
-| Top IR drop at 1.25 times virus power | 2.25% (top share), 3% summed per rail | not run by sign-off or `make check-ir-scaled` on a routed top with the current bump map; a solve outside sign-off with the project's IR script on t49's placement reads 10.40 mV (VDD, 1.65%) and 8.08 mV (VSS, 1.28%), with the top's cells at an estimated 24.35 mW; with the former map of two arrays 25 um apart t37 read top VDD 2.135% and VSS 2.192% (`make check-ir-scaled`) and sign-off 1.75% at virus power on t37 and t39 | solve on t49's placed database (runs/larawago_sf_t49.rst); t37 and t39 |
+| Top IR drop at 1.25 times virus power | 2.25% (top share), 3% summed per rail | t49: top VDD 2.425% (15.3 mV, at a clock buffer in channel 2), VSS 2.079%; summed with bank-13's 0.481% and 0.410%: 2.906% and 2.489%; sign-off at the virus power VDD 1.94% and VSS 1.66% against 1.8% | `make check-ir-scaled` and `signoff run --only power,ir` on t49's final layout |
 | Virus switching power | at least 1.3 times the workload's | bank 1.658 (3.040 against 1.834 mW), top's own cells 1.562 (9.871 against 6.318 mW), with 100% and 99.98% of pins annotated | `make check-virus-ratio` on the final databases and SPEF of bank-13 and t37 (t37's checkout at 266682a) |
 | Memory BIST on the final netlists | every macro, clean and with faults | all 72 macros pass clean in 2,823 cycles; stuck bits in way and replacement macros flag exactly their banks | `make bist-netlist` on the final netlists of t37 and bank-13 (at 266682a; earlier at f813099 on top-28) |
 | Hand-off views | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF, SDC by mode | built for both levels and checked by `make handoff-check` (HANDOFF PASS, 11 of 11 views at each level) | `make handoff` at 266682a on t37 with bank-13 |
@@ -190,7 +193,7 @@ scan shift of the whole block, BIST on the final netlists, the virus ratio
 (bank 1.658, top 1.562 on t37) and the hand-off views.
 
 Open (each miss of a check stands in `signoff/pending` with its figure and
-cause; the items down to the IR drop have no check result yet):
+cause):
 - the top as a whole: no top of the current RTL is signed off. Run t49
   (4c24244) routed with zero global route overflow and no marker through
   its eco stage, but the eco route left setup at SS -1,206 ps (-854 ps
@@ -215,9 +218,11 @@ cause; the items down to the IR drop have no check result yet):
   8 threads, after 40 min for the bank, and its eco and final stages
   another 1 h 45 min, so a block built from an empty build
   folder has not yet reached sign-off within one working session
-- IR drop of the top: sign-off's IR check and `make check-ir-scaled` have
-  not run on a routed top with the current bump map; the solve outside
-  sign-off on t49's placement is given in the table above
+- IR drop of the top: on t49's final layout sign-off reads VDD 1.94%
+  against the top's 1.8% at the virus power, and `make check-ir-scaled`
+  2.425% against 2.25% at 1.25 times (2.906% summed with the bank, under
+  the specification's 3%); the worst nodes are in the channels, and no
+  grid change for them has been tried
 - setup: -0.8 ps at one input endpoint on t39, whose cells were all SLVT;
   the eco stage now sizes and buffers paths under 10 ps (e0c5197)
 - slew: 105 pins on t39, worst 1.19 ns on a scan_en net routed 467 um
