@@ -259,9 +259,49 @@ with 120.8 ps of skew, over the 595 ps cap and the 100 ps skew limit.
    _3453_/Y (INVx1_ASAP7_75t_SL)        3.233 fF   764.708 ps slew  1411.915 ps
    clock: clk at SS, insertion 477.7 to 598.5 ps, skew 120.8 ps
 
-5. Not run
+5. IR drop
 ==========
 
-Sign-off of the top as a whole, `make check-flat-timing` and `make
-check-clock-figures` were not run on t49, and t50 was stopped after its global route stage. The
+The final layout was streamed to GDS with bank-21's GDS, and sign-off's
+power and IR checks ran on it (``signoff run --only power,ir`` at 5c3dd9e,
+not recorded), then ``make check-ir-scaled`` on sign-off's power of t49
+and of bank-21. This is the first top with the bump array of the
+specification, section 9.4, that either check has seen.
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 205 s
+   OPEN  ir           1 of 2 items passed, 435 s
+           fail drop/VDD: 1.94 % (at most 1.8), 12.2 mV at clkbuf_0_clk_channel2_west20927 (72.954, 302.94)
+   figures: power_mw=248.49
+   IR-SCALED FAIL top: top VDD worst drop 15.300 mV, 2.429 % of 0.63 V at 1.25 times virus power, limit 2.25 %
+   ir-scaled: sum VDD bank 0.481 % + top 2.425 % = 2.906 %, limit 3.00 %
+   ir-scaled: sum VSS bank 0.410 % + top 2.079 % = 2.489 %, limit 3.00 %
+
+VSS passes both checks. VDD misses the top's share by 0.14% at the virus
+power, at a clock buffer in the west half of channel 2, and the map puts
+the top's worst nodes along the channels between the strap pairs, not
+over the banks. The solve of section 2 spread the top's power by cell area
+over a placement without a clock tree, so it did not see the current of
+the channels' clock buffers.
+
+``make check-clock-figures`` on the same layout reads the block's
+registers up to 611.2 ps from the top pin at SS, against the 595 ps cap,
+with 59.2 ps of skew against 100 ps. Every bank and the top's own flops
+pass the cap (596.2 to 611.2 ps, and 598.5 ps). The banks' mean register
+arrival is 541.8 ps on the extraction, 80 ps under the global route's
+figure of 622 ps, after the two bank delays.
+
+.. code-block:: text
+
+   level          corner registers    mean ps  insert ps    limit    skew ps  limit
+   larawago_sf    SS         51087      541.8      611.2    595.0       59.2  100.0
+     top flops    SS         12319      540.3      598.5    595.0       48.2  100.0
+     u_bank3      SS          4846      548.1      611.2    595.0       45.2   80.0
+
+6. Not run
+==========
+
+Sign-off of the top as a whole and ``make check-flat-timing`` were not
+run on t49, and t50 was stopped after its global route stage. The
 solved drops in section 2 are estimates from a solve outside sign-off.

@@ -122,7 +122,7 @@ with ideal clocks, routing and sign-off figures from the extracted layout.
 | Flat timing, whole block | met | t39: func SS -28.5 ps at an SI pin inside bank 3, func FF hold -2.6 ps and shift FF hold -5.9 ps at the snoop response router's inputs; t37: func SS -134.9 ps at scan_out[25], hold met | t39 with bank-14 and t37 with bank-13, `make check-flat-timing` |
 | Block power at SS, virus | stated | 248.49 mW, the eight banks at 27.12 mW each | t49, `signoff run --only power,ir` |
 | Top sign-off | SIGNOFF PASS | not run on a top of the current RTL (t49's eco stage not finished); on t39 (RTL before the mend) SIGNOFF FAIL with 23 checks passed, not recorded | t39 |
-| Top clock tree | 595 ps from the top pin, skew 100 ps | t49 (current RTL): banks' mean register arrival 622 ps on the global route's parasitics after two bank delays, not measured on an extraction; t50: 551.7 ps with nine channel groups up to 41.5 ps later; t39 (RTL before the mend): registers up to 597.7 ps at SS from the top pin (2.7 ps over), block skew 56.4 ps, sign-off port skew 25.9 ps against 47.15 ps | t49 and t50 global route stage; t39, `make check-clock-figures` and sign-off |
+| Top clock tree | 595 ps from the top pin, skew 100 ps | t49: registers up to 611.2 ps at SS from the top pin (banks 596.2 to 611.2 ps, top flops 598.5 ps), block skew 59.2 ps, after two bank delays by the balance; t50 (balance of b5fe33f) not yet routed | t49, `make check-clock-figures` |
 | Top IR drop at 1.25 times virus power | 2.25% (top share), 3% summed per rail | t49: top VDD 2.425% (15.3 mV, at a clock buffer in channel 2), VSS 2.079%; summed with bank-13's 0.481% and 0.410%: 2.906% and 2.489%; sign-off at the virus power VDD 1.94% and VSS 1.66% against 1.8% | `make check-ir-scaled` and `signoff run --only power,ir` on t49's final layout |
 | Virus switching power | at least 1.3 times the workload's | bank 1.658 (3.040 against 1.834 mW), top's own cells 1.562 (9.871 against 6.318 mW), with 100% and 99.98% of pins annotated | `make check-virus-ratio` on the final databases and SPEF of bank-13 and t37 (t37's checkout at 266682a) |
 | Memory BIST on the final netlists | every macro, clean and with faults | all 72 macros pass clean in 2,823 cycles; stuck bits in way and replacement macros flag exactly their banks | `make bist-netlist` on the final netlists of t37 and bank-13 (at 266682a; earlier at f813099 on top-28) |
@@ -204,12 +204,13 @@ cause):
   an incremental global route. On t44 (RTL of dc6bb1c) that route stalled
   at 4,329 markers; on t49 it ended with no marker but wrecked setup, so
   the eco stage's incremental route is the blocker of the top
-- clock insertion of the top: on t49's global route the banks' mean
-  register arrival read 622 ps against the 595 ps cap after the balance had
-  delayed them twice; with the balance of b5fe33f (t50) the banks stay at
-  551.7 ps on the global route, and nine channel groups, which have no
-  delay buffer left, stay up to 41.5 ps after them, inside the block's
-  100 ps skew budget; neither has been measured on an extracted layout
+- clock insertion of the top: on t49's final layout `make
+  check-clock-figures` reads registers up to 611.2 ps from the top pin
+  against the 595 ps cap (skew 59.2 ps), after the balance had delayed the
+  banks twice; with the balance of b5fe33f (t50) the banks stay at 551.7 ps
+  on the global route and nine channel groups stay up to 41.5 ps after
+  them, not yet measured on an extraction; t49's top flops alone reach
+  598.5 ps
 - eco stage report: the stage reads its setup figure after lifting the
   case analysis of the slew control ports, so it printed -1,359 ps on t49
   for paths that func mode holds constant; the repair runs with the case
