@@ -299,9 +299,35 @@ figure of 622 ps, after the two bank delays.
      top flops    SS         12319      540.3      598.5    595.0       48.2  100.0
      u_bank3      SS          4846      548.1      611.2    595.0       45.2   80.0
 
-6. Not run
+6. Sign-off checks
+==================
+
+Sign-off ran its slack, electrical, routing, DRC and LVS checks on the
+final layout (``--only slack,electrical,routing,drc,lvs`` at 4f4da0a, not
+recorded), and ``make check-flat-timing`` ran with bank-21.
+
+.. code-block:: text
+
+   OPEN  electrical   1 of 13 items passed, 289 s
+           fail slew/func/SS: 699 pins over; worst _3453_/A 3.227 ns (at most 0.32)
+           fail capacitance/func/SS: 23 pins over; worst wire25928/Y 159.8 fF (at most 92.16)
+   OPEN  slack        23 of 30 items passed, 291 s
+           fail setup/func/SS: -0.85403 ns (at least 0) ... 1152 of 26314 endpoints miss, by 372.3 ns in all
+           fail output_setup/func/SS: -0.14941 ns (at least 0), u_snoop_fanout.snp_data[261]$_DFFE_PP_/QN to snp3_data[21]
+           fail hold/shift/FF: -0.002 ns (at least 0), req2_valid to g_link[2].u_link_in.u_buffer.write_ptr[1]$_SDFFE_PN0P_/D
+   PASS  lvs          7 of 7 items passed, 477 s
+   FAIL  routing      6 of 7 items passed, 607 s
+           fail pending/*: nothing fails under the pending row larawago_sf:routing: remove the row
+   FLAT-TIMING FAIL: FF func hold WNS -0.1 ps at g_spine[7].u_spine.snp_data_out[2]$_DFFE_PP_/D
+   FLAT-TIMING FAIL: FF shift hold WNS -1.9 ps at g_link[2].u_link_in.u_buffer.write_ptr[1]$_SDFFE_PN0P_/D
+
+The routing check found nothing under t39's pending row of spacing markers
+beside the trunk, so the row was removed. The slew and capacitance misses
+sit behind the eco stage's new buffers, as the worst setup path does.
+
+7. Not run
 ==========
 
-Sign-off of the top as a whole and ``make check-flat-timing`` were not
-run on t49, and t50 was stopped after its global route stage. The
+Sign-off of the top as a whole was not run on t49 (only the checks named
+above), its DRC had not finished when this record was written, and t50 was stopped after its global route stage. The
 solved drops in section 2 are estimates from a solve outside sign-off.

@@ -115,10 +115,10 @@ with ideal clocks, routing and sign-off figures from the extracted layout.
 | Top timing after global route | met | before repair SS -94 ps (TNS -16.9 ns), FF hold -7 ps; after repair: not finished | t49 |
 | Top routed, current RTL (t49) | met, no marker | global route 0 overflow, SS -31 ps and FF hold -8 ps after repair; detailed route 0 markers in 58 min on 8 threads (1,413,173 um); extracted SS -176 ps, FF hold -8.7 ps, 908 slew misses; eco route of 1,964 nets 0 markers in 30 min; final stage SS -854 ps (TNS -372.7 ns), FF setup -562 ps, hold met, SLVT 14.1% | t49 (runs/larawago_sf_t49.rst) |
 | Top routed, last through the final stage (RTL before the mend) | met, no marker | t39 (`make top-gds` at 865177a): detailed route 0 markers; extracted SS -34 ps, FF hold -6.2 ps; eco reroute left 253 markers; final stage SS 0.0 ps, FF hold +4 ps, SLVT 15.5% | t39 (runs/larawago_sf_t39.rst) |
-| Top routed setup, func | met | t39: SS -0.8 ps at one input endpoint, TT +83.5 ps, FF +128.9 ps; t37: SS -153.0 ps | t39 and t37 sign-off (not recorded) |
+| Top routed setup, func | met | t49: SS -854.0 ps (1,152 endpoints), TT -676.7 ps, FF -562.2 ps, output SS -149.4 ps; t39: SS -0.8 ps at one input endpoint | t49 and t39 sign-off (not recorded) |
 | Top routed setup, shift | met | SS +6.78 ns | t37 sign-off |
-| Top routed hold | met | t39: SS +9.3 ps, TT +9.6 ps, FF +4.3 ps; t37: SS +12.9 ps, TT +7.7 ps, FF +2.5 ps | t39 and t37 sign-off |
-| Top routing, DRC and LVS | clean | DRC clean (0 violations in 354 of 1,769 windows; the stock blocks' 17 rules not judged) and LVS clean on t37 and t39; 26 spacing markers beside the trunk on t39 (19 on t37), which the router does not count, also after the eco stage's marker reroute | t39 and t37 sign-off |
+| Top routed hold | met | t49: shift FF -2.0 ps on 4 endpoints, func met; t39: SS +9.3 ps, TT +9.6 ps, FF +4.3 ps | t49 and t39 sign-off |
+| Top routing, DRC and LVS | clean | t49: LVS clean, routing check clean, DRC still running when these figures were written; t39 (RTL before the mend): DRC and LVS clean | t49 sign-off `--only slack,electrical,routing,drc,lvs` at 4f4da0a (not recorded); t39 sign-off |
 | Flat timing, whole block | met | t39: func SS -28.5 ps at an SI pin inside bank 3, func FF hold -2.6 ps and shift FF hold -5.9 ps at the snoop response router's inputs; t37: func SS -134.9 ps at scan_out[25], hold met | t39 with bank-14 and t37 with bank-13, `make check-flat-timing` |
 | Block power at SS, virus | stated | 248.49 mW, the eight banks at 27.12 mW each | t49, `signoff run --only power,ir` |
 | Top sign-off | SIGNOFF PASS | not run on a top of the current RTL (t49's eco stage not finished); on t39 (RTL before the mend) SIGNOFF FAIL with 23 checks passed, not recorded | t39 |
@@ -166,7 +166,9 @@ Closed:
   copy of the tracker whose candidate takes over one snoop early and on one
   that drops the stamps one credit early
 - the top's global route with zero overflow and its detailed route with
-  no marker on the current RTL (t49, 4c24244)
+  no marker on the current RTL (t49, 4c24244), and on its final layout
+  sign-off's LVS and routing checks (the routing check's only miss was a
+  pending row of t39 that t49 no longer needs, now removed)
 - the bank as `make` builds it: scan chains and their shift simulation,
   clock tree, routing on M2 to M5 with no router marker, GDS, views with M6
   open to the top, and SIGNOFF PASS (run bank-21, built from an empty build
@@ -224,27 +226,17 @@ cause):
   2.425% against 2.25% at 1.25 times (2.906% summed with the bank, under
   the specification's 3%); the worst nodes are in the channels, and no
   grid change for them has been tried
-- setup: -0.8 ps at one input endpoint on t39, whose cells were all SLVT;
-  the eco stage now sizes and buffers paths under 10 ps (e0c5197)
-- slew: 105 pins on t39, worst 1.19 ns on a scan_en net routed 467 um
-  mostly on M2 and M3, and up to 37 ps over on snoop fan-out nets; the
-  clock stage now bounds the test control trees at 80 um, and the eco stage
-  repairs with an M3 model and steps up the drivers of what is left
-  (bb39947)
-- routing: 26 spacing markers beside the trunk's 0.16 um wires on t39; the
-  eco stage now measures these gaps and routes those nets with the trunk
-  again (bb39947)
+- timing of t49 (sign-off `--only slack,electrical,routing,drc,lvs` at
+  4f4da0a, not recorded): setup func SS -854.0 ps on 1,152 endpoints, FF
+  -562.2 ps, output setup SS -149.4 ps, shift FF hold -2.0 ps; 699 slew and
+  23 capacitance misses at SS, most of them after the eco route; `make
+  check-flat-timing` reads the same setup and FF hold -0.1 ps (func) and
+  -1.9 ps (shift), with no miss inside a bank
 - rtl: 56 compare points on random simulation on t39, because Yosys folded
   the spine's constant opcode-bit registers; synthesis now keeps them
-  (8a604a6)
+  (8a604a6); the rtl check has not run on t49
 - record: the top's sign-off figures are not recorded; `make signoff` now
   records (40aa1a5)
-- flat timing (`make check-flat-timing`): func SS -25.0 ps at an SI pin in
-  bank 3 behind `scan_in[15]` on t39's databases; the bank views now hold
-  every data input pin to a 100 ps edge (d744b23)
-- clock figures (`make check-clock-figures`): t39's banks 6 and 7 reached
-  597.7 ps against 595 ps; the balance's order of reads and edits, the
-  cause, is fixed (0843c60)
 - `make signoff` has not been run through
 
 Known limits that fail no check, in `doc/known_limits.rst`: six surviving
