@@ -121,7 +121,7 @@ with ideal clocks, routing and sign-off figures from the extracted layout.
 | Top routing, DRC and LVS | clean | t49: LVS clean, routing check clean, DRC still running when these figures were written; t39 (RTL before the mend): DRC and LVS clean | t49 sign-off `--only slack,electrical,routing,drc,lvs` at 4f4da0a (not recorded); t39 sign-off |
 | Flat timing, whole block | met | t39: func SS -28.5 ps at an SI pin inside bank 3, func FF hold -2.6 ps and shift FF hold -5.9 ps at the snoop response router's inputs; t37: func SS -134.9 ps at scan_out[25], hold met | t39 with bank-14 and t37 with bank-13, `make check-flat-timing` |
 | Block power at SS, virus | stated | 248.49 mW, the eight banks at 27.12 mW each | t49, `signoff run --only power,ir` |
-| Top sign-off | SIGNOFF PASS | not run on a top of the current RTL (t49's eco stage not finished); on t39 (RTL before the mend) SIGNOFF FAIL with 23 checks passed, not recorded | t39 |
+| Top sign-off | SIGNOFF PASS | not run as a whole on a top of the current RTL; on t49 the checks power, LVS and routing pass and ir (VDD), slack and electrical miss (see the rows above); on t39 (RTL before the mend) SIGNOFF FAIL with 23 checks passed | t49 (`--only` runs at 5c3dd9e and 4f4da0a), t39, none recorded |
 | Top clock tree | 595 ps from the top pin, skew 100 ps | t49: registers up to 611.2 ps at SS from the top pin (banks 596.2 to 611.2 ps, top flops 598.5 ps), block skew 59.2 ps, after two bank delays by the balance; t50 (balance of b5fe33f) not yet routed | t49, `make check-clock-figures` |
 | Top IR drop at 1.25 times virus power | 2.25% (top share), 3% summed per rail | t49: top VDD 2.425% (15.3 mV, at a clock buffer in channel 2), VSS 2.079%; summed with bank-13's 0.481% and 0.410%: 2.906% and 2.489%; sign-off at the virus power VDD 1.94% and VSS 1.66% against 1.8% | `make check-ir-scaled` and `signoff run --only power,ir` on t49's final layout |
 | Virus switching power | at least 1.3 times the workload's | bank 1.658 (3.040 against 1.834 mW), top's own cells 1.562 (9.871 against 6.318 mW), with 100% and 99.98% of pins annotated | `make check-virus-ratio` on the final databases and SPEF of bank-13 and t37 (t37's checkout at 266682a) |
