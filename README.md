@@ -189,7 +189,7 @@ Closed:
 
 Passed on earlier routed tops (t37, t39) with the RTL before the snoop
 window change and the former bump map, and to be shown again on a routed
-top of the current RTL: DRC and LVS, hold at every corner in both modes,
+top of the current RTL: DRC, hold at every corner in both modes,
 port skew (25.9 ps on t39), the gate-level bench on the final netlist,
 scan shift of the whole block, BIST on the final netlists, the virus ratio
 (bank 1.658, top 1.562 on t37) and the hand-off views.
@@ -291,5 +291,4 @@ Main targets: `make lint`, `make bench`, `make model`, `make bank-timing`,
 `make top-final`, `make top-gds`, `make top-routed-picture`,
 `make top-scan-sim`, `make bist-netlist`, `make handoff`,
 `make handoff-check`, `make signoff`, `make ci`. `make signoff` has not yet
-been run through, since no top of the current flow has yet been routed to
-its final stage.
+been run through.
