@@ -860,9 +860,10 @@ bank       M5          straps, denser over the macro rows, where signals cannot
                        use M1 to M4
 bank       M6          straps, and the bank's power pins
 top        M7          VSS and VDD strap pairs every 12.429 um, tied to the
-                       banks' M6 pins and to the rails, with 0.6 um between the
-                       straps of a pair so that the rail ties of the two nets
-                       block different global route cells
+                       banks' M6 pins and to the rails; 0.6 um between the
+                       straps of a pair, so that the rail ties of the two nets
+                       block different global route cells, except 0.072 um on
+                       the banks' centre lines
 top        M8, M9      alternating VDD and VSS straps of 2 um (M8 every 6.08 um,
                        M9 every 50 / 7 um), fed from one bump array of both rails
 =========  ==========  ==========================================================
