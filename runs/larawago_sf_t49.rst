@@ -317,6 +317,7 @@ recorded), and ``make check-flat-timing`` ran with bank-21.
            fail hold/shift/FF: -0.002 ns (at least 0), req2_valid to g_link[2].u_link_in.u_buffer.write_ptr[1]$_SDFFE_PN0P_/D
    PASS  lvs          7 of 7 items passed, 477 s
    FAIL  routing      6 of 7 items passed, 607 s
+   PASS  drc          3 of 3 items passed, 2542 s
            fail pending/*: nothing fails under the pending row larawago_sf:routing: remove the row
    FLAT-TIMING FAIL: FF func hold WNS -0.1 ps at g_spine[7].u_spine.snp_data_out[2]$_DFFE_PP_/D
    FLAT-TIMING FAIL: FF shift hold WNS -1.9 ps at g_link[2].u_link_in.u_buffer.write_ptr[1]$_SDFFE_PN0P_/D
@@ -329,5 +330,5 @@ sit behind the eco stage's new buffers, as the worst setup path does.
 ==========
 
 Sign-off of the top as a whole was not run on t49 (only the checks named
-above), its DRC had not finished when this record was written, and t50 was stopped after its global route stage. The
+above), and t50 was stopped after its global route stage. The
 solved drops in section 2 are estimates from a solve outside sign-off.

@@ -138,4 +138,4 @@ t49,larawago_sf,filled,-0.176,,-0.009,,0,,,375661 filler cells and extraction; S
 t50,larawago_sf,groute,-0.026,-0.409,-0.013,0,,,64421,0 overflow (51 min; 1544019 um); banks at 551.7 ps and not delayed; nine groups up to 41.5 ps late with no delay buffer left; slew repair 403 buffers in 287 nets; stopped before its detailed route
 t49,larawago_sf,eco,,,,,0,,,eco stage: slew repair 601 buffers in 661 nets; setup repair to -50.1 ps; 42 hold buffers; 938 cells new or resized; incremental global route of 1964 nets ended with congestion (GRT-0115); their route 32031 markers after the first pass and none after 30 min; two gap rounds beside the trunk (110 nets); saved at 12:48
 t49,larawago_sf,final,-0.854,-372.732,0.000,,0,,64809,threshold swaps from -1205.9 ps to -854.0 ps (860 swaps; SLVT 14.1%); FF setup -562 ps; clock at SS 477.7 to 598.5 ps with 120.8 ps skew; worst path through a 160 fF repair buffer net after the eco route
-t49,larawago_sf,signoff (partial),-0.854,-372.3,-0.002,,,,,signoff run --only power and ir and then slack and electrical and routing and drc and lvs at 5c3dd9e and 4f4da0a (not recorded): power 248.49 mW; IR VDD 1.94% against 1.8% and VSS 1.66%; setup SS -854 ps on 1152 endpoints; 699 slew misses; LVS clean; routing clean but for a stale pending row; check-ir-scaled VDD 2.425% and VSS 2.079%; check-clock-figures 611.2 ps against 595 ps
+t49,larawago_sf,signoff (partial),-0.854,-372.3,-0.002,,,,,signoff run --only power and ir and then slack and electrical and routing and drc and lvs at 5c3dd9e and 4f4da0a (not recorded): power 248.49 mW; IR VDD 1.94% against 1.8% and VSS 1.66%; setup SS -854 ps on 1152 endpoints; 699 slew misses; DRC and LVS clean; routing clean but for a stale pending row; check-ir-scaled VDD 2.425% and VSS 2.079%; check-clock-figures 611.2 ps against 595 ps

@@ -118,10 +118,10 @@ with ideal clocks, routing and sign-off figures from the extracted layout.
 | Top routed setup, func | met | t49: SS -854.0 ps (1,152 endpoints), TT -676.7 ps, FF -562.2 ps, output SS -149.4 ps; t39: SS -0.8 ps at one input endpoint | t49 and t39 sign-off (not recorded) |
 | Top routed setup, shift | met | SS +6.78 ns | t37 sign-off |
 | Top routed hold | met | t49: shift FF -2.0 ps on 4 endpoints, func met; t39: SS +9.3 ps, TT +9.6 ps, FF +4.3 ps | t49 and t39 sign-off |
-| Top routing, DRC and LVS | clean | t49: LVS clean, routing check clean, DRC still running when these figures were written; t39 (RTL before the mend): DRC and LVS clean | t49 sign-off `--only slack,electrical,routing,drc,lvs` at 4f4da0a (not recorded); t39 sign-off |
+| Top routing, DRC and LVS | clean | t49: DRC clean (sign-off drc 3 of 3), LVS clean, routing check clean; t39 (RTL before the mend): DRC and LVS clean | t49 sign-off `--only slack,electrical,routing,drc,lvs` at 4f4da0a (not recorded); t39 sign-off |
 | Flat timing, whole block | met | t39: func SS -28.5 ps at an SI pin inside bank 3, func FF hold -2.6 ps and shift FF hold -5.9 ps at the snoop response router's inputs; t37: func SS -134.9 ps at scan_out[25], hold met | t39 with bank-14 and t37 with bank-13, `make check-flat-timing` |
 | Block power at SS, virus | stated | 248.49 mW, the eight banks at 27.12 mW each | t49, `signoff run --only power,ir` |
-| Top sign-off | SIGNOFF PASS | not run as a whole on a top of the current RTL; on t49 the checks power, LVS and routing pass and ir (VDD), slack and electrical miss (see the rows above); on t39 (RTL before the mend) SIGNOFF FAIL with 23 checks passed | t49 (`--only` runs at 5c3dd9e and 4f4da0a), t39, none recorded |
+| Top sign-off | SIGNOFF PASS | not run as a whole on a top of the current RTL; on t49 the checks power, DRC, LVS and routing pass and ir (VDD), slack and electrical miss (see the rows above); on t39 (RTL before the mend) SIGNOFF FAIL with 23 checks passed | t49 (`--only` runs at 5c3dd9e and 4f4da0a), t39, none recorded |
 | Top clock tree | 595 ps from the top pin, skew 100 ps | t49: registers up to 611.2 ps at SS from the top pin (banks 596.2 to 611.2 ps, top flops 598.5 ps), block skew 59.2 ps, after two bank delays by the balance; t50 (balance of b5fe33f) not yet routed | t49, `make check-clock-figures` |
 | Top IR drop at 1.25 times virus power | 2.25% (top share), 3% summed per rail | t49: top VDD 2.425% (15.3 mV, at a clock buffer in channel 2), VSS 2.079%; summed with bank-13's 0.481% and 0.410%: 2.906% and 2.489%; sign-off at the virus power VDD 1.94% and VSS 1.66% against 1.8% | `make check-ir-scaled` and `signoff run --only power,ir` on t49's final layout |
 | Virus switching power | at least 1.3 times the workload's | bank 1.658 (3.040 against 1.834 mW), top's own cells 1.562 (9.871 against 6.318 mW), with 100% and 99.98% of pins annotated | `make check-virus-ratio` on the final databases and SPEF of bank-13 and t37 (t37's checkout at 266682a) |
@@ -167,7 +167,7 @@ Closed:
   that drops the stamps one credit early
 - the top's global route with zero overflow and its detailed route with
   no marker on the current RTL (t49, 4c24244), and on its final layout
-  sign-off's LVS and routing checks (the routing check's only miss was a
+  sign-off's DRC, LVS and routing checks (the routing check's only miss was a
   pending row of t39 that t49 no longer needs, now removed)
 - the bank as `make` builds it: scan chains and their shift simulation,
   clock tree, routing on M2 to M5 with no router marker, GDS, views with M6
@@ -189,7 +189,7 @@ Closed:
 
 Passed on earlier routed tops (t37, t39) with the RTL before the snoop
 window change and the former bump map, and to be shown again on a routed
-top of the current RTL: DRC, hold at every corner in both modes,
+top of the current RTL: hold at every corner in both modes,
 port skew (25.9 ps on t39), the gate-level bench on the final netlist,
 scan shift of the whole block, BIST on the final netlists, the virus ratio
 (bank 1.658, top 1.562 on t37) and the hand-off views.
