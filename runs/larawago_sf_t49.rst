@@ -318,6 +318,7 @@ recorded), and ``make check-flat-timing`` ran with bank-21.
    PASS  lvs          7 of 7 items passed, 477 s
    FAIL  routing      6 of 7 items passed, 607 s
    PASS  drc          3 of 3 items passed, 2542 s
+           note: the deck ran on 354 of the die's 1769 windows; --seed draws others
            fail pending/*: nothing fails under the pending row larawago_sf:routing: remove the row
    FLAT-TIMING FAIL: FF func hold WNS -0.1 ps at g_spine[7].u_spine.snp_data_out[2]$_DFFE_PP_/D
    FLAT-TIMING FAIL: FF shift hold WNS -1.9 ps at g_link[2].u_link_in.u_buffer.write_ptr[1]$_SDFFE_PN0P_/D

@@ -118,7 +118,7 @@ with ideal clocks, routing and sign-off figures from the extracted layout.
 | Top routed setup, func | met | t49: SS -854.0 ps (1,152 endpoints), TT -676.7 ps, FF -562.2 ps, output SS -149.4 ps; t39: SS -0.8 ps at one input endpoint | t49 and t39 sign-off (not recorded) |
 | Top routed setup, shift | met | SS +6.78 ns | t37 sign-off |
 | Top routed hold | met | t49: shift FF -2.0 ps on 4 endpoints, func met; t39: SS +9.3 ps, TT +9.6 ps, FF +4.3 ps | t49 and t39 sign-off |
-| Top routing, DRC and LVS | clean | t49: DRC clean (sign-off drc 3 of 3), LVS clean, routing check clean; t39 (RTL before the mend): DRC and LVS clean | t49 sign-off `--only slack,electrical,routing,drc,lvs` at 4f4da0a (not recorded); t39 sign-off |
+| Top routing, DRC and LVS | clean | t49: DRC clean on the 354 of 1,769 windows that sign-off draws, LVS clean, routing check clean; t39 (RTL before the mend): DRC and LVS clean | t49 sign-off `--only slack,electrical,routing,drc,lvs` at 4f4da0a (not recorded); t39 sign-off |
 | Flat timing, whole block | met | t39: func SS -28.5 ps at an SI pin inside bank 3, func FF hold -2.6 ps and shift FF hold -5.9 ps at the snoop response router's inputs; t37: func SS -134.9 ps at scan_out[25], hold met | t39 with bank-14 and t37 with bank-13, `make check-flat-timing` |
 | Block power at SS, virus | stated | 248.49 mW, the eight banks at 27.12 mW each | t49, `signoff run --only power,ir` |
 | Top sign-off | SIGNOFF PASS | not run as a whole on a top of the current RTL; on t49 the checks power, DRC, LVS and routing pass and ir (VDD), slack and electrical miss (see the rows above); on t39 (RTL before the mend) SIGNOFF FAIL with 23 checks passed | t49 (`--only` runs at 5c3dd9e and 4f4da0a), t39, none recorded |
