@@ -111,9 +111,9 @@ with ideal clocks, routing and sign-off figures from the extracted layout.
 | Top die | about 306 x 600 um, 12 um channels | 286.308 x 606.960 um, spine 11.988 um, channels 10.80 and 11.88 um | top-22 onwards (banks at the west and east die edges, floorplan of 8285b7f) |
 | Top placed setup WNS | at least -0.047 ns | +0.007 ns with the M7 estimate (top-22) | `make top-place` at 8285b7f |
 | SLVT share | at most 25% | bank 8.4%, top 16.5%, block 10.0% | `make check-clock-figures` on t37 with bank-13 |
-| Top global route | no overflow | 0 after 21 rip-up iterations (43 min, 1,545,413 um); 3-iteration probes 146 on the placed and 189 on the clock database, against 331 and 438 on t48 before the grid change | t49 (runs/larawago_sf_t49.rst) |
+| Top global route | no overflow | 0 after 21 rip-up iterations (43 min, 1,545,413 um); 3-iteration probes 146 on the placed and 189 on the clock database, against 331 and 438 on t48 before the grid change | t49 at 4c24244 (runs/larawago_sf_t49.rst) |
 | Top timing after global route | met | before repair SS -94 ps (TNS -16.9 ns), FF hold -7 ps; after repair: not finished | t49 |
-| Top routed, current RTL (t49) | met, no marker | global route 0 overflow, SS -31 ps and FF hold -8 ps after repair; detailed route 0 markers in 58 min on 8 threads (1,413,173 um); extracted SS -176 ps, FF hold -8.7 ps, 908 slew misses; eco route of 1,964 nets 0 markers in 30 min; final stage SS -854 ps (TNS -372.7 ns), FF setup -562 ps, hold met, SLVT 14.1% | t49 (runs/larawago_sf_t49.rst) |
+| Top routed, current RTL (t49) | met, no marker | global route 0 overflow, SS -31 ps and FF hold -8 ps after repair; detailed route 0 markers in 58 min on 8 threads (1,413,173 um); extracted SS -176 ps, FF hold -8.7 ps, 908 slew misses; eco route of 1,964 nets 0 markers in 30 min; final stage SS -854 ps (TNS -372.7 ns), FF setup -562 ps, hold met, SLVT 14.1% | t49 at 4c24244 (runs/larawago_sf_t49.rst) |
 | Top routed, last through the final stage (RTL before the mend) | met, no marker | t39 (`make top-gds` at 865177a): detailed route 0 markers; extracted SS -34 ps, FF hold -6.2 ps; eco reroute left 253 markers; final stage SS 0.0 ps, FF hold +4 ps, SLVT 15.5% | t39 (runs/larawago_sf_t39.rst) |
 | Top routed setup, func | met | t49: SS -854.0 ps (1,152 endpoints), TT -676.7 ps, FF -562.2 ps, output SS -149.4 ps; t39: SS -0.8 ps at one input endpoint | t49 and t39 sign-off (not recorded) |
 | Top routed setup, shift | met | SS +6.78 ns | t37 sign-off |
@@ -122,7 +122,7 @@ with ideal clocks, routing and sign-off figures from the extracted layout.
 | Flat timing, whole block | met | t39: func SS -28.5 ps at an SI pin inside bank 3, func FF hold -2.6 ps and shift FF hold -5.9 ps at the snoop response router's inputs; t37: func SS -134.9 ps at scan_out[25], hold met | t39 with bank-14 and t37 with bank-13, `make check-flat-timing` |
 | Block power at SS, virus | stated | 248.49 mW, the eight banks at 27.12 mW each | t49, `signoff run --only power,ir` |
 | Top sign-off | SIGNOFF PASS | not run as a whole on a top of the current RTL; on t49 the checks power, DRC, LVS and routing pass and ir (VDD), slack and electrical miss (see the rows above); on t39 (RTL before the mend) SIGNOFF FAIL with 23 checks passed | t49 (`--only` runs at 5c3dd9e and 4f4da0a), t39, none recorded |
-| Top clock tree | 595 ps from the top pin, skew 100 ps | t49: registers up to 611.2 ps at SS from the top pin (banks 596.2 to 611.2 ps, top flops 598.5 ps), block skew 59.2 ps, after two bank delays by the balance; t50 (balance of b5fe33f) not yet routed | t49, `make check-clock-figures` |
+| Top clock tree | 595 ps from the top pin, skew 100 ps | t49: registers up to 611.2 ps at SS from the top pin (banks 596.2 to 611.2 ps, top flops 598.5 ps), block skew 59.2 ps, after two bank delays by the balance; t50 (balance of b5fe33f) not yet routed | t49 at 4c24244, `make check-clock-figures` at 45dcce7 |
 | Top IR drop at 1.25 times virus power | 2.25% (top share), 3% summed per rail | t49: top VDD 2.425% (15.3 mV, at a clock buffer in channel 2), VSS 2.079%; summed with bank-13's 0.481% and 0.410%: 2.906% and 2.489%; sign-off at the virus power VDD 1.94% and VSS 1.66% against 1.8% | `make check-ir-scaled` and `signoff run --only power,ir` on t49's final layout |
 | Virus switching power | at least 1.3 times the workload's | bank 1.658 (3.040 against 1.834 mW), top's own cells 1.562 (9.871 against 6.318 mW), with 100% and 99.98% of pins annotated | `make check-virus-ratio` on the final databases and SPEF of bank-13 and t37 (t37's checkout at 266682a) |
 | Memory BIST on the final netlists | every macro, clean and with faults | all 72 macros pass clean in 2,823 cycles; stuck bits in way and replacement macros flag exactly their banks | `make bist-netlist` on the final netlists of t37 and bank-13 (at 266682a; earlier at f813099 on top-28) |
